@@ -202,8 +202,9 @@ TOP_ROUTING_ADJUSTMENT := 0.25
 # read the top's long clock trunks and scan_en tree 20 to 30 ps slower than the extracted wires
 # after routing, and scan_en leads at global route, though both sign-off modes hold it constant.
 TOP_ROUTE_SLACK_FLOOR := 40
-# Threads of the detailed router, whatever THREADS says, so that the routes repeat
-TOP_ROUTE_THREADS := 8
+# Threads of the detailed router, whatever THREADS says, so that the routes repeat. Four and eight gave
+# the same routed DEF, and four is the most that a run may take on the shared machine.
+TOP_ROUTE_THREADS := 4
 TOP_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export TOP_ROUTING_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTE_THREADS TOP_FILL_CELLS
 
