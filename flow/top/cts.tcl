@@ -53,7 +53,7 @@ write_stage_summary 4_cts_tree
 
 # Repair at both corners
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 write_stage_summary 5_1_grt_before
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt

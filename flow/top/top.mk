@@ -176,14 +176,20 @@ TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 TOP_CTS_MAX_SKEW := 20
 # Flat timing reads hold inside a partition some 6 ps worse than its model does
 TOP_HOLD_MARGIN := 10
+# Setup slack that hold repair leaves in hand. On global routes the clock reaches the partitions' pins
+# 30 to 50 ps later than on the extracted routes, and the top's registers only about 15 ps later, so
+# hold into the partitions reads worse and setup better than at sign-off. adc_valid has the least
+# setup of the samples, because it enables the partition's sample clock gate. With no reserve, hold
+# repair put two buffers on adc7_valid that cost 61 ps at SS, and its setup missed by 9.7 ps.
+TOP_HOLD_SETUP_MARGIN := 40
 # Clock wires stay on M5 to M7, where the tree's estimate at placement held within 30 ps of global
 # route; with M4 the trunks along the strip came out up to 70 ps later than planned.
 TOP_CLOCK_LAYERS := M5-M7
-export TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW TOP_HOLD_MARGIN TOP_CLOCK_LAYERS
+export TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW TOP_HOLD_MARGIN TOP_HOLD_SETUP_MARGIN TOP_CLOCK_LAYERS
 
 TOP_STAGE_COMMON := $(TOP_SCRIPTS)/stage_report.tcl $(TOP_SCRIPTS)/tree_constraints.tcl $(TOP_COMMON)
 TOP_LAYOUT_SETTINGS = THREADS=$(THREADS) DONT_USE=$(TOP_LAYOUT_DONT_USE) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN)
 
 .PHONY: top-cts top-route top-gds
 top-cts: $(TOP_BUILD)/4_cts.odb
