@@ -24,3 +24,4 @@ prx_top,route-2-new-partition-placed,a44e16b,placed,17.0,0,5.4,20,,2573
 prx_top,route-2-clock-tree,a44e16b,cts,-32.2,-80.5,8.3,,,2920
 prx_top,route-2-routed,3431cd0,routed,-2.5,-2.5,7.9,585,0,3403
 prx_top,route-2-frozen-partition-signoff-slack,5e407a0,routed,-9.7,-9.7,7.5,,0,3403
+prx_top,route-3-hold-setup-reserve-signoff-slack,606a3a4,routed,24.8,0,7.0,,0,3417
