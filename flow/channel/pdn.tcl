@@ -1,10 +1,14 @@
 # Power grid
 
-# Sizing at 4 W/mm2 and 0.63 V (6.3 uA/um2): each M1/M2 rail pair feeds one row height and runs
-# 2.7 um to the nearest M5 strap, so it drops under 0.2 mV. An M5 strap of 0.12 um carries a
-# 5.4 um wide column between M6 straps 5.4 um apart (0.6 mV), and an M6 strap of 0.288 um
-# carries a 5.4 um band between the top's M7 straps, at most 10 um apart (0.6 mV). About 1.5 mV
-# in all, a third of the 0.8% that the partition is given.
+# Sizing at 5.1 W/mm2 and 0.7 V (7.3 uA/um2): the M1/M2 rails run at most 1.35 um to an M5
+# strap, each M5 strap of 0.12 um carries a 2.7 um column between M6 straps 5.4 um apart, and
+# each M6 strap of 0.288 um carries a 5.4 um band between the top's M7 straps, 8.64 um apart.
+#
+# An SRAM draws about 7 mW through its M4 bars, four times the logic's density, and takes it in
+# only where the M5 straps cross them. So the M5 pitch is set by the 8.36 um wide error log,
+# which gets three straps of each net at 2.7 um. At 5.4 um it had one and dropped 1.12% against
+# the partition's 0.8% (run prx_channel-07). The rows that end at a macro's halo are then also
+# within 2.7 um of a strap of each net.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -16,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
