@@ -179,12 +179,14 @@ Second review
        cancels, and with the precursor tap adapting, the LMS and the timing loop both act on
        the precursor and can walk the phase.
      - high
-     - Changed as suggested, still open. The detector uses ``q(i) = y(i) - h1*d(i-1)``, and
-       the precursor tap is held by default so that it anchors the phase. On the adapted lossy
-       line the closed loop still loses lock, in the model as in the RTL.
+     - Fixed after RTL freeze, because the run below failed. With the detector on
+       ``y(i) - h1*d(i-1)`` the loop walked early, since sampling early only grows the
+       postcursor, which the adapted ``h1`` hides. The detector now uses its own tap ``g``,
+       equal to ``h1`` while the loop is open and then held, following only half of each change
+       of the first postcursor FFE tap. The precursor tap is held by default.
      - ``prx_channel_tb +test=lossy_adapt`` (phase settles and stays while the postcursor
-       taps and ``h1`` adapt, model against RTL). It fails at cycle 2,294 and is listed as
-       open in the sign-off pending list.
+       taps and ``h1`` adapt, model against RTL). It passes from seeds 1 to 3, with the phase
+       at 17.999 after 3,000 closed-loop cycles.
    * - S3
      - Two codewords can pass their thresholds in one cycle, when one ends and the next
        starts in it, and the partition had one event slot.

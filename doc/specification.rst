@@ -458,7 +458,9 @@ and ``h1`` likewise. In every cycle ``cb_k <= acc_k[17:10]`` and ``hb <= acc_h1[
 accumulator written at the end of cycle ``t`` reaches the broadcast registers at the end of
 ``t+1`` and is used by stage 3 (coefficients) or stages 5 and 7 (``h1``) from cycle ``t+2``.
 The broadcast registers reset to the accumulators' reset values. The adaptation loop is not
-part of the timing loop, so these stages cost nothing there.
+part of the timing loop, so these stages cost nothing there. The detector tap ``g`` (see
+*Mueller-Muller detector*) has broadcast registers of its own, loaded in the same cycle as
+``hb``.
 
 Mask
 ----
@@ -466,8 +468,9 @@ Mask
 By default the postcursor taps (``k >= 2``) and ``h1`` adapt, and the precursor and main taps
 are held. The main tap holds the gain, so that the slicer level register sets the expected
 level. The precursor tap is held because the timing loop settles where the equalized
-precursor is zero (see *Mueller-Muller detector*). If the LMS adapted the precursor too, both
-loops would act on the same quantity and could walk the phase and the taps together.
+precursor and postcursor of the pre and main taps alone reach the difference they had when the
+loop closed (see *Mueller-Muller detector*). If the LMS adapted the precursor too, both loops
+would act on the same quantity and could walk the phase and the taps together.
 
 
 Decision feedback equalizer
@@ -500,17 +503,41 @@ Stage 7 recomputes the DFE-corrected sample and the error of each lane:
 
 ``e_i = q_i - L * lev(d(i))``
 
-``mm_i = q_i * lev(d(i-1)) - q_(i-1) * lev(d(i))``
+The phase detector uses its own tap ``g`` in place of ``h1``:
 
-``h1`` is the broadcast value read in stage 7, and for lane 0, ``d(-1)`` is the one from
-``s6`` and ``q_(-1)`` is ``qprev``, the ``q_17`` of the last valid stage-7 cycle (reset 0).
-The detector uses the corrected sample. With the raw ``y`` the postcursor that the DFE
-cancels would bias the detector, and the loop would settle off the symbol centre.
+``m_i = y(i) - g * lev(d(i-1))``
 
-At lock the LMS drives the correlation of ``q_i`` with ``d(i-1)`` to zero, so the mean of
-``mm_i`` is proportional to minus the equalized precursor. The loop therefore
-settles where the precursor is zero. Sampling late gives a larger precursor, a negative
-``pd`` and a step toward earlier samples.
+``mm_i = m_i * lev(d(i-1)) - m_(i-1) * lev(d(i))``
+
+``h1`` and ``g`` are the broadcast values read in stage 7, and for lane 0, ``d(-1)`` is the
+one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stage-7 cycle
+(reset 0). The mean of ``mm_i`` is proportional to ``h_1 - h_-1 - g``, where ``h_1`` and
+``h_-1`` are the first postcursor and precursor of ``y``.
+
+``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
+tap, ``c2h = cb_2 >>> 1`` (0 with fewer than three taps). In every cycle in which the loop
+filter loads ``PHASE_INIT`` (``CTRL.cdr_en`` is 0 or the channel is disabled),
+``T <= hb_next - c2h``. Otherwise ``T`` holds. The broadcast ``g`` loads ``T_next + c2h``,
+where ``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the same
+cycle. So ``g`` equals ``h1`` while the loop is open. Once it closes, ``g`` follows only the
+FFE tap, by half of each change (a tap step moves ``y`` by about half a step per level at
+``L = 32``). ``T`` resets to 0.
+
+The reason is that a linear interpolator at one sample per symbol hides the early side of the
+symbol from a detector that uses the adapted ``h1``. Sampling early mixes in the previous
+sample, which changes only the postcursor and the main cursor, and the LMS cancels the
+postcursor as it grows. With ``g = h1`` the loop saw almost no restoring force on the early
+side and walked off the eye on an adapted lossy line. Holding the target when the loop closes
+keeps the postcursor change visible, and following the FFE tap by half removes the drift of the
+split between the FFE tap and ``h1``, which the LMS leaves free. The loop therefore settles
+where the postcursor less the precursor of the pre and main taps equals its value at the time
+the loop closed. Software sets that point through ``H1`` and ``PHASE_INIT`` before it sets
+``CTRL.cdr_en``, or by adapting with the loop open at a known good phase.
+
+Sampling late gives a larger precursor and a smaller postcursor, a negative ``pd`` and a step
+toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2`` no longer
+cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and pushes the phase
+early.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit.

@@ -132,13 +132,16 @@ module prx_channel_model #(
   logic s7_se[LANES];
   logic s7_prev_dsign[LANES];
   logic s7_usign[32];
-  int   qprev;
+  int   mprev;
 
   // Coefficients
   int acc[MAX_TAPS];
   int acc_h1;
   int coef_bcast[MAX_TAPS];
   int h1_bcast;
+  // Detector tap g and its target, held while the loop is closed
+  int mm_target;
+  int g_bcast;
 
   // Stages 8 and 9, phase detector sum
   logic s8_valid;
@@ -323,6 +326,8 @@ module prx_channel_model #(
     int          y_sum;
     int          q;
     int          q_lane[LANES];
+    int          m_lane[LANES];
+    int          half;
     int          e;
     int          d_lane[LANES];
     int          sum;
@@ -736,9 +741,14 @@ module prx_channel_model #(
       for (int i = 0; i < LANES; i++) begin
         int dm;
         dm = (i == 0) ? s6_dm1 : s6_d[i - 1];
-        s7_mm[i] = q_lane[i] * lev(dm) - ((i == 0) ? qprev : q_lane[i - 1]) * lev(s6_d[i]);
+        m_lane[i] = s6_y[i] - g_bcast * lev(dm);
       end
-      qprev = q_lane[LANES - 1];
+      for (int i = 0; i < LANES; i++) begin
+        int dm;
+        dm = (i == 0) ? s6_dm1 : s6_d[i - 1];
+        s7_mm[i] = m_lane[i] * lev(dm) - ((i == 0) ? mprev : m_lane[i - 1]) * lev(s6_d[i]);
+      end
+      mprev = m_lane[LANES - 1];
       s7_usign = s6_usign;
     end
 
@@ -859,6 +869,10 @@ module prx_channel_model #(
     for (int k = 0; k < MAX_TAPS; k++)
       coef_bcast[k] = (acc[k] >>> 10) & 255;
     h1_bcast = (acc_h1 >>> 10) & 255;
+    half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;
+    if (!ctrl_cdr_en || !chan_en_eff)
+      mm_target = byte_signed(h1_bcast) - half;
+    g_bcast = mm_target + half;
     acc = next_acc;
     acc_h1 = next_acc_h1;
 
@@ -983,7 +997,9 @@ module prx_channel_model #(
       for (int i = 0; i < LANES; i++)
         zprev[i] = 0;
       dprev = 0;
-      qprev = 0;
+      mprev = 0;
+      mm_target = 0;
+      g_bcast = 0;
       for (int k = 0; k < MAX_TAPS; k++) begin
         acc[k] = (k == 1) ? 64 * 1024 : 0;
         coef_bcast[k] = (k == 1) ? 64 : 0;

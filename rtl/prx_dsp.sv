@@ -60,7 +60,9 @@ module prx_dsp #(
   logic [2:0][17:0]                  booth_correction;
   logic [2:0][7:0]                   h1_x1;
   logic [2:0][9:0]                   h1_x3;
-  logic [2:0][11:0]                  h1_x9;
+  logic [2:0][8:0]                   target_x1;
+  logic [2:0][10:0]                  target_x3;
+  logic [2:0][12:0]                  target_x9;
   logic                              s4_valid;
   logic [17:0][11:0]                 s4_y;
   logic [5:0]                        s4_pointer;
@@ -158,6 +160,7 @@ module prx_dsp #(
     .clk              (clk),
     .rst              (rst),
     .adapt_en         (adapt_en),
+    .loop_open        (~cdr_en | ~chan_en),
     .lms_step         (lms_step),
     .lms_mask         (lms_mask),
     .coef_write       (coef_write),
@@ -176,7 +179,9 @@ module prx_dsp #(
     .booth_correction (booth_correction),
     .h1_x1            (h1_x1),
     .h1_x3            (h1_x3),
-    .h1_x9            (h1_x9)
+    .target_x1        (target_x1),
+    .target_x3        (target_x3),
+    .target_x9        (target_x9)
   );
 
   prx_dfe_slicer #(
@@ -234,7 +239,9 @@ module prx_dsp #(
     .slicer_level      (slicer_level),
     .h1_x1             (h1_x1),
     .h1_x3             (h1_x3),
-    .h1_x9             (h1_x9),
+    .target_x1         (target_x1),
+    .target_x3         (target_x3),
+    .target_x9         (target_x9),
     .s6_valid          (s6_valid),
     .s6_decision       (s6_decision),
     .s6_first_previous (s6_first_previous),

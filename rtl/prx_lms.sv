@@ -6,8 +6,10 @@
 // therefore holds the value of one cycle before, and the broadcast registers
 // (one set per group of six lanes) load the accumulator's next value, so they
 // hold the used values exactly one cycle after the update as before. The FFE
-// copy is Booth-recoded and carries its sign correction; the h1 copy is h1,
-// 3*h1 and 9*h1.
+// copy is Booth-recoded and carries its sign correction; the h1 copy is h1
+// and 3*h1. The phase detector gets its own tap g, with 3*g and 9*g, which
+// equals h1 while the timing loop is open and, once it closes, follows only
+// half of each change of the first postcursor FFE tap.
 module prx_lms #(
   parameter int FFE_TAPS = 6,
   parameter int SIGN_BITS = FFE_TAPS + 17
@@ -15,6 +17,7 @@ module prx_lms #(
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               adapt_en,
+  input  logic                               loop_open,
   input  logic [3:0]                         lms_step,
   // Mask bits of taps at or above FFE_TAPS are not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -36,7 +39,9 @@ module prx_lms #(
   output logic [2:0][17:0]                   booth_correction,
   output logic [2:0][7:0]                    h1_x1,
   output logic [2:0][9:0]                    h1_x3,
-  output logic [2:0][11:0]                   h1_x9
+  output logic [2:0][8:0]                    target_x1,
+  output logic [2:0][10:0]                   target_x3,
+  output logic [2:0][12:0]                   target_x9
 );
 
   localparam logic signed [18:0] ACC_MAX = 19'sh1ffff;
@@ -90,16 +95,20 @@ module prx_lms #(
   logic                      h1_down;
   logic signed [11:0]        h1_now;
   logic signed [11:0]        h1_now_x3;
-  logic signed [11:0]        h1_now_x9;
   logic signed [11:0]        h1_load_wide;
   logic signed [7:0]         h1_next;
   logic signed [9:0]         h1_next_x3;
-  logic signed [11:0]        h1_next_x9;
   logic [9:0]                h1_delta;
   logic                      h1_update;
   logic                      h1_load;
   logic [7:0]                load_value;
   logic [17:0]               acc_h1;
+  logic signed [8:0]         postcursor_half;
+  logic signed [8:0]         target;
+  logic signed [8:0]         target_next;
+  logic signed [12:0]        detector_tap;
+  logic signed [12:0]        detector_tap_x3;
+  logic signed [12:0]        detector_tap_x9;
 
   // First cycle: increments, enables and register writes
   always_ff @(posedge clk) begin
@@ -220,28 +229,48 @@ module prx_lms #(
   assign h1_down = h1_update & (h1_low_sum < 12'sd0) & (acc_h1[17:10] != 8'h80);
   assign h1_now = 12'(signed'(acc_h1[17:10]));
   assign h1_now_x3 = h1_now + (h1_now <<< 1);
-  assign h1_now_x9 = h1_now + (h1_now <<< 3);
   assign h1_load_wide = 12'(signed'(load_value));
 
   always_comb begin
     if (h1_load) begin
       h1_next = load_value;
       h1_next_x3 = 10'(h1_load_wide + (h1_load_wide <<< 1));
-      h1_next_x9 = h1_load_wide + (h1_load_wide <<< 3);
     end else if (h1_up) begin
       h1_next = 8'(h1_now + 12'sd1);
       h1_next_x3 = 10'(h1_now_x3 + 12'sd3);
-      h1_next_x9 = h1_now_x9 + 12'sd9;
     end else if (h1_down) begin
       h1_next = 8'(h1_now - 12'sd1);
       h1_next_x3 = 10'(h1_now_x3 - 12'sd3);
-      h1_next_x9 = h1_now_x9 - 12'sd9;
     end else begin
       h1_next = 8'(h1_now);
       h1_next_x3 = 10'(h1_now_x3);
-      h1_next_x9 = h1_now_x9;
     end
   end
+
+  // Detector target. While the loop is open it is h1 less half the first
+  // postcursor FFE tap, so that the detector tap equals h1. Closing the loop
+  // holds it, and the detector tap then moves only with the FFE tap, which
+  // keeps the lock point where it was when the loop closed however the LMS
+  // shares the first postcursor between the FFE and the DFE.
+  if (FFE_TAPS > 2) begin : g_postcursor
+    assign postcursor_half = 9'(signed'(next_used[2])) >>> 1;
+  end else begin : g_no_postcursor
+    assign postcursor_half = '0;
+  end
+
+  assign target_next = loop_open ? 9'(signed'(h1_next)) - postcursor_half : target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target <= '0;
+    end else begin
+      target <= target_next;
+    end
+  end
+
+  assign detector_tap = 13'(target_next) + 13'(postcursor_half);
+  assign detector_tap_x3 = detector_tap + (detector_tap <<< 1);
+  assign detector_tap_x9 = detector_tap + (detector_tap <<< 3);
 
   // Broadcast registers, one set per group of six lanes
   for (genvar group = 0; group < 3; group++) begin : g_broadcast
@@ -251,7 +280,9 @@ module prx_lms #(
     logic [17:0]              group_correction;
     logic [7:0]               group_h1;
     logic [9:0]               group_h1_x3;
-    logic [11:0]              group_h1_x9;
+    logic [8:0]               group_target;
+    logic [10:0]              group_target_x3;
+    logic [12:0]              group_target_x9;
 
     always_ff @(posedge clk) begin
       one <= recode_one;
@@ -260,7 +291,9 @@ module prx_lms #(
       group_correction <= correction;
       group_h1 <= h1_next;
       group_h1_x3 <= h1_next_x3;
-      group_h1_x9 <= h1_next_x9;
+      group_target <= 9'(detector_tap);
+      group_target_x3 <= 11'(detector_tap_x3);
+      group_target_x9 <= detector_tap_x9;
     end
 
     assign booth_one[group] = one;
@@ -269,7 +302,9 @@ module prx_lms #(
     assign booth_correction[group] = group_correction;
     assign h1_x1[group] = group_h1;
     assign h1_x3[group] = group_h1_x3;
-    assign h1_x9[group] = group_h1_x9;
+    assign target_x1[group] = group_target;
+    assign target_x3[group] = group_target_x3;
+    assign target_x9[group] = group_target_x9;
   end
 
 endmodule

@@ -1,8 +1,10 @@
 // Error signs and Mueller-Muller phase detector, stages 7 to 9.
 // Stage 7 forms the DFE-corrected sample q(i) = y(i) - h1*d(i-1) of every
-// lane, the sign of its slicer error for the LMS, and the Mueller-Muller term
-// q(i)*d(i-1) - q(i-1)*d(i), lane 0 taking lane 17 of the previous valid cycle
-// from qprev. Stages 8 and 9 add up the 18 terms.
+// lane and the sign of its slicer error for the LMS. The Mueller-Muller term
+// is m(i)*d(i-1) - m(i-1)*d(i) with m(i) = y(i) - g*d(i-1), where the
+// detector tap g comes from the LMS block and is held while the loop is
+// closed. Lane 0 takes m of lane 17 of the previous valid cycle from
+// mprev. Stages 8 and 9 add up the 18 terms.
 module prx_mm_detector #(
   parameter int SIGN_BITS = 23
 ) (
@@ -12,7 +14,9 @@ module prx_mm_detector #(
   input  logic [7:0]                   slicer_level,
   input  logic [2:0][7:0]              h1_x1,
   input  logic [2:0][9:0]              h1_x3,
-  input  logic [2:0][11:0]             h1_x9,
+  input  logic [2:0][8:0]              target_x1,
+  input  logic [2:0][10:0]             target_x3,
+  input  logic [2:0][12:0]             target_x9,
   input  logic                         s6_valid,
   input  logic [17:0][1:0]             s6_decision,
   input  logic [1:0]                   s6_first_previous,
@@ -33,9 +37,10 @@ module prx_mm_detector #(
   logic [18:0]               positive;
   logic [18:0]               triple;
   logic signed [12:0]        q [18];
-  logic signed [12:0]        qprev;
-  logic signed [14:0]        qprev_x1;
-  logic signed [14:0]        qprev_x3;
+  logic signed [13:0]        mlast;
+  logic signed [13:0]        mprev;
+  logic signed [14:0]        mprev_x1;
+  logic signed [14:0]        mprev_x3;
   logic signed [14:0]        sample_x1 [18];
   logic signed [14:0]        sample_x3 [18];
   logic [17:0][14:0]         mm;
@@ -75,8 +80,8 @@ module prx_mm_detector #(
     assign sample_x3[lane] = sample_x1[lane] + (sample_x1[lane] <<< 1);
   end
 
-  assign qprev_x1 = 15'(qprev);
-  assign qprev_x3 = qprev_x1 + (qprev_x1 <<< 1);
+  assign mprev_x1 = 15'(mprev);
+  assign mprev_x3 = mprev_x1 + (mprev_x1 <<< 1);
 
   for (genvar lane = 0; lane < 18; lane++) begin : g_lane
     localparam int GROUP = lane / 6;
@@ -97,19 +102,19 @@ module prx_mm_detector #(
     assign error_sign[lane] = 14'(q[lane]) < 14'(level_times[symbol[lane+1]]);
     assign previous_sign[lane] = ~positive[lane];
 
-    // The term is formed from the samples and h1 rather than from q, so that
+    // The term is formed from the samples and g rather than from m, so that
     // its rows are ready early and meet in one adder tree:
-    // y(i)*d(i-1) - h1*d(i-1)^2 - y(i-1)*d(i) + h1*d(i-2)*d(i).
+    // y(i)*d(i-1) - g*d(i-1)^2 - y(i-1)*d(i) + g*d(i-2)*d(i).
     // Negative rows are inverted here and their +1 collected in carries.
     assign negate_now = ~positive[lane];
     assign negate_before = positive[lane+1];
     assign now_magnitude = triple[lane] ? sample_x3[lane] : sample_x1[lane];
     assign row_now = now_magnitude ^ {15{negate_now}};
     assign row_before = before_magnitude ^ {15{negate_before}};
-    assign row_h1_square = ~(triple[lane] ? 15'(signed'(h1_x9[GROUP])) : 15'(signed'(h1_x1[GROUP])));
+    assign row_h1_square = ~(triple[lane] ? 15'(signed'(target_x9[GROUP])) : 15'(signed'(target_x1[GROUP])));
 
     if (lane == 0) begin : g_first
-      assign before_magnitude = triple[lane+1] ? qprev_x3 : qprev_x1;
+      assign before_magnitude = triple[lane+1] ? mprev_x3 : mprev_x1;
       assign row_h1_cross = 15'd0;
       assign carries = 3'(negate_now) + 3'(negate_before) + 3'd1;
     end else begin : g_next
@@ -117,7 +122,7 @@ module prx_mm_detector #(
       logic        negate_cross;
 
       assign before_magnitude = triple[lane+1] ? sample_x3[lane-1] : sample_x1[lane-1];
-      assign cross_magnitude = (triple[lane-1] & triple[lane+1]) ? 15'(signed'(h1_x9[GROUP])) : (triple[lane-1] | triple[lane+1]) ? 15'(signed'(h1_x3[GROUP])) : 15'(signed'(h1_x1[GROUP]));
+      assign cross_magnitude = (triple[lane-1] & triple[lane+1]) ? 15'(signed'(target_x9[GROUP])) : (triple[lane-1] | triple[lane+1]) ? 15'(signed'(target_x3[GROUP])) : 15'(signed'(target_x1[GROUP]));
       assign negate_cross = positive[lane-1] ^ positive[lane+1];
       assign row_h1_cross = cross_magnitude ^ {15{negate_cross}};
       assign carries = 3'(negate_now) + 3'(negate_before) + 3'(negate_cross) + 3'd1;
@@ -125,6 +130,9 @@ module prx_mm_detector #(
 
     assign mm[lane] = row_now + row_before + row_h1_square + row_h1_cross + 15'(carries);
   end
+
+  // m of lane 17, carried into lane 0 of the next valid cycle
+  assign mlast = positive[17] ? 14'(signed'(s6_y[17])) - 14'(signed'(triple[17] ? target_x3[2] : 11'(signed'(target_x1[2])))) : 14'(signed'(s6_y[17])) + 14'(signed'(triple[17] ? target_x3[2] : 11'(signed'(target_x1[2]))));
 
   prx_clock_gate u_stage7_gate (
     .clk         (clk),
@@ -136,9 +144,9 @@ module prx_mm_detector #(
 
   always_ff @(posedge stage7_clk) begin
     if (rst) begin
-      qprev <= '0;
+      mprev <= '0;
     end else begin
-      qprev <= q[17];
+      mprev <= mlast;
     end
   end
 
