@@ -1159,11 +1159,11 @@ level.
      - horizontal
    * - M5 straps
      - 0.12 um
-     - 2.16 um
+     - 2.7 um
      - vertical
    * - M6 straps and pins
      - 0.288 um
-     - 4.32 um
+     - 5.4 um
      - horizontal
 
 The sizing uses the sheet resistances of the ASAP7 platform's extraction (about 0.38 ohm per
@@ -1178,21 +1178,24 @@ for a strap fed at both ends and loaded evenly, is ``r * i * L^2 / 8``:
    * - Step
      - Drop
    * - M6 strap between M7 crossings 8.64 um apart
-     - 0.39 mV
-   * - M5 strap between M6 straps 4.32 um apart
-     - 0.14 mV
-   * - M1 and M2 rails between M5 straps 2.16 um apart
-     - 0.06 mV
-   * - Via stack from M2 to M5, one cut per level, 8.5 uA
-     - 0.39 mV
-   * - V5 bar between M5 and M6, 68 uA
-     - 0.10 mV
+     - 0.49 mV
+   * - M5 strap between M6 straps 5.4 um apart
+     - 0.22 mV
+   * - M1 and M2 rails between M5 straps 2.7 um apart
+     - 0.09 mV
+   * - Via stack from M2 to M5, one cut per level, 10.6 uA
+     - 0.49 mV
+   * - V5 bar between M5 and M6, 106 uA
+     - 0.16 mV
    * - **Total at the average density**
-     - **1.1 mV (0.15%)**
+     - **1.5 mV (0.21%)**
 
-The FFE band can draw twice the average, which gives about 2.2 mV, still well under the
-5.6 mV limit. The margin is kept because the straps also take routing tracks. The M5 and M6
-pairs take about 16% of each layer's tracks, which the FFE can afford at 66% utilization.
+The FFE band can draw twice the average, which gives about 3 mV, under the 5.6 mV limit. The
+SRAMs set the M5 pitch. An SRAM's current enters its M4 supply bars only where M5 straps cross
+them, and the 8.36 um wide error log, counted at about 7 mW, had one strap of each net over it
+at a 5.4 um pitch. Sign-off then read 1.12% of drop on VDD at the log. At 2.7 um it has three
+of each, and the drop is 0.46% on VDD and 0.44% on VSS (run record ``prx_channel-07-ir``). A
+2.16 um pitch took too many M5 tracks from the FFE, whose routing then missed setup.
 
 Top grid
 --------
