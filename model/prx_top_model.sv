@@ -248,7 +248,11 @@ module prx_top_model #(
     int          popped;
     int          fifo_size;
 
+    // A core reset clears the FIFO and the link, so the words still owed go with them. This also
+    // drops any word that a start from an arbitrary state put on the queue before the reset acted.
     if (core_rst) begin
+      expected_events.delete();
+      expected_drops = 0;
       cycle_counter = 0;
       for (int s = 0; s <= EVENT_PIPE_DEPTH; s++)
         for (int n = 0; n < CHANNELS; n++)
@@ -431,7 +435,6 @@ module prx_top_model #(
   end
 
   initial begin
-    expected_drops = 0;
     host_toggle = 1'b0;
     done_toggle = 1'b0;
     host_seen = 1'b0;
