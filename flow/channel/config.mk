@@ -41,6 +41,11 @@ SDC_FILE := constraints/prx_channel.sdc
 # Floorplan
 CORE_UTILIZATION := 66
 CORE_ASPECT_RATIO := 1.3
+# Core outline fixed at RTL freeze (run record RTL freeze): 1,743 sites by 453 rows, a die of
+# 95.20 x 123.39 um. The floorplan reports what the utilization formula below would give, for
+# comparison, and uses these.
+FROZEN_SITES := 1743
+FROZEN_ROWS := 453
 # Share of the standard-cell area that the clock tree and repair will add. Run 05 routed at
 # 68.2% from 0.04: the tree, about 2,000 hold buffers and repair added 8.8% to the placed cells.
 TREE_ALLOWANCE := 0.09
@@ -62,7 +67,7 @@ MAX_ROUTING_LAYER := M6
 PLACE_DENSITY := 0.72
 SETUP_SLACK_MARGIN := 0
 
-export DESIGN PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT_RATIO TREE_ALLOWANCE CORE_MARGIN \
+export DESIGN PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT_RATIO TREE_ALLOWANCE CORE_MARGIN FROZEN_SITES FROZEN_ROWS \
   PLACE_SITE TAP_CELL_NAME MACRO_HALO LOG_OFFSET IO_PIN_LAYER \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY SETUP_SLACK_MARGIN \
   DONT_USE_CELLS

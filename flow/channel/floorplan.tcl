@@ -44,8 +44,17 @@ set margin $::env(CORE_MARGIN)
 
 puts [format "outline: cells %.1f um2, scan growth %.1f um2, planned cells %.1f um2, macros %.1f um2" \
   $cell_area $scan_growth $planned_cells $macro_area]
-puts [format "outline: core %.3f x %.3f um (%d sites, %d rows)" \
+puts [format "outline: formula gives core %.3f x %.3f um (%d sites, %d rows)" \
   [expr {$sites * $site_width}] [expr {$rows * $row_height}] $sites $rows]
+
+# The outline is fixed at RTL freeze
+if {[info exists ::env(FROZEN_SITES)] && $::env(FROZEN_SITES) ne ""} {
+  set sites $::env(FROZEN_SITES)
+  set rows $::env(FROZEN_ROWS)
+}
+set planned_share [expr {100.0 * ($planned_cells + $macro_area) / ($sites * $site_width * $rows * $row_height)}]
+puts [format "outline: core %.3f x %.3f um (%d sites, %d rows), planned utilization %.1f%%" \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $sites $rows $planned_share]
 
 initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites -core_space $margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
