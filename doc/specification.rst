@@ -459,8 +459,8 @@ accumulator written at the end of cycle ``t`` reaches the broadcast registers at
 ``t+1`` and is used by stage 3 (coefficients) or stages 5 and 7 (``h1``) from cycle ``t+2``.
 The broadcast registers reset to the accumulators' reset values. The adaptation loop is not
 part of the timing loop, so these stages cost nothing there. The detector tap ``g`` (see
-*Mueller-Muller detector*) has broadcast registers of its own, loaded in the same cycle as
-``hb``.
+*Mueller-Muller detector*) has one register set of its own, loaded in the same cycle as ``hb``,
+because it drives only the detector's row selects.
 
 Mask
 ----
@@ -517,7 +517,8 @@ one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stag
 ``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
 tap, ``c2h = cb_2 >>> 1`` (0 with fewer than three taps). In every cycle in which the loop
 filter loads ``PHASE_INIT`` (``CTRL.cdr_en`` is 0 or the channel is disabled),
-``T <= hb_next - c2h``. Otherwise ``T`` holds. The broadcast ``g`` loads ``T_next + c2h``,
+``T <= hb_next - c2h``. Otherwise ``T`` holds. The register ``g`` loads ``T_next + c2h``,
+clamped to -128 to 127,
 where ``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the same
 cycle. So ``g`` equals ``h1`` while the loop is open. Once it closes, ``g`` follows only the
 FFE tap, by half of each change (a tap step moves ``y`` by about half a step per level at

@@ -872,7 +872,7 @@ module prx_channel_model #(
     half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;
     if (!ctrl_cdr_en || !chan_en_eff)
       mm_target = byte_signed(h1_bcast) - half;
-    g_bcast = mm_target + half;
+    g_bcast = sat(mm_target + half, -128, 127);
     acc = next_acc;
     acc_h1 = next_acc_h1;
 

@@ -60,9 +60,9 @@ module prx_dsp #(
   logic [2:0][17:0]                  booth_correction;
   logic [2:0][7:0]                   h1_x1;
   logic [2:0][9:0]                   h1_x3;
-  logic [2:0][8:0]                   target_x1;
-  logic [2:0][10:0]                  target_x3;
-  logic [2:0][12:0]                  target_x9;
+  logic [7:0]                        target_x1;
+  logic [9:0]                        target_x3;
+  logic [11:0]                       target_x9;
   logic                              s4_valid;
   logic [17:0][11:0]                 s4_y;
   logic [5:0]                        s4_pointer;

@@ -39,9 +39,9 @@ module prx_lms #(
   output logic [2:0][17:0]                   booth_correction,
   output logic [2:0][7:0]                    h1_x1,
   output logic [2:0][9:0]                    h1_x3,
-  output logic [2:0][8:0]                    target_x1,
-  output logic [2:0][10:0]                   target_x3,
-  output logic [2:0][12:0]                   target_x9
+  output logic [7:0]                         target_x1,
+  output logic [9:0]                         target_x3,
+  output logic [11:0]                        target_x9
 );
 
   localparam logic signed [18:0] ACC_MAX = 19'sh1ffff;
@@ -106,9 +106,11 @@ module prx_lms #(
   logic signed [8:0]         postcursor_half;
   logic signed [8:0]         target;
   logic signed [8:0]         target_next;
-  logic signed [12:0]        detector_tap;
-  logic signed [12:0]        detector_tap_x3;
-  logic signed [12:0]        detector_tap_x9;
+  logic signed [9:0]         detector_sum;
+  logic signed [7:0]         detector_tap;
+  logic signed [11:0]        detector_tap_wide;
+  logic signed [11:0]        detector_tap_x3;
+  logic signed [11:0]        detector_tap_x9;
 
   // First cycle: increments, enables and register writes
   always_ff @(posedge clk) begin
@@ -268,9 +270,19 @@ module prx_lms #(
     end
   end
 
-  assign detector_tap = 13'(target_next) + 13'(postcursor_half);
-  assign detector_tap_x3 = detector_tap + (detector_tap <<< 1);
-  assign detector_tap_x9 = detector_tap + (detector_tap <<< 3);
+  // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths
+  assign detector_sum = 10'(target_next) + 10'(postcursor_half);
+  assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
+  assign detector_tap_wide = 12'(detector_tap);
+  assign detector_tap_x3 = detector_tap_wide + (detector_tap_wide <<< 1);
+  assign detector_tap_x9 = detector_tap_wide + (detector_tap_wide <<< 3);
+
+  // The detector tap has one register set, since it drives only the detector's row selects
+  always_ff @(posedge clk) begin
+    target_x1 <= detector_tap;
+    target_x3 <= 10'(detector_tap_x3);
+    target_x9 <= detector_tap_x9;
+  end
 
   // Broadcast registers, one set per group of six lanes
   for (genvar group = 0; group < 3; group++) begin : g_broadcast
@@ -280,9 +292,6 @@ module prx_lms #(
     logic [17:0]              group_correction;
     logic [7:0]               group_h1;
     logic [9:0]               group_h1_x3;
-    logic [8:0]               group_target;
-    logic [10:0]              group_target_x3;
-    logic [12:0]              group_target_x9;
 
     always_ff @(posedge clk) begin
       one <= recode_one;
@@ -291,9 +300,6 @@ module prx_lms #(
       group_correction <= correction;
       group_h1 <= h1_next;
       group_h1_x3 <= h1_next_x3;
-      group_target <= 9'(detector_tap);
-      group_target_x3 <= 11'(detector_tap_x3);
-      group_target_x9 <= detector_tap_x9;
     end
 
     assign booth_one[group] = one;
@@ -302,9 +308,6 @@ module prx_lms #(
     assign booth_correction[group] = group_correction;
     assign h1_x1[group] = group_h1;
     assign h1_x3[group] = group_h1_x3;
-    assign target_x1[group] = group_target;
-    assign target_x3[group] = group_target_x3;
-    assign target_x9[group] = group_target_x9;
   end
 
 endmodule

@@ -14,9 +14,9 @@ module prx_mm_detector #(
   input  logic [7:0]                   slicer_level,
   input  logic [2:0][7:0]              h1_x1,
   input  logic [2:0][9:0]              h1_x3,
-  input  logic [2:0][8:0]              target_x1,
-  input  logic [2:0][10:0]             target_x3,
-  input  logic [2:0][12:0]             target_x9,
+  input  logic [7:0]                   target_x1,
+  input  logic [9:0]                   target_x3,
+  input  logic [11:0]                  target_x9,
   input  logic                         s6_valid,
   input  logic [17:0][1:0]             s6_decision,
   input  logic [1:0]                   s6_first_previous,
@@ -37,8 +37,8 @@ module prx_mm_detector #(
   logic [18:0]               positive;
   logic [18:0]               triple;
   logic signed [12:0]        q [18];
-  logic signed [13:0]        mlast;
-  logic signed [13:0]        mprev;
+  logic signed [12:0]        mlast;
+  logic signed [12:0]        mprev;
   logic signed [14:0]        mprev_x1;
   logic signed [14:0]        mprev_x3;
   logic signed [14:0]        sample_x1 [18];
@@ -111,7 +111,7 @@ module prx_mm_detector #(
     assign now_magnitude = triple[lane] ? sample_x3[lane] : sample_x1[lane];
     assign row_now = now_magnitude ^ {15{negate_now}};
     assign row_before = before_magnitude ^ {15{negate_before}};
-    assign row_h1_square = ~(triple[lane] ? 15'(signed'(target_x9[GROUP])) : 15'(signed'(target_x1[GROUP])));
+    assign row_h1_square = ~(triple[lane] ? 15'(signed'(target_x9)) : 15'(signed'(target_x1)));
 
     if (lane == 0) begin : g_first
       assign before_magnitude = triple[lane+1] ? mprev_x3 : mprev_x1;
@@ -122,7 +122,7 @@ module prx_mm_detector #(
       logic        negate_cross;
 
       assign before_magnitude = triple[lane+1] ? sample_x3[lane-1] : sample_x1[lane-1];
-      assign cross_magnitude = (triple[lane-1] & triple[lane+1]) ? 15'(signed'(target_x9[GROUP])) : (triple[lane-1] | triple[lane+1]) ? 15'(signed'(target_x3[GROUP])) : 15'(signed'(target_x1[GROUP]));
+      assign cross_magnitude = (triple[lane-1] & triple[lane+1]) ? 15'(signed'(target_x9)) : (triple[lane-1] | triple[lane+1]) ? 15'(signed'(target_x3)) : 15'(signed'(target_x1));
       assign negate_cross = positive[lane-1] ^ positive[lane+1];
       assign row_h1_cross = cross_magnitude ^ {15{negate_cross}};
       assign carries = 3'(negate_now) + 3'(negate_before) + 3'(negate_cross) + 3'd1;
@@ -132,7 +132,7 @@ module prx_mm_detector #(
   end
 
   // m of lane 17, carried into lane 0 of the next valid cycle
-  assign mlast = positive[17] ? 14'(signed'(s6_y[17])) - 14'(signed'(triple[17] ? target_x3[2] : 11'(signed'(target_x1[2])))) : 14'(signed'(s6_y[17])) + 14'(signed'(triple[17] ? target_x3[2] : 11'(signed'(target_x1[2]))));
+  assign mlast = positive[17] ? 13'(signed'(s6_y[17])) - 13'(signed'(triple[17] ? target_x3 : 10'(signed'(target_x1)))) : 13'(signed'(s6_y[17])) + 13'(signed'(triple[17] ? target_x3 : 10'(signed'(target_x1))));
 
   prx_clock_gate u_stage7_gate (
     .clk         (clk),
