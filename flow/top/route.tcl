@@ -30,11 +30,23 @@ estimate_parasitics -global_routing
 write_stage_summary 5_1_grt
 
 # Detailed routing starts only with timing within TOP_ROUTE_SLACK_FLOOR of met
-foreach corner {slow fast} check {-max -min} {
-  set slack [worst_slack $check -corner $corner]
-  if {$slack < -$::env(TOP_ROUTE_SLACK_FLOOR)} {
-    error "[format %.1f $slack] ps of $check slack at the $corner corner after global route, under the floor of -$::env(TOP_ROUTE_SLACK_FLOOR) ps"
+# The floor is judged with scan_en and test_mode held as the sign-off modes hold them: both at 0
+# for setup and hold, and both at 1 for hold, since shift runs at 10 ns and its setup is not at
+# risk. Repair itself saw them free.
+set test_ports [get_ports {scan_en test_mode}]
+foreach held {0 1} {
+  set_case_analysis $held $test_ports
+  foreach corner {slow fast} check {-max -min} {
+    if {$held == 1 && $check eq "-max"} {
+      continue
+    }
+    set slack [worst_slack $check -corner $corner]
+    puts [format "floor: %.1f ps of %s slack at the %s corner with scan_en and test_mode at %d" $slack $check $corner $held]
+    if {$slack < -$::env(TOP_ROUTE_SLACK_FLOOR)} {
+      error "[format %.1f $slack] ps of $check slack at the $corner corner after global route, with scan_en and test_mode at $held, under the floor of -$::env(TOP_ROUTE_SLACK_FLOOR) ps"
+    }
   }
+  unset_case_analysis $test_ports
 }
 write_db $::env(TOP_RESULTS)/5_1_grt.odb
 

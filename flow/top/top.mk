@@ -206,7 +206,7 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_BUILD)/4_cts.stamp
 TOP_ROUTING_ADJUSTMENT := 0.25
 # Worst slack, either check and corner, at which detailed routing may start (ps). Global routes
 # read the top's long clock trunks and scan_en tree 20 to 30 ps slower than the extracted wires
-# after routing, and scan_en leads at global route, though both sign-off modes hold it constant.
+# after routing. The floor is judged with scan_en and test_mode held, as both sign-off modes hold them.
 TOP_ROUTE_SLACK_FLOOR := 40
 # Threads of the detailed router, whatever THREADS says, so that the routes repeat. Four and eight gave
 # the same routed DEF, and four is the most that a run may take on the shared machine.
