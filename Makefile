@@ -33,3 +33,8 @@ include flow/verify.mk
 include flow/flat.mk
 
 all: channel
+
+# Release run: every level to GDS, the sign-off command on each, and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

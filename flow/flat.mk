@@ -13,7 +13,7 @@ flat_libs = $(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
   $(addprefix $(FLAT_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeram7_256x32.lib)
 
 # Partition: the netlist and parasitics of its sign-off run, which belong to one layout
-FLAT_CHANNEL_RUN ?= $(BUILD)/signoff/prx_channel_full
+FLAT_CHANNEL_RUN ?= $(BUILD)/signoff/prx_channel
 FLAT_CHANNEL_NETLIST ?= $(firstword $(wildcard $(FLAT_CHANNEL_RUN)/layout/final.v $(FLAT_CHANNEL_RUN)/layout/final.pg.v) \
   $(FLAT_CHANNEL_RUN)/layout/final.v)
 FLAT_CHANNEL_SPEF_DIR ?= $(FLAT_CHANNEL_RUN)/parasitics

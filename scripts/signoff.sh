@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Release run: both levels from a clean build to GDS, the sign-off command on each level, then
+# the project's own checks of the final netlists, flat timing and IR at 1.25 times peak power.
+# Every step runs, and the run fails if any step fails.
+set -u
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Layout of both levels, the partition first since the top reads its views and GDS
+step channel-flow make channel channel-route channel-gds channel-views channel-routed-check
+step top-flow make top top-route top-gds
+
+# The sign-off command, whole, on each level. The top's run reads the partition's verdict.
+RECORD=${RECORD:-}
+step channel-signoff signoff run signoff/prx_channel.toml -j "$JOBS" $RECORD
+step top-signoff signoff run signoff/prx_top.toml -j "$JOBS" $RECORD
+
+# Own checks of the final netlists
+FINAL="CH_FINAL_NETLIST=build/prx_channel/6_final.v TOP_FINAL_NETLIST=build/prx_top/6_final.v"
+step channel-equiv make channel-equiv $FINAL
+step top-equiv make top-equiv $FINAL
+step channel-scan-sim make channel-scan-sim $FINAL
+step top-scan-sim make top-scan-sim $FINAL
+step channel-xcheck make channel-xcheck $FINAL
+step top-xcheck make top-xcheck $FINAL
+
+# Flat timing across both levels and the IR sum, from the two sign-off runs above
+step flat-timing make flat-timing
+step ir-report make ir-report
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
