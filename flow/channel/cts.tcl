@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 
 # SRAM clock pins
 # The tree builder would put the SRAMs on a tree of their own and clock them well before the
-# registers, so their clock pins leave the net here and join a leaf of the register tree later.
+# registers, so their clock pins leave the net here and join the register tree later, each
+# through a buffer of its own at the level of the register leaves.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -57,6 +58,15 @@ proc leaf_nets {block root} {
   return $leaves
 }
 
+# Each SRAM gets its own leaf buffer, driven by the net that feeds the nearest register leaf's
+# buffer, so it sits at the depth of the register leaves. On the register leaf itself, the
+# SRAM's 25 fF clock pin more than doubled that leaf's load: its small buffer gave 75 ps of
+# clock slew at TT to the SRAM and its ten registers, and made them 37 ps late at SS.
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+if {$sram_buffer eq "NULL"} {
+  error "no master $::env(CTS_SRAM_BUFFER) for the SRAM clock buffers"
+}
+set index 0
 foreach {inst root} $srams {
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -72,9 +82,21 @@ foreach {inst root} $srams {
   if {$best eq ""} {
     error "no leaf of [$root getName] for [$inst getName]"
   }
-  $clock_pin connect $best
-  puts [format "sram clock: %s on %s, driver %.1f um away" [$inst getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_${index}_clk"]
+  set net [odb::dbNet_create $block "clknet_sram_${index}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  # Beside the leaf buffer that it stands in for; detailed placement legalizes it below
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s on %s from %s, leaf buffer %.1f um away" [$inst getName] \
+    [$net getName] [$parent getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
 
 # Constraints again, with the port budgets on the built tree

@@ -9,10 +9,12 @@ TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
 CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Port registers must lie within 30 ps of the mean arrival, so the tree gets less
 CTS_MAX_SKEW := 20
+# Each SRAM's own leaf buffer: its 25 fF clock pin at under 60 ps of slew
+CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_L
 # Hold at the partition reads up to 6 ps better than in flat timing with the top
 HOLD_SLACK_MARGIN := 10
 
-export FAST_LIB_FILES CTS_BUFFERS CTS_MAX_SKEW HOLD_SLACK_MARGIN
+export FAST_LIB_FILES CTS_BUFFERS CTS_MAX_SKEW CTS_SRAM_BUFFER HOLD_SLACK_MARGIN
 
 CH_ROUTE_COMMON := $(CH_SCRIPTS)/corners.tcl $(CH_SCRIPTS)/timing_summary.tcl $(SDC_FILE) tools/tools.mk
 CH_CORNER_SETTINGS = THREADS=$(THREADS) SLOW=$(SLOW_LIB_FILES) FAST=$(FAST_LIB_FILES) DONT_USE=$(LAYOUT_DONT_USE)
@@ -22,7 +24,7 @@ channel-cts: $(CH_BUILD)/4_cts.odb
 
 # Clock tree and repair
 $(eval $(call content_stamp,$(CH_BUILD)/4_cts.stamp,$(CH_BUILD)/3_place.def $(CH_SCRIPTS)/cts.tcl $(CH_ROUTE_COMMON),\
-  CTS_BUFFERS=$(CTS_BUFFERS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+  CTS_BUFFERS=$(CTS_BUFFERS) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_SRAM_BUFFER=$(CTS_SRAM_BUFFER) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) $(CH_CORNER_SETTINGS)))
 
 $(CH_BUILD)/4_cts.odb $(CH_BUILD)/4_cts.def &: $(CH_BUILD)/4_cts.stamp
