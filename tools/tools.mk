@@ -13,6 +13,10 @@ SYNTH = SYNTH_THREADS=$(THREADS) SDC_HELPER_DIR=/opt/signoff $(SYNTH_TOOL) tools
 # Layout runs a script of OpenROAD commands; $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1)
 
+# Post-route repair: a procedure, routed_repair, that the layout scripts source and call
+ROUTED_REPAIR_HOOK := $(abspath tools/routed_repair.tcl)
+export ROUTED_REPAIR_HOOK
+
 # Pictures and DEF reading use OpenROAD itself, which cannot read the layout tool's databases
 OPENROAD = openroad -threads $(THREADS) -no_splash -no_init -exit
 
