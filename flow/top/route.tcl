@@ -1,4 +1,4 @@
-# prx_top global and detailed routing, fill and the final database
+# prx_top global and detailed routing, to the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
@@ -62,27 +62,3 @@ check_antennas -report_file $reports/5_2_route_antenna.rpt
 set_thread_count $::env(TOP_THREADS)
 write_db $::env(TOP_RESULTS)/5_2_route.odb
 write_def $::env(TOP_RESULTS)/5_2_route.def
-
-# Fill
-filler_placement $::env(TOP_FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Final database, netlist and reports
-write_db $::env(TOP_RESULTS)/6_final.odb
-write_def $::env(TOP_RESULTS)/6_final.def
-write_verilog -remove_cells $::env(TOP_FILL_CELLS) $::env(TOP_RESULTS)/6_final.v
-
-extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules -for_timing
-write_stage_summary 6_final
-
-# Router markers left in its report
-set markers 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-  set report [open $reports/5_2_route_drc.rpt]
-  set markers [regexp -all -line {violation type} [read $report]]
-  close $report
-}
-set summary [open $reports/6_final_summary.rpt a]
-puts $summary "route_drc_markers $markers"
-close $summary

@@ -216,13 +216,30 @@ export TOP_ROUTING_ADJUSTMENT TOP_ROUTE_SLACK_FLOOR TOP_ROUTE_THREADS TOP_FILL_C
 
 top-route: $(TOP_BUILD)/6_final.odb
 
-$(eval $(call content_stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/4_cts.def $(TOP_SCRIPTS)/route.tcl $(TOP_STAGE_COMMON),\
+# Global and detailed routing
+$(eval $(call content_stamp,$(TOP_BUILD)/5_2_route.stamp,$(TOP_BUILD)/4_cts.def $(TOP_SCRIPTS)/route.tcl $(TOP_STAGE_COMMON),\
   ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) SLACK_FLOOR=$(TOP_ROUTE_SLACK_FLOOR) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(TOP_LAYOUT_SETTINGS)))
+
+$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def &: $(TOP_BUILD)/5_2_route.stamp
+	$(call layout,$(TOP_SCRIPTS)/route.tcl,$(TOP_LOGS)/5_route.log) > /dev/null
+	@$(call check_log,$(TOP_LOGS)/5_route.log)
+
+# Post-route repair on extracted parasitics (ECO), fill and the final database
+# Slack that the repair keeps or reaches (ps). Hold margin as in repair on global routes, since flat
+# timing reads hold inside a partition up to 6 ps worse than its model does; setup keeps 10 ps.
+TOP_ECO_SETUP_MARGIN := 10
+TOP_ECO_HOLD_MARGIN := 10
+export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN
+
+$(eval $(call content_stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_2_route.def $(TOP_SCRIPTS)/final.tcl \
+  $(ROUTED_REPAIR_HOOK) $(TOP_STAGE_COMMON),\
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
   FILL_CELLS=$(TOP_FILL_CELLS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(TOP_LAYOUT_SETTINGS)))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/6_final.stamp
-	$(call layout,$(TOP_SCRIPTS)/route.tcl,$(TOP_LOGS)/6_route.log) > /dev/null
-	@$(call check_log,$(TOP_LOGS)/6_route.log)
+	$(call layout,$(TOP_SCRIPTS)/final.tcl,$(TOP_LOGS)/6_final.log) > /dev/null
+	@$(call check_log,$(TOP_LOGS)/6_final.log)
 
 # GDS, with the partition's own GDS in each of the eight instances
 TOP_GDS_CELLS := $(wildcard $(TOP_PLATFORM_DIR)/gds/*.gds)
