@@ -1203,7 +1203,7 @@ Top grid
 
 The top adds M7 straps over the partitions and the strip, and M8 and M9 meshes up to the bumps.
 VDD and VSS bumps sit on a 50 um checkerboard over the whole die and do not move for this
-block. We take the bump grid's first site at (25 um, 25 um) from the die's lower-left corner,
+block. The bump grid's first site is taken at (25 um, 25 um) from the die's lower-left corner,
 with VDD where the sum of the row and column indices is even, unless the chip team gives
 another origin. The top's IR run is fed at each bump of a net, at points on that net's M9
 straps within a 16 um landing square centred on the bump.

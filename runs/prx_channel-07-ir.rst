@@ -1,7 +1,7 @@
 prx_channel-07: M5 strap pitch for the SRAMs' static drop
 =========================================================
 
-Run 06 failed the partition's IR check at the error log. We rebuilt the partition from the RTL
+Run 06 failed the partition's IR check at the error log. The partition was rebuilt from the RTL
 of commit ``0afa993`` (``make channel channel-route channel-gds THREADS=4`` in a build folder of
 its own, on a clean export of that commit's RTL), once with the grid of run 06 and once with the
 new one. Each layout was then checked with ``signoff run --only power,ir,grid`` and ``--only
@@ -60,7 +60,7 @@ At 2.16 um, the pitch in the specification's table for the partition grid, the r
 stopped after global route at -16.2 ps of setup slack (the floor is -15 ps) on one adder chain
 in the Mueller-Muller detector. With the floor lowered for that one diagnostic build, it routed
 clean at +12.4 ps in the flow's own timing. At 2.7 um it passed the floor and routed at
-+14.3 ps, so we took 2.7 um. The M6 straps, the power pins and the feed points are unchanged,
++14.3 ps, so 2.7 um was taken. The M6 straps, the power pins and the feed points are unchanged,
 so the ``[power]`` sources written by ``make channel-power-sources`` are unchanged too.
 
 Results

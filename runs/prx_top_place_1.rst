@@ -19,7 +19,7 @@ of both. The launch from ``reg_clk`` into the partitions' ``clk`` registers then
 delay (10% of the period) came on top of a 270 ps buffer tree from the centre of the north
 edge to the outer partitions. Both ports are constant in the func and shift sign-off modes,
 and the flow leaves them free only so that clock gates pass the clock and shift paths get
-hold repair. We now time them from ``clk`` alone with no input delay, and their paths into
+hold repair. They are now timed from ``clk`` alone with no input delay, and their paths into
 ``reg_clk`` registers fall under the crossing bound.
 
 .. list-table:: Placed, SS, ideal clocks

@@ -5,7 +5,7 @@ Route 2 missed setup at SS on one sample input, by the sign-off command's timing
 
   fail setup/func/SS: -0.009667 ns (at least 0), adc7_valid to u_channel_7/adc_valid
 
-We rebuilt the partition and the top from commit ``0afa993`` (``make top top-route top-gds``,
+The partition and the top were rebuilt from commit ``0afa993`` (``make top top-route top-gds``,
 four threads for every stage, routing included). The routed top DEF came out byte for byte equal
 to route 2's, which was routed on eight threads. Both levels were then checked by
 ``signoff run --only placement,macros,grid,routing,slack`` on a copy of the configuration that

@@ -13,7 +13,7 @@ all four chains pass.
    chain 34: 1638 flops, scan_in[34] to scan_out[34], last flop u_combiner.g_buffer\[6\].g_entry\[1\].word\[47\]$_DFF_P_
    chain 35: 1638 flops, scan_in[35] to scan_out[35], last flop u_combiner.g_word\[21\].word\[43\]$_DFF_P_
 
-We fed it two bad databases in a scratch session, and it failed on both.
+It was fed two bad databases in a scratch session, and it failed on both.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,8 @@ the slack below covers the top's own registers only.
    floorplan: 474 nets from the western partitions, height for wires 26.00 um
    floorplan: top cells 1994.8 um2, scan growth 358.6 um2, height for cells 7.33 um
 
-The wires set the height. We placed the top at two routing shares and ran a trial global
-route on each placed database.
+The wires set the height. The top was placed at two routing shares, and a trial global route
+was run on each placed database.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Sizing the partition
 ====================
 
 The requirements plan about 37,000 cells per partition and let the FFE's taps per lane move the
-size, from 2 to 7. We synthesized ``prx_channel`` at the slow corner with the project's synthesis
+size, from 2 to 7. The flow synthesized ``prx_channel`` at the slow corner with the project's synthesis
 script at 6, 5, 4 and 3 taps, all from the RTL of commit ``83ee53e`` (``make channel-synth
 FFE_TAPS=N`` with a build folder of its own per count). Counts are the synthesized netlist's
 cells, the three SRAMs included, before scan flops, taps, the clock tree and repair.
