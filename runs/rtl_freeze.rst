@@ -52,4 +52,14 @@ Commit      Change and its reason
             part-select read with its offset dropped, so the top's baseline runs failed there
             (run record ``mutants``). Behaviour is unchanged. The layout figures above were made
             on ``d174fd6``.
+35b2128     The phase detector gets a tap of its own, equal to the adapted h1 while the timing
+            loop is open and held once it closes. Reason: the failing ``lossy_adapt`` run
+            (listed at the freeze), in which the adapted h1 hid the early side of the symbol
+            from the detector and the loop walked early until it lost lock. The run now passes.
+e4d1574     The detector's tap is clamped to 8 bits and kept in one register set rather than
+            one per lane group. Reason: the partition's planned utilization at the frozen
+            outline, which the previous change raised from 66.1% to 67.3%; it is 66.2% now.
+3ddcd6f     Not an RTL change: the partition's floorplan holds the frozen outline (1,743 sites
+            by 453 rows, 95.20 x 123.39 um) instead of sizing the die from each netlist, so the
+            two changes above leave the outline, the channels and the top's die as frozen.
 ==========  ==================================================================================
