@@ -15,8 +15,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strip rails and straps
-# M5 and M6 follow the partition's own grid in the strip. M7 runs at 8.64 um for each supply, so
-# every partition sees its M6 straps tapped at the same places, well inside the 10 um that the
+# M5 and M6 follow the partition's own grid in the strip. M7 repeats every 8.64 um for each supply,
+# so every partition sees its M6 straps tapped at the same places, well inside the 10 um that the
 # partition's drop budget assumes.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,6 +24,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.0
+# A second set of M7 straps 2.16 um east of the first gives each supply two straps in every
+# 8.64 um, so that a partition's M6 straps are tapped twice as often. Sign-off takes each
+# partition's whole current into one point of its pins, and with one set the end partitions read
+# 1.71% of drop there against the 1.6% limit. The first set stays where the partition's own IR
+# run takes its feed points. The top's signals hardly use M7 (2.6 mm of 230 mm of wire).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 4.16
 
 # Bump meshes
 # The VDD and VSS bumps sit on a 50 um checkerboard from (25 um, 25 um). Straps of both nets
