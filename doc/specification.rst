@@ -1143,9 +1143,10 @@ Partition grid
 
 The partition has M1 and M2 rails on the cell rows, M5 straps and M6 straps, with its power
 pins on M6, and a macro grid that joins each SRAM's M4 power pins to the M5 straps over it.
-The partition's IR run is fed only where the top's M7 straps cross its M6 pins, 8.64 um apart
-along each strap, so the drop along the M6 straps between crossings is counted at this
-level.
+The partition's IR run is fed only where the first set of the top's M7 straps crosses its M6
+pins, 8.64 um apart along each strap, so the drop along the M6 straps between crossings is
+counted at this level. The top's second set halves that distance, which the partition's run
+does not count.
 
 .. list-table:: Partition grid, one net
    :header-rows: 1
@@ -1217,7 +1218,7 @@ straps within a 16 um landing square centred on the bump.
      - Direction
    * - M7 straps
      - 0.544 um
-     - 8.64 um (at most 10 um)
+     - two in every 8.64 um, 2.16 um apart (at most 10 um)
      - vertical
    * - M8 straps
      - 2.0 um (the layer's maximum)
@@ -1253,7 +1254,17 @@ landing of radius ``r0 = 8`` um over a disc of the same area as a bump's share
 
 That is within the top's 11.2 mV with a third to spare, and with the partition's 2.2 mV at its
 densest the two levels add to 1.4% at peak power, 1.7% at 1.25 times peak. The M7 straps take
-about 14% of the M7 tracks, which leaves the top's own routing in the strip enough room.
+about 28% of the M7 tracks, which leaves the top's own routing enough room: its signals use M7
+for about 1% of their wire.
+
+The sign-off command draws each partition's whole current into one point of its M6 pins, at
+the partition's centre, rather than at the crossings where the partition's own IR run is fed.
+With one M7 strap per net every 8.64 um, the M6 strap through that point carried the whole
+current to too few crossings, and the end partitions read 1.71% there. The second strap of
+each net halves the distance between crossings. The first set stays where the partition's own
+run takes its feed points (2.0 um for VSS and 6.32 um for VDD from each partition's west edge,
+then every 8.64 um), so that run stays as it was and counts half the crossings that the top
+gives it.
 Feeding the run at one point per bump instead of the landing would raise the mesh drop to
 20 mV or more, so the sources must cover the landing.
 

@@ -72,6 +72,7 @@ endef
 FLAT_VERDICTS = $(FLAT_DIR)/partition.verdict \
   $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).verdict))
 flat-timing: $(if $(FLAT_TOP_DB),$(FLAT_DIR)/prx_top_estimate.spef)
+	@mkdir -p $(FLAT_DIR)
 	@$(call flat_partition_current,$(FLAT_DIR)/partition.verdict)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner),$(FLAT_DIR),\
 	  constraints/prx_top_$(mode).sdc,$(FLAT_TOP_NETLIST),$(call flat_top_spef,$(corner)),$(FLAT_CHANNEL_NETLIST),\
