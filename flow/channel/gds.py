@@ -40,5 +40,8 @@ if unexpected:
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top.name).copy_tree(top)
-output.write(out)
+# No time stamps, so that the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(out, options)
 print(f"wrote {out}")

@@ -62,5 +62,8 @@ if empty:
 output = db.Layout()
 output.dbu = layout.dbu
 output.create_cell(top.name).copy_tree(top)
-output.write(args.out)
+# No time stamps, so that the same layout gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(args.out, options)
 print(f"wrote {args.out}")
