@@ -15,37 +15,24 @@ The script is that of commit ``24db2e7``.
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Sign-off run
-     - Power (mW)
-     - Drop (%)
-     - Result
-   * - Partition
-     - ``prx_channel_full`` (verdict OPEN)
-     - none
-     - none
-     - fail
-   * - Top
-     - none yet
-     - none
-     - none
-     - fail
+The figures come from the partition's whole sign-off run (record ``prx_channel-08``) and the
+top's on the layout of commit ``bc3c2ab`` (record ``prx_top_signoff_1``). Each report gives one
+drop, that of its worse supply net, so it counts against both rails.
 
 .. code-block:: text
 
-   FAIL partition: build/signoff/prx_channel_full/report.json has no IR figure (ir check open)
-   FAIL partition: build/signoff/prx_channel_full/report.json has no power_mw
-   FAIL top: cannot read build/signoff/prx_top/report.json
-   FAIL sum: needs the figures of both levels
-   0 passed, 4 failed
+   level      run          rail    power mW  drop %  x1.25 %  limit %
+   partition  prx_channel  worst      56.29   0.603    0.753      1.0
+   top        prx_top      worst     488.55   1.134    1.418      2.0
+   sum                     worst              1.737    2.171      3.0
+   PASS partition worst: 0.753% at 1.25 times peak power (at most 1.0%)
+   PASS top worst: 1.418% at 1.25 times peak power (at most 2.0%)
+   PASS sum worst: 2.171% at 1.25 times peak power (at most 3.0%)
+   3 passed, 0 failed
 
-The partition's sign-off run gave no power and no IR figure, because its workload stops at
-cycle 1 on the routed netlist (``scan_out`` reads 1111 while scan is not stitched), and the IR run needs that activity. The top has not been signed off yet. The
-report therefore has nothing to scale, and no IR figure at 1.25 times peak power exists for
-either level.
+The partition's worst drop is on VDD (0.60%, VSS 0.45%) and the top's on VSS (1.13%, VDD
+1.07%). The top counts each partition at 60 mW, above the 56.3 mW of the partition's own run,
+and takes each partition's current into one point of its pins, so its figure leans high.
 
 Failing input
 -------------
@@ -59,7 +46,6 @@ lands exactly on 3.0% and passes. These figures are test values, not measurement
 Not covered
 -----------
 
-- Every real figure, until both levels' sign-off runs give power and IR.
 - A report that gives one drop for the run (``ir_drop_pct``) and none for each net is read as
   the worst net, so VDD and VSS are then not told apart.
 - The scaling assumes the drop is linear in current, which holds for a static analysis of a

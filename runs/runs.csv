@@ -25,3 +25,7 @@ prx_top,route-2-clock-tree,a44e16b,cts,-32.2,-80.5,8.3,,,2920
 prx_top,route-2-routed,3431cd0,routed,-2.5,-2.5,7.9,585,0,3403
 prx_top,route-2-frozen-partition-signoff-slack,5e407a0,routed,-9.7,-9.7,7.5,,0,3403
 prx_top,route-3-hold-setup-reserve-signoff-slack,606a3a4,routed,24.8,0,7.0,,0,3417
+prx_channel,08-first-signoff,9516da0,signoff,8.8,0.0,9.5,,0,5870
+prx_channel,08-sram-clock-buffers-signoff,d4aa08b,signoff,16.0,0.0,9.9,,0,5839
+prx_top,signoff-1-run-1,9516da0,signoff,25.6,0,-8.1,,0,
+prx_top,signoff-1-run-2-eco-and-m7,bc3c2ab,signoff,10.6,0,7.2,,0,3788

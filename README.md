@@ -17,52 +17,57 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures name the run record under `runs/` that made them and the commit of the RTL they were
-made on. The design is not signed off: the whole sign-off runs of both levels end SIGNOFF FAIL, with the
-misses in `signoff/pending`. RTL freeze was declared at `d174fd6`
-(`runs/rtl_freeze.rst`).
+Figures name the run record under `runs/` that made them and the commit they were made on. The
+design is not signed off: the partition's whole sign-off run ends SIGNOFF OPEN and the top's
+ends as `runs/prx_top_signoff_1.rst` gives, with every miss in `signoff/pending`. RTL freeze was
+declared at `d174fd6` (`runs/rtl_freeze.rst`, which lists the changes since).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition setup, SS, 5% OCV, routed and extracted | no negative slack | +23.4 ps (sign-off slack check) | `runs/prx_channel-06.rst` | d174fd6 |
-| Partition hold, SS and FF | no negative slack | +9.3 ps (sign-off) | same | d174fd6 |
+| Partition setup, SS, 5% OCV, routed and extracted | no negative slack | +16.0 ps (sign-off slack check) | `runs/prx_channel-08.rst` | d4aa08b |
+| Partition hold, SS, TT and FF | no negative slack | +9.9 ps at FF (sign-off) | same | d4aa08b |
+| Partition clock tree | slew at most 60 ps at TT; port registers within 33.9 ps of the mean | 23.4 ps; 5.7 ps at SS (sign-off clock check) | same | d4aa08b |
 | Partition setup at placement | within 5% of the period (-34 ps) | +21.1 ps | `runs/prx_channel-04.rst` | 3d96103 |
 | Top setup at placement | within 5% of the period (-34 ps) | +50.2 ps | `runs/prx_top_place_5.rst` | 3d96103 |
-| Top setup and hold, routed and extracted (sign-off slack check) | no negative slack | -9.7 ps setup at SS on one endpoint of 11,400 (adc7_valid, listed), hold +7.5 ps at FF | `runs/prx_top_route_2.rst` | 5e407a0 |
-| SLVT share | at most 35% of cells | partition 22.7%, top 3.4% | `runs/rtl_freeze.rst`, `runs/prx_top_place_5.rst` | d174fd6 |
-| Partition utilization | 66% | 66.1% routed, fill left out | `runs/rtl_freeze.rst` | d174fd6 |
-| Partition aspect | 1.3 | 1.296 (95.20 x 123.39 um) | `runs/rtl_freeze.rst` | d174fd6 |
+| Top setup and hold, routed and extracted (sign-off slack check) | no negative slack | setup +10.6 ps at SS, hold +7.2 ps at FF | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +10.0 ps at SS, hold +9.9 ps at FF | `runs/flat_timing.rst` | bc3c2ab |
+| SLVT share | at most 35% of cells | partition 24.3%, top 3.4% | `runs/prx_channel-08.rst`, `runs/prx_top_place_5.rst` | d4aa08b |
+| Partition utilization | 66% | 66.4% routed, fill left out | `runs/prx_channel-08.rst` | d4aa08b |
+| Partition aspect | 1.3 | 1.296 (95.20 x 123.39 um, outline held since the freeze) | `runs/rtl_freeze.rst` | 3ddcd6f |
 | Channels between partitions | at most 10 um | 8.478 um | `runs/rtl_freeze.rst` | d174fd6 |
-| Partition cells (`FFE_TAPS` = 3) | about 37,000, ceiling 74,000 | 35,868 synthesized | `runs/sizing.rst` | 83ee53e |
+| Partition cells (`FFE_TAPS` = 3) | about 37,000, ceiling 74,000 | 35,655 synthesized | `runs/prx_channel-08.rst` | e4d1574 |
 | Top's own cells | about 28,000, ceiling 56,000 | 10,040 synthesized | `runs/sizing.rst` | f3148b9 |
-| Symbols per cycle, peak workload | at least 18 and 144 | 18 and 144 | bench `workload` runs | d174fd6 |
-| Timing loop | at most 14 cycles | 12 (pointer in the oldest word), 11 (middle) | bench figures `bench_loop_latency_*` | d174fd6 |
-| DFE decision carry | one cycle | RTL assertion `dfe_carry_one_cycle` holds in every bench run | bench | d174fd6 |
-| Static IR drop at the workload's power | partition 0.8%, top 1.6% | partition 1.12% VDD, 0.88% VSS (miss, at the error log); top 0.29% on its first routing, with the partitions' own current left out (`runs/prx_top_route_1.rst`) | `runs/prx_channel-06.rst` | d174fd6 |
-| Partition power, peak workload | estimate 60 mW | 56.8 mW | `runs/prx_channel-06.rst` | d174fd6 |
-| Scan shift through every chain | all chains | 4 of 4 partition chains, 36 of 36 top chains | `runs/scan_shift.rst` | 7559780 |
-| Four-state check after reset | no unknown control output | passes at both levels | `runs/reset_xcheck.rst` | 7559780 |
-| Equivalence of the last netlist to the RTL | proved | proved at both levels | `runs/netlist_equivalence.rst` | 7559780 |
-| Mutants caught | 26 of 30 and 14 of 20 in control | top 27 of 30 and 15 of 20; channel not drawn (its failing runs block it) | `runs/mutants.rst` | 1467203 |
+| Symbols per cycle, peak workload | at least 18 and 144 | 18 and 144 | bench `workload` runs | e4d1574 |
+| Timing loop | at most 14 cycles | 12 (pointer in the oldest word), 11 (middle) | bench figures `bench_loop_latency_*` | e4d1574 |
+| DFE decision carry | one cycle | RTL assertion `dfe_carry_one_cycle` holds in every bench run | bench | e4d1574 |
+| Static IR drop at the workload's power | partition 0.8%, top 1.6% | partition 0.60% VDD, 0.45% VSS; top 1.07% VDD, 1.13% VSS (partitions at 60 mW each) | `runs/prx_channel-08.rst`, `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | see `runs/ir_report.rst` | `runs/ir_report.rst` | bc3c2ab |
+| Partition power, peak workload | estimate 60 mW | 56.3 mW | `runs/prx_channel-08.rst` | d4aa08b |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 partition chains, 36 of 36 top chains | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Four-state check after reset, routed netlists | no unknown control output | passes at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Equivalence of the last netlist to the RTL | proved | proved at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Mutants caught | 26 of 30 and 14 of 20 in control | top passes the sign-off mutant check; channel not drawn (its failing runs block it) | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Coverage, 90% of lines and branches | both levels | top passes; channel not measured (its failing runs block it) | same | bc3c2ab |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the reference model, the RTL of
 both levels at full size, both testbenches with the peak workload, the flow of both levels
-through routing and GDS, the partition's hand-off views, the early sign-off of both placed
-levels, equivalence, the scan shift and four-state checks.
+through routing, post-route repair and GDS, the partition's hand-off views, the early sign-off
+of both placed levels, flat timing, equivalence, the scan shift and four-state checks, and IR
+at both levels.
 
 Open, each with its row in `signoff/pending`:
 
-- Three channel runs fail (`ssc_down`, `ppm_up`, `lossy_adapt`). A linear interpolator at one
-  sample per symbol cannot follow a frequency offset without errors (the second review's first
-  case), and the closed loop loses lock on an adapted lossy line. Both need the customer's
-  agreement on how the ADC sampling follows the symbols. Because every run must pass first, the
-  channel's coverage and mutant checks have not run.
-- The partition's static IR drop is over its share at the error log macro.
-- Flat timing across the hierarchy (`make flat-timing`) and IR at 1.25 times peak power
-  (`make ir-report`) have scripts, whose last runs failed for want of final inputs
-  (`runs/flat_timing.rst`, `runs/ir_report.rst`).
+- Two channel runs fail (`ssc_down`, `ppm_up`). A linear interpolator at one sample per symbol
+  cannot follow a frequency offset without errors (the second review's first case). This needs
+  the customer's agreement on how the ADC sampling follows the symbols. Because every run must
+  pass first, the channel's coverage and mutant checks have not run, and its gate-level runs of
+  the same two tests fail.
+- The top's `levels` check stays open while the partition's whole run is OPEN.
+
+No row of `signoff/pending` starts with `tool:`: no check of the sign-off command was found
+wrong for this design.
 
 ## Building and testing
 
@@ -77,6 +82,8 @@ versions and which tool runs each step. OpenROAD and KLayout draw the pictures.
 | `make top top-route top-gds` | `prx_top` from synthesis to the merged GDS, into `build/prx_top/` |
 | `signoff run signoff/prx_channel.toml` | the whole sign-off of the partition |
 | `signoff run signoff/prx_top.toml` | the whole sign-off of the top |
+| `make signoff` | the release run: both levels from a clean build to GDS, the whole sign-off of each (`RECORD=--record` records the figures), then equivalence, scan shift, four-state, flat timing and the IR sum on the final netlists |
+| `make flat-timing`, `make ir-report` | flat timing across both levels, and IR at 1.25 times peak power, from the two whole sign-off runs |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
 changes.
