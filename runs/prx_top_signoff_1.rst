@@ -79,15 +79,25 @@ Mutants caught, all / control          27 of 30, 15 of 20  27 of 30, 15 of 20
 Coverage, lines / branches             99.1% / 97.2%       99.1% / 97.2%
 =====================================  ==================  ==================
 
-Run 3
------
+Run 3, on the flow of commit ``7704e19``
+----------------------------------------
 
-Not yet run when this record was written.
+The partition was signed off again on its time-stamp-free GDS (SIGNOFF OPEN, the same 24 checks
+passed with the same figures as run 08), and then the top. The top's layout and figures are those
+of run 2. SIGNOFF OPEN: 28 checks passed, and ``levels`` is open on the partition's verdict alone::
+
+  OPEN  levels       0 of 1 items passed
+          fail prx_channel: build/signoff/prx_channel/report.json says OPEN [open: the partition's whole run is not PASS while its ssc_down and ppm_up runs fail (listed at its level)]
+  SIGNOFF OPEN prx_top (not signed off): 28 passed; open: levels
+
+Both runs wrote their figures to ``runs/signoff.csv`` (the sign-off command's ``--record``). The
+mutant check still leaves survivors 4, 10, 29, 93, 99, 100, 101 and 103, each listed in the run
+record ``mutants`` with the test it wants.
 
 Own checks on the final netlists
 --------------------------------
 
-On the layouts of run 2, the project's own checks passed: scan shift through all 4 partition
+On the layouts of runs 2 and 3, the project's own checks passed: scan shift through all 4 partition
 chains and all 36 top chains (``make channel-scan-sim top-scan-sim``), the four-state reset check
 at both levels (``make channel-xcheck top-xcheck``), and equivalence of both routed netlists to
 the RTL (``make channel-equiv top-equiv``). Flat timing and IR at 1.25 times peak power have their
