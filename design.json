@@ -81,7 +81,8 @@
       "+test=resets +first=core +verilator+rand+reset+2 +verilator+seed+12",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_channel_3.u_hist_odd:17:5:1",
-      "+test=regs_collide"
+      "+test=regs_collide",
+      "+test=relock"
     ]
   },
   "spec": "doc/specification.rst",
