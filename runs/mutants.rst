@@ -122,6 +122,82 @@ The partition's mutant check was not run. Its testbench fails its workload run o
 is still being finished, and its history unit holds the same byte merge, so the check would
 stop at the same baseline failure once the bench passes.
 
+Lock loss, relock and two events in one cycle
+--------------------------------------------
+
+The bench run ``relock`` puts every channel on a clean PRBS31Q line with a threshold of 0. It
+first finds each channel's codeword frame from the log entry of one error, then injects six
+errors around three later codeword ends, so that the last symbol of one codeword and the first
+of the next are errored in one cycle. The run checks that every channel sent such a pair. An
+error burst of one errored symbol per cycle for 600 cycles then unlocks every channel, and it
+locks again after the burst. PRBS13Q is then selected on the PRBS31Q line while locked, and
+selected back. Last, the streams stop while each checker counts towards lock, two pattern
+changes are written, and the streams resume, so that the checker must count its 32 clean
+cycles again. Status and counters of every channel are read against the model after each step.
+
+Each survivor was applied by hand to a copy of the RTL, in the named channel alone, and the
+``relock`` run was simulated on it with the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result of ``relock``
+   * - 93
+     - queued event word of channel 7 taken when ``s9_current`` is low
+     - caught: event word of channel 7, codeword 6, stamp 35119 where the model has 35116
+   * - 100
+     - unlock request of channel 6 leaves the lock run
+     - caught: channel 6 locks early, and its event for codeword 67 comes two samples late
+   * - 103
+     - lock-run value of channel 6's block count stuck at 1
+     - caught: channel 6 ``ERR_SYMBOLS`` reads 53 where the model has 54, and its log write pointer is one entry behind
+   * - 99
+     - history read of channel 5 in IDLE instead of READ
+     - survives: no read meets a codeword end in channel 5
+   * - 101
+     - event count of channel 0 not cleared by reset
+     - survives
+
+Mutant 101 cannot be seen at the ports, which we found by reading the RTL and not by a run. After a
+reset the checker is unlocked for at least 32 checked cycles, and each of them raises
+``frame_restart``, which clears the count before the first framed cycle can use it.
+
+``signoff run signoff/prx_top.toml --only bench,coverage,mutants -j 4`` was then run with the new
+bench. It gave:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 143 s
+   PASS  bench        15 of 15 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 953 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before ``relock``
+     - With ``relock``
+   * - all
+     - 26 of 30
+     - 27 of 30 (1 equivalent)
+     - 27 of 30 (1 equivalent)
+   * - control
+     - 14 of 20
+     - 15 of 20 (1 equivalent)
+     - 18 of 20 (1 equivalent)
+
+The check's own draw found 93, 100 and 103 caught by ``relock``, and 4, 10, 29, 99 and 101 still
+surviving. The run's two checks that the case took place (a pair of events in one cycle in every
+channel, and a checker part way to lock at the stop) were seen to fail on a copy of the bench with
+the codeword ends moved by 100 symbols and the stop put after 40 clean cycles.
+The eleven bench runs take 15.7 s together in Verilator on the shared machine, 2.2 s of it in
+``relock``. Mutants 4, 10 and 29 were not worked on. They still need a negative main tap with an
+inverted line, adaptation of tap 1, and 65,536 dropped events. Mutant 99 still needs a history
+read timed onto a codeword end in every channel.
+
 The check itself, after the rewrite
 -----------------------------------
 
