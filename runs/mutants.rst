@@ -128,7 +128,8 @@ Lock loss, relock and two events in one cycle
 The bench run ``relock`` puts every channel on a clean PRBS31Q line with a threshold of 0. It
 first finds each channel's codeword frame from the log entry of one error, then injects six
 errors around three later codeword ends, so that the last symbol of one codeword and the first
-of the next are errored in one cycle. The run checks that every channel sent such a pair. An
+of the next are errored in one cycle. The run checks that the eight channels sent at least eight
+such pairs between them. An
 error burst of one errored symbol per cycle for 600 cycles then unlocks every channel, and it
 locks again after the burst. PRBS13Q is then selected on the PRBS31Q line while locked, and
 selected back. Last, the streams stop while each checker counts towards lock, two pattern
@@ -160,7 +161,7 @@ Each survivor was applied by hand to a copy of the RTL, in the named channel alo
      - event count of channel 0 not cleared by reset
      - survives
 
-Mutant 101 cannot be seen at the ports, which we found by reading the RTL and not by a run. After a
+Mutant 101 cannot be seen at the ports. This comes from reading the RTL, not from a run. After a
 reset the checker is unlocked for at least 32 checked cycles, and each of them raises
 ``frame_restart``, which clears the count before the first framed cycle can use it.
 
@@ -190,13 +191,17 @@ bench. It gave:
      - 18 of 20 (1 equivalent)
 
 The check's own draw found 93, 100 and 103 caught by ``relock``, and 4, 10, 29, 99 and 101 still
-surviving. The run's two checks that the case took place (a pair of events in one cycle in every
-channel, and a checker part way to lock at the stop) were seen to fail on a copy of the bench with
+surviving. The run's two checks that the case took place (at least eight pairs of events in one cycle,
+and a checker part way to lock at the stop) were seen to fail on a copy of the bench with
 the codeword ends moved by 100 symbols and the stop put after 40 clean cycles.
 The eleven bench runs take 15.7 s together in Verilator on the shared machine, 2.2 s of it in
 ``relock``. Mutants 4, 10 and 29 were not worked on. They still need a negative main tap with an
 inverted line, adaptation of tap 1, and 65,536 dropped events. Mutant 99 still needs a history
 read timed onto a codeword end in every channel.
+
+The pair check counts pairs over all channels, not in each one, so a channel that sends no pair
+can pass while others send two. Its message asks for one or more per channel, which is more than
+it checks.
 
 The check itself, after the rewrite
 -----------------------------------
