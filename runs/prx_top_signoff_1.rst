@@ -97,6 +97,15 @@ run record ``mutants`` lists with the tests they want.
 Own checks on the final netlists
 --------------------------------
 
+Run 4, with the relock bench run
+--------------------------------
+
+The top's bench gained the run ``relock`` (commit ``81a925f``, run record ``mutants``), and the
+top was signed off whole again on the same layout. SIGNOFF OPEN: 28 checks passed, ``levels`` is
+open as in run 3, the bench passed 15 of 15 items and gatesim 22 of 22, and the mutant check
+caught 27 of 30 over all modules and 18 of 20 in control logic (15 of 20 in run 3). Survivors 4,
+10, 29, 99 and 101 remain. The recorded figures did not move.
+
 On the layouts of runs 2 and 3, the project's own checks passed: scan shift through all 4 partition
 chains and all 36 top chains (``make channel-scan-sim top-scan-sim``), the four-state reset check
 at both levels (``make channel-xcheck top-xcheck``), and equivalence of both routed netlists to

@@ -46,8 +46,8 @@ declared at `d174fd6` (`runs/rtl_freeze.rst`, which lists the changes since).
 | Scan shift through every chain, routed netlists | all chains | 4 of 4 partition chains, 36 of 36 top chains | `runs/prx_top_signoff_1.rst` | bc3c2ab |
 | Four-state check after reset, routed netlists | no unknown control output | passes at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
 | Equivalence of the last netlist to the RTL | proved | proved at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Mutants caught | 26 of 30 and 14 of 20 in control | top passes the sign-off mutant check; channel not drawn (its failing runs block it) | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Coverage, 90% of lines and branches | both levels | top passes; channel not measured (its failing runs block it) | same | bc3c2ab |
+| Mutants caught | 26 of 30 and 14 of 20 in control | top 27 of 30 and 18 of 20; channel not drawn (its failing runs block it) | `runs/prx_top_signoff_1.rst`, `runs/mutants.rst` | 81a925f |
+| Coverage, 90% of lines and branches | both levels | top passes (99.1% and 97.2% before the relock run); channel not measured (its failing runs block it) | `runs/prx_top_signoff_1.rst` | bc3c2ab |
 
 ## What is closed and what is open
 
@@ -65,6 +65,7 @@ Open, each with its row in `signoff/pending`:
   pass first, the channel's coverage and mutant checks have not run, and its gate-level runs of
   the same two tests fail.
 - The top's `levels` check stays open while the partition's whole run is OPEN.
+- Five of the top's mutants survive (`runs/mutants.rst` gives each and the test it wants).
 
 No row of `signoff/pending` starts with `tool:`: no check of the sign-off command was found
 wrong for this design.
