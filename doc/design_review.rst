@@ -2,11 +2,12 @@
 Eeklo-PRX design review
 =========================
 
-The plan was reviewed twice before design work, each time by working concrete cases through
-it: area and pins against the floorplan, budgets across boundaries and corners, clock and
-power plans and the design's own hazards. Each fault below has its failing case, the fix
-taken into *Eeklo-PRX specification* or the reason for none, and the run that covers it.
-Testbench runs are named as ``prx_channel_tb +test=NAME`` and ``prx_top_tb +test=NAME``.
+The plan was reviewed twice before design work, and its change to a steered ADC phase once more,
+each time by working concrete cases through it: area and pins against the floorplan, budgets
+across boundaries and corners, clock and power plans and the design's own hazards. Each fault
+below has its failing case, the fix taken into *Eeklo-PRX specification* or the reason for none,
+and the run that covers it. Testbench runs are named as ``prx_channel_tb +test=NAME`` and
+``prx_top_tb +test=NAME``.
 
 
 First review
@@ -119,6 +120,11 @@ First review
        sign-off mode files hold them by case analysis.
      - Sign-off hold in mode ``shift`` at FF at both levels.
 
+The steered ADC phase (third review) has since replaced three of these fixes. The window of
+R1 now holds 21 samples and ``p`` is 17 or 18, with no bubble. The slip of R5 is now a drop
+that the ADC interface marks (A3), and the stamps of R8 are times on the ADC's grid (A2). The
+failing cases stand as found, and the current rules are those of the specification.
+
 Two findings were not taken into the plan.
 
 .. list-table::
@@ -167,13 +173,12 @@ Second review
        closes the PAM4 eye, and at 5,000 ppm ``mu`` sweeps a whole sample in about 11
        cycles, too fast for the LMS.
      - high
-     - Open. The requirements fix a linear interpolator per lane. The fix, steering the ADC
-       clock by the recovered phase so that the interpolator only removes a small residue,
-       needs the customer's agreement. Until then the specified input range is a symbol rate
-       equal to the sample rate, and under an offset only tracking and counts are specified.
-     - ``prx_channel_tb +test=ssc_down`` and ``+test=ppm_up``. Both fail on the design of
-       this commit (the loop does not follow -5,000 ppm, and +100 ppm does not lock) and are
-       listed as open in the sign-off pending list.
+     - Closed by the steered ADC phase (third review, A1 to A3). The ADC samples at a phase
+       that the channel steers, and the interpolator applies only the residue against each
+       word's own phase. The specified input range is now 5,000 ppm below to 100 ppm above the
+       nominal rate, decided without error on a clean channel.
+     - ``prx_channel_tb +test=ssc_down`` and ``+test=ppm_up``, rewritten for the steered ADC
+       (see A1).
    * - S2
      - A Mueller-Muller detector on the raw ``y`` is biased by the postcursor that the DFE
        cancels, and with the precursor tap adapting, the LMS and the timing loop both act on
@@ -193,7 +198,8 @@ Second review
      - medium
      - Fixed. A one-entry queue in the partition sends the second event one cycle later with
        its position moved by -18 (signed), the top stamps on arrival, and each channel has a
-       two-entry buffer at the top.
+       two-entry buffer at the top. Since A2 the event carries an absolute grid time, and the
+       queued event keeps its own time with no correction.
      - ``prx_channel_tb +test=double_event`` and ``prx_top_tb +test=stamps``.
    * - S4
      - The checker locks to a constant input. An all-zero cycle seeds an all-zero state,
@@ -210,6 +216,90 @@ Second review
      - Fixed. BIST has sole use of the macros, the channels are held disabled, memory reads
        are acknowledged at once with 0, and the top's status shows BIST busy.
      - ``prx_top_tb +test=bist`` and ``+test=regs_collide``, ``prx_channel_tb +test=bist``.
+
+Third review: steered ADC phase
+===============================
+
+The first full pass failed its down-spread and +100 ppm runs (S1), so the plan was changed: the
+ADC samples on a clock whose phase the channel steers, and the interpolator applies only the
+residue against each word's own phase. The changed plan was reviewed in the same way. Three
+findings were taken in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - The command led ``P`` by ``ADC_DELAY`` times the frequency term alone. A word's
+       residue is taken against a newer ``P``, two cycles after the word enters the sample
+       port register, so at the bottom of a 5,000 ppm SSC ramp ``r`` stood at 0.18 UI with
+       ``ADC_DELAY`` right and at 0.54 UI with it three cycles short. Past half a UI the
+       modular residue moves every lane by one symbol, with no mark. A phase change in the
+       middle of a word also left part of its lanes 0.09 UI from the phase it reported.
+     - high
+     - The lead covers the whole delay from ``P`` to the residue of the word sampled at the
+       command, ``ADC_DELAY`` plus the channel's ``K = 4`` stages. A trim adds ``r/64`` to the
+       command in every producing cycle, so the mean residue is zero whatever the true
+       latency. The ADC takes a new phase only at the start of a word.
+     - ``prx_channel_tb +test=ssc_down`` and ``+test=ppm_up``, each with ``ADC.delay`` right
+       and two cycles off either way: no decision error after lock, and an assertion on the
+       residue. ``+test=residue_wrap`` for residues across the wrap of one UI.
+   * - A2
+     - Once the ADC framed its own words, 18 times the arrival cycle plus the position no
+       longer counted time. The crossing's delay moves by up to a cycle between empty
+       cycles, each whole UI that the ADC turns moves its framing by a sample, and each empty
+       cycle adds 18, so two channels fed one signal stamped an event up to 17 samples apart.
+     - medium
+     - Each word carries ``adc_word_time``, its lane 0's time on the ADC's reference grid
+       (locked to ``clk``) modulo 1,024 grid samples, with the word's phase as the low 6 bits.
+       The partition sends the symbol's grid time modulo 1,024, and the top extends it from
+       its cycle count less the pipeline and its copy of ``ADC_DELAY``.
+     - ``prx_top_tb +test=stamp_pair`` (one signal on two channels at different phases, ADC
+       latencies and SSC positions, one channel disabled for a while, stamps equal to within
+       one grid sample)
+   * - A3
+     - After a dropped sample, the word before the marked one is interpolated while the
+       marked word is in the sample port register, so its lane 17 takes a precursor two
+       symbols on. With a precursor tap of -0.2 that moved lane 17 by more than half the eye,
+       the error was counted a cycle before the mark, and at threshold 0 the drop raised an
+       event.
+     - medium
+     - The mark is carried back onto the earlier word (flag E). The E cycle and the marked
+       word's cycle (flag M) are unchecked, and lane 17 of the E cycle and lane 0 of the M
+       cycle are left out of the LMS and detector sums.
+     - ``prx_channel_tb +test=ssc_drops`` (strong precursor, threshold 0, marked drops next
+       to the SSC turning points: no event, and ``SLIPS`` and ``UNCHECKED`` as the model
+       counts them)
+
+One finding was not taken in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 38 22
+
+   * - Case
+     - Finding
+     - Reason for no change
+     - Covered by
+   * - A4
+     - The 300 ps output delay on ``adc*_phase`` leaves no room for the clock tree's insertion
+       delay at the south edge.
+     - Port budgets count from the mean clock arrival at the registers, so the insertion
+       delay cancels, as it does for the sample inputs at the same edge with the same 300 ps.
+       What is left is the command register's clock-to-output and the short route from
+       beside the south pins: 357.6 ps at the top, and 327.6 ps within the partition's
+       330 ps output delay.
+     - Sign-off port budget checks on ``adc*_phase`` at the top and ``adc_phase`` at the
+       partition.
+
+
+Other runs
+==========
 
 The other runs cover normal operation and the rest of the interface. ``prx_channel_tb``
 runs ``workload`` (sustained traffic on PRBS31Q, which measures the symbol rate and gives the

@@ -89,6 +89,72 @@ launching and capturing registers outside.
      - synchronized inside
 
 
+ADC interface
+=============
+
+Each channel is fed by its own ADC interface, which abuts the south edge below it. The
+channel steers the interface's sampling phase and relies on it for the behaviour below. The
+channel's side is described in *Eeklo-PRX specification*, sections Sampling and window and ADC
+phase command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Obligation of the ADC interface
+   * - Samples
+     - One sample per symbol, delivered in words of 18 consecutive samples on ``adcN_data``
+       with ``adcN_valid``, lane 0 the earliest. A cycle may bring no word, and a word is
+       never split.
+   * - Phase
+     - The sampling clock follows ``adcN_phase``, 6 bits in 1/64 UI modulo one UI, in exact
+       steps of 1/64 UI. A new command is taken only at the start of a word, so that all 18
+       samples of a word share one phase, and the clock turns the shorter way round to it.
+       The channel changes the command by at most 8/64 UI a cycle, and the interface must
+       follow a change of that size from one word to the next.
+   * - Word time
+     - ``adcN_word_time`` gives the grid time of each word's lane 0 in 1/64 grid sample,
+       modulo 1,024 grid samples. Bits ``[5:0]`` are the command the word was sampled at.
+   * - Grid
+     - The reference grid is locked to ``clk`` at 18 grid samples a cycle, the same for all
+       eight channels. Its time is ``18 * cc`` modulo 1,024 at the start of cycle ``cc`` of the
+       top's cycle count, which starts at 0 in the first cycle after the block's core reset
+       has passed its synchronizer and distribution.
+   * - Latency
+     - A fixed whole number of cycles, at most 15, from a command on ``adcN_phase`` to the
+       first word sampled at it on ``adcN_data``. Software must write it to the channel's
+       ``ADC.delay`` before it enables the channel.
+   * - Drops
+     - The crossing into ``clk`` drops a sample only when it would otherwise overflow, one
+       sample at a time and only at a word boundary, and raises ``adcN_skip`` with the next
+       word.
+   * - Input rate
+     - The channel is specified for symbol rates from 5,000 ppm below to 100 ppm above 18 times
+       the ``clk`` frequency.
+
+The channel's trim drives the mean residue to zero, so ``ADC.delay`` only seeds it. The trim
+takes up the part of a cycle that a whole count leaves, and the testbench runs the channel
+with ``ADC.delay`` two cycles off the modelled latency either way. A setting further off
+leaves a large residue until the trim has settled. The time stamps also use the
+setting, through the top's copy in ``ADC_DELAY``, and they come out exact while the top's
+estimate lies within 512 grid samples (28 cycles) of the symbol's grid time. A grid that
+starts a few cycles off the top's count therefore shifts every stamp of every channel by the
+same amount, rather than making them wrong.
+
+The command ``adcN_phase`` is launched by the command register in partition N and routed
+straight to the top's pin through a port buffer, with no register at the top. Its budget at
+the top is 300 ps output delay with a minimum of 0, the same 300 ps as the sample inputs at
+the same edge. Because the budgets count from the mean clock arrival at the top's registers,
+the clock tree's insertion delay cancels. The block then drives the command within
+``677.6 - 300 - 20 = 357.6`` ps of the clock edge, and the interface must capture it with at
+most 300 ps of route and setup and a hold requirement of 0 or less. Inside the block, the
+partition's share is 330 ps of output delay, the top's 300 ps plus 30 ps for the port buffer
+and the route between the two edges. That leaves ``677.6 - 330 - 20 = 327.6`` ps for the
+command register's clock-to-output and its route to the partition's pin, which the register
+meets by sitting beside the pins.
+
+
 Placement and power
 ===================
 

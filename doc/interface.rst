@@ -43,6 +43,24 @@ Channel ports
      - 108
      - south
      - Lane ``k`` at ``[6k+5:6k]``, six-bit two's complement, lane 0 earliest and westmost.
+   * - ``adc_word_time``
+     - in
+     - 16
+     - south
+     - Grid time of the word's lane 0 in 1/64 grid sample, modulo 1,024 grid samples:
+       ``[15:6]`` whole grid samples, ``[5:0]`` the command the word was sampled at. Valid
+       with ``adc_valid``.
+   * - ``adc_skip``
+     - in
+     - 1
+     - south
+     - The word follows a dropped sample, so one symbol is missing before its lane 0. Valid
+       with ``adc_valid``.
+   * - ``adc_phase``
+     - out
+     - 6
+     - south
+     - Sampling phase command in 1/64 UI, modulo one UI, straight from the command register.
    * - ``ev_valid``
      - out
      - 1
@@ -52,7 +70,7 @@ Channel ports
      - out
      - 32
      - north
-     - ``{cw_num[16:0], pos[6:0], count[7:0]}``, registered, 0 while ``ev_valid`` is 0.
+     - ``{cw_num[13:0], time[9:0], count[7:0]}``, registered, 0 while ``ev_valid`` is 0.
    * - ``cfg_req``
      - in
      - 1
@@ -144,13 +162,24 @@ Channel ports
      - north
      - Chain outputs, tied to 0 in the RTL.
 
-Samples
--------
+ADC interface
+-------------
 
-The samples are a valid-only stream with no back-pressure. The channel takes ``adc_data`` in
-every cycle in which ``adc_valid`` is high and the channel is enabled (``CTRL.chan_en`` set,
-``mbist_en`` low, out of reset), and discards it otherwise. At the nominal rate ``adc_valid``
-is high in every cycle, which gives 18 symbols per cycle.
+The samples are a valid-only stream with no back-pressure. The channel takes ``adc_data``,
+``adc_word_time`` and ``adc_skip`` in every cycle in which ``adc_valid`` is high and the
+channel is enabled (``CTRL.chan_en`` set, ``mbist_en`` low, out of reset), and discards them
+otherwise. Each word holds 18 consecutive samples taken at one phase. A cycle without a word
+(``adc_valid`` low) is allowed at any time, and a word with ``adc_skip`` high says that the
+ADC interface dropped the sample just before its lane 0. Both are counted while the channel
+is enabled (``EMPTY`` and ``SLIPS``).
+
+``adc_phase`` changes by at most 8 (8/64 UI) from one cycle to the next, counted the shorter
+way round modulo 64. It is 0 from reset until the channel is first enabled, and it holds its
+value while the channel is disabled or BIST runs. The ADC interface must take a new command
+only at the start of a word and turn the shorter way round to it, and must report the command
+it sampled at in ``adc_word_time[5:0]``. Its other obligations and the timing of the command
+are given in *Eeklo-PRX integration notes*, section ADC interface, and the channel's use of
+them under *Sampling and window* and *ADC phase command* in the specification.
 
 Events
 ------
@@ -165,12 +194,12 @@ and then the next comes at least 32 cycles later (after a loss of lock and a new
    * - Bits
      - Field
      - Meaning
-   * - ``[31:15]``
+   * - ``[31:18]``
      - ``cw_num``
-     - Codeword number.
-   * - ``[14:8]``
-     - ``pos``
-     - Signed sample position, pointer plus lane (-19 to 51).
+     - Low 14 bits of the codeword number.
+   * - ``[17:8]``
+     - ``time``
+     - Grid time of the symbol that passed the threshold, in grid samples, modulo 1,024.
    * - ``[7:0]``
      - ``count``
      - The codeword's count after the cycle in which it passed the threshold.
@@ -249,6 +278,24 @@ Top ports
      - ``clk``
      - south
      - Channel N's samples, routed straight to ``u_channel_N``.
+   * - ``adc0_word_time`` to ``adc7_word_time``
+     - in
+     - 16 each
+     - ``clk``
+     - south
+     - Channel N's word time, routed straight to ``u_channel_N``.
+   * - ``adc0_skip`` to ``adc7_skip``
+     - in
+     - 1 each
+     - ``clk``
+     - south
+     - Channel N's drop mark, routed straight to ``u_channel_N``.
+   * - ``adc0_phase`` to ``adc7_phase``
+     - out
+     - 6 each
+     - ``clk``
+     - south
+     - Channel N's sampling phase command, routed straight from ``u_channel_N``.
    * - ``ev_valid``
      - out
      - 1
@@ -383,7 +430,8 @@ high in any cycle. With ``ev_ready`` held high the link sends one word per cycle
      - Low 13 bits of the channel's codeword number.
    * - ``[47:0]``
      - ``time_stamp``
-     - Sample time, as defined under *Time stamps* in the specification.
+     - Time on the ADC's reference grid in grid samples, as defined under *Time stamps* in the
+       specification.
 
 Register port
 -------------
@@ -468,9 +516,8 @@ and unlisted addresses read 0. Every access is acknowledged.
    * - ``0x005``
      - ``PHASE_INIT``
      - rw
-     - ``0x00120000``
-     - ``[21:0]`` phase loaded while the loop is off, integer part ``[21:16]`` above 34 stored
-       as 34.
+     - 0
+     - ``[15:0]`` phase in 2^-16 UI, loaded into ``P`` while the loop is off.
    * - ``0x006``
      - ``LMS``
      - rw
@@ -481,6 +528,12 @@ and unlisted addresses read 0. Every access is acknowledged.
      - rw
      - ``0x00000080``
      - ``[7:0]`` entries the log accepts after an event before it freezes.
+   * - ``0x008``
+     - ``ADC``
+     - rw
+     - 0
+     - ``[3:0]`` ``delay``, the ADC interface's latency in cycles, which seeds the command's
+       lead and trim.
    * - ``0x010`` to ``0x016``
      - ``COEF0`` to ``COEF6``
      - rw
@@ -496,13 +549,23 @@ and unlisted addresses read 0. Every access is acknowledged.
    * - ``0x020``
      - ``PHASE``
      - ro
-     - ``0x00120000``
-     - ``[22:0]`` phase accumulator ``P``.
+     - 0
+     - ``[15:0]`` phase accumulator ``P``, 2^-16 UI.
    * - ``0x021``
      - ``FREQ``
      - ro
      - 0
      - ``[23:0]`` loop filter frequency ``freq``.
+   * - ``0x022``
+     - ``TRIM``
+     - ro
+     - 0
+     - ``[15:0]`` the command's trim ``T``, 2^-16 UI.
+   * - ``0x023``
+     - ``ADC_PHASE``
+     - ro
+     - 0
+     - ``[5:0]`` the command register, as driven on ``adc_phase``.
    * - ``0x030``
      - ``CW_COUNT``
      - ro
@@ -522,23 +585,23 @@ and unlisted addresses read 0. Every access is acknowledged.
      - ``SLIPS``
      - ro
      - 0
-     - Slips.
+     - Marked words, taken with ``adc_skip`` high while the channel is enabled.
    * - ``0x034``
      - ``UNCHECKED``
      - ro
      - 0
-     - Unchecked PAM4 symbols, 19 for a slip cycle (with the dropped symbol) and 18 for the
-       cycle after it, counted whether or not the checker is locked.
+     - Unchecked PAM4 symbols, counted whether or not the checker is locked: 19 for the cycle
+       of a marked word (with the missing symbol), else 18 for the cycle before it.
    * - ``0x035``
      - ``LOG_DROPS``
      - ro
      - 0
      - Log entries dropped for register reads of the log.
    * - ``0x036``
-     - ``BUBBLES``
+     - ``EMPTY``
      - ro
      - 0
-     - Bubble cycles.
+     - Cycles without a word (``adc_valid`` low) while the channel is enabled.
    * - ``0x400`` to ``0x7FF``
      - ``HISTORY``
      - ro
@@ -552,7 +615,9 @@ and unlisted addresses read 0. Every access is acknowledged.
      - Error log entry at index ``addr[7:0]``, ``{cw_num[16:0], sym[9:0], mask[4:0]}``.
 
 The counters ``0x030`` to ``0x036`` are 32 bits wide (``CW_COUNT`` 17), wrap, and are cleared
-by reset and by ``CTRL.count_clear``, which wins over an increment in the same cycle. The
+by reset and by ``CTRL.count_clear``, which wins over an increment in the same cycle.
+``SLIPS`` and ``EMPTY`` count at the sample port, and a read whose request is in cycle ``t``
+includes what ``adc_valid`` and ``adc_skip`` showed in every cycle up to and including ``t``. The
 history and log hold whatever the macros hold. They are not reset, and read as zero after a
 complete BIST run.
 
@@ -569,7 +634,8 @@ complete BIST run.
      - ``chan_en``
      - rw
      - 0
-     - Channel enabled. Clearing it drops lock and resets the phase and frequency.
+     - Channel enabled. Clearing it drops lock, resets the phase and frequency and holds the
+       command on ``adc_phase``.
    * - ``[1]``
      - ``cdr_en``
      - rw
@@ -680,6 +746,11 @@ read-only, so writes are ignored and acknowledged. Unlisted addresses read 0.
      - ``EV_COUNT``
      - 0
      - Events sent on the link, 32 bits, wraps.
+   * - ``0x006``
+     - ``ADC_DELAY``
+     - 0
+     - Nibble ``[4N+3:4N]`` is the last value written to channel N's ``ADC.delay``, taken when
+       the write is sent to the channel. The time stamps of channel N use it.
 
 
 Requests that meet
@@ -728,6 +799,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - The write wins.
    * - ``CTRL.count_clear`` in a cycle with a counter increment
      - The clear wins.
+   * - A write to a channel's ``ADC.delay`` while events are in flight
+     - The top's ``ADC_DELAY`` copy changes when the write is sent, and the channel's field when
+       the write lands. An event stamped in between uses the new copy, and its stamp is
+       unchanged as long as the estimate stays within 512 grid samples of its time (see
+       *Time stamps* in the specification).
    * - ``CTRL.log_clear`` while the log counts down or is frozen
      - The log restarts empty at index 0 and waits for the next event.
    * - A register access while either domain is in reset
@@ -753,6 +829,9 @@ alone or together with the other. The derivation is under *Resets* in the specif
 port accepts a transfer while the logic behind it is in reset. The partitions discard samples,
 ``ev_valid``, ``cfg_ack``, ``reg_ack``, ``mbist_fail``, ``bist_done`` and ``bist_fail`` are 0,
 ``ev_ready`` has no effect, and the top sends no ``cfg_req`` to a channel in reset.
+The command on ``adc_phase`` (and ``adc*_phase``) is 0 within 10 ``clk`` cycles of the core
+reset's start, the time that the reset needs to reach every ``clk`` register, and stays 0 until
+the channel is enabled.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -762,8 +841,9 @@ port accepts a transfer while the logic behind it is in reset. The partitions di
      - Effect
    * - ``rst_n``
      - Resets every ``clk`` register at the top (cycle counter, event pipelines, buffers, FIFO
-       and link, top registers including ``CHAN_EN``, ``EV_DROPS`` and ``EV_COUNT``, BIST
-       controller, configuration bus and the ``clk`` half of the crossing) and every register
+       and link, top registers including ``CHAN_EN``, ``ADC_DELAY``, ``EV_DROPS`` and
+       ``EV_COUNT``, BIST controller, configuration bus and the ``clk`` half of the crossing)
+       and every register
        of the eight partitions, so every channel register returns to its reset value and the
        channels are disabled and unlocked. Through its synchronizer into ``reg_clk`` it also
        resets the ``reg_clk`` half of the crossing. The macros keep their content. A BIST run

@@ -20,20 +20,22 @@ specified in *Eeklo-PRX ports and registers*, and the notes for the chip team ar
 Design overview
 ===============
 
-A channel receives 18 six-bit samples in every core cycle from the ADC interface, one per
-symbol at the nominal rate. The samples go through a window of three cycles, in which a
-linear interpolator per lane applies the recovered phase. A feed-forward equalizer (FFE) with
-``FFE_TAPS`` taps per lane, adapted by sign-sign LMS, feeds a one-tap loop-unrolled DFE with a
-four-level slicer. A Mueller-Muller phase detector and a second-order loop filter close the
-timing loop back to the interpolators. The decisions go to a self-seeding pattern checker,
-which groups errored bits into RS symbols and codewords, keeps a history of per-codeword
-counts in two SRAMs and logs the offsets of errored symbols in a third. When the count of a
-codeword first exceeds its threshold, the channel sends an event to the top.
+A channel receives 18 six-bit samples in every core cycle from the ADC interface, one per symbol
+at the nominal rate. The ADC samples on a clock whose phase the channel steers with a six-bit
+command, and each word comes with the time at which it was sampled. A linear interpolator per
+lane applies the rest of the recovered phase, a residue of less than half a UI, in a window of
+21 samples. A feed-forward equalizer (FFE) with ``FFE_TAPS`` taps per lane, adapted by sign-sign
+LMS, feeds a one-tap loop-unrolled DFE with a four-level slicer. A Mueller-Muller phase detector
+and a second-order loop filter close the timing loop back to the interpolators. The decisions go
+to a self-seeding pattern checker, which groups errored bits into RS symbols and codewords,
+keeps a history of per-codeword counts in two SRAMs and logs the offsets of errored symbols in a
+third. When the count of a codeword first exceeds its threshold, the channel sends an event to
+the top.
 
-The top stamps each event with the sample time of the symbol that caused it, merges the
-eight channels into one FIFO and sends the events out on a 64-bit valid/ready link. It also
-serves a register port on its own clock, runs March C- memory BIST on all 24 macros and gives
-access to 36 scan chains.
+The top stamps each event with the time of the symbol that caused it on the ADC's reference
+grid, merges the eight channels into one FIFO and sends the events out on a 64-bit
+valid/ready link. It also serves a register port on its own clock, runs March C- memory BIST
+on all 24 macros and gives access to 36 scan chains.
 
 .. list-table:: Names
    :header-rows: 1
@@ -83,8 +85,8 @@ The targets come from the requirements and are held in the sign-off limits of ea
    * - Clock uncertainty
      - 20 ps setup, 8 ps hold
    * - Port budgets at the top
-     - 300 ps input delay on ``adc*``, 340 ps on the event link and ``ev_ready``, 1.6 ns in
-       and out on the register port
+     - 300 ps input delay on the ``adc*`` inputs and 300 ps output delay on ``adc*_phase``,
+       340 ps on the event link and ``ev_ready``, 1.6 ns in and out on the register port
    * - SLVT share
      - at most 35% of the cells at each level, LVT unrestricted
    * - Partition utilization
@@ -119,6 +121,10 @@ carried as a two-bit code 0 to 3, and ``lev(c) = 2c - 3`` gives its level -3, -1
 Stages are numbered from the sample port register (stage 0), and ``s<k>`` names the register
 written at the end of stage ``k``. Lane 0 is the earliest symbol of a cycle.
 
+A UI is one symbol period, and the ADC takes one sample per UI. A grid sample is one
+eighteenth of a ``clk`` cycle (37.6 ps), the unit of the ADC's reference grid. The two differ
+by the input's frequency offset, at most 5,000 ppm.
+
 .. list-table:: Number formats
    :header-rows: 1
    :widths: 28 10 22 40
@@ -135,26 +141,38 @@ written at the end of stage ``k``. Lane 0 is the earliest symbol of a cycle.
      - 7
      - signed
      - ADC LSB
-   * - Phase ``P``
-     - 23
+   * - Phase ``P``, trim ``T``
+     - 16
+     - unsigned, modulo one UI
+     - 2^-16 UI
+   * - Residue ``r``
+     - 16
      - signed
-     - 2^-16 sample, ``P[22]`` is the sign
-   * - Pointer ``p = P[21:16]``
+     - 2^-16 UI, -0.5 to just under +0.5 UI
+   * - Window select ``p = 18 - r[15]``
+     - 1
+     - ``r[15]`` selects
+     - 17 or 18 samples
+   * - ``mu = r[15:10]``
      - 6
      - unsigned
-     - sample, 0 to 34 in normal operation
-   * - ``mu = P[15:10]``
+     - 1/64 UI
+   * - Command ``cmd``, word phase ``adc_word_time[5:0]``
      - 6
-     - unsigned
-     - 1/64 sample
+     - unsigned, modulo one UI
+     - 1/64 UI
+   * - Word time ``adc_word_time``
+     - 16
+     - unsigned, modulo 1,024 grid samples
+     - 1/64 grid sample
    * - Frequency ``freq``
      - 24
      - signed
-     - 2^-24 sample per cycle
-   * - Phase step
-     - 17
-     - signed, clamped to -32768 to 32767
-     - 2^-16 sample
+     - 2^-24 UI per cycle
+   * - Phase step, lead
+     - 17, 16
+     - signed, the step clamped to -32768 to 32767, the lead modulo one UI
+     - 2^-16 UI
    * - Interpolated point ``z``
      - 8
      - signed
@@ -199,14 +217,14 @@ written at the end of stage ``k``. Lane 0 is the earliest symbol of a cycle.
      - 8
      - unsigned, saturates at 255
      - errored RS symbols
-   * - Event position ``pos``
-     - 7
-     - signed
-     - sample, pointer plus lane
+   * - Event time
+     - 10
+     - unsigned, modulo 1,024
+     - grid sample
    * - Time stamp
      - 48
      - unsigned, modulo 2^48
-     - sample
+     - grid sample
 
 Only the LMS accumulators, ``freq``, the phase step and the codeword count saturate, as their
 sections say. Every other value fits its width without saturation. For example, ``y`` stays
@@ -227,9 +245,10 @@ valid bit, and state that advances per symbol holds in a cycle without valid dat
    * - Stage
      - Work
    * - 0
-     - Sample port register: 108 data bits and ``s0_valid``.
+     - Sample port register: 108 data bits, the word time, the drop mark and ``s0_valid``.
    * - 1
-     - Window select by the pointer ``p``, neighbour differences, ``mu`` registered with them.
+     - Residue of ``P`` against the middle word's phase, two-way window select, neighbour
+       differences, ``mu`` registered with them.
    * - 2
      - Linear interpolation of 19 points, 8-bit results.
    * - 3
@@ -250,14 +269,16 @@ valid bit, and state that advances per symbol holds in a cycle without valid dat
      - Phase detector sum ``pd``. Threshold and event.
    * - 10
      - Loop filter and phase accumulator in one step. The event of ``s9`` goes to the port
-       register in the same cycle.
+       register in the same cycle. The ADC phase command is formed beside it, outside the
+       timing loop.
 
 Channel event latency
 ---------------------
 
-Take a window whose oldest word (samples ``W[0..17]``) is at the channel's ``adc_data`` with
-``adc_valid`` high in cycle ``c0``, with valid samples in the cycles that follow. The window
-fires in cycle ``c0+3``, and the cycles of its symbols are:
+Take a window whose middle word is on the channel's ``adc_data`` with ``adc_valid`` high in
+cycle ``c``, and let the next word follow in cycle ``c+1``. The middle word is in ``s0`` in
+cycle ``c+1`` and in the window from ``c+2``, and the window fires in ``c+2``, when the next
+word is in ``s0``. The cycles of its symbols are:
 
 .. list-table::
    :header-rows: 1
@@ -274,116 +295,199 @@ fires in cycle ``c0+3``, and the cycles of its symbols are:
      - ``s9``
      - ``ev_valid``
    * - Holds the window in cycle
-     - c0+4
-     - c0+5
-     - c0+6
-     - c0+7
-     - c0+8
-     - c0+9
-     - c0+10
-     - c0+11
-     - c0+12
-     - c0+13
+     - c+3
+     - c+4
+     - c+5
+     - c+6
+     - c+7
+     - c+8
+     - c+9
+     - c+10
+     - c+11
+     - c+12
 
 An event caused by a symbol of that window is therefore on ``ev_valid`` and ``ev_data`` in
-cycle ``c0+13``, and a queued second event (see *Thresholds and events*) in ``c0+14``. The
-latency does not depend on the pointer, on bubbles or on slips, because it is counted from the
-word that the window starts with.
+cycle ``c+12``, and a queued second event (see *Thresholds and events*) in ``c+13``. An empty
+cycle after the middle word delays the fire, and every step after it, by one cycle. The
+latency depends neither on the window select nor on drops.
 
 Loop latency
 ------------
 
-The timing loop runs from the capture of the oldest sample used to the updated phase register
-at the interpolators. Word ``c0`` is captured at the end of cycle ``c0``, and the phase update
-computed from the ``pd`` of that window is written at the end of cycle ``c0+12``, so the loop
-takes 12 cycles when the pointer is in the oldest word (``p`` 0 to 17). With the pointer in
-the middle word (``p`` 18 to 34) the oldest sample used was captured one cycle later, and the
-loop takes 11 cycles. The requirement allows 14 cycles, so at most two stages can be added
+The timing loop runs from the capture of the oldest sample used to the updated phase register.
+The middle word of the window above is captured at the end of cycle ``c``, and the phase
+update computed from that window's ``pd`` is written at the end of cycle ``c+11``. With
+``p = 18`` the oldest sample used is the middle word's lane 0, so the loop takes 11 cycles.
+With ``p = 17`` it is the previous word's lane 17, captured a cycle earlier, and the loop
+takes 12. These counts assume a word in every cycle, because an empty cycle only holds the
+window and adds no stage. The requirement allows 14 cycles, so at most two stages can be added
 anywhere in the loop. A testbench assertion measures the count and fails above 14.
 
 Time stamps
 -----------
 
-A time stamp counts samples at the top's ``adc`` ports. The top keeps a 48-bit cycle counter
-``cc`` that is 0 after reset and increments in every cycle. The stamp of an event is
-``18*c0 + pos`` modulo 2^48, where ``c0`` is the value of ``cc`` in the cycle in which the
-oldest word of the event's window was at the top's ``adc`` port with valid high, and ``pos``
-is the event's position (pointer plus lane). The top routes the samples straight to the
-partitions, so ``c0`` is the same at both levels.
+A time stamp is a time on the ADC's reference grid, in whole grid samples, modulo 2^48. The
+grid is locked to ``clk`` at 18 grid samples a cycle, and its time at the ADC is ``18*cc`` at
+the start of cycle ``cc``, where ``cc`` is the top's 48-bit cycle count, 0 in the first cycle
+after the synchronized reset. The ADC interface must keep the grid so (see *Eeklo-PRX
+integration notes*). Stamps then count time, and they do not move with empty cycles, with the
+crossing's changing delay or with the ADC's turns. The top routes the ADC ports straight to
+the partitions, so a cycle at the top's pins is the same cycle at the channel's.
 
-The top stamps each event in the cycle in which it arrives from the channel's event pipeline
-of ``D`` register stages, as ``18*cc + pos - STAMP_OFFSET`` with ``STAMP_OFFSET = 18*(13 +
-D)``. A queued second event arrives one cycle later with ``pos - 18``, so it gets the same
-formula. For example, with ``D = 2`` the offset is 270, and an event at pointer 20 and lane 3
-from the window of ``c0 = 1000`` arrives in cycle 1015 and is stamped
-``18*1015 + 23 - 270 = 18,023``. The stamps of two channels fed the same stream are equal,
-whatever their pointers and bubbles, because each counts from its own window's start.
+The partition gives each event the 10-bit grid time of its symbol (see *RS symbols and
+codewords*). The top extends it in the cycle ``cc`` in which the event arrives at the combiner
+from channel N's event pipeline of ``D`` stages. It first forms the estimate
+
+``E = 18 * (cc - 12 - D - ADC_DELAY[N])``  (modulo 2^48)
+
+where 12 is the channel's event latency counted from the cycle in which the window's middle
+word was on ``adc_data``, and ``ADC_DELAY[N]`` is the top's copy of channel N's
+``ADC.delay``. The stamp is the value ``S`` whose low 10 bits are the event's time and which
+lies nearest ``E``, with ``S - E`` in -512 to 511. A queued second event arrives a cycle later
+with its own time and is stamped by the same rule.
+
+For example, with ``D = 2`` and ``ADC_DELAY[N] = 3``, an event that arrives in cycle 415 has
+``E = 18 * 398 = 7,164``, whose low 10 bits are 1,020. If its symbol is lane 11 of a window
+whose time is 1,022, the event's time is ``(1,022 + 11) mod 1,024 = 9``. The values with low
+bits 9 around ``E`` are 6,153 and 7,177, and only the second is within reach (``S - E = 13``),
+so the stamp is 7,177.
+
+The stamp is exact while ``E`` lies within 512 grid samples (28 cycles) of the symbol's grid
+time. An ``ADC_DELAY`` a few cycles off, empty cycles and the crossing's delay move ``E`` by
+a few tens of grid samples, so they do not change a stamp. Two channels fed the same signal
+therefore stamp an event alike to within one grid sample, whatever their phases, latencies and
+empty cycles. Waiting in a buffer or in the FIFO does not change a stamp.
 
 
-Window, bubbles and slips
-=========================
+Sampling and window
+===================
 
-The window holds three words of samples: ``w_old``, ``w_mid`` and the sample port register
-``s0``. As a vector of 54 samples, ``W[0..17]`` is ``w_old``, ``W[18..35]`` is ``w_mid`` and
-``W[36..53]`` is ``s0``, so ``W[0]`` is the oldest sample. A cycle with ``s0_valid`` high
-*fires*: it shifts ``w_mid`` into ``w_old`` and ``s0`` into ``w_mid``. Without fire the
-window holds. ``s0_valid`` is ``adc_valid`` while the channel is enabled, that is while
-``CTRL.chan_en`` is set, no BIST runs and the partition is out of reset.
+With one sample per symbol, a linear interpolator can only apply a small phase. Between two
+samples taken half a UI either side of a symbol centre it gives
+``0.25*a(i-1) + 0.5*a(i) + 0.25*a(i+1)`` for symbol values ``a``, which closes the PAM4 eye,
+and at 5,000 ppm a sampling clock left free slides a whole UI past the symbols in 11 cycles. We
+therefore steer the ADC's sampling clock to follow the recovered phase ``P``, and the
+interpolator applies only the residue between ``P`` and the phase at which each word was
+sampled.
 
-Window fill
------------
+ADC interface
+-------------
 
-After reset and whenever the enable rises, the first two fired words only fill the window.
-They give ``s1_valid = 0``, are not counted as bubbles and leave ``P`` unchanged. The window
-registers need no reset for this reason.
+In every cycle the channel drives the command ``adc_phase`` (6 bits, 1/64 UI, modulo one UI)
+from its command register at the south edge. The ADC takes a new command only at the start of
+one of its own words, so that the 18 samples of a word share one phase, and it turns its
+sampling clock the shorter way round to it. The channel never asks for more than 8/64 UI in a
+cycle (see *ADC phase command*).
 
-Pointer and fire
-----------------
+The ADC's reference grid is locked to ``clk`` at 18 grid samples a cycle. With each word the
+ADC interface gives ``adc_word_time``, the grid time of the sampling instant of the word's
+lane 0 in 1/64 grid sample, modulo 1,024 grid samples. Bits ``[15:6]`` are whole grid samples
+and bits ``[5:0]`` are the command the word was sampled at.
 
-In a firing cycle with ``p <= 34``, stage 1 takes ``x[k] = W[p+k]`` for ``k = 0..18`` and
-``d[k] = W[p+k+1] - W[p+k]`` for ``k = 0..18``, registers ``mu`` and ``p`` with them and sets
-``s1_valid``. The 19th point is the next cycle's lane 0, which lane 17 needs as its FFE
-precursor and the LMS needs as an operand. It reaches ``W[53]`` at ``p = 34``, which is why
-the pointer ends there. ``p`` and ``mu`` always come from the same value of ``P``. A fraction
-that wraps between the two would shift every lane by one sample for a cycle.
+The words cross into ``clk`` inside the ADC interface. When the symbol rate is below 18 times
+the ``clk`` frequency, some cycles bring no word (``adc_valid`` low), and the window holds in
+them. When it is above, the crossing would overflow now and then. It then drops one sample at a
+word boundary and raises ``adc_skip`` with the next word, whose lane 0 therefore follows a
+missing symbol. ``adc_word_time`` and ``adc_skip`` are meaningful only with ``adc_valid``
+high.
 
-A firing cycle with ``p >= 35`` is a *bubble*: it gives no symbols (``s1_valid = 0``), and the
-phase update of that cycle subtracts 18 samples from ``P``. The pointer starts in the middle
-word after reset (``P = 18 << 16``), so it can drift about 17 samples either way before a
-bubble or a slip.
+In every cycle with ``adc_valid`` high, stage 0 loads ``s0_data``, ``s0_time`` and ``s0_skip``
+(these registers are clock-gated on ``adc_valid``). ``s0_valid`` is ``adc_valid`` while the
+channel is enabled, that is while ``CTRL.chan_en`` is set, no BIST runs and the partition is
+out of reset. Stage 0 also registers one pulse for each marked word and one for each cycle
+without a word while the channel is enabled, which ``SLIPS`` and ``EMPTY`` count.
 
-A *slip* happens when the phase update would make ``P`` negative. One sample is added instead,
-which drops the symbol between the last produced cycle and the next one. The next firing cycle
-that is not a bubble carries a slip flag through the pipeline, and the checker treats it as
-described in *Slips in the checker*. Lock and the codeword window survive, the slip raises no
-event, and slips, bubbles and unchecked symbols are counted in registers.
+For example, at 5,000 ppm below the nominal rate the ADC delivers 0.995 words a cycle, so about
+one cycle in 200 is empty. At 100 ppm above it the crossing gains 0.0018 samples a cycle and
+drops one sample in about 556 cycles.
 
-As an example, a symbol rate 5,000 ppm below the sample rate needs the pointer to advance by
-``18 * 0.005 = 0.09`` samples a cycle. Starting from 18, it passes 34 after about 190 cycles,
-the bubble takes it back to about 17, and the cycle repeats. A symbol rate 100 ppm above the
-sample rate moves the pointer back by 0.0018 samples a cycle, which gives one slip in about
-every 556 cycles.
+Window and fill
+---------------
+
+The window holds 21 samples: lane 17 of the previous word (``old17``), the middle word
+(``mid_data``, with ``mid_time`` and ``mid_skip``) and lanes 0 and 1 of the sample port
+register. As a vector, ``W[17]`` is ``old17``, ``W[18..35]`` are lanes 0 to 17 of
+``mid_data`` and ``W[36..37]`` are lanes 0 and 1 of ``s0_data``. A cycle with ``s0_valid``
+high *fires*: ``old17`` takes lane 17 of ``mid_data``, and the middle word takes the data,
+time and mark of ``s0``. Without fire the window holds.
+
+After reset, and whenever the channel is disabled, the fill count clears. The first two fired
+words then only fill the window. They give ``s1_valid = 0`` and no trim update, and the window
+registers need no reset for this reason. Every later fire *produces*: it gives 18 symbols.
+
+Residue and window select
+-------------------------
+
+In a producing cycle, stage 1 takes the residue of ``P``, as it is in that cycle, against the
+middle word's phase:
+
+``r = P - {mid_time[5:0], 10'b0}``  (16 bits, modulo 2^16, read as signed)
+
+so ``r`` lies between -0.5 UI and just under +0.5 UI. The window select and the fraction both
+come from this one value:
+
+``p = 18 - r[15]``,  ``mu = r[15:10]``
+
+``p`` is 17 for a negative residue and 18 otherwise, and ``mu`` is the residue modulo one UI,
+rounded down to 1/64 UI. Stage 1 takes ``x[k] = W[p+k]`` and ``d[k] = W[p+k+1] - W[p+k]`` for
+``k = 0..18``, registers ``mu`` with them and sets ``s1_valid``. So ``p = 17`` uses
+``W[17..36]`` and ``p = 18`` uses ``W[18..37]``. The 19th point is the next cycle's lane 0,
+which lane 17 needs as its FFE precursor and the LMS needs as an operand. Because the word's
+own phase is subtracted, a turn of the ADC's clock cancels out, and the interpolated phase is
+``P`` whatever phase the word was sampled at.
+
+Stage 1 also registers the grid time of lane 0's point, ``s1_time = mid_time[15:6] - r[15]``
+(whole grid samples, modulo 1,024).
+
+Two examples:
+
+- ``P = 0x2340`` (9,024) and a middle word sampled at phase 9 (9,216) give ``r = -192``, about
+  -0.003 UI. Then ``p = 17`` and ``mu = 63``, and lane ``k`` lies 63/64 of the way from
+  ``W[17+k]`` to ``W[18+k]``.
+- ``P = 0x0100`` (256) and phase 62 (63,488) give ``256 - 63,488``, which is +2,304 modulo
+  2^16, or 0.035 UI. Then ``p = 18`` and ``mu = 2``. ``P`` has just passed a whole UI and the
+  ADC has not, and the modular residue sees them 0.035 UI apart.
+
+A residue that passes half a UI turns to the other sign, and ``p`` and ``mu`` then move every
+lane by one symbol with no mark to say so. The command's lead and trim keep ``r`` near zero to
+avoid this unmarked slip. ``p`` and ``mu`` always come from the same ``r``, because a select
+taken from one value and a fraction from the next would also move every lane by one UI for a
+cycle.
+
+Marked drops
+------------
+
+The word before a marked word is interpolated while the marked word is in ``s0``, so that
+earlier cycle's 19th point is the marked word's lane 0, one symbol too far on. The mark is
+therefore carried back, and stage 1 registers two flags with every produced window (both reset
+to 0):
+
+- ``s1_pre_slip = s0_skip`` (called E): the next word is marked, so this cycle's 19th point is
+  one symbol too far on.
+- ``s1_slip = mid_skip`` (called M): this cycle's word follows the missing symbol.
+
+Both flags and ``s1_time`` travel with the valid bit to stage 7. The checker takes them at
+stage 6, and the LMS and the detector at stage 7. A drop costs the E and M cycles. Both are
+unchecked, the checker's generator steps past the missing symbol in the M cycle (see *Marked
+drops in the checker*), and the E cycle's lane 17 and the M cycle's lane 0 are kept out of the
+LMS and detector sums. Lock and the codeword window survive, the drop raises no event by
+itself, and ``SLIPS`` and ``UNCHECKED`` count it. At 100 ppm above the nominal rate, one drop
+in about 556 cycles leaves 37 of every 10,008 symbols unchecked (0.37%).
 
 Specified input range
 ---------------------
 
-The specified input is a PAM4 stream whose symbol rate equals the ADC sample rate, so that the
-ADC clock is locked in frequency to the transmitter, at any fixed sampling phase. The loop
-then settles ``mu`` at a fixed value, the FFE and DFE adapt to the small fixed response that
-the interpolation adds, and a clean channel is decided without error.
+The specified input is a PAM4 stream whose symbol rate lies from 5,000 ppm below to 100 ppm
+above 18 times the ``clk`` frequency (26.5625 GBd), down-spread SSC over that range included.
+On a clean channel, one without noise or injected errors whose eye the FFE and DFE open, every
+checked symbol is decided without error once the checker has locked, and no event is raised.
+Below the nominal rate the channel sees empty cycles and no drops, and above it marked
+drops.
 
-The channel also tracks a symbol rate below the sample rate, down to 5,000 ppm (down-spread
-SSC), with bubbles and without slips, and a rate above it with slips. Decisions under such an
-offset are not specified to be error-free. With one sample per symbol, a linear interpolation
-between two samples taken half a UI either side of a symbol centre (``mu = 0.5``) gives
-``0.25*a(i-1) + 0.5*a(i) + 0.25*a(i+1)`` for symbol values ``a``, which closes the PAM4 eye.
-At 5,000 ppm ``mu`` sweeps a whole sample in about 11 cycles, far faster than the LMS can
-follow. Errors, events and loss of lock are therefore expected while the sampling point
-crosses the symbol edges. Tracking, bubbles, slips and their counts are specified over the
-whole range. Steering the ADC clock by the recovered phase, so that the interpolator only
-removes a small residue, would give error-free decisions under SSC. That change reaches into
-the ADC interface that the requirements fix, so it is open until the customer agrees to it
-(see *Eeklo-PRX design review*).
+Note that the 18 samples of a word share one phase, while the symbols run at their own rate.
+At 5,000 ppm the symbols drift by ``17 * 0.005 = 0.085`` UI across a word against the samples.
+The loop centres the word on ``P``, which leaves lanes 0 and 17 about 0.04 UI either side of
+their symbol centres.
 
 
 Interpolation
@@ -396,7 +500,7 @@ Stage 2 forms 19 points per cycle:
 ``z`` is ``4*(x[k] + (mu/64)*d[k])`` rounded down, in units of a quarter LSB, and always fits
 8 bits because it lies between two samples. For example, ``x = 10``, ``x[k+1] = 14`` and
 ``mu = 32`` give ``z = 40 + (128 >>> 4) = 48``, which is 12 LSB. ``s2`` holds the 19 points
-with ``s2_valid``, ``s2_p`` and the slip flag.
+with ``s2_valid``, the time and the two drop flags.
 
 
 Feed-forward equalizer
@@ -414,7 +518,7 @@ For example, with six taps lane 17 takes its precursor from ``z[18]`` and lane 0
 last postcursor from ``u(-4) = zprev[14]``. The coefficients ``c_k`` are the broadcast
 registers of the LMS, read in stage 3. The products are Booth radix-4 with the compression
 split between stages 3 and 4, so that neither stage needs SLVT across the array (see *Timing
-budgets*). ``s4`` holds ``y(0..17)``, the valid bit, the pointer and the slip flag, and the
+budgets*). ``s4`` holds ``y(0..17)``, the valid bit, the time and the drop flags, and the
 signs of the ``17 + FFE_TAPS`` operands travel alongside for the LMS.
 
 
@@ -443,6 +547,11 @@ and for ``h1`` with its mask bit set:
 
 ``sat18`` clamps to ``[-2^17, 2^17 - 1]``. ``e_i`` and ``d(i-1)`` are those of stage 7, and
 the operand signs are those that travelled with the data from stage 3.
+
+Around a marked drop two terms are left out of every ``S_k`` and of ``S_h`` (they add 0
+instead of +1 or -1): lane 17's term in a cycle flagged E, whose precursor operand is one
+symbol too far on, and lane 0's term in a cycle flagged M, whose postcursor operands come
+from before the missing symbol.
 
 A register write to a coefficient or to ``H1`` loads the accumulator with the written value
 shifted left by 10, and wins over an update in the same cycle. At reset the main tap's
@@ -490,7 +599,7 @@ four-entry maps as a parallel prefix over the 18 lanes (five levels of 4:1 selec
 applies the result to ``dprev``. Only the two-bit ``dprev`` closes a loop, and it closes in
 one cycle. A ripple through 18 lanes would need about 18 selector delays, which do not fit the
 cycle at SS. ``s6`` holds ``d(0..17)``, the ``d(-1)`` that was used, ``y``, the valid bit,
-the pointer and the slip flag. A testbench assertion checks that ``dprev`` follows the
+the time and the drop flags. A testbench assertion checks that ``dprev`` follows the
 decisions of the previous valid cycle.
 
 
@@ -541,13 +650,15 @@ cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and push
 early.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
-bit.
+bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
+count as 0 in ``pd``, for the same reasons as in the LMS, while ``mprev`` and ``dprev`` update
+as usual.
 
 
 Loop filter and phase accumulator
 =================================
 
-Stage 10 runs in every cycle and writes ``P``, ``freq`` and the slip flag:
+Stage 10 runs in every cycle and writes ``P`` and ``freq``:
 
 ``prop = pd >>> LOOP.kp_shift``
 
@@ -555,18 +666,19 @@ Stage 10 runs in every cycle and writes ``P``, ``freq`` and the slip flag:
 
 ``step = clamp(prop + (freq >>> 8), -32768, 32767)``
 
-If ``CTRL.cdr_en`` is 0 or the channel is disabled, ``P`` is loaded with ``PHASE_INIT`` (sign
-bit 0), ``freq`` with 0, and the slip flag is cleared. Otherwise:
+If ``CTRL.cdr_en`` is 0 or the channel is disabled, ``P`` is loaded with ``PHASE_INIT`` and
+``freq`` with 0. Otherwise:
 
-``P1 = P + (s9_valid ? step : 0) - (bubble ? 18 << 16 : 0)``
+``P <= P + (s9_valid ? step : 0)``  (modulo 2^16)
 
-If ``P1 < 0``, ``P <= P1 + (1 << 16)`` and a slip is flagged, and otherwise ``P <= P1``.
-``freq <= s9_valid ? clamp24(freq + intg) : freq``.
+``freq <= s9_valid ? clamp24(freq + intg) : freq``
 
-The bubble term applies in a cycle that fires with ``p >= 35``. The phase accumulator
-register sits beside the interpolators, and the filter input travels south to it. ``P`` is
-readable as ``PHASE`` and ``freq`` as ``FREQ``, and a ``PHASE_INIT`` with an integer part
-above 34 is stored as 34.
+Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
+and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
+shows as one empty cycle for every 18 such UIs, and each whole UI back gives it one sample
+more, which the crossing drops. The phase accumulator register sits beside
+the interpolators, and the filter input travels south to it. ``P`` is readable as ``PHASE``
+and ``freq`` as ``FREQ``.
 
 Loop gain
 ---------
@@ -584,6 +696,71 @@ The loop cancels it with a mean ``pd`` of ``2^(ki_shift-1)``, which is negligibl
 shifts but walks the phase off at large ones (``ki_shift`` 18 would need a ``pd`` offset of
 131,072). Keep ``ki_shift`` below about 8. These gains are estimates, to be confirmed by the
 ``prx_channel_tb +test=ssc_down`` run.
+
+
+ADC phase command
+=================
+
+The command that steers the ADC is formed from ``P`` outside the timing loop, by three
+registers that are all updated in every cycle. The command register sits at the south edge
+beside the ``adc_phase`` pins and drives them directly.
+
+A word's residue is taken against a later ``P`` than the one its command came from, so the
+command must lead ``P`` by the whole delay between the two. ``P`` in cycle ``t`` reaches the
+target register in ``t+1`` and ``adc_phase`` in ``t+2``. The ADC delivers the first word sampled
+at that command on ``adc_data`` in ``t+2+ADC_DELAY``, where ``ADC_DELAY`` is the ADC interface's
+latency in cycles, which the field ``ADC.delay`` is set to. The word is in ``s0`` in
+``t+3+ADC_DELAY`` and is the middle word, whose residue is taken, in ``t+4+ADC_DELAY``. The
+channel's own share is therefore ``K = 4`` cycles, and over the whole delay ``P`` moves by about
+``(ADC_DELAY + K) * F``, where ``F = freq >>> 8`` is the frequency part of the step.
+
+.. list-table:: Command path
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Register
+     - Update in every cycle
+     - Reset and holds
+   * - Lead
+     - ``lead <= (ADC.delay + 4) * F``, 16 bits, modulo one UI
+     - reset 0
+   * - Target
+     - ``target <= (P + lead + T + 512) >> 10``, 6 bits, that is the sum rounded to the
+       nearest 1/64 UI, modulo one UI
+     - reset 0
+   * - Command ``cmd``
+     - ``cmd <= cmd + clamp(delta, -8, 8)`` (modulo 64), where ``delta`` is ``target - cmd``
+       taken as a signed 6-bit value (-32 to 31)
+     - reset 0, holds while the channel is disabled
+   * - Trim ``T``
+     - ``T <= T + (r >>> 6)`` (modulo 2^16) in a producing cycle, with ``r`` the residue of
+       that cycle
+     - reset 0, holds in every other cycle
+
+The command therefore takes the shorter way round to the target and moves at most 8/64 UI a
+cycle. The trim integrates the residue and drives its mean to zero whatever the ADC
+interface's true latency, so ``ADC.delay`` only seeds it. ``ADC_PHASE`` reads ``cmd`` and
+``TRIM`` reads ``T``.
+
+At 5,000 ppm below the nominal rate, ``P`` advances by about 0.09 UI a cycle, so ``F`` is about
+5,900 (``FREQ`` about 1.5 million). The target then moves by about 5.8/64 UI a cycle and the
+command follows in steps of 5 or 6, inside its limit of 8. With ``ADC.delay = 3`` the lead is
+``7 * 5,900``, about 41,300 or 0.63 UI. Because of the limit, a register write or an
+acquisition step never turns the ADC's clock by half a UI at once. Such a turn takes four
+cycles.
+
+If ``ADC.delay`` is two cycles below the true latency, the lead falls short by ``2 * F``, and
+at 5,000 ppm the residue would sit at 0.18 UI without the trim. The trim adds ``r/64`` in each
+producing cycle, so it takes up such an offset with a time constant of about 64 cycles. Over
+an SSC ramp ``F`` changes by 5,900 in about 22,000 cycles, and with the same two cycles of
+error the trim lags behind by about 0.0005 UI.
+
+After reset the command is 0, and it holds whenever the channel is disabled, BIST included.
+Meanwhile ``P`` holds ``PHASE_INIT``, ``F`` is 0 and the trim holds, so the target is
+``PHASE_INIT`` plus the trim. When the channel is enabled, the command walks to the target
+within four cycles. With the channel enabled and ``CTRL.cdr_en`` at 0, ``P`` holds
+``PHASE_INIT``, and the command settles at ``PHASE_INIT`` plus a trim that makes the mean
+residue zero.
 
 
 Pattern checker
@@ -617,8 +794,8 @@ Each decision is Gray-decoded into two bits, first bit most significant, as in I
      - +3
      - 1, 0
 
-The 36 bits of a cycle form ``r[0..35]`` in stream order: ``r[0]`` is the first bit of lane 0
-and ``r[35]`` the second bit of lane 17.
+The 36 bits of a cycle form ``rx[0..35]`` in stream order: ``rx[0]`` is the first bit of lane
+0 and ``rx[35]`` the second bit of lane 17.
 
 Patterns
 --------
@@ -649,13 +826,13 @@ the run counter and the lock flag reset to 0.
 Seeding and lock
 ----------------
 
-While unlocked, the errors of a cycle are ``r XOR predicted``, predicted from the state that
-the previous cycle's received bits seeded. The state is then loaded from ``r``, and the run
+While unlocked, the errors of a cycle are ``rx XOR predicted``, predicted from the state that
+the previous cycle's received bits seeded. The state is then loaded from ``rx``, and the run
 counter counts consecutive error-free checked cycles. A cycle with an error or an unchecked
 cycle sets the run to 0. When the run reaches 32, the checker is locked from the next checker
 cycle on, and that cycle's first bit is bit 0 of a new codeword.
 
-An all-zero received cycle (``r == 0``) never seeds. While unlocked it leaves the state
+An all-zero received cycle (``rx == 0``) never seeds. While unlocked it leaves the state
 unloaded and sets the run to 0. While locked it is checked as usual and drops lock at the end
 of the cycle. The all-zero word is the only constant input that satisfies either recurrence,
 and without this rule a line held at level -3 would lock. Other constant levels fail both
@@ -674,23 +851,26 @@ codeword in progress is discarded without a history write, and its number is use
 the next codeword. An event already sent for it stays sent, so a codeword number can appear
 in two events.
 
-Slips in the checker
---------------------
+Marked drops in the checker
+---------------------------
 
-A cycle that carries the slip flag and the checker cycle after it are unchecked. In the slip
-cycle the generator first advances two bits for the dropped symbol and then 36, and the
-predicted bits of the cycle are the last 36 of those 38. While locked, the errors of unchecked
-cycles are forced to 0, and unchecked cycles do not count in the lock-loss blocks. While
-unlocked, an unchecked cycle sets the run to 0 and seeds as usual. The cycle after a slip is
-unchecked because lane 0's postcursor operands still come from before the dropped symbol.
+A cycle flagged E and a cycle flagged M are unchecked (see *Marked drops*). The E cycle's lane
+17 took its precursor from one symbol too far on, and the M cycle's lane 0 takes its
+postcursor operands and its DFE feedback from before the missing symbol. In an M cycle the
+generator first advances two bits for the missing symbol and then 36, and the predicted bits
+of the cycle are the last 36 of those 38. While locked, the errors of unchecked cycles are
+forced to 0, and unchecked cycles do not count in the lock-loss blocks. While unlocked, an
+unchecked cycle sets the run to 0 and seeds as usual. ``UNCHECKED`` adds 19 symbols for an M
+cycle (the missing symbol included) and 18 for an E cycle that is not also an M cycle, locked
+or not. A drop therefore counts 37.
 
 
 RS symbols and codewords
 ========================
 
 From lock, the locked checker cycles form a bit stream grouped into 10-bit RS symbols and
-5,440-bit codewords (544 symbols). A locked cycle adds 36 bits, or 38 in a slip cycle, where
-the two bits of the dropped symbol come first and count as error-free. ``bitpos`` counts 0 to
+5,440-bit codewords (544 symbols). A locked cycle adds 36 bits, or 38 in an M cycle, where
+the two bits of the missing symbol come first and count as error-free. ``bitpos`` counts 0 to
 5,439 within the codeword, and the symbol index is ``bitpos / 10``. A codeword is 151.1
 cycles long, so symbol and codeword boundaries fall inside cycles and a symbol can span two
 cycles.
@@ -700,12 +880,13 @@ arrives. The codeword's running count (8 bits, saturating at 255) increases by t
 symbols completed in the cycle that belong to it. The codeword number ``cw_num`` is 0 after
 reset and after ``CTRL.count_clear``, and increments when a codeword completes.
 
-The position of a completed symbol is ``p + lane``, where ``p`` is the cycle's pointer and
-``lane`` is the PAM4 symbol that holds the RS symbol's last bit. A symbol that completes on the
-dropped bits of a slip cycle takes ``lane = -1``.
+The time of a completed symbol is ``(time + lane) mod 1,024`` in grid samples, where ``time``
+is the cycle's ``s1_time`` carried along with it and ``lane`` is the PAM4 symbol that holds the
+RS symbol's last bit. A symbol that completes on the missing symbol's bits of an M cycle takes
+``lane = -1``, so its time is ``time - 1``.
 
 For example, the first locked cycle carries bits 0 to 35 of codeword 0. Symbols 0, 1 and 2
-complete in it at bits 9, 19 and 29, and symbol 0's last bit is ``r[9]``, which is lane 4.
+complete in it at bits 9, 19 and 29, and symbol 0's last bit is ``rx[9]``, which is lane 4.
 Codeword 0 ends four bits into its 152nd cycle (``5440 = 151*36 + 4``), and codeword 1 starts
 with the fifth bit of that cycle.
 
@@ -714,19 +895,20 @@ Thresholds and events
 =====================
 
 When the running count of a codeword first exceeds ``THRESH.value`` (count > threshold), an
-event is due for it. Each codeword raises at most one event. The event carries ``cw_num``, the
-position of the symbol whose completion made the count exceed the threshold, and the count
-after the cycle's increments (the final count if the codeword ended in that cycle):
+event is due for it. Each codeword raises at most one event. The event carries the low 14 bits
+of ``cw_num``, the time of the symbol whose completion made the count exceed the threshold, and
+the count after the cycle's increments (the final count if the codeword ended in that cycle):
 
-``ev_data = {cw_num[16:0], pos[6:0], count[7:0]}``
+``ev_data = {cw_num[13:0], time[9:0], count[7:0]}``
 
 An event whose symbol is in ``s6`` in cycle ``t`` leaves the partition with ``ev_valid`` high
 for one cycle in cycle ``t+4``, as the latency table above shows.
 
 Two codewords can become due in the same cycle, when codeword N ends and N+1 begins in it and
 both pass the threshold there (possible for thresholds up to 2, because N+1 completes at most
-three symbols in that cycle). N's event then leaves first, and N+1's follows one cycle later from a one-entry queue, with ``pos - 18`` so that the top's
-stamp is unchanged. No third event can meet them, because the next codeword that can pass the threshold starts
+three symbols in that cycle). N's event then leaves first, and N+1's follows one cycle later
+from a one-entry queue with its own time, which needs no correction because it is absolute.
+No third event can meet them, because the next codeword that can pass the threshold starts
 at least 32 cycles later, after a loss of lock and a new lock, and otherwise 151 cycles
 later. ``ev_data`` is 0 while ``ev_valid`` is 0.
 
@@ -748,11 +930,11 @@ the history addresses a 32-bit half of a word as ``0x400 + {bank, word[7:0], hal
 half 0 holds slots 0 to 3, so codeword 37 is byte 2 of address ``0x604``.
 
 A register read has its bank first, and an update that meets it waits one cycle, so a read and
-an update never corrupt each other. A read includes every codeword that ended more than 8
-cycles before its request. For a codeword that ends closer to the request, the read may
-return the word before or after that codeword's update. Reset does not clear the macros. After power-up
-their content is undefined until BIST has run (its last background leaves them all zero) or
-the codeword has been written.
+an update never corrupt each other. A read includes every codeword that ended more than 8 cycles
+before its request. For a codeword that ends closer to the request, the read may return the word
+before or after that codeword's update. Reset does not clear the macros. After power-up their
+content is undefined until BIST has run (its last background leaves them all zero) or the
+codeword has been written.
 
 
 Error log
@@ -793,19 +975,23 @@ Event path
 ----------
 
 Each channel's ``ev_valid`` and ``ev_data`` pass an event pipeline of ``D`` register stages
-(the same for every channel) along the strip to the combiner. The combiner stamps each event
-in its arrival cycle and writes it into the channel's two-entry buffer. A round robin over the
+(the same for every channel, ``D = 2``) along the strip to the combiner. The combiner stamps
+each event in its arrival cycle as *Time stamps* gives, and writes it into the channel's
+two-entry buffer. For the estimate, the top keeps a four-bit copy of each channel's
+``ADC.delay``, taken when a write to it is sent to the channel, as it does for
+``CTRL.chan_en``, and shows the copies in its register ``ADC_DELAY``. A round robin over the
 channels with buffered events, starting after the channel served last, moves one event per
 cycle into a 32-entry FIFO of 64-bit words. The FIFO feeds the output register of the link,
 which holds ``ev_valid`` and ``ev_data`` until ``ev_ready`` is seen high:
 
 ``ev_data = {channel[2:0], cw_num[12:0], time_stamp[47:0]}``
 
+``cw_num[12:0]`` are bits ``[30:18]`` of the channel's event word.
+
 A channel sends at most two events in consecutive cycles and then none for at least 32 cycles,
 the shortest time to lose lock, lock again and start a codeword. The buffers therefore fill
-only when the FIFO is full. An event that finds its channel's
-buffer full is dropped and counted in ``EV_DROPS``. Waiting in a buffer or in the FIFO does
-not change a stamp.
+only when the FIFO is full. An event that finds its channel's buffer full is dropped and
+counted in ``EV_DROPS``. Waiting in a buffer or in the FIFO does not change a stamp.
 
 Register port
 -------------
@@ -997,12 +1183,16 @@ is five 4:1 selections deep plus the application to ``dprev``, within the same b
 Ports of the top
 ----------------
 
-The budgets of the top's ports are given by the requirements: 300 ps input delay on
-``adc*``, 340 ps output delay on ``ev_valid`` and ``ev_data`` and 340 ps input delay on
-``ev_ready``, 1.6 ns in and out on the register port. They count from the mean clock arrival
-at the top's registers, so the tree's insertion delay cancels. The event link then has
+The budgets of the top's ports are given by the requirements: 300 ps input delay on the
+``adc*`` inputs (samples, valid, word time and drop mark), 340 ps output delay on ``ev_valid``
+and ``ev_data`` and 340 ps input delay on ``ev_ready``, 1.6 ns in and out on the register
+port. The commands on ``adc*_phase`` go to the same abutting ADC interface and get its 300 ps
+as output delay, with a minimum of 0. The budgets count from the mean clock arrival at the
+top's registers, so the tree's insertion delay cancels. The event link then has
 ``677.6 - 340 - 20 = 317.6`` ps for the clock-to-output of its register and the route to the
-pin, which the placement of the link next to the north pins meets. The test ports have 10% of
+pin, which the placement of the link next to the north pins meets. A command has
+``677.6 - 300 - 20 = 357.6`` ps from the clock of its register in the partition to the top's
+pin. The test ports have 10% of
 the period on ``scan_en`` and ``test_mode`` and 30% on ``scan_in``, ``scan_out``,
 ``bist_done`` and ``bist_fail``. ``rst_n``, ``reg_rst_n`` and ``bist_start`` enter
 synchronizers. They are bounded to 600 ps so that they reach every first synchronizer stage
@@ -1013,7 +1203,10 @@ Ports of the partition
 
 The partition's budgets follow from the top's. The top routes the samples from its south pins
 straight to the partition's, so they arrive with the top's 300 ps plus 30 ps for the port
-buffer and the short route between the two edges, 330 ps in all. Every other port of the
+buffer and the short route between the two edges, 330 ps in all. The commands take the same
+route the other way, so ``adc_phase`` has 330 ps of output delay (minimum 0), which leaves
+``677.6 - 330 - 20 = 327.6`` ps for the clock-to-output of the command register and its route
+to the pin. The command register therefore sits beside its pins. Every other port of the
 partition meets a register in the strip north of it. The top's side of each such path, the
 clock-to-output or setup of that register and up to 150 um of buffered route, gets 200 ps,
 so the partition has 200 ps of input and output delay on its north ports and the rest of the
@@ -1042,10 +1235,11 @@ placed design.
 
 Data flows north, and lanes are ordered west to east at every stage. The sample pins are on
 the south edge, lane 0 at the west, with the six bits of each lane together below its
-interpolator and ``adc_valid`` between lanes 8 and 9. The window and interpolators sit along
-the south edge, the FFE fills the middle band, and the DFE, detector and loop filter lie
-above it, with the loop filter at the centre. The phase accumulator register sits at the
-interpolators, and the filter input travels south to it.
+interpolator, and ``adc_valid``, ``adc_skip``, ``adc_word_time`` and ``adc_phase`` between
+lanes 8 and 9. The window and interpolators sit along the south edge, the FFE fills the middle
+band, and the DFE, detector and loop filter lie above it, with the loop filter at the centre.
+The phase accumulator register sits at the interpolators, and the filter input travels south
+to it. The command register sits beside the ``adc_phase`` pins.
 
 The three macros stand upright (42 um tall) in the north band, with their north edges on the
 core's north edge and a 2 um halo. The macros have their pins on their west edge in
@@ -1115,9 +1309,10 @@ their wires set the other figure, which the floorplan script computes from the n
 
 The ``adc`` pins of each channel sit on the die's south edge directly below the partition's
 sample pins, so each sample passes its port buffer in the sample band and runs about 2 um
-straight north. The event pipelines run along the strip to the combiner at its centre, next
-to the event and register pins, which are on the north edge with ``clk`` and the test pins.
-The top routes signals on M1 to M7, and M8 and M9 carry power only.
+straight north, and each command bit runs the same way south. The event pipelines run along the
+strip to the combiner at its centre, next to the event and register pins, which are on the north
+edge with ``clk`` and the test pins. The top routes signals on M1 to M7, and M8 and M9 carry
+power only.
 
 
 Power grid
