@@ -64,7 +64,9 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 
 # Placement
-PLACE_DENSITY := 0.72
+# Global placement target density. 0.64 spreads the cells over the whole core at 66% utilization;
+# 0.72 left the west and east margins beside the FFE band empty (run record prx_channel-09).
+PLACE_DENSITY := 0.64
 SETUP_SLACK_MARGIN := 0
 
 export DESIGN PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT_RATIO TREE_ALLOWANCE CORE_MARGIN FROZEN_SITES FROZEN_ROWS \
