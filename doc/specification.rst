@@ -664,14 +664,22 @@ Stage 10 runs in every cycle and writes ``P`` and ``freq``:
 
 ``intg = pd >>> LOOP.ki_shift``
 
-``step = clamp(prop + (freq >>> 8), -32768, 32767)``
+``step = clamp((produce ? freq >>> 8 : 0) + (s9_valid ? prop : 0), -32768, 32767)``
 
 If ``CTRL.cdr_en`` is 0 or the channel is disabled, ``P`` is loaded with ``PHASE_INIT`` and
 ``freq`` with 0. Otherwise:
 
-``P <= P + (s9_valid ? step : 0)``  (modulo 2^16)
+``P <= P + step``  (modulo 2^16)
 
 ``freq <= s9_valid ? clamp24(freq + intg) : freq``
+
+``produce`` is the fire of a window past the fill (see *Window and fill*), in the same cycle.
+The frequency part goes with the fire and the proportional part with ``s9``. ``P`` is the
+phase of the word being fired, and the symbols' phase against the grid moves by ``freq >>> 8``
+with every word, not with every cycle. Added at ``s9``, the frequency part would lag the fires
+by the pipeline, so that each empty cycle left ``P`` one step ahead of the words for the eight
+windows until the gap reached ``s9`` (0.09 UI at 5,000 ppm). With it at the fire, an empty
+cycle holds ``P`` exactly while the window holds.
 
 Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
 and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
