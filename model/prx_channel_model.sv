@@ -2,6 +2,11 @@
 // Every clock edge runs one procedure that moves the stage registers s0 to s10, the checker and
 // the back end, reading only values from before the edge, so events leave on the same cycle as
 // the design's. The arithmetic is written plainly (direct products, a sequential DFE).
+
+// Blocking assignments in the edge procedure are the model's way of reading the old state, and
+// some variables are only read by the testbench.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off UNUSEDSIGNAL */
 module prx_channel_model #(
   parameter int FFE_TAPS = 3
 ) (
@@ -9,6 +14,9 @@ module prx_channel_model #(
   input  logic         rst_n,
   input  logic         adc_valid,
   input  logic [107:0] adc_data,
+  input  logic [15:0]  adc_word_time,
+  input  logic         adc_skip,
+  output logic [5:0]   adc_phase,
   output logic         ev_valid,
   output logic [31:0]  ev_data,
   input  logic         cfg_req,
@@ -41,8 +49,7 @@ module prx_channel_model #(
   localparam int ACC_MIN = -131072;
   localparam int FREQ_MAX = 8388607;
   localparam int FREQ_MIN = -8388608;
-  localparam int PHASE_ONE = 65536;
-  localparam int CYCLE_SAMPLES = 18;
+  localparam int CHANNEL_STAGES = 4;
 
   // Configuration registers
   logic        ctrl_chan_en;
@@ -53,7 +60,8 @@ module prx_channel_model #(
   logic [7:0]  slicer_level;
   logic [4:0]  kp_shift;
   logic [4:0]  ki_shift;
-  logic [21:0] phase_init;
+  logic [15:0] phase_init;
+  logic [3:0]  adc_delay;
   logic [3:0]  lms_step;
   logic [7:0]  lms_mask;
   logic [7:0]  log_post;
@@ -72,56 +80,75 @@ module prx_channel_model #(
   // Sample port and window
   logic         s0_valid;
   logic [107:0] s0_data;
-  logic [107:0] w_mid;
-  logic [107:0] w_old;
+  logic [15:0]  s0_time;
+  logic         s0_skip;
+  int           old17;
+  logic [107:0] mid_data;
+  logic [15:0]  mid_time;
+  logic         mid_skip;
   int           fill;
 
-  // Phase and loop filter
+  // Phase and loop filter (phase and trim in 1/65536 UI, modulo one UI)
   int   phase;
   int   freq;
-  logic slip_pending;
+
+  // ADC phase command
+  int lead;
+  int target;
+  int command;
+  int trim;
+
+  // Residue of the last produced window, signed, for the testbench's bound
+  int   residue;
+  logic residue_valid;
 
   // Stage 1
   logic s1_valid;
   int   s1_x[POINTS];
   int   s1_d[POINTS];
   int   s1_mu;
-  int   s1_p;
+  int   s1_time;
   logic s1_slip;
+  logic s1_pre_slip;
 
   // Stage 2
   logic s2_valid;
   int   s2_z[POINTS];
-  int   s2_p;
+  int   s2_time;
   logic s2_slip;
+  logic s2_pre_slip;
   int   zprev[LANES];
 
   // Stages 3 and 4 (usign holds sgn(u(j)) at index j + USIGN_BASE)
   logic s3_valid;
   int   s3_y[LANES];
-  int   s3_p;
+  int   s3_time;
   logic s3_slip;
+  logic s3_pre_slip;
   logic s3_usign[32];
   logic s4_valid;
   int   s4_y[LANES];
-  int   s4_p;
+  int   s4_time;
   logic s4_slip;
+  logic s4_pre_slip;
   logic s4_usign[32];
 
   // Stage 5
   logic s5_valid;
   int   s5_map[LANES][4];
   int   s5_y[LANES];
-  int   s5_p;
+  int   s5_time;
   logic s5_slip;
+  logic s5_pre_slip;
   logic s5_usign[32];
 
   // Stage 6
   logic s6_valid;
   int   s6_d[LANES];
   int   s6_y[LANES];
-  int   s6_p;
+  int   s6_time;
   logic s6_slip;
+  logic s6_pre_slip;
   int   s6_dm1;
   logic s6_usign[32];
   int   dprev;
@@ -132,6 +159,8 @@ module prx_channel_model #(
   logic s7_se[LANES];
   logic s7_prev_dsign[LANES];
   logic s7_usign[32];
+  logic s7_slip;
+  logic s7_pre_slip;
   int   mprev;
 
   // Coefficients
@@ -155,12 +184,11 @@ module prx_channel_model #(
   int          run;
   int          block_count;
   int          errored_count;
-  logic        unchecked_next;
   logic        s7c_valid;
   logic [35:0] s7c_err;
   logic        s7c_locked_valid;
   logic        s7c_slip;
-  int          s7c_p;
+  int          s7c_time;
 
   // Codeword window
   int   bitpos;
@@ -175,8 +203,6 @@ module prx_channel_model #(
   int          s9_event_count;
   logic [31:0] s9_event[2];
   logic [31:0] out_queue[$];
-  longint      out_queue_cycle[$];
-  longint      cycle_count;
 
   // Memories and their known bits
   logic [63:0] hist_mem[2][256];
@@ -196,7 +222,7 @@ module prx_channel_model #(
   int cnt_slips;
   int cnt_unchecked;
   int cnt_log_drops;
-  int cnt_bubbles;
+  int cnt_empty;
 
   // BIST compare
   logic [2:0]  bist_fail;
@@ -223,7 +249,9 @@ module prx_channel_model #(
     cfg_rdata = '0;
     mbist_fail = '0;
     rdata_known = '0;
-    cycle_count = 0;
+    adc_phase = '0;
+    residue = 0;
+    residue_valid = 1'b0;
   end
 
   // Helpers
@@ -273,19 +301,22 @@ module prx_channel_model #(
       12'h002: value = {24'd0, thresh};
       12'h003: value = {24'd0, slicer_level};
       12'h004: value = {19'd0, ki_shift, 3'd0, kp_shift};
-      12'h005: value = {10'd0, phase_init};
+      12'h005: value = {16'd0, phase_init};
       12'h006: value = {16'd0, lms_mask[7], 7'd0, 4'd0, lms_step};
       12'h007: value = {24'd0, log_post};
+      12'h008: value = {28'd0, adc_delay};
       12'h017: value = {24'd0, acc_h1[17:10]};
-      12'h020: value = {9'd0, phase[22:0]};
+      12'h020: value = {16'd0, phase[15:0]};
       12'h021: value = {8'd0, freq[23:0]};
+      12'h022: value = {16'd0, trim[15:0]};
+      12'h023: value = {26'd0, command[5:0]};
       12'h030: value = {15'd0, cw_num[16:0]};
       12'h031: value = cnt_err_symbols;
       12'h032: value = cnt_events;
       12'h033: value = cnt_slips;
       12'h034: value = cnt_unchecked;
       12'h035: value = cnt_log_drops;
-      12'h036: value = cnt_bubbles;
+      12'h036: value = cnt_empty;
       default: value = '0;
     endcase
     if (addr == 12'h006) begin
@@ -303,10 +334,13 @@ module prx_channel_model #(
   always @(posedge clk) begin
     logic        chan_en_eff;
     logic        fire;
-    logic        bubble;
+    logic        produce;
+    logic [15:0] offset;
+    int          late;
     int          p;
-    int          mu;
-    int          window[54];
+    int          window[38];
+    int          frequency_step;
+    int          delta;
     logic [31:0] read_value;
     logic [31:0] read_known;
     logic        log_read_cycle;
@@ -318,8 +352,6 @@ module prx_channel_model #(
     logic        ctrl_written;
     int          next_phase;
     int          next_freq;
-    logic        next_slip_pending;
-    logic        slip_now;
     int          next_acc[MAX_TAPS];
     int          next_acc_h1;
     int          u[32];
@@ -363,7 +395,6 @@ module prx_channel_model #(
     int          bank;
     int          index;
 
-    cycle_count = cycle_count + 1;
     chan_en_eff = ctrl_chan_en & ~mbist_en & ~rst;
 
     // Register access decode
@@ -409,12 +440,7 @@ module prx_channel_model #(
             kp_shift <= wdata_q[4:0];
             ki_shift <= wdata_q[12:8];
           end
-          12'h005: begin
-            if (wdata_q[21:16] > 6'd34)
-              phase_init <= {6'd34, wdata_q[15:0]};
-            else
-              phase_init <= wdata_q[21:0];
-          end
+          12'h005: phase_init <= wdata_q[15:0];
           12'h006: begin
             lms_step <= wdata_q[3:0];
             lms_mask <= '0;
@@ -423,6 +449,7 @@ module prx_channel_model #(
             lms_mask[7] <= wdata_q[15];
           end
           12'h007: log_post <= wdata_q[7:0];
+          12'h008: adc_delay <= wdata_q[3:0];
           12'h017: begin
             h1_write = 1'b1;
             coef_value = byte_signed(int'(wdata_q[7:0]));
@@ -439,19 +466,11 @@ module prx_channel_model #(
     end
 
     // Output register
-    for (int k = 0; k < s9_event_count; k++) begin
+    for (int k = 0; k < s9_event_count; k++)
       out_queue.push_back(s9_event[k]);
-      out_queue_cycle.push_back(cycle_count);
-    end
     if (out_queue.size() > 0) begin
-      logic [31:0] word32;
-      int          delay;
-      logic [6:0]  pos;
-      word32 = out_queue.pop_front();
-      delay = int'(cycle_count - out_queue_cycle.pop_front());
-      pos = word32[14:8] - 7'(CYCLE_SAMPLES * delay);
       ev_valid <= 1'b1;
-      ev_data <= {word32[31:15], pos, word32[7:0]};
+      ev_data <= out_queue.pop_front();
       cnt_events = cnt_events + 1;
     end else begin
       ev_valid <= 1'b0;
@@ -517,7 +536,7 @@ module prx_channel_model #(
                 cw_event_done = 1'b1;
                 event_cw[event_count] = cw_num;
                 event_open[event_count] = 1'b1;
-                event_word[event_count] = {cw_num[16:0], 7'(s7c_p + lane), 8'd0};
+                event_word[event_count] = {cw_num[13:0], 10'(s7c_time + lane), 8'd0};
                 event_count = event_count + 1;
               end
             end
@@ -606,16 +625,15 @@ module prx_channel_model #(
       end
       for (int b = 0; b < 36; b++)
         predicted[b] = sequence_bits[nbits - 36 + b];
-      unchecked = s6_slip | unchecked_next;
-      unchecked_next = s6_slip;
+      unchecked = s6_slip | s6_pre_slip;
       if (s6_slip)
         cnt_unchecked = cnt_unchecked + 19;
-      else if (unchecked)
+      else if (s6_pre_slip)
         cnt_unchecked = cnt_unchecked + 18;
       err = r ^ predicted;
       s7c_locked_valid = locked;
       s7c_slip = s6_slip;
-      s7c_p = s6_p;
+      s7c_time = s6_time;
       s7c_err = '0;
       if (!locked) begin
         if (r == '0) begin
@@ -667,31 +685,32 @@ module prx_channel_model #(
     end
 
     // Stage 10, loop filter and phase accumulator
-    fire = s0_valid;
-    p = (phase >> 16) & 63;
-    bubble = fire && fill == 2 && p >= 35;
-    next_slip_pending = slip_pending;
-    slip_now = 1'b0;
+    // The frequency part moves P with each produced window, so that P stays the phase of the
+    // word being fired across an empty cycle. The proportional part comes with s9.
+    produce = s0_valid && fill >= 2;
     next_freq = freq;
     if (!ctrl_cdr_en || !chan_en_eff) begin
-      next_phase = int'({10'd0, phase_init});
+      next_phase = int'(phase_init);
       next_freq = 0;
-      next_slip_pending = 1'b0;
     end else begin
       prop = s9_pd >>> kp_shift;
       intg = s9_pd >>> ki_shift;
-      step = sat(prop + (freq >>> 8), -32768, 32767);
-      next_phase = phase + (s9_valid ? step : 0) - (bubble ? CYCLE_SAMPLES * PHASE_ONE : 0);
-      if (next_phase < 0) begin
-        next_phase = next_phase + PHASE_ONE;
-        next_slip_pending = 1'b1;
-        slip_now = 1'b1;
-      end
+      step = sat((produce ? freq >>> 8 : 0) + (s9_valid ? prop : 0), -32768, 32767);
+      next_phase = (phase + step) & 32'hFFFF;
       if (s9_valid)
         next_freq = sat(freq + intg, FREQ_MIN, FREQ_MAX);
     end
-    if (slip_now)
-      cnt_slips = cnt_slips + 1;
+
+    // ADC phase command, from the values before the edge
+    frequency_step = freq >>> 8;
+    delta = (target - command) & 63;
+    if (delta >= 32)
+      delta = delta - 64;
+    if (chan_en_eff)
+      command = (command + sat(delta, -8, 8)) & 63;
+    target = ((phase + lead + trim + 512) >> 10) & 63;
+    lead = ((int'(adc_delay) + CHANNEL_STAGES) * frequency_step) & 32'hFFFF;
+    adc_phase <= 6'(command);
 
     // Stages 8 and 9, phase detector sum
     s9_valid = s8_valid;
@@ -702,7 +721,7 @@ module prx_channel_model #(
       sum = sum + s7_mm[i];
     s8_pd = sum;
 
-    // LMS update from s7
+    // LMS update from s7, without lane 17 before a slip and lane 0 after it
     for (int k = 0; k < MAX_TAPS; k++)
       next_acc[k] = acc[k];
     next_acc_h1 = acc_h1;
@@ -710,15 +729,19 @@ module prx_channel_model #(
       for (int k = 0; k < FFE_TAPS; k++) begin
         if (lms_mask[k]) begin
           sum = 0;
-          for (int i = 0; i < LANES; i++)
-            sum = sum + ((s7_se[i] ^ s7_usign[USIGN_BASE + i + 1 - k]) ? -1 : 1);
+          for (int i = 0; i < LANES; i++) begin
+            if (!(i == 0 && s7_slip) && !(i == LANES - 1 && s7_pre_slip))
+              sum = sum + ((s7_se[i] ^ s7_usign[USIGN_BASE + i + 1 - k]) ? -1 : 1);
+          end
           next_acc[k] = sat(acc[k] - sum * int'(lms_step), ACC_MIN, ACC_MAX);
         end
       end
       if (lms_mask[7]) begin
         sum = 0;
-        for (int i = 0; i < LANES; i++)
-          sum = sum + ((s7_se[i] ^ s7_prev_dsign[i]) ? -1 : 1);
+        for (int i = 0; i < LANES; i++) begin
+          if (!(i == 0 && s7_slip) && !(i == LANES - 1 && s7_pre_slip))
+            sum = sum + ((s7_se[i] ^ s7_prev_dsign[i]) ? -1 : 1);
+        end
         next_acc_h1 = sat(acc_h1 + sum * int'(lms_step), ACC_MIN, ACC_MAX);
       end
     end
@@ -748,8 +771,14 @@ module prx_channel_model #(
         dm = (i == 0) ? s6_dm1 : s6_d[i - 1];
         s7_mm[i] = m_lane[i] * lev(dm) - ((i == 0) ? mprev : m_lane[i - 1]) * lev(s6_d[i]);
       end
+      if (s6_slip)
+        s7_mm[0] = 0;
+      if (s6_pre_slip)
+        s7_mm[LANES - 1] = 0;
       mprev = m_lane[LANES - 1];
       s7_usign = s6_usign;
+      s7_slip = s6_slip;
+      s7_pre_slip = s6_pre_slip;
     end
 
     // Stage 6, DFE decision carry
@@ -761,8 +790,9 @@ module prx_channel_model #(
       dprev = d_lane[LANES - 1];
       s6_d = d_lane;
       s6_y = s5_y;
-      s6_p = s5_p;
+      s6_time = s5_time;
       s6_slip = s5_slip;
+      s6_pre_slip = s5_pre_slip;
       s6_usign = s5_usign;
     end
 
@@ -783,16 +813,18 @@ module prx_channel_model #(
         end
       end
       s5_y = s4_y;
-      s5_p = s4_p;
+      s5_time = s4_time;
       s5_slip = s4_slip;
+      s5_pre_slip = s4_pre_slip;
       s5_usign = s4_usign;
     end
 
     // Stage 4
     s4_valid = s3_valid;
     s4_y = s3_y;
-    s4_p = s3_p;
+    s4_time = s3_time;
     s4_slip = s3_slip;
+    s4_pre_slip = s3_pre_slip;
     s4_usign = s3_usign;
 
     // Stage 3, FFE
@@ -814,8 +846,9 @@ module prx_channel_model #(
       end
       for (int i = 0; i < LANES; i++)
         zprev[i] = s2_z[i];
-      s3_p = s2_p;
+      s3_time = s2_time;
       s3_slip = s2_slip;
+      s3_pre_slip = s2_pre_slip;
     end
 
     // Stage 2, interpolation
@@ -823,49 +856,59 @@ module prx_channel_model #(
     if (s1_valid) begin
       for (int k = 0; k < POINTS; k++)
         s2_z[k] = 4 * s1_x[k] + ((s1_mu * s1_d[k]) >>> 4);
-      s2_p = s1_p;
+      s2_time = s1_time;
       s2_slip = s1_slip;
+      s2_pre_slip = s1_pre_slip;
     end
 
-    // Stage 1, window and phase
-    mu = (phase >> 10) & 63;
+    // Stage 1, residue and two-way window select
+    fire = s0_valid;
     s1_valid = 1'b0;
+    residue_valid = 1'b0;
     if (fire) begin
       if (fill < 2) begin
         fill = fill + 1;
-      end else if (bubble) begin
-        cnt_bubbles = cnt_bubbles + 1;
       end else begin
-        for (int k = 0; k < LANES; k++) begin
-          window[k] = lane_sample(w_old, k);
-          window[LANES + k] = lane_sample(w_mid, k);
-          window[2 * LANES + k] = lane_sample(s0_data, k);
-        end
-        s1_valid = 1'b1;
+        offset = 16'(phase - (int'(mid_time[5:0]) << 10));
+        late = int'(offset[15]);
+        p = 18 - late;
+        window[17] = old17;
+        for (int k = 0; k < LANES; k++)
+          window[LANES + k] = lane_sample(mid_data, k);
+        window[36] = lane_sample(s0_data, 0);
+        window[37] = lane_sample(s0_data, 1);
         for (int k = 0; k < POINTS; k++) begin
           s1_x[k] = window[p + k];
           s1_d[k] = window[p + k + 1] - window[p + k];
         end
-        s1_mu = mu;
-        s1_p = p;
-        s1_slip = slip_pending;
-        if (!slip_now)
-          next_slip_pending = 1'b0;
+        s1_mu = int'(offset[15:10]);
+        s1_time = (int'(mid_time[15:6]) - late) & 1023;
+        s1_slip = mid_skip;
+        s1_pre_slip = s0_skip;
+        s1_valid = 1'b1;
+        residue = int'($signed(offset));
+        residue_valid = 1'b1;
+        trim = (trim + (residue >>> 6)) & 32'hFFFF;
       end
-      w_old = w_mid;
-      w_mid = s0_data;
+      old17 = lane_sample(mid_data, LANES - 1);
+      mid_data = s0_data;
+      mid_time = s0_time;
+      mid_skip = s0_skip;
     end
     if (!chan_en_eff)
       fill = 0;
 
     // Stage 0, sample port
     s0_valid = adc_valid & chan_en_eff;
-    s0_data = adc_data;
+    if (adc_valid) begin
+      s0_data = adc_data;
+      s0_time = adc_word_time;
+      s0_skip = adc_skip;
+    end
 
     // Phase, frequency and coefficient registers
     phase = next_phase;
     freq = next_freq;
-    slip_pending = next_slip_pending;
     for (int k = 0; k < MAX_TAPS; k++)
       coef_bcast[k] = (acc[k] >>> 10) & 255;
     h1_bcast = (acc_h1 >>> 10) & 255;
@@ -943,9 +986,16 @@ module prx_channel_model #(
         cnt_slips = 0;
         cnt_unchecked = 0;
         cnt_log_drops = 0;
-        cnt_bubbles = 0;
+        cnt_empty = 0;
       end
     end
+
+    // Marked and empty cycles of the sample port. A count_clear clears the pulses counted before
+    // its edge, while this edge's pulses still count, as the port's pulse registers are not cleared.
+    if (adc_valid && adc_skip && chan_en_eff)
+      cnt_slips = cnt_slips + 1;
+    if (!adc_valid && chan_en_eff)
+      cnt_empty = cnt_empty + 1;
 
     // Register port response
     if (req_q && !rst) begin
@@ -971,7 +1021,8 @@ module prx_channel_model #(
       slicer_level <= 8'd32;
       kp_shift <= 5'd2;
       ki_shift <= 5'd2;
-      phase_init <= 22'(18 << 16);
+      phase_init <= '0;
+      adc_delay <= '0;
       lms_step <= 4'd4;
       lms_mask <= '0;
       for (int k = 2; k < FFE_TAPS; k++)
@@ -980,9 +1031,13 @@ module prx_channel_model #(
       log_post <= 8'd128;
       s0_valid = 1'b0;
       fill = 0;
-      phase = 18 << 16;
+      phase = 0;
       freq = 0;
-      slip_pending = 1'b0;
+      lead = 0;
+      target = 0;
+      command = 0;
+      trim = 0;
+      adc_phase <= '0;
       s1_valid = 1'b0;
       s2_valid = 1'b0;
       s3_valid = 1'b0;
@@ -1011,7 +1066,6 @@ module prx_channel_model #(
       run = 0;
       block_count = 0;
       errored_count = 0;
-      unchecked_next = 1'b0;
       s7c_valid = 1'b0;
       bitpos = 0;
       symbol_errored = 1'b0;
@@ -1021,7 +1075,6 @@ module prx_channel_model #(
       s8_event_count = 0;
       s9_event_count = 0;
       out_queue.delete();
-      out_queue_cycle.delete();
       ev_valid <= 1'b0;
       ev_data <= '0;
       cfg_ack <= 1'b0;
@@ -1036,7 +1089,7 @@ module prx_channel_model #(
       cnt_slips = 0;
       cnt_unchecked = 0;
       cnt_log_drops = 0;
-      cnt_bubbles = 0;
+      cnt_empty = 0;
       bist_fail = '0;
       bist_cmp_valid = '0;
     end
@@ -1045,3 +1098,5 @@ module prx_channel_model #(
   end
 
 endmodule
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on BLKSEQ */

@@ -3,6 +3,10 @@
 // the arrival cycle, pass two-entry buffers, a round robin and a 32-word FIFO, and every word that
 // enters the FIFO is also put on expected_events for the testbench. Register accesses and BIST
 // are served in order but not on the design's cycles.
+
+// Blocking assignments in the edge procedures read the old state, and the scan ports are unused.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off UNUSEDSIGNAL */
 module prx_top_model #(
   parameter int STAMP_ORIGIN = 0,
   parameter int EVENT_PIPE_DEPTH = 2
@@ -11,20 +15,44 @@ module prx_top_model #(
   input  logic         rst_n,
   input  logic         adc0_valid,
   input  logic [107:0] adc0_data,
+  input  logic [15:0]  adc0_word_time,
+  input  logic         adc0_skip,
+  output logic [5:0]   adc0_phase,
   input  logic         adc1_valid,
   input  logic [107:0] adc1_data,
+  input  logic [15:0]  adc1_word_time,
+  input  logic         adc1_skip,
+  output logic [5:0]   adc1_phase,
   input  logic         adc2_valid,
   input  logic [107:0] adc2_data,
+  input  logic [15:0]  adc2_word_time,
+  input  logic         adc2_skip,
+  output logic [5:0]   adc2_phase,
   input  logic         adc3_valid,
   input  logic [107:0] adc3_data,
+  input  logic [15:0]  adc3_word_time,
+  input  logic         adc3_skip,
+  output logic [5:0]   adc3_phase,
   input  logic         adc4_valid,
   input  logic [107:0] adc4_data,
+  input  logic [15:0]  adc4_word_time,
+  input  logic         adc4_skip,
+  output logic [5:0]   adc4_phase,
   input  logic         adc5_valid,
   input  logic [107:0] adc5_data,
+  input  logic [15:0]  adc5_word_time,
+  input  logic         adc5_skip,
+  output logic [5:0]   adc5_phase,
   input  logic         adc6_valid,
   input  logic [107:0] adc6_data,
+  input  logic [15:0]  adc6_word_time,
+  input  logic         adc6_skip,
+  output logic [5:0]   adc6_phase,
   input  logic         adc7_valid,
   input  logic [107:0] adc7_data,
+  input  logic [15:0]  adc7_word_time,
+  input  logic         adc7_skip,
+  output logic [5:0]   adc7_phase,
   output logic         ev_valid,
   output logic [63:0]  ev_data,
   input  logic         ev_ready,
@@ -46,7 +74,7 @@ module prx_top_model #(
 );
 
   localparam int CHANNELS = 8;
-  localparam int CHANNEL_LATENCY = 13;
+  localparam int CHANNEL_LATENCY = 12;
   localparam int FIFO_DEPTH = 32;
   localparam logic [31:0] TOP_ID = 32'h5052_5801;
 
@@ -57,6 +85,9 @@ module prx_top_model #(
   // Channel ports
   logic         adc_valid[CHANNELS];
   logic [107:0] adc_data[CHANNELS];
+  logic [15:0]  adc_word_time[CHANNELS];
+  logic         adc_skip[CHANNELS];
+  logic [5:0]   adc_phase[CHANNELS];
   logic         ch_ev_valid[CHANNELS];
   logic [31:0]  ch_ev_data[CHANNELS];
   logic         ch_cfg_req[CHANNELS];
@@ -91,31 +122,58 @@ module prx_top_model #(
   assign adc_data[5] = adc5_data;
   assign adc_data[6] = adc6_data;
   assign adc_data[7] = adc7_data;
+  assign adc_word_time[0] = adc0_word_time;
+  assign adc_word_time[1] = adc1_word_time;
+  assign adc_word_time[2] = adc2_word_time;
+  assign adc_word_time[3] = adc3_word_time;
+  assign adc_word_time[4] = adc4_word_time;
+  assign adc_word_time[5] = adc5_word_time;
+  assign adc_word_time[6] = adc6_word_time;
+  assign adc_word_time[7] = adc7_word_time;
+  assign adc_skip[0] = adc0_skip;
+  assign adc_skip[1] = adc1_skip;
+  assign adc_skip[2] = adc2_skip;
+  assign adc_skip[3] = adc3_skip;
+  assign adc_skip[4] = adc4_skip;
+  assign adc_skip[5] = adc5_skip;
+  assign adc_skip[6] = adc6_skip;
+  assign adc_skip[7] = adc7_skip;
+  assign adc0_phase = adc_phase[0];
+  assign adc1_phase = adc_phase[1];
+  assign adc2_phase = adc_phase[2];
+  assign adc3_phase = adc_phase[3];
+  assign adc4_phase = adc_phase[4];
+  assign adc5_phase = adc_phase[5];
+  assign adc6_phase = adc_phase[6];
+  assign adc7_phase = adc_phase[7];
   assign scan_out = '0;
 
   for (genvar n = 0; n < CHANNELS; n++) begin : g_channel
     prx_channel_model u_channel (
-      .clk         (clk),
-      .rst_n       (ch_rst_n),
-      .adc_valid   (adc_valid[n]),
-      .adc_data    (adc_data[n]),
-      .ev_valid    (ch_ev_valid[n]),
-      .ev_data     (ch_ev_data[n]),
-      .cfg_req     (ch_cfg_req[n]),
-      .cfg_we      (ch_cfg_we),
-      .cfg_addr    (ch_cfg_addr),
-      .cfg_wdata   (ch_cfg_wdata),
-      .cfg_ack     (ch_cfg_ack[n]),
-      .cfg_rdata   (ch_cfg_rdata[n]),
-      .mbist_en    (mbist_en),
-      .mbist_we    (mbist_we),
-      .mbist_re    (mbist_re),
-      .mbist_addr  (mbist_addr),
-      .mbist_bg    (mbist_bg),
-      .mbist_inv   (mbist_inv),
-      .mbist_sel   (3'b111),
-      .mbist_clear (mbist_clear),
-      .mbist_fail  (ch_mbist_fail[n])
+      .clk           (clk),
+      .rst_n         (ch_rst_n),
+      .adc_valid     (adc_valid[n]),
+      .adc_data      (adc_data[n]),
+      .adc_word_time (adc_word_time[n]),
+      .adc_skip      (adc_skip[n]),
+      .adc_phase     (adc_phase[n]),
+      .ev_valid      (ch_ev_valid[n]),
+      .ev_data       (ch_ev_data[n]),
+      .cfg_req       (ch_cfg_req[n]),
+      .cfg_we        (ch_cfg_we),
+      .cfg_addr      (ch_cfg_addr),
+      .cfg_wdata     (ch_cfg_wdata),
+      .cfg_ack       (ch_cfg_ack[n]),
+      .cfg_rdata     (ch_cfg_rdata[n]),
+      .mbist_en      (mbist_en),
+      .mbist_we      (mbist_we),
+      .mbist_re      (mbist_re),
+      .mbist_addr    (mbist_addr),
+      .mbist_bg      (mbist_bg),
+      .mbist_inv     (mbist_inv),
+      .mbist_sel     (3'b111),
+      .mbist_clear   (mbist_clear),
+      .mbist_fail    (ch_mbist_fail[n])
     );
   end
 
@@ -179,6 +237,7 @@ module prx_top_model #(
   logic        bist_refused;
   logic [23:0] bist_fail_map;
   logic [7:0]  chan_en_mirror;
+  logic [31:0] adc_delay_mirror;
   int          ev_drops;
   int          ev_count;
 
@@ -190,6 +249,7 @@ module prx_top_model #(
       12'h003: return ev_drops;
       12'h004: return {24'd0, chan_en_mirror};
       12'h005: return ev_count;
+      12'h006: return adc_delay_mirror;
       default: return '0;
     endcase
   endfunction
@@ -225,26 +285,46 @@ module prx_top_model #(
         access_wait <= 1'b1;
         if (host_we && host_addr[11:0] == 12'h000)
           chan_en_mirror[int'(host_addr[15:12]) - 1] <= host_wdata[0];
+        if (host_we && host_addr[11:0] == 12'h008)
+          adc_delay_mirror[4 * (int'(host_addr[15:12]) - 1) +: 4] <= host_wdata[3:0];
       end else begin
         done_rdata <= 32'd0;
         done_toggle <= ~done_toggle;
       end
     end
-    if (core_rst)
+    if (core_rst) begin
       chan_en_mirror <= '0;
+      adc_delay_mirror <= '0;
+    end
   end
 
   // Event stamping, buffers, round robin and FIFO
   longint      cycle_counter;
   logic        pipe_valid[EVENT_PIPE_DEPTH + 1][CHANNELS];
-  logic [63:0] pipe_word[EVENT_PIPE_DEPTH + 1][CHANNELS];
+  logic [31:0] pipe_event[EVENT_PIPE_DEPTH + 1][CHANNELS];
+  logic [63:0] pipe_word[CHANNELS];
+
+  // The stamp is the value with the event's 10-bit grid time as its low bits that lies nearest
+  // the estimate from the arrival cycle, within -512 to 511 of it.
+  function automatic logic [47:0] stamp_of(input logic [9:0] time_low, input longint arrival,
+                                           input int adc_delay);
+    logic [47:0] estimate;
+    int          distance;
+    estimate = 48'(18 * (arrival - longint'(CHANNEL_LATENCY) - longint'(EVENT_PIPE_DEPTH)
+                         - longint'(adc_delay)));
+    distance = int'(time_low) - int'(estimate[9:0]);
+    if (distance >= 512)
+      distance = distance - 1024;
+    else if (distance < -512)
+      distance = distance + 1024;
+    return estimate + 48'(distance);
+  endfunction
   logic [63:0] buffer[CHANNELS][$];
   logic [63:0] fifo[$];
   int          rr_next;
 
   always @(posedge clk) begin
-    logic [47:0] stamp;
-    longint      c0;
+    longint      arrival;
     int          popped;
     int          fifo_size;
 
@@ -301,7 +381,7 @@ module prx_top_model #(
             ev_drops = ev_drops + 1;
             expected_drops = expected_drops + 1;
           end else begin
-            buffer[n].push_back(pipe_word[EVENT_PIPE_DEPTH][n]);
+            buffer[n].push_back(pipe_word[n]);
           end
         end
       end
@@ -310,16 +390,20 @@ module prx_top_model #(
       for (int s = EVENT_PIPE_DEPTH; s > 0; s--) begin
         for (int n = 0; n < CHANNELS; n++) begin
           pipe_valid[s][n] = pipe_valid[s - 1][n];
-          pipe_word[s][n] = pipe_word[s - 1][n];
+          pipe_event[s][n] = pipe_event[s - 1][n];
         end
       end
-
-      // Stamps from the channel's arrival cycle
       for (int n = 0; n < CHANNELS; n++) begin
         pipe_valid[0][n] = ch_ev_valid[n];
-        c0 = cycle_counter - longint'(CHANNEL_LATENCY) + longint'(STAMP_ORIGIN);
-        stamp = 48'(18 * c0 + longint'($signed(ch_ev_data[n][14:8])));
-        pipe_word[0][n] = {3'(n), ch_ev_data[n][27:15], stamp};
+        pipe_event[0][n] = ch_ev_data[n];
+      end
+
+      // Stamps in the arrival cycle, which ends at this edge
+      arrival = cycle_counter + longint'(STAMP_ORIGIN);
+      for (int n = 0; n < CHANNELS; n++) begin
+        pipe_word[n] = {3'(n), pipe_event[EVENT_PIPE_DEPTH][n][30:18],
+                        stamp_of(pipe_event[EVENT_PIPE_DEPTH][n][17:8], arrival,
+                                 int'(adc_delay_mirror[4 * n +: 4]))};
       end
       cycle_counter = cycle_counter + 1;
     end
@@ -440,6 +524,7 @@ module prx_top_model #(
     host_seen = 1'b0;
     done_seen = 1'b0;
     chan_en_mirror = '0;
+    adc_delay_mirror = '0;
     ch_cfg_we = 1'b0;
     ch_cfg_addr = '0;
     ch_cfg_wdata = '0;
@@ -447,3 +532,5 @@ module prx_top_model #(
   end
 
 endmodule
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on BLKSEQ */
