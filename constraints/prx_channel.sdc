@@ -30,7 +30,7 @@ set outside [at_mean_arrival clk]
 # Samples
 # The top routes the samples from its south pins straight to ours, so they arrive after the
 # top's own 300 ps budget plus 30 ps for its port buffer and the short route between the edges.
-set sample_inputs [get_ports {adc_valid adc_data[*]}]
+set sample_inputs [get_ports {adc_valid adc_data[*] adc_word_time[*] adc_skip}]
 set_input_delay {*}$outside -max 330 $sample_inputs
 set_input_delay {*}$outside -min 20 $sample_inputs
 
@@ -42,3 +42,9 @@ set_input_delay {*}$outside -max 200 $strip_inputs
 set_input_delay {*}$outside -min 20 $strip_inputs
 set_output_delay {*}$outside -max 200 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Phase command
+# The command goes to the ADC interface at the top's south pins, whose 300 ps output budget plus
+# the same 30 ps of port buffer and route as the samples gives 330 ps here.
+set_output_delay {*}$outside -max 330 [get_ports {adc_phase[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {adc_phase[*]}]

@@ -28,10 +28,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
-# Samples from the ADC interface
-set adc_ports [get_ports {adc*_valid adc*_data[*]}]
+# Samples from the ADC interface, and the phase commands back to it
+set adc_ports [get_ports {adc*_valid adc*_data[*] adc*_word_time[*] adc*_skip}]
 set_input_delay {*}$core -max 300 $adc_ports
 set_input_delay {*}$core -min 0 $adc_ports
+set_output_delay {*}$core -max 300 [get_ports {adc*_phase[*]}]
+set_output_delay {*}$core -min 0 [get_ports {adc*_phase[*]}]
 
 # Event link
 set_output_delay {*}$core -max 340 [get_ports {ev_valid ev_data[*]}]

@@ -17,6 +17,7 @@
     "rtl/prx_dfe_prefix.sv",
     "rtl/prx_mm_detector.sv",
     "rtl/prx_loop_filter.sv",
+    "rtl/prx_adc_command.sv",
     "rtl/prx_dsp.sv",
     "rtl/prx_prbs_checker.sv",
     "rtl/prx_rs_counter.sv",

@@ -23,7 +23,7 @@ MACROS = {
     "u_hist_odd": ("east", "west"),
     "u_error_log": ("middle", "west"),
 }
-SAMPLE_PORTS = re.compile(r"^adc_(valid|data\[\d+\])$")
+SAMPLE_PORTS = re.compile(r"^adc_(valid|skip|data\[\d+\]|word_time\[\d+\]|phase\[\d+\])$")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")

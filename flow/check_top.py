@@ -25,7 +25,7 @@ PARTITION_CHAINS = 4
 TOLERANCE = 0.005
 EDGE_TOLERANCE = 0.5
 
-SAMPLE_PORT = re.compile(r"^adc(\d+)_(valid|data\[\d+\])$")
+SAMPLE_PORT = re.compile(r"^adc(\d+)_(valid|skip|data\[\d+\]|word_time\[\d+\]|phase\[\d+\])$")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -355,7 +355,7 @@ def check_pins(checker, design, boxes):
             if abs(y - die[3]) > EDGE_TOLERANCE:
                 misplaced.append(f"{name} not on the north edge")
     checker.expect("pin sides", not misplaced and south > 0 and north > 0,
-                   f"{south} sample pins (south edge, under their partition), {north} other signal pins (north edge)"
+                   f"{south} ADC interface pins (south edge, under their partition), {north} other signal pins (north edge)"
                    + (f", {len(misplaced)} misplaced, such as {misplaced[0]}" if misplaced else ""))
 
 

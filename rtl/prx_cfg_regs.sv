@@ -27,7 +27,8 @@ module prx_cfg_regs #(
   output logic [7:0]       slicer_level,
   output logic [4:0]       kp_shift,
   output logic [4:0]       ki_shift,
-  output logic [21:0]      phase_init,
+  output logic [15:0]      phase_init,
+  output logic [3:0]       adc_delay,
   output logic [3:0]       lms_step,
   output logic [7:0]       lms_mask,
   output logic [7:0]       log_post,
@@ -37,8 +38,10 @@ module prx_cfg_regs #(
   output logic [7:0]       coef_value,
   input  logic [55:0]      coef_used,
   input  logic [7:0]       h1_used,
-  input  logic [22:0]      phase,
+  input  logic [15:0]      phase,
   input  logic [23:0]      freq,
+  input  logic [15:0]      trim,
+  input  logic [5:0]       adc_phase,
   input  logic             locked,
   input  logic             log_frozen,
   input  logic [7:0]       write_pointer,
@@ -48,7 +51,7 @@ module prx_cfg_regs #(
   input  logic             slip_pulse,
   input  logic [4:0]       unchecked_symbols,
   input  logic             log_dropped,
-  input  logic             bubble_pulse,
+  input  logic             empty_pulse,
   output logic             history_read,
   output logic             history_bank,
   output logic [7:0]       history_word,
@@ -58,15 +61,12 @@ module prx_cfg_regs #(
   input  logic [31:0]      log_rdata
 );
 
-  localparam logic [21:0] PHASE_INIT_RESET = 22'(18 << 16);
-  localparam logic [5:0]  POINTER_MAX = 6'd34;
-
   // Request registers
   logic        req_q;
   logic        we_q;
   logic [11:0] addr_q;
-  logic [21:0] wdata_q;
-  logic [9:0]  wdata_unused;
+  logic [15:0] wdata_q;
+  logic [15:0] wdata_unused;
   logic        request_clk;
 
   always_ff @(posedge clk) begin
@@ -85,13 +85,13 @@ module prx_cfg_regs #(
     .gated_clk(request_clk)
   );
 
-  // No register field lies above bit 21
-  assign wdata_unused = cfg_wdata[31:22];
+  // No register field lies above bit 15
+  assign wdata_unused = cfg_wdata[31:16];
 
   always_ff @(posedge request_clk) begin
     we_q <= cfg_we;
     addr_q <= cfg_addr;
-    wdata_q <= cfg_wdata[21:0];
+    wdata_q <= cfg_wdata[15:0];
   end
 
   // Decode
@@ -127,7 +127,8 @@ module prx_cfg_regs #(
       slicer_level <= 8'd32;
       kp_shift <= 5'd2;
       ki_shift <= 5'd2;
-      phase_init <= PHASE_INIT_RESET;
+      phase_init <= '0;
+      adc_delay <= '0;
       lms_step <= 4'd4;
       for (int k = 0; k < FFE_TAPS; k++) begin
         mask_taps[k] <= k >= 2;
@@ -153,8 +154,7 @@ module prx_cfg_regs #(
           ki_shift <= wdata_q[12:8];
         end
         12'h005: begin
-          phase_init[15:0] <= wdata_q[15:0];
-          phase_init[21:16] <= wdata_q[21:16] > POINTER_MAX ? POINTER_MAX : wdata_q[21:16];
+          phase_init <= wdata_q;
         end
         12'h006: begin
           lms_step <= wdata_q[3:0];
@@ -163,6 +163,9 @@ module prx_cfg_regs #(
         end
         12'h007: begin
           log_post <= wdata_q[7:0];
+        end
+        12'h008: begin
+          adc_delay <= wdata_q[3:0];
         end
         default: begin
         end
@@ -178,7 +181,7 @@ module prx_cfg_regs #(
   logic [31:0] slip_counter;
   logic [31:0] unchecked_counter;
   logic [31:0] drop_counter;
-  logic [31:0] bubble_counter;
+  logic [31:0] empty_counter;
 
   always_ff @(posedge clk) begin
     if (reset || count_clear) begin
@@ -187,20 +190,19 @@ module prx_cfg_regs #(
       slip_counter <= '0;
       unchecked_counter <= '0;
       drop_counter <= '0;
-      bubble_counter <= '0;
+      empty_counter <= '0;
     end else begin
       error_counter <= error_counter + 32'(errored_symbols);
       event_counter <= event_counter + 32'(event_sent);
       slip_counter <= slip_counter + 32'(slip_pulse);
       unchecked_counter <= unchecked_counter + 32'(unchecked_symbols);
       drop_counter <= drop_counter + 32'(log_dropped);
-      bubble_counter <= bubble_counter + 32'(bubble_pulse);
+      empty_counter <= empty_counter + 32'(empty_pulse);
     end
   end
 
-  // Register read. The slip and bubble pulses arrive one cycle after the
-  // phase update that made them, so the pulse in flight is added to the
-  // read value to count them at the same edge as the other counters.
+  // Register read. The slip and empty pulses reach their counters one cycle
+  // late, so a read adds the pulse in flight.
   logic [31:0] register_value;
 
   always_comb begin
@@ -211,19 +213,22 @@ module prx_cfg_regs #(
       12'h002: register_value[7:0] = threshold;
       12'h003: register_value[7:0] = slicer_level;
       12'h004: register_value[12:0] = {ki_shift, 3'd0, kp_shift};
-      12'h005: register_value[21:0] = phase_init;
+      12'h005: register_value[15:0] = phase_init;
       12'h006: register_value[15:0] = {mask_h1, 7'(mask_taps), 4'd0, lms_step};
       12'h007: register_value[7:0] = log_post;
+      12'h008: register_value[3:0] = adc_delay;
       12'h017: register_value[7:0] = h1_used;
-      12'h020: register_value[22:0] = phase;
+      12'h020: register_value[15:0] = phase;
       12'h021: register_value[23:0] = freq;
+      12'h022: register_value[15:0] = trim;
+      12'h023: register_value[5:0] = adc_phase;
       12'h030: register_value[16:0] = codeword_count;
       12'h031: register_value = error_counter;
       12'h032: register_value = event_counter;
       12'h033: register_value = slip_counter + 32'(slip_pulse);
       12'h034: register_value = unchecked_counter;
       12'h035: register_value = drop_counter;
-      12'h036: register_value = bubble_counter + 32'(bubble_pulse);
+      12'h036: register_value = empty_counter + 32'(empty_pulse);
       default: begin
         for (int k = 0; k < FFE_TAPS; k++) begin
           if (addr_q == 12'h010 + 12'(k)) begin

@@ -6,6 +6,9 @@ module prx_channel #(
   input  logic         rst_n,
   input  logic         adc_valid,
   input  logic [107:0] adc_data,
+  input  logic [15:0]  adc_word_time,
+  input  logic         adc_skip,
+  output logic [5:0]   adc_phase,
   output logic         ev_valid,
   output logic [31:0]  ev_data,
   input  logic         cfg_req,
@@ -68,7 +71,8 @@ module prx_channel #(
   logic [7:0]       slicer_level;
   logic [4:0]       kp_shift;
   logic [4:0]       ki_shift;
-  logic [21:0]      phase_init;
+  logic [15:0]      phase_init;
+  logic [3:0]       adc_delay;
   logic [3:0]       lms_step;
   logic [7:0]       lms_mask;
   logic [7:0]       log_post;
@@ -78,18 +82,20 @@ module prx_channel #(
   logic [7:0]       coef_value;
   logic [55:0]      coef_used;
   logic [7:0]       h1_used;
-  logic [22:0]      phase;
+  logic [15:0]      phase;
   logic [23:0]      freq;
+  logic [15:0]      trim;
 
   assign chan_en_eff = chan_en & ~mbist_en;
 
   // DSP to checker
-  logic        bubble_pulse;
   logic        slip_pulse;
+  logic        empty_pulse;
   logic        dec_valid;
   logic [35:0] dec_code;
-  logic [5:0]  dec_pointer;
+  logic [9:0]  dec_time;
   logic        dec_slip;
+  logic        dec_pre_slip;
 
   prx_dsp #(
     .FFE_TAPS(FFE_TAPS)
@@ -99,6 +105,9 @@ module prx_channel #(
     .scan_en(scan_en),
     .adc_valid(adc_valid),
     .adc_data(adc_data),
+    .adc_word_time(adc_word_time),
+    .adc_skip(adc_skip),
+    .adc_phase(adc_phase),
     .chan_en(chan_en_eff),
     .cdr_en(cdr_en),
     .adapt_en(adapt_en),
@@ -106,6 +115,7 @@ module prx_channel #(
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
     .phase_init(phase_init),
+    .adc_delay(adc_delay),
     .lms_step(lms_step),
     .lms_mask(lms_mask),
     .coef_write(coef_write),
@@ -116,12 +126,14 @@ module prx_channel #(
     .h1_used(h1_used),
     .phase(phase),
     .freq(freq),
-    .bubble_pulse(bubble_pulse),
+    .trim(trim),
     .slip_pulse(slip_pulse),
+    .empty_pulse(empty_pulse),
     .dec_valid(dec_valid),
     .dec_code(dec_code),
-    .dec_pointer(dec_pointer),
-    .dec_slip(dec_slip)
+    .dec_time(dec_time),
+    .dec_slip(dec_slip),
+    .dec_pre_slip(dec_pre_slip)
   );
 
   // Checker
@@ -129,7 +141,7 @@ module prx_channel #(
   logic        check_locked;
   logic [35:0] check_error;
   logic        check_slip;
-  logic [5:0]  check_pointer;
+  logic [9:0]  check_time;
   logic        locked;
   logic [4:0]  unchecked_symbols;
 
@@ -142,13 +154,14 @@ module prx_channel #(
     .prbs_change(prbs_change),
     .dec_valid(dec_valid),
     .dec_code(dec_code),
-    .dec_pointer(dec_pointer),
+    .dec_time(dec_time),
     .dec_slip(dec_slip),
+    .dec_pre_slip(dec_pre_slip),
     .check_valid(check_valid),
     .check_locked(check_locked),
     .check_error(check_error),
     .check_slip(check_slip),
-    .check_pointer(check_pointer),
+    .check_time(check_time),
     .locked(locked),
     .unchecked_symbols(unchecked_symbols)
   );
@@ -159,7 +172,7 @@ module prx_channel #(
   logic            fourth_done;
   logic [3:0]      symbol_error;
   logic [3:0]      symbol_next;
-  logic [3:0][6:0] symbol_position;
+  logic [3:0][9:0] symbol_position;
   logic            codeword_done;
   logic [16:0]     codeword;
   logic            log_valid;
@@ -177,7 +190,7 @@ module prx_channel #(
     .check_locked(check_locked),
     .check_error(check_error),
     .check_slip(check_slip),
-    .check_pointer(check_pointer),
+    .check_time(check_time),
     .frame_valid(frame_valid),
     .frame_restart(frame_restart),
     .fourth_done(fourth_done),
@@ -211,7 +224,7 @@ module prx_channel #(
     .symbol_next(symbol_next),
     .symbol_position(symbol_position),
     .codeword_done(codeword_done),
-    .codeword(codeword),
+    .codeword(codeword[13:0]),
     .event_due(event_due),
     .history_valid(history_valid),
     .history_count(history_count),
@@ -312,6 +325,7 @@ module prx_channel #(
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
     .phase_init(phase_init),
+    .adc_delay(adc_delay),
     .lms_step(lms_step),
     .lms_mask(lms_mask),
     .log_post(log_post),
@@ -323,6 +337,8 @@ module prx_channel #(
     .h1_used(h1_used),
     .phase(phase),
     .freq(freq),
+    .trim(trim),
+    .adc_phase(adc_phase),
     .locked(locked),
     .log_frozen(log_frozen),
     .write_pointer(write_pointer),
@@ -332,7 +348,7 @@ module prx_channel #(
     .slip_pulse(slip_pulse),
     .unchecked_symbols(unchecked_symbols),
     .log_dropped(log_dropped),
-    .bubble_pulse(bubble_pulse),
+    .empty_pulse(empty_pulse),
     .history_read(history_read),
     .history_bank(history_bank),
     .history_word(history_word),

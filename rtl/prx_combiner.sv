@@ -11,29 +11,30 @@ module prx_combiner #(
   input  logic            clk,
   input  logic            reset,
   input  logic            scan_en,
+  input  logic [7:0][3:0] adc_delay,
   input  logic [7:0]      arrival_valid,
   input  logic [7:0][12:0] arrival_cw,
-  input  logic [7:0][6:0] arrival_pos,
+  input  logic [7:0][9:0] arrival_time,
   output logic [7:0]      drop,
   output logic            head_valid,
   output logic [63:0]     head_data,
   input  logic            head_pop
 );
 
-  // An event leaves the channel 13 cycles after the oldest word of its window
-  // was at the channel's sample port, and then spends PIPE_STAGES cycles in the
-  // event pipeline. Subtracting both lets stamps count from the sample port.
-  localparam int CHANNEL_LATENCY = 13;
+  // An event leaves the channel 12 cycles after the middle word of its window
+  // was on the channel's adc_data, and then spends PIPE_STAGES cycles in the
+  // event pipeline. The ADC's own delay is taken off per channel.
+  localparam int CHANNEL_LATENCY = 12;
   localparam int STAMP_OFFSET = 18 * (CHANNEL_LATENCY + PIPE_STAGES);
   localparam int DEPTH = 32;
 
   localparam logic [47:0] TIME_RESET = 48'd0 - 48'(STAMP_OFFSET);
 
-  logic [6:0]        time_low;
-  logic [47:7]       time_high;
-  logic [47:7]       time_high_up;
-  logic [47:7]       time_high_down;
-  logic [7:0]        time_low_next;
+  logic [9:0]        time_low;
+  logic [47:10]      time_high;
+  logic [47:10]      time_high_up;
+  logic [47:10]      time_high_down;
+  logic [10:0]       time_low_next;
   logic [7:0]        push;
   logic [7:0][1:0]   buffer_count;
   logic [7:0]        buffer_write_ptr;
@@ -57,45 +58,63 @@ module prx_combiner #(
   logic [DEPTH-1:0]  word_clk;
   logic [DEPTH-1:0][63:0] fifo_word;
 
-  // Sample time, 18 times the cycle count less the offset. The upper bits are
-  // also kept plus and minus one, so that a stamp needs only a seven-bit add
-  // and a select instead of a 48-bit adder per channel.
-  assign time_low_next = {1'b0, time_low} + 8'd18;
+  // Grid time estimate, 18 times the cycle count less the offset. The upper
+  // bits are also kept plus and minus one, so that a stamp needs only ten-bit
+  // arithmetic and a select instead of a 48-bit adder per channel.
+  assign time_low_next = {1'b0, time_low} + 11'd18;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      time_low <= TIME_RESET[6:0];
-      time_high <= TIME_RESET[47:7];
-      time_high_up <= TIME_RESET[47:7] + 41'd1;
-      time_high_down <= TIME_RESET[47:7] - 41'd1;
+      time_low <= TIME_RESET[9:0];
+      time_high <= TIME_RESET[47:10];
+      time_high_up <= TIME_RESET[47:10] + 38'd1;
+      time_high_down <= TIME_RESET[47:10] - 38'd1;
     end else begin
-      time_low <= time_low_next[6:0];
-      time_high <= time_high + 41'(time_low_next[7]);
-      time_high_up <= time_high_up + 41'(time_low_next[7]);
-      time_high_down <= time_high_down + 41'(time_low_next[7]);
+      time_low <= time_low_next[9:0];
+      time_high <= time_high + 38'(time_low_next[10]);
+      time_high_up <= time_high_up + 38'(time_low_next[10]);
+      time_high_down <= time_high_down + 38'(time_low_next[10]);
     end
   end
 
   // Channel buffers
   for (genvar n = 0; n < 8; n++) begin : g_buffer
-    logic [7:0]  stamp_low;
+    logic [8:0]  delay_samples;
+    logic [10:0] estimate_low;
+    logic        borrow;
+    logic [10:0] distance;
+    logic        time_ahead;
+    logic        time_wrapped;
+    logic [47:10] stamp_high;
     logic [47:0] stamp;
     logic [1:0]  entry_write;
     logic [1:0]  entry_clk;
     logic [1:0][60:0] entry;
 
-    // Stamp, sample time plus the signed position
-    assign stamp_low = {1'b0, time_low} + {1'b0, arrival_pos[n]};
+    // Estimate, low bits less 18 * ADC_DELAY
+    assign delay_samples = {1'b0, adc_delay[n], 4'd0} + {4'd0, adc_delay[n], 1'b0};
+    assign estimate_low = {1'b0, time_low} - {2'b0, delay_samples};
+    assign borrow = estimate_low[10];
+
+    // Stamp, the value nearest the estimate with the event's time as low bits.
+    // Its high bits are the count's, one less for a borrow or a time more than
+    // half the range ahead, one more for a time that has wrapped. A borrow
+    // leaves the low bits at 754 or more, so it never meets a time ahead.
+    assign distance = {1'b0, arrival_time[n]} - {1'b0, estimate_low[9:0]};
+    assign time_ahead = $signed(distance) > 11'sd511;
+    assign time_wrapped = $signed(distance) < -11'sd512;
 
     always_comb begin
-      if (stamp_low[7] && !arrival_pos[n][6]) begin
-        stamp = {time_high_up, stamp_low[6:0]};
-      end else if (!stamp_low[7] && arrival_pos[n][6]) begin
-        stamp = {time_high_down, stamp_low[6:0]};
+      if (time_wrapped && !borrow) begin
+        stamp_high = time_high_up;
+      end else if (time_ahead || (borrow && !time_wrapped)) begin
+        stamp_high = time_high_down;
       end else begin
-        stamp = {time_high, stamp_low[6:0]};
+        stamp_high = time_high;
       end
     end
+
+    assign stamp = {stamp_high, arrival_time[n]};
 
     assign push[n] = arrival_valid[n] & (buffer_count[n] != 2'd2);
     assign drop[n] = arrival_valid[n] & (buffer_count[n] == 2'd2);

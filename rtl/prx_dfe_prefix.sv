@@ -13,15 +13,17 @@ module prx_dfe_prefix #(
   input  logic                         s5_valid,
   input  logic [17:0][3:0][1:0]        s5_map,
   input  logic [17:0][11:0]            s5_y,
-  input  logic [5:0]                   s5_pointer,
+  input  logic [9:0]                   s5_time,
   input  logic                         s5_slip,
+  input  logic                         s5_pre_slip,
   input  logic [SIGN_BITS-1:0]         s5_operand_sign,
   output logic                         s6_valid,
   output logic [17:0][1:0]             s6_decision,
   output logic [1:0]                   s6_first_previous,
   output logic [17:0][11:0]            s6_y,
-  output logic [5:0]                   s6_pointer,
+  output logic [9:0]                   s6_time,
   output logic                         s6_slip,
+  output logic                         s6_pre_slip,
   output logic [SIGN_BITS-1:0]         s6_operand_sign
 );
 
@@ -93,15 +95,16 @@ module prx_dfe_prefix #(
     s6_first_previous <= dprev;
     s6_y <= s5_y;
     s6_operand_sign <= s5_operand_sign;
+    s6_time <= s5_time;
   end
 
   always_ff @(posedge stage_clk) begin
     if (rst) begin
-      s6_pointer <= '0;
       s6_slip <= 1'b0;
+      s6_pre_slip <= 1'b0;
     end else begin
-      s6_pointer <= s5_pointer;
       s6_slip <= s5_slip;
+      s6_pre_slip <= s5_pre_slip;
     end
   end
 

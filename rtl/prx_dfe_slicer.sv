@@ -14,14 +14,16 @@ module prx_dfe_slicer #(
   input  logic [9:0]                   h1_x3,
   input  logic                         s4_valid,
   input  logic [17:0][11:0]            s4_y,
-  input  logic [5:0]                   s4_pointer,
+  input  logic [9:0]                   s4_time,
   input  logic                         s4_slip,
+  input  logic                         s4_pre_slip,
   input  logic [SIGN_BITS-1:0]         s4_operand_sign,
   output logic                         s5_valid,
   output logic [17:0][3:0][1:0]        s5_map,
   output logic [17:0][11:0]            s5_y,
-  output logic [5:0]                   s5_pointer,
+  output logic [9:0]                   s5_time,
   output logic                         s5_slip,
+  output logic                         s5_pre_slip,
   output logic [SIGN_BITS-1:0]         s5_operand_sign
 );
 
@@ -102,15 +104,16 @@ module prx_dfe_slicer #(
 
   always_ff @(posedge stage_clk[0]) begin
     s5_operand_sign <= s4_operand_sign;
+    s5_time <= s4_time;
   end
 
   always_ff @(posedge stage_clk[0]) begin
     if (rst) begin
-      s5_pointer <= '0;
       s5_slip <= 1'b0;
+      s5_pre_slip <= 1'b0;
     end else begin
-      s5_pointer <= s4_pointer;
       s5_slip <= s4_slip;
+      s5_pre_slip <= s4_pre_slip;
     end
   end
 

@@ -1,8 +1,8 @@
 // Threshold and trigger events per codeword
 // We keep the running count of errored RS symbols of the open codeword and raise one event when
-// it first exceeds the threshold, with the position of the symbol that made it exceed. When a
+// it first exceeds the threshold, with the grid time of the symbol that made it exceed. When a
 // codeword ends and the next one also passes the threshold in the same cycle, the second event is
-// held for one cycle and its position moved back by the 18 samples of that cycle.
+// held for one cycle.
 module prx_event (
   input  logic            clk,
   input  logic            reset,
@@ -13,9 +13,9 @@ module prx_event (
   input  logic            fourth_done,
   input  logic [3:0]      symbol_error,
   input  logic [3:0]      symbol_next,
-  input  logic [3:0][6:0] symbol_position,
+  input  logic [3:0][9:0] symbol_position,
   input  logic            codeword_done,
-  input  logic [16:0]     codeword,
+  input  logic [13:0]     codeword,
   output logic            event_due,
   output logic            history_valid,
   output logic [7:0]      history_count,
@@ -23,8 +23,6 @@ module prx_event (
   output logic            ev_valid,
   output logic [31:0]     ev_data
 );
-
-  localparam logic [6:0] CYCLE_SAMPLES = 7'd18;
 
   logic [7:0] count;
   logic       done;
@@ -42,8 +40,8 @@ module prx_event (
   logic [3:0]      cross_next;
   logic [7:0]      final_current;
   logic [2:0]      final_next;
-  logic [6:0]      position_current;
-  logic [6:0]      position_next;
+  logic [9:0]      position_current;
+  logic [9:0]      position_next;
   logic            due_current;
   logic            due_next;
 
@@ -153,7 +151,7 @@ module prx_event (
 
   always_ff @(posedge data_clk) begin
     s9_current_data <= {codeword, position_current, final_current};
-    s9_next_data <= {codeword + 17'd1, position_next, 8'(final_next)};
+    s9_next_data <= {codeword + 14'd1, position_next, 8'(final_next)};
     history_count <= final_current;
   end
 
@@ -175,7 +173,7 @@ module prx_event (
       ev_valid <= 1'b1;
       ev_data <= s9_current_data;
       queued <= s9_next;
-      queued_data <= {s9_next_data[31:15], s9_next_data[14:8] - CYCLE_SAMPLES, s9_next_data[7:0]};
+      queued_data <= s9_next_data;
     end else if (s9_next) begin
       ev_valid <= 1'b1;
       ev_data <= s9_next_data;

@@ -6,15 +6,15 @@ module prx_event_pipe #(
   input  logic        reset,
   input  logic        in_valid,
   input  logic [12:0] in_cw,
-  input  logic [6:0]  in_pos,
+  input  logic [9:0]  in_time,
   output logic        out_valid,
   output logic [12:0] out_cw,
-  output logic [6:0]  out_pos
+  output logic [9:0]  out_time
 );
 
   logic [STAGES-1:0]       valid;
   logic [STAGES-1:0][12:0] cw;
-  logic [STAGES-1:0][6:0]  pos;
+  logic [STAGES-1:0][9:0]  event_time;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -29,15 +29,15 @@ module prx_event_pipe #(
 
   always_ff @(posedge clk) begin
     cw[0] <= in_cw;
-    pos[0] <= in_pos;
+    event_time[0] <= in_time;
     for (int s = 1; s < STAGES; s++) begin
       cw[s] <= cw[s - 1];
-      pos[s] <= pos[s - 1];
+      event_time[s] <= event_time[s - 1];
     end
   end
 
   assign out_valid = valid[STAGES - 1];
   assign out_cw = cw[STAGES - 1];
-  assign out_pos = pos[STAGES - 1];
+  assign out_time = event_time[STAGES - 1];
 
 endmodule

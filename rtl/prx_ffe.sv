@@ -12,16 +12,18 @@ module prx_ffe #(
   input  logic                               scan_en,
   input  logic                               s2_valid,
   input  logic [18:0][7:0]                   s2_z,
-  input  logic [5:0]                         s2_pointer,
+  input  logic [9:0]                         s2_time,
   input  logic                               s2_slip,
+  input  logic                               s2_pre_slip,
   input  logic [2:0][FFE_TAPS-1:0][3:0]      booth_one,
   input  logic [2:0][FFE_TAPS-1:0][3:0]      booth_two,
   input  logic [2:0][FFE_TAPS-1:0][3:0]      booth_neg,
   input  logic [2:0][17:0]                   booth_correction,
   output logic                               s4_valid,
   output logic [17:0][11:0]                  s4_y,
-  output logic [5:0]                         s4_pointer,
+  output logic [9:0]                         s4_time,
   output logic                               s4_slip,
+  output logic                               s4_pre_slip,
   output logic [FFE_TAPS+16:0]               s4_operand_sign
 );
 
@@ -34,8 +36,9 @@ module prx_ffe #(
   logic [2:0]               stage3_clk;
   logic [2:0]               stage4_clk;
   logic                     s3_valid;
-  logic [5:0]               s3_pointer;
+  logic [9:0]               s3_time;
   logic                     s3_slip;
+  logic                     s3_pre_slip;
   logic [OPERANDS-1:0]      s3_operand_sign;
 
   // Stage clock gates per lane group
@@ -115,29 +118,31 @@ module prx_ffe #(
   // Side data
   always_ff @(posedge stage3_clk[0]) begin
     s3_operand_sign <= operand_sign;
+    s3_time <= s2_time;
   end
 
   always_ff @(posedge stage3_clk[0]) begin
     if (rst) begin
-      s3_pointer <= '0;
       s3_slip <= 1'b0;
+      s3_pre_slip <= 1'b0;
     end else begin
-      s3_pointer <= s2_pointer;
       s3_slip <= s2_slip;
+      s3_pre_slip <= s2_pre_slip;
     end
   end
 
   always_ff @(posedge stage4_clk[0]) begin
     s4_operand_sign <= s3_operand_sign;
+    s4_time <= s3_time;
   end
 
   always_ff @(posedge stage4_clk[0]) begin
     if (rst) begin
-      s4_pointer <= '0;
       s4_slip <= 1'b0;
+      s4_pre_slip <= 1'b0;
     end else begin
-      s4_pointer <= s3_pointer;
       s4_slip <= s3_slip;
+      s4_pre_slip <= s3_pre_slip;
     end
   end
 

@@ -7,12 +7,14 @@ module prx_interpolator (
   input  logic [18:0][5:0]  s1_x,
   input  logic [18:0][6:0]  s1_d,
   input  logic [5:0]        s1_mu,
-  input  logic [5:0]        s1_pointer,
+  input  logic [9:0]        s1_time,
   input  logic              s1_slip,
+  input  logic              s1_pre_slip,
   output logic              s2_valid,
   output logic [18:0][7:0]  s2_z,
-  output logic [5:0]        s2_pointer,
-  output logic              s2_slip
+  output logic [9:0]        s2_time,
+  output logic              s2_slip,
+  output logic              s2_pre_slip
 );
 
   logic [18:0][7:0] z;
@@ -37,15 +39,16 @@ module prx_interpolator (
 
   always_ff @(posedge stage_clk) begin
     s2_z <= z;
+    s2_time <= s1_time;
   end
 
   always_ff @(posedge stage_clk) begin
     if (rst) begin
-      s2_pointer <= '0;
       s2_slip <= 1'b0;
+      s2_pre_slip <= 1'b0;
     end else begin
-      s2_pointer <= s1_pointer;
       s2_slip <= s1_slip;
+      s2_pre_slip <= s1_pre_slip;
     end
   end
 

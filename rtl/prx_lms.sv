@@ -1,7 +1,8 @@
 // Sign-sign LMS for the FFE taps and the DFE tap h1.
 // Each coefficient lives in an 18-bit accumulator with 10 fraction bits, which
 // moves by the register step times the sum over the lanes of sign(e) times the
-// sign of the tap's operand. The update is split over two cycles: the first
+// sign of the tap's operand. Lane 0 of a slip cycle and lane 17 of the cycle
+// before it add nothing. The update is split over two cycles: the first
 // forms the increment from s7, the second adds it. The accumulator register
 // therefore holds the value of one cycle before, and the broadcast registers
 // (one set per group of six lanes) load the accumulator's next value, so they
@@ -31,6 +32,8 @@ module prx_lms #(
   input  logic [17:0]                        s7_error_sign,
   input  logic [17:0]                        s7_previous_sign,
   input  logic [SIGN_BITS-1:0]               s7_operand_sign,
+  input  logic                               s7_slip,
+  input  logic                               s7_pre_slip,
   output logic [55:0]                        coef_used,
   output logic [7:0]                         h1_used,
   output logic [2:0][FFE_TAPS-1:0][3:0]      booth_one,
@@ -59,10 +62,11 @@ module prx_lms #(
     return count;
   endfunction
 
-  // Increment (2*disagree - 18) * step, negated for h1
-  function automatic logic [9:0] increment(input logic [4:0] disagree, input logic [3:0] step, input logic raise);
+  // Increment (2*disagree + left_out - 18) * step, negated for h1. A lane left out
+  // counts half of a disagreement, so it adds nothing to the sum.
+  function automatic logic [9:0] increment(input logic [4:0] disagree, input logic [1:0] left_out, input logic [3:0] step, input logic raise);
     logic signed [6:0] balance;
-    balance = 7'(signed'({1'b0, disagree, 1'b0})) - 7'sd18;
+    balance = 7'(signed'({1'b0, disagree, 1'b0})) + 7'(left_out) - 7'sd18;
     if (raise) begin
       balance = -balance;
     end
@@ -109,12 +113,18 @@ module prx_lms #(
   logic signed [9:0]         detector_sum;
   logic signed [7:0]         detector_tap;
   logic signed [11:0]        detector_tap_wide;
-  logic signed [11:0]        detector_tap_x3;
+  logic signed [9:0]         detector_tap_x3;
   logic signed [11:0]        detector_tap_x9;
+  logic [17:0]               kept;
+  logic [1:0]                left_out;
+
+  // Lanes that span a dropped symbol
+  assign kept = {~s7_pre_slip, 16'hffff, ~s7_slip};
+  assign left_out = 2'(s7_slip) + 2'(s7_pre_slip);
 
   // First cycle: increments, enables and register writes
   always_ff @(posedge clk) begin
-    h1_delta <= increment(count_ones(s7_error_sign ^ s7_previous_sign), lms_step, 1'b1);
+    h1_delta <= increment(count_ones((s7_error_sign ^ s7_previous_sign) & kept), left_out, lms_step, 1'b1);
     load_value <= coef_value;
   end
 
@@ -141,7 +151,7 @@ module prx_lms #(
     end
 
     always_ff @(posedge clk) begin
-      delta <= increment(count_ones(disagree), lms_step, 1'b0);
+      delta <= increment(count_ones(disagree & kept), left_out, lms_step, 1'b0);
     end
 
     always_ff @(posedge clk) begin
@@ -274,13 +284,13 @@ module prx_lms #(
   assign detector_sum = 10'(target_next) + 10'(postcursor_half);
   assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
   assign detector_tap_wide = 12'(detector_tap);
-  assign detector_tap_x3 = detector_tap_wide + (detector_tap_wide <<< 1);
+  assign detector_tap_x3 = 10'(detector_tap_wide + (detector_tap_wide <<< 1));
   assign detector_tap_x9 = detector_tap_wide + (detector_tap_wide <<< 3);
 
   // The detector tap has one register set, since it drives only the detector's row selects
   always_ff @(posedge clk) begin
     target_x1 <= detector_tap;
-    target_x3 <= 10'(detector_tap_x3);
+    target_x3 <= detector_tap_x3;
     target_x9 <= detector_tap_x9;
   end
 

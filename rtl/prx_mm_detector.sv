@@ -4,7 +4,8 @@
 // is m(i)*d(i-1) - m(i-1)*d(i) with m(i) = y(i) - g*d(i-1), where the
 // detector tap g comes from the LMS block and is held while the loop is
 // closed. Lane 0 takes m of lane 17 of the previous valid cycle from
-// mprev. Stages 8 and 9 add up the 18 terms.
+// mprev. Stages 8 and 9 add up the 18 terms, leaving out lane 0 of a slip cycle and lane 17
+// of the cycle before it, which span the dropped symbol.
 module prx_mm_detector #(
   parameter int SIGN_BITS = 23
 ) (
@@ -22,10 +23,14 @@ module prx_mm_detector #(
   input  logic [1:0]                   s6_first_previous,
   input  logic [17:0][11:0]            s6_y,
   input  logic [SIGN_BITS-1:0]         s6_operand_sign,
+  input  logic                         s6_slip,
+  input  logic                         s6_pre_slip,
   output logic                         s7_valid,
   output logic [17:0]                  s7_error_sign,
   output logic [17:0]                  s7_previous_sign,
   output logic [SIGN_BITS-1:0]         s7_operand_sign,
+  output logic                         s7_slip,
+  output logic                         s7_pre_slip,
   output logic                         s9_valid,
   output logic [21:0]                  s9_pd
 );
@@ -145,8 +150,12 @@ module prx_mm_detector #(
   always_ff @(posedge stage7_clk) begin
     if (rst) begin
       mprev <= '0;
+      s7_slip <= 1'b0;
+      s7_pre_slip <= 1'b0;
     end else begin
       mprev <= mlast;
+      s7_slip <= s6_slip;
+      s7_pre_slip <= s6_pre_slip;
     end
   end
 
@@ -166,9 +175,12 @@ module prx_mm_detector #(
     .gated_clk   (stage8_clk)
   );
 
-  for (genvar lane = 0; lane < 18; lane++) begin : g_term
+  for (genvar lane = 1; lane < 17; lane++) begin : g_term
     assign terms[lane] = 20'(signed'(s7_mm[lane]));
   end
+
+  assign terms[0] = s7_slip ? 20'd0 : 20'(signed'(s7_mm[0]));
+  assign terms[17] = s7_pre_slip ? 20'd0 : 20'(signed'(s7_mm[17]));
 
   prx_csa_tree #(
     .ROWS_IN  (18),

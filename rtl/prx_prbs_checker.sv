@@ -1,9 +1,10 @@
 // Lookahead PRBS13Q/PRBS31Q checker on the stage 6 decisions
 // The 18 decisions are Gray-decoded to 36 bits and compared with 36 bits predicted from a
 // 31-bit generator state by constant XOR masks (38 bits are generated in a slip cycle, the first
-// two for the dropped symbol). While unlocked we load the state from the received bits and
-// declare lock after 32 error-free checked cycles. Locked, the state runs free, and lock is lost
-// when 32 of a block of 64 checked cycles are errored, on an all-zero cycle, or on a request.
+// two for the dropped symbol). A slip cycle and the one before it are not checked. While unlocked
+// we load the state from the received bits and declare lock after 32 error-free checked cycles.
+// Locked, the state runs free, and lock is lost when 32 of a block of 64 checked cycles are
+// errored, on an all-zero cycle, or on a request.
 // The lock counters take each cycle's outcome one cycle late and catch up at the start of the
 // next cycle, which keeps the compare and the counter update out of one path.
 module prx_prbs_checker (
@@ -15,13 +16,14 @@ module prx_prbs_checker (
   input  logic        prbs_change,
   input  logic        dec_valid,
   input  logic [35:0] dec_code,
-  input  logic [5:0]  dec_pointer,
+  input  logic [9:0]  dec_time,
   input  logic        dec_slip,
+  input  logic        dec_pre_slip,
   output logic        check_valid,
   output logic        check_locked,
   output logic [35:0] check_error,
   output logic        check_slip,
-  output logic [5:0]  check_pointer,
+  output logic [9:0]  check_time,
   output logic        locked,
   output logic [4:0]  unchecked_symbols
 );
@@ -48,7 +50,6 @@ module prx_prbs_checker (
   localparam logic [68:0][30:0] MASK31 = generator_masks(1'b1);
 
   logic [30:0] state;
-  logic        after_slip;
   logic [35:0] received;
   logic [68:31] generated13;
   logic [68:31] generated31;
@@ -93,7 +94,7 @@ module prx_prbs_checker (
   assign difference = received ^ predicted;
   assign all_zero = ~|dec_code;
   assign clean = ~|difference;
-  assign unchecked = dec_slip | after_slip;
+  assign unchecked = dec_slip | dec_pre_slip;
   assign unlock_request = prbs_change | ~chan_en;
 
   // Unchecked symbols for the counter
@@ -101,7 +102,7 @@ module prx_prbs_checker (
     unchecked_symbols = 5'd0;
     if (dec_valid && dec_slip) begin
       unchecked_symbols = 5'd19;
-    end else if (dec_valid && after_slip) begin
+    end else if (dec_valid && dec_pre_slip) begin
       unchecked_symbols = 5'd18;
     end
   end
@@ -206,21 +207,17 @@ module prx_prbs_checker (
   always_ff @(posedge data_clk) begin
     if (reset) begin
       state <= '0;
-      after_slip <= 1'b0;
-    end else begin
-      after_slip <= dec_slip;
-      if (locked) begin
-        state <= predicted_state;
-      end else if (!all_zero) begin
-        state <= seeded_state;
-      end
+    end else if (locked) begin
+      state <= predicted_state;
+    end else if (!all_zero) begin
+      state <= seeded_state;
     end
   end
 
   always_ff @(posedge data_clk) begin
     check_error <= (locked && !unchecked) ? difference : '0;
     check_slip <= dec_slip;
-    check_pointer <= dec_pointer;
+    check_time <= dec_time;
   end
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
 // RS symbol and codeword framing of the checked bit stream
 // From the first locked checker cycle on, the bits are cut into 10-bit RS symbols and 544-symbol
 // codewords. We keep the bit offset inside the open symbol, the symbol index and the codeword
-// number, and each cycle find the 3 or 4 symbols that complete, their error flags and sample
-// positions, and where the codeword ends. A slip cycle counts its 2 dropped bits first.
+// number, and each cycle find the 3 or 4 symbols that complete, their error flags and grid
+// times, and where the codeword ends. A slip cycle counts its 2 dropped bits first.
 module prx_rs_counter (
   input  logic              clk,
   input  logic              reset,
@@ -12,13 +12,13 @@ module prx_rs_counter (
   input  logic              check_locked,
   input  logic [35:0]       check_error,
   input  logic              check_slip,
-  input  logic [5:0]        check_pointer,
+  input  logic [9:0]        check_time,
   output logic              frame_valid,
   output logic              frame_restart,
   output logic              fourth_done,
   output logic [3:0]        symbol_error,
   output logic [3:0]        symbol_next,
-  output logic [3:0][6:0]   symbol_position,
+  output logic [3:0][9:0]   symbol_position,
   output logic              codeword_done,
   output logic [16:0]       codeword,
   output logic              log_valid,
@@ -43,7 +43,7 @@ module prx_rs_counter (
   logic [9:0]  symbol_three;
   logic [9:0]  symbol_four;
   logic [4:0]  offset_sum;
-  logic [3:0][6:0] position;
+  logic [3:0][9:0] position;
   logic        framed;
 
   assign framed = check_valid & check_locked;
@@ -74,14 +74,14 @@ module prx_rs_counter (
 
   assign ends = complete[3] ? (symbol >= 10'(SYMBOLS - 4)) : (symbol >= 10'(SYMBOLS - 3));
 
-  // Sample position of each symbol's last bit (lane -1 is a dropped bit)
+  // Grid time of each symbol's last bit (lane -1 is a dropped bit)
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic signed [6:0] last_bit;
       logic signed [6:0] lane;
       last_bit = 7'(10 * m + 9) - 7'(shift);
       lane = last_bit >>> 1;
-      position[m] = 7'(check_pointer) + lane;
+      position[m] = check_time + 10'(lane);
     end
   end
 

@@ -6,8 +6,14 @@ module prx_sample_port (
   input  logic         chan_en,
   input  logic         adc_valid,
   input  logic [107:0] adc_data,
+  input  logic [15:0]  adc_word_time,
+  input  logic         adc_skip,
   output logic         s0_valid,
-  output logic [107:0] s0_data
+  output logic [107:0] s0_data,
+  output logic [15:0]  s0_time,
+  output logic         s0_skip,
+  output logic         slip_pulse,
+  output logic         empty_pulse
 );
 
   logic data_clk;
@@ -15,8 +21,12 @@ module prx_sample_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_valid <= 1'b0;
+      slip_pulse <= 1'b0;
+      empty_pulse <= 1'b0;
     end else begin
       s0_valid <= adc_valid & chan_en;
+      slip_pulse <= adc_valid & adc_skip & chan_en;
+      empty_pulse <= ~adc_valid & chan_en;
     end
   end
 
@@ -30,6 +40,8 @@ module prx_sample_port (
 
   always_ff @(posedge data_clk) begin
     s0_data <= adc_data;
+    s0_time <= adc_word_time;
+    s0_skip <= adc_skip;
   end
 
 endmodule

@@ -9,20 +9,44 @@ module prx_top (
   input  logic         rst_n,
   input  logic         adc0_valid,
   input  logic [107:0] adc0_data,
+  input  logic [15:0]  adc0_word_time,
+  input  logic         adc0_skip,
+  output logic [5:0]   adc0_phase,
   input  logic         adc1_valid,
   input  logic [107:0] adc1_data,
+  input  logic [15:0]  adc1_word_time,
+  input  logic         adc1_skip,
+  output logic [5:0]   adc1_phase,
   input  logic         adc2_valid,
   input  logic [107:0] adc2_data,
+  input  logic [15:0]  adc2_word_time,
+  input  logic         adc2_skip,
+  output logic [5:0]   adc2_phase,
   input  logic         adc3_valid,
   input  logic [107:0] adc3_data,
+  input  logic [15:0]  adc3_word_time,
+  input  logic         adc3_skip,
+  output logic [5:0]   adc3_phase,
   input  logic         adc4_valid,
   input  logic [107:0] adc4_data,
+  input  logic [15:0]  adc4_word_time,
+  input  logic         adc4_skip,
+  output logic [5:0]   adc4_phase,
   input  logic         adc5_valid,
   input  logic [107:0] adc5_data,
+  input  logic [15:0]  adc5_word_time,
+  input  logic         adc5_skip,
+  output logic [5:0]   adc5_phase,
   input  logic         adc6_valid,
   input  logic [107:0] adc6_data,
+  input  logic [15:0]  adc6_word_time,
+  input  logic         adc6_skip,
+  output logic [5:0]   adc6_phase,
   input  logic         adc7_valid,
   input  logic [107:0] adc7_data,
+  input  logic [15:0]  adc7_word_time,
+  input  logic         adc7_skip,
+  output logic [5:0]   adc7_phase,
   output logic         ev_valid,
   output logic [63:0]  ev_data,
   input  logic         ev_ready,
@@ -82,13 +106,14 @@ module prx_top (
   logic [7:0][31:0] channel_ev_data;
   logic [7:0]       arrival_valid;
   logic [7:0][12:0] arrival_cw;
-  logic [7:0][6:0]  arrival_pos;
+  logic [7:0][9:0]  arrival_time;
   logic [7:0]       drop;
   logic             head_valid;
   logic [63:0]      head_data;
   logic             head_pop;
   logic             link_accept;
   logic [7:0]       chan_en;
+  logic [7:0][3:0]  adc_delay;
   logic [7:0]       mbist_en;
   logic [7:0]       mbist_we;
   logic [7:0]       mbist_re;
@@ -222,7 +247,7 @@ module prx_top (
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_addr(cfg_addr),
-    .chan_en_value(cfg_wdata[0]),
+    .write_value(cfg_wdata[3:0]),
     .drop(drop),
     .link_accept(link_accept),
     .bist_busy(bist_busy),
@@ -230,10 +255,11 @@ module prx_top (
     .bist_fail(bist_fail),
     .bist_refused(bist_refused),
     .bist_fail_map(bist_fail_map),
-    .chan_en(chan_en)
+    .chan_en(chan_en),
+    .adc_delay(adc_delay)
   );
 
-  // Event pipelines, {cw_num[12:0], pos} of each channel's event word
+  // Event pipelines, cw_num[12:0] and time of each channel's event word
   for (genvar n = 0; n < 8; n++) begin : g_event
     prx_event_pipe #(
       .STAGES(EVENT_PIPE_STAGES)
@@ -241,11 +267,11 @@ module prx_top (
       .clk(clk),
       .reset(event_reset),
       .in_valid(channel_ev_valid[n]),
-      .in_cw(channel_ev_data[n][27:15]),
-      .in_pos(channel_ev_data[n][14:8]),
+      .in_cw(channel_ev_data[n][30:18]),
+      .in_time(channel_ev_data[n][17:8]),
       .out_valid(arrival_valid[n]),
       .out_cw(arrival_cw[n]),
-      .out_pos(arrival_pos[n])
+      .out_time(arrival_time[n])
     );
   end
 
@@ -255,9 +281,10 @@ module prx_top (
     .clk(clk),
     .reset(event_reset),
     .scan_en(top_scan_en),
+    .adc_delay(adc_delay),
     .arrival_valid(arrival_valid),
     .arrival_cw(arrival_cw),
-    .arrival_pos(arrival_pos),
+    .arrival_time(arrival_time),
     .drop(drop),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -306,6 +333,9 @@ module prx_top (
     .rst_n(channel_rst_n[0]),
     .adc_valid(adc0_valid),
     .adc_data(adc0_data),
+    .adc_word_time(adc0_word_time),
+    .adc_skip(adc0_skip),
+    .adc_phase(adc0_phase),
     .ev_valid(channel_ev_valid[0]),
     .ev_data(channel_ev_data[0]),
     .cfg_req(channel_cfg_req[0]),
@@ -333,6 +363,9 @@ module prx_top (
     .rst_n(channel_rst_n[1]),
     .adc_valid(adc1_valid),
     .adc_data(adc1_data),
+    .adc_word_time(adc1_word_time),
+    .adc_skip(adc1_skip),
+    .adc_phase(adc1_phase),
     .ev_valid(channel_ev_valid[1]),
     .ev_data(channel_ev_data[1]),
     .cfg_req(channel_cfg_req[1]),
@@ -360,6 +393,9 @@ module prx_top (
     .rst_n(channel_rst_n[2]),
     .adc_valid(adc2_valid),
     .adc_data(adc2_data),
+    .adc_word_time(adc2_word_time),
+    .adc_skip(adc2_skip),
+    .adc_phase(adc2_phase),
     .ev_valid(channel_ev_valid[2]),
     .ev_data(channel_ev_data[2]),
     .cfg_req(channel_cfg_req[2]),
@@ -387,6 +423,9 @@ module prx_top (
     .rst_n(channel_rst_n[3]),
     .adc_valid(adc3_valid),
     .adc_data(adc3_data),
+    .adc_word_time(adc3_word_time),
+    .adc_skip(adc3_skip),
+    .adc_phase(adc3_phase),
     .ev_valid(channel_ev_valid[3]),
     .ev_data(channel_ev_data[3]),
     .cfg_req(channel_cfg_req[3]),
@@ -414,6 +453,9 @@ module prx_top (
     .rst_n(channel_rst_n[4]),
     .adc_valid(adc4_valid),
     .adc_data(adc4_data),
+    .adc_word_time(adc4_word_time),
+    .adc_skip(adc4_skip),
+    .adc_phase(adc4_phase),
     .ev_valid(channel_ev_valid[4]),
     .ev_data(channel_ev_data[4]),
     .cfg_req(channel_cfg_req[4]),
@@ -441,6 +483,9 @@ module prx_top (
     .rst_n(channel_rst_n[5]),
     .adc_valid(adc5_valid),
     .adc_data(adc5_data),
+    .adc_word_time(adc5_word_time),
+    .adc_skip(adc5_skip),
+    .adc_phase(adc5_phase),
     .ev_valid(channel_ev_valid[5]),
     .ev_data(channel_ev_data[5]),
     .cfg_req(channel_cfg_req[5]),
@@ -468,6 +513,9 @@ module prx_top (
     .rst_n(channel_rst_n[6]),
     .adc_valid(adc6_valid),
     .adc_data(adc6_data),
+    .adc_word_time(adc6_word_time),
+    .adc_skip(adc6_skip),
+    .adc_phase(adc6_phase),
     .ev_valid(channel_ev_valid[6]),
     .ev_data(channel_ev_data[6]),
     .cfg_req(channel_cfg_req[6]),
@@ -495,6 +543,9 @@ module prx_top (
     .rst_n(channel_rst_n[7]),
     .adc_valid(adc7_valid),
     .adc_data(adc7_data),
+    .adc_word_time(adc7_word_time),
+    .adc_skip(adc7_skip),
+    .adc_phase(adc7_phase),
     .ev_valid(channel_ev_valid[7]),
     .ev_data(channel_ev_data[7]),
     .cfg_req(channel_cfg_req[7]),

@@ -7,7 +7,7 @@ module prx_top_regs (
   input  logic [7:0]      cfg_req,
   input  logic            cfg_we,
   input  logic [11:0]     cfg_addr,
-  input  logic            chan_en_value,
+  input  logic [3:0]      write_value,
   input  logic [7:0]      drop,
   input  logic            link_accept,
   input  logic            bist_busy,
@@ -15,7 +15,8 @@ module prx_top_regs (
   input  logic            bist_fail,
   input  logic            bist_refused,
   input  logic [23:0]     bist_fail_map,
-  output logic [7:0]      chan_en
+  output logic [7:0]      chan_en,
+  output logic [7:0][3:0] adc_delay
 );
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -24,7 +25,9 @@ module prx_top_regs (
   localparam logic [11:0] ADDR_EV_DROPS = 12'h003;
   localparam logic [11:0] ADDR_CHAN_EN = 12'h004;
   localparam logic [11:0] ADDR_EV_COUNT = 12'h005;
+  localparam logic [11:0] ADDR_ADC_DELAY = 12'h006;
   localparam logic [11:0] CHANNEL_CTRL = 12'h000;
+  localparam logic [11:0] CHANNEL_ADC = 12'h008;
   localparam logic [31:0] ID_VALUE = 32'h5052_5801;
 
   logic [3:0]  drop_sum;
@@ -39,7 +42,20 @@ module prx_top_regs (
     end else begin
       for (int n = 0; n < 8; n++) begin
         if (cfg_req[n] && cfg_we && cfg_addr == CHANNEL_CTRL) begin
-          chan_en[n] <= chan_en_value;
+          chan_en[n] <= write_value[0];
+        end
+      end
+    end
+  end
+
+  // Mirror of each channel's ADC.delay, taken the same way
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      adc_delay <= '0;
+    end else begin
+      for (int n = 0; n < 8; n++) begin
+        if (cfg_req[n] && cfg_we && cfg_addr == CHANNEL_ADC) begin
+          adc_delay[n] <= write_value;
         end
       end
     end
@@ -81,6 +97,7 @@ module prx_top_regs (
       ADDR_EV_DROPS: read_data = ev_drops;
       ADDR_CHAN_EN: read_data = {24'd0, chan_en};
       ADDR_EV_COUNT: read_data = ev_count;
+      ADDR_ADC_DELAY: read_data = adc_delay;
       default: read_data = '0;
     endcase
   end

@@ -38,10 +38,12 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # Samples come straight from the top's south pins: the 300 ps budget there plus the top's routing.
+# The phase command goes back the same way, with the top's 300 ps output budget plus its routing.
 [[timing.port]]
 name = "adc*"
 modes = ["func"]
 input_ns = [0.02, 0.33]
+output_ns = [0.0, 0.33]
 driver = "BUFx4_ASAP7_75t_L"
 
 # The top joins the partition's M6 straps only where its M7 straps cross them, 8.64 um apart for

@@ -17,7 +17,7 @@ RUNS = [
     ("top_good.def.gz", "top_chains.rpt", 0, []),
     ("top_partitions_swapped.def.gz", "top_chains.rpt", 1,
      ["FAIL partition order: west to east: u_channel_0 u_channel_1 u_channel_3 u_channel_2",
-      "FAIL pin sides: 872 sample pins (south edge"]),
+      "FAIL pin sides: 872 ADC interface pins (south edge"]),
     ("top_channel_widened.def.gz", "top_chains.rpt", 1,
      ["FAIL partition grid: 3 origins off", "FAIL channel widths: 0-1 9.882, 1-2 9.882, 2-3 9.882, 3-4 9.882, 4-5 12.000"]),
     ("top_chain_crossing.def.gz", "top_chains.rpt", 1, ["FAIL scan clock domains: 2 faults"]),

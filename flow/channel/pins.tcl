@@ -38,10 +38,12 @@ set die [$block getDieArea]
 set die_ly [ord::dbu_to_microns [$die yMin]]
 set die_uy [ord::dbu_to_microns [$die yMax]]
 
-# Samples on the south edge, lane 0 at the west, with the valid in the middle
+# Samples on the south edge, lane 0 at the west, with the valid, the mark, the word time and the
+# phase command in the middle, beside the phase accumulator
 set samples [bus_ports $block adc_data*]
 set half [expr {[llength $samples] / 2}]
-set south [concat [lrange $samples 0 $half-1] adc_valid [lrange $samples $half end]]
+set south [concat [lrange $samples 0 $half-1] adc_valid adc_skip [bus_ports $block adc_word_time*] \
+  [bus_ports $block adc_phase*] [lrange $samples $half end]]
 spread_pins $south [expr {$core_lx + 1.0}] [expr {$core_ux - 1.0}] $die_ly
 
 # Clock at the centre of the north edge
