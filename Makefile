@@ -31,6 +31,7 @@ include flow/channel/route.mk
 -include flow/top/top.mk
 include flow/verify.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 all: channel
 

@@ -9,6 +9,75 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
+Figures in these notes come from the layout of commit ``332a4b5``, both levels routed by the
+flow and read back by ``make views`` (section *Hand-off views*), unless another run is named.
+
+
+Outline and pins
+================
+
+The top is 820.962 um wide and 152.82 um high. The eight partitions, 95.202 um by 123.39 um
+each, stand in a row along its south edge at x = 103.68 N um and y = 2.16 um, which leaves
+8.478 um between neighbours. The strip above them, 27.3 um high, holds the top's own logic.
+Every signal pin is on M5. The top routes signals on M2 to M7 and keeps M8 and M9 for power.
+The partition routes on M2 to M6, and its abstract blocks M1 to M6 over its whole area, so the
+top crosses a partition on M7 only.
+
+.. list-table:: Pins of the top (x from the west edge)
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Edge
+     - Pins
+     - Position
+   * - South
+     - ``adcN_*``, the sample port of channel N
+     - Straight below the partition's own pin, at its x plus 103.68 N um. Lanes 0 to 8 of
+       ``adc0_data`` lie from 1.98 to 46.76 um, lanes 9 to 17 from 48.44 to 93.23 um, and
+       ``adc0_valid`` with the channel's other sample port pins between them.
+   * - North
+     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - Above partition N, from 74.27 to 75.85 um plus 103.68 N um.
+   * - North
+     - Register port (``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``)
+     - From 409.98 um westward to 369.66 um, 0.48 um apart.
+   * - North
+     - ``clk``
+     - 410.46 um, the centre.
+   * - North
+     - ``rst_n``, ``ev_ready``, ``ev_valid``, ``ev_data``, ``test_mode``, ``scan_en``,
+       ``bist_start``, ``bist_done``, ``bist_fail``, then ``scan_in`` and ``scan_out`` of
+       chains 32 to 35
+     - From 410.94 um eastward to 448.86 um, 0.48 um apart.
+
+.. list-table:: Pins of the partition (x from its west edge)
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Edge
+     - Pins
+     - Position
+   * - South
+     - ``adc_data`` lanes 0 to 8, then ``adc_valid`` and the other ``adc_*`` pins, then
+       lanes 9 to 17
+     - Spread evenly from 1.98 to 93.23 um, lane 0 at the west.
+   * - North
+     - ``rst_n`` and the configuration port (``cfg_*``)
+     - From 19.45 to 49.40 um, in the gap between the history SRAM and the error log.
+   * - North
+     - ``clk``
+     - 47.58 um, the centre.
+   * - North
+     - BIST port (``mbist_*``), ``ev_valid``, ``ev_data``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - From 62.08 to 75.85 um, in the gap between the error log and the second history SRAM.
+   * - West and east
+     - ``VDD``, ``VSS``
+     - M6 straps across the whole width, see *Power*.
+
+The exact pin shapes are in the partition's abstract and in the top's DEF.
+
 
 Clocks
 ======
@@ -33,10 +102,53 @@ Clocks
      - 10 ns
      - From the tester, with ``scan_en`` and ``test_mode`` at 1.
 
-The input must be a PAM4 stream at the ADC's sample rate, that is with the ADC clock locked
-in frequency to the transmitter. Under a frequency offset, including down-spread SSC, the
-channels track the phase and keep their counts, but decisions are not specified to be
-error-free. A fix that steers the ADC clock by the recovered phase is open with the customer.
+The ADC's sampling phase, which each channel steers, is covered under *ADC interface*.
+
+Clock entry and insertion delay
+-------------------------------
+
+``clk`` enters the top at the centre of its north edge, and the top's tree (on M5 to M7)
+takes it to its own registers and to each partition's ``clk`` pin at the centre of the
+partition's north edge. The partition's own tree then takes it to the partition's registers.
+The top's tree is built against the partition's timing models, which carry that insertion
+delay, so that the registers on both sides of a boundary are clocked together. The port
+budgets count from the mean arrival at each level's registers.
+
+.. list-table:: Clock arrival with 5% OCV, means taken midway between early and late (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - Top: ``clk`` pin to its own registers, mean
+     - 426.6
+     - 321.3
+     - 261.6
+   * - Top: ``clk`` pin to the partitions' ``clk`` pins, earliest to latest
+     - 207.1 to 253.0
+     -
+     - 130.4 to 164.9
+   * - Partition: ``clk`` pin to its registers, mean
+     - 217.2
+     - 160.8
+     - 128.9
+   * - Partition: ``clk`` pin to its registers, earliest to latest
+     - 193.0 to 240.5
+     - 143.1 to 180.5
+     - 114.4 to 146.6
+   * - Top: ``reg_clk`` pin to its registers, mean
+     - 68.5
+     - 50.8
+     - 40.6
+
+The register means come from the view checks of ``make views`` (``build/views/check.txt``),
+and the arrival at the partitions' pins from the top's final stage report
+(``6_final_summary.rpt``, which times SS and FF only). The top therefore expects a partition
+whose registers sit about 217 ps (SS) behind its ``clk`` pin. A partition that is built again
+with another insertion delay needs the top's tree built again from its new models, which
+``make top-route`` does whenever the models change.
 
 
 Resets
@@ -45,9 +157,40 @@ Resets
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are asynchronous and active low. Each must
 be held for at least 32 ``reg_clk`` cycles (128 ns) with both clocks running, alone or
 together, in any order. Both are synchronized inside the block, so their release needs no
-timing. ``test_mode`` bypasses the synchronizers, so that a tester drives the resets
-directly. After power-up the history and error log macros hold no defined data until a BIST
-run has cleared them.
+timing. The derivation of the length is under *Resets* in the specification. After power-up
+the history and error log macros hold no defined data until a BIST run has cleared them, so
+bring-up runs BIST before it enables a channel:
+
+.. list-table:: Bring-up
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Step
+     - Action
+     - Length or bound
+   * - 1
+     - Start ``clk`` and ``reg_clk``, then assert ``rst_n`` and ``reg_rst_n``.
+     - Both clocks running for the whole reset.
+   * - 2
+     - Release both resets, in any order.
+     - At least 32 ``reg_clk`` cycles (128 ns) after the later assertion.
+   * - 3
+     - Read ``ID`` (``0x0000``) to check the register port.
+     - An access may be raised in the first cycle after the release.
+   * - 4
+     - Raise ``bist_start`` with every channel disabled (as after reset), and wait for
+       ``bist_done``.
+     - ``bist_done`` within 5,200 ``clk`` cycles (3.52 us).
+   * - 5
+     - Read ``bist_fail`` or ``BIST_FAIL_MAP`` (``0x0002``).
+     - A set bit ``3N+m`` names macro ``m`` of channel ``N``.
+   * - 6
+     - Configure each channel, including ``ADC.delay``, then set its ``CTRL.chan_en``.
+     - See *Register map entry points*.
+
+In ``test_mode`` the resets bypass their two-stage synchronizers and follow the ports
+directly, so a tester drives them without the synchronizers' delay. The BIST and test-access
+simulation measures the two edges saved on the final netlist (section *Test access*).
 
 
 Port budgets
@@ -63,9 +206,12 @@ launching and capturing registers outside.
    * - Ports
      - Clock
      - Budget
-   * - ``adc0_*`` to ``adc7_*``
+   * - ``adc0_*`` to ``adc7_*`` inputs
      - ``clk``
      - 300 ps input delay
+   * - ``adc0_phase`` to ``adc7_phase``
+     - ``clk``
+     - 300 ps output delay
    * - ``ev_valid``, ``ev_data``
      - ``clk``
      - 340 ps output delay
@@ -155,17 +301,110 @@ command register's clock-to-output and its route to the partition's pin, which t
 meets by sitting beside the pins.
 
 
-Placement and power
-===================
+Power
+=====
 
-The block is about 822 um by 141 um in the first estimate, and its final outline comes from
-the first placed run. The sample pins of each channel lie on the south edge directly below
-its partition, lane 0 at the west, so the ADC interface should abut the south edge with its
-lanes in the same order. Every other pin is on the north edge. The block routes signals on
-M1 to M7 and covers M8 and M9 with its power meshes, so no chip signal crosses it. The power grid expects the chip's VDD and VSS bumps on a 50 um
-checkerboard, with the first site at (25 um, 25 um) from the block's lower-left corner and
-VDD where the sum of row and column indices is even. A different origin must be given to us
-before the top's IR run. The peak power is estimated at 520 mW, about 4.5 W/mm2.
+The top covers its whole area with meshes of both supplies on M8 and M9, so no chip signal
+crosses it, and its M9 straps are its supply pins. The chip's VDD and VSS bumps must sit on a
+50 um checkerboard, with the first site at (25 um, 25 um) from the top's lower-left corner and
+VDD where the sum of row and column indices is even. Each bump lands on the M9 straps of its
+own net under a 16 um square. A different origin must be given to us before the top's IR run.
+The top's sign-off run counted 489 mW at the peak workload, each partition at 60 mW (record
+*prx_top_signoff_1*), about 3.9 W/mm2.
+
+.. list-table:: Power pins
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Level
+     - Net
+     - Layer
+     - Shapes
+   * - Top
+     - ``VDD``
+     - M9
+     - Straps 2.0 um wide running north to south, centred at x = 4 + 6 k um.
+   * - Top
+     - ``VSS``
+     - M9
+     - Straps 2.0 um wide running north to south, centred at x = 1 + 6 k um.
+   * - Partition
+     - ``VDD``
+     - M6
+     - 23 straps 0.288 um wide across the whole width, centred at y = 1.437 + 5.4 k um.
+   * - Partition
+     - ``VSS``
+     - M6
+     - 23 straps 0.288 um wide across the whole width, centred at y = 1.053 + 5.4 k um.
+
+The partition takes its supply only where M7 straps of the top cross its M6 straps, with a
+via array at each crossing (cut pitch 0.078 um). A partition placed anywhere else, or a top
+grid built again, must keep these straps. The partition's own IR run is fed only at the first
+strap of each net in every 8.64 um, so its figure leaves out the second.
+
+.. list-table:: M7 straps over every partition (x from the partition's west edge, 0.544 um wide)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Centres
+   * - ``VSS``
+     - 2.00 + 8.64 k um and 4.16 + 8.64 k um
+   * - ``VDD``
+     - 6.32 + 8.64 k um and 8.48 + 8.64 k um
+
+The partitions stand at multiples of 103.68 um, which is 12 times 8.64 um, so the same straps
+fall on every partition.
+
+
+Register map entry points
+=========================
+
+The register port takes 16-bit addresses. ``reg_addr[15:12]`` selects the top (0) or channel
+N (N + 1), and 9 to 15 are unmapped (writes ignored, reads 0). The registers that bring-up and
+integration need first are below. The full map, with every field, is in *Eeklo-PRX ports and
+registers*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Address
+     - Register
+     - Use
+   * - ``0x0000``
+     - ``ID``
+     - Reads ``0x50525801``.
+   * - ``0x0001``
+     - ``STATUS``
+     - BIST state: ``[0]`` busy, ``[1]`` done, ``[2]`` fail, ``[3]`` refused.
+   * - ``0x0002``
+     - ``BIST_FAIL_MAP``
+     - Bit ``3N+m`` is macro ``m`` of channel N (0 and 1 the history banks, 2 the error log).
+   * - ``0x0004``
+     - ``CHAN_EN``
+     - The channels enabled, as the top last sent them.
+   * - ``0x0006``
+     - ``ADC_DELAY``
+     - The top's copy of each channel's ``ADC.delay``, used by the time stamps.
+   * - ``0x1000 * (N + 1)``
+     - ``CTRL`` of channel N
+     - ``[0]`` ``chan_en``. Reset ``0x0000000E``, so every channel starts disabled.
+   * - ``+ 0x001``
+     - ``STATUS``
+     - Lock, log and BIST state of the channel.
+   * - ``+ 0x002``
+     - ``THRESH``
+     - Error count per codeword above which the channel raises an event.
+   * - ``+ 0x008``
+     - ``ADC``
+     - ``[3:0]`` ``delay``, the ADC interface's latency in cycles.
+   * - ``+ 0x400`` to ``+ 0x7FF``
+     - History
+     - Per-codeword error counts of both banks, read only.
+   * - ``+ 0x800`` to ``+ 0x8FF``
+     - Error log
+     - Offsets of errored symbols, read only.
 
 
 Test access
@@ -173,30 +412,148 @@ Test access
 
 The block has 36 scan chains: four per channel on ``clk`` at ``scan_in[4N+3:4N]``, three of
 the top on ``clk`` at ``[35:33]`` and one on ``reg_clk`` at ``[32]``, with ``scan_out`` in the
-same order. Each chain inverts its data, because the scan flops have only an inverted output.
-Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. The chain lengths
-are in the run record of the last routed run.
+same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. The
+scan flops have only an inverted output, and repair may add inverters, so each chain's
+polarity is fixed by its netlist and a tester takes it from there.
+
+.. list-table:: Chains of the final netlists
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops
+     - Polarity
+   * - ``4N`` to ``4N+2`` (channel N)
+     - ``clk``
+     - 1,225 each
+     - inverting
+   * - ``4N+3`` (channel N)
+     - ``clk``
+     - 1,226
+     - not inverting
+   * - 32
+     - ``reg_clk``
+     - 91
+     - inverting
+   * - 33 to 35
+     - ``clk``
+     - 1,638 each
+     - not inverting
 
 Memory BIST tests all 24 macros. With every channel disabled (as after reset), a rising edge
 on ``bist_start`` starts a run, and ``bist_done`` rises within 5,200 ``clk`` cycles.
-``bist_fail`` is then the result, and the register ``BIST_FAIL_MAP`` names each failing macro.
-A start while a channel is enabled is refused, which ``bist_done`` with ``STATUS.bist_refused``
-shows.
+``bist_fail`` is then the result, and ``BIST_FAIL_MAP`` names each failing macro. A start
+while a channel is enabled is refused, which ``bist_done`` with ``STATUS.bist_refused`` shows.
+
+BIST and test-access simulation
+-------------------------------
+
+``make top-bist-sim`` simulates the top's final netlist with the partition's final netlist in
+all eight places, the kit's cell models at zero delay and our own SRAM models. Its bench
+(``tb/prx_top_bist_tb.sv``) takes the port list from the netlist and binds a monitor into
+every SRAM model, which counts the writes of each background and the reads that reach the
+macro. It then runs the project's scan shift simulation (``make top-scan-sim``) on the same
+netlists. The record, ``build/verify/bist/record.txt``, starts with the commit of the sources
+and the checksums of the two netlists, and the target builds the netlists first if the
+sources have changed.
+
+.. list-table:: Runs on the netlists of commit ``332a4b5``
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Run
+     - What is checked
+     - Result
+   * - ``bist``
+     - Two runs without a fault. ``bist_done`` 5,140 cycles after the end of the start
+       pulse, ``bist_fail`` 0 and ``BIST_FAIL_MAP`` 0 after each, and all 24 macros written
+       1,280 times in each background and read 2,560 times. A history word and a log entry
+       of every channel read zero afterwards.
+     - pass
+   * - ``bist_fault``
+     - Bit 3 of word 17 stuck at 1 in ``u_hist_odd`` of channel 5. ``bist_fail`` 1 and
+       ``BIST_FAIL_MAP`` ``0x00010000`` (bit 16) after both runs.
+     - pass
+   * - ``test_access``
+     - Clock edges from a reset's assertion to its effect at the ports: ``rst_n`` to
+       ``bist_done`` low 6 in function and 4 in ``test_mode``, ``rst_n`` and ``reg_rst_n``
+       to ``reg_ack`` low 3 and 1. Registers read and written in ``test_mode``, and both
+       resets return them to their reset values.
+     - pass
+   * - Scan shift
+     - All 36 chains, at least 400 bits each after the chain has filled.
+     - pass
+
+``make top-bist-sim-test`` gives the bench three bad inputs, and each run fails as it must:
+the stuck bit with no failure expected (6 failures), a run without a fault that expects the
+map ``0x00010000`` (6 failures), and a copy of the top's netlist with ``test_mode`` tied low
+(3 failures, the reset latencies equal in both modes). The fault, its channel and macro are
+make variables (``BIST_FAULT_CHANNEL``, ``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The
+32-bit log of channel 0 and the first history bank of channel 7 were also tried by hand and
+gave bits 2 and 21. Capture cycles, the timing of any of these paths (the cells run at zero
+delay) and the SRAMs' own timing are not simulated.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views of both levels from the repository:
+``make views`` puts the views of both levels into ``build/views``. It builds both levels
+first where they are missing or their sources have changed, as ``make`` does for every stage.
+With the levels built it takes about 30 s.
 
-- GDS of the top with the eight partitions merged in,
-- LEF abstracts of the partition and of the top,
-- Liberty timing models of the partition and the top for each corner (SS, TT, FF),
-- final netlists of both levels, with the scan chains stitched,
-- SPEF of both levels for each corner,
-- SDC for each mode (``func``, ``shift``),
-- the IR results at 1.25 times peak power and the BIST and test-access simulation on the final
-  netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``prx_top.v``, ``prx_channel.v``
+     - Final netlists of both levels with the scan chains stitched, without fill cells.
+   * - ``prx_top_CORNER.spef``, ``prx_channel_CORNER.spef``
+     - Parasitics of each level at ``slow``, ``typical`` and ``fast``, extracted from the
+       final database, one layout session a level and corner. ASAP7 has one set of
+       extraction rules, so the three files hold the same values.
+   * - ``prx_top_MODE.sdc``, ``prx_channel_MODE.sdc``
+     - Constraints of modes ``func`` and ``shift``, written by the timer from the files in
+       ``constraints/`` on the final database with every corner loaded. The port budgets are
+       written against a named register's clock pin, the one nearest the mean arrival, so the
+       files need none of the project's helper scripts.
+   * - ``prx_channel.lef``
+     - Abstract of the routed partition (``make channel-views``).
+   * - ``prx_channel_CORNER.lib``
+     - Timing models of the routed partition at SS, TT and FF, each written in a session of
+       its own from the partition's constraints without ``set_driving_cell``
+       (``make channel-views``).
+   * - ``prx_top.gds``
+     - GDS of the top with the partition's GDS in each of the eight places.
+   * - ``manifest.txt``
+     - The commit of the sources and the checksum of every file above.
+   * - ``check.txt``
+     - The checks below, with slack and clock arrival.
+
+Each level's netlist, the SPEF of one corner and the SDC of one mode are then read together,
+as a timer outside the project reads them, in one session for each level, mode and corner.
+A session fails on a driven net without parasitics, on an object that the SDC names and the
+netlist lacks, and on any warning of ``check_setup``. All 12 passed on the layout of commit
+``332a4b5``, with these figures in mode ``func``:
+
+.. code-block:: text
+
+   PASS prx_channel func slow: setup WNS 13.6 ps, hold WNS 25.6 ps
+   PASS prx_channel func typical: setup WNS 129.4 ps, hold WNS 17.0 ps
+   PASS prx_channel func fast: setup WNS 188.7 ps, hold WNS 10.0 ps
+   PASS prx_top func slow: setup WNS 10.1 ps, hold WNS 27.2 ps
+   PASS prx_top func typical: setup WNS 98.0 ps, hold WNS 13.9 ps
+   PASS prx_top func fast: setup WNS 142.0 ps, hold WNS 7.3 ps
+
+The top is timed there with the partition as its model, so these figures leave out paths
+inside the partition. Sign-off judges timing from its own extraction, and ``make
+flat-timing`` times both levels flat. ``make views-test`` leaves one net out of the
+partition's slow SPEF and adds a port that the netlist lacks to its ``func`` SDC, and the
+check fails on each. The IR results at 1.25 times peak power come from ``make ir-report``
+(record *IR drop at 1.25 times peak power*) and are not in the folder. No LEF or Liberty of
+the top is built.
 
 
 Estimates
