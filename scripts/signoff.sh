@@ -43,6 +43,13 @@ step top-scan-sim make top-scan-sim $FINAL
 step channel-xcheck make channel-xcheck $FINAL
 step top-xcheck make top-xcheck $FINAL
 
+# Memory BIST and test access on the top's final netlist (BIST over all 24 macros, an injected
+# fault named, the reset bypass and the 36-chain shift), and the hand-off views read back
+step top-bist-sim make top-bist-sim
+step top-bist-sim-test make top-bist-sim-test
+step views make views
+step views-test make views-test
+
 # Flat timing across both levels and the IR sum, from the two sign-off runs above
 step flat-timing make flat-timing
 step ir-report make ir-report
