@@ -63,7 +63,7 @@
       "+test=reset_mid",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_hist_odd:77:13:1",
-      "+test=pointer",
+      "+test=residue_wrap",
       "+test=double_event",
       "+test=constant_input"
     ]
