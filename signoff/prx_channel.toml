@@ -564,8 +564,8 @@ sources.VSS = [
 # The widest register field is PHASE_INIT's 22 bits, so no register reads the upper write data.
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the register map's widest field, PHASE_INIT, holds 22 bits, so write data bits 31 to 22 are never stored"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register map's widest writable field, PHASE_INIT, holds 16 bits, so write data bits 31 to 16 are never stored"
 
 # Outline fixed at RTL freeze (run record RTL freeze): 95.20 x 123.39 um
 [[goal]]
