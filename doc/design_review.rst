@@ -28,8 +28,9 @@ First review
      - high
      - The interpolator makes 19 points per cycle, the 19th being the next cycle's lane 0.
        The pointer range is 0 to 34 and a bubble fires above 34.
-     - ``prx_channel_tb +test=pointer`` (model against RTL with a strong precursor, pointer
-       held at 0, 17 and 34)
+     - Every ``prx_channel_tb`` run compares the design with the model, and
+       ``+test=ppm_up`` does so with a strong precursor. (The pointer sweep of the removed
+       ``+test=pointer`` covered the pointer range 0 to 34, which no longer exists.)
    * - R2
      - The loop count of 12 left out the cycle a sample waits in the window, so the loop took
        13 cycles with the pointer in the middle word and 14 in the oldest, with no room left.
@@ -37,8 +38,8 @@ First review
      - Loop filter and accumulator merged into stage 10, the accumulator placed at the
        interpolators, no copy stage. The loop takes 11 (middle) or 12 (oldest) cycles from
        the capture of the oldest sample used.
-     - Loop latency assertion, failing above 14, in every ``prx_channel_tb`` run, with the
-       pointer extremes in ``+test=pointer``.
+     - Loop latency assertion, failing above 14, in every ``prx_channel_tb`` run, which now
+       checks both window selects (11 cycles with ``p = 18``, 12 with ``p = 17``).
    * - R3
      - Reducing six 8x8 products per lane in one stage needs about 530 to 680 ps, against
        about 524 ps left at SS with 5% OCV and scan flops, which would need SLVT over most of
@@ -75,7 +76,7 @@ First review
        triggered in every codeword.
      - medium
      - ``mu`` is registered in stage 1 with the window it belongs to.
-     - ``prx_channel_tb +test=pointer`` (phase held at a wrap and dithered across it)
+     - ``prx_channel_tb +test=residue_wrap`` (residue dithered across its wrap)
    * - R7
      - Coefficients of 8 bits updated by one LSB per cycle, with seven cycles of adaptation
        delay, swing by several LSB, which costs a third of the outer eye and can flip a small
@@ -259,9 +260,10 @@ findings were taken in.
        (locked to ``clk``) modulo 1,024 grid samples, with the word's phase as the low 6 bits.
        The partition sends the symbol's grid time modulo 1,024, and the top extends it from
        its cycle count less the pipeline and its copy of ``ADC_DELAY``.
-     - ``prx_top_tb +test=stamp_pair`` (one signal on two channels at different phases, ADC
-       latencies and SSC positions, one channel disabled for a while, stamps equal to within
-       one grid sample)
+     - ``prx_top_tb +test=stamps`` (one signal on all eight channels at different phases, ADC
+       latencies and word offsets, ``ADC.delay`` right or two cycles off, a 1,000 ppm spread,
+       channel 5 disabled for 1,400 cycles; stamps equal to the symbol's grid time and to
+       each other within one grid sample)
    * - A3
      - After a dropped sample, the word before the marked one is interpolated while the
        marked word is in the sample port register, so its lane 17 takes a precursor two
@@ -272,9 +274,9 @@ findings were taken in.
      - The mark is carried back onto the earlier word (flag E). The E cycle and the marked
        word's cycle (flag M) are unchecked, and lane 17 of the E cycle and lane 0 of the M
        cycle are left out of the LMS and detector sums.
-     - ``prx_channel_tb +test=ssc_drops`` (strong precursor, threshold 0, marked drops next
-       to the SSC turning points: no event, and ``SLIPS`` and ``UNCHECKED`` as the model
-       counts them)
+     - ``prx_channel_tb +test=ppm_up`` (precursor of -0.2, threshold 0, marked drops at
+       +100 ppm and on both sides of the top turning point of a 200 ppm spread: no event,
+       and ``SLIPS`` and ``UNCHECKED`` as the model counts them)
 
 One finding was not taken in.
 

@@ -695,15 +695,21 @@ As a first estimate, for a pulse whose precursor grows by one main-cursor amplit
 ``L = 32`` and 18 lanes, ``pd`` is about ``-2,900`` per UI of timing error. The proportional
 gain is then ``2900 * 2^-kp_shift * 2^-16`` per cycle. The reset values (``kp_shift`` 2,
 ``ki_shift`` 2) give a proportional gain near 0.011 per cycle and a damping factor near 0.8,
-with the 12-cycle loop delay well inside its stability margin. They also follow down-spread
-SSC with the usual triangular modulation near 33 kHz, whose frequency ramps by 5,000 ppm in
-about 22,000 cycles, with a lag of about 0.1 UI on the ramp.
+with the 12-cycle loop delay well inside its stability margin. By that estimate they would
+follow down-spread SSC with the usual triangular modulation near 33 kHz, whose frequency
+ramps by 5,000 ppm in about 22,000 cycles, with a lag of about 0.1 UI on the ramp. The bench
+did not confirm it: on the bench's reference line the detector's gain is lower, and with the
+reset gains the channel lost lock about 800 cycles into the ramp, with ``P`` 0.13 to 0.19 UI
+behind the symbols (``prx_channel_tb +test=ssc_down`` at ``LOOP`` ``0x0202``). With
+``kp_shift`` 1 and ``ki_shift`` 1 (``LOOP`` ``0x0101``) lock holds over the whole period and
+``FREQ`` reaches 1,500,797 at the bottom turning point, against 1,509,949 for 5,000 ppm. Software
+sets ``LOOP`` to ``0x0101`` for a spread-spectrum source; the reset values suit a source
+without spread.
 
 Note that ``intg`` rounds toward minus infinity, which biases ``freq`` by half an LSB a cycle.
 The loop cancels it with a mean ``pd`` of ``2^(ki_shift-1)``, which is negligible at small
 shifts but walks the phase off at large ones (``ki_shift`` 18 would need a ``pd`` offset of
-131,072). Keep ``ki_shift`` below about 8. These gains are estimates, to be confirmed by the
-``prx_channel_tb +test=ssc_down`` run.
+131,072). Keep ``ki_shift`` below about 8.
 
 
 ADC phase command
