@@ -259,6 +259,12 @@ phase command.
        samples of a word share one phase, and the clock turns the shorter way round to it.
        The channel changes the command by at most 8/64 UI a cycle, and the interface must
        follow a change of that size from one word to the next.
+   * - Framing
+     - Words are 18 consecutive samples, one per grid slot at the word's phase, so each turn of
+       the clock through a whole UI forwards moves the framing one grid sample later and each
+       turn backwards one earlier. The channel mirrors this framing from its own command to
+       predict the cycles in which no word starts (*Eeklo-PRX specification*, section Skip
+       prediction).
    * - Word time
      - ``adcN_word_time`` gives the grid time of each word's lane 0 in 1/64 grid sample,
        modulo 1,024 grid samples. Bits ``[5:0]`` are the command the word was sampled at.

@@ -701,10 +701,13 @@ ramps by 5,000 ppm in about 22,000 cycles, with a lag of about 0.1 UI on the ram
 did not confirm it: on the bench's reference line the detector's gain is lower, and with the
 reset gains the channel lost lock about 800 cycles into the ramp, with ``P`` 0.13 to 0.19 UI
 behind the symbols (``prx_channel_tb +test=ssc_down`` at ``LOOP`` ``0x0202``). With
-``kp_shift`` 1 and ``ki_shift`` 1 (``LOOP`` ``0x0101``) lock holds over the whole period and
-``FREQ`` reaches 1,500,797 at the bottom turning point, against 1,509,949 for 5,000 ppm. Software
-sets ``LOOP`` to ``0x0101`` for a spread-spectrum source; the reset values suit a source
-without spread.
+``kp_shift`` 1 and ``ki_shift`` 1 (``LOOP`` ``0x0101``) lock holds over the whole period, but
+the lag at the bottom turning point, added to the drift of the lanes across a word, left one
+errored symbol on lane 17. With ``kp_shift`` 1 and ``ki_shift`` 0 (``LOOP`` ``0x0001``,
+``ki`` four times the reset gain, a damping factor near 0.85 by the estimate above) the run
+is error-free and ``FREQ`` reaches 1,509,667 at the bottom turning point, against 1,509,949 for
+5,000 ppm. Software sets ``LOOP`` to ``0x0001`` for a spread-spectrum source; the reset values
+suit a source without spread.
 
 Note that ``intg`` rounds toward minus infinity, which biases ``freq`` by half an LSB a cycle.
 The loop cancels it with a mean ``pd`` of ``2^(ki_shift-1)``, which is negligible at small
@@ -739,8 +742,8 @@ channel's own share is therefore ``K = 4`` cycles, and over the whole delay ``P`
      - ``lead <= (ADC.delay + 4) * F``, 16 bits, modulo one UI
      - reset 0
    * - Target
-     - ``target <= (P + lead + T + 512) >> 10``, 6 bits, that is the sum rounded to the
-       nearest 1/64 UI, modulo one UI
+     - ``target <= (P + lead + T - (hold ? F : 0) + 512) >> 10``, 6 bits, that is the sum
+       rounded to the nearest 1/64 UI, modulo one UI (``hold`` under *Skip prediction*)
      - reset 0
    * - Command ``cmd``
      - ``cmd <= cmd + clamp(delta, -8, 8)`` (modulo 64), where ``delta`` is ``target - cmd``
@@ -775,6 +778,50 @@ Meanwhile ``P`` holds ``PHASE_INIT``, ``F`` is 0 and the trim holds, so the targ
 within four cycles. With the channel enabled and ``CTRL.cdr_en`` at 0, ``P`` holds
 ``PHASE_INIT``, and the command settles at ``PHASE_INIT`` plus a trim that makes the mean
 residue zero.
+
+Skip prediction
+---------------
+
+The ADC takes one command a word, and its word starts drift against ``clk``. While the symbols
+run slower than the grid, each upward wrap of the command (from 63 towards 0) moves the ADC's
+framing one grid sample later, and after 18 such wraps a cycle passes in which no word starts
+(a *skip*). The word after it takes a command two steps on, while its symbols are only one word
+on, and every word sampled until the empty cycle that the skip causes reaches the window, and
+``P`` stalls there, would carry a residue of about ``-F``: 0.09 UI at 5,000 ppm, for
+``ADC_DELAY + 4`` windows in about every 200. At that residue the linear interpolator loses about
+12% of the main cursor and gains 0.06 of precursor on the reference line, which was the cause of
+every errored symbol of the ``ssc_down`` run before this rule.
+
+The command path therefore mirrors the ADC's framing from its own command and takes one ``F``
+off the target from the predicted skip until the gap reaches the window. Its registers all reset
+to 0 and clear while the channel is disabled:
+
+* ``slot`` (0 to 17) counts the command's wraps: up by one on an upward wrap (from 17 to 0,
+  which predicts a skip), down by one on a downward wrap (from 0 to 17). A wrap is a cycle in
+  which the command moves (``clamp(delta) > 0`` or ``< 0``) and its new value is below (above)
+  the old one.
+* A *gap* is a cycle in which the window holds after the fill (the channel enabled, the window
+  filled and ``s0_valid`` low).
+* ``hold`` is set by a predicted skip once ``synced`` is set, and cleared by a gap, or after
+  ``ADC.delay + 8`` cycles if no gap came (``hold_age`` counts them). The target takes
+  ``F`` off while ``hold`` is set.
+* A gap that comes while ``hold`` is clear sets ``slot`` to 0 and ``synced`` to 1, so the first
+  empty cycle aligns the mirror. A prediction that times out clears ``synced``, and the
+  predictions stop until the next gap.
+
+Timing: the wrap is in the command's next value in cycle ``c-1``, the wrapped command is on
+``adc_phase`` in ``c``, the ADC skips a word start in ``c+1``, and the word that starts in
+``c+2`` takes the command of ``c+2``, which comes from the target formed in ``c``, the first
+cycle with ``hold`` set. The gap reaches the window about ``ADC_DELAY + 2`` cycles after the
+skip. ``hold`` clears at the end of that cycle, in which ``P`` does not advance, so the target
+moves on by ``F`` as in any other cycle. The rule relies on the ADC interface's framing as
+*Eeklo-PRX integration notes* gives it: one grid sample a wrap and 18 grid samples a cycle.
+A wrap between the skip and its gap (an ADC latency above about 8 cycles at 5,000 ppm) makes the
+first alignment one wrap off; the next prediction then times out and the mirror aligns again.
+
+On the ``ssc_down`` run the rule took the largest residue from 0.097 UI to 0.024 UI and the
+errored symbols from 147 to 1; the last one, on lane 17 at the bottom turning point, went with
+the loop gains of ``LOOP`` ``0x0001`` (see *Loop gain*).
 
 
 Pattern checker
