@@ -4,6 +4,12 @@
 // of our own (target, command, sample port, middle word). A trim integrates the residue of every
 // produced window, so that the mean residue goes to zero whatever the true delay. The command
 // register moves toward the rounded target by at most 8/64 UI a cycle and drives the port itself.
+// The ADC takes one command a word, and each upward wrap of the command moves its framing one
+// sample later, so after 18 wraps it skips a word start and the next word would take a command
+// two steps on. A counter mirrors that framing from our own wraps, and from the predicted skip
+// until its gap reaches the window one frequency step is taken off the target. A gap that comes
+// unpredicted aligns the counter, and a prediction that no gap follows ends the predictions
+// until the next gap.
 module prx_adc_command (
   input  logic         clk,
   input  logic         rst,
@@ -12,6 +18,7 @@ module prx_adc_command (
   input  logic [15:0]  phase,
   input  logic [15:0]  frequency,
   input  logic         produce,
+  input  logic         gap,
   input  logic [15:10] residue,
   output logic [15:0]  trim,
   output logic [5:0]   adc_phase
@@ -25,6 +32,16 @@ module prx_adc_command (
   logic [5:0]         target;
   logic signed [5:0]  delta;
   logic signed [5:0]  move;
+  logic [5:0]         command_next;
+  logic               wrap_up;
+  logic               wrap_down;
+  logic               window_gap;
+  logic               skip;
+  logic               time_out;
+  logic [4:0]         slot;
+  logic               synced;
+  logic               hold;
+  logic [4:0]         hold_age;
 
   // Lead, the frequency part of the step times the whole delay, modulo one UI
   always_ff @(posedge clk) begin
@@ -44,18 +61,62 @@ module prx_adc_command (
 
   // Target, rounded to 1/64 UI
   always_ff @(posedge clk) begin
-    target <= 6'((phase + lead + trim + 16'd512) >> 10);
+    target <= 6'((phase + lead + trim - (hold ? frequency : 16'd0) + 16'd512) >> 10);
   end
 
   // Command, slew limited the shorter way round, held while the channel is disabled
   assign delta = signed'(target - adc_phase);
   assign move = (delta > SLEW) ? SLEW : (delta < -SLEW) ? -SLEW : delta;
 
+  assign command_next = adc_phase + move;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       adc_phase <= '0;
     end else if (chan_en) begin
-      adc_phase <= adc_phase + move;
+      adc_phase <= command_next;
+    end
+  end
+
+  // Skip prediction
+  assign wrap_up = chan_en & (move > 6'sd0) & (command_next < adc_phase);
+  assign wrap_down = chan_en & (move < 6'sd0) & (command_next > adc_phase);
+  assign window_gap = chan_en & gap;
+  assign skip = wrap_up & (slot == 5'd17);
+  assign time_out = hold & (hold_age == 5'(adc_delay) + 5'd8);
+
+  always_ff @(posedge clk) begin
+    if (rst || !chan_en) begin
+      slot <= '0;
+      synced <= 1'b0;
+      hold <= 1'b0;
+      hold_age <= '0;
+    end else begin
+      if (window_gap && !hold) begin
+        slot <= '0;
+      end else if (wrap_up) begin
+        slot <= (slot == 5'd17) ? 5'd0 : slot + 5'd1;
+      end else if (wrap_down) begin
+        slot <= (slot == 5'd0) ? 5'd17 : slot - 5'd1;
+      end
+
+      if (window_gap && !hold) begin
+        synced <= 1'b1;
+      end else if (time_out) begin
+        synced <= 1'b0;
+      end
+
+      if (skip && synced) begin
+        hold <= 1'b1;
+      end else if (window_gap || time_out) begin
+        hold <= 1'b0;
+      end
+
+      if (skip && synced) begin
+        hold_age <= '0;
+      end else if (hold) begin
+        hold_age <= hold_age + 5'd1;
+      end
     end
   end
 

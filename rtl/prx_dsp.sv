@@ -51,6 +51,7 @@ module prx_dsp #(
   logic [15:0]                       s0_time;
   logic                              s0_skip;
   logic                              produce;
+  logic                              gap;
   logic [15:10]                      residue;
   logic                              s1_valid;
   logic [18:0][5:0]                  s1_x;
@@ -128,6 +129,7 @@ module prx_dsp #(
     .s0_skip     (s0_skip),
     .phase       (phase[15:10]),
     .produce     (produce),
+    .gap         (gap),
     .residue     (residue),
     .s1_valid    (s1_valid),
     .s1_x        (s1_x),
@@ -313,6 +315,7 @@ module prx_dsp #(
     .phase     (phase),
     .frequency (freq[23:8]),
     .produce   (produce),
+    .gap       (gap),
     .residue   (residue),
     .trim      (trim),
     .adc_phase (adc_phase)

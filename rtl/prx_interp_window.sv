@@ -14,6 +14,7 @@ module prx_interp_window (
   input  logic              s0_skip,
   input  logic [15:10]      phase,
   output logic              produce,
+  output logic              gap,
   output logic [15:10]      residue,
   output logic              s1_valid,
   output logic [18:0][5:0]  s1_x,
@@ -67,6 +68,7 @@ module prx_interp_window (
 
   assign filled = fill_count[1];
   assign produce = s0_valid & filled;
+  assign gap = filled & ~s0_valid;
 
   // W[17..37] at index 0..20, and the differences of both selections, ahead of the phase
   assign window = {s0_data[11:0], mid_data, old17};
