@@ -98,6 +98,12 @@ module prx_channel_model #(
   int command;
   int trim;
 
+  // Skip prediction (the ADC's framing offset as mirrored from the command's wraps)
+  int   slot;
+  logic synced;
+  logic hold;
+  int   hold_age;
+
   // Residue of the last produced window, signed, for the testbench's bound
   int   residue;
   logic residue_valid;
@@ -341,6 +347,13 @@ module prx_channel_model #(
     int          window[38];
     int          frequency_step;
     int          delta;
+    int          next_command;
+    logic        wrap_up;
+    logic        wrap_down;
+    logic        gap;
+    logic        skip;
+    logic        hold_set;
+    logic        hold_timeout;
     logic [31:0] read_value;
     logic [31:0] read_known;
     logic        log_read_cycle;
@@ -391,7 +404,7 @@ module prx_channel_model #(
     logic [63:0] pattern;
     logic [63:0] word;
     logic [63:0] known;
-    int          slot;
+    int          count_byte;
     int          bank;
     int          index;
 
@@ -556,9 +569,9 @@ module prx_channel_model #(
             if (!mbist_en) begin
               bank = cw_num & 1;
               index = (cw_num >> 4) & 255;
-              slot = (cw_num >> 1) & 7;
-              hist_mem[bank][index][8*slot +: 8] = 8'(cw_count);
-              hist_known[bank][index][8*slot +: 8] = 8'hFF;
+              count_byte = (cw_num >> 1) & 7;
+              hist_mem[bank][index][8*count_byte +: 8] = 8'(cw_count);
+              hist_known[bank][index][8*count_byte +: 8] = 8'hFF;
             end
             cw_num = (cw_num + 1) & 32'h1FFFF;
             bitpos = 0;
@@ -706,11 +719,50 @@ module prx_channel_model #(
     delta = (target - command) & 63;
     if (delta >= 32)
       delta = delta - 64;
-    if (chan_en_eff)
-      command = (command + sat(delta, -8, 8)) & 63;
-    target = ((phase + lead + trim + 512) >> 10) & 63;
+    delta = sat(delta, -8, 8);
+    next_command = chan_en_eff ? (command + delta) & 63 : command;
+
+    // Skip prediction
+    // Every upward wrap of the command moves the ADC's framing one grid sample later, and the
+    // eighteenth leaves a cycle without a word start. The words sampled from then until that
+    // gap reaches the window would take a command one F too far on, so the target drops F
+    // while hold is set.
+    wrap_up = chan_en_eff && delta > 0 && next_command < command;
+    wrap_down = chan_en_eff && delta < 0 && next_command > command;
+    gap = chan_en_eff && fill >= 2 && !s0_valid;
+    skip = wrap_up && slot == 17;
+    hold_set = skip && synced;
+    hold_timeout = hold && !hold_set && hold_age == int'(adc_delay) + 8;
+    command = next_command;
+    target = ((phase + lead + trim - (hold ? frequency_step : 0) + 512) >> 10) & 63;
     lead = ((int'(adc_delay) + CHANNEL_STAGES) * frequency_step) & 32'hFFFF;
     adc_phase <= 6'(command);
+
+    if (!chan_en_eff) begin
+      slot = 0;
+      synced = 1'b0;
+      hold = 1'b0;
+      hold_age = 0;
+    end else begin
+      if (gap && !hold)
+        slot = 0;
+      else if (wrap_up)
+        slot = (slot == 17) ? 0 : slot + 1;
+      else if (wrap_down)
+        slot = (slot == 0) ? 17 : slot - 1;
+      if (hold_timeout)
+        synced = 1'b0;
+      else if (gap && !hold)
+        synced = 1'b1;
+      if (hold_set)
+        hold_age = 0;
+      else if (hold)
+        hold_age = (hold_age + 1) & 31;
+      if (hold_set)
+        hold = 1'b1;
+      else if (gap || hold_timeout)
+        hold = 1'b0;
+    end
 
     // Stages 8 and 9, phase detector sum
     s9_valid = s8_valid;
@@ -1037,6 +1089,10 @@ module prx_channel_model #(
       target = 0;
       command = 0;
       trim = 0;
+      slot = 0;
+      synced = 1'b0;
+      hold = 1'b0;
+      hold_age = 0;
       adc_phase <= '0;
       s1_valid = 1'b0;
       s2_valid = 1'b0;
