@@ -118,9 +118,202 @@ tap 1, a history read collision in more channels than channel 2, and a lock loss
 Partition
 ---------
 
-The partition's mutant check was not run. Its testbench fails its workload run on the RTL and
-is still being finished, and its history unit holds the same byte merge, so the check would
-stop at the same baseline failure once the bench passes.
+The partition's checks draw only when every bench run passes, and ``ssc_down`` still failed when
+this work began. So both checks were run on a copy of the repository in which ``+test=ssc_down``
+alone was taken out of the bench's plusargs in the design file, with
+``signoff run signoff/prx_channel.toml --only mutants -j 4`` and ``--only coverage -j 4``. The
+first pair ran at commit ``07d8347`` with the bench as committed. The bench was then extended, and
+the pair was run again at that commit and, once the skip prediction had landed, at ``d0c6fe1``,
+with both the committed and the extended bench. At ``d0c6fe1`` the extended bench passes
+``ssc_down`` as well (with ``LOOP`` at ``0x0001``), so the pair was run a last time on a copy with
+all twelve runs in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Bench
+     - Runs
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Lines (bar 90%)
+     - Branches (bar 90%)
+   * - ``07d8347``
+     - committed
+     - without ``ssc_down``
+     - 26 of 30
+     - 17 of 20
+     - 789 of 800
+     - 300 of 311
+   * - ``07d8347``
+     - extended
+     - without ``ssc_down``
+     - 29 of 30
+     - 18 of 20
+     - 800 of 800
+     - 308 of 311
+   * - ``d0c6fe1``
+     - committed
+     - without ``ssc_down``
+     - 26 of 30
+     - 15 of 20
+     - 806 of 825
+     - 315 of 330
+   * - ``d0c6fe1``
+     - extended
+     - without ``ssc_down``
+     - 29 of 30
+     - 19 of 20
+     - 825 of 825
+     - 327 of 330
+   * - ``d0c6fe1``
+     - extended
+     - all twelve
+     - 29 of 30
+     - 19 of 20
+     - 825 of 825
+     - 327 of 330
+
+The check proved no mutant equivalent in any of these runs. The draw was the same with and
+without ``ssc_down``, and it moved between the two commits because the command path gained the
+skip prediction. The last run, with ``--only bench,mutants`` and then ``--only coverage``,
+printed these lines and items:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 30 s
+           fail pending/run/test=ssc_down: nothing fails under the pending row prx_channel:bench:run/test=ssc_down: remove the row
+   FAIL  mutants      2 of 3 items passed, 162 s
+           note: survivor 1 (all): rtl/prx_rs_counter.sv:58: bit 4 of a constant inverted in 'int'(shift) + i', ...
+           note: survivor 94 (control): rtl/prx_prbs_checker.sv:166: u_checker.pending inverted in 'dec_valid | pending', ...
+   all       96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   lines     100 % (at least 90), 825 of 825 covered
+   branches  99.091 % (at least 90), 327 of 330 covered; not rtl/prx_dfe_slicer.sv:71 (cond_else), ...
+
+All twelve bench runs passed. Each check failed only on its pending row, because the rows for
+``ssc_down`` and for the two checks still stand in ``signoff/pending``.
+
+Survivors and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Numbers are those of the ``d0c6fe1`` draw, with the ``07d8347`` number in brackets where it
+differs. The four survivors of the ``07d8347`` draw that new checks answer (10, 15, 17 and 96)
+were first run by hand on that draw's mutated netlist through ``+signoff_mutant``, which gave the
+failures quoted below, and the check's own runs at both commits then list them caught. The
+skip prediction's mutants 96 and 102 pass ``ssc_down`` when it is run alone on their netlist,
+and 91 fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 1
+     - RS framing, the bit-28 term of group 4 compared at bit 12
+     - equivalent, proof below
+   * - 10
+     - Booth digit 3 of the main tap, ``~middle`` of ``recode_two`` stuck at 0
+     - caught in ``lock13``: ``adc_phase: model 36, design 37`` on the inverted line
+   * - 15
+     - BIST clock gate of ``u_hist_even`` not opened by reset
+     - caught in ``bist``: ``mbist_fail during reset``
+   * - 17
+     - event ``done`` updated in cycles without ``frame_valid``
+     - caught in ``errors``: ``events at threshold 1 ...: expected 4, seen 0``
+   * - 91 (none)
+     - skip predicted on every upward wrap (``slot == 17`` stuck at 1)
+     - caught in ``reset_mid`` and in ``ssc_down``
+   * - 94 (93)
+     - ``pending`` inverted in the enable of the checker's lock gate
+     - equivalent, proof below
+   * - 96 (none)
+     - ``hold_age`` counting while ``hold`` is low
+     - caught in ``reset_mid``
+   * - 98 (96)
+     - error log takes the trigger cycle's entry with ``LOG_POST`` at 0
+     - caught in ``errors``: ``log not frozen after an event with LOG_POST 0``
+   * - 102 (none)
+     - ``slot`` aligned on a gap while ``hold`` is high
+     - caught in ``reset_mid``
+   * - (107)
+     - enable of the checker's lock gate stuck at 1 (not drawn at ``d0c6fe1``)
+     - equivalent, proof below
+
+The new checks sit in existing runs, since the bench already has the twelve runs that the
+sign-off command allows:
+
+* ``lock13`` ends on an inverted line, equalized with every FFE tap negated and the main tap at
+  -64, so that the main tap's top Booth digit is -1. It must lock and count no error.
+* ``errors`` times six history reads onto the write of a codeword's count, taking the codeword
+  ends from the model, and requires that at least one meets it (three of six do). The history
+  totals then check every delayed write. It ends with a threshold of 1, ``LOG_POST`` at 0 and an
+  empty cycle after every word, and requires one event for each codeword with two errored
+  symbols, and a log frozen at the first event.
+* ``reset_mid`` clamps the detector tap at each end with the loop closed at ``LOOP`` 0, which
+  drives ``FREQ`` into each of its limits before the second reset.
+* ``bist`` sets every fail flag with reads that expect the inverted word, and resets without
+  ``mbist_clear``.
+* ``double_event`` ends with a single error in RS symbol 0 of a codeword, completed in the cycle
+  that ends a clean one.
+
+The bench's eleven runs take 2.1 s in Verilator in the sign-off bench check, and ``ssc_down``
+1.1 s more. ``errors`` grew from 4,692 to 7,529 cycles and ``reset_mid`` from 1,863 to 5,086.
+
+Mutant 1 cannot be seen at any port. Group 4 collects the bits whose position ``shift + i`` lies
+in 40 to 49, and ``shift`` is ``offset`` plus 2 in a slip cycle. ``offset`` is reset to 0 and is
+loaded only with 0 or with ``shift + 6``, less 10 when that sum is 10 or more, so it stays within
+0 to 9, and ``shift`` within 0 to 11. The term of bit 28 then compares 28 to 39 with 40 and is
+always 0. The mutant compares 12 to 23 instead, which is also always 0.
+
+Mutants 94 (93) and 107 cannot be seen at any port either. The lock gate clocks the lock state
+(``locked_q``, ``run_q``, ``block_q``, ``errored_q``, ``pending``, ``unlock_q``) and the last
+outcome (``clean_q``, ``zero_q``, ``unchecked_q``). With ``pending`` and ``unlock_q`` low, the
+catch-up logic passes the lock state through unchanged, so an extra load in a cycle without
+``dec_valid`` or an unlock request writes back the same state and 0 into ``pending`` and
+``unlock_q``. The outcome registers change then, but they are read only while ``pending`` is
+high, and ``pending`` rises only in a cycle with ``dec_valid``, which loads them in both designs.
+That covers mutant 107 and the cycles in which mutant 94 opens the gate with ``pending`` low.
+Mutant 94 also keeps the gate shut in a cycle with ``pending`` high and no ``dec_valid`` or
+request, where the design loads the caught-up state and clears ``pending``. The mutant holds
+instead, so its catch-up logic keeps giving that same state as ``locked``, ``run``, ``block`` and
+``errored``, while no checker output moves without ``dec_valid``. The next ``dec_valid`` or
+unlock request opens the gate in both, and both then load the same state. These proofs come from
+reading the RTL and were not checked by a formal tool.
+
+Coverage left open
+~~~~~~~~~~~~~~~~~~
+
+Three branches are not reached, and no input within the interface can reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Why it is not reached
+   * - ``prx_dfe_slicer.sv:71``, saturation of ``s4_y``
+     - With three FFE taps the sum of products lies within -48,768 to 49,152, so ``s4_y`` stays
+       within -762 to 768 and bits 11 and 10 always agree. Four or more taps reach it.
+   * - ``prx_history.sv:82``, ``IDLE`` with the engine's gate open and no start
+     - It needs a codeword end at stage 8 while ``mbist_en`` was high in that cycle or the one
+       before and is low in the next. BIST starts only with every channel disabled, which
+       unlocks the checker, and holds ``mbist_en`` for a whole March.
+   * - ``prx_history.sv:90``, ``READ`` blocked again
+     - It needs history reads in two consecutive cycles, and the top sends a new request only
+       after the last ``cfg_ack``.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+The figures without ``ssc_down`` are from a copy of the repository, not from the committed
+configuration. The last run includes ``ssc_down`` with ``LOOP`` at ``0x0001``, as the bench now
+sets it. The netlist runs (gatesim) were not run with the extended bench. The ``errors`` run
+takes the codeword ends from the model and assumes the framing of a clean line at 0 ppm with the
+loop open, and it fails if no read meets a write. At ``07d8347`` with seed 1, ``FREQ`` reached
+its limits in ``reset_mid`` after 1,200 to 1,400 of the 1,500 cycles allowed. Mutants 1 and 94
+stay as survivors, answered by the proofs above. The pending rows for ``ssc_down`` and for both
+checks can go once ``ssc_down`` passes at the committed state.
 
 Lock loss, relock and two events in one cycle
 --------------------------------------------
