@@ -25,6 +25,31 @@ step() {
   fi
 }
 
+# Two steps side by side, each with half the jobs, for the long function checks of the two
+# levels; each step's output is printed when both have ended
+step_pair() {
+  local name1=$1 name2=$2 half=$((JOBS / 2))
+  shift 2
+  local logs=build/ci_logs
+  mkdir -p "$logs"
+  ( JOBS=$half; step "$name1" "${PAIR1[@]}" ) > "$logs/$name1.log" 2>&1 &
+  local first=$!
+  ( JOBS=$half; step "$name2" "${PAIR2[@]}" ) > "$logs/$name2.log" 2>&1 &
+  local second=$!
+  wait $first
+  wait $second
+  cat "$logs/$name1.log" "$logs/$name2.log"
+  local name
+  for name in "$name1" "$name2"; do
+    if grep -q "^=== $name passed" "$logs/$name.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
 signoff_only() {
   local config=$1 checks=$2 out=$3
   signoff run "signoff/$config.toml" --only "$checks" -j "$JOBS" --out "build/signoff/$out"
@@ -39,8 +64,9 @@ signoff_early() {
 step lock signoff lock
 step channel-function signoff_only prx_channel lock,design,bench ci_channel_function
 step top-function signoff_only prx_top lock,design,bench ci_top_function
-step channel-mutants signoff_only prx_channel mutants ci_channel_mutants
-step top-mutants signoff_only prx_top mutants ci_top_mutants
+PAIR1=(signoff_only prx_channel mutants ci_channel_mutants)
+PAIR2=(signoff_only prx_top mutants ci_top_mutants)
+step_pair channel-mutants top-mutants
 step channel-coverage signoff_only prx_channel coverage ci_channel_coverage
 step top-coverage signoff_only prx_top coverage ci_top_coverage
 
