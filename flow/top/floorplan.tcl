@@ -78,6 +78,12 @@ set tracks_per_micron [expr {1 / 0.048 + 1 / 0.064}]
 set wire_height [expr {[llength $partition_nets] / $tracks_per_micron / $::env(TOP_ROUTING_SHARE)}]
 
 set strip_rows [expr {int(ceil(max($cell_height, $wire_height) / $row_height))}]
+# The outline is frozen: the strip keeps the rows fixed at RTL freeze, and the estimate above is
+# only reported beside them
+if {[info exists ::env(TOP_STRIP_ROWS)] && $::env(TOP_STRIP_ROWS) ne ""} {
+  puts [format "floorplan: strip estimate %d rows, frozen at %d" $strip_rows $::env(TOP_STRIP_ROWS)]
+  set strip_rows $::env(TOP_STRIP_ROWS)
+}
 set strip_height [expr {$strip_rows * $row_height}]
 
 # Sample band and gaps

@@ -53,13 +53,15 @@ TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*
 TOP_STRIP_UTILIZATION := 0.45
 # Share of the horizontal tracks that the buses between the partitions and the centre may take
 TOP_ROUTING_SHARE := 0.5
+# Strip rows frozen with the outline at RTL freeze (820.96 x 152.82 um die)
+TOP_STRIP_ROWS := 97
 
 # Placement
 TOP_PLACE_DENSITY := 0.55
 TOP_SETUP_MARGIN := 0
 
 export TOP_PLATFORM_DIR TOP_TECH_LEF TOP_CELL_LEFS TOP_PARTITION_DB TOP_PARTITION_CLOCKED TOP_PARTITION_LEF \
-  TOP_SLOW_LIBS TOP_FAST_LIBS TOP_SDC TOP_DONT_USE TOP_LAYOUT_DONT_USE TOP_STRIP_UTILIZATION \
+  TOP_SLOW_LIBS TOP_FAST_LIBS TOP_SDC TOP_DONT_USE TOP_LAYOUT_DONT_USE TOP_STRIP_UTILIZATION TOP_STRIP_ROWS \
   TOP_ROUTING_SHARE TOP_PLACE_DENSITY TOP_SETUP_MARGIN TOP_REPORTS
 TOP_RESULTS := $(TOP_BUILD)
 TOP_THREADS := $(THREADS)
@@ -123,7 +125,7 @@ $(TOP_BUILD)/synth/prx_top.v: $(TOP_BUILD)/1_synth.v
 TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) tools/tools.mk
 $(eval $(call content_stamp,$(TOP_BUILD)/1_floorplan.stamp,$(TOP_BUILD)/1_synth.v $(TOP_PARTITION_LEF) \
   $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl) $(TOP_COMMON),\
-  UTILIZATION=$(TOP_STRIP_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE)))
+  UTILIZATION=$(TOP_STRIP_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE) STRIP_ROWS=$(TOP_STRIP_ROWS)))
 
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.def &: $(TOP_BUILD)/1_floorplan.stamp
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -226,10 +228,12 @@ $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def &: $(TOP_BUILD)/5_2_route.
 	@$(call check_log,$(TOP_LOGS)/5_route.log)
 
 # Post-route repair on extracted parasitics (ECO), fill and the final database
-# Slack that the repair keeps or reaches (ps). Hold margin as in repair on global routes, since flat
-# timing reads hold inside a partition up to 6 ps worse than its model does; setup keeps 10 ps.
+# Slack that the repair keeps or reaches (ps). Setup keeps 10 ps. Hold keeps 20: at a margin of 10
+# the sign-off check read the adc4_valid input into its partition at +1.6 ps where this stage read
+# +10 (first top run on the steered-ADC RTL), and flat timing reads hold inside a partition up to
+# 6 ps worse than its model does.
 TOP_ECO_SETUP_MARGIN := 10
-TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_HOLD_MARGIN := 20
 export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN
 
 $(eval $(call content_stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_2_route.def $(TOP_SCRIPTS)/final.tcl \
