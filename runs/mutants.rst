@@ -4,38 +4,15 @@ Mutant analysis
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
 runs the testbench on each in the RTL as Yosys reads it. The bars are 26 of 30 and 14 of 20.
 
-Baseline failure at the top
----------------------------
+Top
+---
 
-``signoff run signoff/prx_top.toml --only mutants -j 6`` stops before it draws a mutant:
-
-.. code-block:: text
-
-   with no mutant on, run test=bist of prx_top_tb does not pass on the RTL as Yosys reads it:
-   BENCH FAIL cycle 2096: read 5400: model 00090e08, design 00000008 (known bits 00ffffff)
-
-``test=regs_collide`` fails the same way (``read 3400: model 49484a00, design 00000000``).
-Both pass on the RTL as written. Only the count of the codeword in byte 0 of a history word
-survives, because the count of every other slot is merged as zero. The history unit merges a
-count into its byte with ``mem_wdata[8 * slot +: 8] = count``. Yosys writes this as a shift,
-``count[$signed(-8 * slot) +: 64]`` on the 8-bit count, and Verilator 5.046 reads that select
-as if the offset were 0 (``SELRANGE: Extracting 64 bits from only 8 bit number`` at each of the
-eight copies). A four-line copy of the expression gives the count at byte 0 for every slot in
-Verilator and at byte ``slot`` in Icarus, as the standard asks. The clock gates and the SRAM
-models are not involved: with the merge written as a loop of constant selects, every baseline
-run passes on the Yosys form.
-
-The cause is in the sign-off command's path, not in the design, so the RTL is unchanged and
-the check stands in the pending list with a ``tool:`` reason. The bench on the RTL as written
-(14 of 14) stands in for it.
-
-Top results
------------
-
-To find the survivors, the check was run on a copy of the repository in which only the byte
-merge was written as a constant-select loop. These figures come from that copy, not from the
-committed RTL. The first run gave the survivors below. The bench was then extended and each
-survivor rerun on a bench built from the same Yosys form, with every run of the bench.
+The top's check was run twice with ``signoff run signoff/prx_top.toml --only mutants -j 4``, each
+into a folder of its own. The first run took the RTL of commit ``07d8347`` with the bench as
+committed and ran for 1,090 s. The second took the RTL with the skip prediction (``7b53384``,
+unchanged up to ``f27326d``) with the extended bench and ran for 738 s. Both drew the same 50
+mutants under the same numbers, and both proved mutant 95 (a log clear forced into the enable of
+the log's control clock gate) equivalent and replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -43,77 +20,163 @@ survivor rerun on a bench built from the same Yosys form, with every run of the 
    * - Draw
      - Bar
      - First run
-     - After the new checks
+     - Second run
    * - all
      - 26 of 30
-     - 23 of 30 (1 more proved equivalent)
      - 27 of 30
+     - 30 of 30
    * - control
      - 14 of 20
-     - 10 of 20
      - 15 of 20
+     - 18 of 20
 
-The 33 mutants that the first run caught are still caught. The new bench passes 14 of 14 on
-the RTL, and its ten runs take 10.0 s together in Verilator.
+The second run printed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 738 s
+           note: survivor 102 (control): rtl/prx_event.sv:112: u_channel_0.u_event.u_data_gate.reset stuck at 0 in 'reset || frame_restart', in the logic of u_channel_0.u_event.count
+           note: survivor 107 (control): rtl/prx_cfg_regs.sv:186: u_channel_2.u_cfg.empty_counter[26] stuck at 0 (Yosys's $dff, pin Q, bit 26 of 32)
+   all       100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control   90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+With the extended bench the sign-off bench check passes 15 of 15 items, and the eleven runs take
+18.2 s of CPU together in Verilator. No run was added.
+
+Survivors and their tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run left eight survivors. Each was first run by hand on that run's mutated netlist
+through ``+signoff_mutant`` with the new checks, and the second run then found the six below
+caught, with the failures quoted.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Answer
-   * - 7
-     - stage 3 adder tree of channel 7, lane 1, a sum bit inverted
-     - caught by the adapted taps read after the workload
-   * - 18
-     - partial-product row of channel 7, lane 6, a constant bit inverted
-     - caught by the adapted taps read after the workload
-   * - 24
-     - DFE prefix of channel 2, lane 16 operand sign stuck at 1
-     - caught by the adapted taps read after the workload
-   * - 23
-     - history bank of channel 5 taken without a start
-     - caught by the history reads of every channel in ``bist``
-   * - 95
-     - history write of channel 7 never unblocked
-     - caught by the history reads of every channel in ``bist``
-   * - 109
-     - history count valid of channel 5 stuck at 0
-     - caught by the history reads of every channel in ``bist``
-   * - 97
-     - log of channel 4 never armed
-     - caught by the two-entry post-trigger log in ``stamps``
-   * - 101
-     - LOG_POST of channel 4 written when no write is on
-     - caught by the second readback pass in ``registers``
-   * - 108
-     - CTRL's cdr_en of channel 1 written by every write
-     - caught by a THRESH write that complements CTRL's bits
+     - Why no run saw it
+     - Test now
    * - 4
-     - Booth digit 3 of tap 1, channel 7, negation stuck at 0
-     - survives: tap 1 holds 64 in every run, whose digit 3 is never negative
+     - Booth digit 3 of the main tap, channel 7, lane 0, negation of bit 2 stuck at 0
+     - The main tap was 64 in every run, and its top digit is never negative.
+     - ``workload``: the odd channels take an inverted line and start from FFE taps of the
+       opposite sign, the main tap at -64. Caught: ``channel 7 adc_phase: model 26, design 25``.
    * - 10
-     - LMS sign count of tap 1, channel 5, bit 4 stuck at 1
-     - survives: no run adapts tap 1
-   * - 28
-     - EV_DROPS bit 16 stuck at 0
-     - survives: needs 65,536 drops
+     - Update of channel 6's main tap never enabled
+     - No run adapted the main tap.
+     - ``workload``: the LMS mask takes the main tap as well (``LMS`` ``0x8601``), and every
+       channel's main tap must leave its start value. Caught: ``channel 6 adc_phase: model 26,
+       design 25``.
+   * - 27
+     - ``pre_slip`` flag of channel 6 held at 0 at stage 3
+     - No top run had a marked drop.
+     - ``relock``: one marked drop in every channel, and ``SLIPS`` must count it. Caught:
+       ``read 7034: model 00000025, design 00000013`` (``UNCHECKED``, 37 against 19).
    * - 93
-     - queued event word of channel 7 taken on the wrong condition
-     - survives: needs both a current and a next event in one cycle
-   * - 98
-     - history read of channel 5 in IDLE instead of READ
-     - survives: needs a register read that meets a codeword end in that channel
-   * - 99, 102
-     - lock run and unlock of channel 6's checker
-     - survive: no run unlocks a channel by errors or by a pattern change while locked
+     - Queued second event of channel 7 loaded in the wrong cycles
+     - The pairs that ``relock`` counted were two events less than 18 grid samples apart. Only
+       channels 0 and 1 raised them in one cycle, the case the queue serves.
+     - ``relock``: errors at every other codeword end, four times, and each channel must raise
+       two events in one cycle, counted on the model (two or three per channel). Caught: channel
+       7, codeword 6, stamp 57871 where the model has 57876.
+   * - 99
+     - Error log of channel 4 never armed
+     - ``relock`` set ``LOG_POST`` to 255, and no run gave the log enough entries after an
+       event to freeze it.
+     - ``relock``: ``LOG_POST`` of 2 to 5, and every log must be frozen after the codeword ends.
+       Caught: ``read 5001: model 00000203, design 00000601``.
    * - 100
-     - event count of channel 0 not cleared by reset
-     - survives: a frame restart clears it before any later use
+     - History engine of channel 5 stuck in ``READ`` after a read delays its start
+     - Only channel 2 had history reads near codeword ends, and none in the cycle of the start.
+     - ``regs_collide``: history reads placed on codeword ends in every channel. Caught:
+       ``channel 5 history reads on codeword ends include the update from offset 7``.
+   * - 102
+     - Count of channel 0's open codeword not cleared by reset
+     - It cannot be seen at any port (proof below).
+     - None
+   * - 107
+     - Bit 26 of channel 2's ``EMPTY`` counter stuck at 0
+     - It needs 2^26 empty cycles.
+     - None
 
-The reasons given for the survivors come from reading the RTL and were not confirmed by a run.
-The tests still wanted are a run with an inverted line and a negative main tap, adaptation of
-tap 1, a history read collision in more channels than channel 2, and a lock loss and relock.
+The marked drop uses clean lines whose symbols sit on the grid samples, so that ``P`` and the
+command start at the wrap. With the streams held, ``P`` steps 0.03 UI back, the command turns from
+0 to 62, and the first word after the hold follows a dropped sample. ``P`` then steps back, which
+leaves one cycle empty. The writes land before the words resume, because the model takes writes
+on other cycles than the design and the trim would otherwise move differently.
+
+For the history reads, ``regs_collide`` now runs all eight channels. While channel 2 runs its
+log traffic, the others count four errors in every codeword. After a reset the codewords count
+from 0 again with two errors in each, so every read tells whether it came before or after the
+update, by the model's two bytes. Each channel's words are held 24 cycles before a codeword end.
+The bench then chooses when to raise a history read of that codeword's bank and when to let the
+words go on, so that the read reaches the history at offsets of -6 to +6 cycles from the update's
+start, one read per codeword end. This takes the reg_clk edge that catches the request, from the
+bench's own clock periods (every reg_clk edge is checked against that arithmetic), and a fixed
+latency of 9 cycles from the crossing into ``clk`` to the read at the history. That latency was
+found once by watching the history's read request in a simulation of the RTL, which showed the
+first try (12) three cycles long. In every channel the reads include the update from offset +3 on.
+This fits the RTL, where the update reads at offset 0, captures at +1 and writes at +2, and a read
+in the cycle of the write has the bank first. The run fails unless the reads turn from before to
+after exactly once, at an offset from -3 to +6, so that the meeting three offsets before the turn
+lies inside the sweep. The last codeword of each channel is then read against the model.
+
+``relock`` needed one more change. With the longer run, a codeword end of channel 7 fell between
+the cycles in which the model and the design took a pattern change, and the two counted
+codewords one apart from then on. The streams are now held over each pattern change.
+
+Each new check was seen to fail once on a bad input: the main-tap check with the mask of before
+on plain lines, the check for two events in one cycle with three ends in a row (six channels),
+the log check with ``LOG_POST`` 8 and 9 (channels 6 and 7), the count of marked words with the
+symbols half a grid sample off the wrap (no drop), the clock arithmetic with the reg_clk period
+rounded up, and the sweep's check on mutant 100.
+
+.. list-table:: Length of the changed runs, in cycles
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``workload``
+     - 10,348
+     - 10,513
+   * - ``regs_collide``
+     - 6,867
+     - 17,109
+   * - ``relock``
+     - 18,407
+     - 21,528
+
+Mutant 102 cannot be seen at any port. This comes from reading the RTL, since the check's proof
+was still undecided after a minute. The count is used only through ``final_current``, and every
+use waits for ``frame_valid``: the stage 9 data, ``history_count``, the crossing flags and the
+count's own update. The event, RS counter and checker take their resets from registers loaded
+from ``rst_n`` in the same cycle. After a reset the checker is unlocked, and it locks only after
+32 clean checked cycles. Every checked cycle while unlocked gives ``check_valid`` high with
+``check_locked`` low, so ``frame_restart`` clears the count a cycle later, and the first cycle
+with ``frame_valid`` comes some 30 cycles after that at the soonest. A reset therefore never leaves a count
+that a framed cycle reads.
+
+Mutant 107 stays a survivor. ``EMPTY`` counts one per empty cycle, has no preset, and clears only
+by reset or ``count_clear``, so bit 26 first rises after 67,108,864 empty cycles, over two hours
+of simulation at the bench's speed.
+
+What is still open at the top: the sweep's latency of 9 cycles comes from the RTL as it is, and
+a change to the register path moves it (the sweep's check then fails rather than passing
+silently). Count clears are still written while the words flow in ``workload`` and ``relock``,
+where a codeword end between the model's and the design's write would part their codeword
+numbers. In a trial with the main tap held, the inverted lines of ``workload`` lost events in
+channels 1, 3 and 7, so an inverted line is decided alike only with the main tap adapting. The
+gate-level runs and the coverage check were not run with the extended bench.
+
+Earlier runs
+~~~~~~~~~~~~
+
+Before commit ``1467203`` the top's check stopped at its baseline, because Verilator read the
+synthesized form of the history's variable byte select with its offset dropped. With the merge
+written by constant selects, the check passed at 27 of 30 and 15 of 20, and the survivors then
+were those of the first run above.
 
 Partition
 ---------
@@ -314,94 +377,3 @@ loop open, and it fails if no read meets a write. At ``07d8347`` with seed 1, ``
 its limits in ``reset_mid`` after 1,200 to 1,400 of the 1,500 cycles allowed. Mutants 1 and 94
 stay as survivors, answered by the proofs above. The pending rows for ``ssc_down`` and for both
 checks can go once ``ssc_down`` passes at the committed state.
-
-Lock loss, relock and two events in one cycle
---------------------------------------------
-
-The bench run ``relock`` puts every channel on a clean PRBS31Q line with a threshold of 0. It
-first finds each channel's codeword frame from the log entry of one error, then injects six
-errors around three later codeword ends, so that the last symbol of one codeword and the first
-of the next are errored in one cycle. The run checks that the eight channels sent at least eight
-such pairs between them. An
-error burst of one errored symbol per cycle for 600 cycles then unlocks every channel, and it
-locks again after the burst. PRBS13Q is then selected on the PRBS31Q line while locked, and
-selected back. Last, the streams stop while each checker counts towards lock, two pattern
-changes are written, and the streams resume, so that the checker must count its 32 clean
-cycles again. Status and counters of every channel are read against the model after each step.
-
-Each survivor was applied by hand to a copy of the RTL, in the named channel alone, and the
-``relock`` run was simulated on it with the simulator.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Result of ``relock``
-   * - 93
-     - queued event word of channel 7 taken when ``s9_current`` is low
-     - caught: event word of channel 7, codeword 6, stamp 35119 where the model has 35116
-   * - 100
-     - unlock request of channel 6 leaves the lock run
-     - caught: channel 6 locks early, and its event for codeword 67 comes two samples late
-   * - 103
-     - lock-run value of channel 6's block count stuck at 1
-     - caught: channel 6 ``ERR_SYMBOLS`` reads 53 where the model has 54, and its log write pointer is one entry behind
-   * - 99
-     - history read of channel 5 in IDLE instead of READ
-     - survives: no read meets a codeword end in channel 5
-   * - 101
-     - event count of channel 0 not cleared by reset
-     - survives
-
-Mutant 101 cannot be seen at the ports. This comes from reading the RTL, not from a run. After a
-reset the checker is unlocked for at least 32 checked cycles, and each of them raises
-``frame_restart``, which clears the count before the first framed cycle can use it.
-
-``signoff run signoff/prx_top.toml --only bench,coverage,mutants -j 4`` was then run with the new
-bench. It gave:
-
-.. code-block:: text
-
-   PASS  coverage     3 of 3 items passed, 143 s
-   PASS  bench        15 of 15 items passed, 146 s
-   PASS  mutants      2 of 2 items passed, 953 s
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Bar
-     - Before ``relock``
-     - With ``relock``
-   * - all
-     - 26 of 30
-     - 27 of 30 (1 equivalent)
-     - 27 of 30 (1 equivalent)
-   * - control
-     - 14 of 20
-     - 15 of 20 (1 equivalent)
-     - 18 of 20 (1 equivalent)
-
-The check's own draw found 93, 100 and 103 caught by ``relock``, and 4, 10, 29, 99 and 101 still
-surviving. The run's two checks that the case took place (at least eight pairs of events in one cycle,
-and a checker part way to lock at the stop) were seen to fail on a copy of the bench with
-the codeword ends moved by 100 symbols and the stop put after 40 clean cycles.
-The eleven bench runs take 15.7 s together in Verilator on the shared machine, 2.2 s of it in
-``relock``. Mutants 4, 10 and 29 were not worked on. They still need a negative main tap with an
-inverted line, adaptation of tap 1, and 65,536 dropped events. Mutant 99 still needs a history
-read timed onto a codeword end in every channel.
-
-The pair check counts pairs over all channels, not in each one, so a channel that sends no pair
-can pass while others send two. Its message asks for one or more per channel, which is more than
-it checks.
-
-The check itself, after the rewrite
------------------------------------
-
-With the history merge written by constant byte selects (commit ``1467203``), the sign-off
-command's own mutant check ran on the top (``signoff run signoff/prx_top.toml --only mutants
--j 8``, 705 s) and passed: 27 of 30 caught over all modules (one more proved equivalent) and 15
-of 20 in control logic (one more proved equivalent). The survivors are those listed above as
-still needing a test. The channel's check was not run, because three of its runs fail on the
-RTL.
