@@ -32,7 +32,12 @@ set outside [at_mean_arrival clk]
 # top's own 300 ps budget plus 30 ps for its port buffer and the short route between the edges.
 set sample_inputs [get_ports {adc_valid adc_data[*] adc_word_time[*] adc_skip}]
 set_input_delay {*}$outside -max 330 $sample_inputs
-set_input_delay {*}$outside -min 20 $sample_inputs
+# Their earliest arrival is the top's own: no minimum input delay there and only its port buffer,
+# about 11 ps after the top's mean clock arrival. At FF the partition's registers are clocked up to
+# about 10 ps after the top's mean arrival, so the minimum here is -20 ps. With +20, hold at the
+# top into the sample port's clock gate came out at +1.6 ps in the top's sign-off check
+# (adc4_valid) and -0.4 ps in its flow (adc0_valid); with 0, at -5.2 ps in the sign-off check.
+set_input_delay {*}$outside -min -20 $sample_inputs
 
 # Strip interface
 # Every other port meets a register in the top's strip north of the partition. The top's side

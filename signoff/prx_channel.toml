@@ -42,7 +42,7 @@ load_ff = 4
 [[timing.port]]
 name = "adc*"
 modes = ["func"]
-input_ns = [0.02, 0.33]
+input_ns = [-0.02, 0.33]
 output_ns = [0.0, 0.33]
 driver = "BUFx4_ASAP7_75t_L"
 
