@@ -1,6 +1,6 @@
 # Synthesis, layout, simulation and equivalence tools, and how each is called
 
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
