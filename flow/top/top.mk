@@ -228,12 +228,13 @@ $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.def &: $(TOP_BUILD)/5_2_route.
 	@$(call check_log,$(TOP_LOGS)/5_route.log)
 
 # Post-route repair on extracted parasitics (ECO), fill and the final database
-# Slack that the repair keeps or reaches (ps). Hold margin as in repair on global routes, since flat
-# timing reads hold inside a partition up to 6 ps worse than its model does; setup keeps 10 ps.
-# A margin of 20 was tried on the steered-ADC RTL: the repair found 2,709 endpoints under it and
-# undid its rounds, and the sample inputs' hold was mended in the partition's budget instead.
+# Slack that the repair keeps or reaches (ps). Setup keeps 10 ps. Hold keeps 20, since flat timing
+# reads hold inside a partition up to 6 ps worse than its model does and the sign-off check read
+# the sample inputs up to 8 ps below this stage. While the partition's budget for the sample
+# inputs still assumed 20 ps of delay at the top, a margin of 20 found 2,709 endpoints under it
+# and undid its rounds; with that budget mended, the stage ends at +20.4 ps of hold at FF.
 TOP_ECO_SETUP_MARGIN := 10
-TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_HOLD_MARGIN := 20
 export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN
 
 $(eval $(call content_stamp,$(TOP_BUILD)/6_final.stamp,$(TOP_BUILD)/5_2_route.def $(TOP_SCRIPTS)/final.tcl \
