@@ -62,4 +62,18 @@ e4d1574     The detector's tap is clamped to 8 bits and kept in one register set
 3ddcd6f     Not an RTL change: the partition's floorplan holds the frozen outline (1,743 sites
             by 453 rows, 95.20 x 123.39 um) instead of sizing the die from each netlist, so the
             two changes above leave the outline, the channels and the top's die as frozen.
+c224f82     The steered ADC phase, at both levels: new ports ``adc_word_time``, ``adc_skip`` and
+            ``adc_phase`` on the south edge, a two-way window select on the residue, the
+            command path, marked drops and grid-time stamps (specification, sections Sampling
+            and window and ADC phase command). Reason: the failing ``ssc_down`` and
+            ``ppm_up`` runs listed at the freeze, and the plan's change that settles them.
+            Synthesis fell from 35,658 cells to 35,115, since the 54-sample window went.
+7b53384     Skip prediction in the command path. Reason: the ``ssc_down`` run still counted
+            147 errored symbols, all in the windows after an empty cycle (run record
+            ``prx_channel-10``). Synthesis: 35,480 cells and 6,743 um2. Routed at the frozen
+            outline: 66.7% utilization, below the 67% that the issue sets as the point to
+            recover area.
+f27326d     Not an RTL change: the top's strip keeps the 97 rows frozen with the outline, where
+            the floorplan's estimate from the new netlist asked for 99 and grew the die past
+            the locked 125,460 um2.
 ==========  ==================================================================================
