@@ -13,6 +13,9 @@ module prx_channel_xcheck;
   logic         rst_n = 1'b0;
   logic         adc_valid = 1'b0;
   logic [107:0] adc_data = '0;
+  logic [15:0]  adc_word_time = '0;
+  logic         adc_skip = 1'b0;
+  logic [5:0]   adc_phase;
   logic         ev_valid;
   logic [31:0]  ev_data;
   logic         cfg_req = 1'b0;
@@ -51,18 +54,22 @@ module prx_channel_xcheck;
     '{12'h002, 32'h0000_0010, "THRESH"},
     '{12'h003, 32'h0000_0020, "SLICER"},
     '{12'h004, 32'h0000_0202, "LOOP"},
-    '{12'h005, 32'h0012_0000, "PHASE_INIT"},
+    '{12'h005, 32'h0000_0000, "PHASE_INIT"},
     '{12'h007, 32'h0000_0080, "LOG_POST"},
+    '{12'h008, 32'h0000_0000, "ADC"},
     '{12'h010, 32'h0000_0000, "COEF0"},
     '{12'h011, 32'h0000_0040, "COEF1"},
     '{12'h017, 32'h0000_0000, "H1"},
+    '{12'h020, 32'h0000_0000, "PHASE"},
+    '{12'h022, 32'h0000_0000, "TRIM"},
+    '{12'h023, 32'h0000_0000, "ADC_PHASE"},
     '{12'h030, 32'h0000_0000, "CW_COUNT"},
     '{12'h031, 32'h0000_0000, "ERR_SYMBOLS"},
     '{12'h032, 32'h0000_0000, "EVENTS"},
     '{12'h033, 32'h0000_0000, "SLIPS"},
     '{12'h034, 32'h0000_0000, "UNCHECKED"},
     '{12'h035, 32'h0000_0000, "LOG_DROPS"},
-    '{12'h036, 32'h0000_0000, "BUBBLES"}
+    '{12'h036, 32'h0000_0000, "EMPTY"}
   };
 
   int checked_cycles;
@@ -75,22 +82,23 @@ module prx_channel_xcheck;
   bit reading;
 
   // Per-cycle checks from the release of reset
-  // Control outputs must be known in every cycle, and idle (0) but for cfg_ack during a read.
+  // Control outputs must be known in every cycle, and idle (0) but for cfg_ack during a read. The
+  // phase command counts as one: after reset it holds 0 while the channel is disabled.
   // Data outputs may be unknown only while their valid is low.
   always @(negedge clk) begin
     if (rst_n) begin
       checked_cycles++;
-      if ($isunknown({ev_valid, cfg_ack, mbist_fail})) begin
+      if ($isunknown({ev_valid, cfg_ack, mbist_fail, adc_phase})) begin
         control_unknown++;
         if (control_unknown <= 5) begin
-          $display("XCHECK unknown control output at cycle %0d: ev_valid %b cfg_ack %b mbist_fail %b",
-                   checked_cycles, ev_valid, cfg_ack, mbist_fail);
+          $display("XCHECK unknown control output at cycle %0d: ev_valid %b cfg_ack %b mbist_fail %b adc_phase %b",
+                   checked_cycles, ev_valid, cfg_ack, mbist_fail, adc_phase);
         end
-      end else if (ev_valid || mbist_fail != 3'b000 || (cfg_ack && !reading)) begin
+      end else if (ev_valid || mbist_fail != 3'b000 || adc_phase != 6'd0 || (cfg_ack && !reading)) begin
         control_active++;
         if (control_active <= 5) begin
-          $display("XCHECK control output not idle at cycle %0d: ev_valid %b cfg_ack %b mbist_fail %b",
-                   checked_cycles, ev_valid, cfg_ack, mbist_fail);
+          $display("XCHECK control output not idle at cycle %0d: ev_valid %b cfg_ack %b mbist_fail %b adc_phase %b",
+                   checked_cycles, ev_valid, cfg_ack, mbist_fail, adc_phase);
         end
       end
       if ((ev_valid === 1'b1 && $isunknown(ev_data)) || (cfg_ack === 1'b1 && $isunknown(cfg_rdata))) begin

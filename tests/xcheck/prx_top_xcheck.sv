@@ -16,6 +16,9 @@ module prx_top_xcheck;
   logic         reg_rst_n = 1'b0;
   logic [7:0]   adc_valid = '0;
   logic [107:0] adc_data [8];
+  logic [15:0]  adc_word_time [8];
+  logic [7:0]   adc_skip = '0;
+  logic [5:0]   adc_phase [8];
   logic         ev_valid;
   logic [63:0]  ev_data;
   logic         ev_ready = 1'b1;
@@ -36,6 +39,7 @@ module prx_top_xcheck;
   initial begin
     foreach (adc_data[i]) begin
       adc_data[i] = '0;
+      adc_word_time[i] = '0;
     end
   end
 
@@ -44,20 +48,44 @@ module prx_top_xcheck;
     .rst_n(rst_n),
     .adc0_valid(adc_valid[0]),
     .adc0_data(adc_data[0]),
+    .adc0_word_time(adc_word_time[0]),
+    .adc0_skip(adc_skip[0]),
+    .adc0_phase(adc_phase[0]),
     .adc1_valid(adc_valid[1]),
     .adc1_data(adc_data[1]),
+    .adc1_word_time(adc_word_time[1]),
+    .adc1_skip(adc_skip[1]),
+    .adc1_phase(adc_phase[1]),
     .adc2_valid(adc_valid[2]),
     .adc2_data(adc_data[2]),
+    .adc2_word_time(adc_word_time[2]),
+    .adc2_skip(adc_skip[2]),
+    .adc2_phase(adc_phase[2]),
     .adc3_valid(adc_valid[3]),
     .adc3_data(adc_data[3]),
+    .adc3_word_time(adc_word_time[3]),
+    .adc3_skip(adc_skip[3]),
+    .adc3_phase(adc_phase[3]),
     .adc4_valid(adc_valid[4]),
     .adc4_data(adc_data[4]),
+    .adc4_word_time(adc_word_time[4]),
+    .adc4_skip(adc_skip[4]),
+    .adc4_phase(adc_phase[4]),
     .adc5_valid(adc_valid[5]),
     .adc5_data(adc_data[5]),
+    .adc5_word_time(adc_word_time[5]),
+    .adc5_skip(adc_skip[5]),
+    .adc5_phase(adc_phase[5]),
     .adc6_valid(adc_valid[6]),
     .adc6_data(adc_data[6]),
+    .adc6_word_time(adc_word_time[6]),
+    .adc6_skip(adc_skip[6]),
+    .adc6_phase(adc_phase[6]),
     .adc7_valid(adc_valid[7]),
     .adc7_data(adc_data[7]),
+    .adc7_word_time(adc_word_time[7]),
+    .adc7_skip(adc_skip[7]),
+    .adc7_phase(adc_phase[7]),
     .ev_valid(ev_valid),
     .ev_data(ev_data),
     .ev_ready(ev_ready),
@@ -95,6 +123,7 @@ module prx_top_xcheck;
     '{16'h0003, 32'h0000_0000, "EV_DROPS"},
     '{16'h0004, 32'h0000_0000, "CHAN_EN"},
     '{16'h0005, 32'h0000_0000, "EV_COUNT"},
+    '{16'h0006, 32'h0000_0000, "ADC_DELAY"},
     '{16'h1000, 32'h0000_000E, "channel 0 CTRL"},
     '{16'h2000, 32'h0000_000E, "channel 1 CTRL"},
     '{16'h3000, 32'h0000_000E, "channel 2 CTRL"},
@@ -142,6 +171,14 @@ module prx_top_xcheck;
         count_unknown("ev_valid, bist_done, bist_fail", clk_cycles, {1'b0, ev_valid, bist_done, bist_fail});
       end else if (ev_valid || bist_done || bist_fail) begin
         count_active("ev_valid, bist_done, bist_fail", clk_cycles, {1'b0, ev_valid, bist_done, bist_fail});
+      end
+      // The phase commands hold 0 after reset while every channel is disabled
+      foreach (adc_phase[n]) begin
+        if ($isunknown(adc_phase[n])) begin
+          count_unknown($sformatf("adc%0d_phase", n), clk_cycles, adc_phase[n][3:0]);
+        end else if (adc_phase[n] != 6'd0) begin
+          count_active($sformatf("adc%0d_phase", n), clk_cycles, adc_phase[n][3:0]);
+        end
       end
       if (ev_valid === 1'b1 && $isunknown(ev_data)) begin
         data_unknown_valid++;
