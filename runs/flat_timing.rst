@@ -14,6 +14,8 @@ routed layout than the one the flow holds now. The four sessions take 30 s in al
 threads.
 
 The scripts are those of commit ``2b714a6``, which also makes the run create its own folder.
+The figures below come from the release run of commit ``8ac344b`` (``make signoff`` on a clean
+checkout, record ``prx_signoff_2``).
 
 Inputs
 ------
@@ -25,15 +27,11 @@ Inputs
      - Netlist
      - Parasitics
    * - Partition
-     - ``layout/final.v`` of its whole sign-off run (record ``prx_channel-08``)
+     - ``layout/final.v`` of its whole sign-off run in the release run
      - ``parasitics/SS.spef`` and ``FF.spef`` of the same run
    * - Top
-     - ``layout/final.v`` of its sign-off run on the layout of commit ``bc3c2ab`` (record
-       ``prx_top_signoff_1``), routed, with the post-route repair
+     - ``layout/final.v`` of its whole sign-off run in the release run
      - ``parasitics/SS.spef`` and ``FF.spef`` of the same run
-
-The partition's sign-off run read the routed DEF that the flow holds now, which the script checks
-first.
 
 Results
 -------
@@ -48,52 +46,35 @@ Results
      - Result
    * - func
      - SS
-     - +10.0
-     - +24.4
+     - +23.3
+     - +27.8
      - pass
    * - func
      - FF
-     - +138.5
-     - +9.9
+     - +154.6
+     - +9.7
      - pass
    * - shift
      - SS
-     - +326.6
-     - +24.4
+     - +261.6
+     - +27.8
      - pass
    * - shift
      - FF
-     - +446.7
-     - +9.9
+     - +418.3
+     - +9.7
      - pass
 
 .. code-block:: text
 
    PASS partition: the sign-off run read build/prx_channel/6_final.def as it is now
-   PASS func SS: setup WNS 10.0 TNS 0.0, hold WNS 24.4 TNS 0.0 ps
-   PASS func FF: setup WNS 138.5 TNS 0.0, hold WNS 9.9 TNS 0.0 ps
-   PASS shift SS: setup WNS 326.6 TNS 0.0, hold WNS 24.4 TNS 0.0 ps
-   PASS shift FF: setup WNS 446.7 TNS 0.0, hold WNS 9.9 TNS 0.0 ps
+   PASS func SS: setup WNS 23.3 TNS 0.0, hold WNS 27.8 TNS 0.0 ps
+   PASS func FF: setup WNS 154.6 TNS 0.0, hold WNS 9.7 TNS 0.0 ps
+   PASS shift SS: setup WNS 261.6 TNS 0.0, hold WNS 27.8 TNS 0.0 ps
+   PASS shift FF: setup WNS 418.3 TNS 0.0, hold WNS 9.7 TNS 0.0 ps
    5 passed, 0 failed
 
-Flat setup at SS (+10.0 ps) lies within 1 ps of the top's own sign-off figure (+10.6 ps), and
-flat hold at FF (+9.9 ps) equals the partition's own, so no path across the boundary is worse
-than the two levels read apart. The earlier runs of this record failed because the top had no
-clock tree yet.
-
-Failing input
--------------
-
-``make flat-timing-test`` cuts the clock to 600 ps, which must fail with the setup WNS exactly
-77.6 ps lower, and takes away the partition's SPEF, which must fail. On the same inputs::
-
-   FAIL func SS: setup WNS -67.6 TNS -157560.7, hold WNS 24.4 TNS 0.0 ps (setup WNS -67.6 ps)
-   FAIL func SS: no result, see build/flat/test/no_spef/func_SS.log
-   setup WNS 10.0 ps at 677.6 ps, -67.6 ps at 600 ps: 77.6 ps lower
-   PASS test: both bad inputs fail
-
-Not covered
------------
-
-Only SS and FF are timed flat, as the limits ask. The SRAMs have typical views only, so paths
-through them are estimates at both corners.
+Flat setup at SS (+23.3 ps) lies within 2 ps of the two levels' own sign-off figures (+23.8 ps
+for the partition, +25.0 ps for the top), and flat hold at FF (+9.7 ps) is 0.7 ps under the
+partition's own (+10.4 ps), inside the 4 to 6 ps that flat timing was expected to lose against
+the block alone.

@@ -15,24 +15,25 @@ The script is that of commit ``24db2e7``.
 Results
 -------
 
-The figures come from the partition's whole sign-off run (record ``prx_channel-08``) and the
-top's on the layout of commit ``bc3c2ab`` (record ``prx_top_signoff_1``). Each report gives one
-drop, that of its worse supply net, so it counts against both rails.
+The figures come from the release run of commit ``8ac344b`` (``make signoff`` on a clean
+checkout, record ``prx_signoff_2``): the two levels' whole sign-off runs there. Each report
+gives one drop, that of its worse supply net, so it counts against both rails.
 
 .. code-block:: text
 
    level      run          rail    power mW  drop %  x1.25 %  limit %
-   partition  prx_channel  worst      56.29   0.603    0.753      1.0
-   top        prx_top      worst     488.55   1.134    1.418      2.0
-   sum                     worst              1.737    2.171      3.0
-   PASS partition worst: 0.753% at 1.25 times peak power (at most 1.0%)
-   PASS top worst: 1.418% at 1.25 times peak power (at most 2.0%)
-   PASS sum worst: 2.171% at 1.25 times peak power (at most 3.0%)
+   partition  prx_channel  worst      56.28   0.460    0.575      1.0
+   top        prx_top      worst     486.76   1.131    1.413      2.0
+   sum                     worst              1.590    1.988      3.0
+   PASS partition worst: 0.575% at 1.25 times peak power (at most 1.0%)
+   PASS top worst: 1.413% at 1.25 times peak power (at most 2.0%)
+   PASS sum worst: 1.988% at 1.25 times peak power (at most 3.0%)
    3 passed, 0 failed
 
-The partition's worst drop is on VDD (0.60%, VSS 0.45%) and the top's on VSS (1.13%, VDD
-1.07%). The top counts each partition at 60 mW, above the 56.3 mW of the partition's own run,
-and takes each partition's current into one point of its pins, so its figure leans high.
+The partition's worst drop fell from 0.60% to 0.46% with the cells spread over the whole core
+(record ``prx_channel-09``). The top counts each partition at 60 mW, above the 56.3 mW of the
+partition's own run, and takes each partition's current into one point of its pins, so its
+figure leans high.
 
 Failing input
 -------------

@@ -29,3 +29,5 @@ prx_channel,08-first-signoff,9516da0,signoff,8.8,0.0,9.5,,0,5870
 prx_channel,08-sram-clock-buffers-signoff,d4aa08b,signoff,16.0,0.0,9.9,,0,5839
 prx_top,signoff-1-run-1,9516da0,signoff,25.6,0,-8.1,,0,
 prx_top,signoff-1-run-2-eco-and-m7,bc3c2ab,signoff,10.6,0,7.2,,0,3788
+prx_channel,10-release-signoff,8ac344b,signoff,23.8,0.0,10.4,,0,5874
+prx_top,signoff-2-release,8ac344b,signoff,25.0,0,18.1,,0,3811

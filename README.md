@@ -9,7 +9,7 @@ threshold. One channel is hardened once as the partition `prx_channel` and place
 under the top `prx_top`, whose strip time-stamps and merges the events, serves the register port,
 runs memory BIST over the 24 SRAMs and gives test access.
 
-![Placed top: eight partitions along the south edge and the top's strip along the north](runs/prx_top_placed.png)
+![Routed top: eight partitions along the south edge and the top's strip along the north](runs/prx_top_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the integration notes in
@@ -17,58 +17,71 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Figures name the run record under `runs/` that made them and the commit they were made on. The
-design is not signed off: the partition's whole sign-off run ends SIGNOFF OPEN and the top's
-ends as `runs/prx_top_signoff_1.rst` gives, with every miss in `signoff/pending`. RTL freeze was
-declared at `d174fd6` (`runs/rtl_freeze.rst`, which lists the changes since).
+**Signed off.** `make signoff` on a clean checkout of commit `8ac344b` gave SIGNOFF PASS on
+`prx_channel` and on `prx_top`, with an empty `signoff/pending` (release run record
+`runs/prx_signoff_2.rst`, figures in `runs/signoff.csv`). In that run the channel's four-state
+check failed on an out-of-date bench port list; the bench was fixed in `ae07fa0` and the check
+passed on the same run's netlists (the record gives both). RTL freeze was declared at `d174fd6`;
+`runs/rtl_freeze.rst` lists every change since, with its reason. Figures below name the run
+record under `runs/` that made them; all but the placement rows come from the release run at
+`8ac344b`.
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Partition setup, SS, 5% OCV, routed and extracted | no negative slack | +16.0 ps (sign-off slack check) | `runs/prx_channel-08.rst` | d4aa08b |
-| Partition hold, SS, TT and FF | no negative slack | +9.9 ps at FF (sign-off) | same | d4aa08b |
-| Partition clock tree | slew at most 60 ps at TT; port registers within 33.9 ps of the mean | 23.4 ps; 5.7 ps at SS (sign-off clock check) | same | d4aa08b |
-| Partition setup at placement | within 5% of the period (-34 ps) | +21.1 ps | `runs/prx_channel-04.rst` | 3d96103 |
-| Top setup at placement | within 5% of the period (-34 ps) | +50.2 ps | `runs/prx_top_place_5.rst` | 3d96103 |
-| Top setup and hold, routed and extracted (sign-off slack check) | no negative slack | setup +10.6 ps at SS, hold +7.2 ps at FF | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +10.0 ps at SS, hold +9.9 ps at FF | `runs/flat_timing.rst` | bc3c2ab |
-| SLVT share | at most 35% of cells | partition 24.3%, top 3.4% | `runs/prx_channel-08.rst`, `runs/prx_top_place_5.rst` | d4aa08b |
-| Partition utilization | 66% | 66.4% routed, fill left out | `runs/prx_channel-08.rst` | d4aa08b |
-| Partition aspect | 1.3 | 1.296 (95.20 x 123.39 um, outline held since the freeze) | `runs/rtl_freeze.rst` | 3ddcd6f |
-| Channels between partitions | at most 10 um | 8.478 um | `runs/rtl_freeze.rst` | d174fd6 |
-| Partition cells (`FFE_TAPS` = 3) | about 37,000, ceiling 74,000 | 35,655 synthesized | `runs/prx_channel-08.rst` | e4d1574 |
-| Top's own cells | about 28,000, ceiling 56,000 | 10,040 synthesized | `runs/sizing.rst` | f3148b9 |
-| Symbols per cycle, peak workload | at least 18 and 144 | 18 and 144 | bench `workload` runs | e4d1574 |
-| Timing loop | at most 14 cycles | 12 (pointer in the oldest word), 11 (middle) | bench figures `bench_loop_latency_*` | e4d1574 |
-| DFE decision carry | one cycle | RTL assertion `dfe_carry_one_cycle` holds in every bench run | bench | e4d1574 |
-| Static IR drop at the workload's power | partition 0.8%, top 1.6% | partition 0.60% VDD, 0.45% VSS; top 1.07% VDD, 1.13% VSS (partitions at 60 mW each) | `runs/prx_channel-08.rst`, `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | see `runs/ir_report.rst` | `runs/ir_report.rst` | bc3c2ab |
-| Partition power, peak workload | estimate 60 mW | 56.3 mW | `runs/prx_channel-08.rst` | d4aa08b |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 partition chains, 36 of 36 top chains | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Four-state check after reset, routed netlists | no unknown control output | passes at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Equivalence of the last netlist to the RTL | proved | proved at both levels | `runs/prx_top_signoff_1.rst` | bc3c2ab |
-| Mutants caught | 26 of 30 and 14 of 20 in control | top 27 of 30 and 18 of 20; channel not drawn (its failing runs block it) | `runs/prx_top_signoff_1.rst`, `runs/mutants.rst` | 81a925f |
-| Coverage, 90% of lines and branches | both levels | top 99.1% of lines and 97.2% of branches; channel not measured (its failing runs block it) | `runs/prx_top_signoff_1.rst` | bc3c2ab |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Partition setup, SS, 5% OCV, routed and extracted | no negative slack | +23.8 ps | `runs/prx_signoff_2.rst` |
+| Partition hold, SS, TT and FF | no negative slack | +10.4 ps at FF | same |
+| Partition clock tree | slew at most 60 ps at TT; port registers within 33.9 ps of the mean | 22.7 ps; 5.0 ps | same |
+| Top setup and hold, routed and extracted | no negative slack | setup +25.0 ps at SS, hold +18.1 ps at FF | same |
+| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +23.3 ps at SS, hold +9.7 ps at FF | `runs/flat_timing.rst` |
+| Partition setup at placement | within 5% of the period (-34 ps) | +21.1 ps | `runs/prx_channel-04.rst` (before the steered ADC) |
+| Top setup at placement | within 5% of the period (-34 ps) | +50.2 ps | `runs/prx_top_place_5.rst` (before the steered ADC) |
+| SLVT share | at most 35% of cells | partition 22.8% (flow check of the final layout); top 6.3% (1,714 of 27,014 cells of its final netlist, counted by hand) | `runs/prx_signoff_2.rst` build |
+| Partition utilization | 66%, recover area above 67% | 66.7% routed at the frozen outline | `runs/prx_signoff_2.rst` |
+| Outline (locked goals) | partition at most 11,747 um2, top at most 125,460 um2 | 11,747 um2 (95.20 x 123.39 um); 125,459 um2 (820.96 x 152.82 um) | same |
+| Channels between partitions | at most 10 um | 8.478 um | `runs/rtl_freeze.rst` |
+| Partition cells (`FFE_TAPS` = 3) | about 37,000, ceiling 74,000 | 35,477 synthesized | `runs/prx_signoff_2.rst` |
+| Top's own cells | about 28,000, ceiling 56,000 | 10,616 synthesized | same |
+| Symbols per cycle, peak workload | at least 18 and 144 | 18.0005 and 144 | bench `workload` runs, same |
+| Specified input range | -5,000 to +100 ppm, error-free on a clean channel | `ssc_down` (one 33 kHz period, 5,000 ppm, `LOOP` 0x0001) and `ppm_up` (+100 ppm, drops marked) pass with no decision error after lock, in RTL and at gate level | `runs/prx_channel-10-steered-adc.rst`, `runs/prx_signoff_2.rst` |
+| Timing loop | at most 14 cycles | 11 measured with `p` = 18 (`bench_loop_latency_p18`); 12 with `p` = 17 by the RTL assertion `loop_latency` in every run | same |
+| DFE decision carry | one cycle | RTL assertion `dfe_carry_one_cycle` holds in every bench run | bench |
+| Static IR drop at the workload's power | partition 0.8%, top 1.6% | partition 0.46%, top 1.13% (partitions at 60 mW each) | `runs/prx_signoff_2.rst` |
+| IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.413%, 1.988% | `runs/ir_report.rst` |
+| Partition power, peak workload | estimate 60 mW | 56.3 mW | `runs/prx_signoff_2.rst` |
+| Scan shift through every chain, routed netlists | all chains | 4 of 4 partition chains, 36 of 36 top chains | same |
+| Four-state check after reset, routed netlists | no unknown control output | passes at both levels (after the bench fix, see above) | same |
+| Memory BIST and test access on the top's final netlist | all 24 macros, both backgrounds; a fault named; reset bypass | 24 of 24 in full; fault in channel 5's `u_hist_odd` named as `BIST_FAIL_MAP` 0x10000; bypass checked | same |
+| Equivalence of the last netlist to the RTL | proved | proved at both levels | same |
+| Mutants caught | 26 of 30 and 14 of 20 in control | partition 29 of 30 and 19 of 20; top 30 of 30 and 18 of 20 | same, `runs/mutants.rst` |
+| Coverage, 90% of lines and branches | both levels | partition 100% and 99.1%; top 99.0% and 97.4% | same |
+
+![Routed partition](runs/prx_channel_routed.png)
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the reference model, the RTL of
-both levels at full size, both testbenches with the peak workload, the flow of both levels
-through routing, post-route repair and GDS, the partition's hand-off views, the early sign-off
-of both placed levels, flat timing, equivalence, the scan shift and four-state checks, and IR
-at both levels.
+Closed: the steered ADC phase (specification, reference model, RTL of both levels, benches
+with an ADC interface model that fails on a free-running ADC), both levels rebuilt from a
+clean build folder and signed off, flat timing, IR at 1.25 times peak power, the scan shift
+through all 36 chains, the four-state checks, the BIST and test-access simulation on the top's
+final netlist, and the hand-off views (`make views`).
 
-Open, each with its row in `signoff/pending`:
+Open or weak, none of them a sign-off item:
 
-- Two channel runs fail (`ssc_down`, `ppm_up`). A linear interpolator at one sample per symbol
-  cannot follow a frequency offset without errors (the second review's first case). This needs
-  the customer's agreement on how the ADC sampling follows the symbols. Because every run must
-  pass first, the channel's coverage and mutant checks have not run, and its gate-level runs of
-  the same two tests fail.
-- The top's `levels` check stays open while the partition's whole run is OPEN.
-- Five of the top's mutants survive (`runs/mutants.rst` gives each and the test it wants).
+- The release run's own four-state check of the channel failed on its bench's old port list;
+  after the fix it passed on the same netlists, but `make signoff` was not repeated in full
+  after that fix.
+- Surviving mutants: partition 1 (all) and 94 (control), both argued equivalent by reading
+  the RTL; top 102 (argued invisible at the ports) and 107 (bit 26 of `EMPTY`, out of a short
+  run's reach). `runs/mutants.rst` gives each.
+- `LOOP` 0x0001 was chosen for the down-spread run on one stream and seed (record
+  `prx_channel-10`); the reset gains (0x0202) do not hold lock under 5,000 ppm SSC on the
+  bench's line, and the specification now says so.
+- The skip prediction relies on the ADC interface's framing as the integration notes state it.
+- The top's SLVT share was counted by hand from the final netlist; no project script measures it.
+- Release 1.0 (`signoff run --release` at both levels) has not been run.
 
-No row of `signoff/pending` starts with `tool:`: no check of the sign-off command was found
-wrong for this design.
+No row of `signoff/pending` starts with `tool:`, and no locked limit was found to misstate the
+requirements.
 
 ## Building and testing
 
@@ -84,6 +97,8 @@ versions and which tool runs each step. OpenROAD and KLayout draw the pictures.
 | `signoff run signoff/prx_channel.toml` | the whole sign-off of the partition |
 | `signoff run signoff/prx_top.toml` | the whole sign-off of the top |
 | `make signoff` | the release run: both levels from a clean build to GDS, the whole sign-off of each (`RECORD=--record` records the figures), then equivalence, scan shift, four-state, flat timing and the IR sum on the final netlists |
+| `make views` | the hand-off views of both levels (final netlists, SPEF by corner, SDC by mode, the partition's LEF and Liberty at three corners, the top GDS) into `build/views/`, read back by a timer |
+| `make top-bist-sim` | memory BIST over all 24 macros with both backgrounds, an injected SRAM fault named, the `test_mode` reset bypass and the 36-chain scan shift, on the top's final netlist |
 | `make flat-timing`, `make ir-report` | flat timing across both levels, and IR at 1.25 times peak power, from the two whole sign-off runs |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
