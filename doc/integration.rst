@@ -9,8 +9,10 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-Figures in these notes come from the layout of commit ``332a4b5``, both levels routed by the
-flow and read back by ``make views`` (section *Hand-off views*), unless another run is named.
+Figures in these notes come from the release run of commit ``8ac344b`` (record
+*prx_signoff_2*), which built both levels from synthesis to GDS with the steered ADC phase,
+signed them off and read them back with ``make views`` (section *Hand-off views*), unless
+another run is named.
 
 
 Outline and pins
@@ -19,64 +21,84 @@ Outline and pins
 The top is 820.962 um wide and 152.82 um high. The eight partitions, 95.202 um by 123.39 um
 each, stand in a row along its south edge at x = 103.68 N um and y = 2.16 um, which leaves
 8.478 um between neighbours. The strip above them, 27.3 um high, holds the top's own logic.
-Every signal pin is on M5. The top routes signals on M2 to M7 and keeps M8 and M9 for power.
-The partition routes on M2 to M6, and its abstract blocks M1 to M6 over its whole area, so the
-top crosses a partition on M7 only.
+Every signal pin of both levels is on M5. The partition has 275 (132 south, 143 north) and the
+top 1,286 (1,056 south, 230 north). The top routes signals on M2 to M7 and keeps M8 and M9 for
+power. The partition routes on M2 to M6, and its abstract blocks M1 to M6 over its whole area,
+so the top crosses a partition on M7 only.
 
-.. list-table:: Pins of the top (x from the west edge)
+.. list-table:: Pins of the top (x from the west edge, every pin on M5)
    :header-rows: 1
-   :widths: 10 44 46
+   :widths: 9 39 8 44
 
    * - Edge
      - Pins
+     - Count
      - Position
    * - South
-     - ``adcN_*``, the sample port of channel N
-     - Straight below the partition's own pin, at its x plus 103.68 N um. Lanes 0 to 8 of
-       ``adc0_data`` lie from 1.98 to 46.76 um, lanes 9 to 17 from 48.44 to 93.23 um, and
-       ``adc0_valid`` with the channel's other sample port pins between them.
+     - ``adcN_data``, ``adcN_valid``, ``adcN_skip``, ``adcN_word_time`` and ``adcN_phase``,
+       the ADC port of channel N
+     - 132 each, 1,056 in all
+     - Straight below the partition's own pin, at its x plus 103.68 N um. For channel 0,
+       lanes 0 to 8 of ``adc0_data`` lie from 1.88 to 38.89 um, then ``adc0_valid`` at
+       39.56 um, ``adc0_skip`` at 40.28 um, ``adc0_word_time`` from 40.96 to 51.42 um,
+       ``adc0_phase`` from 52.14 to 55.64 um, and lanes 9 to 17 from 56.32 to 93.32 um.
    * - North
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
-     - Above partition N, from 74.27 to 75.85 um plus 103.68 N um.
+     - 8 each, 64 in all
+     - Above partition N, from 74.27 to 75.85 um plus 103.68 N um. Those of partition 3
+       (385.31 to 386.89 um) lie among the ``reg_wdata`` pins.
    * - North
      - Register port (``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``)
+     - 85
      - From 409.98 um westward to 369.66 um, 0.48 um apart.
    * - North
      - ``clk``
+     - 1
      - 410.46 um, the centre.
    * - North
      - ``rst_n``, ``ev_ready``, ``ev_valid``, ``ev_data``, ``test_mode``, ``scan_en``,
        ``bist_start``, ``bist_done``, ``bist_fail``, then ``scan_in`` and ``scan_out`` of
        chains 32 to 35
+     - 80
      - From 410.94 um eastward to 448.86 um, 0.48 um apart.
 
-.. list-table:: Pins of the partition (x from its west edge)
+.. list-table:: Pins of the partition (x from its west edge, signal pins on M5)
    :header-rows: 1
-   :widths: 10 44 46
+   :widths: 9 39 8 44
 
    * - Edge
      - Pins
+     - Count
      - Position
    * - South
-     - ``adc_data`` lanes 0 to 8, then ``adc_valid`` and the other ``adc_*`` pins, then
-       lanes 9 to 17
-     - Spread evenly from 1.98 to 93.23 um, lane 0 at the west.
+     - ``adc_data`` lanes 0 to 8, then ``adc_valid``, ``adc_skip``, ``adc_word_time``,
+       ``adc_phase``, then lanes 9 to 17
+     - 132
+     - Spread evenly from 1.88 to 93.32 um, about 0.7 um apart, lane 0 at the west.
+       Lane 8 ends at 38.89 um, ``adc_word_time`` takes 40.96 to 51.42 um and
+       ``adc_phase`` 52.14 to 55.64 um.
    * - North
      - ``rst_n`` and the configuration port (``cfg_*``)
+     - 80
      - From 19.45 to 49.40 um, in the gap between the history SRAM and the error log.
    * - North
      - ``clk``
+     - 1
      - 47.58 um, the centre.
    * - North
      - BIST port (``mbist_*``), ``ev_valid``, ``ev_data``, ``scan_en``, ``scan_in``,
        ``scan_out``
+     - 62
      - From 62.08 to 75.85 um, in the gap between the error log and the second history SRAM.
    * - West and east
      - ``VDD``, ``VSS``
+     - 1 each
      - M6 straps across the whole width, see *Power*.
 
-The exact pin shapes are in the partition's abstract and in the top's DEF.
+The exact pin shapes are in the partition's abstract and in the top's DEF. The positions
+above were read from the final DEFs of the release run, and the partition's pins agree with its
+abstract in ``build/views``. The north edges are as before the steered-ADC change.
 
 
 Clocks
@@ -123,32 +145,33 @@ budgets count from the mean arrival at each level's registers.
      - TT
      - FF
    * - Top: ``clk`` pin to its own registers, mean
-     - 426.6
-     - 321.3
-     - 261.6
+     - 390.9
+     - 299.7
+     - 247.9
    * - Top: ``clk`` pin to the partitions' ``clk`` pins, earliest to latest
-     - 207.1 to 253.0
-     -
-     - 130.4 to 164.9
+     - 180.2 to 219.2
+     - not reported
+     - 117.2 to 146.5
    * - Partition: ``clk`` pin to its registers, mean
-     - 217.2
-     - 160.8
-     - 128.9
+     - 200.4
+     - 148.4
+     - 119.2
    * - Partition: ``clk`` pin to its registers, earliest to latest
-     - 193.0 to 240.5
-     - 143.1 to 180.5
-     - 114.4 to 146.6
+     - 179.5 to 225.5
+     - 133.0 to 168.7
+     - 106.2 to 137.4
    * - Top: ``reg_clk`` pin to its registers, mean
-     - 68.5
-     - 50.8
-     - 40.6
+     - 68.3
+     - 50.9
+     - 40.8
 
-The register means come from the view checks of ``make views`` (``build/views/check.txt``),
-and the arrival at the partitions' pins from the top's final stage report
-(``6_final_summary.rpt``, which times SS and FF only). The top therefore expects a partition
-whose registers sit about 217 ps (SS) behind its ``clk`` pin. A partition that is built again
-with another insertion delay needs the top's tree built again from its new models, which
-``make top-route`` does whenever the models change.
+The register figures come from the view checks of ``make views`` in the release run
+(``build/views/check.txt``, 4,923 registers in the partition, 4,988 on ``clk`` and 91 on
+``reg_clk`` at the top). The arrival at the partitions' pins comes from the top's final stage
+report (``6_final_summary.rpt``), which times SS and FF only, so the build holds no TT figure
+for it. The top therefore expects a partition whose registers sit about 200 ps (SS) behind its
+``clk`` pin. A partition that is built again with another insertion delay needs the top's tree
+built again from its new models, which ``make top-route`` does whenever the models change.
 
 
 Resets
@@ -206,10 +229,10 @@ launching and capturing registers outside.
    * - Ports
      - Clock
      - Budget
-   * - ``adc0_*`` to ``adc7_*`` inputs
+   * - ``adcN_valid``, ``adcN_data``, ``adcN_word_time``, ``adcN_skip`` (N = 0 to 7)
      - ``clk``
      - 300 ps input delay
-   * - ``adc0_phase`` to ``adc7_phase``
+   * - ``adcN_phase`` (N = 0 to 7)
      - ``clk``
      - 300 ps output delay
    * - ``ev_valid``, ``ev_data``
@@ -303,8 +326,11 @@ the clock tree's insertion delay cancels. The block then drives the command with
 most 300 ps of route and setup and a hold requirement of 0 or less. Inside the block, the
 partition's share is 330 ps of output delay, the top's 300 ps plus 30 ps for the port buffer
 and the route between the two edges. That leaves ``677.6 - 330 - 20 = 327.6`` ps for the
-command register's clock-to-output and its route to the partition's pin, which the register
-meets by sitting beside the pins.
+command register's clock-to-output and its route to the partition's pin. In the release run
+the placer put the register about 90 um north-west of the pins (x = 28 to 30 um, y = 87 to
+90 um in the partition), and the path still meets its budget. The partition's sign-off passed
+setup at SS with +23.8 ps, and the flow's final FF report gives ``adc_phase[5]`` 187.7 ps of
+slack.
 
 
 Power
@@ -315,8 +341,9 @@ crosses it, and its M9 straps are its supply pins. The chip's VDD and VSS bumps 
 50 um checkerboard, with the first site at (25 um, 25 um) from the top's lower-left corner and
 VDD where the sum of row and column indices is even. Each bump lands on the M9 straps of its
 own net under a 16 um square. A different origin must be given to us before the top's IR run.
-The top's sign-off run counted 489 mW at the peak workload, each partition at 60 mW (record
-*prx_top_signoff_1*), about 3.9 W/mm2.
+The release run's sign-off counted 486.8 mW for the top at the peak workload, each partition at
+60 mW, about 3.9 W/mm2, and 56.3 mW for the partition on its own (record *prx_signoff_2*).
+Its static IR drop at that power was 1.13% at the top and 0.46% in the partition.
 
 .. list-table:: Power pins
    :header-rows: 1
@@ -360,7 +387,8 @@ strap of each net in every 8.64 um, so its figure leaves out the second.
      - 6.32 + 8.64 k um and 8.48 + 8.64 k um
 
 The partitions stand at multiples of 103.68 um, which is 12 times 8.64 um, so the same straps
-fall on every partition.
+fall on every partition. Every strap position in this section was read from the final DEFs of
+the release run, and none moved with the steered-ADC change.
 
 
 Register map entry points
@@ -422,7 +450,7 @@ same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at
 scan flops have only an inverted output, and repair may add inverters, so each chain's
 polarity is fixed by its netlist and a tester takes it from there.
 
-.. list-table:: Chains of the final netlists
+.. list-table:: Chains of the release run's final netlists
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -430,22 +458,25 @@ polarity is fixed by its netlist and a tester takes it from there.
      - Clock
      - Flops
      - Polarity
-   * - ``4N`` to ``4N+2`` (channel N)
+   * - ``4N`` to ``4N+3`` (channel N)
      - ``clk``
-     - 1,225 each
-     - inverting
-   * - ``4N+3`` (channel N)
-     - ``clk``
-     - 1,226
+     - 1,230 each
      - not inverting
    * - 32
      - ``reg_clk``
      - 91
      - inverting
-   * - 33 to 35
+   * - 33
      - ``clk``
-     - 1,638 each
+     - 1,662
      - not inverting
+   * - 34 and 35
+     - ``clk``
+     - 1,663 each
+     - inverting
+
+The lengths and polarities are those that the scan shift simulation of the release run found
+(``build/verify/scan``).
 
 Memory BIST tests all 24 macros. With every channel disabled (as after reset), a rising edge
 on ``bist_start`` starts a run, and ``bist_done`` rises within 5,200 ``clk`` cycles.
@@ -464,7 +495,7 @@ netlists. The record, ``build/verify/bist/record.txt``, starts with the commit o
 and the checksums of the two netlists, and the target builds the netlists first if the
 sources have changed.
 
-.. list-table:: Runs on the netlists of commit ``332a4b5``
+.. list-table:: Runs on the release run's netlists (commit ``8ac344b``)
    :header-rows: 1
    :widths: 26 60 14
 
@@ -494,11 +525,12 @@ sources have changed.
 ``make top-bist-sim-test`` gives the bench three bad inputs, and each run fails as it must:
 the stuck bit with no failure expected (6 failures), a run without a fault that expects the
 map ``0x00010000`` (6 failures), and a copy of the top's netlist with ``test_mode`` tied low
-(3 failures, the reset latencies equal in both modes). The fault, its channel and macro are
-make variables (``BIST_FAULT_CHANNEL``, ``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The
-32-bit log of channel 0 and the first history bank of channel 7 were also tried by hand and
-gave bits 2 and 21. Capture cycles, the timing of any of these paths (the cells run at zero
-delay) and the SRAMs' own timing are not simulated.
+(3 failures, the reset latencies equal in both modes). All three failed so in the release run.
+The fault, its channel and macro are make variables (``BIST_FAULT_CHANNEL``,
+``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The 32-bit log of channel 0 and the first history
+bank of channel 7 were also tried by hand on the netlists of commit ``332a4b5`` and gave bits
+2 and 21, which was not repeated on the release run's netlists. Capture cycles, the timing of
+any of these paths (the cells run at zero delay) and the SRAMs' own timing are not simulated.
 
 
 Hand-off views
@@ -506,7 +538,8 @@ Hand-off views
 
 ``make views`` puts the views of both levels into ``build/views``. It builds both levels
 first where they are missing or their sources have changed, as ``make`` does for every stage.
-With the levels built it takes about 30 s.
+With the levels built it takes well under a minute (its files and the check of
+``make views-test`` were written within 36 s in the release run).
 
 .. list-table::
    :header-rows: 1
@@ -541,25 +574,25 @@ With the levels built it takes about 30 s.
 Each level's netlist, the SPEF of one corner and the SDC of one mode are then read together,
 as a timer outside the project reads them, in one session for each level, mode and corner.
 A session fails on a driven net without parasitics, on an object that the SDC names and the
-netlist lacks, and on any warning of ``check_setup``. All 12 passed on the layout of commit
-``332a4b5``, with these figures in mode ``func``:
+netlist lacks, and on any warning of ``check_setup``. All 12 passed in the release run, with
+these figures in mode ``func``:
 
 .. code-block:: text
 
-   PASS prx_channel func slow: setup WNS 13.6 ps, hold WNS 25.6 ps
-   PASS prx_channel func typical: setup WNS 129.4 ps, hold WNS 17.0 ps
-   PASS prx_channel func fast: setup WNS 188.7 ps, hold WNS 10.0 ps
-   PASS prx_top func slow: setup WNS 10.1 ps, hold WNS 27.2 ps
-   PASS prx_top func typical: setup WNS 98.0 ps, hold WNS 13.9 ps
-   PASS prx_top func fast: setup WNS 142.0 ps, hold WNS 7.3 ps
+   PASS prx_channel func slow: setup WNS 20.5 ps, hold WNS 28.3 ps
+   PASS prx_channel func typical: setup WNS 118.3 ps, hold WNS 17.1 ps
+   PASS prx_channel func fast: setup WNS 158.1 ps, hold WNS 10.5 ps
+   PASS prx_top func slow: setup WNS 24.5 ps, hold WNS 47.6 ps
+   PASS prx_top func typical: setup WNS 107.2 ps, hold WNS 30.3 ps
+   PASS prx_top func fast: setup WNS 150.5 ps, hold WNS 17.7 ps
 
 The top is timed there with the partition as its model, so these figures leave out paths
 inside the partition. Sign-off judges timing from its own extraction, and ``make
 flat-timing`` times both levels flat. ``make views-test`` leaves one net out of the
 partition's slow SPEF and adds a port that the netlist lacks to its ``func`` SDC, and the
-check fails on each. The IR results at 1.25 times peak power come from ``make ir-report``
-(record *IR drop at 1.25 times peak power*) and are not in the folder. No LEF or Liberty of
-the top is built.
+check fails on each, as both did in the release run. The IR results at 1.25 times peak power
+come from ``make ir-report`` (record *IR drop at 1.25 times peak power*) and are not in the
+folder. No LEF or Liberty of the top is built.
 
 
 Estimates
