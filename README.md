@@ -78,6 +78,10 @@ Open or weak, none of them a sign-off item:
   bench's line, and the specification now says so.
 - The skip prediction relies on the ADC interface's framing as the integration notes state it.
 - The top's SLVT share was counted by hand from the final netlist; no project script measures it.
+- The phase command register is not held at the south edge as the architecture places it: the
+  placer put it about 90 um north of the `adc_phase` pins (integration notes, ADC interface).
+  The port still meets its 330 ps budget (partition setup +23.8 ps), but no placement rule
+  keeps it there in a later run.
 - Release 1.0 (`signoff run --release` at both levels) has not been run.
 
 No row of `signoff/pending` starts with `tool:`, and no locked limit was found to misstate the
