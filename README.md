@@ -17,6 +17,10 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
+**Release 1.0 is commit `7074ac5`**: `signoff run --release` passed on both levels there, on
+the layouts of the release run below (`runs/release_1.0.rst`, which says what was run and what
+was not).
+
 **Signed off.** `make signoff` on a clean checkout of commit `8ac344b` gave SIGNOFF PASS on
 `prx_channel` and on `prx_top`, with an empty `signoff/pending` (release run record
 `runs/prx_signoff_2.rst`, figures in `runs/signoff.csv`). In that run the channel's four-state
@@ -82,7 +86,6 @@ Open or weak, none of them a sign-off item:
   placer put it about 90 um north of the `adc_phase` pins (integration notes, ADC interface).
   The port still meets its 330 ps budget (partition setup +23.8 ps), but no placement rule
   keeps it there in a later run.
-- Release 1.0 (`signoff run --release` at both levels) has not been run.
 
 No row of `signoff/pending` starts with `tool:`, and no locked limit was found to misstate the
 requirements.
