@@ -15,8 +15,8 @@ Verdicts
    SIGNOFF PASS prx_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS prx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-``lock`` reads ``not applicable`` there because the clone had no reference copy of the locked
-limits beside it (``there is no ../shared/lock, so nothing was compared``). The same
+``lock`` reads ``not applicable`` there because the clone had no reference copy of the
+specification's locked limits beside it to compare with. The same
 configuration passed ``lock`` in the working copy (whole partition run at ``07a3398``, and
 ``signoff lock`` in CI). ``record`` is not applicable in a recording run: it wrote the figures
 to ``runs/signoff.csv``, committed with this record. ``rebuilt`` is not applicable because no
