@@ -115,3 +115,25 @@ scan-sim-test: $(CELL_MODELS)
 	@$(SCAN_SIM) --label prx_channel --chains $(SCAN_CHAINS) --netlist $(CH_FINAL_NETLIST) --report $(CH_CHAIN_REPORT) \
 	  --work $(SCAN_TEST) --broken $(SCAN_TEST)/skip.v:2 --broken $(SCAN_TEST)/cut.v:1 \
 	  --simulate "$(call scan_simulate,$(CH_SCAN_BENCH),$(CH_FINAL_NETLIST))"
+
+# SLVT share of the logic cells of each level's final layout, at most 35% by the specification
+VT_SHARE = python3 flow/vt_share.py --limit 35
+CH_FINAL_DEF ?= $(CH_BUILD)/6_final.def
+TOP_FINAL_DEF ?= $(TOP_BUILD)/6_final.def
+
+.PHONY: channel-vt-share top-vt-share vt-share-test
+channel-vt-share:
+	@$(VT_SHARE) --name prx_channel --def $(CH_FINAL_DEF)
+
+top-vt-share:
+	@$(VT_SHARE) --name prx_top --def $(TOP_FINAL_DEF)
+
+# The check must fail on the top's layout with every LVT cell swapped for its SLVT twin
+VT_TEST := $(VERIFY)/vt/test
+vt-share-test:
+	@mkdir -p $(VT_TEST)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TOP_FINAL_DEF) > $(VT_TEST)/all_slvt.def
+	@$(VT_SHARE) --name "prx_top, all SLVT" --def $(VT_TEST)/all_slvt.def > $(VT_TEST)/all_slvt.log; \
+	  status=$$?; cat $(VT_TEST)/all_slvt.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^VT SHARE FAIL prx_top, all SLVT: [0-9]* of [0-9]* logic cells' $(VT_TEST)/all_slvt.log; then \
+	    echo "vt-share-test: the check did not fail the all-SLVT layout by its limit"; exit 1; fi

@@ -91,6 +91,7 @@ step top-scan-sim make top-scan-sim $FINAL
 step channel-xcheck make channel-xcheck $FINAL
 step top-xcheck make top-xcheck $FINAL
 step netlist-check-tests make equiv-test xcheck-test scan-sim-test $FINAL
+step vt-share make channel-vt-share top-vt-share vt-share-test
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -43,6 +43,11 @@ step top-scan-sim make top-scan-sim $FINAL
 step channel-xcheck make channel-xcheck $FINAL
 step top-xcheck make top-xcheck $FINAL
 
+# SLVT share of each level's final layout
+step channel-vt-share make channel-vt-share
+step top-vt-share make top-vt-share
+step vt-share-test make vt-share-test
+
 # Memory BIST and test access on the top's final netlist (BIST over all 24 macros, an injected
 # fault named, the reset bypass and the 36-chain shift), and the hand-off views read back
 step top-bist-sim make top-bist-sim
