@@ -25,29 +25,31 @@ step() {
   fi
 }
 
-# Two steps side by side, each with half the jobs, for the long function checks of the two
-# levels; each step's output is printed when both have ended
-step_pair() {
-  local name1=$1 name2=$2 half=$((JOBS / 2))
+# A long step in the background with its own share of the cores, beside the steps that follow.
+# Its output is printed when it is collected.
+BACKGROUND=()
+step_background() {
+  local name=$1 jobs=$2
   shift 2
-  local logs=build/ci_logs
-  mkdir -p "$logs"
-  ( JOBS=$half; step "$name1" "${PAIR1[@]}" ) > "$logs/$name1.log" 2>&1 &
-  local first=$!
-  ( JOBS=$half; step "$name2" "${PAIR2[@]}" ) > "$logs/$name2.log" 2>&1 &
-  local second=$!
-  wait $first
-  wait $second
-  cat "$logs/$name1.log" "$logs/$name2.log"
-  local name
-  for name in "$name1" "$name2"; do
-    if grep -q "^=== $name passed" "$logs/$name.log"; then
+  mkdir -p build/ci_logs
+  ( JOBS=$jobs; step "$name" "$@" ) > "build/ci_logs/$name.log" 2>&1 &
+  BACKGROUND+=("$name:$!")
+}
+
+collect() {
+  local entry name
+  for entry in "${BACKGROUND[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    cat "build/ci_logs/$name.log"
+    if grep -q "^=== $name passed" "build/ci_logs/$name.log"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
       failures+=("$name")
     fi
   done
+  BACKGROUND=()
 }
 
 signoff_only() {
@@ -64,9 +66,8 @@ signoff_early() {
 step lock signoff lock
 step channel-function signoff_only prx_channel lock,design,bench ci_channel_function
 step top-function signoff_only prx_top lock,design,bench ci_top_function
-PAIR1=(signoff_only prx_channel mutants ci_channel_mutants)
-PAIR2=(signoff_only prx_top mutants ci_top_mutants)
-step_pair channel-mutants top-mutants
+step_background top-mutants 6 signoff_only prx_top mutants ci_top_mutants
+step channel-mutants signoff_only prx_channel mutants ci_channel_mutants
 step channel-coverage signoff_only prx_channel coverage ci_channel_coverage
 step top-coverage signoff_only prx_top coverage ci_top_coverage
 
@@ -78,20 +79,23 @@ step channel-early signoff_early prx_channel build/prx_channel/3_place.def
 step top-flow make top top-route top-gds
 step top-early signoff_early prx_top build/prx_top/3_place.def
 
+# Netlists of the flow's last stage
+FINAL="CH_FINAL_NETLIST=build/prx_channel/6_final.v TOP_FINAL_NETLIST=build/prx_top/6_final.v"
+step_background top-xcheck 1 make top-xcheck $FINAL
+
 # Routed layouts: legal cells and macros, supplies, routes and router DRC, slack at both corners
 step channel-layout signoff_only prx_channel placement,macros,grid,routing,slack ci_channel_layout
 step top-layout signoff_only prx_top placement,macros,grid,routing,slack ci_top_layout
 
-# Netlists of the flow's last stage
-FINAL="CH_FINAL_NETLIST=build/prx_channel/6_final.v TOP_FINAL_NETLIST=build/prx_top/6_final.v"
 step channel-equiv make channel-equiv $FINAL
 step top-equiv make top-equiv $FINAL
 step channel-scan-sim make channel-scan-sim $FINAL
 step top-scan-sim make top-scan-sim $FINAL
 step channel-xcheck make channel-xcheck $FINAL
-step top-xcheck make top-xcheck $FINAL
 step netlist-check-tests make equiv-test xcheck-test scan-sim-test $FINAL
 step vt-share make channel-vt-share top-vt-share vt-share-test
+
+collect
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
