@@ -2,12 +2,12 @@
 Eeklo-PRX design review
 =========================
 
-The plan was reviewed twice before design work, and its change to a steered ADC phase once more,
-each time by working concrete cases through it: area and pins against the floorplan, budgets
-across boundaries and corners, clock and power plans and the design's own hazards. Each fault
-below has its failing case, the fix taken into *Eeklo-PRX specification* or the reason for none,
-and the run that covers it. Testbench runs are named as ``prx_channel_tb +test=NAME`` and
-``prx_top_tb +test=NAME``.
+The plan was reviewed twice before design work, and each of its two later changes, to a steered ADC
+phase and to a top strip of channel slices, once more, each time by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and corners, clock and power
+plans and the design's own hazards. Each fault below has its failing case, the fix taken into
+*Eeklo-PRX specification* or the reason for none, and the run that covers it. Testbench runs are
+named as ``prx_channel_tb +test=NAME`` and ``prx_top_tb +test=NAME``.
 
 
 First review
@@ -298,6 +298,108 @@ One finding was not taken in.
        330 ps output delay.
      - Sign-off port budget checks on ``adc*_phase`` at the top and ``adc_phase`` at the
        partition.
+
+
+Fourth review: top strip by channel slices
+==========================================
+
+After release 1.0 the top's strip was 26.19 um tall with its cells at about 12%, because every
+partition's return data, events, BIST status and scan pins ran point to point to the centre. The
+plan was changed so that the strip is a row of channel slices over their partitions joined by
+shared trunks (*Eeklo-PRX specification*, *Top level*). The changed plan was reviewed in the same
+way. Four findings were taken in. The review's recount of the trunk nets (about 167 a side), the
+strip height (about 9.4 um for the wires), the trunk stage timing, hold, the port budgets, the
+stamps and the clearing by reset agreed with the plan. The strip's own runs are in a second top
+testbench, ``prx_top_strip_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A read of channel 1 returns ``0x000000FF``, and slice 1's return register, gated on its
+       valid bit, keeps it. A read of channel 2 then returns ``0x0000FF00``, which is ORed
+       with the stale word, and the bridge answers ``0x0000FFFF``.
+     - high
+     - Fixed. Each slice masks its channel's read data with ``cfg_ack`` before the OR, and the
+       return trunk's registers are never clock gated, so a stage that is not answering
+       carries zero in every cycle.
+     - ``prx_top_strip_tb +test=back_to_back`` (reads of two channels on one side with
+       complementary values, back to back), and the four-state simulation with the return
+       trunk among its checked points.
+   * - S2
+     - A read of channel 0 is in flight, which takes at least 12 cycles out through four
+       slices and back, when ``reg_rst_n`` alone resets the crossing for a few ``reg_clk``
+       periods. The first access after the reset, to channel 5, takes channel 0's late
+       acknowledge and data.
+     - medium
+     - Fixed. Each request carries a 2-bit access tag out and the acknowledge brings it back,
+       and the bridge takes only the answer with the tag of its current access. The
+       specification restates the minimum length of ``reg_rst_n`` for the longer round trip,
+       which stays 32 ``reg_clk`` cycles.
+     - ``prx_top_strip_tb +test=reg_reset_sweep`` (``reg_rst_n`` alone in every cycle of a
+       channel access, followed at once by an access to another channel on the same side).
+   * - S3
+     - A lower die loses the top row of bumps. The band beyond the last row holds the strip,
+       at 2.6 times its former density, and the partitions' SRAM band, fed from one side only,
+       and a one-dimensional estimate puts its drop at 1.8 to 4 times the drop between rows,
+       against the top's 2% share.
+     - medium
+     - The top's IR is run on the trial outline with the real bump positions before the
+       outline is fixed, and the north edge is set from the bump rows as well as from the
+       nets. Either the edge stops at a bump row or the M8 and M9 meshes are widened over the
+       north band.
+     - The top's sign-off ``ir`` check and the IR report at 1.25 times peak power on the new
+       outline.
+   * - S4
+     - With ``ev_ready`` held low and every channel raising an event in each codeword, the
+       trunk stages hold 8 to 16 more words than release 1.0 held between its buffers and its
+       FIFO, so the events sent and ``EV_DROPS`` no longer follow the specified drop rule.
+     - medium
+     - Fixed. The FIFO holds 24 words, so that with one word in each trunk stage the path
+       stores 49 words as before. The specification gives the new storage's rules to the cycle
+       and its drop rule, and the reference model follows them.
+     - ``prx_top_tb +test=fifo_full`` (events, their order and ``EV_DROPS`` against the
+       model, 49 words held) and ``prx_top_strip_tb +test=full_stall`` (a stall long enough to
+       fill every buffer, trunk stage and FIFO entry).
+
+Four further points were left to the design as details, not faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Point
+     - How the design settles it
+     - Covered by
+   * - ``bist_done`` must wait for the status trunk.
+     - The controller waits for the farthest slice, four cycles out, up to 19 in the channel
+       and four back on the status trunk, before it samples the map and sets ``bist_done``,
+       still within 5,200 cycles of the start.
+     - ``prx_top_tb +test=bist`` and ``+test=bist_fault`` (a fault in channel 3, at depth 1),
+       and ``prx_top_strip_tb +test=bist_done_depth`` (faults in the outer channels 0 and 7).
+   * - An address that selects no channel has no slice to answer it.
+     - The bridge answers addresses 9 to 15 itself in the cycle after the decode, with zero
+       read data, and sends nothing on the trunks.
+     - ``prx_top_tb +test=registers`` (writes and reads to every address that selects no
+       channel, ``ADC_DELAY`` unchanged after them).
+   * - Drops in two slices in one cycle.
+     - Each side's 3-bit drop-count trunk adds each slice's drop to the count from upstream,
+       and the centre adds both sides into ``EV_DROPS``, so every drop counts.
+     - ``prx_top_tb +test=fifo_full`` and ``prx_top_strip_tb +test=full_stall``, both with
+       every channel raising events while the path is full.
+   * - The event trunk needs skid stages or an unregistered ready.
+     - Neither. Each trunk stage holds one word and loads only when it is empty at the start
+       of the cycle, so the only ready is the take signal of the next stage, one hop back, and
+       ``ev_ready`` stops at the FIFO. A stage passes at most one word every two cycles, far
+       above the channels' event rate.
+     - ``prx_top_tb +test=fifo_full`` (49 words held, one word per cycle after the release)
+       and the top's sign-off timing of the trunk stages.
 
 
 Other runs

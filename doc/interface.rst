@@ -416,6 +416,14 @@ stable, and the word is taken at a rising edge at which ``ev_valid`` and ``ev_re
 high. ``ev_valid`` does not depend on ``ev_ready`` in the same cycle, and ``ev_ready`` may be
 high in any cycle. With ``ev_ready`` held high the link sends one word per cycle.
 
+The events of one channel are sent in the order in which the channel raised them. The order
+between channels is the one that the rules under *Event path* in the specification give, and
+it is not the order of arrival. Between the channels and the port the top stores 49 words: two
+in each channel's buffer, one in each of the eight event trunk stages, 24 in the FIFO and one in
+the link's output register. An event is dropped and counted in ``EV_DROPS`` when its channel's
+buffer is full, so once all 49 words are held every further event is dropped. With
+``ev_ready`` held high no event is dropped.
+
 .. list-table:: Top event word
    :header-rows: 1
 
@@ -457,7 +465,8 @@ Outside reset, ``reg_ack`` rises within 16 ``reg_clk`` cycles of the first edge 
    * - 1 to 8
      - Channel 0 to 7, ``cfg_addr = reg_addr[11:0]``
    * - 9 to 15
-     - Unmapped. Writes are ignored, reads return 0, and accesses are acknowledged as usual.
+     - No channel. The top answers the access itself, with no channel access. Writes are
+       ignored, reads return 0, and accesses are acknowledged as usual.
 
 BIST and test
 -------------
@@ -465,7 +474,8 @@ BIST and test
 A run starts on a rising edge of ``bist_start``, which the top synchronizes into ``clk``. A
 start held high through a reset must go low before it can start a run. ``bist_done`` and
 ``bist_fail`` are cleared by the next start and by reset, and ``bist_fail`` is valid once
-``bist_done`` is high. ``bist_done`` rises within 5,200 ``clk`` cycles of the start. In mode
+``bist_done`` is high. ``bist_done`` rises once the fail flags of the farthest channel have
+returned on the status trunk, within 5,200 ``clk`` cycles of the start. In mode
 ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1, and the chains
 shift from ``scan_in`` to ``scan_out``. Each chain has a fixed polarity that its netlist
 decides (see the specification, section Test), so a tester takes it from the scan description
@@ -736,7 +746,8 @@ read-only, so writes are ignored and acknowledged. Unlisted addresses read 0.
    * - ``0x003``
      - ``EV_DROPS``
      - 0
-     - Events dropped at a full channel buffer, 32 bits, wraps.
+     - Events dropped at a full channel buffer, 32 bits, wraps. A drop is counted at most 6
+       cycles after it, and drops of several channels in one cycle all count.
    * - ``0x004``
      - ``CHAN_EN``
      - 0
@@ -750,7 +761,8 @@ read-only, so writes are ignored and acknowledged. Unlisted addresses read 0.
      - ``ADC_DELAY``
      - 0
      - Nibble ``[4N+3:4N]`` is the last value written to channel N's ``ADC.delay``, taken when
-       the write is sent to the channel. The time stamps of channel N use it.
+       the write is sent to the channel. The time stamps of channel N use slice N's own copy of
+       the field, which takes the write up to five cycles later.
 
 
 Requests that meet
@@ -786,24 +798,28 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A BIST start while a run is busy
      - Ignored.
    * - Events of two or more channels in one cycle
-     - Each is stamped in its arrival cycle and written into its own channel's buffer. The
-       round robin moves one per cycle into the FIFO, starting after the channel served last.
-       Stamps do not depend on the wait.
+     - Each is stamped in its arrival cycle and written into its own channel's buffer. Each
+       slice's trunk stage alternates between its own buffer and the stage upstream of it, and
+       the centre alternates between the west and east sides, taking at most one word per cycle
+       into the FIFO. The order is given under *Event path* in the specification. Stamps do not
+       depend on the wait.
    * - Two events of one channel in consecutive cycles
      - Both fit the channel's two-entry buffer and leave in order.
    * - FIFO full (``ev_ready`` low)
-     - The link holds its word. The round robin moves nothing, and events wait in their
-       buffers. An event that finds its channel's buffer full is dropped and counted in
-       ``EV_DROPS``, and the buffered events keep their order.
+     - The link holds its word. The centre takes nothing while the FIFO holds 24 words, and
+       events wait in the trunk stages and the buffers. An event that finds its channel's
+       buffer full is dropped and counted in ``EV_DROPS``, and every channel's events keep
+       their order.
    * - A write to a coefficient or ``H1`` in a cycle with an LMS update
      - The write wins.
    * - ``CTRL.count_clear`` in a cycle with a counter increment
      - The clear wins.
    * - A write to a channel's ``ADC.delay`` while events are in flight
-     - The top's ``ADC_DELAY`` copy changes when the write is sent, and the channel's field when
-       the write lands. An event stamped in between uses the new copy, and its stamp is
-       unchanged as long as the estimate stays within 512 grid samples of its time (see
-       *Time stamps* in the specification).
+     - The top's ``ADC_DELAY`` copy changes when the write is sent, the slice's copy when the
+       request reaches the slice, up to five cycles later, and the channel's field when the
+       write lands. An event is stamped with the slice's copy as it is in the event's arrival
+       cycle, and its stamp is unchanged as long as the estimate stays within 512 grid samples
+       of its time (see *Time stamps* in the specification).
    * - ``CTRL.log_clear`` while the log counts down or is frozen
      - The log restarts empty at index 0 and waits for the next event.
    * - A register access while either domain is in reset
@@ -812,9 +828,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
        later end.
    * - ``reg_rst_n`` alone asserted during an access
      - A channel access already sent completes in the channel, so a write may take effect,
-       and its acknowledge is ignored. A request still high after the reset is served again.
-       Every write can be repeated without harm, and a repeated log read can drop one more log
-       entry.
+       and its answer is ignored. The answer carries the access's tag, which differs from the
+       next access's tag, and it arrives before a further access can be issued, so it is never
+       taken as a later access's answer, however short the reset. A request still high after
+       the reset is served again. Every write can be repeated without harm, and a repeated log
+       read can drop one more log entry.
    * - ``rst_n`` alone asserted during an access
      - The channels, the bus and the ``clk`` half of the crossing are reset, and the request
        is served after both resets end. A write that reached a channel before the reset is
@@ -840,18 +858,19 @@ the channel is enabled.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Resets every ``clk`` register at the top (cycle counter, event pipelines, buffers, FIFO
-       and link, top registers including ``CHAN_EN``, ``ADC_DELAY``, ``EV_DROPS`` and
-       ``EV_COUNT``, BIST controller, configuration bus and the ``clk`` half of the crossing)
-       and every register
-       of the eight partitions, so every channel register returns to its reset value and the
-       channels are disabled and unlocked. Through its synchronizer into ``reg_clk`` it also
-       resets the ``reg_clk`` half of the crossing. The macros keep their content. A BIST run
-       in progress is abandoned and leaves partial patterns in the macros.
+     - Resets every ``clk`` register at the top (cycle counter and the slices' copies of it,
+       event pipelines, buffers, trunk stages, FIFO and link, top registers including
+       ``CHAN_EN``, ``ADC_DELAY``, ``EV_DROPS`` and ``EV_COUNT``, the slices' ``ADC.delay``
+       copies, the access tag, the BIST controller, the valid and control bits of every trunk
+       and the ``clk`` half of the crossing) and every register of the eight partitions, so
+       every channel register returns to its reset value and the channels are disabled and
+       unlocked. Through its synchronizer into ``reg_clk`` it also resets the ``reg_clk`` half
+       of the crossing. The macros keep their content. A BIST run in progress is abandoned and
+       leaves partial patterns in the macros.
    * - ``reg_rst_n``
      - Resets the ``reg_clk`` half of the crossing and, through its synchronizer into
-       ``clk``, the ``clk`` half. Samples, events, BIST and every channel and top register go
-       on unchanged.
+       ``clk``, the ``clk`` half. Samples, events, BIST, the access tag and every channel and
+       top register go on unchanged.
 
 The first access after a reset ends is served normally, and so is an access raised in the
 first cycle after the end.

@@ -335,13 +335,13 @@ crossing's changing delay or with the ADC's turns. The top routes the ADC ports 
 the partitions, so a cycle at the top's pins is the same cycle at the channel's.
 
 The partition gives each event the 10-bit grid time of its symbol (see *RS symbols and
-codewords*). The top extends it in the cycle ``cc`` in which the event arrives at the combiner
-from channel N's event pipeline of ``D`` stages. It first forms the estimate
+codewords*). The top extends it in the cycle ``cc`` in which the event arrives at slice N from
+channel N's event pipeline of ``D`` stages. It first forms the estimate
 
 ``E = 18 * (cc - 12 - D - ADC_DELAY[N])``  (modulo 2^48)
 
 where 12 is the channel's event latency counted from the cycle in which the window's middle
-word was on ``adc_data``, and ``ADC_DELAY[N]`` is the top's copy of channel N's
+word was on ``adc_data``, and ``ADC_DELAY[N]`` is slice N's copy of channel N's
 ``ADC.delay``. The stamp is the value ``S`` whose low 10 bits are the event's time and which
 lies nearest ``E``, with ``S - E`` in -512 to 511. A queued second event arrives a cycle later
 with its own time and is stamped by the same rule.
@@ -356,7 +356,7 @@ The stamp is exact while ``E`` lies within 512 grid samples (28 cycles) of the s
 time. An ``ADC_DELAY`` a few cycles off, empty cycles and the crossing's delay move ``E`` by
 a few tens of grid samples, so they do not change a stamp. Two channels fed the same signal
 therefore stamp an event alike to within one grid sample, whatever their phases, latencies and
-empty cycles. Waiting in a buffer or in the FIFO does not change a stamp.
+empty cycles. Waiting in a buffer, a trunk stage or the FIFO does not change a stamp.
 
 
 Sampling and window
@@ -1032,47 +1032,199 @@ never waits for the log's writes.
 Top level
 =========
 
+The top's own logic lies in the strip along the north edge, as eight channel slices and a
+centre block. Slice N (``u_slice_N``, module ``prx_top_slice``) is placed over partition
+``u_channel_N`` and holds that channel's part of every path: its event pipeline, stamp, buffer
+and event trunk stage, its request and return stages, its BIST command and status stages and
+its leaf reset register. The centre (``u_centre``, module ``prx_top_centre``) lies between
+slices 3 and 4, next to the event and register pins. It holds the register bridge, the top
+registers, the BIST controller, the event FIFO and link, the cycle counter and the root and
+branch registers of the core reset.
+
+Slices 0 to 3 form the west side and slices 4 to 7 the east side. The depth of a slice is its
+number of slice stages from the centre, 1 for slices 3 and 4, 2 for slices 2 and 5, 3 for
+slices 1 and 6 and 4 for the outer slices 0 and 7. The slice upstream of a slice is its
+neighbour one further from the centre on the same side (slice 2 for slice 3, slice 5 for slice
+4), and the outer slices have none.
+
+Only trunks run along the strip, one of each kind per side. A trunk has exactly one register
+stage in every slice, so a signal moves about one partition pitch (104 um) per cycle, and its
+data registers are not clock gated. The widths below are per side.
+
+.. list-table:: Trunks
+   :header-rows: 1
+   :widths: 14 10 46 10 20
+
+   * - Trunk
+     - Direction
+     - Carries
+     - Width
+     - Registers
+   * - Request
+     - outward
+     - ``{req[3:0], we, addr[11:0], wdata[31:0], tag[1:0]}``, one request bit per channel of
+       the side (west channels 0 to 3, east 4 to 7)
+     - 51
+     - one in the centre, then one per slice
+   * - Return
+     - inward
+     - ``{ack, tag[1:0], rdata[31:0]}``, ORed in at each slice
+     - 35
+     - one per slice
+   * - BIST command
+     - outward
+     - ``{en, we, re, clear, addr[7:0], bg, inv, sel[2:0]}``
+     - 17
+     - the controller's output register, then one per slice
+   * - BIST status
+     - inward
+     - three fail flags per channel of the side
+     - 12
+     - one per slice
+   * - Event
+     - inward
+     - valid and the 64-bit event word, with the take back from the next stage
+     - 65 + 1
+     - one per slice
+   * - Drop count
+     - inward
+     - events dropped on the side in one cycle
+     - 3
+     - one per slice
+
+The core reset is not a trunk. It reaches every slice on one buffered wire from its branch
+register in the centre, within one cycle (see *Resets*).
+
 Event path
 ----------
 
-Each channel's ``ev_valid`` and ``ev_data`` pass an event pipeline of ``D`` register stages
-(the same for every channel, ``D = 2``) along the strip to the combiner. The combiner stamps
-each event in its arrival cycle as *Time stamps* gives, and writes it into the channel's
-two-entry buffer. For the estimate, the top keeps a four-bit copy of each channel's
-``ADC.delay``, taken when a write to it is sent to the channel, as it does for
-``CTRL.chan_en``, and shows the copies in its register ``ADC_DELAY``. A round robin over the
-channels with buffered events, starting after the channel served last, moves one event per
-cycle into a 32-entry FIFO of 64-bit words. The FIFO feeds the output register of the link,
-which holds ``ev_valid`` and ``ev_data`` until ``ev_ready`` is seen high:
+Each event passes its slice's pipeline, stamp and two-entry buffer, then the trunk stages of
+its side toward the centre, a 24-word FIFO and the link's output register. The rules below are
+exact to the cycle. Every decision in a cycle uses the state at the start of that cycle, and
+every update takes effect at its end.
 
-``ev_data = {channel[2:0], cw_num[12:0], time_stamp[47:0]}``
+1. Channel N's ``ev_valid`` and ``ev_data`` pass an event pipeline of ``D = 2`` registers, both
+   in slice N. The event *arrives* in the cycle in which it leaves the second register.
+2. In its arrival cycle the slice stamps the event as *Time stamps* gives and forms the word
+   ``{N[2:0], cw_num[12:0], time_stamp[47:0]}``, where ``cw_num[12:0]`` are bits ``[30:18]`` of
+   the channel's event word. Each slice keeps its own 48-bit copy of the cycle count, which its
+   leaf reset clears in the same cycle as the centre's count, so every copy reads ``cc``.
+3. At the end of the arrival cycle the word is written into slice N's two-entry buffer, unless
+   the buffer held two words at the start of the cycle. The event is then dropped and counted.
+   A word that leaves the buffer in the same cycle does not make room.
+4. Each slice has one event trunk stage, a valid bit and a 64-bit word. The stage loads only
+   when it is empty at the start of the cycle. Its candidates are the head of its own buffer
+   (the local word) and the word in the upstream slice's stage (the upstream word). With one
+   candidate the stage loads it. With both, the slice's priority bit decides. The bit changes at
+   every load: after a local word the upstream word goes first, and after an upstream word the
+   local word goes first. After reset the local word goes first. Loading the upstream word
+   empties the upstream stage at the end of the cycle, and loading the local word removes it
+   from the buffer. The outer slices have only the local candidate. A full stage holds its word
+   until the next stage or the centre takes it, so a stage passes at most one word every two
+   cycles.
+5. The centre takes at most one word per cycle, from the stage of slice 3 (west) or slice 4
+   (east), when the FIFO's fill at the start of the cycle is below 24. The fill is the count of
+   words written less the count read. A word that the link reads in the same cycle does not make
+   room, so ``ev_ready`` has no path to the trunks. With both stages full, the centre's priority
+   bit decides, and it changes at every take: after a west word the east word goes first, and
+   after an east word the west word. After reset the west word goes first. Taking a word empties
+   that stage at the end of the cycle and appends the word to the FIFO.
+6. The FIFO holds 24 words of 64 bits. The link's output register loads when it is empty or
+   ``ev_ready`` is high, and it takes the FIFO's head if the fill at the start of the cycle is
+   not zero, so a word written into the FIFO cannot leave it in the same cycle. The register
+   holds ``ev_valid`` and ``ev_data`` until ``ev_ready`` is seen high.
 
-``cw_num[12:0]`` are bits ``[30:18]`` of the channel's event word.
+For example, let one event of every channel arrive in cycle ``a`` with the path empty, every
+priority bit at its reset value and ``ev_ready`` high. In ``a+1`` every slice loads its own
+word. The centre takes channel 3's word in ``a+2`` and then one word per cycle, from channels
+4, 2, 5, 1, 6, 0 and 7 in that order, because each inner stage refills from its upstream
+neighbour while the centre takes from the other side. Channel 3's word is on the link in
+``a+4`` and channel 7's in ``a+11``.
 
-A channel sends at most two events in consecutive cycles and then none for at least 32 cycles,
-the shortest time to lose lock, lock again and start a codeword. The buffers therefore fill
-only when the FIFO is full. An event that finds its channel's buffer full is dropped and
-counted in ``EV_DROPS``. Waiting in a buffer or in the FIFO does not change a stamp.
+The path stores 49 words between the channels and the port: two in each buffer (16), one in
+each trunk stage (8), 24 in the FIFO and one in the link register. When ``ev_ready`` stays low
+long enough, every buffer, stage and FIFO entry fills, and after that every further event is
+dropped. The events of one channel leave in the order in which the channel raised them, since
+they take one path through stages that each hold one word. Between channels the order is the
+one that the rules above give, not the order of arrival. A channel raises at most two events in
+consecutive cycles and then none for at least 32 cycles, the shortest time to lose lock, lock
+again and start a codeword. The two stages next to the centre pass a word every two cycles
+each, and the worst burst, two events on every channel in consecutive cycles, leaves the link
+within about 20 cycles of its arrival. With ``ev_ready`` high no event is therefore dropped.
+
+Each side counts its drops on a 3-bit drop-count trunk. Slice N registers the count from its
+upstream neighbour plus its own drop of that cycle (the outer slices take zero from upstream),
+and the centre adds both sides' counts into ``EV_DROPS``. Drops in several slices in one cycle
+all count, and ``EV_DROPS`` shows a drop at most 6 cycles after it. ``EV_COUNT`` counts the
+words that the link transfers. A core reset empties the buffers, stages, FIFO and link
+register, and the words in them are lost.
 
 Register port
 -------------
 
 The register port is a four-phase request/acknowledge handshake on ``reg_clk`` with a 16-bit
-address and 32-bit data. Address bits 15 to 12 select the top (0) or channel 0 to 7 (1 to 8),
-and bits 11 to 0 are the channel's register address. The ``reg_clk`` half of the crossing
-holds the request and passes a request toggle to the ``clk`` half. The ``clk`` half answers
-top registers itself and sends a channel access as a one-cycle ``cfg_req`` through the
-configuration bus, a fixed pipeline of equal depth to every channel, and waits for that
-channel's ``cfg_ack``. The read data returns in a ``clk`` register that stays untouched until
-the ``reg_clk`` half has seen the acknowledge toggle. One access is outstanding at a time.
+address and 32-bit data. The ``reg_clk`` half of the crossing holds the request and passes a
+request toggle to the ``clk`` half, the register bridge in the centre. The read data returns in
+a ``clk`` register that stays untouched until the ``reg_clk`` half has seen the acknowledge
+toggle. One access is outstanding at a time.
+
+The bridge decodes ``reg_addr[15:12]``: 0 selects the top registers, 1 to 8 select channels 0
+to 7 and 9 to 15 select no channel. The bridge answers the top registers and the addresses that
+select no channel itself, in the cycle after the decode, with zero read data for writes and for
+no channel. A channel access goes out on its side's request trunk as a single cycle with the
+channel's request bit set. The centre registers the trunk's first stage, and each slice
+registers it once and passes it on. Slice N drives its partition's ``cfg_req`` from its own
+request bit and ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` from the same stage register, so
+that all four are aligned.
+
+Each channel request carries an access tag, a 2-bit counter in the centre that advances at every
+channel request. Only the core reset clears it, and ``reg_rst_n`` alone does not. Slice N
+keeps the tag of its last request in a register that loads when its request bit is set. Each
+side's return trunk has one stage per slice, and slice N's stage computes
+
+``ack_out = ack_in | cfg_ack``
+
+``tag_out = tag_in | (cfg_ack ? held_tag : 0)``
+
+``rdata_out = rdata_in | (cfg_ack ? cfg_rdata : 0)``
+
+with zero inputs at the outer slices. Because the trunk is an OR, a stage that is not answering
+must carry zero in every cycle. The slice therefore masks its channel's read data with
+``cfg_ack`` before the OR, and the return registers are never clock gated, since a gated
+register would keep the last answer and mix it into the next one. ``ack`` and ``tag`` have a
+synchronous reset. ``rdata`` has none, and it fills with zeros from the outer end within four
+cycles of reset. The centre ORs the two sides. While it waits for a channel, the bridge takes
+only an answer whose tag equals the tag of its current access and ignores any other. Since one
+access is outstanding at a time, at most one answer is on the trunks, except the late answer of
+an access abandoned by a reset of the crossing, which the tag keeps out. A later access has the
+next tag, and a third would need another full handshake, which takes longer than the late
+answer needs to arrive, so two bits are enough.
+
+A channel access takes one cycle for the decode, the centre's stage and up to four slice stages
+out, at most 8 cycles in the channel, up to four slice stages back and the centre's answer
+register, about 19 ``clk`` cycles for the outer slices.
+
+The centre keeps copies of every channel's ``CTRL.chan_en`` and ``ADC.delay``, which the top
+registers ``CHAN_EN`` and ``ADC_DELAY`` show. The ``chan_en`` copies also decide whether a BIST
+start is refused. The centre takes both when the write is issued to the trunk. Slice N keeps its own 4-bit copy of its channel's ``ADC.delay``
+for the stamps. It loads ``wdata[3:0]`` when its request stage carries a write to channel address
+``0x008`` with its request bit set, which is up to five cycles after the centre's copy, and the
+core reset clears it to 0 like the centre's. Nothing depends on the two copies being equal in
+those cycles. An event that arrives in them is stamped with the slice's copy, and its stamp is
+unchanged as long as the estimate stays within 512 grid samples of its time.
 
 Memory BIST
 -----------
 
-One controller at the top tests all 24 macros at once and broadcasts its commands to the eight
-channels down equal pipelines. Each channel has a collar per macro that drives the macro and
-compares its read data locally, one cycle after the read, against the expected word. A
-mismatch sets the macro's sticky fail flag.
+One controller in the centre tests all 24 macros at once. It issues one command word per cycle
+from its output register down each side's BIST command trunk, and slice N drives its
+partition's ``mbist_*`` inputs from its own stage, so a slice at depth ``k`` sees a command
+``k`` cycles after the controller's output register. Each channel has a collar per macro that
+drives the macro and compares its read data locally, one cycle after the read, against the
+expected word. A mismatch sets the macro's sticky fail flag. Equal delay to every channel is
+therefore not needed. Each channel's collars compare against the channel's own command stream,
+a channel that sees the run a few cycles later sets the same flags, and the controller has only
+to wait for the farthest slice.
 
 The algorithm is March C-, one command per cycle over addresses 0 to 255, run first with the
 checkerboard background and then with the all-zero background:
@@ -1086,21 +1238,29 @@ checkerboard background and then with the all-zero background:
 
 In the checkerboard, bit ``k`` of the word at address ``a`` is ``k[0] XOR a[0]``, so
 neighbouring bits and neighbouring words differ (address 0 holds ``0xAAAA...`` and address 1
-``0x5555...``). ``~D`` is the complement. The 256x32 macro uses the low 32 bits. A run is
-``2 * 256 * 10 = 5,120`` commands, so ``bist_done`` rises about 5,150 cycles after the start
-is seen, and always within 5,200.
+``0x5555...``). ``~D`` is the complement. The 256x32 macro uses the low 32 bits.
+
+The fail flags return on each side's 12-bit BIST status trunk, which has one register per slice.
+Each slice ORs its partition's ``mbist_fail[2:0]`` into its own three bits, and the centre builds
+``BIST_FAIL_MAP`` in channel order from both sides. After the last read leaves its output
+register, the controller waits for the farthest slice: four cycles out on the command trunk, up
+to 19 cycles from a read at the channel's port to the flag at its port, four cycles back on the
+status trunk and the centre's own registers. It then samples the map. A run is
+``2 * 256 * 10 = 5,120`` commands, so ``bist_done`` rises about 5,150 cycles after the start is
+seen, and always within 5,200.
 
 A run starts on a rising edge of ``bist_start``, taken through a synchronizer into ``clk``.
-It is refused while any channel is enabled, as recorded by the top from the ``CTRL.chan_en``
-writes that it has sent. A refused start sets ``bist_done`` and ``STATUS.bist_refused`` and
-leaves ``bist_fail`` at 0. During a run, the collars have sole use of the macros and the
-channels are held disabled. After the last read the controller waits for the pipelines and
-the compares, samples the 24 fail flags into ``BIST_FAIL_MAP``, sets ``bist_done`` and
-``bist_fail`` (the OR of the map), then sends one ``mbist_clear``, which clears the fail
-flags, the log pointer and the freeze state in every channel, and releases the macros. The
-all-zero background runs last, so no test pattern is later read as history or log. A start
-while a run is busy is ignored. A reset during a run leaves partial patterns in the macros,
-which then hold undefined history until the next complete run.
+It is refused while any channel is enabled, as recorded by the centre's copies of the
+``CTRL.chan_en`` writes that it has issued. A refused start sets ``bist_done`` and
+``STATUS.bist_refused`` and leaves ``bist_fail`` at 0. During a run, the collars have sole use
+of the macros and the channels are held disabled. After the wait the controller samples the 24
+fail flags into ``BIST_FAIL_MAP``, sets ``bist_done`` and ``bist_fail`` (the OR of the map),
+then sends one ``mbist_clear``, which clears the fail flags, the log pointer and the freeze state
+in every channel, and releases the macros. The clear and the release (``mbist_en`` low) reach
+the outer slices four cycles after the controller's output. The all-zero background runs last,
+so no test pattern is later read as history or log. A start while a run is busy is ignored. A
+reset during a run leaves partial patterns in the macros, which then hold undefined history
+until the next complete run.
 
 
 Clocks
@@ -1133,16 +1293,19 @@ In mode ``shift`` both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` a
 Resets
 ======
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, active-low inputs at the top. Each passes a
-two-flop reset synchronizer (``prx_reset_sync``) in its own domain. The core reset is then
-pipelined through three register stages, of equal depth, to the partitions' ``rst_n`` and to
-the top's own logic, and each partition registers it once more and may add one local reset
-register per unit. All registers except those in synchronizers have synchronous resets,
-because ASAP7 has no scan flop with an asynchronous reset. Either reset clears both halves of
-the register crossing, because each half takes the other domain's raw reset through a reset
-synchronizer of its own clock. While either domain is in reset the register port gives no
-acknowledge. ``test_mode`` bypasses the reset synchronizers, so that the resets follow the
-ports directly during test.
+``rst_n`` and ``reg_rst_n`` are asynchronous, active-low inputs at the top. Each passes a two-flop
+reset synchronizer (``prx_reset_sync``) in its own domain. The core reset is then pipelined
+through three register stages, of equal depth, to the partitions' ``rst_n`` and to the top's own
+logic, and each partition registers it once more and may add one local reset register per unit.
+The root register and the west, centre and east branch registers are in the centre. The leaf
+register, which drives the partition's ``rst_n`` and the slice's own reset, is in each slice, and
+the wire from a branch to its leaves (up to about 400 um) is buffered to arrive within one cycle.
+Every slice and every unit of the centre therefore leaves reset in the same cycle. All registers
+except those in synchronizers have synchronous resets, because ASAP7 has no scan flop with an
+asynchronous reset. Either reset clears both halves of the register crossing, because each half
+takes the other domain's raw reset through a reset synchronizer of its own clock. While either
+domain is in reset the register port gives no acknowledge. ``test_mode`` bypasses the reset
+synchronizers, so that the resets follow the ports directly during test.
 
 Minimum length
 --------------
@@ -1183,15 +1346,18 @@ handshake behind it:
    * - **Crossing cleared, including a handshake in flight**
      - **9 reg_clk**
      - **36 ns**
-   * - A channel access in flight (two bus stages each way, at most 8 cycles in the channel)
-     - 13 clk
-     - 8.8 ns
+   * - A channel access in flight (the centre's stage and four slice stages out, at most 8
+       cycles in the channel, four slice stages back and the centre's answer register)
+     - 19 clk
+     - 12.9 ns
 
 The longest chain is the one through the ``reg_clk`` half, 36 ns, which also covers the
 ``clk`` side. The chain of ``reg_rst_n`` alone has the same length, with the roles of the two
 synchronizers swapped. The specified 128 ns leaves a factor of more than three over it,
 and is 189 ``clk`` cycles. A channel access in flight when ``reg_rst_n`` alone is asserted
-completes in the channel during the reset, and its acknowledge is ignored.
+completes in the channel during the reset, and its answer is ignored. The answer carries the
+access's tag, and the bridge takes only an answer with the tag of its current access, so a late
+answer is never taken by a later access, even after a reset shorter than the round trip.
 
 After a reset ends, the ``reg_clk`` half sees the core reset end at least two ``reg_clk``
 cycles (about 12 ``clk`` cycles) after it ends at the port, while the partitions leave reset 6
@@ -1203,18 +1369,21 @@ in *Eeklo-PRX ports and registers*.
 Test
 ====
 
-The design has full scan. Synthesis maps registers to ``DFFHQNx*`` cells, and a script swaps
-them for ``SDFHx*`` after the floorplan and stitches the chains by location after global
-placement. Each partition has four chains on ``clk``. The top has three chains on ``clk`` and
-one on ``reg_clk``, and brings out the 32 partition chains with its own four, 36 chains in
-all. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` are channel N's chains,
-``scan_in[35:33]`` the top's ``clk`` chains and ``scan_in[32]`` its ``reg_clk`` chain, and
-``scan_out`` follows the same order. Each chain stays in one clock domain, so no lock-up latch
-is needed between domains. The chains of one level are balanced to within one flop.
-``SDFHx`` has only an inverted output, so every flop inverts the data it shifts, and the
-stitching and repair may add inverters on a chain. A chain's overall polarity is therefore
-fixed by its netlist (the partition's four chains invert, the top's three ``clk`` chains do
-not), and the scan shift simulation takes each chain's polarity from a trace of the netlist.
+The design has full scan. Synthesis maps registers to ``DFFHQNx*`` cells, and a script swaps them
+for ``SDFHx*`` after the floorplan and stitches the chains by location after global placement.
+Each partition has four chains on ``clk``. The top has three chains on ``clk`` and one on
+``reg_clk``, and brings out the 32 partition chains with its own four, 36 chains in all.
+``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` are channel N's chains, ``scan_in[35:33]`` the
+top's ``clk`` chains and ``scan_in[32]`` its ``reg_clk`` chain, and ``scan_out`` follows the same
+order. The partition chains are wired straight through the top, and their pins are on the north
+edge over their own partition, so no chain runs along the strip. The top's own chain pins,
+``scan_in[35:32]`` and ``scan_out[35:32]``, are at the centre of the north edge with the other
+test pins. Each chain stays in one clock domain, so no lock-up latch is needed between domains.
+The chains of one level are balanced to within one flop. ``SDFHx`` has only an inverted output, so
+every flop inverts the data it shifts, and the stitching and repair may add inverters on a chain.
+A chain's overall polarity is therefore fixed by its netlist (the partition's four chains invert,
+the top's three ``clk`` chains do not), and the scan shift simulation takes each chain's polarity
+from a trace of the netlist.
 
 ``scan_en`` is the shift enable and the test enable of every clock gate. ``test_mode``
 bypasses the reset synchronizers. The flow's constraints leave ``scan_en`` and ``test_mode``
@@ -1358,22 +1527,33 @@ estimate's 96.2 um outline the pitch is ``12 * 8.64 = 103.68`` um and the channe
      - ``7 * 103.68 + 96.2 = 822`` um wide, 124.7 um tall
    * - Gap for the route into the partitions' north pins
      - 4 rows, 1.08 um
-   * - Strip
-     - about 13 um (48 rows)
+   * - Strip of slices and centre
+     - about 10 um, from the trunks (see below)
    * - Die
-     - about 822 um by 141 um
+     - about 822 um wide, at most 138.0 um tall
 
-The strip height is the larger of two figures. The top's estimate of 28,000 cells is about
-4,500 um2 at the partition's area per cell, which at 50% utilization needs about 11 um. The
-nets between the partitions and the strip's logic run along the strip toward its centre, and
-their wires set the other figure, which the floorplan script computes from the netlist.
+The strip height is the larger of two figures, which the floorplan script computes from the
+netlist. One is the area of the top's cells at the strip's utilization. The other is set by the
+wires of the nets that cross the strip beside the centre, which are the trunks of *Top level*
+with the reset branch and the test enables, about 170 to 190 nets a side. Every other net of a
+slice stays over its own partition. About 2,500 um2 of cells and 170 nets a side give about
+10 um.
+
+The north edge is set against the bump rows as well. The 50 um bump checkerboard does not move,
+so a lower die loses its top bump row, and the band beyond the last row, which holds the strip
+and the partitions' SRAM band, is fed from one side only. The top's IR run on the trial outline
+with the real bump positions decides whether the edge stops at a bump row or the M8 and M9
+meshes are widened over that band.
 
 The ``adc`` pins of each channel sit on the die's south edge directly below the partition's
 sample pins, so each sample passes its port buffer in the sample band and runs about 2 um
-straight north, and each command bit runs the same way south. The event pipelines run along the
-strip to the combiner at its centre, next to the event and register pins, which are on the north
-edge with ``clk`` and the test pins. The top routes signals on M1 to M7, and M8 and M9 carry
-power only.
+straight north, and each command bit runs the same way south. Each slice lies directly north
+of its partition, so the partition's north pins meet the slice's registers with a short route,
+and each partition's ``scan_in`` and ``scan_out`` pins are on the die's north edge over it. The
+centre lies between slices 3 and 4, next to the event and register pins, which are at the
+centre of the north edge with ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``test_mode``,
+``scan_en``, the BIST pins and the top's own scan pins. The top routes signals on M1 to M7, and
+M8 and M9 carry power only.
 
 
 Power grid

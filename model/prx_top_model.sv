@@ -1,8 +1,10 @@
 // Functional reference model of the Eeklo-PRX top.
-// Eight channel models take the samples straight from the ports. Their events are stamped from
-// the arrival cycle, pass two-entry buffers, a round robin and a 32-word FIFO, and every word that
-// enters the FIFO is also put on expected_events for the testbench. Register accesses and BIST
-// are served in order but not on the design's cycles.
+// Eight channel models take the samples straight from the ports. The event path is cycle-exact:
+// each event is stamped in its arrival cycle, waits in its slice's two-entry buffer and moves
+// inward one trunk stage per slice, and the centre takes one word a cycle from the two inner
+// stages into a 24-word FIFO ahead of the link register. Every word that enters the FIFO is also
+// put on expected_events for the testbench. Register accesses and BIST are served in order but
+// not on the design's cycles.
 
 // Blocking assignments in the edge procedures read the old state, and the scan ports are unused.
 /* verilator lint_off BLKSEQ */
@@ -75,7 +77,7 @@ module prx_top_model #(
 
   localparam int CHANNELS = 8;
   localparam int CHANNEL_LATENCY = 12;
-  localparam int FIFO_DEPTH = 32;
+  localparam int FIFO_DEPTH = 24;
   localparam logic [31:0] TOP_ID = 32'h5052_5801;
 
   // Words the design must send, in order, and the events it must drop
@@ -298,11 +300,17 @@ module prx_top_model #(
     end
   end
 
-  // Event stamping, buffers, round robin and FIFO
-  longint      cycle_counter;
-  logic        pipe_valid[EVENT_PIPE_DEPTH + 1][CHANNELS];
-  logic [31:0] pipe_event[EVENT_PIPE_DEPTH + 1][CHANNELS];
-  logic [63:0] pipe_word[CHANNELS];
+  // Event path: stamps and buffers in the slices, trunk stages, centre FIFO and link
+  localparam int BUFFER_DEPTH = 2;
+  localparam int WEST_INNER = CHANNELS / 2 - 1;
+  localparam int EAST_INNER = CHANNELS / 2;
+
+  // Next slice further from the centre on the same side, -1 at the outer ends
+  function automatic int upstream_of(input int channel);
+    if (channel == 0 || channel == CHANNELS - 1)
+      return -1;
+    return (channel <= WEST_INNER) ? channel - 1 : channel + 1;
+  endfunction
 
   // The stamp is the value with the event's 10-bit grid time as its low bits that lies nearest
   // the estimate from the arrival cycle, within -512 to 511 of it.
@@ -319,39 +327,67 @@ module prx_top_model #(
       distance = distance + 1024;
     return estimate + 48'(distance);
   endfunction
-  logic [63:0] buffer[CHANNELS][$];
-  logic [63:0] fifo[$];
-  int          rr_next;
 
+  longint      cycle_counter;
+  logic        pipe_valid[EVENT_PIPE_DEPTH][CHANNELS];
+  logic [31:0] pipe_event[EVENT_PIPE_DEPTH][CHANNELS];
+  logic [63:0] buffer[CHANNELS][$];
+  logic        trunk_valid[CHANNELS];
+  logic [63:0] trunk_word[CHANNELS];
+  logic        local_first[CHANNELS];
+  logic        west_first;
+  logic [63:0] fifo[$];
+
+  // Every decision below reads the state from the start of the cycle (the copies taken first),
+  // and every update lands at this edge.
   always @(posedge clk) begin
     longint      arrival;
-    int          popped;
-    int          fifo_size;
+    int          fill;
+    int          stored[CHANNELS];
+    logic        held[CHANNELS];
+    logic        taken[CHANNELS];
+    logic        loaded[CHANNELS];
+    logic [63:0] load_word[CHANNELS];
+    logic [31:0] event_word;
+    int          take;
+    int          upstream;
 
-    // A core reset clears the FIFO and the link, so the words still owed go with them. This also
-    // drops any word that a start from an arbitrary state put on the queue before the reset acted.
+    // A core reset clears the buffers, stages, FIFO and link, so the words still owed go with
+    // them. This also drops any word that a start from an arbitrary state put on the queue
+    // before the reset acted.
     if (core_rst) begin
       expected_events.delete();
       expected_drops = 0;
       cycle_counter = 0;
-      for (int s = 0; s <= EVENT_PIPE_DEPTH; s++)
+      for (int s = 0; s < EVENT_PIPE_DEPTH; s++)
         for (int n = 0; n < CHANNELS; n++)
           pipe_valid[s][n] = 1'b0;
-      for (int n = 0; n < CHANNELS; n++)
+      for (int n = 0; n < CHANNELS; n++) begin
         buffer[n].delete();
+        trunk_valid[n] = 1'b0;
+        local_first[n] = 1'b1;
+      end
+      west_first = 1'b1;
       fifo.delete();
-      rr_next = 0;
       ev_drops = 0;
       ev_count = 0;
       ev_valid <= 1'b0;
       ev_data <= '0;
     end else begin
-      // Output register
-      fifo_size = fifo.size();
+      // State at the start of the cycle
+      fill = fifo.size();
+      for (int n = 0; n < CHANNELS; n++) begin
+        stored[n] = buffer[n].size();
+        held[n] = trunk_valid[n];
+        taken[n] = 1'b0;
+        loaded[n] = 1'b0;
+      end
+
+      // Link register
       if (ev_valid && ev_ready)
         ev_count = ev_count + 1;
       if (!ev_valid || ev_ready) begin
-        if (fifo.size() > 0) begin
+        if (fill > 0) begin
           ev_valid <= 1'b1;
           ev_data <= fifo.pop_front();
         end else begin
@@ -359,35 +395,64 @@ module prx_top_model #(
         end
       end
 
-      // Round robin into the FIFO
-      popped = -1;
-      for (int k = 0; k < CHANNELS; k++) begin
-        int n;
-        n = (rr_next + k) % CHANNELS;
-        if (popped < 0 && fifo_size < FIFO_DEPTH && buffer[n].size() > 0)
-          popped = n;
+      // Centre take into the FIFO
+      take = -1;
+      if (fill < FIFO_DEPTH) begin
+        if (held[WEST_INNER] && (west_first || !held[EAST_INNER]))
+          take = WEST_INNER;
+        else if (held[EAST_INNER])
+          take = EAST_INNER;
       end
-      if (popped >= 0) begin
-        fifo.push_back(buffer[popped][0]);
-        expected_events.push_back(buffer[popped][0]);
-        buffer[popped].delete(0);
-        rr_next = (popped + 1) % CHANNELS;
+      if (take >= 0) begin
+        fifo.push_back(trunk_word[take]);
+        expected_events.push_back(trunk_word[take]);
+        taken[take] = 1'b1;
+        west_first = (take == EAST_INNER);
       end
 
-      // Buffers take what leaves the event pipe, and a buffer full at the start of the cycle drops
+      // Trunk stages, each loading only when empty
       for (int n = 0; n < CHANNELS; n++) begin
-        if (pipe_valid[EVENT_PIPE_DEPTH][n]) begin
-          if (buffer[n].size() + ((popped == n) ? 1 : 0) >= 2) begin
-            ev_drops = ev_drops + 1;
-            expected_drops = expected_drops + 1;
-          end else begin
-            buffer[n].push_back(pipe_word[n]);
+        upstream = upstream_of(n);
+        if (!held[n]) begin
+          if (stored[n] > 0 && (upstream < 0 || !held[upstream] || local_first[n])) begin
+            loaded[n] = 1'b1;
+            load_word[n] = buffer[n].pop_front();
+            local_first[n] = 1'b0;
+          end else if (upstream >= 0 && held[upstream]) begin
+            loaded[n] = 1'b1;
+            load_word[n] = trunk_word[upstream];
+            taken[upstream] = 1'b1;
+            local_first[n] = 1'b1;
           end
+        end
+      end
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (taken[n])
+          trunk_valid[n] = 1'b0;
+        if (loaded[n]) begin
+          trunk_valid[n] = 1'b1;
+          trunk_word[n] = load_word[n];
+        end
+      end
+
+      // Arrival: stamp, then the buffer, which drops when it held two words at the start
+      arrival = cycle_counter + longint'(STAMP_ORIGIN);
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (!pipe_valid[EVENT_PIPE_DEPTH - 1][n])
+          continue;
+        if (stored[n] >= BUFFER_DEPTH) begin
+          ev_drops = ev_drops + 1;
+          expected_drops = expected_drops + 1;
+        end else begin
+          event_word = pipe_event[EVENT_PIPE_DEPTH - 1][n];
+          buffer[n].push_back({3'(n), event_word[30:18],
+                               stamp_of(event_word[17:8], arrival,
+                                        int'(adc_delay_mirror[4 * n +: 4]))});
         end
       end
 
       // Event pipe
-      for (int s = EVENT_PIPE_DEPTH; s > 0; s--) begin
+      for (int s = EVENT_PIPE_DEPTH - 1; s > 0; s--) begin
         for (int n = 0; n < CHANNELS; n++) begin
           pipe_valid[s][n] = pipe_valid[s - 1][n];
           pipe_event[s][n] = pipe_event[s - 1][n];
@@ -396,14 +461,6 @@ module prx_top_model #(
       for (int n = 0; n < CHANNELS; n++) begin
         pipe_valid[0][n] = ch_ev_valid[n];
         pipe_event[0][n] = ch_ev_data[n];
-      end
-
-      // Stamps in the arrival cycle, which ends at this edge
-      arrival = cycle_counter + longint'(STAMP_ORIGIN);
-      for (int n = 0; n < CHANNELS; n++) begin
-        pipe_word[n] = {3'(n), pipe_event[EVENT_PIPE_DEPTH][n][30:18],
-                        stamp_of(pipe_event[EVENT_PIPE_DEPTH][n][17:8], arrival,
-                                 int'(adc_delay_mirror[4 * n +: 4]))};
       end
       cycle_counter = cycle_counter + 1;
     end
