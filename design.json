@@ -31,12 +31,12 @@
     "rtl/prx_reset_pipe.sv",
     "rtl/prx_reg_port.sv",
     "rtl/prx_reg_bridge.sv",
-    "rtl/prx_cfg_bus.sv",
     "rtl/prx_top_regs.sv",
-    "rtl/prx_event_pipe.sv",
-    "rtl/prx_combiner.sv",
+    "rtl/prx_top_fifo.sv",
     "rtl/prx_event_link.sv",
     "rtl/prx_mbist_ctrl.sv",
+    "rtl/prx_top_centre.sv",
+    "rtl/prx_top_slice.sv",
     "rtl/prx_test_access.sv",
     "rtl/prx_top.sv"
   ],

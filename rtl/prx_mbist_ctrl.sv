@@ -12,15 +12,8 @@ module prx_mbist_ctrl (
   input  logic            scan_en,
   input  logic            bist_start,
   input  logic [7:0]      chan_en,
-  output logic [7:0]      mbist_en,
-  output logic [7:0]      mbist_we,
-  output logic [7:0]      mbist_re,
-  output logic [7:0][7:0] mbist_addr,
-  output logic [7:0]      mbist_bg,
-  output logic [7:0]      mbist_inv,
-  output logic [7:0][2:0] mbist_sel,
-  output logic [7:0]      mbist_clear,
-  input  logic [7:0][2:0] mbist_fail,
+  output logic [13:0]     command,
+  input  logic [23:0]     mbist_fail,
   output logic            busy,
   output logic            done,
   output logic            fail,
@@ -29,12 +22,13 @@ module prx_mbist_ctrl (
 );
 
   // From the last read at the controller's output to the map sample. The
-  // command needs three cycles to a channel and the flags two cycles back, so a
-  // channel has 19 cycles from a read at its port to the fail flag at its port.
-  localparam int SETTLE_CYCLES = 24;
+  // command needs four cycles to the outer slices and their flags four cycles
+  // back, so every channel keeps 19 cycles from a read at its port to the fail
+  // flag at its port.
+  localparam int SETTLE_CYCLES = 28;
 
-  // The broadcast stages behind the controller's own output register
-  localparam int RELEASE_CYCLES = 3;
+  // The trunk stages behind the controller's own output register, and one more
+  localparam int RELEASE_CYCLES = 5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -73,12 +67,6 @@ module prx_mbist_ctrl (
   pattern_t         next_pattern;
   control_t         control;
   pattern_t         pattern;
-  control_t [1:0]   half_control;
-  pattern_t [1:0]   half_pattern;
-  control_t [7:0]   channel_control;
-  pattern_t [7:0]   channel_pattern;
-  logic [7:0][2:0]  fail_near;
-  logic [1:0][11:0] fail_half;
 
   // Start request
   prx_sync u_start_sync (
@@ -168,7 +156,7 @@ module prx_mbist_ctrl (
         end
         SETTLE: begin
           if (wait_count == '0) begin
-            fail_map <= fail_half;
+            fail_map <= mbist_fail;
             state <= CLEAR;
           end else begin
             wait_count <= wait_count - 5'd1;
@@ -220,52 +208,19 @@ module prx_mbist_ctrl (
     endcase
   end
 
-  // Broadcast through the controller's output, the west and east halves and a stage beside each channel
+  // Output register, the first stage of both command trunks
   always_ff @(posedge bist_clk) begin
     if (reset) begin
       control <= '0;
-      half_control <= '0;
-      channel_control <= '0;
     end else begin
       control <= next_control;
-      half_control[0] <= control;
-      half_control[1] <= control;
-      for (int n = 0; n < 8; n++) begin
-        channel_control[n] <= half_control[n / 4];
-      end
     end
   end
 
   always_ff @(posedge bist_clk) begin
     pattern <= next_pattern;
-    half_pattern[0] <= pattern;
-    half_pattern[1] <= pattern;
-    for (int n = 0; n < 8; n++) begin
-      channel_pattern[n] <= half_pattern[n / 4];
-    end
   end
 
-  for (genvar n = 0; n < 8; n++) begin : g_channel
-    assign mbist_en[n] = channel_control[n].en;
-    assign mbist_we[n] = channel_control[n].we;
-    assign mbist_re[n] = channel_control[n].re;
-    assign mbist_clear[n] = channel_control[n].clear;
-    assign mbist_addr[n] = channel_pattern[n].addr;
-    assign mbist_bg[n] = channel_pattern[n].bg;
-    assign mbist_inv[n] = channel_pattern[n].inv;
-    assign mbist_sel[n] = {3{channel_control[n].en}};
-  end
-
-  // Fail flags, beside each channel and then per half
-  always_ff @(posedge bist_clk) begin
-    if (reset) begin
-      fail_near <= '0;
-      fail_half <= '0;
-    end else begin
-      fail_near <= mbist_fail;
-      fail_half[0] <= fail_near[3:0];
-      fail_half[1] <= fail_near[7:4];
-    end
-  end
+  assign command = {control, pattern};
 
 endmodule

@@ -2,13 +2,16 @@
 //
 // A flip of the synchronized request toggle means the reg_clk half holds a new
 // request, which we capture and decode. Top registers and unmapped addresses are
-// answered in the next cycle, and a channel access goes out as a one-cycle
-// cfg_req and waits for that channel's cfg_ack. The response register is loaded
-// before the acknowledge toggle flips and then stays untouched until the next
-// request, so the reg_clk half can sample it at any time after the flip.
+// answered in the next cycle, and a channel access goes out on its side's
+// request trunk as a one-cycle request bit with a new access tag, and waits for
+// an answer on the return trunks that carries the same tag. The response
+// register is loaded before the acknowledge toggle flips and then stays
+// untouched until the next request, so the reg_clk half can sample it at any
+// time after the flip.
 module prx_reg_bridge (
   input  logic        clk,
   input  logic        reset,
+  input  logic        core_reset,
   input  logic        request_toggle,
   input  logic        held_we,
   input  logic [15:0] held_addr,
@@ -17,12 +20,15 @@ module prx_reg_bridge (
   output logic [31:0] response_data,
   output logic [11:0] top_addr,
   input  logic [31:0] top_rdata,
-  output logic [7:0]  cfg_req,
+  output logic [3:0]  west_req,
+  output logic [3:0]  east_req,
   output logic        cfg_we,
   output logic [11:0] cfg_addr,
   output logic [31:0] cfg_wdata,
-  input  logic        cfg_ack,
-  input  logic [31:0] cfg_rdata
+  output logic [1:0]  tag,
+  input  logic        return_ack,
+  input  logic [1:0]  return_tag,
+  input  logic [31:0] return_rdata
 );
 
   typedef enum logic [1:0] {
@@ -37,6 +43,9 @@ module prx_reg_bridge (
   logic       request_new;
   logic       capture;
   logic [3:0] target;
+  logic       channel_target;
+  logic       issue;
+  logic       answer;
 
   // Request toggle from reg_clk
   prx_sync u_request_sync (
@@ -67,15 +76,30 @@ module prx_reg_bridge (
   end
 
   assign top_addr = cfg_addr;
+  assign channel_target = (target >= 4'd1) && (target <= 4'd8);
+  assign issue = !reset && state == DECODE && channel_target;
+  assign answer = return_ack && return_tag == tag;
+
+  // Access tag. Only the core reset clears it, so an answer still in flight
+  // across a reset of the register port alone never matches the next access.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tag <= '0;
+    end else if (issue) begin
+      tag <= tag + 2'd1;
+    end
+  end
 
   // Access sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      cfg_req <= '0;
+      west_req <= '0;
+      east_req <= '0;
       ack_toggle <= 1'b0;
     end else begin
-      cfg_req <= '0;
+      west_req <= '0;
+      east_req <= '0;
       case (state)
         IDLE: begin
           if (capture) begin
@@ -83,8 +107,12 @@ module prx_reg_bridge (
           end
         end
         DECODE: begin
-          if (target >= 4'd1 && target <= 4'd8) begin
-            cfg_req <= 8'b1 << (target - 4'd1);
+          // Field 0 of each side's request is the channel next to the centre
+          if (channel_target && target <= 4'd4) begin
+            west_req <= 4'b1000 >> (target - 4'd1);
+            state <= WAIT;
+          end else if (channel_target) begin
+            east_req <= 4'b0001 << (target - 4'd5);
             state <= WAIT;
           end else begin
             ack_toggle <= ~ack_toggle;
@@ -92,7 +120,7 @@ module prx_reg_bridge (
           end
         end
         WAIT: begin
-          if (cfg_ack) begin
+          if (answer) begin
             ack_toggle <= ~ack_toggle;
             state <= IDLE;
           end
@@ -110,8 +138,8 @@ module prx_reg_bridge (
       response_data <= cfg_we ? '0 : top_rdata;
     end else if (state == DECODE && target >= 4'd9) begin
       response_data <= '0;
-    end else if (state == WAIT && cfg_ack) begin
-      response_data <= cfg_we ? '0 : cfg_rdata;
+    end else if (state == WAIT && answer) begin
+      response_data <= cfg_we ? '0 : return_rdata;
     end
   end
 

@@ -1,9 +1,11 @@
 // Eight-channel PAM4 trigger receiver, top level
 //
 // The eight partitions sit in a row along the south edge and take their
-// samples straight from the ports. The strip along the north edge holds the
-// reset distribution, the register port and configuration bus, the event
-// pipelines, combiner and link, and the memory BIST controller.
+// samples straight from the ports. The strip along the north edge is a row of
+// channel slices, one over each partition, with the centre between slices 3
+// and 4. Trunks join the slices, with one register in every slice, and carry
+// register accesses, BIST commands and status, events and drop counts between
+// the centre and the channels.
 module prx_top (
   input  logic         clk,
   input  logic         rst_n,
@@ -67,53 +69,42 @@ module prx_top (
   output logic         bist_fail
 );
 
-  // Register stages from each channel's event output to the combiner
-  localparam int EVENT_PIPE_STAGES = 2;
-
   logic             top_test_mode;
   logic             top_scan_en;
-  logic             core_reset;
-  logic             register_reset;
-  logic             event_reset;
-  logic             bist_reset;
-  logic             reg_reset;
-  logic             core_reset_at_reg;
-  logic             reg_reset_at_core;
-  logic             port_reset;
-  logic             bridge_reset;
+  logic             west_branch;
+  logic             east_branch;
+  logic [3:0]       west_request;
+  logic [3:0]       east_request;
+  logic             request_we;
+  logic [11:0]      request_addr;
+  logic [31:0]      request_wdata;
+  logic [1:0]       request_tag;
+  logic [13:0]      command;
+  logic             west_accept;
+  logic             east_accept;
+  logic [6:1][3:0]  slice_request;
+  logic [6:1]       slice_request_we;
+  logic [6:1][11:0] slice_request_addr;
+  logic [6:1][31:0] slice_request_wdata;
+  logic [6:1][1:0]  slice_request_tag;
+  logic [7:0]       slice_return_ack;
+  logic [7:0][1:0]  slice_return_tag;
+  logic [7:0][31:0] slice_return_rdata;
+  logic [6:1][13:0] slice_command;
+  logic [7:0][11:0] slice_status;
+  logic [7:0]       slice_valid;
+  logic [7:0][63:0] slice_data;
+  logic [6:1]       slice_accept;
+  logic [7:0][2:0]  slice_drops;
   logic [7:0]       channel_rst_n;
-  logic             request_toggle;
-  logic             held_we;
-  logic [15:0]      held_addr;
-  logic [31:0]      held_wdata;
-  logic             ack_toggle;
-  logic [31:0]      response_data;
-  logic [11:0]      top_addr;
-  logic [31:0]      top_rdata;
-  logic [7:0]       cfg_req;
-  logic             cfg_we;
-  logic [11:0]      cfg_addr;
-  logic [31:0]      cfg_wdata;
-  logic             cfg_ack;
-  logic [31:0]      cfg_rdata;
+  logic [7:0]       channel_ev_valid;
+  logic [7:0][31:0] channel_ev_data;
   logic [7:0]       channel_cfg_req;
   logic [7:0]       channel_cfg_we;
   logic [7:0][11:0] channel_cfg_addr;
   logic [7:0][31:0] channel_cfg_wdata;
   logic [7:0]       channel_cfg_ack;
   logic [7:0][31:0] channel_cfg_rdata;
-  logic [7:0]       channel_ev_valid;
-  logic [7:0][31:0] channel_ev_data;
-  logic [7:0]       arrival_valid;
-  logic [7:0][12:0] arrival_cw;
-  logic [7:0][9:0]  arrival_time;
-  logic [7:0]       drop;
-  logic             head_valid;
-  logic [63:0]      head_data;
-  logic             head_pop;
-  logic             link_accept;
-  logic [7:0]       chan_en;
-  logic [7:0][3:0]  adc_delay;
   logic [7:0]       mbist_en;
   logic [7:0]       mbist_we;
   logic [7:0]       mbist_re;
@@ -123,9 +114,6 @@ module prx_top (
   logic [7:0][2:0]  mbist_sel;
   logic [7:0]       mbist_clear;
   logic [7:0][2:0]  mbist_fail;
-  logic             bist_busy;
-  logic             bist_refused;
-  logic [23:0]      bist_fail_map;
   logic [7:0]       channel_scan_en;
   logic [7:0][3:0]  channel_scan_in;
   logic [7:0][3:0]  channel_scan_out;
@@ -143,189 +131,496 @@ module prx_top (
     .channel_scan_out(channel_scan_out)
   );
 
-  // Core reset and its distribution
-  prx_reset_sync u_core_reset_sync (
+  // Centre
+  prx_top_centre u_centre (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(top_test_mode),
-    .reset(core_reset)
-  );
-
-  prx_reset_pipe u_reset_pipe (
-    .clk(clk),
-    .reset_in(core_reset),
-    .channel_rst_n(channel_rst_n),
-    .register_reset(register_reset),
-    .event_reset(event_reset),
-    .bist_reset(bist_reset)
-  );
-
-  // Either reset clears both halves of the register crossing
-  prx_reset_sync u_reg_reset_sync (
-    .clk(reg_clk),
-    .rst_n(reg_rst_n),
-    .test_mode(top_test_mode),
-    .reset(reg_reset)
-  );
-
-  prx_reset_sync u_core_reset_reg_sync (
-    .clk(reg_clk),
-    .rst_n(rst_n),
-    .test_mode(top_test_mode),
-    .reset(core_reset_at_reg)
-  );
-
-  prx_reset_sync u_reg_reset_core_sync (
-    .clk(clk),
-    .rst_n(reg_rst_n),
-    .test_mode(top_test_mode),
-    .reset(reg_reset_at_core)
-  );
-
-  assign port_reset = reg_reset | core_reset_at_reg;
-  assign bridge_reset = register_reset | reg_reset_at_core;
-
-  // Register port and crossing
-  prx_reg_port u_reg_port (
     .reg_clk(reg_clk),
-    .reset(port_reset),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(top_test_mode),
+    .scan_en(top_scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .request_toggle(request_toggle),
-    .held_we(held_we),
-    .held_addr(held_addr),
-    .held_wdata(held_wdata),
-    .ack_toggle(ack_toggle),
-    .response_data(response_data)
-  );
-
-  prx_reg_bridge u_reg_bridge (
-    .clk(clk),
-    .reset(bridge_reset),
-    .request_toggle(request_toggle),
-    .held_we(held_we),
-    .held_addr(held_addr),
-    .held_wdata(held_wdata),
-    .ack_toggle(ack_toggle),
-    .response_data(response_data),
-    .top_addr(top_addr),
-    .top_rdata(top_rdata),
-    .cfg_req(cfg_req),
-    .cfg_we(cfg_we),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_ack(cfg_ack),
-    .cfg_rdata(cfg_rdata)
-  );
-
-  prx_cfg_bus u_cfg_bus (
-    .clk(clk),
-    .reset(register_reset),
-    .req(cfg_req),
-    .we(cfg_we),
-    .addr(cfg_addr),
-    .wdata(cfg_wdata),
-    .ack(cfg_ack),
-    .rdata(cfg_rdata),
-    .channel_req(channel_cfg_req),
-    .channel_we(channel_cfg_we),
-    .channel_addr(channel_cfg_addr),
-    .channel_wdata(channel_cfg_wdata),
-    .channel_ack(channel_cfg_ack),
-    .channel_rdata(channel_cfg_rdata)
-  );
-
-  prx_top_regs u_top_regs (
-    .clk(clk),
-    .reset(register_reset),
-    .read_addr(top_addr),
-    .read_data(top_rdata),
-    .cfg_req(cfg_req),
-    .cfg_we(cfg_we),
-    .cfg_addr(cfg_addr),
-    .write_value(cfg_wdata[3:0]),
-    .drop(drop),
-    .link_accept(link_accept),
-    .bist_busy(bist_busy),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
-    .bist_refused(bist_refused),
-    .bist_fail_map(bist_fail_map),
-    .chan_en(chan_en),
-    .adc_delay(adc_delay)
-  );
-
-  // Event pipelines, cw_num[12:0] and time of each channel's event word
-  for (genvar n = 0; n < 8; n++) begin : g_event
-    prx_event_pipe #(
-      .STAGES(EVENT_PIPE_STAGES)
-    ) u_pipe (
-      .clk(clk),
-      .reset(event_reset),
-      .in_valid(channel_ev_valid[n]),
-      .in_cw(channel_ev_data[n][30:18]),
-      .in_time(channel_ev_data[n][17:8]),
-      .out_valid(arrival_valid[n]),
-      .out_cw(arrival_cw[n]),
-      .out_time(arrival_time[n])
-    );
-  end
-
-  prx_combiner #(
-    .PIPE_STAGES(EVENT_PIPE_STAGES)
-  ) u_combiner (
-    .clk(clk),
-    .reset(event_reset),
-    .scan_en(top_scan_en),
-    .adc_delay(adc_delay),
-    .arrival_valid(arrival_valid),
-    .arrival_cw(arrival_cw),
-    .arrival_time(arrival_time),
-    .drop(drop),
-    .head_valid(head_valid),
-    .head_data(head_data),
-    .head_pop(head_pop)
-  );
-
-  prx_event_link u_event_link (
-    .clk(clk),
-    .reset(event_reset),
-    .scan_en(top_scan_en),
-    .head_valid(head_valid),
-    .head_data(head_data),
-    .head_pop(head_pop),
     .ev_valid(ev_valid),
     .ev_data(ev_data),
     .ev_ready(ev_ready),
-    .accepted(link_accept)
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .west_branch(west_branch),
+    .east_branch(east_branch),
+    .west_request(west_request),
+    .east_request(east_request),
+    .request_we(request_we),
+    .request_addr(request_addr),
+    .request_wdata(request_wdata),
+    .request_tag(request_tag),
+    .west_return_ack(slice_return_ack[3]),
+    .west_return_tag(slice_return_tag[3]),
+    .west_return_rdata(slice_return_rdata[3]),
+    .east_return_ack(slice_return_ack[4]),
+    .east_return_tag(slice_return_tag[4]),
+    .east_return_rdata(slice_return_rdata[4]),
+    .command(command),
+    .west_status(slice_status[3]),
+    .east_status(slice_status[4]),
+    .west_valid(slice_valid[3]),
+    .west_data(slice_data[3]),
+    .west_accept(west_accept),
+    .east_valid(slice_valid[4]),
+    .east_data(slice_data[4]),
+    .east_accept(east_accept),
+    .west_drops(slice_drops[3]),
+    .east_drops(slice_drops[4])
   );
 
-  // Memory BIST
-  prx_mbist_ctrl u_mbist_ctrl (
+  // Slice 0, outer end of the west side
+  /* verilator lint_off PINCONNECTEMPTY */
+  prx_top_slice #(
+    .CHANNEL(0)
+  ) u_slice_0 (
     .clk(clk),
-    .reset(bist_reset),
+    .branch_reset(west_branch),
     .scan_en(top_scan_en),
-    .bist_start(bist_start),
-    .chan_en(chan_en),
-    .mbist_en(mbist_en),
-    .mbist_we(mbist_we),
-    .mbist_re(mbist_re),
-    .mbist_addr(mbist_addr),
-    .mbist_bg(mbist_bg),
-    .mbist_inv(mbist_inv),
-    .mbist_sel(mbist_sel),
-    .mbist_clear(mbist_clear),
-    .mbist_fail(mbist_fail),
-    .busy(bist_busy),
-    .done(bist_done),
-    .fail(bist_fail),
-    .refused(bist_refused),
-    .fail_map(bist_fail_map)
+    .channel_rst_n(channel_rst_n[0]),
+    .ev_valid(channel_ev_valid[0]),
+    .ev_data(channel_ev_data[0]),
+    .cfg_req(channel_cfg_req[0]),
+    .cfg_we(channel_cfg_we[0]),
+    .cfg_addr(channel_cfg_addr[0]),
+    .cfg_wdata(channel_cfg_wdata[0]),
+    .cfg_ack(channel_cfg_ack[0]),
+    .cfg_rdata(channel_cfg_rdata[0]),
+    .mbist_en(mbist_en[0]),
+    .mbist_we(mbist_we[0]),
+    .mbist_re(mbist_re[0]),
+    .mbist_addr(mbist_addr[0]),
+    .mbist_bg(mbist_bg[0]),
+    .mbist_inv(mbist_inv[0]),
+    .mbist_sel(mbist_sel[0]),
+    .mbist_clear(mbist_clear[0]),
+    .mbist_fail(mbist_fail[0]),
+    .request_in(slice_request[1]),
+    .request_we_in(slice_request_we[1]),
+    .request_addr_in(slice_request_addr[1]),
+    .request_wdata_in(slice_request_wdata[1]),
+    .request_tag_in(slice_request_tag[1]),
+    .request_out(),
+    .request_we_out(),
+    .request_addr_out(),
+    .request_wdata_out(),
+    .request_tag_out(),
+    .return_ack_in(1'b0),
+    .return_tag_in(2'b00),
+    .return_rdata_in(32'd0),
+    .return_ack_out(slice_return_ack[0]),
+    .return_tag_out(slice_return_tag[0]),
+    .return_rdata_out(slice_return_rdata[0]),
+    .command_in(slice_command[1]),
+    .command_out(),
+    .status_in(12'd0),
+    .status_out(slice_status[0]),
+    .upstream_valid(1'b0),
+    .upstream_data(64'd0),
+    .upstream_accept(),
+    .trunk_valid(slice_valid[0]),
+    .trunk_data(slice_data[0]),
+    .trunk_accept(slice_accept[1]),
+    .drops_in(3'd0),
+    .drops_out(slice_drops[0])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Slice 1
+  prx_top_slice #(
+    .CHANNEL(1)
+  ) u_slice_1 (
+    .clk(clk),
+    .branch_reset(west_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[1]),
+    .ev_valid(channel_ev_valid[1]),
+    .ev_data(channel_ev_data[1]),
+    .cfg_req(channel_cfg_req[1]),
+    .cfg_we(channel_cfg_we[1]),
+    .cfg_addr(channel_cfg_addr[1]),
+    .cfg_wdata(channel_cfg_wdata[1]),
+    .cfg_ack(channel_cfg_ack[1]),
+    .cfg_rdata(channel_cfg_rdata[1]),
+    .mbist_en(mbist_en[1]),
+    .mbist_we(mbist_we[1]),
+    .mbist_re(mbist_re[1]),
+    .mbist_addr(mbist_addr[1]),
+    .mbist_bg(mbist_bg[1]),
+    .mbist_inv(mbist_inv[1]),
+    .mbist_sel(mbist_sel[1]),
+    .mbist_clear(mbist_clear[1]),
+    .mbist_fail(mbist_fail[1]),
+    .request_in(slice_request[2]),
+    .request_we_in(slice_request_we[2]),
+    .request_addr_in(slice_request_addr[2]),
+    .request_wdata_in(slice_request_wdata[2]),
+    .request_tag_in(slice_request_tag[2]),
+    .request_out(slice_request[1]),
+    .request_we_out(slice_request_we[1]),
+    .request_addr_out(slice_request_addr[1]),
+    .request_wdata_out(slice_request_wdata[1]),
+    .request_tag_out(slice_request_tag[1]),
+    .return_ack_in(slice_return_ack[0]),
+    .return_tag_in(slice_return_tag[0]),
+    .return_rdata_in(slice_return_rdata[0]),
+    .return_ack_out(slice_return_ack[1]),
+    .return_tag_out(slice_return_tag[1]),
+    .return_rdata_out(slice_return_rdata[1]),
+    .command_in(slice_command[2]),
+    .command_out(slice_command[1]),
+    .status_in(slice_status[0]),
+    .status_out(slice_status[1]),
+    .upstream_valid(slice_valid[0]),
+    .upstream_data(slice_data[0]),
+    .upstream_accept(slice_accept[1]),
+    .trunk_valid(slice_valid[1]),
+    .trunk_data(slice_data[1]),
+    .trunk_accept(slice_accept[2]),
+    .drops_in(slice_drops[0]),
+    .drops_out(slice_drops[1])
+  );
+
+  // Slice 2
+  prx_top_slice #(
+    .CHANNEL(2)
+  ) u_slice_2 (
+    .clk(clk),
+    .branch_reset(west_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[2]),
+    .ev_valid(channel_ev_valid[2]),
+    .ev_data(channel_ev_data[2]),
+    .cfg_req(channel_cfg_req[2]),
+    .cfg_we(channel_cfg_we[2]),
+    .cfg_addr(channel_cfg_addr[2]),
+    .cfg_wdata(channel_cfg_wdata[2]),
+    .cfg_ack(channel_cfg_ack[2]),
+    .cfg_rdata(channel_cfg_rdata[2]),
+    .mbist_en(mbist_en[2]),
+    .mbist_we(mbist_we[2]),
+    .mbist_re(mbist_re[2]),
+    .mbist_addr(mbist_addr[2]),
+    .mbist_bg(mbist_bg[2]),
+    .mbist_inv(mbist_inv[2]),
+    .mbist_sel(mbist_sel[2]),
+    .mbist_clear(mbist_clear[2]),
+    .mbist_fail(mbist_fail[2]),
+    .request_in(slice_request[3]),
+    .request_we_in(slice_request_we[3]),
+    .request_addr_in(slice_request_addr[3]),
+    .request_wdata_in(slice_request_wdata[3]),
+    .request_tag_in(slice_request_tag[3]),
+    .request_out(slice_request[2]),
+    .request_we_out(slice_request_we[2]),
+    .request_addr_out(slice_request_addr[2]),
+    .request_wdata_out(slice_request_wdata[2]),
+    .request_tag_out(slice_request_tag[2]),
+    .return_ack_in(slice_return_ack[1]),
+    .return_tag_in(slice_return_tag[1]),
+    .return_rdata_in(slice_return_rdata[1]),
+    .return_ack_out(slice_return_ack[2]),
+    .return_tag_out(slice_return_tag[2]),
+    .return_rdata_out(slice_return_rdata[2]),
+    .command_in(slice_command[3]),
+    .command_out(slice_command[2]),
+    .status_in(slice_status[1]),
+    .status_out(slice_status[2]),
+    .upstream_valid(slice_valid[1]),
+    .upstream_data(slice_data[1]),
+    .upstream_accept(slice_accept[2]),
+    .trunk_valid(slice_valid[2]),
+    .trunk_data(slice_data[2]),
+    .trunk_accept(slice_accept[3]),
+    .drops_in(slice_drops[1]),
+    .drops_out(slice_drops[2])
+  );
+
+  // Slice 3, next to the centre, west
+  prx_top_slice #(
+    .CHANNEL(3)
+  ) u_slice_3 (
+    .clk(clk),
+    .branch_reset(west_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[3]),
+    .ev_valid(channel_ev_valid[3]),
+    .ev_data(channel_ev_data[3]),
+    .cfg_req(channel_cfg_req[3]),
+    .cfg_we(channel_cfg_we[3]),
+    .cfg_addr(channel_cfg_addr[3]),
+    .cfg_wdata(channel_cfg_wdata[3]),
+    .cfg_ack(channel_cfg_ack[3]),
+    .cfg_rdata(channel_cfg_rdata[3]),
+    .mbist_en(mbist_en[3]),
+    .mbist_we(mbist_we[3]),
+    .mbist_re(mbist_re[3]),
+    .mbist_addr(mbist_addr[3]),
+    .mbist_bg(mbist_bg[3]),
+    .mbist_inv(mbist_inv[3]),
+    .mbist_sel(mbist_sel[3]),
+    .mbist_clear(mbist_clear[3]),
+    .mbist_fail(mbist_fail[3]),
+    .request_in(west_request),
+    .request_we_in(request_we),
+    .request_addr_in(request_addr),
+    .request_wdata_in(request_wdata),
+    .request_tag_in(request_tag),
+    .request_out(slice_request[3]),
+    .request_we_out(slice_request_we[3]),
+    .request_addr_out(slice_request_addr[3]),
+    .request_wdata_out(slice_request_wdata[3]),
+    .request_tag_out(slice_request_tag[3]),
+    .return_ack_in(slice_return_ack[2]),
+    .return_tag_in(slice_return_tag[2]),
+    .return_rdata_in(slice_return_rdata[2]),
+    .return_ack_out(slice_return_ack[3]),
+    .return_tag_out(slice_return_tag[3]),
+    .return_rdata_out(slice_return_rdata[3]),
+    .command_in(command),
+    .command_out(slice_command[3]),
+    .status_in(slice_status[2]),
+    .status_out(slice_status[3]),
+    .upstream_valid(slice_valid[2]),
+    .upstream_data(slice_data[2]),
+    .upstream_accept(slice_accept[3]),
+    .trunk_valid(slice_valid[3]),
+    .trunk_data(slice_data[3]),
+    .trunk_accept(west_accept),
+    .drops_in(slice_drops[2]),
+    .drops_out(slice_drops[3])
+  );
+
+  // Slice 4, next to the centre, east
+  prx_top_slice #(
+    .CHANNEL(4)
+  ) u_slice_4 (
+    .clk(clk),
+    .branch_reset(east_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[4]),
+    .ev_valid(channel_ev_valid[4]),
+    .ev_data(channel_ev_data[4]),
+    .cfg_req(channel_cfg_req[4]),
+    .cfg_we(channel_cfg_we[4]),
+    .cfg_addr(channel_cfg_addr[4]),
+    .cfg_wdata(channel_cfg_wdata[4]),
+    .cfg_ack(channel_cfg_ack[4]),
+    .cfg_rdata(channel_cfg_rdata[4]),
+    .mbist_en(mbist_en[4]),
+    .mbist_we(mbist_we[4]),
+    .mbist_re(mbist_re[4]),
+    .mbist_addr(mbist_addr[4]),
+    .mbist_bg(mbist_bg[4]),
+    .mbist_inv(mbist_inv[4]),
+    .mbist_sel(mbist_sel[4]),
+    .mbist_clear(mbist_clear[4]),
+    .mbist_fail(mbist_fail[4]),
+    .request_in(east_request),
+    .request_we_in(request_we),
+    .request_addr_in(request_addr),
+    .request_wdata_in(request_wdata),
+    .request_tag_in(request_tag),
+    .request_out(slice_request[4]),
+    .request_we_out(slice_request_we[4]),
+    .request_addr_out(slice_request_addr[4]),
+    .request_wdata_out(slice_request_wdata[4]),
+    .request_tag_out(slice_request_tag[4]),
+    .return_ack_in(slice_return_ack[5]),
+    .return_tag_in(slice_return_tag[5]),
+    .return_rdata_in(slice_return_rdata[5]),
+    .return_ack_out(slice_return_ack[4]),
+    .return_tag_out(slice_return_tag[4]),
+    .return_rdata_out(slice_return_rdata[4]),
+    .command_in(command),
+    .command_out(slice_command[4]),
+    .status_in(slice_status[5]),
+    .status_out(slice_status[4]),
+    .upstream_valid(slice_valid[5]),
+    .upstream_data(slice_data[5]),
+    .upstream_accept(slice_accept[4]),
+    .trunk_valid(slice_valid[4]),
+    .trunk_data(slice_data[4]),
+    .trunk_accept(east_accept),
+    .drops_in(slice_drops[5]),
+    .drops_out(slice_drops[4])
+  );
+
+  // Slice 5
+  prx_top_slice #(
+    .CHANNEL(5)
+  ) u_slice_5 (
+    .clk(clk),
+    .branch_reset(east_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[5]),
+    .ev_valid(channel_ev_valid[5]),
+    .ev_data(channel_ev_data[5]),
+    .cfg_req(channel_cfg_req[5]),
+    .cfg_we(channel_cfg_we[5]),
+    .cfg_addr(channel_cfg_addr[5]),
+    .cfg_wdata(channel_cfg_wdata[5]),
+    .cfg_ack(channel_cfg_ack[5]),
+    .cfg_rdata(channel_cfg_rdata[5]),
+    .mbist_en(mbist_en[5]),
+    .mbist_we(mbist_we[5]),
+    .mbist_re(mbist_re[5]),
+    .mbist_addr(mbist_addr[5]),
+    .mbist_bg(mbist_bg[5]),
+    .mbist_inv(mbist_inv[5]),
+    .mbist_sel(mbist_sel[5]),
+    .mbist_clear(mbist_clear[5]),
+    .mbist_fail(mbist_fail[5]),
+    .request_in(slice_request[4]),
+    .request_we_in(slice_request_we[4]),
+    .request_addr_in(slice_request_addr[4]),
+    .request_wdata_in(slice_request_wdata[4]),
+    .request_tag_in(slice_request_tag[4]),
+    .request_out(slice_request[5]),
+    .request_we_out(slice_request_we[5]),
+    .request_addr_out(slice_request_addr[5]),
+    .request_wdata_out(slice_request_wdata[5]),
+    .request_tag_out(slice_request_tag[5]),
+    .return_ack_in(slice_return_ack[6]),
+    .return_tag_in(slice_return_tag[6]),
+    .return_rdata_in(slice_return_rdata[6]),
+    .return_ack_out(slice_return_ack[5]),
+    .return_tag_out(slice_return_tag[5]),
+    .return_rdata_out(slice_return_rdata[5]),
+    .command_in(slice_command[4]),
+    .command_out(slice_command[5]),
+    .status_in(slice_status[6]),
+    .status_out(slice_status[5]),
+    .upstream_valid(slice_valid[6]),
+    .upstream_data(slice_data[6]),
+    .upstream_accept(slice_accept[5]),
+    .trunk_valid(slice_valid[5]),
+    .trunk_data(slice_data[5]),
+    .trunk_accept(slice_accept[4]),
+    .drops_in(slice_drops[6]),
+    .drops_out(slice_drops[5])
+  );
+
+  // Slice 6
+  prx_top_slice #(
+    .CHANNEL(6)
+  ) u_slice_6 (
+    .clk(clk),
+    .branch_reset(east_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[6]),
+    .ev_valid(channel_ev_valid[6]),
+    .ev_data(channel_ev_data[6]),
+    .cfg_req(channel_cfg_req[6]),
+    .cfg_we(channel_cfg_we[6]),
+    .cfg_addr(channel_cfg_addr[6]),
+    .cfg_wdata(channel_cfg_wdata[6]),
+    .cfg_ack(channel_cfg_ack[6]),
+    .cfg_rdata(channel_cfg_rdata[6]),
+    .mbist_en(mbist_en[6]),
+    .mbist_we(mbist_we[6]),
+    .mbist_re(mbist_re[6]),
+    .mbist_addr(mbist_addr[6]),
+    .mbist_bg(mbist_bg[6]),
+    .mbist_inv(mbist_inv[6]),
+    .mbist_sel(mbist_sel[6]),
+    .mbist_clear(mbist_clear[6]),
+    .mbist_fail(mbist_fail[6]),
+    .request_in(slice_request[5]),
+    .request_we_in(slice_request_we[5]),
+    .request_addr_in(slice_request_addr[5]),
+    .request_wdata_in(slice_request_wdata[5]),
+    .request_tag_in(slice_request_tag[5]),
+    .request_out(slice_request[6]),
+    .request_we_out(slice_request_we[6]),
+    .request_addr_out(slice_request_addr[6]),
+    .request_wdata_out(slice_request_wdata[6]),
+    .request_tag_out(slice_request_tag[6]),
+    .return_ack_in(slice_return_ack[7]),
+    .return_tag_in(slice_return_tag[7]),
+    .return_rdata_in(slice_return_rdata[7]),
+    .return_ack_out(slice_return_ack[6]),
+    .return_tag_out(slice_return_tag[6]),
+    .return_rdata_out(slice_return_rdata[6]),
+    .command_in(slice_command[5]),
+    .command_out(slice_command[6]),
+    .status_in(slice_status[7]),
+    .status_out(slice_status[6]),
+    .upstream_valid(slice_valid[7]),
+    .upstream_data(slice_data[7]),
+    .upstream_accept(slice_accept[6]),
+    .trunk_valid(slice_valid[6]),
+    .trunk_data(slice_data[6]),
+    .trunk_accept(slice_accept[5]),
+    .drops_in(slice_drops[7]),
+    .drops_out(slice_drops[6])
+  );
+
+  // Slice 7, outer end of the east side
+  /* verilator lint_off PINCONNECTEMPTY */
+  prx_top_slice #(
+    .CHANNEL(7)
+  ) u_slice_7 (
+    .clk(clk),
+    .branch_reset(east_branch),
+    .scan_en(top_scan_en),
+    .channel_rst_n(channel_rst_n[7]),
+    .ev_valid(channel_ev_valid[7]),
+    .ev_data(channel_ev_data[7]),
+    .cfg_req(channel_cfg_req[7]),
+    .cfg_we(channel_cfg_we[7]),
+    .cfg_addr(channel_cfg_addr[7]),
+    .cfg_wdata(channel_cfg_wdata[7]),
+    .cfg_ack(channel_cfg_ack[7]),
+    .cfg_rdata(channel_cfg_rdata[7]),
+    .mbist_en(mbist_en[7]),
+    .mbist_we(mbist_we[7]),
+    .mbist_re(mbist_re[7]),
+    .mbist_addr(mbist_addr[7]),
+    .mbist_bg(mbist_bg[7]),
+    .mbist_inv(mbist_inv[7]),
+    .mbist_sel(mbist_sel[7]),
+    .mbist_clear(mbist_clear[7]),
+    .mbist_fail(mbist_fail[7]),
+    .request_in(slice_request[6]),
+    .request_we_in(slice_request_we[6]),
+    .request_addr_in(slice_request_addr[6]),
+    .request_wdata_in(slice_request_wdata[6]),
+    .request_tag_in(slice_request_tag[6]),
+    .request_out(),
+    .request_we_out(),
+    .request_addr_out(),
+    .request_wdata_out(),
+    .request_tag_out(),
+    .return_ack_in(1'b0),
+    .return_tag_in(2'b00),
+    .return_rdata_in(32'd0),
+    .return_ack_out(slice_return_ack[7]),
+    .return_tag_out(slice_return_tag[7]),
+    .return_rdata_out(slice_return_rdata[7]),
+    .command_in(slice_command[6]),
+    .command_out(),
+    .status_in(12'd0),
+    .status_out(slice_status[7]),
+    .upstream_valid(1'b0),
+    .upstream_data(64'd0),
+    .upstream_accept(),
+    .trunk_valid(slice_valid[7]),
+    .trunk_data(slice_data[7]),
+    .trunk_accept(slice_accept[6]),
+    .drops_in(3'd0),
+    .drops_out(slice_drops[7])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Partitions, west to east
   prx_channel u_channel_0 (

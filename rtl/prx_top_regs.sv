@@ -8,15 +8,15 @@ module prx_top_regs (
   input  logic            cfg_we,
   input  logic [11:0]     cfg_addr,
   input  logic [3:0]      write_value,
-  input  logic [7:0]      drop,
+  input  logic [2:0]      west_drops,
+  input  logic [2:0]      east_drops,
   input  logic            link_accept,
   input  logic            bist_busy,
   input  logic            bist_done,
   input  logic            bist_fail,
   input  logic            bist_refused,
   input  logic [23:0]     bist_fail_map,
-  output logic [7:0]      chan_en,
-  output logic [7:0][3:0] adc_delay
+  output logic [7:0]      chan_en
 );
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -30,8 +30,7 @@ module prx_top_regs (
   localparam logic [11:0] CHANNEL_ADC = 12'h008;
   localparam logic [31:0] ID_VALUE = 32'h5052_5801;
 
-  logic [3:0]  drop_sum;
-  logic [3:0]  drops_this_cycle;
+  logic [7:0][3:0] adc_delay;
   logic [31:0] ev_drops;
   logic [31:0] ev_count;
 
@@ -61,21 +60,12 @@ module prx_top_regs (
     end
   end
 
-  // Dropped events, up to eight in a cycle
-  always_comb begin
-    drop_sum = '0;
-    for (int n = 0; n < 8; n++) begin
-      drop_sum = drop_sum + 4'(drop[n]);
-    end
-  end
-
+  // Dropped events, counted along each side's drop count trunk
   always_ff @(posedge clk) begin
     if (reset) begin
-      drops_this_cycle <= '0;
       ev_drops <= '0;
     end else begin
-      drops_this_cycle <= drop_sum;
-      ev_drops <= ev_drops + 32'(drops_this_cycle);
+      ev_drops <= ev_drops + 32'(west_drops) + 32'(east_drops);
     end
   end
 
