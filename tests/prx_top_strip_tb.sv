@@ -1,0 +1,1362 @@
+// Top testbench for the strip's register trunks, crossing resets, event storage and BIST depth
+module prx_top_strip_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import prx_tb_pkg::*;
+
+  localparam int CHANNELS = 8;
+
+  // The design's cycle counter leaves reset three cycles after the
+  // synchronizer output from which the model counts
+  localparam int STAMP_ORIGIN = -3;
+
+  localparam int RESET_REG_CYCLES = 32;
+  localparam int BIST_LIMIT = 5200;
+
+  // Words held between the channels and the port with every one full
+  localparam int HELD_WORDS = 49;
+
+  // The link register and the FIFO behind it, which the link empties at one word a cycle
+  localparam int LINK_AND_FIFO_WORDS = 25;
+
+  // Clocks
+  real  period_ns = 0.6776;
+  real  reg_period_ns = 4.0;
+  real  reg_clock_start = 1.13;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(reg_clock_start);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Inputs, shared by the design and the model
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         adc_valid[CHANNELS];
+  logic [107:0] adc_data[CHANNELS];
+  logic [15:0]  adc_word_time[CHANNELS];
+  logic         adc_skip[CHANNELS];
+  logic         ev_ready = 1'b1;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         bist_start = 1'b0;
+  logic [35:0]  scan_in = '0;
+
+  // The model answers on other cycles, so it has its own request
+  logic         model_reg_req = 1'b0;
+
+  // Outputs
+  logic [5:0]   dut_adc_phase[CHANNELS];
+  logic [5:0]   model_adc_phase[CHANNELS];
+  logic         dut_ev_valid;
+  logic [63:0]  dut_ev_data;
+  logic         dut_reg_ack;
+  logic [31:0]  dut_reg_rdata;
+  logic [35:0]  dut_scan_out;
+  logic         dut_bist_done;
+  logic         dut_bist_fail;
+  logic         model_ev_valid;
+  logic [63:0]  model_ev_data;
+  logic         model_reg_ack;
+  logic [31:0]  model_reg_rdata;
+  logic [35:0]  model_scan_out;
+  logic         model_bist_done;
+  logic         model_bist_fail;
+
+  initial begin
+    for (int n = 0; n < CHANNELS; n++) begin
+      adc_valid[n] = 1'b0;
+      adc_data[n] = '0;
+      adc_word_time[n] = '0;
+      adc_skip[n] = 1'b0;
+    end
+  end
+
+  prx_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc0_valid     (adc_valid[0]),
+    .adc0_data      (adc_data[0]),
+    .adc0_word_time (adc_word_time[0]),
+    .adc0_skip      (adc_skip[0]),
+    .adc0_phase     (dut_adc_phase[0]),
+    .adc1_valid     (adc_valid[1]),
+    .adc1_data      (adc_data[1]),
+    .adc1_word_time (adc_word_time[1]),
+    .adc1_skip      (adc_skip[1]),
+    .adc1_phase     (dut_adc_phase[1]),
+    .adc2_valid     (adc_valid[2]),
+    .adc2_data      (adc_data[2]),
+    .adc2_word_time (adc_word_time[2]),
+    .adc2_skip      (adc_skip[2]),
+    .adc2_phase     (dut_adc_phase[2]),
+    .adc3_valid     (adc_valid[3]),
+    .adc3_data      (adc_data[3]),
+    .adc3_word_time (adc_word_time[3]),
+    .adc3_skip      (adc_skip[3]),
+    .adc3_phase     (dut_adc_phase[3]),
+    .adc4_valid     (adc_valid[4]),
+    .adc4_data      (adc_data[4]),
+    .adc4_word_time (adc_word_time[4]),
+    .adc4_skip      (adc_skip[4]),
+    .adc4_phase     (dut_adc_phase[4]),
+    .adc5_valid     (adc_valid[5]),
+    .adc5_data      (adc_data[5]),
+    .adc5_word_time (adc_word_time[5]),
+    .adc5_skip      (adc_skip[5]),
+    .adc5_phase     (dut_adc_phase[5]),
+    .adc6_valid     (adc_valid[6]),
+    .adc6_data      (adc_data[6]),
+    .adc6_word_time (adc_word_time[6]),
+    .adc6_skip      (adc_skip[6]),
+    .adc6_phase     (dut_adc_phase[6]),
+    .adc7_valid     (adc_valid[7]),
+    .adc7_data      (adc_data[7]),
+    .adc7_word_time (adc_word_time[7]),
+    .adc7_skip      (adc_skip[7]),
+    .adc7_phase     (dut_adc_phase[7]),
+    .ev_valid       (dut_ev_valid),
+    .ev_data        (dut_ev_data),
+    .ev_ready       (ev_ready),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (dut_reg_ack),
+    .reg_rdata      (dut_reg_rdata),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .bist_start     (bist_start),
+    .scan_in        (scan_in),
+    .scan_out       (dut_scan_out),
+    .bist_done      (dut_bist_done),
+    .bist_fail      (dut_bist_fail)
+  );
+
+  prx_top_model #(
+    .STAMP_ORIGIN     (STAMP_ORIGIN),
+    .EVENT_PIPE_DEPTH (2)
+  ) model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .adc0_valid     (adc_valid[0]),
+    .adc0_data      (adc_data[0]),
+    .adc0_word_time (adc_word_time[0]),
+    .adc0_skip      (adc_skip[0]),
+    .adc0_phase     (model_adc_phase[0]),
+    .adc1_valid     (adc_valid[1]),
+    .adc1_data      (adc_data[1]),
+    .adc1_word_time (adc_word_time[1]),
+    .adc1_skip      (adc_skip[1]),
+    .adc1_phase     (model_adc_phase[1]),
+    .adc2_valid     (adc_valid[2]),
+    .adc2_data      (adc_data[2]),
+    .adc2_word_time (adc_word_time[2]),
+    .adc2_skip      (adc_skip[2]),
+    .adc2_phase     (model_adc_phase[2]),
+    .adc3_valid     (adc_valid[3]),
+    .adc3_data      (adc_data[3]),
+    .adc3_word_time (adc_word_time[3]),
+    .adc3_skip      (adc_skip[3]),
+    .adc3_phase     (model_adc_phase[3]),
+    .adc4_valid     (adc_valid[4]),
+    .adc4_data      (adc_data[4]),
+    .adc4_word_time (adc_word_time[4]),
+    .adc4_skip      (adc_skip[4]),
+    .adc4_phase     (model_adc_phase[4]),
+    .adc5_valid     (adc_valid[5]),
+    .adc5_data      (adc_data[5]),
+    .adc5_word_time (adc_word_time[5]),
+    .adc5_skip      (adc_skip[5]),
+    .adc5_phase     (model_adc_phase[5]),
+    .adc6_valid     (adc_valid[6]),
+    .adc6_data      (adc_data[6]),
+    .adc6_word_time (adc_word_time[6]),
+    .adc6_skip      (adc_skip[6]),
+    .adc6_phase     (model_adc_phase[6]),
+    .adc7_valid     (adc_valid[7]),
+    .adc7_data      (adc_data[7]),
+    .adc7_word_time (adc_word_time[7]),
+    .adc7_skip      (adc_skip[7]),
+    .adc7_phase     (model_adc_phase[7]),
+    .ev_valid       (model_ev_valid),
+    .ev_data        (model_ev_data),
+    .ev_ready       (ev_ready),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_req        (model_reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (model_reg_ack),
+    .reg_rdata      (model_reg_rdata),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .bist_start     (bist_start),
+    .scan_in        (scan_in),
+    .scan_out       (model_scan_out),
+    .bist_done      (model_bist_done),
+    .bist_fail      (model_bist_fail)
+  );
+
+  // Run control
+  string       test_name;
+  int          seed;
+  int          failures = 0;
+  longint      cycle = 0;
+  bench_random rng;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures");
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s: expected %0d, seen %0d", what, expected, seen));
+  endfunction
+
+  // Watchdog
+  longint watchdog_cycles = 30000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog after %0d cycles in test %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  task automatic tick(int count = 1);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic reg_tick(int count = 1);
+    repeat (count)
+      @(negedge reg_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sample streams, one ADC interface per channel on the design's adcN_phase.
+  // The grid follows the top's cycle count, the model's counter plus
+  // STAMP_ORIGIN, and restarts with it after a core reset.
+  pam4_line     line[CHANNELS];
+  adc_interface adc[CHANNELS];
+  bit           stream_on[CHANNELS];
+  longint       grid_cycle = 0;
+
+  always @(negedge clk) begin
+    longint count;
+    count = longint'(model.cycle_counter) + longint'(STAMP_ORIGIN);
+    if (count != grid_cycle + 1) begin
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (adc[n] != null)
+          adc[n].restart();
+        if (line[n] != null)
+          line[n].pause += 18.0 * real'(count - grid_cycle - 1);
+      end
+    end
+    grid_cycle = count;
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (adc[n] == null)
+        continue;
+      adc[n].step(count, stream_on[n], dut_adc_phase[n]);
+      adc_valid[n] = adc[n].out_valid;
+      adc_data[n] = adc[n].out_data;
+      adc_word_time[n] = adc[n].out_time;
+      adc_skip[n] = adc[n].out_skip;
+    end
+  end
+
+  // Events leaving the model's channels, which reach the slices two cycles later
+  function automatic bit model_channel_event(int channel);
+    case (channel)
+      0: return model.g_channel[0].u_channel.ev_valid;
+      1: return model.g_channel[1].u_channel.ev_valid;
+      2: return model.g_channel[2].u_channel.ev_valid;
+      3: return model.g_channel[3].u_channel.ev_valid;
+      4: return model.g_channel[4].u_channel.ev_valid;
+      5: return model.g_channel[5].u_channel.ev_valid;
+      6: return model.g_channel[6].u_channel.ev_valid;
+      default: return model.g_channel[7].u_channel.ev_valid;
+    endcase
+  endfunction
+
+  // An error log entry of a model channel, and whether the model knows all of it
+  function automatic logic [31:0] model_log(int channel, int index, output bit known);
+    logic [31:0] mask;
+    logic [31:0] value;
+    case (channel)
+      0: begin value = model.g_channel[0].u_channel.log_mem[index]; mask = model.g_channel[0].u_channel.log_known[index]; end
+      1: begin value = model.g_channel[1].u_channel.log_mem[index]; mask = model.g_channel[1].u_channel.log_known[index]; end
+      2: begin value = model.g_channel[2].u_channel.log_mem[index]; mask = model.g_channel[2].u_channel.log_known[index]; end
+      3: begin value = model.g_channel[3].u_channel.log_mem[index]; mask = model.g_channel[3].u_channel.log_known[index]; end
+      4: begin value = model.g_channel[4].u_channel.log_mem[index]; mask = model.g_channel[4].u_channel.log_known[index]; end
+      5: begin value = model.g_channel[5].u_channel.log_mem[index]; mask = model.g_channel[5].u_channel.log_known[index]; end
+      6: begin value = model.g_channel[6].u_channel.log_mem[index]; mask = model.g_channel[6].u_channel.log_known[index]; end
+      default: begin value = model.g_channel[7].u_channel.log_mem[index]; mask = model.g_channel[7].u_channel.log_known[index]; end
+    endcase
+    known = mask === '1;
+    return value;
+  endfunction
+
+  // From a random start the channel models write their macros before the
+  // first reset reaches them, and mark those words as known. Every run still
+  // holds rst_n after six reg_clk cycles, so the marks are cleared then.
+  event forget_writes;
+
+  initial begin
+    reg_tick(6);
+    -> forget_writes;
+  end
+
+  for (genvar n = 0; n < CHANNELS; n++) begin : g_forget
+    always @(forget_writes)
+      for (int w = 0; w < 256; w++)
+        model.g_channel[n].u_channel.log_known[w] = '0;
+  end
+
+  //--------------------------------------------------------------------------
+  // Event link. ev_ready is decided first, then a word offered with ev_ready
+  // high is taken at the next rising edge.
+  int          ready_percent = 100;
+  logic [63:0] seen_events[$];
+  longint      seen_cycle[$];
+  logic [63:0] pending_events[$];
+  int          compared_events = 0;
+  bit          held_valid = 1'b0;
+  logic [63:0] held_data;
+  int          core_reset_cycles = 0;
+
+  // Arrival cycles of each channel's events while the wait is measured
+  bit          record_arrivals = 1'b0;
+  bit          check_waits = 1'b0;
+  longint      arrival_cycle[CHANNELS][$];
+  longint      longest_wait[CHANNELS];
+  int          wait_limit = 0;
+
+  // Monitors start once the first reset has acted, because a random start
+  // state can show anything before it. Every run holds both resets from
+  // time 0 for at least 32 reg_clk cycles.
+  bit monitors_on = 1'b0;
+
+  initial begin
+    reg_tick(10);
+    monitors_on = 1'b1;
+  end
+
+  // The design's own assertions read the start state until the first reset
+  // has reached every unit
+  initial begin
+    $assertoff;
+    reg_tick(6);
+    $asserton;
+  end
+
+  always @(negedge clk) begin
+    if (ready_percent >= 100)
+      ev_ready = 1'b1;
+    else if (ready_percent <= 0)
+      ev_ready = 1'b0;
+    else
+      ev_ready = rng.below(100) < ready_percent;
+
+    if (record_arrivals)
+      for (int n = 0; n < CHANNELS; n++)
+        if (model_channel_event(n))
+          arrival_cycle[n].push_back(cycle + 2);
+
+    if (monitors_on) begin
+      if (held_valid && dut_ev_valid !== 1'b1 && rst_n === 1'b1)
+        fail("ev_valid fell before the word was taken");
+      else if (held_valid && dut_ev_valid === 1'b1 && dut_ev_data !== held_data)
+        fail($sformatf("ev_data changed from %h to %h before it was taken", held_data, dut_ev_data));
+      if (dut_ev_valid === 1'bx)
+        fail("ev_valid unknown");
+
+      if (dut_ev_valid === 1'b1 && ev_ready) begin
+        seen_events.push_back(dut_ev_data);
+        seen_cycle.push_back(cycle);
+        pending_events.push_back(dut_ev_data);
+        held_valid = 1'b0;
+        if (check_waits)
+          note_wait(dut_ev_data);
+      end else begin
+        held_valid = dut_ev_valid === 1'b1;
+        held_data = dut_ev_data;
+      end
+    end
+
+    // Compare in order once the model has the word
+    while (pending_events.size() > 0 && model.expected_events.size() > 0) begin
+      logic [63:0] expected;
+      logic [63:0] seen;
+      expected = model.expected_events.pop_front();
+      seen = pending_events.pop_front();
+      compared_events++;
+      if (seen !== expected)
+        fail($sformatf("event word: model %h (channel %0d, codeword %0d, stamp %0d), design %h (channel %0d, codeword %0d, stamp %0d)",
+                       expected, expected[63:61], expected[60:48], expected[47:0],
+                       seen, seen[63:61], seen[60:48], seen[47:0]));
+    end
+
+    // No event while the core is in reset, once the reset has reached the link
+    core_reset_cycles = rst_n === 1'b0 ? core_reset_cycles + 1 : 0;
+    if (core_reset_cycles >= 10) begin
+      if (dut_ev_valid !== 1'b0)
+        fail("ev_valid during the core reset");
+      if (dut_bist_done !== 1'b0 || dut_bist_fail !== 1'b0)
+        fail("bist_done or bist_fail during the core reset");
+    end
+  end
+
+  // Cycles from a word's arrival in its slice to its transfer on the link,
+  // with ev_ready high so that the transfer is in the first cycle offered
+  function automatic void note_wait(logic [63:0] word);
+    int     channel;
+    longint waited;
+    channel = int'(word[63:61]);
+    if (arrival_cycle[channel].size() == 0) begin
+      fail($sformatf("channel %0d word %h sent with no event raised for it", channel, word));
+      return;
+    end
+    waited = cycle - arrival_cycle[channel].pop_front();
+    if (waited > longest_wait[channel])
+      longest_wait[channel] = waited;
+    if (waited > longint'(wait_limit))
+      fail($sformatf("channel %0d word %h sent %0d cycles after its arrival, at most %0d", channel, word,
+                     waited, wait_limit));
+  endfunction
+
+  // Every word sent must have been expected, and every expected word sent
+  task automatic drain_events(int limit = 400);
+    int waited;
+    tick(40);
+    waited = 0;
+    while ((model.expected_events.size() > 0 || pending_events.size() > 0) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (pending_events.size() > 0)
+      fail($sformatf("%0d event words sent that the model did not expect, first %h",
+                     pending_events.size(), pending_events[0]));
+    if (model.expected_events.size() > 0)
+      fail($sformatf("%0d event words expected and not sent, first %h",
+                     model.expected_events.size(), model.expected_events[0]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register port monitor on reg_clk
+  int          reg_reset_cycles = 0;
+  int          core_reset_reg_cycles = 0;
+  logic        last_ack = 1'b0;
+  logic        last_req = 1'b0;
+  logic [31:0] last_rdata = '0;
+
+  always @(negedge reg_clk) begin
+    reg_reset_cycles = reg_rst_n === 1'b0 ? reg_reset_cycles + 1 : 0;
+    core_reset_reg_cycles = rst_n === 1'b0 ? core_reset_reg_cycles + 1 : 0;
+    if (monitors_on) begin
+      if (dut_reg_ack === 1'bx)
+        fail("reg_ack unknown");
+      if (dut_reg_ack !== 1'b1 && dut_reg_rdata !== 32'd0)
+        fail($sformatf("reg_rdata %h without reg_ack", dut_reg_rdata));
+      if (last_ack && dut_reg_ack === 1'b1 && dut_reg_rdata !== last_rdata)
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", last_rdata, dut_reg_rdata));
+      if (last_ack && dut_reg_ack !== 1'b1 && last_req && rst_n === 1'b1 && reg_rst_n === 1'b1)
+        fail("reg_ack fell while reg_req was high");
+      if (dut_reg_ack === 1'b1 && !last_ack && !last_req)
+        fail($sformatf("reg_ack rose without a request, reg_rdata %h", dut_reg_rdata));
+
+      // Six reg_clk cycles cover the synchronizer and the local reset register
+      if ((reg_reset_cycles >= 6 || core_reset_reg_cycles >= 6) && dut_reg_ack !== 1'b0)
+        fail($sformatf("reg_ack during reset (reg_rst_n %b, rst_n %b)", reg_rst_n, rst_n));
+    end
+
+    last_ack = dut_reg_ack === 1'b1;
+    last_req = reg_req;
+    last_rdata = dut_reg_rdata;
+  end
+
+  //--------------------------------------------------------------------------
+  // Register access. One process serves every access, on the design alone or
+  // on the design and the model, and each side drops its request when it sees
+  // its own acknowledge. An access made at once raises its request at the
+  // falling edge of reg_clk that ended the last one, so the port sees it high
+  // at the first rising edge after reg_ack fell.
+  int          access_count = 0;
+  bit          request_waiting = 1'b0;
+  bit          request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  bit          request_with_model;
+  int          request_limit;
+  bit          request_at_once;
+  logic [31:0] request_rdata;
+  longint      request_cycles;
+
+  task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, input bit with_model = 1'b0,
+                        input int limit = 17, input bit at_once = 1'b0);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_with_model = with_model;
+    request_limit = limit;
+    request_at_once = at_once;
+    request_waiting = 1'b1;
+    wait (!request_waiting);
+    rdata = request_rdata;
+  endtask
+
+  initial forever begin
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    bit          with_model;
+    int          limit;
+    bit          dut_done;
+    bit          model_done;
+    bit          dut_low;
+    bit          model_low;
+    logic [31:0] dut_value;
+    int          edges;
+    longint      raised;
+
+    wait (request_waiting);
+    write = request_write;
+    addr = request_addr;
+    wdata = request_wdata;
+    with_model = request_with_model;
+    limit = request_limit;
+    if (!request_at_once)
+      @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    model_reg_req = with_model;
+    raised = cycle;
+    dut_done = 1'b0;
+    model_done = !with_model;
+    dut_value = '0;
+    edges = 0;
+    while (!(dut_done && model_done)) begin
+      @(negedge reg_clk);
+      edges++;
+      if (!dut_done && dut_reg_ack === 1'b1) begin
+        dut_done = 1'b1;
+        dut_value = dut_reg_rdata;
+        request_cycles = cycle - raised;
+        reg_req = 1'b0;
+        if (edges > limit)
+          fail($sformatf("access %s %h: reg_ack after %0d reg_clk edges, at most %0d",
+                         write ? "write" : "read", addr, edges, limit));
+      end
+      if (!model_done && model_reg_ack === 1'b1) begin
+        model_done = 1'b1;
+        model_reg_req = 1'b0;
+      end
+      if (edges > 64) begin
+        fail($sformatf("access %s %h: no acknowledge (design %b, model %b)",
+                       write ? "write" : "read", addr, dut_done, model_done));
+        reg_req = 1'b0;
+        model_reg_req = 1'b0;
+        break;
+      end
+    end
+
+    // Acknowledges fall, the design's within four edges of the request falling
+    edges = 0;
+    dut_low = 1'b0;
+    model_low = !with_model;
+    while (!(dut_low && model_low) && edges < 64) begin
+      @(negedge reg_clk);
+      edges++;
+      if (!dut_low && dut_reg_ack !== 1'b1) begin
+        dut_low = 1'b1;
+        if (edges > 5)
+          fail($sformatf("access %h: reg_ack fell %0d reg_clk edges after reg_req", addr, edges));
+      end
+      if (!model_low && model_reg_ack !== 1'b1)
+        model_low = 1'b1;
+    end
+    if (!dut_low)
+      fail($sformatf("access %h: reg_ack held after reg_req fell", addr));
+    reg_we = 1'(rng.next());
+    reg_addr = 16'(rng.next());
+    reg_wdata = 32'(rng.next());
+    access_count++;
+
+    if (write && dut_done && dut_value !== 32'd0)
+      fail($sformatf("write %h returned data %h", addr, dut_value));
+    request_rdata = dut_value;
+    request_waiting = 1'b0;
+  end
+
+  function automatic logic [15:0] channel_addr(int channel, logic [11:0] addr);
+    return {4'(channel + 1), addr};
+  endfunction
+
+  // Writes that configure traffic go to the model too
+  task automatic write_both(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, addr, data, unused, 1'b1);
+  endtask
+
+  task automatic read_reg(logic [15:0] addr, output logic [31:0] data);
+    access(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic expect_reg(logic [15:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s (register %h): expected %h, seen %h", what, addr, expected, value));
+  endtask
+
+  // Back to back on the design alone
+  task automatic write_now(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, addr, data, unused, 1'b0, 17, 1'b1);
+  endtask
+
+  task automatic expect_now(logic [15:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    access(1'b0, addr, 32'd0, value, 1'b0, 17, 1'b1);
+    if (value !== expected)
+      fail($sformatf("%s (register %h): expected %h, seen %h", what, addr, expected, value));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Both resets, released away from the clock edges
+  task automatic reset_both();
+    @(negedge reg_clk);
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_tick(RESET_REG_CYCLES);
+    #0.1;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // back_to_back: channels on one side of the centre hold complementary
+  // values in PHASE_INIT and are read with no idle cycle between accesses.
+  // Every read returns its own channel's value, also right after a write to
+  // another channel, and a top register or an address of no channel read
+  // right after a channel returns the top's value or zero.
+  logic [31:0] phase_value[CHANNELS];
+
+  task automatic set_phase_init(int channel, logic [31:0] value);
+    write_now(channel_addr(channel, REG_PHASE_INIT), value);
+    phase_value[channel] = value;
+  endtask
+
+  task automatic expect_phase_init(int channel, string what);
+    expect_now(channel_addr(channel, REG_PHASE_INIT), phase_value[channel],
+               $sformatf("%s: channel %0d PHASE_INIT", what, channel));
+  endtask
+
+  // Patterns whose OR differs from each of them
+  function automatic logic [31:0] spread_value(int channel, bit inverted);
+    logic [15:0] value;
+    value = channel < 4 ? 16'h000F << (4 * channel) : 16'h1111 << (channel - 4);
+    return {16'd0, inverted ? ~value : value};
+  endfunction
+
+  // Up to eight pairs of log entries, one of each channel, neither of whose
+  // upper halves holds the other's
+  task automatic read_log_pairs(int first, int second);
+    int found;
+    found = 0;
+    for (int i = 0; i < 64 && found < 8; i++) begin
+      logic [31:0] first_value;
+      bit          first_known;
+      first_value = model_log(first, i, first_known);
+      if (!first_known)
+        continue;
+      for (int j = 0; j < 64; j++) begin
+        logic [31:0] second_value;
+        bit          second_known;
+        logic [15:0] either;
+        second_value = model_log(second, j, second_known);
+        either = first_value[31:16] | second_value[31:16];
+        if (!second_known || either == first_value[31:16] || either == second_value[31:16])
+          continue;
+        expect_now(channel_addr(first, REG_LOG | 12'(i)), first_value, $sformatf("channel %0d log entry %0d", first, i));
+        expect_now(channel_addr(second, REG_LOG | 12'(j)), second_value, $sformatf("channel %0d log entry %0d", second, j));
+        expect_now(channel_addr(first, REG_LOG | 12'(i)), first_value, $sformatf("channel %0d log entry %0d", first, i));
+        found++;
+        break;
+      end
+    end
+    $display("back_to_back: %0d pairs of log entries of channels %0d and %0d read", found, first, second);
+    if (found == 0)
+      fail($sformatf("no log entries of channels %0d and %0d with different upper halves", first, second));
+  endtask
+
+  task automatic test_back_to_back();
+    logic [31:0] pair_values[4][2] = '{'{32'h0000_00FF, 32'h0000_FF00}, '{32'h0000_FF00, 32'h0000_00FF},
+                                       '{32'h0000_FFFF, 32'h0000_0000}, '{32'h0000_0000, 32'h0000_FFFF}};
+    int          pairs[2][2] = '{'{1, 2}, '{5, 6}};
+    int          log_offset[CHANNELS] = '{0, 50, 250, 0, 0, 150, 350, 0};
+    logic [31:0] adc_delays;
+    int          first;
+    int          second;
+
+    reset_both();
+    reg_tick(4);
+
+    // Error log entries hold the codeword number in their upper half, which
+    // PHASE_INIT does not reach. Traffic fills the logs of both pairs, and
+    // entries of the two channels of a pair whose upper halves differ are read
+    // back to back.
+    start_traffic(8'b0110_0110, log_offset, 60);
+    tick(1000);
+    stop_streams();
+    tick(50);
+    foreach (pairs[p])
+      read_log_pairs(pairs[p][0], pairs[p][1]);
+
+    // The top's ADC.delay copies give ADC_DELAY a value in all 32 bits
+    adc_delays = '0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      write_now(channel_addr(n, REG_ADC), 32'(n + 1));
+      adc_delays[4 * n +: 4] = 4'(n + 1);
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      set_phase_init(n, 32'd0);
+
+    // Complementary pairs, channels 1 and 2 and channels 5 and 6
+    foreach (pairs[p]) begin
+      first = pairs[p][0];
+      second = pairs[p][1];
+      foreach (pair_values[v]) begin
+        string what;
+        what = $sformatf("pair %0d and %0d, values %h and %h", first, second, pair_values[v][0], pair_values[v][1]);
+        set_phase_init(first, pair_values[v][0]);
+        set_phase_init(second, pair_values[v][1]);
+        expect_phase_init(first, what);
+        expect_phase_init(second, what);
+        expect_phase_init(first, what);
+        expect_phase_init(second, what);
+        expect_phase_init(second, what);
+        expect_phase_init(first, what);
+
+        // A read right after a write to the other channel of the pair
+        set_phase_init(second, ~pair_values[v][1] & 32'h0000_FFFF);
+        expect_phase_init(first, {what, ", after a write to the other"});
+        set_phase_init(first, ~pair_values[v][0] & 32'h0000_FFFF);
+        expect_phase_init(second, {what, ", after a write to the other"});
+        expect_phase_init(first, {what, ", after a write to the other"});
+      end
+    end
+
+    // Every ordered pair on each side, with one nibble or bit per channel
+    // set and then with it clear
+    for (int inverted = 0; inverted < 2; inverted++) begin
+      for (int n = 0; n < CHANNELS; n++)
+        set_phase_init(n, spread_value(n, inverted == 1));
+      for (int side = 0; side < 2; side++)
+        for (int a = 4 * side; a < 4 * side + 4; a++)
+          for (int b = 4 * side; b < 4 * side + 4; b++)
+            if (a != b) begin
+              expect_phase_init(a, $sformatf("pair %0d then %0d", a, b));
+              expect_phase_init(b, $sformatf("pair %0d then %0d", a, b));
+            end
+
+      // Across the centre
+      for (int n = 0; n < 4; n++) begin
+        expect_phase_init(n, "west then east");
+        expect_phase_init(7 - n, "west then east");
+        expect_phase_init(4 + n, "east then west");
+        expect_phase_init(3 - n, "east then west");
+      end
+    end
+
+    // Top registers, addresses of no channel and unlisted channel addresses
+    // right after a channel read
+    for (int n = 0; n < CHANNELS; n++)
+      set_phase_init(n, 32'h0000_FFFF);
+    expect_phase_init(1, "before ID");
+    expect_now(TOP_ID, TOP_ID_VALUE, "ID after a channel read");
+    expect_phase_init(6, "before ADC_DELAY");
+    expect_now(TOP_ADC_DELAY, adc_delays, "ADC_DELAY after a channel read");
+    expect_phase_init(2, "before EV_DROPS");
+    expect_now(TOP_EV_DROPS, 32'd0, "EV_DROPS after a channel read");
+    expect_phase_init(5, "before CHAN_EN");
+    expect_now(TOP_CHAN_EN, 32'h0000_0066, "CHAN_EN after a channel read");
+    expect_phase_init(0, "before an unlisted top address");
+    expect_now(16'h0FFF, 32'd0, "unlisted top address after a channel read");
+    for (int a = 9; a < 16; a++) begin
+      logic [15:0] none;
+      none = {4'(a), 12'(rng.next())};
+      expect_phase_init(a % CHANNELS, $sformatf("before an access to %h", none));
+      expect_now(none, 32'd0, "address of no channel after a channel read");
+      expect_phase_init((a + 3) % CHANNELS, $sformatf("before a write to %h", none));
+      write_now({4'(a), REG_PHASE_INIT}, 32'(rng.next()));
+      expect_now({4'(a), REG_PHASE_INIT}, 32'd0, "address of no channel after a write to it");
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      int other;
+      other = (n % 4 == 3) ? n - 3 : n + 1;
+      expect_phase_init(n, "before an unlisted address");
+      expect_now(channel_addr(other, 12'h009), 32'd0,
+                 $sformatf("channel %0d unlisted address after channel %0d", other, n));
+      expect_phase_init(n, "before a counter");
+      expect_now(channel_addr(other, REG_LOG_DROPS), 32'd0,
+                 $sformatf("channel %0d LOG_DROPS after channel %0d", other, n));
+    end
+
+    // A top read, then the channel again
+    expect_now(TOP_ID, TOP_ID_VALUE, "ID");
+    expect_phase_init(3, "after ID");
+    expect_now({4'd9, 12'h000}, 32'd0, "address of no channel");
+    expect_phase_init(4, "after an address of no channel");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reg_reset_sweep: reg_rst_n alone, for the minimum length, asserted in
+  // every clk cycle of a read of a far channel and a few past it, and a read
+  // of the next channel on the same side raised as the reset ends. That read
+  // returns its own value. The abandoned read may go unanswered, and an
+  // answer before the reset takes effect carries the far channel's value.
+  task automatic test_reg_reset_sweep();
+    int          far_channels[2] = '{0, 7};
+    int          near_channels[2] = '{1, 6};
+    logic [31:0] value;
+    int          transfer;
+    int          answered;
+    int          points;
+
+    reset_both();
+    reg_tick(4);
+    phase_value[0] = 32'h0000_C35A;
+    phase_value[1] = 32'h0000_3CA5;
+    phase_value[6] = 32'h0000_691E;
+    phase_value[7] = 32'h0000_96E1;
+    foreach (far_channels[k]) begin
+      write_now(channel_addr(far_channels[k], REG_PHASE_INIT), phase_value[far_channels[k]]);
+      write_now(channel_addr(near_channels[k], REG_PHASE_INIT), phase_value[near_channels[k]]);
+    end
+
+    answered = 0;
+    points = 0;
+    foreach (far_channels[k]) begin
+      access(1'b0, channel_addr(far_channels[k], REG_PHASE_INIT), 32'd0, value);
+      transfer = int'(request_cycles);
+      if (value !== phase_value[far_channels[k]])
+        fail($sformatf("channel %0d PHASE_INIT %h, %h expected", far_channels[k], value,
+                       phase_value[far_channels[k]]));
+      $display("reg_reset_sweep: a read of channel %0d takes %0d clk cycles to its reg_ack", far_channels[k], transfer);
+      for (int delay = 0; delay <= transfer + 4; delay++) begin
+        bit acked;
+        abandon_point(far_channels[k], near_channels[k], delay, acked);
+        answered += acked;
+        points++;
+      end
+    end
+    $display("reg_reset_sweep: %0d resets, %0d abandoned reads answered before the reset took effect", points, answered);
+  endtask
+
+  task automatic abandon_point(int far, int near, int delay, output bit acked);
+    logic [31:0] value;
+    bit          asserted;
+    bit          released;
+    int          edges;
+    int          reset_edges;
+
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = channel_addr(far, REG_PHASE_INIT);
+    reg_wdata = 32'(rng.next());
+    acked = 1'b0;
+    asserted = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        tick(delay);
+        #0.1;
+        reg_rst_n = 1'b0;
+        asserted = 1'b1;
+        #(RESET_REG_CYCLES * reg_period_ns);
+        reg_rst_n = 1'b1;
+        released = 1'b1;
+
+        // The next read, raised with the release
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = channel_addr(near, REG_PHASE_INIT);
+      end
+      begin
+        // The host holds the request until its acknowledge, or until the
+        // reset has held the port for six reg_clk cycles
+        reset_edges = 0;
+        while (!released) begin
+          @(negedge reg_clk);
+          if (released)
+            break;
+          if (asserted)
+            reset_edges++;
+          if (reg_req && dut_reg_ack === 1'b1) begin
+            acked = 1'b1;
+            value = dut_reg_rdata;
+            reg_req = 1'b0;
+            if (value !== phase_value[far])
+              fail($sformatf("reset at %0d: channel %0d read answered %h before the reset, %h expected", delay,
+                             far, value, phase_value[far]));
+          end else if (reg_req && reset_edges >= 6) begin
+            reg_req = 1'b0;
+          end
+        end
+      end
+    join
+
+    // The read raised with the release
+    edges = 0;
+    while (dut_reg_ack !== 1'b1 && edges <= 25) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+    if (dut_reg_ack !== 1'b1) begin
+      fail($sformatf("reset at %0d after channel %0d's read: no reg_ack for channel %0d within 24 reg_clk cycles of the release",
+                     delay, far, near));
+    end else if (dut_reg_rdata === phase_value[far]) begin
+      fail($sformatf("reset at %0d: channel %0d read returned the abandoned channel %0d's %h", delay, near, far,
+                     dut_reg_rdata));
+    end else if (dut_reg_rdata !== phase_value[near]) begin
+      fail($sformatf("reset at %0d after channel %0d's read: channel %0d read %h, %h expected", delay, far, near,
+                     dut_reg_rdata, phase_value[near]));
+    end
+    reg_req = 1'b0;
+    reg_tick(6);
+    if (dut_reg_ack !== 1'b0)
+      fail($sformatf("reset at %0d: reg_ack held after reg_req fell", delay));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Traffic on clean lines: a pulse one UI wide, symbols centred half a grid
+  // sample into it, decided without error by the reset gains, the loop open
+  // with P at the symbol centres, and an event for every codeword that holds
+  // an error
+  function automatic void set_clean_line(int channel);
+    real taps[$];
+    taps.push_back(1.0);
+    line[channel].set_pulse(taps, 0, 1.0);
+    line[channel].noise_rms = 0.0;
+    line[channel].phase = 0.5;
+    line[channel].set_pattern(1'b1);
+  endfunction
+
+  task automatic configure_fixed(int channel);
+    write_both(channel_addr(channel, REG_PHASE_INIT), phase_word(-line[channel].phase));
+    write_both(channel_addr(channel, REG_ADC), 32'(adc[channel].latency));
+    write_both(channel_addr(channel, REG_THRESH), 32'd0);
+    write_both(channel_addr(channel, REG_CTRL), ctrl_word(1'b1, 1'b0, 1'b0, 1'b1));
+  endtask
+
+  task automatic wait_lock(int channel, int limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (cycle - start < limit) begin
+      read_reg(channel_addr(channel, REG_STATUS), status);
+      if (status[0])
+        return;
+    end
+    fail($sformatf("channel %0d not locked within %0d cycles", channel, limit));
+  endtask
+
+  // Start the given channels, then errors every 400 symbols from their offsets
+  task automatic start_traffic(bit [7:0] channels, int offset[CHANNELS], int errors);
+    for (int n = 0; n < CHANNELS; n++)
+      if (channels[n]) begin
+        set_clean_line(n);
+        configure_fixed(n);
+      end
+    for (int n = 0; n < CHANNELS; n++)
+      stream_on[n] = channels[n];
+    tick(100);
+    for (int n = 0; n < CHANNELS; n++)
+      if (channels[n])
+        wait_lock(n, 300);
+    for (int n = 0; n < CHANNELS; n++)
+      if (channels[n]) begin
+        longint unsigned index;
+        index = line[n].symbols_sent + longint'(offset[n]);
+        repeat (errors) begin
+          line[n].inject(index);
+          index = index + 400;
+        end
+      end
+  endtask
+
+  task automatic stop_streams();
+    for (int n = 0; n < CHANNELS; n++)
+      stream_on[n] = 1'b0;
+  endtask
+
+  task automatic events_raised(output int raised);
+    logic [31:0] value;
+    raised = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_reg(channel_addr(n, REG_EVENTS), value);
+      raised += int'(value);
+    end
+  endtask
+
+  // Each channel's words leave in the order raised: codewords and stamps rise
+  task automatic check_channel_order(int first);
+    int     last_codeword[CHANNELS];
+    longint last_stamp[CHANNELS];
+    bit     seen[CHANNELS];
+    for (int n = 0; n < CHANNELS; n++)
+      seen[n] = 1'b0;
+    for (int i = first; i < seen_events.size(); i++) begin
+      int     channel;
+      int     codeword;
+      longint stamp;
+      channel = int'(seen_events[i][63:61]);
+      codeword = int'(seen_events[i][60:48]);
+      stamp = longint'(seen_events[i][47:0]);
+      if (seen[channel] && (codeword <= last_codeword[channel] || stamp <= last_stamp[channel]))
+        fail($sformatf("channel %0d: codeword %0d stamped %0d sent after codeword %0d stamped %0d", channel,
+                       codeword, stamp, last_codeword[channel], last_stamp[channel]));
+      seen[channel] = 1'b1;
+      last_codeword[channel] = codeword;
+      last_stamp[channel] = stamp;
+    end
+  endtask
+
+  // Drops counted by the design against the model's, once the last event has
+  // passed the event pipelines and the drop counts
+  task automatic check_drops(output logic [31:0] drops);
+    read_reg(TOP_EV_DROPS, drops);
+    expect_equal("EV_DROPS against the model", drops, model.expected_drops);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // full_stall: ev_ready low while every channel raises an event on every
+  // codeword, all eight in the same cycle, until every buffer, trunk stage
+  // and FIFO entry is full and further events are dropped
+  task automatic test_full_stall();
+    int          offset[CHANNELS] = '{50, 50, 50, 50, 50, 50, 50, 50};
+    logic [31:0] drops;
+    int          raised;
+    int          mark;
+    int          consecutive;
+
+    reset_both();
+    reg_tick(4);
+    ready_percent = 0;
+    start_traffic(8'hFF, offset, 120);
+    tick(2600);
+    stop_streams();
+    tick(60);
+    mark = seen_events.size();
+    expect_equal("words taken while ev_ready was low", mark, 0);
+    if (dut_ev_valid !== 1'b1)
+      fail("no word offered while ev_ready was low");
+
+    check_drops(drops);
+    events_raised(raised);
+    $display("full_stall: %0d events raised, %0d dropped", raised, drops);
+    if (raised < HELD_WORDS + 2 * CHANNELS)
+      fail($sformatf("%0d events raised, too few to fill every buffer and drop", raised));
+
+    // Release with ev_ready high: the link register and the whole FIFO leave
+    // in consecutive cycles. Then a random ready.
+    ready_percent = 100;
+    tick(HELD_WORDS + 20);
+    consecutive = 1;
+    while (mark + consecutive < seen_events.size()
+           && seen_cycle[mark + consecutive] == seen_cycle[mark + consecutive - 1] + 1)
+      consecutive++;
+    $display("full_stall: %0d words taken in consecutive cycles after the release", consecutive);
+    if (consecutive < LINK_AND_FIFO_WORDS)
+      fail($sformatf("%0d words in consecutive cycles after the release, %0d expected", consecutive,
+                     LINK_AND_FIFO_WORDS));
+    ready_percent = 40;
+    drain_events(2000);
+    expect_equal("words held while ev_ready was low", seen_events.size() - mark, HELD_WORDS);
+    expect_equal("events raised against words sent and drops", raised, seen_events.size() + int'(drops));
+    ready_percent = 100;
+    expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT after the release");
+    expect_reg(TOP_EV_DROPS, drops, "EV_DROPS after the release");
+    check_channel_order(0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // random_ready: heavy traffic with ev_ready random at rates that change
+  // every few hundred cycles, and a long stall among them. Channels 0, 3 and
+  // 6, 1, 4 and 7, and 2 and 5 raise their events in the same cycles.
+  task automatic test_random_ready();
+    int          offset[CHANNELS] = '{50, 147, 244, 50, 147, 244, 50, 147};
+    int          rates[6] = '{0, 1, 3, 10, 40, 100};
+    logic [31:0] drops;
+    int          raised;
+    longint      stop;
+
+    reset_both();
+    reg_tick(4);
+    start_traffic(8'hFF, offset, 160);
+    stop = cycle + 1500;
+    while (cycle < stop) begin
+      ready_percent = rates[rng.below(6)];
+      tick(rng.range(80, 500));
+    end
+    ready_percent = 0;
+    tick(1200);
+    stop = cycle + 2000;
+    while (cycle < stop) begin
+      ready_percent = rates[rng.below(6)];
+      tick(rng.range(80, 500));
+    end
+    stop_streams();
+    tick(60);
+    ready_percent = 100;
+    drain_events(2000);
+    check_drops(drops);
+    events_raised(raised);
+    $display("random_ready: %0d events raised, %0d sent, %0d dropped", raised, seen_events.size(), drops);
+    if (drops == 0)
+      fail("no event dropped, the traffic never filled the storage");
+    expect_equal("events raised against words sent and drops", raised, seen_events.size() + int'(drops));
+    expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT");
+    check_channel_order(0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // far_near: the far channels 0 and 7 and the near channels 3 and 4 raise
+  // their events in the same cycles, so the near slices and the centre choose
+  // between them on every codeword. With ev_ready high every word leaves
+  // within a bound of its arrival. Then a stall fills the storage and every
+  // channel gets words out of the trunks after the release.
+  // The event rules give 4 cycles for channel 3 and 8 for channel 7 here
+  localparam int FAR_NEAR_WAIT = 8;
+
+  task automatic test_far_near();
+    int          offset[CHANNELS] = '{50, 0, 0, 50, 50, 0, 0, 50};
+    bit [7:0]    active = 8'b1001_1001;
+    logic [31:0] drops;
+    int          raised;
+    int          mark;
+    int          sent[CHANNELS];
+    int          late[CHANNELS];
+
+    reset_both();
+    reg_tick(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      arrival_cycle[n].delete();
+      longest_wait[n] = 0;
+    end
+    wait_limit = FAR_NEAR_WAIT;
+    record_arrivals = 1'b1;
+    check_waits = 1'b1;
+    start_traffic(active, offset, 160);
+
+    // With ev_ready high, until every event raised has been sent
+    tick(1500);
+    record_arrivals = 1'b0;
+    tick(FAR_NEAR_WAIT + 2);
+    check_waits = 1'b0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (arrival_cycle[n].size() > 0)
+        fail($sformatf("channel %0d: %0d events not sent within %0d cycles", n, arrival_cycle[n].size(),
+                       FAR_NEAR_WAIT));
+      if (!active[n])
+        continue;
+      $display("far_near: channel %0d, longest wait %0d cycles from arrival to transfer", n, longest_wait[n]);
+      if (longest_wait[n] == 0)
+        fail($sformatf("channel %0d sent no word with ev_ready high", n));
+    end
+    read_reg(TOP_EV_DROPS, drops);
+    expect_equal("EV_DROPS with ev_ready high", drops, 0);
+
+    // Stall, then a random ready
+    ready_percent = 0;
+    tick(30);
+    mark = seen_events.size();
+    tick(2200);
+    stop_streams();
+    tick(60);
+    check_drops(drops);
+    if (drops == 0)
+      fail("no event dropped in the stall");
+    ready_percent = 30;
+    drain_events(2000);
+    for (int n = 0; n < CHANNELS; n++) begin
+      sent[n] = 0;
+      late[n] = 0;
+    end
+    for (int i = mark; i < seen_events.size(); i++) begin
+      sent[int'(seen_events[i][63:61])]++;
+      if (i >= mark + LINK_AND_FIFO_WORDS)
+        late[int'(seen_events[i][63:61])]++;
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (!active[n]) begin
+        expect_equal($sformatf("words of the idle channel %0d", n), sent[n], 0);
+        continue;
+      end
+      $display("far_near: channel %0d, %0d words after the stall, %0d of them behind the FIFO", n, sent[n], late[n]);
+      if (late[n] == 0)
+        fail($sformatf("channel %0d: no word of it left the trunks after the release", n));
+    end
+    expect_equal("words held in the stall", seen_events.size() - mark, HELD_WORDS - 2 * 4);
+    events_raised(raised);
+    expect_equal("events raised against words sent and drops", raised, seen_events.size() + int'(drops));
+    check_channel_order(0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // bist_done_depth: SRAM faults given by +sram_fault in the far channels 0
+  // and 7 are in BIST_FAIL_MAP and bist_fail when bist_done rises, within
+  // 5,200 cycles of the start at the pin
+  task automatic test_bist_done_depth();
+    string       faults;
+    logic [31:0] expected_map;
+    logic [31:0] value;
+    longint      start;
+    int          waited;
+
+    if (!$value$plusargs("sram_fault=%s", faults)) begin
+      fail("bist_done_depth needs +sram_fault=<instance>:<addr>:<bit>:<value>[,...]");
+      return;
+    end
+    expected_map = fault_map(faults);
+    if (expected_map == 0)
+      return;
+
+    reset_both();
+    reg_tick(4);
+    @(negedge clk);
+    #0.2;
+    bist_start = 1'b1;
+    start = cycle;
+    waited = 0;
+    while (dut_bist_done !== 1'b1 && waited < BIST_LIMIT) begin
+      tick();
+      waited++;
+      if (waited == 8) begin
+        #0.2;
+        bist_start = 1'b0;
+      end
+      if (dut_bist_fail === 1'b1 && dut_bist_done !== 1'b1)
+        fail("bist_fail before bist_done");
+    end
+    $display("bist_done_depth: bist_done %0d cycles after the start at the pin", cycle - start);
+    if (dut_bist_done !== 1'b1) begin
+      fail($sformatf("bist_done not set within %0d cycles of the start", BIST_LIMIT));
+      return;
+    end
+    if (dut_bist_fail !== 1'b1)
+      fail($sformatf("bist_fail not set with bist_done for the faults %s", faults));
+    tick(40);
+    if (dut_bist_done !== 1'b1 || dut_bist_fail !== 1'b1)
+      fail("bist_done or bist_fail fell after the run");
+    read_reg(TOP_BIST_FAIL_MAP, value);
+    if (value !== expected_map)
+      fail($sformatf("BIST_FAIL_MAP %h for the faults %s, %h expected", value, faults, expected_map));
+    expect_reg(TOP_STATUS, 32'b0110, "STATUS after a failing run");
+  endtask
+
+  // Expected map of a fault list; every fault must lie in channel 0 or 7
+  function automatic logic [31:0] fault_map(string faults);
+    logic [31:0] map;
+    int          start;
+    map = '0;
+    start = 0;
+    for (int i = 0; i <= faults.len(); i++) begin
+      string entry;
+      int    channel;
+      int    macro;
+      if (i < faults.len() && faults.getc(i) != ",")
+        continue;
+      entry = faults.substr(start, i - 1);
+      start = i + 1;
+      channel = -1;
+      macro = -1;
+      for (int k = 0; k + 11 <= entry.len(); k++) begin
+        if (entry.substr(k, k + 9) == "u_channel_")
+          channel = entry.getc(k + 10) - "0";
+        if (entry.substr(k, k + 10) == "u_hist_even")
+          macro = 0;
+        if (entry.substr(k, k + 9) == "u_hist_odd")
+          macro = 1;
+        if (entry.substr(k, k + 10) == "u_error_log")
+          macro = 2;
+      end
+      if ((channel != 0 && channel != 7) || macro < 0) begin
+        fail($sformatf("+sram_fault entry %s: a macro of channel 0 or 7 expected", entry));
+        return '0;
+      end
+      map[3 * channel + macro] = 1'b1;
+    end
+    return map;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "back_to_back";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(longint'(seed));
+    for (int n = 0; n < CHANNELS; n++) begin
+      line[n] = new(longint'(seed) * 64'd1000 + longint'(n), 1'b1);
+      adc[n] = new(line[n], 3, longint'(seed) * 64'd77 + longint'(n));
+      stream_on[n] = 1'b0;
+      phase_value[n] = '0;
+      longest_wait[n] = 0;
+    end
+
+    case (test_name)
+      "reg_reset_sweep": watchdog_cycles = 80000;
+      "random_ready": watchdog_cycles = 20000;
+      "full_stall", "far_near", "bist_done_depth": watchdog_cycles = 15000;
+      default: watchdog_cycles = 30000;
+    endcase
+    case (test_name)
+      "back_to_back": test_back_to_back();
+      "reg_reset_sweep": test_reg_reset_sweep();
+      "full_stall": test_full_stall();
+      "random_ready": test_random_ready();
+      "far_near": test_far_near();
+      "bist_done_depth": test_bist_done_depth();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain_events();
+    $display("%s: %0d register accesses, %0d event words compared, %0d cycles", test_name, access_count,
+             compared_events, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
