@@ -32,6 +32,7 @@ include flow/channel/route.mk
 include flow/verify.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/strip.mk
 
 all: channel
 

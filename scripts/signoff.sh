@@ -43,6 +43,10 @@ step top-scan-sim make top-scan-sim $FINAL
 step channel-xcheck make channel-xcheck $FINAL
 step top-xcheck make top-xcheck $FINAL
 
+# Strip bench on the final netlists, and its check on broken copies of the RTL
+step top-strip-sim make top-strip-sim $FINAL
+step top-strip-sim-test make top-strip-sim-test
+
 # SLVT share of each level's final layout
 step channel-vt-share make channel-vt-share
 step top-vt-share make top-vt-share
