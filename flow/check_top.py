@@ -25,7 +25,16 @@ PARTITION_CHAINS = 4
 TOLERANCE = 0.005
 EDGE_TOLERANCE = 0.5
 
+# Four empty rows between the partitions' north edge and the strip
+NORTH_GAP = 1.08
+# The event, register, clock, reset, BIST and top chain pins stand at the centre of the north
+# edge, over partitions 3 and 4
+CENTRE_PARTITIONS = ("u_channel_3", "u_channel_4")
+
 SAMPLE_PORT = re.compile(r"^adc(\d+)_(valid|skip|data\[\d+\]|word_time\[\d+\]|phase\[\d+\])$")
+PARTITION_SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+SLICE_CELL = re.compile(r"^\\?u_slice_(\d+)[./]")
+CENTRE_CELL = re.compile(r"^\\?u_centre[./]")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -332,9 +341,12 @@ def check_cells(checker, design, sizes, boxes, strip_target):
 
 def check_pins(checker, design, boxes):
     die = design["die"]
+    centre_west = boxes[CENTRE_PARTITIONS[0]][0]
+    centre_east = boxes[CENTRE_PARTITIONS[1]][2]
     misplaced = []
     south = 0
-    north = 0
+    over = 0
+    centre = 0
     for name, pin in sorted(design["pins"].items()):
         if pin["special"]:
             continue
@@ -343,6 +355,7 @@ def check_pins(checker, design, boxes):
             continue
         x, y = pin["xy"]
         match = SAMPLE_PORT.match(name)
+        scan = PARTITION_SCAN_PORT.match(name)
         if match:
             south += 1
             box = boxes.get(f"u_channel_{match.group(1)}")
@@ -350,13 +363,88 @@ def check_pins(checker, design, boxes):
                 misplaced.append(f"{name} not on the south edge")
             elif box is None or not box[0] <= x <= box[2]:
                 misplaced.append(f"{name} at x {x:.3f} outside partition {match.group(1)}")
-        else:
-            north += 1
+        elif scan and int(scan.group(2)) < len(PARTITIONS) * PARTITION_CHAINS:
+            over += 1
+            channel = int(scan.group(2)) // PARTITION_CHAINS
+            box = boxes.get(f"u_channel_{channel}")
             if abs(y - die[3]) > EDGE_TOLERANCE:
                 misplaced.append(f"{name} not on the north edge")
-    checker.expect("pin sides", not misplaced and south > 0 and north > 0,
-                   f"{south} ADC interface pins (south edge, under their partition), {north} other signal pins (north edge)"
+            elif box is None or not box[0] <= x <= box[2]:
+                misplaced.append(f"{name} at x {x:.3f} outside partition {channel}")
+        else:
+            centre += 1
+            if abs(y - die[3]) > EDGE_TOLERANCE:
+                misplaced.append(f"{name} not on the north edge")
+            elif not centre_west <= x <= centre_east:
+                misplaced.append(f"{name} at x {x:.3f} off the centre ({centre_west:.3f} to {centre_east:.3f})")
+    checker.expect("pin sides", not misplaced and south > 0 and over > 0 and centre > 0,
+                   f"{south} ADC interface pins (south edge, under their partition), {over} partition scan pins "
+                   f"(north edge, over their partition), {centre} other signal pins (north edge, over partitions 3 and 4)"
                    + (f", {len(misplaced)} misplaced, such as {misplaced[0]}" if misplaced else ""))
+
+
+def check_outline(checker, design, boxes, settings):
+    die = design["die"]
+    east = max(box[2] for box in boxes.values())
+    partition_top = max(box[3] for box in boxes.values())
+    height = row_height(design)
+    try:
+        rows = int(settings["TOP_STRIP_ROWS"])
+        pitch = float(settings["TOP_BUMP_PITCH"])
+        origin = float(settings["TOP_BUMP_ORIGIN"].split()[1])
+        overhang_limit = float(settings["TOP_BUMP_OVERHANG"])
+    except (KeyError, ValueError, IndexError) as error:
+        checker.expect("outline", False, f"the strip rows and bump settings are not all set ({error!r})")
+        return
+    if height is None:
+        checker.expect("outline", False, "the DEF has too few rows to give a row height")
+        return
+    strip = [row for row in design["rows"] if row[1] >= partition_top - TOLERANCE]
+    wanted = partition_top + NORTH_GAP + rows * height
+    last_row = origin + ((die[3] - origin) // pitch) * pitch
+    overhang = die[3] - last_row
+    faults = []
+    if abs(east - die[2]) > TOLERANCE:
+        faults.append(f"the partition row ends at x {east:.3f}, the die at {die[2]:.3f}")
+    if abs(die[3] - wanted) > TOLERANCE:
+        faults.append(f"the north edge is at {die[3]:.3f} um, not at the {wanted:.3f} um of {rows} strip rows")
+    if len({row[1] for row in strip}) != rows:
+        faults.append(f"{len({row[1] for row in strip})} strip rows in the DEF, {rows} in the settings")
+    if overhang > overhang_limit + TOLERANCE:
+        faults.append(f"the north edge lies {overhang:.2f} um beyond the last bump row, over {overhang_limit} um")
+    checker.expect("outline", not faults,
+                   f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), "
+                   f"strip of {rows} rows, north edge {overhang:.2f} um beyond the bump row at y {last_row:.1f} um"
+                   + (f"; {faults_detail(faults)}" if faults else ""))
+
+
+def check_slices(checker, design, boxes):
+    pitch = boxes[PARTITIONS[1]][0] - boxes[PARTITIONS[0]][0]
+    centre_west = boxes[CENTRE_PARTITIONS[0]][0]
+    centre_east = boxes[CENTRE_PARTITIONS[1]][2]
+    counts = defaultdict(int)
+    faults = []
+    for name, (master, x, y, orient) in design["components"].items():
+        if x is None:
+            continue
+        match = SLICE_CELL.match(name)
+        if match:
+            channel = int(match.group(1))
+            counts[f"slice {channel}"] += 1
+            box = boxes.get(f"u_channel_{channel}")
+            middle = (box[0] + box[2]) / 2 if box else None
+            if middle is None or abs(x - middle) > pitch:
+                faults.append(f"{name} of slice {channel} at x {x:.3f}, more than a pitch from its partition")
+        elif CENTRE_CELL.match(name):
+            counts["centre"] += 1
+            if not centre_west <= x <= centre_east:
+                faults.append(f"{name} of the centre at x {x:.3f}, off partitions 3 and 4")
+    missing = [f"slice {n}" for n in range(len(PARTITIONS)) if not counts[f"slice {n}"]] + ([] if counts["centre"] else ["centre"])
+    checker.expect("slices", not faults and not missing,
+                   f"{sum(counts.values())} named cells: each slice's within a pitch of its partition, "
+                   f"the centre's over partitions 3 and 4"
+                   + (f", no cells of {missing[0]}" if missing else "")
+                   + (f"; {faults_detail(faults)}" if faults else ""))
 
 
 def check_layers(checker, design, extras):
@@ -542,7 +630,9 @@ def main():
     strip_target = check_settings(checker, settings, routing)
     boxes = check_partitions(checker, design, sizes)
     if boxes:
+        check_outline(checker, design, boxes, settings)
         check_cells(checker, design, sizes, boxes, strip_target)
+        check_slices(checker, design, boxes)
         check_pins(checker, design, boxes)
     check_layers(checker, design, extras)
     check_top_chains(checker, design, netlist, chains, failures)

@@ -15,6 +15,21 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 # Global placement
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 
+# The regions have put every slice and the centre in place. Buffers from repair and the clock tree
+# join no group, and legalisation would keep them out of every region, so the regions go here,
+# and the FIFO's flops are released.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
 stitch_scan_chains

@@ -8,12 +8,16 @@ TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR := $(TOP_PLATFORM_DIR)/lib/NLDM
 
 # Sources
-# The partition's own file only declares it, because synthesis keeps it as a black box.
+# The top's files are taken from design.json in its order: the top's own modules and the two that
+# it shares with the partition. The partition's own file only declares it, because synthesis keeps
+# it as a black box.
 TOP_PARTITION_RTL ?= rtl/prx_channel.sv
-TOP_RTL := $(wildcard rtl/prx_pkg.sv) $(addprefix rtl/,prx_top.sv prx_top_regs.sv prx_reset_sync.sv \
-  prx_reset_pipe.sv prx_sync.sv prx_reg_port.sv prx_reg_bridge.sv prx_cfg_bus.sv prx_event_pipe.sv \
-  prx_combiner.sv prx_event_link.sv prx_mbist_ctrl.sv prx_test_access.sv prx_clock_gate.sv) \
-  $(TOP_PARTITION_RTL)
+TOP_SHARED_RTL := rtl/prx_pkg.sv rtl/prx_clock_gate.sv rtl/prx_sync.sv
+TOP_DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_RTL := $(filter $(TOP_ONLY_RTL) $(TOP_SHARED_RTL),$(TOP_DESIGN_RTL)) $(TOP_PARTITION_RTL)
+ifeq ($(filter rtl/prx_top.sv,$(TOP_RTL)),)
+$(error design.json lists no rtl/prx_top.sv)
+endif
 TOP_SDC := constraints/prx_top.sdc
 
 # Libraries by corner
@@ -51,10 +55,22 @@ TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*
 # Floorplan
 # Share of the strip that the top's own cells fill once scan, the clock tree and repair are in
 TOP_STRIP_UTILIZATION := 0.45
-# Share of the horizontal tracks that the buses between the partitions and the centre may take
+# Share of the horizontal tracks that the trunks beside the centre may take
 TOP_ROUTING_SHARE := 0.5
-# Strip rows frozen with the outline at RTL freeze (820.96 x 152.82 um die)
-TOP_STRIP_ROWS := 97
+# Strip rows of release 1.1's outline (820.96 x 141.75 um die). The trunks beside the centre ask for
+# 39 rows, but the middle of the centre carries more: the request trunk and the BIST commands to both
+# sides, one side's events, answers and status, the FIFO's word enables and read selects. On trial
+# global routes the placed top left 4,925 congested edges at 39 rows, 3,397 at 42 and 1,264 at 48,
+# and with the link's handshake pins at the middle 578 at 52 and 376 at 56. At 52 rows global route
+# read -41 ps of setup, under the routing floor; at 56 the top routed with no router marker and
+# +15.5 ps of setup and +20.1 ps of hold.
+TOP_STRIP_ROWS := 56
+# Bumps of VDD and VSS on a checkerboard of this pitch from this origin (um), and how far the north
+# edge may lie beyond the last bump row. The top's static drop read 1.16% at the workload's power
+# with the edge 13.0 um beyond that row, 1.15% at 16.75 um and release 1.0's 1.13% at 27.8 um.
+TOP_BUMP_PITCH := 50
+TOP_BUMP_ORIGIN := 25 25
+TOP_BUMP_OVERHANG := 27.8
 
 # Placement
 TOP_PLACE_DENSITY := 0.55
@@ -62,6 +78,7 @@ TOP_SETUP_MARGIN := 0
 
 export TOP_PLATFORM_DIR TOP_TECH_LEF TOP_CELL_LEFS TOP_PARTITION_DB TOP_PARTITION_CLOCKED TOP_PARTITION_LEF \
   TOP_SLOW_LIBS TOP_FAST_LIBS TOP_SDC TOP_DONT_USE TOP_LAYOUT_DONT_USE TOP_STRIP_UTILIZATION TOP_STRIP_ROWS \
+  TOP_BUMP_PITCH TOP_BUMP_ORIGIN TOP_BUMP_OVERHANG \
   TOP_ROUTING_SHARE TOP_PLACE_DENSITY TOP_SETUP_MARGIN TOP_REPORTS
 TOP_RESULTS := $(TOP_BUILD)
 TOP_THREADS := $(THREADS)
@@ -125,7 +142,8 @@ $(TOP_BUILD)/synth/prx_top.v: $(TOP_BUILD)/1_synth.v
 TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) tools/tools.mk
 $(eval $(call content_stamp,$(TOP_BUILD)/1_floorplan.stamp,$(TOP_BUILD)/1_synth.v $(TOP_PARTITION_LEF) \
   $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl) $(TOP_COMMON),\
-  UTILIZATION=$(TOP_STRIP_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE) STRIP_ROWS=$(TOP_STRIP_ROWS)))
+  UTILIZATION=$(TOP_STRIP_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE) STRIP_ROWS=$(TOP_STRIP_ROWS) \
+  BUMPS=$(TOP_BUMP_PITCH) $(TOP_BUMP_ORIGIN) $(TOP_BUMP_OVERHANG)))
 
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.def &: $(TOP_BUILD)/1_floorplan.stamp
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -261,7 +279,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_SCRIPTS)/gds.py $(TOP_P
 # Sign-off feed points at the bumps, for [power] of the configuration
 .PHONY: top-power-sources
 top-power-sources: $(TOP_BUILD)/6_final.def
-	@python3 $(TOP_SCRIPTS)/bump_sources.py $< --pitch 50 --origin 25 25 --landing 16
+	@python3 $(TOP_SCRIPTS)/bump_sources.py $< --pitch $(TOP_BUMP_PITCH) --origin $(TOP_BUMP_ORIGIN) --landing 16
 
 # Picture of the routed top in 8 colours
 runs/prx_top_routed.png: $(TOP_BUILD)/6_final.def $(TOP_SCRIPTS)/picture.tcl

@@ -8,9 +8,10 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-BUILD = os.path.join(ROOT, "build/prx_top")
+# The build folder may be given as the only argument
+BUILD = os.path.join(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build"), "prx_top")
 SOURCE_DEF = os.path.join(BUILD, "3_place.def")
-SOURCE_LEF = os.path.join(BUILD, "partition/prx_channel.lef")
+SOURCE_LEF = os.path.join(os.path.dirname(BUILD), "prx_channel/views/prx_channel.lef")
 SOURCE_CHAINS = os.path.join(BUILD, "reports/3_place_chains.rpt")
 NOTE = "Written by tests/cases/make_top_cases.py from the placed top"
 
@@ -142,6 +143,32 @@ def partition_chains_misordered(text):
     return swap(text, "( u_channel_1 scan_in[1] )", "( u_channel_1 scan_in[2] )")
 
 
+def move_pin(text, name, x):
+    """One pin moved along its edge to x (um)."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pattern = rf"(^\s+- {re.escape(name)} \+ NET [^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+)( )"
+    if not re.search(pattern, text, re.M | re.S):
+        sys.exit(f"no placed pin {name}")
+    return re.sub(pattern, lambda match: f"{match.group(1)}{round(x * units)}{match.group(3)}", text, count=1, flags=re.M | re.S)
+
+
+def slice_cell_moved(text):
+    """A register of slice 1 over partition 6."""
+    match = re.search(r"^\s+- (u_slice_1\.request_we\S*) ", text, re.M)
+    if not match:
+        sys.exit("no request register of slice 1")
+    six = component_origin(text, "u_channel_6")
+    origin = component_origin(text, match.group(1))
+    return move_component(text, match.group(1), int(six.group(2)) + 40000, origin.group(3))
+
+
+def strip_row_missing(text):
+    """The strip's northern row left out."""
+    rows = re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", text, re.M)
+    top = max(int(y) for y in rows)
+    return re.sub(rf"^ROW \S+ \S+ -?\d+ {top} .*\n", "", text, flags=re.M)
+
+
 def write(name, text):
     with gzip.GzipFile(os.path.join(HERE, name), "wb", mtime=0) as handle:
         handle.write(text.encode())
@@ -182,6 +209,10 @@ def main():
     write("top_channel_widened.def.gz", channel_widened(text, partition_width))
     write("top_chain_crossing.def.gz", chain_crossing(text, chains))
     write("top_partition_chains_misordered.def.gz", partition_chains_misordered(text))
+    write("top_scan_pin_off_partition.def.gz", move_pin(text, "scan_in[5]", 410.0))
+    write("top_event_pin_off_centre.def.gz", move_pin(text, "ev_data[3]", 20.0))
+    write("top_slice_off_partition.def.gz", slice_cell_moved(text))
+    write("top_strip_row_missing.def.gz", strip_row_missing(text))
 
 
 main()
