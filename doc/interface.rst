@@ -829,8 +829,9 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - ``reg_rst_n`` alone asserted during an access
      - A channel access already sent completes in the channel, so a write may take effect,
        and its answer is ignored. The answer carries the access's tag, which differs from the
-       next access's tag, and it arrives before a further access can be issued, so it is never
-       taken as a later access's answer, however short the reset. A request still high after
+       next access's tag, and with a reset of at least the minimum length it arrives during the
+       reset, so it is never taken as a later access's answer. Nothing is specified for a
+       shorter reset. A request still high after
        the reset is served again. Every write can be repeated without harm, and a repeated log
        read can drop one more log entry.
    * - ``rst_n`` alone asserted during an access

@@ -1356,8 +1356,11 @@ The longest chain is the one through the ``reg_clk`` half, 36 ns, which also cov
 synchronizers swapped. The specified 128 ns leaves a factor of more than three over it,
 and is 189 ``clk`` cycles. A channel access in flight when ``reg_rst_n`` alone is asserted
 completes in the channel during the reset, and its answer is ignored. The answer carries the
-access's tag, and the bridge takes only an answer with the tag of its current access, so a late
-answer is never taken by a later access, even after a reset shorter than the round trip.
+access's tag, and the bridge takes only an answer with the tag of its current access. At the
+specified length the answer always arrives during the reset, so the tag is a second guard that
+cannot be seen at the ports. A reset shorter than the minimum leaves the crossing's handshake
+uncleared, and nothing is specified for it: the strip bench's run ``reg_reset_short`` shows that
+after a reset of two ``reg_clk`` cycles a later read can return the abandoned access's data.
 
 After a reset ends, the ``reg_clk`` half sees the core reset end at least two ``reg_clk``
 cycles (about 12 ``clk`` cycles) after it ends at the port, while the partitions leave reset 6

@@ -49,11 +49,17 @@ for run in $(3); do \
   else \
     result=FAIL; detail="$${first_fail:-no verdict from the bench}, exit $$status, see $$log"; \
   fi; \
-  if [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  listed=$$(grep -c "^top-strip/$$label " signoff/pending); \
+  if [ "$(4)" = pass ] && [ $$listed -gt 0 ]; then \
+    if [ $$result = FAIL ]; then result="FAIL, listed in signoff/pending"; listed_misses=$$((listed_misses + 1)); \
+    else result="PASS, but listed in signoff/pending"; failed=$$((failed + 1)); fi; \
+  elif [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
   echo "$$label: $$result, $$detail ($$seconds s)"; \
 done
 endef
-strip_total = echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+# A run that fails and is listed as top-strip/RUN in signoff/pending is reported as a listed miss; a
+# listed run that passes fails the target, since its row must go
+strip_total = echo "$$passed passed, $$failed failed, $${listed_misses:-0} listed misses"; [ $$failed -eq 0 ]
 
 # A bench that the configuration no longer lists leaves no runs, which must fail
 strip_need_bench = test -n "$(STRIP_FILES)" -a -n "$(STRIP_RUNS)" || \

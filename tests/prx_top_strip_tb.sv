@@ -318,6 +318,32 @@ module prx_top_strip_tb;
     return value;
   endfunction
 
+  // A 32-bit half of a model channel's history at {bank, word[7:0], half}
+  function automatic logic [31:0] model_history(int channel, int address, output bit known);
+    logic [63:0] mask;
+    logic [63:0] value;
+    int          bank;
+    int          index;
+    bank = (address >> 9) & 1;
+    index = (address >> 1) & 255;
+    case (channel)
+      0: begin value = model.g_channel[0].u_channel.hist_mem[bank][index]; mask = model.g_channel[0].u_channel.hist_known[bank][index]; end
+      1: begin value = model.g_channel[1].u_channel.hist_mem[bank][index]; mask = model.g_channel[1].u_channel.hist_known[bank][index]; end
+      2: begin value = model.g_channel[2].u_channel.hist_mem[bank][index]; mask = model.g_channel[2].u_channel.hist_known[bank][index]; end
+      3: begin value = model.g_channel[3].u_channel.hist_mem[bank][index]; mask = model.g_channel[3].u_channel.hist_known[bank][index]; end
+      4: begin value = model.g_channel[4].u_channel.hist_mem[bank][index]; mask = model.g_channel[4].u_channel.hist_known[bank][index]; end
+      5: begin value = model.g_channel[5].u_channel.hist_mem[bank][index]; mask = model.g_channel[5].u_channel.hist_known[bank][index]; end
+      6: begin value = model.g_channel[6].u_channel.hist_mem[bank][index]; mask = model.g_channel[6].u_channel.hist_known[bank][index]; end
+      default: begin value = model.g_channel[7].u_channel.hist_mem[bank][index]; mask = model.g_channel[7].u_channel.hist_known[bank][index]; end
+    endcase
+    if (address & 1) begin
+      known = mask[63:32] === '1;
+      return value[63:32];
+    end
+    known = mask[31:0] === '1;
+    return value[31:0];
+  endfunction
+
   // From a random start the channel models write their macros before the
   // first reset reaches them, and mark those words as known. Every run still
   // holds rst_n after six reg_clk cycles, so the marks are cleared then.
@@ -715,6 +741,48 @@ module prx_top_strip_tb;
       fail($sformatf("no log entries of channels %0d and %0d with different upper halves", first, second));
   endtask
 
+  // Pairs of history halves, one of each channel, among the first four words
+  // of both banks, whose bits 31:19 each hold a one that the other lacks.
+  // These bits are the counts of codewords 4 to 7 and 12 to 15, which no
+  // PHASE_INIT value or log entry of a short run reaches.
+  localparam logic [31:0] HIGH_BITS = 32'hFFF8_0000;
+
+  task automatic read_history_pairs(int first, int second);
+    int found;
+    found = 0;
+    for (int a = 0; a < 32 && found < 8; a++) begin
+      int          first_addr;
+      logic [31:0] first_value;
+      bit          first_known;
+      first_addr = ((a >> 4) << 9) | (a & 15);
+      first_value = model_history(first, first_addr, first_known);
+      if (!first_known || (first_value & HIGH_BITS) == 0)
+        continue;
+      for (int b = 0; b < 32; b++) begin
+        int          second_addr;
+        logic [31:0] second_value;
+        bit          second_known;
+        logic [31:0] either;
+        second_addr = ((b >> 4) << 9) | (b & 15);
+        second_value = model_history(second, second_addr, second_known);
+        either = (first_value | second_value) & HIGH_BITS;
+        if (!second_known || either == (first_value & HIGH_BITS) || either == (second_value & HIGH_BITS))
+          continue;
+        expect_now(channel_addr(first, REG_HISTORY | 12'(first_addr)), first_value,
+                   $sformatf("channel %0d history half %h", first, first_addr));
+        expect_now(channel_addr(second, REG_HISTORY | 12'(second_addr)), second_value,
+                   $sformatf("channel %0d history half %h", second, second_addr));
+        expect_now(channel_addr(first, REG_HISTORY | 12'(first_addr)), first_value,
+                   $sformatf("channel %0d history half %h", first, first_addr));
+        found++;
+        break;
+      end
+    end
+    $display("back_to_back: %0d pairs of history halves of channels %0d and %0d read", found, first, second);
+    if (found == 0)
+      fail($sformatf("no history halves of channels %0d and %0d with complementary bits 31:19", first, second));
+  endtask
+
   task automatic test_back_to_back();
     logic [31:0] pair_values[4][2] = '{'{32'h0000_00FF, 32'h0000_FF00}, '{32'h0000_FF00, 32'h0000_00FF},
                                        '{32'h0000_FFFF, 32'h0000_0000}, '{32'h0000_0000, 32'h0000_FFFF}};
@@ -731,12 +799,20 @@ module prx_top_strip_tb;
     // PHASE_INIT does not reach. Traffic fills the logs of both pairs, and
     // entries of the two channels of a pair whose upper halves differ are read
     // back to back.
-    start_traffic(8'b0110_0110, log_offset, 60);
+    // Errors every 290 symbols on channels 1 and 5 and every 400 on channels
+    // 2 and 6 give counts of 9 or 10 and of 6 or 7 per codeword, so history
+    // bytes of a pair always differ both ways in bits 3:0.
+    error_spacing[1] = 290;
+    error_spacing[5] = 290;
+    start_traffic(8'b0110_0110, log_offset, 70);
     tick(1000);
     stop_streams();
     tick(50);
-    foreach (pairs[p])
+    foreach (pairs[p]) begin
       read_log_pairs(pairs[p][0], pairs[p][1]);
+      read_history_pairs(pairs[p][0], pairs[p][1]);
+      read_history_pairs(pairs[p][1], pairs[p][0]);
+    end
 
     // The top's ADC.delay copies give ADC_DELAY a value in all 32 bits
     adc_delays = '0;
@@ -956,6 +1032,136 @@ module prx_top_strip_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // reg_reset_short: reg_rst_n alone for 2, 3 and 4 reg_clk cycles, below the
+  // minimum, asserted in every clk cycle of a read of a far channel, with the
+  // next read on the same side raised as the reset ends. Below the minimum
+  // the port promises only that the late answer of the abandoned read is never
+  // taken, so a read that returns the abandoned channel's value fails, and so
+  // does one that returns anything but its own channel's value, which
+  // reg_rst_n leaves unchanged. Each point ends with a reset of the minimum
+  // length, so that every point starts from a port that is specified.
+  int short_answered;
+  int short_unanswered;
+  bit short_released;
+
+  task automatic test_reg_reset_short();
+    int          far_channels[2] = '{0, 7};
+    int          near_channels[2] = '{1, 6};
+    int          lengths[3] = '{2, 3, 4};
+    logic [31:0] value;
+    int          transfer;
+    int          points;
+
+    reset_both();
+    reg_tick(4);
+    phase_value[0] = 32'h0000_C35A;
+    phase_value[1] = 32'h0000_3CA5;
+    phase_value[6] = 32'h0000_691E;
+    phase_value[7] = 32'h0000_96E1;
+    foreach (far_channels[k]) begin
+      write_now(channel_addr(far_channels[k], REG_PHASE_INIT), phase_value[far_channels[k]]);
+      write_now(channel_addr(near_channels[k], REG_PHASE_INIT), phase_value[near_channels[k]]);
+    end
+
+    short_answered = 0;
+    short_unanswered = 0;
+    points = 0;
+    foreach (far_channels[k]) begin
+      access(1'b0, channel_addr(far_channels[k], REG_PHASE_INIT), 32'd0, value);
+      transfer = int'(request_cycles);
+      foreach (lengths[l])
+        for (int delay = 0; delay <= transfer + 4; delay++) begin
+          short_point(far_channels[k], near_channels[k], delay, lengths[l]);
+          points++;
+        end
+    end
+    $display("reg_reset_short: %0d resets, the next read answered after %0d and unanswered after %0d",
+             points, short_answered, short_unanswered);
+    if (short_answered == 0)
+      fail("no read after a short reset was answered, so the tag went unchecked");
+  endtask
+
+  task automatic far_answer(int far, int delay, int length);
+    if (dut_reg_rdata !== phase_value[far])
+      fail($sformatf("short reset of %0d at %0d: channel %0d read answered %h before the reset, %h expected",
+                     length, delay, far, dut_reg_rdata, phase_value[far]));
+    reg_req = 1'b0;
+  endtask
+
+  task automatic short_point(int far, int near, int delay, int length);
+    int edges;
+
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = channel_addr(far, REG_PHASE_INIT);
+    reg_wdata = 32'(rng.next());
+    short_released = 1'b0;
+    fork
+      begin
+        tick(delay);
+        #0.1;
+        reg_rst_n = 1'b0;
+        #(length * reg_period_ns);
+        reg_rst_n = 1'b1;
+        short_released = 1'b1;
+      end
+      begin
+        // The host holds its request through the reset and takes an answer
+        // that comes before the reset acts
+        while (!short_released) begin
+          @(negedge reg_clk or posedge short_released);
+          if (short_released)
+            break;
+          if (reg_req && dut_reg_ack === 1'b1)
+            far_answer(far, delay, length);
+        end
+      end
+    join
+    if (reg_req && dut_reg_ack === 1'b1)
+      far_answer(far, delay, length);
+
+    // The next read as soon as the last acknowledge is down. The port's own
+    // reset outlasts the pin by its synchronizer, so an address changed here
+    // under a held request is first seen out of reset.
+    edges = 0;
+    while (dut_reg_ack === 1'b1 && edges < 8) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = channel_addr(near, REG_PHASE_INIT);
+
+    edges = 0;
+    while (dut_reg_ack !== 1'b1 && edges < 64) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+    if (dut_reg_ack !== 1'b1) begin
+      short_unanswered++;
+    end else begin
+      short_answered++;
+      if (dut_reg_rdata === phase_value[far])
+        fail($sformatf("short reset of %0d at %0d: channel %0d read took the abandoned channel %0d's answer %h",
+                       length, delay, near, far, dut_reg_rdata));
+      else if (dut_reg_rdata !== phase_value[near])
+        fail($sformatf("short reset of %0d at %0d after channel %0d's read: channel %0d read %h, %h expected",
+                       length, delay, far, near, dut_reg_rdata, phase_value[near]));
+    end
+    reg_req = 1'b0;
+    reg_tick(6);
+
+    // A reset of the minimum length with the port idle
+    #0.1;
+    reg_rst_n = 1'b0;
+    reg_tick(RESET_REG_CYCLES);
+    #0.1;
+    reg_rst_n = 1'b1;
+    reg_tick(4);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Traffic on clean lines: a pulse one UI wide, symbols centred half a grid
   // sample into it, decided without error by the reset gains, the loop open
   // with P at the symbol centres, and an event for every codeword that holds
@@ -988,7 +1194,10 @@ module prx_top_strip_tb;
     fail($sformatf("channel %0d not locked within %0d cycles", channel, limit));
   endtask
 
-  // Start the given channels, then errors every 400 symbols from their offsets
+  // Start the given channels, then errors from their offsets, every 400
+  // symbols unless a run sets another spacing
+  int error_spacing[CHANNELS] = '{default: 400};
+
   task automatic start_traffic(bit [7:0] channels, int offset[CHANNELS], int errors);
     for (int n = 0; n < CHANNELS; n++)
       if (channels[n]) begin
@@ -1007,7 +1216,7 @@ module prx_top_strip_tb;
         index = line[n].symbols_sent + longint'(offset[n]);
         repeat (errors) begin
           line[n].inject(index);
-          index = index + 400;
+          index = index + longint'(error_spacing[n]);
         end
       end
   endtask
@@ -1102,6 +1311,109 @@ module prx_top_strip_tb;
     expect_equal("words held while ev_ready was low", seen_events.size() - mark, HELD_WORDS);
     expect_equal("events raised against words sent and drops", raised, seen_events.size() + int'(drops));
     ready_percent = 100;
+    expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT after the release");
+    expect_reg(TOP_EV_DROPS, drops, "EV_DROPS after the release");
+    check_channel_order(0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // drops_adjacent: ev_ready low until every buffer is full, then events of
+  // neighbouring channels on one side (1 and 2, 6 and 5) dropped in the same
+  // cycle and one cycle apart in both orders. The upstream slice's drop reaches
+  // its neighbour's drop-count stage one cycle later, so a drop of channel 1 (6)
+  // followed by one of channel 2 (5) meets there in one cycle.
+  int adjacent_pairs[2][2] = '{'{1, 2}, '{6, 5}};
+  bit watch_drops = 1'b0;
+  bit dropped_before[CHANNELS];
+  int same_cycle_drops[2];
+  int upstream_first_drops[2];
+  int local_first_drops[2];
+
+  // The model's state at the falling edge is the state at the start of the
+  // next cycle, so an event leaving the pipeline then finds this buffer fill
+  always @(negedge clk) begin
+    bit dropping[CHANNELS];
+    for (int n = 0; n < CHANNELS; n++)
+      dropping[n] = !model.core_rst && model.pipe_valid[1][n] === 1'b1 && model.buffer[n].size() >= 2;
+    if (watch_drops)
+      foreach (adjacent_pairs[p]) begin
+        int upstream;
+        int local_channel;
+        upstream = adjacent_pairs[p][0];
+        local_channel = adjacent_pairs[p][1];
+        if (dropping[upstream] && dropping[local_channel])
+          same_cycle_drops[p]++;
+        if (dropped_before[upstream] && dropping[local_channel])
+          upstream_first_drops[p]++;
+        if (dropped_before[local_channel] && dropping[upstream])
+          local_first_drops[p]++;
+      end
+    for (int n = 0; n < CHANNELS; n++)
+      dropped_before[n] = dropping[n];
+  end
+
+  // Each pair's second channel has its errors 18 symbols (one cycle) before,
+  // on or after its first channel's, in turn, so the first error of each
+  // codeword and its event fall in every relation
+  localparam int ADJACENT_ERRORS = 300;
+  localparam int ADJACENT_MIN = 6;
+
+  task automatic test_drops_adjacent();
+    int          offset[CHANNELS] = '{200, 50, 50, 200, 200, 50, 50, 200};
+    int          shift[3] = '{0, 18, -18};
+    logic [31:0] drops;
+    int          raised;
+    int          mark;
+
+    reset_both();
+    reg_tick(4);
+    ready_percent = 0;
+    foreach (adjacent_pairs[p]) begin
+      same_cycle_drops[p] = 0;
+      upstream_first_drops[p] = 0;
+      local_first_drops[p] = 0;
+    end
+    start_traffic(8'hFF, offset, 0);
+    for (int n = 0; n < CHANNELS; n++) begin
+      longint unsigned base;
+      base = line[n].symbols_sent + longint'(offset[n]);
+      for (int k = 0; k < ADJACENT_ERRORS; k++) begin
+        longint moved;
+        moved = 0;
+        if (n == 2)
+          moved = shift[k % 3];
+        else if (n == 5)
+          moved = shift[(k + 1) % 3];
+        line[n].inject(base + 64'(400 * k) + 64'(moved));
+      end
+    end
+    watch_drops = 1'b1;
+    tick(5000);
+    stop_streams();
+    tick(60);
+    watch_drops = 1'b0;
+    mark = seen_events.size();
+    expect_equal("words taken while ev_ready was low", mark, 0);
+
+    foreach (adjacent_pairs[p]) begin
+      $display("drops_adjacent: channels %0d and %0d dropped in one cycle %0d times, %0d then %0d in consecutive cycles %0d times, %0d then %0d %0d times",
+               adjacent_pairs[p][0], adjacent_pairs[p][1], same_cycle_drops[p], adjacent_pairs[p][0],
+               adjacent_pairs[p][1], upstream_first_drops[p], adjacent_pairs[p][1], adjacent_pairs[p][0],
+               local_first_drops[p]);
+      if (same_cycle_drops[p] < ADJACENT_MIN || upstream_first_drops[p] < ADJACENT_MIN
+          || local_first_drops[p] < ADJACENT_MIN)
+        fail($sformatf("channels %0d and %0d: fewer than %0d drops of each kind", adjacent_pairs[p][0],
+                       adjacent_pairs[p][1], ADJACENT_MIN));
+    end
+
+    check_drops(drops);
+    events_raised(raised);
+    $display("drops_adjacent: %0d events raised, %0d dropped", raised, drops);
+
+    ready_percent = 100;
+    drain_events(2000);
+    expect_equal("words held while ev_ready was low", seen_events.size() - mark, HELD_WORDS);
+    expect_equal("events raised against words sent and drops", raised, seen_events.size() + int'(drops));
     expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT after the release");
     expect_reg(TOP_EV_DROPS, drops, "EV_DROPS after the release");
     check_channel_order(0);
@@ -1335,14 +1647,18 @@ module prx_top_strip_tb;
 
     case (test_name)
       "reg_reset_sweep": watchdog_cycles = 80000;
+      "reg_reset_short": watchdog_cycles = 100000;
       "random_ready": watchdog_cycles = 20000;
       "full_stall", "far_near", "bist_done_depth": watchdog_cycles = 15000;
+      "drops_adjacent": watchdog_cycles = 12000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)
       "back_to_back": test_back_to_back();
       "reg_reset_sweep": test_reg_reset_sweep();
+      "reg_reset_short": test_reg_reset_short();
       "full_stall": test_full_stall();
+      "drops_adjacent": test_drops_adjacent();
       "random_ready": test_random_ready();
       "far_near": test_far_near();
       "bist_done_depth": test_bist_done_depth();
