@@ -344,6 +344,10 @@ testbench, ``prx_top_strip_tb``.
        which stays 32 ``reg_clk`` cycles.
      - ``prx_top_strip_tb +test=reg_reset_sweep`` (``reg_rst_n`` alone in every cycle of a
        channel access, followed at once by an access to another channel on the same side).
+       At the specified length the late answer always arrives during the reset, so the run
+       passes with the tag compare removed too, and the tag itself cannot be seen at the
+       ports. ``+test=reg_reset_short`` tries resets of 2 to 4 ``reg_clk`` cycles, below the
+       minimum, and fails through the crossing's handshake, not the tag (a listed miss).
    * - S3
      - A lower die loses the top row of bumps. The band beyond the last row holds the strip,
        at 2.6 times its former density, and the partitions' SRAM band, fed from one side only,
@@ -391,8 +395,9 @@ Four further points were left to the design as details, not faults.
    * - Drops in two slices in one cycle.
      - Each side's 3-bit drop-count trunk adds each slice's drop to the count from upstream,
        and the centre adds both sides into ``EV_DROPS``, so every drop counts.
-     - ``prx_top_tb +test=fifo_full`` and ``prx_top_strip_tb +test=full_stall``, both with
-       every channel raising events while the path is full.
+     - ``prx_top_strip_tb +test=drops_adjacent`` (drops of neighbouring slices in one cycle
+       and in consecutive cycles, ``EV_DROPS`` against the model), which fails when a slice
+       ORs its drop into the count. ``fifo_full`` and ``full_stall`` do not see that fault.
    * - The event trunk needs skid stages or an unregistered ready.
      - Neither. Each trunk stage holds one word and loads only when it is empty at the start
        of the cycle, so the only ready is the take signal of the next stage, one hop back, and
