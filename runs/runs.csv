@@ -31,3 +31,7 @@ prx_top,signoff-1-run-1,9516da0,signoff,25.6,0,-8.1,,0,
 prx_top,signoff-1-run-2-eco-and-m7,bc3c2ab,signoff,10.6,0,7.2,,0,3788
 prx_channel,10-release-signoff,8ac344b,signoff,23.8,0.0,10.4,,0,5874
 prx_top,signoff-2-release,8ac344b,signoff,25.0,0,18.1,,0,3811
+prx_top,strip-1-39-rows,2a199fc,placed,,,,4925,,
+prx_top,strip-1-42-rows,2a199fc,global-route,,,,3397,,
+prx_top,strip-1-52-rows,2a199fc,global-route,-40.9,,,0,,
+prx_top,strip-1-56-rows,2a199fc,routed,15.5,0,20.1,0,0,4260
