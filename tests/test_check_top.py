@@ -27,7 +27,7 @@ RUNS = [
     ("top_event_pin_off_centre.def.gz", "top_chains.rpt", 1,
      ["FAIL pin sides: 1056 ADC interface pins (south edge, under their partition), 64 partition scan pins"]),
     ("top_slice_off_partition.def.gz", "top_chains.rpt", 1, ["FAIL slices: 5350 named cells"]),
-    ("top_strip_row_missing.def.gz", "top_chains.rpt", 1, ["FAIL outline: die 820.962 x 141.750 um"]),
+    ("top_strip_row_missing.def.gz", "top_chains.rpt", 1, ["FAIL outline: die 820.962 x 137.970 um"]),
     ("top_good.def.gz", "top_chains_broken.rpt", 1,
      ["FAIL top scan chains: chains 32 to 35 of 91, 1738, 30, 1738 flops", "FAIL scan clock domains"]),
     ("top_good.def.gz", "no_such_report.rpt", 1, ["FAIL check could not run"]),

@@ -36,11 +36,17 @@ set die_width [expr {7 * $pitch + $width}]
 
 # Slices and centre
 # Synthesis keeps the instance path in register names (u_slice_N. and u_centre.), not in gate
-# names. A gate belongs to the group of the registers and pins that it drives: it joins the group
-# that most of its loads belong to, and this repeats until no gate joins. A partition's inputs
-# count for its own slice and the top's outputs for the centre, because the slices drive the
-# partitions and the centre drives the north pins. A gate that drives both sides, such as an
-# inverter of the request trunk's first stage, stays in the centre.
+# names. The centre is split by function. Its control half holds the register port, the bridge,
+# the top's registers, the BIST controller and the reset root and branches, and its event half the
+# FIFO and the link, so that the FIFO's own wiring never crosses the centre's middle. The drop
+# count register (EV_DROPS) goes with the event half too. It adds both sides' drop trunks in one
+# cycle, and from the control half the east trunk's count had to cross the whole event half in
+# that cycle, which missed setup by 109 ps at global route. A gate
+# belongs to the group of the registers and pins that it drives: it joins the group that most of
+# its loads belong to, and this repeats until no gate joins. A partition's inputs count for its
+# own slice, the event link's output ports for the event half and the other output ports for the
+# control half. A gate that drives both sides, such as an inverter of the request trunk's first
+# stage, joins the control half, where the trunks to both sides start.
 proc cell_area {master} {
   global dbu
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
@@ -52,8 +58,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_slice_(\d+)[./]} $name -> n]} {
     dict set member $name slice_$n
+  } elseif {[regexp {^u_centre[./](u_fifo[./]|u_event_link[./]|u_top_regs[./]ev_drops)} $name]} {
+    dict set member $name events
   } elseif {[regexp {^u_centre[./]} $name]} {
-    dict set member $name centre
+    dict set member $name control
   } elseif {[regexp {^u_channel_(\d+)$} $name -> n]} {
     dict set member $name slice_$n
   } else {
@@ -70,14 +78,15 @@ foreach inst [$block getInsts] {
       }
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-          lappend driven PIN
+          lappend driven [expr {[string match ev_* [$bterm getName]] ? "EVENT_PIN" : "CONTROL_PIN"}]
         }
       }
     }
     dict set loads $name $driven
   }
 }
-dict set member PIN centre
+dict set member EVENT_PIN events
+dict set member CONTROL_PIN control
 while {1} {
   set joined {}
   dict for {name driven} $loads {
@@ -92,7 +101,7 @@ while {1} {
       set west [llength [lsearch -all -regexp [dict keys $votes] {^slice_[0-3]$}]]
       set east [llength [lsearch -all -regexp [dict keys $votes] {^slice_[4-7]$}]]
       if {$west && $east} {
-        set best centre
+        set best control
       }
       lappend joined $name $best
     }
@@ -105,10 +114,11 @@ while {1} {
     dict unset loads $name
   }
 }
-dict unset member PIN
+dict unset member EVENT_PIN
+dict unset member CONTROL_PIN
 
 # Cell area by group, after the scan swap (SDFH for DFFHQN)
-set groups [concat [lmap n {0 1 2 3 4 5 6 7} {string cat slice_ $n}] centre]
+set groups [concat [lmap n {0 1 2 3 4 5 6 7} {string cat slice_ $n}] control events]
 foreach group $groups {
   dict set group_area $group 0.0
 }
@@ -138,34 +148,41 @@ foreach inst [$block getInsts] {
 # Strip height
 # The strip's height is the larger of two. The cells' area, plus 15% for the clock tree and
 # repair, at TOP_STRIP_UTILIZATION of the strip gives one. The other comes from the wires: only
-# the trunks and the centre's own nets to the far slices run along the strip, and most of them
-# cross beside the centre, between slice 3 and the centre on the west side and between the
-# centre and slice 4 on the east. A net crosses there when it joins a group or partition of
-# one side to the centre or the other side. M4 and M6 carry them at TOP_ROUTING_SHARE of their
+# the trunks and the centre's own nets to the far slices run along the strip. The groups lie in
+# the order west slices, control half, event half, east slices, and a net crosses each cut
+# between its westmost and eastmost group. Three cuts carry the most: beside the centre on the
+# west (slice 3 to the control half), the centre's middle (control to events) and beside the
+# centre on the east (events to slice 4). M4 and M6 carry them at TOP_ROUTING_SHARE of their
 # tracks (20.8 and 15.6 a micron).
 set cell_height [expr {$cell_area * 1.15 / $::env(TOP_STRIP_UTILIZATION) / $die_width}]
 
-proc side {group} {
-  if {$group eq "centre"} {
-    return centre
+proc position {group} {
+  switch -- $group {
+    control {return 1}
+    events {return 2}
   }
-  expr {[string index $group end] < 4 ? "west" : "east"}
+  expr {[string index $group end] < 4 ? 0 : 3}
 }
-set crossing {west 0 east 0}
+set crossing {west 0 middle 0 east 0}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set sides {}
+  set places {}
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {[dict exists $member $name]} {
-      dict set sides [side [dict get $member $name]] 1
+      lappend places [position [dict get $member $name]]
     }
   }
-  foreach near {west east} far {east west} {
-    if {[dict exists $sides $near] && ([dict exists $sides centre] || [dict exists $sides $far])} {
-      dict incr crossing $near
+  if {![llength $places]} {
+    continue
+  }
+  set westmost [tcl::mathfunc::min {*}$places]
+  set eastmost [tcl::mathfunc::max {*}$places]
+  foreach cut {west middle east} after {0 1 2} {
+    if {$westmost <= $after && $eastmost > $after} {
+      dict incr crossing $cut
     }
   }
 }
@@ -193,8 +210,8 @@ set die_height [expr {$strip_bottom + $strip_height}]
 puts [format "floorplan: partition %.3f x %.3f um, pitch %.3f, channel %.3f um" $width $height $pitch $channel]
 puts [format "floorplan: top cells %.1f um2 after the scan swap (%.1f um2 of it), height for cells %.2f um" \
   $cell_area $scan_growth $cell_height]
-puts [format "floorplan: %d trunk nets beside the centre on the west side, %d on the east, height for wires %.2f um" \
-  [dict get $crossing west] [dict get $crossing east] $wire_height]
+puts [format "floorplan: nets across the strip: %d beside the centre on the west, %d at its middle, %d on the east, height for wires %.2f um" \
+  [dict get $crossing west] [dict get $crossing middle] [dict get $crossing east] $wire_height]
 puts [format "floorplan: strip %d rows (%.3f um)" $strip_rows $strip_height]
 puts [format "floorplan: die %.3f x %.3f um (%.0f um2)" $die_width $die_height [expr {$die_width * $die_height}]]
 
@@ -235,14 +252,20 @@ foreach row [$block getRows] {
 
 # Regions
 # Each slice gets the strip's full height over its own partition, and the centre the middle of
-# the strip between slices 3 and 4. A region is as wide as its cells need at the strip's
-# utilization. Where the centre needs more than the middle, slices 3 and 4 move outwards beside
-# it, and each slice beyond moves on as far as its inner neighbour pushes it. The placement stage
+# the strip between slices 3 and 4, its control half west of its event half. A region is as wide
+# as its cells need at the strip's utilization, except the event half, whose cells are mostly the
+# FIFO's flops, set in columns below: it is sized at TOP_EVENT_UTILIZATION, and never reaches
+# beyond partition 4, so the centre stays over partitions 3 and 4. Where the centre needs more
+# than the middle, slices 3 and 4 move outwards beside it,
+# and each slice beyond moves on as far as its inner neighbour pushes it. The placement stage
 # places each group inside its region and then removes the regions.
 set site_width [expr {double([$site getWidth]) / $dbu}]
-proc region_width {group} {
+proc region_width {group {utilization {}}} {
   global group_area strip_height site_width
-  set wanted [expr {[dict get $group_area $group] * 1.15 / $::env(TOP_STRIP_UTILIZATION) / $strip_height}]
+  if {$utilization eq ""} {
+    set utilization $::env(TOP_STRIP_UTILIZATION)
+  }
+  set wanted [expr {[dict get $group_area $group] * 1.15 / $utilization / $strip_height}]
   expr {ceil($wanted / $site_width) * $site_width}
 }
 proc on_sites {x} {
@@ -250,9 +273,19 @@ proc on_sites {x} {
   expr {round($x / $site_width) * $site_width}
 }
 
-set centre_width [region_width centre]
-set centre_west [on_sites [expr {($die_width - $centre_width) / 2}]]
-dict set region_box centre [list $centre_west [expr {$centre_west + $centre_width}]]
+set control_width [region_width control]
+set events_width [region_width events $::env(TOP_EVENT_UTILIZATION)]
+set span_west [expr {3 * $pitch}]
+set span_east [expr {floor((4 * $pitch + $width) / $site_width + 1e-6) * $site_width}]
+set events_width [expr {min($events_width, $span_east - $span_west - $control_width)}]
+set centre_width [expr {$control_width + $events_width}]
+set centre_west [expr {max([on_sites [expr {($die_width - $centre_width) / 2}]], $span_west)}]
+set centre_west [expr {min($centre_west, $span_east - $centre_width)}]
+set middle [expr {$centre_west + $control_width}]
+dict set region_box control [list $centre_west $middle]
+dict set region_box events [list $middle [expr {$centre_west + $centre_width}]]
+puts [format "floorplan: event half %.1f um wide, filled to %.0f%% by its cells" $events_width \
+  [expr {100.0 * [dict get $group_area events] / $events_width / $strip_height}]]
 set limit $centre_west
 for {set n 3} {$n >= 0} {incr n -1} {
   set span [region_width slice_$n]
@@ -296,12 +329,11 @@ dict for {name group} $member {
 puts [format "floorplan: %d cells in regions, %.1f um2 of cells in none" $grouped $free_area]
 
 # Event FIFO in bit columns
-# Left to itself, global placement spreads the FIFO's words over the whole centre. In a trial at
-# 39 rows about 720 nets then crossed its middle, where M4 and M6 have some 380 tracks. Bit B of
-# every word gets a column of its own, from west to east, with the words spread over the strip's
-# rows. Each bit's read multiplexer then stays in its column, and only the word enables and the
-# read selects run along the centre. The flops are held during global placement and released
-# after it.
+# Left to itself, global placement spreads the FIFO's words over its region. Bit B of every word
+# gets a column of its own across the event half, from west to east, with the words spread over
+# the strip's rows. Each bit's write and read multiplexers then stay in its column, and only the
+# word enables and the read selects run along it, all inside the event half. The flops are held
+# during global placement and released after it.
 set fifo {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_centre\.u_fifo\.g_word\\?\[(\d+)\\?\]\.word\\?\[(\d+)\\?\]} [$inst getName] -> word bit]} {
@@ -313,7 +345,7 @@ if {[llength $fifo] == 0} {
 }
 set words [expr {[tcl::mathfunc::max {*}[lmap item $fifo {lindex $item 0}]] + 1}]
 set bits [expr {[tcl::mathfunc::max {*}[lmap item $fifo {lindex $item 1}]] + 1}]
-set column [expr {$centre_width / $bits}]
+set column [expr {$events_width / $bits}]
 foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
@@ -321,7 +353,7 @@ foreach item $fifo {
   lassign $item word bit inst
   set row [expr {int(($word + 0.5) * $strip_rows / $words)}]
   set flop_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  set x [on_sites [expr {$centre_west + ($bit + 0.5) * $column - $flop_width / 2}]]
+  set x [on_sites [expr {$middle + ($bit + 0.5) * $column - $flop_width / 2}]]
   set y [expr {$strip_bottom_dbu + $row * [$site getHeight]}]
   $inst setOrient [dict get $row_orient $y]
   $inst setLocation [expr {round($x * $dbu)}] $y

@@ -2,7 +2,6 @@
 
 set die [$block getDieArea]
 set die_top [expr {double([$die yMax]) / $dbu}]
-set centre [expr {double([$die xMax]) / $dbu / 2}]
 
 # Ports wired to one partition pin
 # Samples and the partitions' own scan chains go on the die edge next to the partition pin they
@@ -32,11 +31,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # Pins at the centre of the north edge
-# The event word's data bits stand over the FIFO's bit columns, from west to east, so that each
-# bit goes straight up from its column to its pin. The clock, the core reset and the link's
-# handshake, whose budget is the tightest, enter at the middle. The register port fills the west
-# half of the centre's edge evenly and the test and BIST pins the east half. Where two pins would
-# come closer than the pin pitch, the eastern one moves on.
+# The event word's data bits stand over the FIFO's bit columns in the event half, from west to
+# east, so that each bit goes straight up from its column to its pin, and the link's handshake,
+# whose budget is the tightest, enters at the middle of that half. The clock and the core reset
+# enter at the centre's middle, between the halves. The register port, then the BIST and test
+# pins, fill the control half's edge evenly. Where two pins would come closer than the pin pitch,
+# the eastern one moves on.
 proc ports {pattern} {
   lsort -dictionary [lmap bterm [get_ports $pattern] {get_full_name $bterm}]
 }
@@ -49,19 +49,22 @@ proc spread {names west east} {
   }
 }
 
-set event_data [ports ev_data*]
-set wanted [spread $event_data $centre_west [expr {$centre_west + $centre_width}]]
-foreach name [concat [ports clk] [ports rst_n] [ports ev_valid] [ports ev_ready]] {
-  lappend wanted [list $centre $name]
+lassign [dict get $region_box control] control_west control_east
+lassign [dict get $region_box events] events_west events_east
+set wanted [spread [ports ev_data*] $events_west $events_east]
+foreach name [concat [ports ev_valid] [ports ev_ready]] {
+  lappend wanted [list [expr {($events_west + $events_east) / 2}] $name]
 }
-set register_port [concat [ports reg_clk] [ports reg_rst_n] [ports reg_req] [ports reg_we] [ports reg_addr*] \
-  [ports reg_wdata*] [ports reg_ack] [ports reg_rdata*]]
-set wanted [concat $wanted [spread $register_port $centre_west $centre]]
-set test [concat [ports test_mode] [ports scan_en] [ports bist_start] [ports bist_done] [ports bist_fail]]
+foreach name [concat [ports clk] [ports rst_n]] {
+  lappend wanted [list $control_east $name]
+}
+set control [concat [ports reg_clk] [ports reg_rst_n] [ports reg_req] [ports reg_we] [ports reg_addr*] \
+  [ports reg_wdata*] [ports reg_ack] [ports reg_rdata*] [ports bist_start] [ports bist_done] [ports bist_fail] \
+  [ports test_mode] [ports scan_en]]
 foreach bit {32 33 34 35} {
-  lappend test "scan_in\[$bit\]" "scan_out\[$bit\]"
+  lappend control "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set wanted [concat $wanted [spread $test $centre [expr {$centre_west + $centre_width}]]]
+set wanted [concat $wanted [spread $control $control_west $control_east]]
 
 set spacing 0.48
 set x -1e9

@@ -5,8 +5,24 @@ read_db $::env(TOP_RESULTS)/1_floorplan.odb
 read_sdc $::env(TOP_SDC)
 
 # Taps
+# The tap placer leaves out every tap whose site a placed cell covers, and the FIFO's flops
+# already stand in their columns, which left rows of the event half without a tap for 150 um.
+# They are unplaced while the taps go in and held again after, at the same place. Detailed
+# placement moves them off the taps once global placement has released them.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend held $inst [$inst getLocation]
+    $inst setPlacementStatus UNPLACED
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 0 -halo_width_y 0
+foreach {inst location} $held {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+}
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -90,16 +90,22 @@ proc first_stages {registers other} {
   return $found
 }
 
-# One chain: west or east along the upper half of its flops, then back along the lower half,
-# so it starts and ends near the pins at the centre of the north edge.
-proc order_chain {flops centre} {
+# One chain: out along the upper half of its flops, then back along the lower half, both from
+# the end of its span nearer to its pins, so it starts and ends near them. A chain that spans the
+# middle of the die starts from one end and never zigzags across the centre, where a hop back and
+# forth for every flop would fill the centre's tracks.
+proc order_chain {flops pin_x} {
+  set xs [lmap inst $flops {lindex [$inst getLocation] 0}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set start [expr {abs($west - $pin_x) <= abs($east - $pin_x) ? $west : $east}]
   set ys [lsort -real [lmap inst $flops {lindex [$inst getLocation] 1}]]
   set middle [lindex $ys [expr {[llength $ys] / 2}]]
   set upper {}
   set lower {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set away [expr {abs($x - $centre)}]
+    set away [expr {abs($x - $start)}]
     if {$y >= $middle} {
       lappend upper [list $away $inst]
     } else {
@@ -109,6 +115,12 @@ proc order_chain {flops centre} {
   set upper [lmap item [lsort -real -index 0 $upper] {lindex $item 1}]
   set lower [lmap item [lsort -real -decreasing -index 0 $lower] {lindex $item 1}]
   return [concat $upper $lower]
+}
+
+proc port_x {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
 }
 
 # The RTL ties the top's scan outputs low, through buffers from one tie cell. Once an output
@@ -189,7 +201,6 @@ proc synchronizer_first_stages {} {
 
 proc stitch_scan_chains {} {
   global block
-  set centre [expr {([[$block getDieArea] xMax] + [[$block getDieArea] xMin]) / 2}]
   set domains {}
   foreach clock {clk reg_clk} {
     set flops [clock_registers $clock]
@@ -207,13 +218,13 @@ proc stitch_scan_chains {} {
   set count [llength $by_x]
   foreach k {0 1 2} {
     set part [lrange $by_x [expr {$k * $count / 3}] [expr {($k + 1) * $count / 3 - 1}]]
-    set chain [order_chain [lmap item $part {lindex $item 1}] $centre]
     set bit [expr {33 + $k}]
+    set chain [order_chain [lmap item $part {lindex $item 1}] [port_x "scan_in\[$bit\]"]]
     stitch_chain $chain "scan_in\[$bit\]" "scan_out\[$bit\]" $avoid
   }
 
   # reg_clk: one chain
-  set chain [order_chain [dict get $domains reg_clk] $centre]
+  set chain [order_chain [dict get $domains reg_clk] [port_x "scan_in\[32\]"]]
   stitch_chain $chain "scan_in\[32\]" "scan_out\[32\]" $avoid
 }
 

@@ -57,14 +57,17 @@ TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*
 TOP_STRIP_UTILIZATION := 0.45
 # Share of the horizontal tracks that the trunks beside the centre may take
 TOP_ROUTING_SHARE := 0.5
-# Strip rows of release 1.1's outline (820.96 x 141.75 um die). The trunks beside the centre ask for
-# 39 rows, but the middle of the centre carries more: the request trunk and the BIST commands to both
-# sides, one side's events, answers and status, the FIFO's word enables and read selects. On trial
-# global routes the placed top left 4,925 congested edges at 39 rows, 3,397 at 42 and 1,264 at 48,
-# and with the link's handshake pins at the middle 578 at 52 and 376 at 56. At 52 rows global route
-# read -41 ps of setup, under the routing floor; at 56 the top routed with no router marker and
-# +15.5 ps of setup and +20.1 ps of hold.
-TOP_STRIP_ROWS := 56
+# Share of the centre's event half that its cells fill. Most of them are the FIFO's flops, which
+# the floorplan sets in columns, and the narrower the centre, the nearer slices 3 and 4 lie to
+# their partitions' pins. In trials at 42 rows, before the drop count joined the event half, the
+# trial global route left 437 congested edges at 0.45, 374 at 0.55, 64 at 0.65 and 39 at 0.75.
+TOP_EVENT_UTILIZATION := 0.75
+# Strip rows of release 1.1's outline (820.96 x 137.97 um die). The nets across the strip ask for
+# 46 rows: 188 beside the centre on the west, 224 at its middle and 190 on the east, at half the
+# tracks of M4 and M6. In the same trials 40 rows left 440 congested edges and 38 rows 929. At 42
+# rows the trial leaves 10, and the top routed with no router marker, +10.4 ps of setup and
+# +19.8 ps of hold.
+TOP_STRIP_ROWS := 42
 # Bumps of VDD and VSS on a checkerboard of this pitch from this origin (um), and how far the north
 # edge may lie beyond the last bump row. The top's static drop read 1.16% at the workload's power
 # with the edge 13.0 um beyond that row, 1.15% at 16.75 um and release 1.0's 1.13% at 27.8 um.
@@ -77,7 +80,7 @@ TOP_PLACE_DENSITY := 0.55
 TOP_SETUP_MARGIN := 0
 
 export TOP_PLATFORM_DIR TOP_TECH_LEF TOP_CELL_LEFS TOP_PARTITION_DB TOP_PARTITION_CLOCKED TOP_PARTITION_LEF \
-  TOP_SLOW_LIBS TOP_FAST_LIBS TOP_SDC TOP_DONT_USE TOP_LAYOUT_DONT_USE TOP_STRIP_UTILIZATION TOP_STRIP_ROWS \
+  TOP_SLOW_LIBS TOP_FAST_LIBS TOP_SDC TOP_DONT_USE TOP_LAYOUT_DONT_USE TOP_STRIP_UTILIZATION TOP_EVENT_UTILIZATION TOP_STRIP_ROWS \
   TOP_BUMP_PITCH TOP_BUMP_ORIGIN TOP_BUMP_OVERHANG \
   TOP_ROUTING_SHARE TOP_PLACE_DENSITY TOP_SETUP_MARGIN TOP_REPORTS
 TOP_RESULTS := $(TOP_BUILD)
@@ -142,7 +145,7 @@ $(TOP_BUILD)/synth/prx_top.v: $(TOP_BUILD)/1_synth.v
 TOP_COMMON := $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) tools/tools.mk
 $(eval $(call content_stamp,$(TOP_BUILD)/1_floorplan.stamp,$(TOP_BUILD)/1_synth.v $(TOP_PARTITION_LEF) \
   $(addprefix $(TOP_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl) $(TOP_COMMON),\
-  UTILIZATION=$(TOP_STRIP_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE) STRIP_ROWS=$(TOP_STRIP_ROWS) \
+  UTILIZATION=$(TOP_STRIP_UTILIZATION) $(TOP_EVENT_UTILIZATION) ROUTING_SHARE=$(TOP_ROUTING_SHARE) STRIP_ROWS=$(TOP_STRIP_ROWS) \
   BUMPS=$(TOP_BUMP_PITCH) $(TOP_BUMP_ORIGIN) $(TOP_BUMP_OVERHANG)))
 
 $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.def &: $(TOP_BUILD)/1_floorplan.stamp
