@@ -35,3 +35,7 @@ prx_top,strip-1-39-rows,2a199fc,placed,,,,4925,,
 prx_top,strip-1-42-rows,2a199fc,global-route,,,,3397,,
 prx_top,strip-1-52-rows,2a199fc,global-route,-40.9,,,0,,
 prx_top,strip-1-56-rows,2a199fc,routed,15.5,0,20.1,0,0,4260
+prx_top,strip-2-42-rows-old-chain-order,5bf908b,global-route,-163.4,,,2065,,
+prx_top,strip-2-42-rows-taps-fixed,5bf908b,global-route,-108.8,,,35,,
+prx_top,strip-2-42-rows-final,5bf908b,routed,10.4,0,19.8,0,0,4157
+prx_top,strip-2-42-rows-signoff,5bf908b,signoff,3.8,0,15.6,,,4157
