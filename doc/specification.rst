@@ -1513,11 +1513,11 @@ along the north edge. Partition 0 starts at the die's west edge, and each partit
 lies on an 8.64 um grid, the least common multiple of the track pitches of M1 to M9 and the
 site width. Every copy then sees the same tracks and the same M7 power straps, so one
 partition IR run serves all eight. The row pitch is the smallest multiple of 8.64 um that
-leaves a channel of at least 1.36 um, and the channel must stay within 10 um. With the first
-estimate's 96.2 um outline the pitch is ``12 * 8.64 = 103.68`` um and the channels are about
-7.5 um.
+leaves a channel of at least 1.36 um, and the channel must stay within 10 um. With the
+partition's 95.202 um width the pitch is ``12 * 8.64 = 103.68`` um and the channels are
+8.478 um.
 
-.. list-table:: Top outline, first estimate
+.. list-table:: Top outline
    :header-rows: 1
 
    * - Part
@@ -1527,26 +1527,40 @@ estimate's 96.2 um outline the pitch is ``12 * 8.64 = 103.68`` um and the channe
    * - Gap for the route into the partitions' south pins
      - 4 rows, 1.08 um
    * - Row of partitions
-     - ``7 * 103.68 + 96.2 = 822`` um wide, 124.7 um tall
+     - ``7 * 103.68 + 95.202 = 820.962`` um wide, 123.39 um tall
    * - Gap for the route into the partitions' north pins
      - 4 rows, 1.08 um
    * - Strip of slices and centre
-     - about 10 um, from the trunks (see below)
+     - 42 rows, 11.34 um
    * - Die
-     - about 822 um wide, at most 138.0 um tall
+     - 820.962 um by 137.97 um, 113,268 um2
 
-The strip height is the larger of two figures, which the floorplan script computes from the
-netlist. One is the area of the top's cells at the strip's utilization. The other is set by the
-wires of the nets that cross the strip beside the centre, which are the trunks of *Top level*
-with the reset branch and the test enables, about 170 to 190 nets a side. Every other net of a
-slice stays over its own partition. About 2,500 um2 of cells and 170 nets a side give about
-10 um.
+The floorplan script derives the strip's height from the netlist as the larger of two figures.
+One is the area of the top's cells, with the scan swap and 15% for the tree and repair, at 45%
+of the strip. The other is set by the nets that cross the strip at three cuts: beside the
+centre on each side, where only the trunks of *Top level* with the reset branch and the test
+enables pass (188 nets on the west, 190 on the east), and at the middle of the centre (224),
+where the request and BIST command trunks go on to the east side and the west side's events
+come to the FIFO. At half of the M4 and M6 tracks the wires ask for 12.29 um, 46 rows, and
+the cells (2,731 um2) for 8.50 um. Trial global routes showed that 42 rows route with the
+centre split by function, so the strip is fixed at 42 rows (run records *prx_top_strip_1* and
+*prx_top_strip_2*).
 
-The north edge is set against the bump rows as well. The 50 um bump checkerboard does not move,
-so a lower die loses its top bump row, and the band beyond the last row, which holds the strip
-and the partitions' SRAM band, is fed from one side only. The top's IR run on the trial outline
-with the real bump positions decides whether the edge stops at a bump row or the M8 and M9
-meshes are widened over that band.
+The centre fills most of the strip over partitions 3 and 4 and is split in two halves, each
+found by instance name. The control half on the west holds the register port and bridge, the
+top registers, the BIST controller and the reset root. The event half on the east holds the
+FIFO, laid out as one column of 24 words under each bit of ``ev_data``, the link and the
+``EV_DROPS`` counter. Slices 3 and 4 lie beside the centre, partly over partitions 2 and 5.
+Only the trunks cross the centre's middle, and the top's clk scan chains run out along the
+upper rows of their span and back along the lower ones, so that no chain zigzags across it.
+
+The 50 um bump checkerboard does not move. Its rows lie at y = 25, 75 and 125 um, the same
+three as in release 1.0, so the lower die loses no bump row, and the north edge lies 12.97 um
+beyond the last row, against 27.82 um before. The top's IR run on the trial outline with the
+real bump positions read 1.16% at the workload's power, no more than release 1.0's 1.13%, so
+the edge needs neither to stop at a bump row nor wider M8 and M9 meshes over the north band.
+The floorplan stops if the edge lies more than 27.8 um beyond the last row, the farthest that
+an IR run covers.
 
 The ``adc`` pins of each channel sit on the die's south edge directly below the partition's
 sample pins, so each sample passes its port buffer in the sample band and runs about 2 um
