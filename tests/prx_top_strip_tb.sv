@@ -1630,6 +1630,339 @@ module prx_top_strip_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // test_mode_resets: each reset alone, with scan_en at 0 and both clocks
+  // running, measured in clock edges at the ports with test_mode at 0 and then
+  // at 1. The bypass must take exactly two edges off rst_n to bist_done falling
+  // after a refused start (clk edges) and off rst_n and reg_rst_n to reg_ack
+  // falling under a held read (reg_clk edges). A write whose request sees
+  // reg_rst_n a swept number of clk edges later reaches its channel only if the
+  // clk half of the crossing is reset after the write has left it, so the
+  // earliest edge at which it lands must move two edges later. Each held read
+  // is served again within 24 reg_clk cycles of the release.
+  localparam int RESET_SERVE_LIMIT = 24;
+  localparam int BYPASSED_EDGES = 2;
+
+  // Rising edges of clk, in ps
+  longint clk_rise_ps = 0;
+  longint clk_period_ps = 0;
+
+  always @(posedge clk) begin
+    longint now_ps;
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+    if (clk_rise_ps > 0)
+      clk_period_ps = now_ps - clk_rise_ps;
+    clk_rise_ps = now_ps;
+  end
+
+  // Called at a falling edge of reg_clk: ps from the next rising edge of
+  // reg_clk to the first rising edge of clk after it
+  function automatic longint next_reg_phase();
+    longint rise_ps;
+    rise_ps = longint'($rtoi($realtime * 1000.0 + 0.5)) + longint'($rtoi(reg_period_ns * 500.0 + 0.5));
+    return clk_period_ps - (rise_ps - clk_rise_ps) % clk_period_ps;
+  endfunction
+
+  // Counts of clk edges from a rising edge of reg_clk to each of the next four.
+  // Points of one class have the same clk edges between the edge that sees a
+  // request and each edge at which the port can launch it, so a sweep's delays
+  // mean the same in both modes.
+  function automatic longint phase_class(longint phase_ps);
+    longint reg_ps;
+    longint signature;
+    reg_ps = longint'($rtoi(reg_period_ns * 1000.0 + 0.5));
+    signature = 0;
+    for (int n = 1; n <= 4; n++)
+      signature = signature * 64 + (longint'(n) * reg_ps - phase_ps) / clk_period_ps;
+    return signature;
+  endfunction
+
+  task automatic wait_phase_class();
+    longint wanted;
+    int     tries;
+    wanted = phase_class(clk_period_ps / 20);
+    tries = 0;
+    do begin
+      @(negedge reg_clk);
+      tries++;
+    end while (phase_class(next_reg_phase()) != wanted && tries < 100);
+    if (tries >= 100)
+      fail("no reg_clk edge in the chosen phase class within 100 cycles");
+  endtask
+
+  // Clock edges from a reset's assertion until the output is seen low
+  task automatic clk_edges_to_bist_done_low(output int edges);
+    edges = 0;
+    while (dut_bist_done !== 1'b0 && edges < 40) begin
+      @(posedge clk);
+      edges++;
+      @(negedge clk);
+    end
+    if (dut_bist_done !== 1'b0)
+      fail("bist_done held through the core reset");
+  endtask
+
+  task automatic reg_edges_to_ack_low(output int edges);
+    edges = 0;
+    while (dut_reg_ack !== 1'b0 && edges < 40) begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+    end
+    if (dut_reg_ack !== 1'b0)
+      fail("reg_ack held through the reset");
+  endtask
+
+  // A read raised at a falling edge of reg_clk and held after its acknowledge
+  task automatic hold_read(logic [15:0] addr, logic [31:0] expected, string what);
+    int edges;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = addr;
+    reg_wdata = '0;
+    edges = 0;
+    while (dut_reg_ack !== 1'b1 && edges < 17) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+    if (dut_reg_ack !== 1'b1)
+      fail($sformatf("%s: no reg_ack to the read of %h", what, addr));
+    else if (dut_reg_rdata !== expected)
+      fail($sformatf("%s: read of %h returned %h, %h expected", what, addr, dut_reg_rdata, expected));
+  endtask
+
+  // Holds a reset asserted at asserted_at for the minimum length, then stops
+  // just after a falling edge of reg_clk
+  task automatic hold_reset(realtime asserted_at);
+    while ($realtime - asserted_at < real'(RESET_REG_CYCLES) * reg_period_ns)
+      @(negedge reg_clk);
+    #0.1;
+  endtask
+
+  // The held read served again after the release, then dropped
+  task automatic serve_after_release(logic [31:0] expected, string what, output int edges);
+    int falling;
+    edges = 0;
+    while (dut_reg_ack !== 1'b1 && edges < 40) begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+    end
+    if (dut_reg_ack !== 1'b1 || edges > RESET_SERVE_LIMIT)
+      fail($sformatf("%s: held read not served within %0d reg_clk cycles of the release", what,
+                     RESET_SERVE_LIMIT));
+    else if (dut_reg_rdata !== expected)
+      fail($sformatf("%s: held read served with %h after the release, %h expected", what, dut_reg_rdata,
+                     expected));
+    reg_req = 1'b0;
+    falling = 0;
+    while (dut_reg_ack !== 1'b0 && falling < 6) begin
+      @(negedge reg_clk);
+      falling++;
+    end
+    if (dut_reg_ack !== 1'b0)
+      fail($sformatf("%s: reg_ack held after reg_req fell", what));
+    reg_tick(2);
+  endtask
+
+  // A write of channel 3's PHASE_INIT with reg_rst_n asserted after the given
+  // number of clk edges from the first reg_clk edge that sees the request. The
+  // host drops the request at its acknowledge, or six reg_clk cycles into the
+  // reset, so that it is not served again.
+  task automatic write_under_port_reset(int delay, logic [15:0] old_value, logic [15:0] new_value,
+                                        string what, output bit landed);
+    logic [31:0] value;
+    bit          asserted;
+    bit          released;
+    int          reset_edges;
+
+    wait_phase_class();
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = channel_addr(3, REG_PHASE_INIT);
+    reg_wdata = {16'd0, new_value};
+    asserted = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        @(posedge reg_clk);
+        repeat (delay)
+          @(posedge clk);
+        @(negedge clk);
+        #0.1;
+        reg_rst_n = 1'b0;
+        asserted = 1'b1;
+        reg_tick(RESET_REG_CYCLES + 1);
+        #0.1;
+        reg_rst_n = 1'b1;
+        released = 1'b1;
+      end
+      begin
+        reset_edges = 0;
+        while (!released) begin
+          @(negedge reg_clk);
+          if (released)
+            break;
+          if (asserted)
+            reset_edges++;
+          if (reg_req && dut_reg_ack === 1'b1)
+            reg_req = 1'b0;
+          else if (reg_req && reset_edges >= 6)
+            reg_req = 1'b0;
+        end
+      end
+    join
+
+    reg_tick(4);
+    read_reg(channel_addr(3, REG_PHASE_INIT), value);
+    landed = value === {16'd0, new_value};
+    if (!landed && value !== {16'd0, old_value})
+      fail($sformatf("%s: reg_rst_n %0d clk edges into a write of %h over %h left PHASE_INIT at %h", what, delay,
+                     new_value, old_value, value));
+  endtask
+
+  // Earliest delay at which the write lands, with every later one landing too
+  task automatic port_reset_write_threshold(string what, output int threshold);
+    logic [31:0] value;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    bit          landed;
+    int          landed_run;
+
+    read_reg(channel_addr(3, REG_PHASE_INIT), value);
+    old_value = value[15:0];
+    threshold = -1;
+    landed_run = 0;
+    for (int delay = 0; delay <= 40 && landed_run < 3; delay++) begin
+      do
+        new_value = 16'(rng.next());
+      while (new_value == old_value);
+      write_under_port_reset(delay, old_value, new_value, what, landed);
+      if (landed) begin
+        if (threshold < 0)
+          threshold = delay;
+        landed_run++;
+        old_value = new_value;
+      end else if (threshold >= 0) begin
+        fail($sformatf("%s: write lost with reg_rst_n %0d clk edges after the request, landed at %0d", what, delay,
+                       threshold));
+      end
+    end
+    if (threshold < 0)
+      fail($sformatf("%s: no write landed under reg_rst_n", what));
+    else if (threshold == 0)
+      fail($sformatf("%s: the write landed with reg_rst_n at the request, so no edge was measured", what));
+  endtask
+
+  task automatic reset_latencies(bit bypass, output int core_clk, output int core_reg, output int core_serve,
+                                 output int port_reg, output int port_serve, output int threshold);
+    string   what;
+    realtime asserted_at;
+
+    what = $sformatf("test_mode %0d", bypass);
+
+    // A refused BIST start leaves bist_done high
+    write_now(channel_addr(6, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1));
+    expect_now(TOP_CHAN_EN, 32'h0000_0040, {what, ": CHAN_EN with channel 6 enabled"});
+    @(negedge clk);
+    #0.2;
+    bist_start = 1'b1;
+    tick(8);
+    #0.2;
+    bist_start = 1'b0;
+    tick(20);
+    if (dut_bist_done !== 1'b1 || dut_bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b, bist_fail %b after a refused start", what, dut_bist_done, dut_bist_fail));
+    expect_now(TOP_STATUS, 32'b1010, {what, ": STATUS after a refused start"});
+
+    // rst_n alone under a held read of channel 0
+    hold_read(channel_addr(0, REG_CTRL), 32'h0000_000E, {what, ", before rst_n"});
+    @(negedge reg_clk);
+    #0.1;
+    rst_n = 1'b0;
+    asserted_at = $realtime;
+    fork
+      clk_edges_to_bist_done_low(core_clk);
+      reg_edges_to_ack_low(core_reg);
+    join
+    hold_reset(asserted_at);
+    rst_n = 1'b1;
+    serve_after_release(32'h0000_000E, {what, ", rst_n"}, core_serve);
+    expect_now(TOP_CHAN_EN, 32'd0, {what, ": CHAN_EN after rst_n"});
+    expect_now(TOP_STATUS, 32'd0, {what, ": STATUS after rst_n"});
+    if (dut_bist_done !== 1'b0)
+      fail($sformatf("%s: bist_done high after rst_n", what));
+
+    // reg_rst_n alone under a held read of channel 7
+    write_now(channel_addr(7, REG_PHASE_INIT), 32'h0000_A55A);
+    hold_read(channel_addr(7, REG_PHASE_INIT), 32'h0000_A55A, {what, ", before reg_rst_n"});
+    @(negedge reg_clk);
+    #0.1;
+    reg_rst_n = 1'b0;
+    asserted_at = $realtime;
+    reg_edges_to_ack_low(port_reg);
+    hold_reset(asserted_at);
+    reg_rst_n = 1'b1;
+    serve_after_release(32'h0000_A55A, {what, ", reg_rst_n"}, port_serve);
+
+    port_reset_write_threshold(what, threshold);
+
+    $display("test_mode_resets %s: rst_n to bist_done low %0d clk edges, to reg_ack low %0d reg_clk edges, served %0d reg_clk edges after the release",
+             what, core_clk, core_reg, core_serve);
+    $display("test_mode_resets %s: reg_rst_n to reg_ack low %0d reg_clk edges, served %0d reg_clk edges after the release",
+             what, port_reg, port_serve);
+    $display("test_mode_resets %s: a write lands under reg_rst_n from %0d clk edges after its request",
+             what, threshold);
+  endtask
+
+  // test_mode changes only while both resets are asserted
+  task automatic reset_into_mode(bit mode);
+    @(negedge reg_clk);
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_tick(4);
+    test_mode = mode;
+    reg_tick(RESET_REG_CYCLES);
+    #0.1;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_tick(4);
+  endtask
+
+  task automatic expect_bypass(string what, int function_edges, int test_edges, int change);
+    if (test_edges != function_edges + change)
+      fail($sformatf("%s: %0d with test_mode 1 and %0d with test_mode 0, %0d expected", what, test_edges,
+                     function_edges, function_edges + change));
+  endtask
+
+  task automatic test_test_mode_resets();
+    int core_clk[2];
+    int core_reg[2];
+    int core_serve[2];
+    int port_reg[2];
+    int port_serve[2];
+    int threshold[2];
+
+    scan_en = 1'b0;
+    reset_both();
+    reg_tick(4);
+    for (int mode = 0; mode < 2; mode++) begin
+      if (mode == 1)
+        reset_into_mode(1'b1);
+      reset_latencies(mode == 1, core_clk[mode], core_reg[mode], core_serve[mode], port_reg[mode],
+                      port_serve[mode], threshold[mode]);
+    end
+    reset_into_mode(1'b0);
+
+    expect_bypass("rst_n to bist_done low, in clk edges", core_clk[0], core_clk[1], -BYPASSED_EDGES);
+    expect_bypass("rst_n to reg_ack low, in reg_clk edges", core_reg[0], core_reg[1], -BYPASSED_EDGES);
+    expect_bypass("reg_rst_n to reg_ack low, in reg_clk edges", port_reg[0], port_reg[1], -BYPASSED_EDGES);
+    expect_bypass("first clk edge for reg_rst_n after a write that still lands", threshold[0], threshold[1],
+                  BYPASSED_EDGES);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1651,6 +1984,7 @@ module prx_top_strip_tb;
       "random_ready": watchdog_cycles = 20000;
       "full_stall", "far_near", "bist_done_depth": watchdog_cycles = 15000;
       "drops_adjacent": watchdog_cycles = 12000;
+      "test_mode_resets": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)
@@ -1662,6 +1996,7 @@ module prx_top_strip_tb;
       "random_ready": test_random_ready();
       "far_near": test_far_near();
       "bist_done_depth": test_bist_done_depth();
+      "test_mode_resets": test_test_mode_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
