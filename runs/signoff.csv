@@ -14,18 +14,17 @@ prx_channel,setup_slack_ns,0.023791
 prx_channel,synth_cells,35477
 prx_channel,timed_endpoints,19550
 prx_channel,wire_length_um,197431
-prx_top,bench_cycles,10513
-prx_top,bench_symbols_per_cycle,144
-prx_top,cell_area_um2,3811.14
-prx_top,core_area_um2,125459
-prx_top,die_area_um2,125459
-prx_top,excepted_endpoints,474
+prx_top,bench_cycles,16878
+prx_top,cell_area_um2,4156.77
+prx_top,core_area_um2,113268
+prx_top,die_area_um2,113268
+prx_top,excepted_endpoints,478
 prx_top,exceptions,10
-prx_top,hold_slack_ns,0.018096
+prx_top,hold_slack_ns,0.015581
 prx_top,max_delays_ns,0.6
 prx_top,period_ns,0.6776
-prx_top,power_mw,486.757
-prx_top,setup_slack_ns,0.025026
-prx_top,synth_cells,10616
-prx_top,timed_endpoints,23637
-prx_top,wire_length_um,250989
+prx_top,power_mw,489.187
+prx_top,setup_slack_ns,0.003773
+prx_top,synth_cells,13404
+prx_top,timed_endpoints,24515
+prx_top,wire_length_um,236555

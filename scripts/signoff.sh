@@ -15,9 +15,22 @@ step() {
   shift
   echo "=== $name: $*"
   local start=$SECONDS
+  # A step whose name is a row of signoff/pending is a listed miss: its failure is reported and
+  # counted apart, and its passing fails, since the row must then go
+  local listed=0
+  grep -q "^$name " signoff/pending && listed=1
   if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
+    if [ "$listed" -eq 1 ]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "=== $name FAILED in $((SECONDS - start)) s: it passed, but signoff/pending lists it"
+    else
+      passed=$((passed + 1))
+      echo "=== $name passed in $((SECONDS - start)) s"
+    fi
+  elif [ "$listed" -eq 1 ]; then
+    listed_misses=$((listed_misses + 1))
+    echo "=== $name passed in $((SECONDS - start)) s as a listed miss: it failed, as signoff/pending says"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -70,5 +83,5 @@ step flat-timing make flat-timing
 step ir-report make ir-report
 
 echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, ${listed_misses:-0} listed misses"
 [ "$failed" -eq 0 ]
