@@ -9,7 +9,7 @@ threshold. One channel is hardened once as the partition `prx_channel` and place
 under the top `prx_top`, whose strip time-stamps and merges the events, serves the register port,
 runs memory BIST over the 24 SRAMs and gives test access.
 
-![Routed top: eight partitions along the south edge and the top's strip along the north](runs/prx_top_routed.png)
+![Routed top: eight partitions along the south edge and the strip of slices along the north](runs/prx_top_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the integration notes in
@@ -17,75 +17,75 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-**Release 1.0 is commit `7074ac5`**: `signoff run --release` passed on both levels there, on
-the layouts of the release run below (`runs/release_1.0.rst`, which says what was run and what
-was not).
+**Release 1.1 is not signed off.** It makes the top smaller with the same function: the strip
+along the north edge is now a row of eight channel slices, one over each partition, joined to a
+centre block by shared trunks with a register in every slice (*Eeklo-PRX specification*, Top
+level). The partition is unchanged. `make signoff` on a clean checkout of commit `0ee5403`
+(record `runs/prx_signoff_3.rst`, figures in `runs/signoff.csv`) gave SIGNOFF PASS on
+`prx_channel` and SIGNOFF OPEN on `prx_top`: 23 checks pass, among them layout, DRC, LVS, IR,
+timing and crossings, and the die meets its area goal, but the locked testbench's `workload` run
+fails, and with it the top's gate-level bench, mutant and coverage checks and the goal on
+symbols per cycle that the run measures (see *Open*). `signoff run --release` was not run,
+since the top has open items. Commits after `0ee5403` add a bench run, the listed misses and
+documents, and were not rebuilt by a whole release run.
 
-**Signed off.** `make signoff` on a clean checkout of commit `8ac344b` gave SIGNOFF PASS on
-`prx_channel` and on `prx_top`, with an empty `signoff/pending` (release run record
-`runs/prx_signoff_2.rst`, figures in `runs/signoff.csv`). In that run the channel's four-state
-check failed on an out-of-date bench port list; the bench was fixed in `ae07fa0` and the check
-passed on the same run's netlists (the record gives both). RTL freeze was declared at `d174fd6`;
-`runs/rtl_freeze.rst` lists every change since, with its reason. Figures below name the run
-record under `runs/` that made them; all but the placement rows come from the release run at
-`8ac344b`.
+**Release 1.0 is commit `7074ac5`**, signed off on both levels (`runs/release_1.0.rst`), and
+stays buildable there.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 measured | Run |
 |---|---|---|---|
-| Partition setup, SS, 5% OCV, routed and extracted | no negative slack | +23.8 ps | `runs/prx_signoff_2.rst` |
-| Partition hold, SS, TT and FF | no negative slack | +10.4 ps at FF | same |
-| Partition clock tree | slew at most 60 ps at TT; port registers within 33.9 ps of the mean | 22.7 ps; 5.0 ps | same |
-| Top setup and hold, routed and extracted | no negative slack | setup +25.0 ps at SS, hold +18.1 ps at FF | same |
-| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +23.3 ps at SS, hold +9.7 ps at FF | `runs/flat_timing.rst` |
-| Partition setup at placement | within 5% of the period (-34 ps) | +21.1 ps | `runs/prx_channel-04.rst` (before the steered ADC) |
-| Top setup at placement | within 5% of the period (-34 ps) | +50.2 ps | `runs/prx_top_place_5.rst` (before the steered ADC) |
-| SLVT share | at most 35% of cells | partition 22.8% (flow check of the final layout); top 6.3% (1,714 of 27,014 cells of its final netlist, counted by hand) | `runs/prx_signoff_2.rst` build |
-| Partition utilization | 66%, recover area above 67% | 66.7% routed at the frozen outline | `runs/prx_signoff_2.rst` |
-| Outline (locked goals) | partition at most 11,747 um2, top at most 125,460 um2 | 11,747 um2 (95.20 x 123.39 um); 125,459 um2 (820.96 x 152.82 um) | same |
-| Channels between partitions | at most 10 um | 8.478 um | `runs/rtl_freeze.rst` |
-| Partition cells (`FFE_TAPS` = 3) | about 37,000, ceiling 74,000 | 35,477 synthesized | `runs/prx_signoff_2.rst` |
-| Top's own cells | about 28,000, ceiling 56,000 | 10,616 synthesized | same |
-| Symbols per cycle, peak workload | at least 18 and 144 | 18.0005 and 144 | bench `workload` runs, same |
-| Specified input range | -5,000 to +100 ppm, error-free on a clean channel | `ssc_down` (one 33 kHz period, 5,000 ppm, `LOOP` 0x0001) and `ppm_up` (+100 ppm, drops marked) pass with no decision error after lock, in RTL and at gate level | `runs/prx_channel-10-steered-adc.rst`, `runs/prx_signoff_2.rst` |
-| Timing loop | at most 14 cycles | 11 measured with `p` = 18 (`bench_loop_latency_p18`); 12 with `p` = 17 by the RTL assertion `loop_latency` in every run | same |
-| DFE decision carry | one cycle | RTL assertion `dfe_carry_one_cycle` holds in every bench run | bench |
-| Static IR drop at the workload's power | partition 0.8%, top 1.6% | partition 0.46%, top 1.13% (partitions at 60 mW each) | `runs/prx_signoff_2.rst` |
-| IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.413%, 1.988% | `runs/ir_report.rst` |
-| Partition power, peak workload | estimate 60 mW | 56.3 mW | `runs/prx_signoff_2.rst` |
-| Scan shift through every chain, routed netlists | all chains | 4 of 4 partition chains, 36 of 36 top chains | same |
-| Four-state check after reset, routed netlists | no unknown control output | passes at both levels (after the bench fix, see above) | same |
-| Memory BIST and test access on the top's final netlist | all 24 macros, both backgrounds; a fault named; reset bypass | 24 of 24 in full; fault in channel 5's `u_hist_odd` named as `BIST_FAIL_MAP` 0x10000; bypass checked | same |
-| Equivalence of the last netlist to the RTL | proved | proved at both levels | same |
-| Mutants caught | 26 of 30 and 14 of 20 in control | partition 29 of 30 and 19 of 20; top 30 of 30 and 18 of 20 | same, `runs/mutants.rst` |
-| Coverage, 90% of lines and branches | both levels | partition 100% and 99.1%; top 99.0% and 97.4% | same |
+| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_3.rst`, `runs/prx_top_strip_2.rst` |
+| Partition setup, SS, 5% OCV | no negative slack | +23.8 ps (layout unchanged) | same |
+| Partition hold, SS and FF | no negative slack | +10.4 ps at FF | same |
+| Top setup and hold, routed and extracted | no negative slack | setup +3.8 ps at SS, hold +15.6 ps at FF | same |
+| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +9.0 ps at SS, hold +10.4 ps at FF | same (`make flat-timing`) |
+| Clock skew at port registers, uncertainty, port budgets | as release 1.0 | pass (sign-off `clocks`, `slack`, `constrained`) | same |
+| SLVT share | at most 35% of cells | partition 22.79%, top 4.22% (`make channel-vt-share top-vt-share`) | same |
+| Channels between partitions | at most 10 um | 8.478 um | same |
+| Static IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.452%, 2.027% (the top's activity from the `stamps` run, see *Open*) | same (`make ir-report`) |
+| Scan shift through every chain, final netlists | all 36 | 36 of 36 | same |
+| Four-state check after reset | no unknown control output | passes at both levels | same |
+| Memory BIST and test access on the final netlist | all 24 macros, a fault named, reset bypass | 24 of 24, fault in channel 5 named as `0x00010000`, bypass checked | same |
+| Equivalence of the last netlist to the RTL | proved | partition proved; top: sign-off's final-to-synthesized check passes, the project's RTL-to-final check gives no answer (listed) | same |
+| Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
+| Strip testbench, RTL and final netlists | every run passes | 7 of 8 runs in the release run; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 and 18/20 on the configuration without the listed runs | same |
+| Coverage | 90% of lines and branches | top 99.0% and 97.8% without the listed runs | same |
+| Symbols per cycle, peak workload | 144 | not measured: the `workload` run reports 108 because two channels fail its spacing count; `CW_COUNT` gives 145.0 | same |
+| Event stamps | equal to release 1.0's | the model stamps by release 1.0's rule and every compared event word equals it | bench runs |
 
 ![Routed partition](runs/prx_channel_routed.png)
 
 ## What is closed and what is open
 
-Closed: the steered ADC phase (specification, reference model, RTL of both levels, benches
-with an ADC interface model that fails on a free-running ADC), both levels rebuilt from a
-clean build folder and signed off, flat timing, IR at 1.25 times peak power, the scan shift
-through all 36 chains, the four-state checks, the BIST and test-access simulation on the top's
-final netlist, and the hand-off views (`make views`).
+Closed in release 1.1: specification and reference model of the slices and trunks, the top's
+RTL, review rows S1 to S4 with their runs, the strip testbench (`tests/prx_top_strip_tb.sv`,
+an extra bench of the sign-off configuration), the floorplan by instance name with the
+strip's height from the nets at three cuts, the area goal, and the SLVT share measured by a
+script.
 
-Open or weak, none of them a sign-off item:
+Open, each a row of `signoff/pending`:
 
-- The release run's own four-state check of the channel failed on its bench's old port list;
-  after the fix it passed on the same netlists, but `make signoff` was not repeated in full
-  after that fix.
-- Surviving mutants: partition 1 (all) and 94 (control), both argued equivalent by reading
-  the RTL; top 102 (argued invisible at the ports) and 107 (bit 26 of `EMPTY`, out of a short
-  run's reach). `runs/mutants.rst` gives each.
-- `LOOP` 0x0001 was chosen for the down-spread run on one stream and seed (record
-  `prx_channel-10`); the reset gains (0x0202) do not hold lock under 5,000 ppm SSC on the
-  bench's line, and the specification now says so.
-- The skip prediction relies on the ADC interface's framing as the integration notes state it.
-- The top's SLVT share was counted by hand from the final netlist; no project script measures it.
-- The phase command register is not held at the south edge as the architecture places it: the
-  placer put it about 90 um north of the `adc_phase` pins (integration notes, ADC interface).
-  The port still meets its 330 ps budget (partition setup +23.8 ps), but no placement rule
-  keeps it there in a later run.
+- The locked testbench's `workload` run fails on RTL and netlists. Its counting window starts
+  after eight register reads, and the outer channels' reads take one `reg_clk` edge more through
+  the trunks, so the window moves 23 cycles against the injected errors; channels 3 and 5, each
+  with one early trigger that the model shows too, keep only 3 spacings of a codeword. Every
+  event word equals the model's, and release 1.0's RTL fails the same run with 5 of 8 bench
+  seeds. As a consequence the sign-off command draws no top mutant, measures no top coverage and
+  has no symbols-per-cycle figure; mutants and coverage were measured by the same command on a
+  generated copy of the configuration without that run (`flow/without_run.py`), and power and
+  IR take their activity from the `stamps` run.
+- The strip bench's `reg_reset_short` (reg_rst_n alone for 2 to 4 `reg_clk` cycles, below the
+  specified minimum) fails at 2 cycles through the crossing's handshake; the access tag cannot be
+  seen at the ports at any length the crossing survives.
+- The project's equivalence check of the top's final netlist gives no answer.
+
+Weak points: the top's setup margin is thin (+3.8 ps on the `ev_ready` budget); slices 3 and 4
+lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
+is conservative against the 42 that route; surviving top mutants are bit 27 of `EV_DROPS` (out
+of a short run's reach) and four inside the partition, and the test-mode reset bypass survivor
+got a run (`test_mode_resets`) after the release run, without a new mutant run; the surviving
+partition mutants 1 and 94 and the other weak points of release 1.0 stand.
 
 No row of `signoff/pending` starts with `tool:`, and no locked limit was found to misstate the
 requirements.
@@ -106,6 +106,8 @@ versions and which tool runs each step. OpenROAD and KLayout draw the pictures.
 | `make signoff` | the release run: both levels from a clean build to GDS, the whole sign-off of each (`RECORD=--record` records the figures), then equivalence, scan shift, four-state, flat timing and the IR sum on the final netlists |
 | `make views` | the hand-off views of both levels (final netlists, SPEF by corner, SDC by mode, the partition's LEF and Liberty at three corners, the top GDS) into `build/views/`, read back by a timer |
 | `make top-bist-sim` | memory BIST over all 24 macros with both backgrounds, an injected SRAM fault named, the `test_mode` reset bypass and the 36-chain scan shift, on the top's final netlist |
+| `make top-strip-sim-rtl`, `make top-strip-sim` | the strip testbench's runs on the RTL and on the final netlists; a run listed in `signoff/pending` counts as a listed miss |
+| `make channel-vt-share top-vt-share` | SLVT share of each level's final layout |
 | `make flat-timing`, `make ir-report` | flat timing across both levels, and IR at 1.25 times peak power, from the two whole sign-off runs |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
