@@ -9,18 +9,22 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-Figures in these notes come from the release run of commit ``8ac344b`` (record
-*prx_signoff_2*), which built both levels from synthesis to GDS with the steered ADC phase,
-signed them off and read them back with ``make views`` (section *Hand-off views*), unless
-another run is named.
+Figures in these notes come from the release run of commit ``0ee5403`` (record
+*prx_signoff_3*), which built both levels from synthesis to GDS with the top's strip of channel
+slices, ran the sign-off command on each and read them back with ``make views`` (section
+*Hand-off views*), unless another run is named. The partition's layout is that of release 1.0
+(record *prx_signoff_2*), rebuilt bit for bit. That run left the top not signed off, for the
+reasons the README gives.
 
 
 Outline and pins
 ================
 
-The top is 820.962 um wide and 152.82 um high. The eight partitions, 95.202 um by 123.39 um
-each, stand in a row along its south edge at x = 103.68 N um and y = 2.16 um, which leaves
-8.478 um between neighbours. The strip above them, 27.3 um high, holds the top's own logic.
+The top is 820.962 um wide and 137.97 um high (release 1.0: 152.82 um). The eight partitions,
+95.202 um by 123.39 um each, stand in a row along its south edge at x = 103.68 N um and
+y = 2.16 um, which leaves 8.478 um between neighbours. The strip above them, 42 rows (11.34 um)
+high, holds the top's own logic: a slice over each partition and the centre over partitions 3
+and 4.
 Every signal pin of both levels is on M5. The partition has 275 (132 south, 143 north) and the
 top 1,286 (1,056 south, 230 north). The top routes signals on M2 to M7 and keeps M8 and M9 for
 power. The partition routes on M2 to M6, and its abstract blocks M1 to M6 over its whole area,
@@ -46,22 +50,23 @@ so the top crosses a partition on M7 only.
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
      - 8 each, 64 in all
      - Above partition N, from 74.27 to 75.85 um plus 103.68 N um. Those of partition 3
-       (385.31 to 386.89 um) lie among the ``reg_wdata`` pins.
+       (385.31 to 386.89 um) lie among the ``ev_data`` pins.
    * - North
      - Register port (``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata``)
-     - 85
-     - From 409.98 um westward to 369.66 um, 0.48 um apart.
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``), then ``bist_start``, ``bist_done``,
+       ``bist_fail``, ``test_mode``, ``scan_en`` and ``scan_in`` and ``scan_out`` of chains
+       32 to 35, over the centre's control half
+     - 98
+     - From 336.78 um eastward to 383.72 um, 0.48 um apart.
    * - North
-     - ``clk``
-     - 1
-     - 410.46 um, the centre.
+     - ``clk``, ``rst_n``
+     - 2
+     - 384.20 and 384.68 um, between the centre's halves.
    * - North
-     - ``rst_n``, ``ev_ready``, ``ev_valid``, ``ev_data``, ``test_mode``, ``scan_en``,
-       ``bist_start``, ``bist_done``, ``bist_fail``, then ``scan_in`` and ``scan_out`` of
-       chains 32 to 35
-     - 80
-     - From 410.94 um eastward to 448.86 um, 0.48 um apart.
+     - ``ev_data`` over the FIFO's bit columns, with ``ev_valid`` and ``ev_ready`` in their
+       middle, over the centre's event half
+     - 66
+     - From 385.16 to 483.66 um; ``ev_valid`` at 434.22 um and ``ev_ready`` at 434.70 um.
 
 .. list-table:: Pins of the partition (x from its west edge, signal pins on M5)
    :header-rows: 1
@@ -165,7 +170,9 @@ budgets count from the mean arrival at each level's registers.
      - 50.9
      - 40.8
 
-The register figures come from the view checks of ``make views`` in the release run
+The figures of this table come from release 1.0's run (record *prx_signoff_2*) and were not
+read again for release 1.1. The register figures come from the view checks of ``make views`` in
+that run
 (``build/views/check.txt``, 4,923 registers in the partition, 4,988 on ``clk`` and 91 on
 ``reg_clk`` at the top). The arrival at the partitions' pins comes from the top's final stage
 report (``6_final_summary.rpt``), which times SS and FF only, so the build holds no TT figure
@@ -341,9 +348,13 @@ crosses it, and its M9 straps are its supply pins. The chip's VDD and VSS bumps 
 50 um checkerboard, with the first site at (25 um, 25 um) from the top's lower-left corner and
 VDD where the sum of row and column indices is even. Each bump lands on the M9 straps of its
 own net under a 16 um square. A different origin must be given to us before the top's IR run.
-The release run's sign-off counted 486.8 mW for the top at the peak workload, each partition at
-60 mW, about 3.9 W/mm2, and 56.3 mW for the partition on its own (record *prx_signoff_2*).
-Its static IR drop at that power was 1.13% at the top and 0.46% in the partition.
+The release run's sign-off counted 489.2 mW for the top, each partition at 60 mW, about
+4.3 W/mm2, with the activity of the top's own logic from the testbench's ``stamps`` run, since
+its ``workload`` run is a listed miss, and 56.3 mW for the partition on its own at the peak
+workload. Its static IR drop at that power was 1.16% at the top and 0.46% in the partition,
+1.45% and 0.58% at 1.25 times, 2.03% summed (record *IR drop at 1.25 times peak power*). The
+lower die loses no bump row: the rows lie at y = 25, 75 and 125 um, and the north edge
+12.97 um beyond the last.
 
 .. list-table:: Power pins
    :header-rows: 1
@@ -466,14 +477,10 @@ polarity is fixed by its netlist and a tester takes it from there.
      - ``reg_clk``
      - 91
      - inverting
-   * - 33
+   * - 33 to 35
      - ``clk``
-     - 1,662
+     - 1,738 each
      - not inverting
-   * - 34 and 35
-     - ``clk``
-     - 1,663 each
-     - inverting
 
 The lengths and polarities are those that the scan shift simulation of the release run found
 (``build/verify/scan``).
@@ -495,7 +502,7 @@ netlists. The record, ``build/verify/bist/record.txt``, starts with the commit o
 and the checksums of the two netlists, and the target builds the netlists first if the
 sources have changed.
 
-.. list-table:: Runs on the release run's netlists (commit ``8ac344b``)
+.. list-table:: Runs on the release run's netlists (commit ``0ee5403``)
    :header-rows: 1
    :widths: 26 60 14
 
@@ -503,7 +510,7 @@ sources have changed.
      - What is checked
      - Result
    * - ``bist``
-     - Two runs without a fault. ``bist_done`` 5,140 cycles after the end of the start
+     - Two runs without a fault. ``bist_done`` 5,144 cycles after the end of the start
        pulse, ``bist_fail`` 0 and ``BIST_FAIL_MAP`` 0 after each, and all 24 macros written
        1,280 times in each background and read 2,560 times. A history word and a log entry
        of every channel read zero afterwards.
