@@ -9,6 +9,7 @@ JOBS=${JOBS:-8}
 passed=0
 failed=0
 failures=()
+listed_misses=0
 
 step() {
   local name=$1
