@@ -26,8 +26,10 @@ level). The partition is unchanged. `make signoff` on a clean checkout of commit
 timing and crossings, and the die meets its area goal, but the locked testbench's `workload` run
 fails, and with it the top's gate-level bench, mutant and coverage checks and the goal on
 symbols per cycle that the run measures (see *Open*). `signoff run --release` was not run,
-since the top has open items. Commits after `0ee5403` add a bench run, the listed misses and
-documents, and were not rebuilt by a whole release run.
+since the top has open items. Commits after `0ee5403` add a bench run, the listed misses, the
+landing scripts' handling of a listed step and documents, and were not rebuilt by a whole
+release run. A step of `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of
+`signoff/pending` counts as a listed miss when it fails, and fails when it passes.
 
 **Release 1.0 is commit `7074ac5`**, signed off on both levels (`runs/release_1.0.rst`), and
 stays buildable there.
