@@ -14,3 +14,6 @@ equiv_check = python3 tools/equiv.py --name $(1) --top $(2) --netlist $(3) --rtl
 equiv_blackbox = $(addprefix --blackbox ,$(1))
 equiv_parameter = $(addprefix --parameter ,$(1))
 equiv_invert = --invert-output $(1)
+# An X that the RTL leaves (an unmatched case, an index past an array's end) may take any value
+# that serves, as synthesis may give it, instead of every value
+equiv_x_dont_care = --x-dont-care

@@ -33,6 +33,8 @@ def parse_arguments():
     parser.add_argument('--work', required=True)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--wall', type=int, default=1800)
+    parser.add_argument('--x-dont-care', action='store_true',
+                        help='an X of the RTL may take any value that serves, as synthesis may give it')
     parser.add_argument('--invert-output', help='test of the check: invert the buffer that drives this output')
     return parser.parse_args()
 
@@ -125,9 +127,21 @@ def main():
     except (OSError, RuntimeError) as error:
         return finish(False, str(error))
 
+    # Synthesis stages as hints. A level synthesized with a black box names a module that its
+    # stages do not define, and the checker then leaves every stage out, so the reference's
+    # box declarations are appended to each stage's copy.
     hints = []
-    if args.stages and os.path.isdir(args.stages):
-        shutil.copytree(args.stages, os.path.join(inputs, 'stages'))
+    if args.stages:
+        if not os.path.isdir(args.stages):
+            return finish(False, f'stages folder {args.stages} is missing')
+        stages = os.path.join(inputs, 'stages')
+        shutil.copytree(args.stages, stages)
+        if args.blackbox:
+            boxes = open(os.path.join(inputs, 'ref.v.boxes')).read()
+            for name in sorted(os.listdir(stages)):
+                if name.endswith('.v'):
+                    with open(os.path.join(stages, name), 'a') as stage:
+                        stage.write('\n' + boxes)
         hints.append('in/stages')
 
     # Job
@@ -135,6 +149,7 @@ def main():
     template = string.Template(open(os.path.join(HERE, 'equiv_job.yaml')).read())
     job = template.substitute(top=args.top, libs=quoted(args.libs.split()), clocks=quoted(args.clock),
                               control_rule='off' if len(args.clock) > 1 else 'on', constants=constants,
+                              golden_x='dont_care' if args.x_dont_care else 'free',
                               hints=quoted(hints), threads=args.threads, wall=args.wall)
     open(os.path.join(work, 'job.yaml'), 'w').write(job)
 
