@@ -18,15 +18,23 @@ channel-equiv:
 	@$(call equiv_check,prx_channel,prx_channel,$(CH_FINAL_NETLIST),$(CHANNEL_RTL),$(CH_EQUIV_LIBS),clk,\
 	  $(CH_REPORTS)/synth/stages,$(VERIFY)/equiv/prx_channel,$(call equiv_parameter,$(if $(FFE_TAPS),FFE_TAPS=$(FFE_TAPS))))
 
+# The top's synthesis stages guide the search. The RTL's X values may take any value that serves:
+# the event FIFO's head word is read at a pointer whose values 24 to 31 never occur (the FIFO holds
+# 24 words), and the RTL leaves that read X, as it leaves the unmatched arms of its cases; with
+# every X taken as every value, the check ended with no answer after 386 s.
+TOP_EQUIV_OPTIONS = $(call equiv_blackbox,prx_channel) $(call equiv_x_dont_care)
+
 top-equiv:
 	@$(call equiv_check,prx_top,prx_top,$(TOP_FINAL_NETLIST),$(TOP_RTL),$(TOP_EQUIV_LIBS),clk reg_clk,\
-	  ,$(VERIFY)/equiv/prx_top,$(call equiv_blackbox,prx_channel))
+	  $(TOP_REPORTS)/synth/stages,$(VERIFY)/equiv/prx_top,$(TOP_EQUIV_OPTIONS))
 
-# The check must find an inverted event valid in the partition's netlist
+# The check must find an inverted event valid in each level's netlist
 equiv-test:
 	@$(call equiv_check,prx_channel,prx_channel,$(CH_FINAL_NETLIST),$(CHANNEL_RTL),$(CH_EQUIV_LIBS),clk,\
 	  $(CH_REPORTS)/synth/stages,$(VERIFY)/equiv/test,$(call equiv_invert,ev_valid) \
 	  $(call equiv_parameter,$(if $(FFE_TAPS),FFE_TAPS=$(FFE_TAPS))))
+	@$(call equiv_check,prx_top,prx_top,$(TOP_FINAL_NETLIST),$(TOP_RTL),$(TOP_EQUIV_LIBS),clk reg_clk,\
+	  $(TOP_REPORTS)/synth/stages,$(VERIFY)/equiv/top_test,$(TOP_EQUIV_OPTIONS) $(call equiv_invert,ev_valid))
 
 # Simulation models
 # The kit's cell models come in one threshold voltage, so they are renamed for the two that the

@@ -52,6 +52,70 @@ the netlist to act as some power-up state of the RTL. A one-to-one pairing was t
 partition and gave no answer, because 322 registers of the reference have no partner (memories
 and merged registers). The tools' verdict lines are in the tools' log excerpts.
 
+Release 1.1's top
+-----------------
+
+The top of the strip of slices (release 1.1 candidate) was built from the sources of commit
+``30ca15b``, whose RTL, constraints and flow are those of the release run of ``0ee5403``
+(record *prx_signoff_3*). In that release run ``make top-equiv`` ended with no answer (exit 2,
+377 s), and the step was listed. Two changes to the check's set-up, in commit ``cbf113c``, give it
+an answer:
+
+- The top's synthesis stages go to the checker as hints, as the partition's always did. They
+  name the partition, a black box at the top, which the stages do not define, so the checker
+  left every stage out; each stage's copy now ends with the reference's box declarations. With
+  the stages read and nothing else changed, the check still ended with no answer (386 s).
+- An X that the RTL leaves may take any value that serves (``--x-dont-care``), as synthesis may
+  give it, instead of every value. The FIFO's head word, ``fifo_word[read_ptr]``, is X at pointer
+  values 24 to 31, which never occur in a 24-word FIFO; a one-to-one pairing tried by hand named
+  the link's ``ev_data`` register, loaded from that word, as resting on an X of the reference.
+  The reference holds 12 X constants: that one (a multiplexer that gives X when the pointer
+  passes the array's end) and 11 default inputs of parallel multiplexers, taken when none of
+  their selects is on.
+
+The claim is therefore weaker than the partition's in one point: where the RTL's value is X, the
+netlist may hold any value. The partition's proof keeps every X as every value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - sha256
+     - Result
+     - Time
+   * - ``prx_top``
+     - ``3_place.v``
+     - ``a2d7ebfc0f1e``
+     - equivalent, 8 partition boxes, 1,072 tap cells dropped
+     - 4 s
+   * - ``prx_top``
+     - ``6_final.v`` (routed)
+     - ``331e802fac13``
+     - equivalent, 1,072 tap cells dropped
+     - 4 s
+   * - ``prx_channel``
+     - ``6_final.v`` (routed, the released partition)
+     - ``30d3e67ac72c``
+     - equivalent, 1,752 physical cells dropped
+     - 16 s
+   * - ``prx_top`` with ``ev_valid`` inverted (``make equiv-test``)
+     - ``3_place.v``
+     - ``a2d7ebfc0f1e``
+     - not equivalent, as the test requires
+     - 19 s
+
+.. code-block:: text
+
+   prx_top build/prx_top/3_place.v: PASS, equivalent (exit 0), netlist sha256 a2d7ebfc0f1e, 1072 physical cells dropped (4 s)
+   prx_top build/prx_top/6_final.v: PASS, equivalent (exit 0), netlist sha256 331e802fac13, 1072 physical cells dropped (4 s)
+   prx_channel build/prx_channel/6_final.v: PASS, equivalent (exit 0), netlist sha256 30d3e67ac72c, 1752 physical cells dropped (16 s)
+   prx_top build/prx_top/3_place.v: PASS, not equivalent (exit 1), netlist sha256 a2d7ebfc0f1e, expected not equivalent after inverting ev_valid (19 s)
+
+The routed netlists were checked by naming them on the command line
+(``make top-equiv TOP_FINAL_NETLIST=build/prx_top/6_final.v``, and the same for the partition);
+the targets themselves, in CI and in ``make signoff``, check the placed netlists.
+
 Not covered: the scan paths and ``scan_out`` (left to the scan shift simulation), glitches and
 crossings at the top, where two clocks make the checker's control rule a best-effort guard
 that is turned off, the partitions' insides at the top (covered by the partition's own proof),

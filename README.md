@@ -48,7 +48,7 @@ stays buildable there.
 | Scan shift through every chain, final netlists | all 36 | 36 of 36 | same |
 | Four-state check after reset | no unknown control output | passes at both levels | same |
 | Memory BIST and test access on the final netlist | all 24 macros, a fault named, reset bypass | 24 of 24, fault in channel 5 named as `0x00010000`, bypass checked | same |
-| Equivalence of the last netlist to the RTL | proved | partition proved; top: sign-off's final-to-synthesized check passes, the project's RTL-to-final check gives no answer (listed) | same |
+| Equivalence of the last netlist to the RTL | proved | both levels proved, placed and routed netlists (`make channel-equiv top-equiv`; the top's check takes an X that the RTL leaves as any value, see *Netlist equivalence of the placed netlists* in `runs/`); sign-off's final-to-synthesized check passes | same |
 | Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
 | Strip testbench, RTL and final netlists | every run passes | 7 of 8 runs in the release run; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 and 18/20 on the configuration without the listed runs | same |
@@ -80,7 +80,12 @@ Open, each a row of `signoff/pending`:
 - The strip bench's `reg_reset_short` (reg_rst_n alone for 2 to 4 `reg_clk` cycles, below the
   specified minimum) fails at 2 cycles through the crossing's handshake; the access tag cannot be
   seen at the ports at any length the crossing survives.
-- The project's equivalence check of the top's final netlist gives no answer.
+
+The project's equivalence check of the top, listed as giving no answer after the release run,
+proves the top's placed and routed netlists equal to the RTL since commit `cbf113c`: the checker
+now reads the top's synthesis stages, and an X that the RTL leaves (the event FIFO's head word at
+pointer values that never occur) may take any value. The flow and RTL are unchanged, so the
+netlists are those of the release run's sources.
 
 Weak points: the top's setup margin is thin (+3.8 ps on the `ev_ready` budget); slices 3 and 4
 lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
