@@ -58,7 +58,7 @@ Release 1.1's top
 The top of the strip of slices (release 1.1 candidate) was built from the sources of commit
 ``30ca15b``, whose RTL, constraints and flow are those of the release run of ``0ee5403``
 (record *prx_signoff_3*). In that release run ``make top-equiv`` ended with no answer (exit 2,
-377 s), and the step was listed. Two changes to the check's set-up, in commit ``cbf113c``, give it
+377 s), and the step was listed. Two changes to the check's set-up, in commits ``cbf113c`` (the script) and ``37ce872`` (the top's target), give it
 an answer:
 
 - The top's synthesis stages go to the checker as hints, as the partition's always did. They

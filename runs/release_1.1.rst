@@ -11,7 +11,7 @@ SIGNOFF PASS on ``prx_channel`` and SIGNOFF OPEN on ``prx_top``, whose open item
 from the locked testbench's ``workload`` run, listed in ``signoff/pending`` with its cause.
 ``signoff run --release`` was therefore not run on either level: its bar allows no open item.
 The project's own checks passed but for the top's equivalence check, which gave no answer and
-was listed too; a later change to the check's set-up (commit ``cbf113c``, see *Netlist
+was listed too; a later change to the check's set-up (commits ``cbf113c`` and ``37ce872``, see *Netlist
 equivalence of the placed netlists*) proves the top's netlists of the same sources equal to the
 RTL. Release 1.0 (commit ``7074ac5``) stays the signed-off release.
 

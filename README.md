@@ -82,7 +82,7 @@ Open, each a row of `signoff/pending`:
   seen at the ports at any length the crossing survives.
 
 The project's equivalence check of the top, listed as giving no answer after the release run,
-proves the top's placed and routed netlists equal to the RTL since commit `cbf113c`: the checker
+proves the top's placed and routed netlists equal to the RTL since commits `cbf113c` and `37ce872`: the checker
 now reads the top's synthesis stages, and an X that the RTL leaves (the event FIFO's head word at
 pointer values that never occur) may take any value. The flow and RTL are unchanged, so the
 netlists are those of the release run's sources.
