@@ -55,11 +55,9 @@ and merged registers). The tools' verdict lines are in the tools' log excerpts.
 Release 1.1's top
 -----------------
 
-The top of the strip of slices (release 1.1 candidate) was built from the sources of commit
-``30ca15b``, whose RTL, constraints and flow are those of the release run of ``0ee5403``
-(record *prx_signoff_3*). In that release run ``make top-equiv`` ended with no answer (exit 2,
-377 s), and the step was listed. Two changes to the check's set-up, in commits ``cbf113c`` (the script) and ``37ce872`` (the top's target), give it
-an answer:
+In the release run of ``0ee5403`` (record *prx_signoff_3*) ``make top-equiv`` ended with no
+answer (exit 2, 377 s), and the step was listed. Two changes to the check's set-up, in commits
+``cbf113c`` (the script) and ``37ce872`` (the top's target), give it an answer:
 
 - The top's synthesis stages go to the checker as hints, as the partition's always did. They
   name the partition, a black box at the top, which the stages do not define, so the checker
@@ -76,6 +74,13 @@ an answer:
 The claim is therefore weaker than the partition's in one point: where the RTL's value is X, the
 netlist may hold any value. The partition's proof keeps every X as every value.
 
+The two trials without an answer and the pairing ran on the placed netlist of the 56-row trial
+outline (record *prx_top_strip_1*), whose synthesized netlist is the same file as the final
+outline's (sha256 ``0e95097293b0``). The proofs below ran in the CI rehearsal of commit
+``56175b1`` (``.ci/run`` on a clean clone with an empty HOME: 24 steps passed, 0 listed misses,
+about 18 minutes), whose sources build the 42-row outline of the release run, and by
+``make top-equiv`` and ``make channel-equiv`` naming the other netlist in that clone.
+
 .. list-table::
    :header-rows: 1
 
@@ -86,35 +91,33 @@ netlist may hold any value. The partition's proof keeps every X as every value.
      - Time
    * - ``prx_top``
      - ``3_place.v``
-     - ``a2d7ebfc0f1e``
-     - equivalent, 8 partition boxes, 1,072 tap cells dropped
-     - 4 s
+     - ``b14c01caf1db``
+     - equivalent, 8 partition boxes, 892 tap cells dropped
+     - 3 s
    * - ``prx_top``
      - ``6_final.v`` (routed)
-     - ``331e802fac13``
-     - equivalent, 1,072 tap cells dropped
-     - 4 s
+     - ``3504036fa8ab``
+     - equivalent, 892 tap cells dropped
+     - 3 s
    * - ``prx_channel``
      - ``6_final.v`` (routed, the released partition)
      - ``30d3e67ac72c``
      - equivalent, 1,752 physical cells dropped
-     - 16 s
+     - 13 s
    * - ``prx_top`` with ``ev_valid`` inverted (``make equiv-test``)
-     - ``3_place.v``
-     - ``a2d7ebfc0f1e``
+     - ``6_final.v``
+     - ``3504036fa8ab``
      - not equivalent, as the test requires
-     - 19 s
+     - 17 s
 
 .. code-block:: text
 
-   prx_top build/prx_top/3_place.v: PASS, equivalent (exit 0), netlist sha256 a2d7ebfc0f1e, 1072 physical cells dropped (4 s)
-   prx_top build/prx_top/6_final.v: PASS, equivalent (exit 0), netlist sha256 331e802fac13, 1072 physical cells dropped (4 s)
-   prx_channel build/prx_channel/6_final.v: PASS, equivalent (exit 0), netlist sha256 30d3e67ac72c, 1752 physical cells dropped (16 s)
-   prx_top build/prx_top/3_place.v: PASS, not equivalent (exit 1), netlist sha256 a2d7ebfc0f1e, expected not equivalent after inverting ev_valid (19 s)
+   prx_top build/prx_top/3_place.v: PASS, equivalent (exit 0), netlist sha256 b14c01caf1db, 892 physical cells dropped (3 s)
+   prx_top build/prx_top/6_final.v: PASS, equivalent (exit 0), netlist sha256 3504036fa8ab, 892 physical cells dropped (3 s)
+   prx_channel build/prx_channel/6_final.v: PASS, equivalent (exit 0), netlist sha256 30d3e67ac72c, 1752 physical cells dropped (13 s)
+   prx_top build/prx_top/6_final.v: PASS, not equivalent (exit 1), netlist sha256 3504036fa8ab, expected not equivalent after inverting ev_valid (17 s)
 
-The routed netlists were checked by naming them on the command line
-(``make top-equiv TOP_FINAL_NETLIST=build/prx_top/6_final.v``, and the same for the partition);
-the targets themselves, in CI and in ``make signoff``, check the placed netlists.
+In CI and in ``make signoff`` the targets check the routed netlists (``6_final.v``).
 
 Not covered: the scan paths and ``scan_out`` (left to the scan shift simulation), glitches and
 crossings at the top, where two clocks make the checker's control rule a best-effort guard
