@@ -72,9 +72,11 @@ Open, each a row of `signoff/pending`:
   after eight register reads, and the outer channels' reads take one `reg_clk` edge more through
   the trunks, so the window moves 23 cycles against the injected errors; channels 3 and 5, each
   with one early trigger that the model shows too, keep only 3 spacings of a codeword. Every
-  event word equals the model's, and release 1.0's RTL fails the same run with 5 of 8 bench
-  seeds. As a consequence the sign-off command draws no top mutant, measures no top coverage and
-  has no symbols-per-cycle figure; mutants and coverage were measured by the same command on a
+  event word equals the model's. On bench seeds 1 to 8, release 1.0's RTL fails the same run with
+  5 seeds and release 1.1's with all 8: at release 1.1 the window holds 6 codeword events a
+  channel instead of 7, so one early trigger fails a channel (record *workload_seeds* in
+  `runs/`). As a consequence the sign-off command draws no top mutant, measures no top coverage
+  and has no symbols-per-cycle figure; mutants and coverage were measured by the same command on a
   generated copy of the configuration without that run (`flow/without_run.py`), and power and
   IR take their activity from the `stamps` run.
 - The strip bench's `reg_reset_short` (reg_rst_n alone for 2 to 4 `reg_clk` cycles, below the
