@@ -96,8 +96,11 @@ of a short run's reach) and four inside the partition, and the test-mode reset b
 got a run (`test_mode_resets`) after the release run, without a new mutant run; the surviving
 partition mutants 1 and 94 and the other weak points of release 1.0 stand.
 
-No row of `signoff/pending` starts with `tool:`, and no locked limit was found to misstate the
-requirements.
+No row of `signoff/pending` starts with `tool:`. The locked testbench's `workload` run rests on
+more than the requirements state: its counting window holds enough codeword events only with
+release 1.0's register access latency, which the requirements do not give and the
+architecture's trunks lengthen (record *workload_seeds*). It stays listed; no other locked limit
+was found to misstate the requirements.
 
 ## Building and testing
 
