@@ -97,9 +97,9 @@ got a run (`test_mode_resets`) after the release run, without a new mutant run; 
 partition mutants 1 and 94 and the other weak points of release 1.0 stand.
 
 No row of `signoff/pending` starts with `tool:`. The locked testbench's `workload` run rests on
-more than the requirements state: its counting window holds enough codeword events only with
-release 1.0's register access latency, which the requirements do not give and the
-architecture's trunks lengthen (record *workload_seeds*). It stays listed; no other locked limit
+more than the requirements state: its counting window held 7 codeword events a channel with
+release 1.0's register access latency and holds 6 with release 1.1's longer one, a latency that
+the requirements do not limit and the architecture's trunks lengthen (record *workload_seeds*). It stays listed; no other locked limit
 was found to misstate the requirements.
 
 ## Building and testing
