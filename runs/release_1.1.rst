@@ -15,6 +15,12 @@ was listed too; a later change to the check's set-up (commits ``cbf113c`` and ``
 equivalence of the placed netlists*) proves the top's netlists of the same sources equal to the
 RTL. Release 1.0 (commit ``7074ac5``) stays the signed-off release.
 
-Later commits add the strip bench's ``test_mode_resets`` run, the listed misses, the README
-and documents. They change no RTL, constraint or layout script, and no whole release run was
-made after them; CI ran on them.
+A second release run, of commit ``1cc3b77`` (record *prx_signoff_4*), repeated every figure of
+the first, with the lock compared this time: SIGNOFF PASS on ``prx_channel``, SIGNOFF OPEN on
+``prx_top`` for the same ``workload`` run, and all 22 of the project's own steps passing, the
+top's equivalence proof among them. Record *workload_seeds* runs the locked ``workload`` run on
+bench seeds 1 to 8: release 1.0's RTL fails it with 5, release 1.1's with all 8.
+
+Release 1.0 stays buildable: its own test command on a clean clone of ``7074ac5`` passed all 22
+steps on 2026-12-24, and rebuilt its final netlists with the checksums that
+*Release 1.0* gives.

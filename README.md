@@ -20,23 +20,26 @@ The specification is `doc/specification.rst`, the ports and registers are in
 **Release 1.1 is not signed off.** It makes the top smaller with the same function: the strip
 along the north edge is now a row of eight channel slices, one over each partition, joined to a
 centre block by shared trunks with a register in every slice (*Eeklo-PRX specification*, Top
-level). The partition is unchanged. `make signoff` on a clean checkout of commit `0ee5403`
-(record `runs/prx_signoff_3.rst`, figures in `runs/signoff.csv`) gave SIGNOFF PASS on
-`prx_channel` and SIGNOFF OPEN on `prx_top`: 23 checks pass, among them layout, DRC, LVS, IR,
+level). The partition is unchanged. `make signoff` on a clean checkout of commit `1cc3b77`
+(record `runs/prx_signoff_4.rst`, figures in `runs/signoff.csv`; the same figures as the first
+release run, of `0ee5403`, record `runs/prx_signoff_3.rst`) gave SIGNOFF PASS on `prx_channel`
+and SIGNOFF OPEN on `prx_top`: 24 checks pass, among them the lock, layout, DRC, LVS, IR,
 timing and crossings, and the die meets its area goal, but the locked testbench's `workload` run
 fails, and with it the top's gate-level bench, mutant and coverage checks and the goal on
-symbols per cycle that the run measures (see *Open*). `signoff run --release` was not run,
-since the top has open items. Commits after `0ee5403` add a bench run, the listed misses, the
-landing scripts' handling of a listed step and documents, and were not rebuilt by a whole
-release run. A step of `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of
-`signoff/pending` counts as a listed miss when it fails, and fails when it passes.
+symbols per cycle that the run measures (see *Open*). All 22 of the project's own steps passed,
+the top's equivalence proof among them. `signoff run --release` was not run, since the top has
+open items. Commits after `1cc3b77` add records and documents only. A step of
+`scripts/check.sh` or `scripts/signoff.sh` whose name is a row of `signoff/pending` counts as a
+listed miss when it fails, and fails when it passes.
 
 **Release 1.0 is commit `7074ac5`**, signed off on both levels (`runs/release_1.0.rst`), and
-stays buildable there.
+stays buildable there: its own test command (`.ci/run`) on a clean clone of `7074ac5` with an
+empty HOME passed all 22 steps on 2026-12-24, and rebuilt release 1.0's final netlists bit for
+bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_1.0.rst`).
 
 | Target | Specification | Release 1.1 measured | Run |
 |---|---|---|---|
-| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_3.rst`, `runs/prx_top_strip_2.rst` |
+| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_4.rst` (as `runs/prx_signoff_3.rst`), `runs/prx_top_strip_2.rst` |
 | Partition setup, SS, 5% OCV | no negative slack | +23.8 ps (layout unchanged) | same |
 | Partition hold, SS and FF | no negative slack | +10.4 ps at FF | same |
 | Top setup and hold, routed and extracted | no negative slack | setup +3.8 ps at SS, hold +15.6 ps at FF | same |
@@ -50,8 +53,8 @@ stays buildable there.
 | Memory BIST and test access on the final netlist | all 24 macros, a fault named, reset bypass | 24 of 24, fault in channel 5 named as `0x00010000`, bypass checked | same |
 | Equivalence of the last netlist to the RTL | proved | both levels proved, placed and routed netlists (`make channel-equiv top-equiv`; the top's check takes an X that the RTL leaves as any value, see *Netlist equivalence of the placed netlists* in `runs/`); sign-off's final-to-synthesized check passes | same |
 | Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
-| Strip testbench, RTL and final netlists | every run passes | 7 of 8 runs in the release run; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 and 18/20 on the configuration without the listed runs | same |
+| Strip testbench, RTL and final netlists | every run passes | 8 of 9 runs; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 by the locked bench (27/30 with the strip bench) and 18/20 on the configuration without the listed runs | same |
 | Coverage | 90% of lines and branches | top 99.0% and 97.8% without the listed runs | same |
 | Symbols per cycle, peak workload | 144 | not measured: the `workload` run reports 108 because two channels fail its spacing count; `CW_COUNT` gives 145.0 | same |
 | Event stamps | equal to release 1.0's | the model stamps by release 1.0's rule and every compared event word equals it | bench runs |
@@ -86,15 +89,16 @@ Open, each a row of `signoff/pending`:
 The project's equivalence check of the top, listed as giving no answer after the release run,
 proves the top's placed and routed netlists equal to the RTL since commits `cbf113c` and `37ce872`: the checker
 now reads the top's synthesis stages, and an X that the RTL leaves (the event FIFO's head word at
-pointer values that never occur) may take any value. The flow and RTL are unchanged, so the
-netlists are those of the release run's sources.
+pointer values that never occur) may take any value. The release run of `1cc3b77` passed it
+(`runs/prx_signoff_4.rst`).
 
 Weak points: the top's setup margin is thin (+3.8 ps on the `ev_ready` budget); slices 3 and 4
 lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
 is conservative against the 42 that route; surviving top mutants are bit 27 of `EV_DROPS` (out
-of a short run's reach) and four inside the partition, and the test-mode reset bypass survivor
-got a run (`test_mode_resets`) after the release run, without a new mutant run; the surviving
-partition mutants 1 and 94 and the other weak points of release 1.0 stand.
+of a short run's reach) and four inside the partition; the test-mode reset bypass, a survivor of
+the first release run, is caught by the strip bench's `test_mode_resets` in the second, though
+not by the locked bench, whose count the command reports; the surviving partition mutants 1 and
+94 and the other weak points of release 1.0 stand.
 
 No row of `signoff/pending` starts with `tool:`. The locked testbench's `workload` run rests on
 more than the requirements state: its counting window held 7 codeword events a channel with
