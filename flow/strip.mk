@@ -89,9 +89,12 @@ top-strip-sim: $(CELL_MODELS)
 #   the partition drives zero read data in every cycle that it does not acknowledge.
 # - drops merged: the centre ORs the two sides' drop counts, so drops that reach it from both
 #   sides in one cycle count once (full_stall must fail).
+# - taps held: the LMS never updates an FFE tap, so the equalizers and timing loops part from
+#   the model's (adapting_lines must fail).
 STRIP_TEST := $(STRIP_WORK)/test
 STRIP_RETURN_HELD_SIM = $(subst rtl/prx_top_slice.sv,$(STRIP_TEST)/prx_top_slice.sv,$(STRIP_RTL_SIM))
 STRIP_DROPS_MERGED_SIM = $(subst rtl/prx_top_regs.sv,$(STRIP_TEST)/prx_top_regs.sv,$(STRIP_RTL_SIM))
+STRIP_TAPS_HELD_SIM = $(subst rtl/prx_lms.sv,$(STRIP_TEST)/prx_lms.sv,$(STRIP_RTL_SIM))
 
 top-strip-sim-test:
 	@$(strip_need_bench)
@@ -102,7 +105,11 @@ top-strip-sim-test:
 	sed "s/32'(west_drops) + 32'(east_drops)/32'(west_drops | east_drops)/" \
 	  rtl/prx_top_regs.sv > $(STRIP_TEST)/prx_top_regs.sv
 	! cmp -s rtl/prx_top_regs.sv $(STRIP_TEST)/prx_top_regs.sv
+	sed "s/update <= s7_valid & adapt_en & lms_mask\[tap\];/update <= 1'b0;/" \
+	  rtl/prx_lms.sv > $(STRIP_TEST)/prx_lms.sv
+	! cmp -s rtl/prx_lms.sv $(STRIP_TEST)/prx_lms.sv
 	@passed=0; failed=0; \
 	$(call strip_runs,$(STRIP_TEST)/return_held,$(STRIP_RETURN_HELD_SIM),+test=back_to_back,fail); \
 	$(call strip_runs,$(STRIP_TEST)/drops_merged,$(STRIP_DROPS_MERGED_SIM),+test=full_stall,fail); \
+	$(call strip_runs,$(STRIP_TEST)/taps_held,$(STRIP_TAPS_HELD_SIM),+test=adapting_lines,fail); \
 	$(strip_total)

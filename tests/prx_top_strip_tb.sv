@@ -1,4 +1,4 @@
-// Top testbench for the strip's register trunks, crossing resets, event storage and BIST depth
+// Top testbench for the strip's register trunks, crossing resets, event storage, BIST depth and adapting lines
 module prx_top_strip_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -537,6 +537,7 @@ module prx_top_strip_tb;
   int          request_limit;
   bit          request_at_once;
   logic [31:0] request_rdata;
+  logic [31:0] request_model_rdata;
   longint      request_cycles;
 
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
@@ -564,6 +565,7 @@ module prx_top_strip_tb;
     bit          dut_low;
     bit          model_low;
     logic [31:0] dut_value;
+    logic [31:0] model_value;
     int          edges;
     longint      raised;
 
@@ -584,6 +586,7 @@ module prx_top_strip_tb;
     dut_done = 1'b0;
     model_done = !with_model;
     dut_value = '0;
+    model_value = 'x;
     edges = 0;
     while (!(dut_done && model_done)) begin
       @(negedge reg_clk);
@@ -599,6 +602,7 @@ module prx_top_strip_tb;
       end
       if (!model_done && model_reg_ack === 1'b1) begin
         model_done = 1'b1;
+        model_value = model_reg_rdata;
         model_reg_req = 1'b0;
       end
       if (edges > 64) begin
@@ -635,6 +639,7 @@ module prx_top_strip_tb;
     if (write && dut_done && dut_value !== 32'd0)
       fail($sformatf("write %h returned data %h", addr, dut_value));
     request_rdata = dut_value;
+    request_model_rdata = model_value;
     request_waiting = 1'b0;
   end
 
@@ -657,6 +662,14 @@ module prx_top_strip_tb;
     read_reg(addr, value);
     if (value !== expected)
       fail($sformatf("%s (register %h): expected %h, seen %h", what, addr, expected, value));
+  endtask
+
+  // A read of the design and the model. The model answers in other cycles,
+  // so only state that holds still while the read crosses can be compared.
+  task automatic expect_model(logic [15:0] addr, string what, output logic [31:0] value);
+    access(1'b0, addr, 32'd0, value, 1'b1);
+    if (value !== request_model_rdata)
+      fail($sformatf("%s (register %h): model %h, design %h", what, addr, request_model_rdata, value));
   endtask
 
   // Back to back on the design alone
@@ -1963,6 +1976,143 @@ module prx_top_strip_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // adapting_lines: every channel on PRBS31Q through a pulse with ISI and
+  // noise, with the timing loop and the LMS on, and the odd channels on
+  // inverted lines, so that their main tap is negative. Injected errors raise
+  // events on every channel. With the streams stopped, each channel's taps,
+  // h1, loop state, command and counters must equal the model's, and every
+  // main tap must have left its start value.
+
+  // Symbol-spaced samples 0.1, 1.0, 0.35 and 0.1 of a pulse that starts 1.5 UI
+  // ahead of its peak
+  real ISI_PULSE[$] = '{0.0, 0.1, 0.55, 1.0, 0.7, 0.35, 0.2, 0.1, 0.04};
+
+  localparam int ADAPT_CYCLES = 1500;
+  localparam int ADAPT_ERROR_SPACING = 300;
+
+  // adc_phase against the model in every cycle of the run. Watching starts
+  // once the commands have settled after the enables, which the model takes in
+  // other cycles than the design.
+  bit     watch_phase = 1'b0;
+  longint phase_compared = 0;
+  int     phase_mismatches[CHANNELS] = '{default: 0};
+
+  always @(negedge clk)
+    if (watch_phase)
+      for (int n = 0; n < CHANNELS; n++) begin
+        phase_compared++;
+        if (dut_adc_phase[n] !== model_adc_phase[n]) begin
+          if (phase_mismatches[n] == 0)
+            fail($sformatf("channel %0d adc_phase: model %0d, design %0d", n, model_adc_phase[n],
+                           dut_adc_phase[n]));
+          phase_mismatches[n]++;
+        end
+      end
+
+  function automatic void set_adapting_line(int channel, bit inverted);
+    real taps[$];
+    foreach (ISI_PULSE[k])
+      taps.push_back(inverted ? -ISI_PULSE[k] : ISI_PULSE[k]);
+    line[channel].set_pulse(taps, 3, 0.5);
+    line[channel].noise_rms = 0.4;
+    line[channel].phase = 0.35 + 0.04 * real'(channel);
+    line[channel].set_pattern(1'b1);
+  endfunction
+
+  // Start taps for the pulse, of the opposite sign on an inverted line, P
+  // 0.06 UI off the symbol centres, and taps 1 and 2 and h1 adapting. Tap 3
+  // lies above the FFE's three taps, so its write must change nothing.
+  task automatic configure_adapting(int channel, bit inverted);
+    write_both(channel_addr(channel, REG_COEF0), inverted ? 32'h06 : 32'hFA);
+    if (inverted)
+      write_both(channel_addr(channel, REG_COEF0 + 12'd1), 32'hC0);
+    write_both(channel_addr(channel, REG_COEF0 + 12'd3), 32'hFA);
+    write_both(channel_addr(channel, REG_H1), 32'd11);
+    write_both(channel_addr(channel, REG_LMS), 32'h0000_8601);
+    write_both(channel_addr(channel, REG_THRESH), 32'd2);
+    write_both(channel_addr(channel, REG_ADC), 32'(adc[channel].latency));
+    write_both(channel_addr(channel, REG_PHASE_INIT), phase_word(0.06 - line[channel].phase));
+    write_both(channel_addr(channel, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1));
+  endtask
+
+  task automatic test_adapting_lines();
+    logic [11:0] state_regs[5] = '{REG_H1, REG_PHASE, REG_FREQ, REG_TRIM, REG_ADC_PHASE};
+    string       state_names[5] = '{"H1", "PHASE", "FREQ", "TRIM", "ADC_PHASE"};
+    logic [11:0] count_regs[5] = '{REG_STATUS, REG_CW_COUNT, REG_ERR_SYMBOLS, REG_EVENTS, REG_SLIPS};
+    string       count_names[5] = '{"STATUS", "CW_COUNT", "ERR_SYMBOLS", "EVENTS", "SLIPS"};
+    logic [31:0] coef[7];
+    logic [31:0] state[5];
+    logic [31:0] counts[5];
+    int          sent[CHANNELS];
+
+    // Symbols centred between 0.35 and 0.63 of a grid sample and interfaces of
+    // 2 to 5 cycles' latency. The streams start after every enable has been
+    // acknowledged, so that the design and the model fill their windows alike.
+    reset_both();
+    reg_tick(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_adapting_line(n, n % 2 == 1);
+      adc[n].latency = 2 + n % 4;
+      configure_adapting(n, n % 2 == 1);
+    end
+    tick(30);
+    watch_phase = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      stream_on[n] = 1'b1;
+    tick(250);
+    for (int n = 0; n < CHANNELS; n++)
+      wait_lock(n, 300);
+
+    // Errors every 300 symbols, nine or ten a codeword against a threshold of 2
+    for (int n = 0; n < CHANNELS; n++) begin
+      longint unsigned index;
+      index = line[n].symbols_sent + longint'(20 + 37 * n);
+      repeat (18 * ADAPT_CYCLES / ADAPT_ERROR_SPACING) begin
+        line[n].inject(index);
+        index = index + longint'(ADAPT_ERROR_SPACING);
+      end
+    end
+    tick(ADAPT_CYCLES);
+
+    // Without words the loop, the LMS and the counters hold, so every read
+    // below is exact however many cycles the model answers apart
+    stop_streams();
+    drain_events();
+    tick(60);
+    for (int n = 0; n < CHANNELS; n++)
+      sent[n] = 0;
+    foreach (seen_events[i])
+      sent[int'(seen_events[i][63:61])]++;
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int k = 0; k < 7; k++)
+        expect_model(channel_addr(n, REG_COEF0 + 12'(k)), $sformatf("channel %0d COEF%0d", n, k), coef[k]);
+      if (coef[1] === (n % 2 == 1 ? 32'hC0 : 32'h40))
+        fail($sformatf("channel %0d main tap still at its start value %0d", n, $signed(coef[1][7:0])));
+      foreach (state_regs[r])
+        expect_model(channel_addr(n, state_regs[r]), $sformatf("channel %0d %s", n, state_names[r]), state[r]);
+      if (state[4] !== 32'(dut_adc_phase[n]))
+        fail($sformatf("channel %0d ADC_PHASE %0d, adc_phase %0d", n, state[4], dut_adc_phase[n]));
+      foreach (count_regs[r])
+        expect_model(channel_addr(n, count_regs[r]), $sformatf("channel %0d %s", n, count_names[r]), counts[r]);
+      if (counts[3] == 0)
+        fail($sformatf("channel %0d raised no event", n));
+      expect_equal($sformatf("channel %0d EVENTS against its words sent", n), counts[3], sent[n]);
+      $display("adapting_lines: channel %0d taps %0d %0d %0d, h1 %0d, PHASE %0d, FREQ %0d, TRIM %0d, %0d events",
+               n, $signed(coef[0][7:0]), $signed(coef[1][7:0]), $signed(coef[2][7:0]), $signed(state[0][7:0]),
+               state[1], $signed(state[2][23:0]), state[3], counts[3]);
+    end
+    expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT against words taken");
+    expect_reg(TOP_EV_DROPS, 32'd0, "EV_DROPS with ev_ready high");
+
+    watch_phase = 1'b0;
+    $display("adapting_lines: adc_phase compared in %0d channel cycles", phase_compared);
+    for (int n = 0; n < CHANNELS; n++)
+      if (phase_mismatches[n] > 0)
+        fail($sformatf("channel %0d adc_phase differed from the model's in %0d cycles", n, phase_mismatches[n]));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1985,6 +2135,7 @@ module prx_top_strip_tb;
       "full_stall", "far_near", "bist_done_depth": watchdog_cycles = 15000;
       "drops_adjacent": watchdog_cycles = 12000;
       "test_mode_resets": watchdog_cycles = 40000;
+      "adapting_lines": watchdog_cycles = 20000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)
@@ -1997,6 +2148,7 @@ module prx_top_strip_tb;
       "far_near": test_far_near();
       "bist_done_depth": test_bist_done_depth();
       "test_mode_resets": test_test_mode_resets();
+      "adapting_lines": test_adapting_lines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
