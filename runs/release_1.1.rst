@@ -24,3 +24,11 @@ bench seeds 1 to 8: release 1.0's RTL fails it with 5, release 1.1's with all 8.
 Release 1.0 stays buildable: its own test command on a clean clone of ``7074ac5`` passed all 22
 steps on 2026-12-24, and rebuilt its final netlists with the checksums that
 *Release 1.0* gives.
+
+After that run, the strip bench gained ``adapting_lines`` (commit ``8e6e787``): every channel
+adapting on a line with ISI and noise, the odd lines inverted, with events, ``adc_phase`` and
+each channel's adapted state compared with the model. In the CI rehearsal of ``8e6e787`` the
+top's mutant check, on the configuration without the listed runs, caught 29 of 30 mutants and 18
+of 20 in control (26 and 18 by the locked bench alone); the run caught the two partition
+survivors of the release runs, channel 6's main-tap update and a Booth sign bit of channel 7.
+It also passed on the release run's final netlists. No whole release run was made after it.
