@@ -31,4 +31,6 @@ each channel's adapted state compared with the model. In the CI rehearsal of ``8
 top's mutant check, on the configuration without the listed runs, caught 29 of 30 mutants and 18
 of 20 in control (26 and 18 by the locked bench alone); the run caught the two partition
 survivors of the release runs, channel 6's main-tap update and a Booth sign bit of channel 7.
-It also passed on the release run's final netlists. No whole release run was made after it.
+A third release run, of commit ``4e1b280`` (record *prx_signoff_5*), covered it with the same
+verdicts and figures: 29 of 30 top mutants caught, every own step passing, and the top still
+open on the locked ``workload`` run alone.

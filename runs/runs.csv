@@ -41,3 +41,5 @@ prx_top,strip-2-42-rows-final,5bf908b,routed,10.4,0,19.8,0,0,4157
 prx_top,strip-2-42-rows-signoff,5bf908b,signoff,3.8,0,15.6,,,4157
 prx_channel,signoff-4-release-run,1cc3b77,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-4-release-run,1cc3b77,signoff,3.8,0,15.6,,0,4157
+prx_channel,signoff-5-release-run,4e1b280,signoff,23.8,0,10.4,,0,5874
+prx_top,signoff-5-release-run,4e1b280,signoff,3.8,0,15.6,,0,4157

@@ -20,16 +20,16 @@ The specification is `doc/specification.rst`, the ports and registers are in
 **Release 1.1 is not signed off.** It makes the top smaller with the same function: the strip
 along the north edge is now a row of eight channel slices, one over each partition, joined to a
 centre block by shared trunks with a register in every slice (*Eeklo-PRX specification*, Top
-level). The partition is unchanged. `make signoff` on a clean checkout of commit `1cc3b77`
-(record `runs/prx_signoff_4.rst`, figures in `runs/signoff.csv`; the same figures as the first
-release run, of `0ee5403`, record `runs/prx_signoff_3.rst`) gave SIGNOFF PASS on `prx_channel`
-and SIGNOFF OPEN on `prx_top`: 24 checks pass, among them the lock, layout, DRC, LVS, IR,
-timing and crossings, and the die meets its area goal, but the locked testbench's `workload` run
-fails, and with it the top's gate-level bench, mutant and coverage checks and the goal on
-symbols per cycle that the run measures (see *Open*). All 22 of the project's own steps passed,
-the top's equivalence proof among them. `signoff run --release` was not run, since the top has
-open items. Commits after `1cc3b77` add records, documents and the strip bench's
-`adapting_lines` run (with a case of its test), which no whole release run has covered; CI ran on them. A step of
+level). The partition is unchanged. `make signoff` on a clean checkout of commit `4e1b280`
+(record `runs/prx_signoff_5.rst`, figures in `runs/signoff.csv`; the same figures as the release
+runs of `0ee5403` and `1cc3b77`, records `runs/prx_signoff_3.rst` and `runs/prx_signoff_4.rst`)
+gave SIGNOFF PASS on `prx_channel` and SIGNOFF OPEN on `prx_top`: 24 checks pass, among them
+the lock, layout, DRC, LVS, IR, timing and crossings, and the die meets its area goal, but the
+locked testbench's `workload` run fails, and with it the top's gate-level bench, mutant and
+coverage checks and the goal on symbols per cycle that the run measures (see *Open*). All 22 of
+the project's own steps passed, the top's equivalence proof and the strip bench's
+`adapting_lines` among them. `signoff run --release` was not run, since the top has open items.
+Commits after `4e1b280` add records and documents only. A step of
 `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of `signoff/pending` counts as a
 listed miss when it fails, and fails when it passes.
 
@@ -40,7 +40,7 @@ bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_
 
 | Target | Specification | Release 1.1 measured | Run |
 |---|---|---|---|
-| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_4.rst` (as `runs/prx_signoff_3.rst`), `runs/prx_top_strip_2.rst` |
+| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_5.rst` (as `runs/prx_signoff_3.rst` and `_4`), `runs/prx_top_strip_2.rst` |
 | Partition setup, SS, 5% OCV | no negative slack | +23.8 ps (layout unchanged) | same |
 | Partition hold, SS and FF | no negative slack | +10.4 ps at FF | same |
 | Top setup and hold, routed and extracted | no negative slack | setup +3.8 ps at SS, hold +15.6 ps at FF | same |
@@ -54,8 +54,8 @@ bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_
 | Memory BIST and test access on the final netlist | all 24 macros, a fault named, reset bypass | 24 of 24, fault in channel 5 named as `0x00010000`, bypass checked | same |
 | Equivalence of the last netlist to the RTL | proved | both levels proved, placed and routed netlists (`make channel-equiv top-equiv`; the top's check takes an X that the RTL leaves as any value, see *Netlist equivalence of the placed netlists* in `runs/`); sign-off's final-to-synthesized check passes | same |
 | Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
-| Strip testbench, RTL and final netlists | every run passes | 9 of 10 runs; `reg_reset_short` fails below the minimum reset length (listed); `adapting_lines`, added after the release run, passes on RTL in CI and on the release run's final netlists by `make top-strip-sim` | same (`make top-strip-sim`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 by the locked bench and 29/30 with the strip bench, 18/20 in control, on the configuration without the listed runs (CI rehearsal of `8e6e787`) | same |
+| Strip testbench, RTL and final netlists | every run passes | 9 of 10 runs; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 by the locked bench and 29/30 with the strip bench, 18/20 in control, on the configuration without the listed runs | same |
 | Coverage | 90% of lines and branches | top 99.0% and 97.8% without the listed runs | same |
 | Symbols per cycle, peak workload | 144 | not measured: the `workload` run reports 108 because two channels fail its spacing count; `CW_COUNT` gives 145.0 | same |
 | Event stamps | equal to release 1.0's | the model stamps by release 1.0's rule and every compared event word equals it | bench runs |
@@ -95,8 +95,8 @@ pointer values that never occur) may take any value. The release run of `1cc3b77
 
 Weak points: the top's setup margin is thin (+3.8 ps on the `ev_ready` budget); slices 3 and 4
 lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
-is conservative against the 42 that route. Surviving top mutants in the CI rehearsal of
-`8e6e787` are bit 27 of `EV_DROPS` (out of a short run's reach), the event gate's reset in
+is conservative against the 42 that route. Surviving top mutants in the release run of
+`4e1b280` are bit 27 of `EV_DROPS` (out of a short run's reach), the event gate's reset in
 channel 0 (not visible at the ports, by reading) and bit 26 of channel 2's empty-cycle counter
 (out of reach too). The strip bench's `test_mode_resets` catches the test-mode reset bypass and
 its `adapting_lines` the main-tap update of channel 6 and a Booth sign bit of channel 7, all
