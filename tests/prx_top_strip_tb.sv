@@ -2113,6 +2113,90 @@ module prx_top_strip_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // line_polarity: an inverted line must be received as well as the same line
+  // upright. Channels 2m and 2m+1 take twin lines, the same pulse with its
+  // symbols centred at the same point and the same interface latency, the odd
+  // one inverted, with the timing loop and the LMS on and no injected error.
+  // After the taps have settled, each inverted channel must hold its twin's
+  // taps of the opposite sign, its h1 and its recovered phase, and no channel
+  // may count an errored symbol. The reads are compared with the model too.
+  localparam int POLARITY_CYCLES = 3000;
+  localparam int POLARITY_TAP_SLACK = 3;
+  localparam int POLARITY_PHASE_SLACK = 1966;  // 0.03 UI of the 16-bit PHASE
+
+  task automatic test_line_polarity();
+    logic [31:0] coef[CHANNELS][3];
+    logic [31:0] h1[CHANNELS];
+    logic [31:0] phase[CHANNELS];
+    logic [31:0] errored[CHANNELS];
+    logic [31:0] value;
+
+    reset_both();
+    reg_tick(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_adapting_line(n, n % 2 == 1);
+      line[n].phase = 0.35 + 0.08 * real'(n / 2);
+      adc[n].latency = 2 + (n / 2) % 4;
+      configure_adapting(n, n % 2 == 1);
+    end
+    tick(30);
+    watch_phase = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      stream_on[n] = 1'b1;
+    tick(250);
+    for (int n = 0; n < CHANNELS; n++)
+      wait_lock(n, 300);
+    for (int n = 0; n < CHANNELS; n++)
+      write_both(channel_addr(n, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR));
+    tick(POLARITY_CYCLES);
+
+    // Streams stopped, so that every read below is exact
+    stop_streams();
+    drain_events();
+    tick(60);
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int k = 0; k < 3; k++)
+        expect_model(channel_addr(n, REG_COEF0 + 12'(k)), $sformatf("channel %0d COEF%0d", n, k), coef[n][k]);
+      expect_model(channel_addr(n, REG_H1), $sformatf("channel %0d H1", n), h1[n]);
+      expect_model(channel_addr(n, REG_PHASE), $sformatf("channel %0d PHASE", n), phase[n]);
+      expect_model(channel_addr(n, REG_ERR_SYMBOLS), $sformatf("channel %0d ERR_SYMBOLS", n), errored[n]);
+      $display("line_polarity: channel %0d (%s) taps %0d %0d %0d, h1 %0d, PHASE %0d, %0d errored symbols",
+               n, n % 2 == 1 ? "inverted" : "upright", $signed(coef[n][0][7:0]), $signed(coef[n][1][7:0]),
+               $signed(coef[n][2][7:0]), $signed(h1[n][7:0]), phase[n], errored[n]);
+      if (errored[n] != 0)
+        fail($sformatf("channel %0d (%s line) counted %0d errored symbols with none injected", n,
+                       n % 2 == 1 ? "inverted" : "upright", errored[n]));
+    end
+    for (int m = 0; m < CHANNELS / 2; m++) begin
+      int upright;
+      int inverted;
+      int gap;
+      upright = 2 * m;
+      inverted = 2 * m + 1;
+      for (int k = 1; k < 3; k++) begin
+        gap = int'($signed(coef[inverted][k][7:0])) + int'($signed(coef[upright][k][7:0]));
+        if (gap > POLARITY_TAP_SLACK || gap < -POLARITY_TAP_SLACK)
+          fail($sformatf("channel %0d tap %0d is %0d on the inverted twin of channel %0d, whose tap is %0d", inverted,
+                         k, $signed(coef[inverted][k][7:0]), upright, $signed(coef[upright][k][7:0])));
+      end
+      gap = int'($signed(h1[inverted][7:0])) - int'($signed(h1[upright][7:0]));
+      if (gap > POLARITY_TAP_SLACK || gap < -POLARITY_TAP_SLACK)
+        fail($sformatf("channel %0d h1 is %0d on the inverted twin of channel %0d, whose h1 is %0d", inverted,
+                       $signed(h1[inverted][7:0]), upright, $signed(h1[upright][7:0])));
+      gap = int'($signed(16'(phase[inverted][15:0] - phase[upright][15:0])));
+      if (gap > POLARITY_PHASE_SLACK || gap < -POLARITY_PHASE_SLACK)
+        fail($sformatf("channel %0d settled %0.3f UI from its upright twin, channel %0d (PHASE %0d against %0d)",
+                       inverted, real'(gap) / 65536.0, upright, phase[inverted], phase[upright]));
+    end
+    expect_reg(TOP_EV_COUNT, 32'(seen_events.size()), "EV_COUNT against words taken");
+
+    watch_phase = 1'b0;
+    for (int n = 0; n < CHANNELS; n++)
+      if (phase_mismatches[n] > 0)
+        fail($sformatf("channel %0d adc_phase differed from the model's in %0d cycles", n, phase_mismatches[n]));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2136,6 +2220,7 @@ module prx_top_strip_tb;
       "drops_adjacent": watchdog_cycles = 12000;
       "test_mode_resets": watchdog_cycles = 40000;
       "adapting_lines": watchdog_cycles = 20000;
+      "line_polarity": watchdog_cycles = 20000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)
@@ -2149,6 +2234,7 @@ module prx_top_strip_tb;
       "bist_done_depth": test_bist_done_depth();
       "test_mode_resets": test_test_mode_resets();
       "adapting_lines": test_adapting_lines();
+      "line_polarity": test_line_polarity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
