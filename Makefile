@@ -40,3 +40,13 @@ all: channel
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Study of the locked top bench's workload run (record workload_cause): scratch copies of release
+# 1.0, of this commit and of this commit with the proposed partition change, built as the sign-off
+# command builds benches, in build/workload_study. Not part of the sign-off or of CI.
+.PHONY: workload-study workload-study-test
+workload-study:
+	python3 scripts/workload_study.py --jobs 12
+
+workload-study-test:
+	python3 scripts/workload_study.py --parser-test
