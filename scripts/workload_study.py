@@ -57,8 +57,8 @@ PROPOSED = [
 # INJECT_BASE + offset, the first reads 120 cycles later, the window from 478 cycles after the
 # injection (release 1.0's distance in the locked run) for 1,330 cycles, the second reads 975
 # cycles into it
-STREAM_CYCLE = 3300
-INJECT_BASE = 4300
+STREAM_CYCLE = 3600
+INJECT_BASE = 4600
 POLARITY_OFFSET = 80
 
 
@@ -316,7 +316,7 @@ def study(args):
             lines.append(f"  {names[name]}, seed {seed}: {verdict(text, f'seed {seed} on {name}')}, "
                          f"{figure(text, 'symbols_per_cycle')}, {window_counts(text)}")
     lines.append("")
-    lines.append("placements: probe, seed 1, injection at cycle 4300 + offset: verdict and symbols per cycle;"
+    lines.append(f"placements: probe, seed 1, injection at cycle {INJECT_BASE} + offset: verdict and symbols per cycle;"
                  " stamps and window of 1.0 against 1.1")
     for offset in range(0, 151, 10):
         row = []
