@@ -407,6 +407,36 @@ Four further points were left to the design as details, not faults.
        and the top's sign-off timing of the trunk stages.
 
 
+Finding after release 1.0: line polarity
+========================================
+
+Found by the study of the locked workload run's failure (record *workload_cause*), not by a
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - On an inverted line the detector tap ``g`` follows the first postcursor FFE tap with the
+       wrong sign. The timing loop and the LMS then settle about 0.34 UI from the symbol
+       centre, with taps of -84, 15 and h1 17 where the upright twin has 68, -7 and 8. The line
+       counts natural errored symbols, and a codeword with one triggers an error spacing early.
+     - high
+     - Not fixed in release 1.1, whose partition is release 1.0's. Proposed for a partition
+       revision: ``c2h`` taken relative to the main tap's sign (*Eeklo-PRX specification*,
+       Mueller-Muller detector). In a scratch copy, that change passed every run of the three
+       benches except the listed ``reg_reset_short``.
+     - ``prx_top_strip_tb +test=line_polarity`` (inverted twins against upright ones: taps,
+       h1, phase and errored symbols), which fails (listed), and the locked ``prx_top_tb
+       +test=workload``, which fails by placement (listed).
+
+
 Other runs
 ==========
 

@@ -649,6 +649,15 @@ toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2``
 cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and pushes the phase
 early.
 
+Known weakness, listed and not changed in release 1.1: the half step above holds for a positive
+main tap. On an inverted line the FFE's taps take the opposite sign, a step of tap 2 moves the
+postcursor of ``y`` the other way, and ``g`` follows it with the wrong sign. The timing loop then
+settles about a third of a UI from the symbol centre, and the line counts errored symbols that
+an upright twin does not (strip bench run ``line_polarity``, record *workload_cause*). The change
+that record tried in a scratch copy takes ``c2h`` relative to the main tap's sign,
+``c2h = (cb_1 < 0 ? -cb_2 : cb_2) >>> 1``. It belongs to a revision of the partition, which
+release 1.1 keeps as released.
+
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
 count as 0 in ``pd``, for the same reasons as in the LMS, while ``mprev`` and ``dprev`` update

@@ -29,7 +29,8 @@ locked testbench's `workload` run fails, and with it the top's gate-level bench,
 coverage checks and the goal on symbols per cycle that the run measures (see *Open*). All 22 of
 the project's own steps passed, the top's equivalence proof and the strip bench's
 `adapting_lines` among them. `signoff run --release` was not run, since the top has open items.
-Commits after `4e1b280` add records and documents only. A step of
+Commits after `4e1b280` add records, documents, the strip bench's `line_polarity` run and the
+workload study (`make workload-study`); the RTL, constraints and flow are unchanged. A step of
 `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of `signoff/pending` counts as a
 listed miss when it fails, and fails when it passes.
 
@@ -54,7 +55,7 @@ bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_
 | Memory BIST and test access on the final netlist | all 24 macros, a fault named, reset bypass | 24 of 24, fault in channel 5 named as `0x00010000`, bypass checked | same |
 | Equivalence of the last netlist to the RTL | proved | both levels proved, placed and routed netlists (`make channel-equiv top-equiv`; the top's check takes an X that the RTL leaves as any value, see *Netlist equivalence of the placed netlists* in `runs/`); sign-off's final-to-synthesized check passes | same |
 | Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
-| Strip testbench, RTL and final netlists | every run passes | 9 of 10 runs; `reg_reset_short` fails below the minimum reset length (listed) | same (`make top-strip-sim`) |
+| Strip testbench, RTL and final netlists | every run passes | 9 of 10 runs in the release run; `reg_reset_short` fails below the minimum reset length (listed). The later run `line_polarity` fails on RTL (listed, see *Open*) | same (`make top-strip-sim`); `line_polarity` in `make top-strip-sim-rtl` at `2aa2746` |
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 26/30 by the locked bench and 29/30 with the strip bench, 18/20 in control, on the configuration without the listed runs | same |
 | Coverage | 90% of lines and branches | top 99.0% and 97.8% without the listed runs | same |
 | Symbols per cycle, peak workload | 144 | not measured: the `workload` run reports 108 because two channels fail its spacing count; `CW_COUNT` gives 145.0 | same |
@@ -72,17 +73,31 @@ script.
 
 Open, each a row of `signoff/pending`:
 
-- The locked testbench's `workload` run fails on RTL and netlists. Its counting window starts
-  after eight register reads, and the outer channels' reads take one `reg_clk` edge more through
-  the trunks, so the window moves 23 cycles against the injected errors; channels 3 and 5, each
-  with one early trigger that the model shows too, keep only 3 spacings of a codeword. Every
-  event word equals the model's. On bench seeds 1 to 8, release 1.0's RTL fails the same run with
-  5 seeds and release 1.1's with all 8: at release 1.1 the window holds 6 codeword events a
-  channel instead of 7, so one early trigger fails a channel (record *workload_seeds* in
-  `runs/`). As a consequence the sign-off command draws no top mutant, measures no top coverage
-  and has no symbols-per-cycle figure; mutants and coverage were measured by the same command on a
-  generated copy of the configuration without that run (`flow/without_run.py`), and power and
-  IR take their activity from the `stamps` run.
+- The partition mistracks inverted lines. The Mueller-Muller detector's tap follows the first
+  postcursor FFE tap by half of each change with the tap's own sign, which is right only for a
+  positive main tap. On an inverted line the timing loop settles about 0.34 UI from the symbol
+  centre, with taps -84 and 15 and h1 17 where an upright twin has 68, -7 and 8. The line then
+  counts natural errored symbols that the upright twin does not. The strip bench's
+  `line_polarity` run fails on it. The partition is release 1.0's and does not change in this
+  release. A one-line change, the tap taken relative to the main tap's sign in the RTL and the
+  model, was tried only in a scratch copy. There every run of the locked top and channel benches
+  and of the strip bench passed, but for the listed `reg_reset_short` (record *workload_cause*
+  in `runs/`). It was not synthesized or timed. Taking it needs a partition revision signed off
+  again, and the customer's decision, since the inverted lines' events would then differ from
+  release 1.0's.
+- The locked testbench's `workload` run fails on RTL and netlists because of the point above. A
+  natural error on an inverted line makes a codeword trigger one error spacing early, and the
+  run's spacing count takes that codeword as missing. At bench seed 1, channels 3 and 5 have such
+  a trigger in the window (108 of 144 symbols per cycle; every event word equals the model's).
+  The longer register accesses through the trunks only decide where the run's stimulus and
+  window fall. With both placed at fixed cycles, releases 1.0 and 1.1 give the same stamps and
+  the same spacing verdicts at 16 placements, and release 1.1 passes at 5 of them. Release 1.0's
+  RTL fails the locked run on 5 of 8 seeds (records *workload_seeds* and *workload_cause*). With
+  the proposed change the run passes on seeds 1 to 8 and at all 16 placements. As a consequence
+  the sign-off command draws no top mutant, measures no top coverage and has no
+  symbols-per-cycle figure. Mutants and coverage were measured by the same command on a
+  generated copy of the configuration without the failing runs (`flow/without_run.py`), and
+  power and IR take their activity from the `stamps` run.
 - The strip bench's `reg_reset_short` (reg_rst_n alone for 2 to 4 `reg_clk` cycles, below the
   specified minimum) fails at 2 cycles through the crossing's handshake; the access tag cannot be
   seen at the ports at any length the crossing survives.
@@ -102,13 +117,16 @@ channel 0 (not visible at the ports, by reading) and bit 26 of channel 2's empty
 its `adapting_lines` the main-tap update of channel 6 and a Booth sign bit of channel 7, all
 three survivors of the release runs; the command's own figure counts the locked bench alone,
 which catches none of them. The surviving partition mutants 1 and 94 and the other weak points
-of release 1.0 stand.
+of release 1.0 stand. The locked channel bench's inverted line (in `lock13`, 600 cycles after lock)
+passes with this partition, and the strip bench's `adapting_lines` compared its inverted lines
+only with the model, which shares the detector tap's rule. Neither caught the partition's fault on inverted lines, which `line_polarity`
+now shows against upright twins.
 
-No row of `signoff/pending` starts with `tool:`. The locked testbench's `workload` run rests on
-more than the requirements state: its counting window held 7 codeword events a channel with
-release 1.0's register access latency and holds 6 with release 1.1's longer one, a latency that
-the requirements do not limit and the architecture's trunks lengthen (record *workload_seeds*). It stays listed; no other locked limit
-was found to misstate the requirements.
+No row of `signoff/pending` starts with `tool:`. The reading of earlier notes, that the
+locked `workload` run rests on release 1.0's register access latency, is superseded by the
+record *workload_cause*. The run's failure comes from the partition's behaviour on inverted lines,
+and release 1.0 passed it at seed 1 by where its stimulus fell. No locked limit was found to
+misstate the requirements.
 
 ## Building and testing
 
@@ -128,6 +146,7 @@ versions and which tool runs each step. OpenROAD and KLayout draw the pictures.
 | `make top-bist-sim` | memory BIST over all 24 macros with both backgrounds, an injected SRAM fault named, the `test_mode` reset bypass and the 36-chain scan shift, on the top's final netlist |
 | `make top-strip-sim-rtl`, `make top-strip-sim` | the strip testbench's runs on the RTL and on the final netlists; a run listed in `signoff/pending` counts as a listed miss |
 | `make channel-vt-share top-vt-share` | SLVT share of each level's final layout |
+| `make workload-study` | the study of the locked `workload` run (record *workload_cause*): scratch copies of release 1.0, of this commit and of this commit with the proposed partition change, in `build/workload_study/`; not part of CI or of the release run |
 | `make flat-timing`, `make ir-report` | flat timing across both levels, and IR at 1.25 times peak power, from the two whole sign-off runs |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
