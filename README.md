@@ -82,7 +82,8 @@ Open, each a row of `signoff/pending`:
   release. A one-line change, the tap taken relative to the main tap's sign in the RTL and the
   model, was tried only in a scratch copy. There every run of the locked top and channel benches
   and of the strip bench passed, but for the listed `reg_reset_short` (record *workload_cause*
-  in `runs/`). It was not synthesized or timed. Taking it needs a partition revision signed off
+  in `runs/`). It was not synthesized or timed, and it lies on the partition's two worst setup paths at SS
+  (20.5 and 21.1 ps into the detector tap's registers), so it needs a timing design of its own. Taking it needs a partition revision signed off
   again, and the customer's decision, since the inverted lines' events would then differ from
   release 1.0's.
 - The locked testbench's `workload` run fails on RTL and netlists because of the point above. A
