@@ -16,7 +16,11 @@ the design description lists them) and judged by its last BENCH verdict:
   polarity   the probe at one placement with the inverted lines chosen by mask, the timing loop
              closed or open: errored symbols beyond the injected ones, and the adapted taps;
   proposed   every run of the locked top bench, of the locked channel bench and of the strip
-             bench on release 1.1 with the proposed partition change.
+             bench on release 1.1 with the proposed partition change;
+  flow       the partition's flow through routing (make channel channel-route, 8 threads) on
+             release 1.1 and on release 1.1 with the proposed change: the flow's own timing
+             summary and its four worst setup paths at SS. This is the flow's report, not the
+             sign-off command's.
 
 The proposed change makes the Mueller-Muller detector tap follow the first postcursor FFE tap
 relative to the main tap's sign (specification, "Mueller-Muller detector"), in the RTL and in the
@@ -42,15 +46,42 @@ RELEASE_10 = "7074ac5"
 PERIOD_NS = "0.6776"
 BUILD_THREADS = 4
 
-# The proposed partition change: (file, text as released, text proposed), each text once in its file
+# The proposed partition change: (file, text as released, text proposed), each text once in its
+# file. The detector tap's half of tap 2 is taken relative to the main tap's sign, read from the
+# main tap's accumulator register; the negation is an inversion with a carry in, and the detector
+# tap adds it to the held target alone, so that its path keeps one adder. With a positive main
+# tap it computes what release 1.0 computes.
 PROPOSED = [
     ("rtl/prx_lms.sv",
-     "    assign postcursor_half = 9'(signed'(next_used[2])) >>> 1;",
-     "    assign postcursor_half = (next_used[1][7] ? -9'(signed'(next_used[2])) : 9'(signed'(next_used[2]))) >>> 1;"),
+     "  logic signed [8:0]         postcursor_half;\n",
+     "  logic signed [8:0]         postcursor_half;\n  logic signed [8:0]         signed_half;\n"
+     "  logic                      main_negative;\n"),
+    ("rtl/prx_lms.sv",
+     "    assign next_used[tap] = next_acc[tap][17:10];\n  end\n",
+     "    assign next_used[tap] = next_acc[tap][17:10];\n\n    // The main tap's sign, from its accumulator register\n"
+     "    if (tap == 1) begin : g_main\n      assign main_negative = acc[17];\n    end\n  end\n"),
+    ("rtl/prx_lms.sv",
+     "  assign target_next = loop_open ? 9'(signed'(h1_next)) - postcursor_half : target;\n",
+     "  // Taken relative to the main tap's sign: on an inverted line the FFE's taps change sign, and\n"
+     "  // so does the effect of tap 2 on the postcursor of y. The negation is an inversion with a\n"
+     "  // carry in, so that the detector tap's path keeps one adder.\n"
+     "  assign signed_half = main_negative ? ~postcursor_half : postcursor_half;\n"
+     "  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(main_negative) : target;\n"),
+    ("rtl/prx_lms.sv",
+     "  assign detector_sum = 10'(target_next) + 10'(postcursor_half);\n",
+     "  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(main_negative);\n"),
     ("model/prx_channel_model.sv",
-     "    half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;",
-     "    half = (FFE_TAPS > 2) ? ((byte_signed(coef_bcast[1]) < 0 ? -byte_signed(coef_bcast[2])"
-     " : byte_signed(coef_bcast[2])) >>> 1) : 0;"),
+     "  int g_bcast;\n",
+     "  int g_bcast;\n  bit main_negative_q;\n  int signed_half;\n"),
+    ("model/prx_channel_model.sv",
+     "    if (!ctrl_cdr_en || !chan_en_eff)\n      mm_target = byte_signed(h1_bcast) - half;\n"
+     "    g_bcast = sat(mm_target + half, -128, 127);\n",
+     "    signed_half = main_negative_q ? -half : half;\n    if (!ctrl_cdr_en || !chan_en_eff)\n"
+     "      mm_target = byte_signed(h1_bcast) - signed_half;\n    g_bcast = sat(mm_target + signed_half, -128, 127);\n"
+     "    main_negative_q = byte_signed(coef_bcast[1]) < 0;\n"),
+    ("model/prx_channel_model.sv",
+     "      mm_target = 0;\n      g_bcast = 0;\n",
+     "      mm_target = 0;\n      g_bcast = 0;\n      main_negative_q = 1'b0;\n"),
 ]
 
 # Fixed cycles of the probe's workload: stream start, then per placement the injection at
@@ -353,6 +384,31 @@ def study(args):
     for group, runs in (("top", top_runs), ("channel", channel_runs), ("strip", strip_runs)):
         for index, run in enumerate(runs):
             lines.append(f"  {group} [{run}]: {verdict(logs[f'proposed_{group}_{index}'], run)}")
+    lines.append("")
+    lines.append("flow: make channel channel-route THREADS=8; the flow's 6_final_summary.rpt and its four worst"
+                 " setup paths at SS (6_final_slow_setup.rpt)")
+    for name in ("r11", "r11p"):
+        tree = trees[name]
+        log = work / "logs" / f"flow_{name}.log"
+        with log.open("w") as handle:
+            result = subprocess.run(["make", "channel", "channel-route", "THREADS=8"], cwd=tree, stdout=handle,
+                                    stderr=subprocess.STDOUT, check=False)
+        reports = tree / "build" / "prx_channel" / "reports"
+        if result.returncode != 0 or not (reports / "6_final_summary.rpt").exists():
+            raise StudyError(f"partition flow on {name} failed, see {log}")
+        summary_figures = dict(line.split() for line in (reports / "6_final_summary.rpt").read_text().splitlines()
+                               if len(line.split()) == 2)
+        for key in ("slow_setup_wns_ps", "fast_hold_wns_ps", "slow_hold_wns_ps"):
+            if key not in summary_figures:
+                raise StudyError(f"partition flow on {name}: no {key} in 6_final_summary.rpt")
+        setup = (reports / "6_final_slow_setup.rpt").read_text()
+        ends = re.findall(r"^Endpoint: (\S+)", setup, re.MULTILINE)
+        slacks = re.findall(r"^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", setup, re.MULTILINE)
+        if not ends or len(ends) != len(slacks):
+            raise StudyError(f"partition flow on {name}: 6_final_slow_setup.rpt not read")
+        lines.append(f"  {names[name]}: setup at SS {summary_figures['slow_setup_wns_ps']} ps, hold at SS "
+                     f"{summary_figures['slow_hold_wns_ps']} ps, at FF {summary_figures['fast_hold_wns_ps']} ps; paths "
+                     + ", ".join(f"{end} {slack}" for end, slack in zip(ends[:4], slacks[:4])))
     summary = "\n".join(lines) + "\n"
     (work / "summary.txt").write_text(summary)
     print(summary, end="")
