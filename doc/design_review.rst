@@ -431,8 +431,8 @@ review.
      - Not fixed in release 1.1, whose partition is release 1.0's. Proposed for a partition
        revision: ``c2h`` taken relative to the main tap's sign (*Eeklo-PRX specification*,
        Mueller-Muller detector). In a scratch copy, that change passed every run of the three
-       benches except the listed ``reg_reset_short``. It lies on the partition's worst setup
-       path at SS (20.5 ps into the detector tap) and was not timed.
+       benches except the listed ``reg_reset_short``, and the partition's flow met timing with
+       it through routing. It was not signed off.
      - ``prx_top_strip_tb +test=line_polarity`` (inverted twins against upright ones: taps,
        h1, phase and errored symbols), which fails (listed), and the locked ``prx_top_tb
        +test=workload``, which fails by placement (listed).

@@ -654,9 +654,9 @@ main tap. On an inverted line the FFE's taps take the opposite sign, a step of t
 postcursor of ``y`` the other way, and ``g`` follows it with the wrong sign. The timing loop then
 settles about a third of a UI from the symbol centre, and the line counts errored symbols that
 an upright twin does not (strip bench run ``line_polarity``, record *workload_cause*). The change
-that record tried in a scratch copy takes ``c2h`` relative to the main tap's sign,
-``c2h = (cb_1 < 0 ? -cb_2 : cb_2) >>> 1``. It belongs to a revision of the partition, which
-release 1.1 keeps as released.
+that record tried in a scratch copy takes ``c2h`` relative to the main tap's sign, the sign read
+from the main tap's accumulator register, so that ``g = T - c2h`` on a negative main tap. It
+belongs to a revision of the partition, which release 1.1 keeps as released.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M

@@ -35,7 +35,7 @@ A third release run, of commit ``4e1b280`` (record *prx_signoff_5*), covered it 
 verdicts and figures: 29 of 30 top mutants caught, every own step passing, and the top still
 open on the locked ``workload`` run alone.
 
-Later, record *workload_cause* (``make workload-study`` at ``eb56b87``) traces the ``workload``
+Later, record *workload_cause* (``make workload-study`` at ``eed6721``) traces the ``workload``
 run's failure to the partition: on an inverted line its timing loop settles about 0.34 UI from
 the symbol centre and counts natural errored symbols, which make codewords trigger early. The
 strip bench's ``line_polarity`` run (commit ``2aa2746``) shows it against upright twins and is a

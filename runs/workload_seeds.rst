@@ -129,7 +129,7 @@ and the acknowledge toggle) where release 1.0 had three. A change that only move
 would pass or fail by the same chance as above. The partition,
 whose DFE spreads the errors, does not change in this release.
 
-Later: the record *workload_cause* (``make workload-study`` at ``eb56b87``) traces the early
+Later: the record *workload_cause* (``make workload-study`` at ``eed6721``) traces the early
 triggers to natural errored symbols on the bench's inverted lines, on which the partition's
 timing loop settles off the symbol centre. With the stimulus and window at fixed cycles, release
 1.0 and release 1.1 give the same stamps and the same spacing verdicts. The reading above, that

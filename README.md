@@ -79,13 +79,14 @@ Open, each a row of `signoff/pending`:
   centre, with taps -84 and 15 and h1 17 where an upright twin has 68, -7 and 8. The line then
   counts natural errored symbols that the upright twin does not. The strip bench's
   `line_polarity` run fails on it. The partition is release 1.0's and does not change in this
-  release. A one-line change, the tap taken relative to the main tap's sign in the RTL and the
-  model, was tried only in a scratch copy. There every run of the locked top and channel benches
-  and of the strip bench passed, but for the listed `reg_reset_short` (record *workload_cause*
-  in `runs/`). It was not synthesized or timed, and it lies on the partition's two worst setup paths at SS
-  (20.5 and 21.1 ps into the detector tap's registers), so it needs a timing design of its own. Taking it needs a partition revision signed off
-  again, and the customer's decision, since the inverted lines' events would then differ from
-  release 1.0's.
+  release. A small change was tried only in a scratch copy: the detector tap follows tap 2
+  relative to the main tap's sign, in the RTL and the model. There every run of the locked top
+  and channel benches and of the strip bench passed, but for the listed `reg_reset_short`
+  (record *workload_cause* in `runs/`). In the same study the partition's flow met timing with
+  it through routing (its own report: setup +17.4 ps at SS and hold +9.6 ps at FF, against
+  +20.5 and +10.5 ps unchanged). The changed partition was not judged by the sign-off command or
+  checked as a netlist. Taking it needs a partition revision signed off again, and the
+  customer's decision, since the inverted lines' events would then differ from release 1.0's.
 - The locked testbench's `workload` run fails on RTL and netlists because of the point above. A
   natural error on an inverted line makes a codeword trigger one error spacing early, and the
   run's spacing count takes that codeword as missing. At bench seed 1, channels 3 and 5 have such
