@@ -432,7 +432,8 @@ review.
        revision: ``c2h`` taken relative to the main tap's sign (*Eeklo-PRX specification*,
        Mueller-Muller detector). In a scratch copy, that change passed every run of the three
        benches except the listed ``reg_reset_short``, and the partition's flow met timing with
-       it through routing. It was not signed off.
+       it through routing. A scratch release run with it, not recorded, gave SIGNOFF PASS on the
+       partition and left the top open only on ``reg_reset_short``.
      - ``prx_top_strip_tb +test=line_polarity`` (inverted twins against upright ones: taps,
        h1, phase and errored symbols), which fails (listed), and the locked ``prx_top_tb
        +test=workload``, which fails by placement (listed).

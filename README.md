@@ -84,9 +84,12 @@ Open, each a row of `signoff/pending`:
   and channel benches and of the strip bench passed, but for the listed `reg_reset_short`
   (record *workload_cause* in `runs/`). In the same study the partition's flow met timing with
   it through routing (its own report: setup +17.4 ps at SS and hold +9.6 ps at FF, against
-  +20.5 and +10.5 ps unchanged). The changed partition was not judged by the sign-off command or
-  checked as a netlist. Taking it needs a partition revision signed off again, and the
-  customer's decision, since the inverted lines' events would then differ from release 1.0's.
+  +20.5 and +10.5 ps unchanged). A scratch `make signoff` with the change, not recorded, gave
+  SIGNOFF PASS on the partition. On the top every check passed except three. Coverage and
+  mutants were held open by the strip bench's listed `reg_reset_short`, and the record check
+  failed because the run wrote no figures. Taking the change needs a partition revision, signed
+  off again, and the customer's decision, since the inverted lines' events would then differ
+  from release 1.0's.
 - The locked testbench's `workload` run fails on RTL and netlists because of the point above. A
   natural error on an inverted line makes a codeword trigger one error spacing early, and the
   run's spacing count takes that codeword as missing. At bench seed 1, channels 3 and 5 have such
