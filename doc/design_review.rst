@@ -347,7 +347,11 @@ testbench, ``prx_top_strip_tb``.
        At the specified length the late answer always arrives during the reset, so the run
        passes with the tag compare removed too, and the tag itself cannot be seen at the
        ports. ``+test=reg_reset_short`` tries resets of 2 to 4 ``reg_clk`` cycles, below the
-       minimum, and fails through the crossing's handshake, not the tag (a listed miss).
+       minimum. It failed at 2 cycles through the crossing's handshake, not the tag: the
+       ``clk`` half left reset before the ``reg_clk`` half had cleared its request toggle and
+       served the old read again. The ``clk`` half now also takes the ``reg_clk`` half's reset
+       through a synchronizer, so that its reset spans the other's, and the run passes (240 of
+       240 points answered with the near channel's own value, on RTL).
    * - S3
      - A lower die loses the top row of bumps. The band beyond the last row holds the strip,
        at 2.6 times its former density, and the partitions' SRAM band, fed from one side only,
@@ -433,7 +437,8 @@ review.
        Mueller-Muller detector). In a scratch copy, that change passed every run of the three
        benches except the listed ``reg_reset_short``, and the partition's flow met timing with
        it through routing. A scratch release run with it, not recorded, gave SIGNOFF PASS on the
-       partition and left the top open only on ``reg_reset_short``.
+       partition and left the top open only on ``reg_reset_short``, which has passed since
+       the crossing's reset change under S2.
      - ``prx_top_strip_tb +test=line_polarity`` (inverted twins against upright ones: taps,
        h1, phase and errored symbols), which fails (listed), and the locked ``prx_top_tb
        +test=workload``, which fails by placement (listed).

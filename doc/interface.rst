@@ -831,7 +831,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
        and its answer is ignored. The answer carries the access's tag, which differs from the
        next access's tag, and with a reset of at least the minimum length it arrives during the
        reset, so it is never taken as a later access's answer. Nothing is specified for a
-       shorter reset. A request still high after
+       shorter reset; the strip bench runs resets of 2 to 4 ``reg_clk`` cycles, after which
+       the next access is served with its own data. A request still high after
        the reset is served again. Every write can be repeated without harm, and a repeated log
        read can drop one more log entry.
    * - ``rst_n`` alone asserted during an access
@@ -870,7 +871,8 @@ the channel is enabled.
        leaves partial patterns in the macros.
    * - ``reg_rst_n``
      - Resets the ``reg_clk`` half of the crossing and, through its synchronizer into
-       ``clk``, the ``clk`` half. Samples, events, BIST, the access tag and every channel and
+       ``clk``, the ``clk`` half, which stays in reset until it sees the ``reg_clk`` half
+       leave its own. Samples, events, BIST, the access tag and every channel and
        top register go on unchanged.
 
 The first access after a reset ends is served normally, and so is an access raised in the

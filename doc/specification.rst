@@ -1312,7 +1312,14 @@ the wire from a branch to its leaves (up to about 400 um) is buffered to arrive 
 Every slice and every unit of the centre therefore leaves reset in the same cycle. All registers
 except those in synchronizers have synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. Either reset clears both halves of the register crossing, because each half
-takes the other domain's raw reset through a reset synchronizer of its own clock. While either
+takes the other domain's raw reset through a reset synchronizer of its own clock. The ``clk``
+half also stays in reset until it sees the ``reg_clk`` half leave its own: the ``reg_clk``
+half's reset is registered on ``reg_clk`` and passes a two-flop synchronizer into ``clk``
+(``u_port_reset_core_sync``). The ``clk`` half's reset therefore starts within three ``clk``
+cycles of the port and ends about one ``reg_clk`` cycle and two ``clk`` cycles after the
+``reg_clk`` half's, so it spans the ``reg_clk`` half's reset whatever the reset's length, and
+the handshake's toggles in both halves are at zero together before either half leaves reset.
+``test_mode`` leaves this term out, since its resets reach both halves directly. While either
 domain is in reset the register port gives no acknowledge. ``test_mode`` bypasses the reset
 synchronizers, so that the resets follow the ports directly during test.
 
@@ -1367,9 +1374,14 @@ and is 189 ``clk`` cycles. A channel access in flight when ``reg_rst_n`` alone i
 completes in the channel during the reset, and its answer is ignored. The answer carries the
 access's tag, and the bridge takes only an answer with the tag of its current access. At the
 specified length the answer always arrives during the reset, so the tag is a second guard that
-cannot be seen at the ports. A reset shorter than the minimum leaves the crossing's handshake
-uncleared, and nothing is specified for it: the strip bench's run ``reg_reset_short`` shows that
-after a reset of two ``reg_clk`` cycles a later read can return the abandoned access's data.
+cannot be seen at the ports. Nothing is specified for a reset shorter than the minimum. Since
+the ``clk`` half's reset spans the ``reg_clk`` half's, a reset that the ``reg_clk`` synchronizer
+samples still clears the handshake in both halves, and the late answer of an abandoned access
+is then turned away by its tag. The strip bench's run ``reg_reset_short`` asserts ``reg_rst_n``
+alone for 2, 3 and 4 ``reg_clk`` cycles at every cycle of a far read, and the next read must
+return its own channel's value. Before the ``clk`` half took the ``reg_clk`` half's reset, a
+reset of two cycles could release the ``clk`` half while the ``reg_clk`` half still held the
+old request toggle, and the old read was then served again in place of the next one.
 
 After a reset ends, the ``reg_clk`` half sees the core reset end at least two ``reg_clk``
 cycles (about 12 ``clk`` cycles) after it ends at the port, while the partitions leave reset 6

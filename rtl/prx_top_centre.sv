@@ -80,6 +80,8 @@ module prx_top_centre (
   logic        reg_reset_at_core;
   logic        port_reset;
   logic        bridge_reset;
+  logic        port_reset_q;
+  logic        port_reset_at_core;
   logic        request_toggle;
   logic        held_we;
   logic [15:0] held_addr;
@@ -143,7 +145,25 @@ module prx_top_centre (
   );
 
   assign port_reset = reg_reset | core_reset_at_reg;
-  assign bridge_reset = register_reset | reg_reset_at_core;
+
+  // The clk half also stays in reset until it sees the reg_clk half leave its
+  // own. The clk half takes a reset into reset some reg_clk cycles before the
+  // reg_clk half does, so on its own a reset shorter than the minimum could
+  // release the clk half while the reg_clk half still held the old request
+  // toggle, which the clk half would take for a new request. With this term
+  // the clk half's reset spans the reg_clk half's. Test mode, whose resets
+  // bypass the synchronizers and reach both halves together, leaves it out.
+  always_ff @(posedge reg_clk) begin
+    port_reset_q <= port_reset;
+  end
+
+  prx_sync u_port_reset_core_sync (
+    .clk(clk),
+    .d(port_reset_q),
+    .q(port_reset_at_core)
+  );
+
+  assign bridge_reset = register_reset | reg_reset_at_core | (port_reset_at_core & ~test_mode);
 
   // Register port and crossing
   prx_reg_port u_reg_port (

@@ -73,7 +73,7 @@ signoff_only() {
 
 # The top's mutants and coverage on a copy of its configuration without the runs that are listed
 # misses, since the sign-off command judges neither while any run fails
-TOP_WITHOUT_MISSES=(--run "+test=workload" --run "+test=reg_reset_short" --run "+test=line_polarity")
+TOP_WITHOUT_MISSES=(--run "+test=workload" --run "+test=line_polarity")
 signoff_passing_runs() {
   local checks=$1 out=$2
   python3 flow/without_run.py --config signoff/prx_top.toml "${TOP_WITHOUT_MISSES[@]}" \
