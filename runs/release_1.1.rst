@@ -43,3 +43,15 @@ listed miss. A one-line change of the partition's detector tap, tried only in a 
 passes every bench run but the listed ``reg_reset_short``. The partition does not change in this
 release, so release 1.1 stays open on these items until the customer decides on a partition
 revision.
+
+A fourth release run, of commit ``37693df`` (record *prx_signoff_6*), follows a change of the
+top's RTL: the register crossing's ``clk`` half stays in reset until it sees the ``reg_clk``
+half leave its own, so that the strip bench's ``reg_reset_short`` passes and its pending row
+is gone. It gave SIGNOFF PASS on ``prx_channel`` (the same partition) and SIGNOFF OPEN on
+``prx_top`` on the locked ``workload`` run alone, with all 22 of the project's own steps
+passing: top setup +14.5 ps and hold +7.7 ps, flat timing +16.6 and +5.6 ps, IR 0.575%,
+1.453% and 2.027%, SLVT 22.79% and 5.28%. A scratch run of the same commit with the proposed
+partition change (record *workload_cause*) passed every check of both levels but the top's
+``crossings``, where synthesis had merged a reset synchronizer's test bypass into the
+register port's reset logic. Release 1.1 stays open until the customer decides on a
+partition revision.

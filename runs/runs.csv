@@ -43,3 +43,5 @@ prx_channel,signoff-4-release-run,1cc3b77,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-4-release-run,1cc3b77,signoff,3.8,0,15.6,,0,4157
 prx_channel,signoff-5-release-run,4e1b280,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-5-release-run,4e1b280,signoff,3.8,0,15.6,,0,4157
+prx_channel,signoff-6-release-run,37693df,signoff,23.8,0,10.4,,0,5874
+prx_top,signoff-6-release-run,37693df,signoff,14.5,0,7.7,,0,4069
