@@ -127,7 +127,12 @@ may merge into the logic behind it. Twice it left a structural path from a reset
 synchronizer with `test_mode` at 0: the core reset into `u_centre.u_reset_pipe.root` in the top's
 release builds (an `other` crossing entry gives the reason), and `rst_n` into the register port's
 registers in the scratch build with the proposed partition change, where the `crossings` check
-failed; no kept cell or synthesis constraint holds the bypass apart yet. Slices 3 and 4
+failed. A kept net on each bypass's output was tried in a scratch build of `37693df` and not
+committed: synthesis then built the choice inside the kept cone as one gate with the shared term
+(`~rst_n | stage2`, an `OA222`), so `rst_n` still reached the root register, and without the
+`other` entry the `crossings` check failed there. Holding the bypass apart would take a kit
+multiplexer cell instantiated and kept in the RTL, which the benches would then need a model
+of; a partition revision must settle this before its top can pass. Slices 3 and 4
 lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
 is conservative against the 42 that route. Surviving top mutants in the release runs of
 `4e1b280` and `37693df` are bit 27 of `EV_DROPS` (out of a short run's reach), the event gate's reset in
