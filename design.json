@@ -64,6 +64,7 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_256x32.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "model/cells/AO22x1_ASAP7_75t_L.sv",
       "tb/prx_tb_pkg.sv",
       "model/prx_channel_model.sv",
       "model/prx_top_model.sv",

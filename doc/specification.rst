@@ -1321,7 +1321,14 @@ cycles of the port and ends about one ``reg_clk`` cycle and two ``clk`` cycles a
 the handshake's toggles in both halves are at zero together before either half leaves reset.
 ``test_mode`` leaves this term out, since its resets reach both halves directly. While either
 domain is in reset the register port gives no acknowledge. ``test_mode`` bypasses the reset
-synchronizers, so that the resets follow the ports directly during test.
+synchronizers, so that the resets follow the ports directly during test. Each bypass is one
+instance of the kit's AND-OR cell (``AO22x1``), kept through synthesis, whose first product is
+``test_mode`` and the inverted port and whose second is the inverted ``test_mode`` and the
+inverted second stage. With ``test_mode`` at 0 the reset pin then reaches no register past its
+synchronizer, in the gates as in function. An inferred choice had been built by synthesis with
+a shared term (the port or the second stage), which left such a path in the gates: into the
+core reset's root register in every release build, and into the register port's registers in
+a scratch build against a changed partition.
 
 Minimum length
 --------------
