@@ -44,6 +44,9 @@ CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 CELL_MODELS := $(VERIFY)/models/asap7_cells.v
 BENCH_MODELS := $(wildcard tb/models/*.sv)
+# Models of the kit cells that the RTL instantiates (the reset synchronizers' bypass), for RTL
+# simulation only: the netlists' simulations take these cells from $(CELL_MODELS)
+RTL_CELL_MODELS := $(wildcard model/cells/*.sv)
 
 $(CELL_MODELS): $(CELL_MODEL_FILES)
 	@mkdir -p $(@D)
@@ -64,7 +67,7 @@ CH_XCHECK_BENCH := tests/xcheck/prx_channel_xcheck.sv $(call sim_top,prx_channel
 CH_XCHECK_RTL = $(CH_XCHECK_BENCH) $(CHANNEL_RTL) $(BENCH_MODELS) $(call sim_include,$(RTL_DIR))
 CH_XCHECK_NETLIST = $(CH_XCHECK_BENCH) $(SIM_NETLIST) $(CH_FINAL_NETLIST) $(CELL_MODELS) $(BENCH_MODELS)
 TOP_XCHECK_BENCH := tests/xcheck/prx_top_xcheck.sv $(call sim_top,prx_top_xcheck)
-TOP_XCHECK_RTL = $(TOP_XCHECK_BENCH) $(sort $(CHANNEL_RTL) $(TOP_RTL)) $(BENCH_MODELS) $(call sim_include,rtl)
+TOP_XCHECK_RTL = $(TOP_XCHECK_BENCH) $(sort $(CHANNEL_RTL) $(TOP_RTL)) $(BENCH_MODELS) $(RTL_CELL_MODELS) $(call sim_include,rtl)
 TOP_XCHECK_NETLIST = $(TOP_XCHECK_BENCH) $(SIM_NETLIST) $(TOP_FINAL_NETLIST) $(CH_FINAL_NETLIST) $(CELL_MODELS) $(BENCH_MODELS)
 
 .PHONY: channel-xcheck top-xcheck xcheck-test
