@@ -55,3 +55,14 @@ partition change (record *workload_cause*) passed every check of both levels but
 ``crossings``, where synthesis had merged a reset synchronizer's test bypass into the
 register port's reset logic. Release 1.1 stays open until the customer decides on a
 partition revision.
+
+A fifth release run, of commit ``395fb4a`` (record *prx_signoff_7*), follows a further change of
+the top's RTL (commit ``5ec2a70``): each reset synchronizer's test bypass is one kept kit cell,
+so that synthesis cannot merge it into the logic behind it, and the configuration's ``other``
+crossing entry is gone. It gave SIGNOFF PASS on ``prx_channel`` and SIGNOFF OPEN on ``prx_top``
+on the locked ``workload`` run alone, with ``crossings`` passing and all 22 of the project's own
+steps passing: top setup +9.0 ps and hold +18.4 ps, flat timing +15.9 and +10.4 ps, IR 0.575%,
+1.453% and 2.027%, SLVT 22.79% and 5.61%. A scratch run of ``5ec2a70`` with the proposed
+partition change (record *workload_cause*) passed every check of both levels but the record of
+figures, which a scratch run does not write. Release 1.1 stays open until the customer decides
+on a partition revision.

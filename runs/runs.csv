@@ -45,3 +45,5 @@ prx_channel,signoff-5-release-run,4e1b280,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-5-release-run,4e1b280,signoff,3.8,0,15.6,,0,4157
 prx_channel,signoff-6-release-run,37693df,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-6-release-run,37693df,signoff,14.5,0,7.7,,0,4069
+prx_channel,signoff-7-release-run,395fb4a,signoff,23.8,0,10.4,,0,5874
+prx_top,signoff-7-release-run,395fb4a,signoff,9.0,0,18.4,,0,4135

@@ -20,18 +20,21 @@ The specification is `doc/specification.rst`, the ports and registers are in
 **Release 1.1 is not signed off.** It makes the top smaller with the same function: the strip
 along the north edge is now a row of eight channel slices, one over each partition, joined to a
 centre block by shared trunks with a register in every slice (*Eeklo-PRX specification*, Top
-level). The partition is unchanged. `make signoff` on a clean checkout of commit `37693df`
-(record `runs/prx_signoff_6.rst`, figures in `runs/signoff.csv`) gave SIGNOFF PASS on
+level). The partition is unchanged. `make signoff` on a clean checkout of commit `395fb4a`
+(record `runs/prx_signoff_7.rst`, figures in `runs/signoff.csv`) gave SIGNOFF PASS on
 `prx_channel` and SIGNOFF OPEN on `prx_top`: 24 checks pass, among them the lock, layout, DRC,
 LVS, IR, timing and crossings, and the die meets its area goal, but the locked testbench's
 `workload` run fails, and with it the top's gate-level bench, mutant and coverage checks and the
 goal on symbols per cycle that the run measures (see *Open*). All 22 of the project's own steps
 passed, the top's equivalence proof and every strip bench run but the listed `line_polarity`
-among them. `signoff run --release` was not run, since the top has open items. Commit
-`37693df` changed the top's RTL against the earlier release runs (`runs/prx_signoff_3.rst` to
-`_5`, at `0ee5403`, `1cc3b77` and `4e1b280`): the register crossing's `clk` half now stays in
-reset until it sees the `reg_clk` half leave its own, which the strip bench's `reg_reset_short`
-needed. Commits after it add records and documents only. A step of
+among them. `signoff run --release` was not run, since the top has open items. Two commits
+changed the top's RTL against the earlier release runs (`runs/prx_signoff_3.rst` to `_5`, at
+`0ee5403`, `1cc3b77` and `4e1b280`): in `37693df` (record `runs/prx_signoff_6.rst`) the register
+crossing's `clk` half stays in reset until it sees the `reg_clk` half leave its own, which the
+strip bench's `reg_reset_short` needed, and in `5ec2a70` each reset synchronizer's test bypass
+is one kept kit cell, so that no reset reaches a register past its synchronizer with
+`test_mode` at 0. Commit `395fb4a` gives the four-state check's RTL items that cell's model.
+Commits after it add records and documents only. A step of
 `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of `signoff/pending` counts as a
 listed miss when it fails, and fails when it passes.
 
@@ -42,13 +45,13 @@ bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_
 
 | Target | Specification | Release 1.1 measured | Run |
 |---|---|---|---|
-| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_6.rst`, `runs/prx_top_strip_2.rst` |
+| Top die area (release 1.1 goal) | at most 113,300 um2 | 113,268 um2 (820.96 x 137.97 um, 42 strip rows); release 1.0 125,459 um2 | `runs/prx_signoff_7.rst`, `runs/prx_top_strip_2.rst` |
 | Partition setup, SS, 5% OCV | no negative slack | +23.8 ps (layout unchanged) | same |
 | Partition hold, SS and FF | no negative slack | +10.4 ps at FF | same |
-| Top setup and hold, routed and extracted | no negative slack | setup +14.5 ps at SS, hold +7.7 ps at FF | same |
-| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +16.6 ps at SS, hold +5.6 ps at FF | same (`make flat-timing`) |
+| Top setup and hold, routed and extracted | no negative slack | setup +9.0 ps at SS, hold +18.4 ps at FF | same |
+| Flat timing across both levels, func and shift, SS and FF | no negative slack | setup +15.9 ps at SS, hold +10.4 ps at FF | same (`make flat-timing`) |
 | Clock skew at port registers, uncertainty, port budgets | as release 1.0 | pass (sign-off `clocks`, `slack`, `constrained`) | same |
-| SLVT share | at most 35% of cells | partition 22.79%, top 5.28% (`make channel-vt-share top-vt-share`) | same |
+| SLVT share | at most 35% of cells | partition 22.79%, top 5.61% (`make channel-vt-share top-vt-share`) | same |
 | Channels between partitions | at most 10 um | 8.478 um | same |
 | Static IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.453%, 2.027% (the top's activity from the `stamps` run, see *Open*) | same (`make ir-report`) |
 | Scan shift through every chain, final netlists | all 36 | 36 of 36 | same |
@@ -57,8 +60,8 @@ bit (top `680551e6...`, partition `30d3e67a...`, the checksums of `runs/release_
 | Equivalence of the last netlist to the RTL | proved | both levels proved, placed and routed netlists (`make channel-equiv top-equiv`; the top's check takes an X that the RTL leaves as any value, see *Netlist equivalence of the placed netlists* in `runs/`); sign-off's final-to-synthesized check passes | same |
 | Locked testbench, RTL and final netlists | every run passes | 10 of 11 runs; `workload` fails (listed) | same |
 | Strip testbench, RTL and final netlists | every run passes | 10 of 11 runs; `line_polarity` fails (listed, see *Open*); `reg_reset_short` passes since `37693df` | same (`make top-strip-sim`, `make top-strip-sim-rtl`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 29/30 with the strip bench, 18/20 in control, on the configuration without the listed runs (26/30 by the locked bench alone in `runs/prx_signoff_5.rst`) | same |
-| Coverage | 90% of lines and branches | top 99.0% and 97.8% without the listed runs | same |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 29/30 and 19/20 (release 1.0); top 29/30 with the strip bench, 18/20 in control, on the configuration without the listed runs (27/30 by the locked bench alone) | same |
+| Coverage | 90% of lines and branches | top 99.0% and 97.7% without the listed runs | same |
 | Symbols per cycle, peak workload | 144 | not measured: the `workload` run reports 108 because two channels fail its spacing count; `CW_COUNT` gives 145.0 | same |
 | Event stamps | equal to release 1.0's | the model stamps by release 1.0's rule and every compared event word equals it | bench runs |
 
@@ -85,14 +88,12 @@ Open, each a row of `signoff/pending`:
   and channel benches and of the strip bench passed, but for `reg_reset_short`, which then
   still failed (record *workload_cause* in `runs/`). In the same study the partition's flow met
   timing with it through routing (its own report: setup +17.4 ps at SS and hold +9.6 ps at FF,
-  against +20.5 and +10.5 ps unchanged). A scratch `make signoff` of `37693df` with the change
-  (record *workload_cause*, not a release record) gave SIGNOFF PASS on the partition, and on the
-  top every check passed but one: bench, gate-level bench, mutants (29 of 30), coverage and the
-  goal of 144 symbols per cycle among them. The `crossings` check failed, because synthesis of
-  the top in that build (at six threads, against the changed partition's timing model) merged the `reg_clk` reset
-  synchronizer's test bypass into the register port's reset logic in a way that leaves a
-  structural path from `rst_n` to the port's registers with `test_mode` at 0 (see *Weak
-  points*). Taking the change needs a partition revision, signed off again, and the customer's
+  against +20.5 and +10.5 ps unchanged). A scratch `make signoff` of `5ec2a70` with the change
+  (record *workload_cause*, not a release record) passed every check of both levels but the record of figures, which only a run with
+  `--record` writes: on the top the locked bench (`workload` among its runs), the gate-level
+  bench, crossings, mutants (29 of 30), coverage and the goal of 144 symbols per cycle passed,
+  and every strip bench run passed on the final netlists. Taking the change needs a partition
+  revision, signed off again, and the customer's
   decision, since the inverted lines' events would then differ from release 1.0's.
 - The locked testbench's `workload` run fails on RTL and netlists because of the point above. A
   natural error on an inverted line makes a codeword trigger one error spacing early, and the
@@ -119,23 +120,23 @@ Closed since the last closing note: the strip bench's `reg_reset_short` (`reg_rs
 `clk` half could leave reset before the `reg_clk` half had cleared its request toggle, and then
 served the old read again. Commit `37693df` holds the `clk` half in reset until it sees the
 `reg_clk` half leave its own, and the run passes on RTL and on the final netlists
-(`runs/prx_signoff_6.rst`).
+(`runs/prx_signoff_6.rst`). Since then the reset synchronizers' test bypass is a kept kit cell
+(`5ec2a70`, see *Weak points*), and the release run of `395fb4a` (`runs/prx_signoff_7.rst`)
+passed every own step with it.
 
-Weak points: the top's hold margin at FF is +7.7 ps (a scan hop between FIFO words) and the
-flat hold margin +5.6 ps; the reset synchronizers' test bypass is a multiplexer that synthesis
-may merge into the logic behind it. Twice it left a structural path from a reset pin past its
-synchronizer with `test_mode` at 0: the core reset into `u_centre.u_reset_pipe.root` in the top's
-release builds (an `other` crossing entry gives the reason), and `rst_n` into the register port's
-registers in the scratch build with the proposed partition change, where the `crossings` check
-failed. A kept net on each bypass's output was tried in a scratch build of `37693df` and not
-committed: synthesis then built the choice inside the kept cone as one gate with the shared term
-(`~rst_n | stage2`, an `OA222`), so `rst_n` still reached the root register, and without the
-`other` entry the `crossings` check failed there. Holding the bypass apart would take a kit
-multiplexer cell instantiated and kept in the RTL, which the benches would then need a model
-of; a partition revision must settle this before its top can pass. Slices 3 and 4
+Weak points: the top's setup margin at SS is +9.0 ps (the input `adc4_valid` into partition 4,
+within its budget) and the flat hold margin at FF +10.4 ps; the reset synchronizers' test bypass was a multiplexer that synthesis
+could merge into the logic behind it, which twice left a structural path from a reset pin past
+its synchronizer with `test_mode` at 0 (the core reset into `u_centre.u_reset_pipe.root` in the
+release builds, which an `other` crossing entry excused, and `rst_n` into the register port in
+the scratch build with the proposed partition change, where `crossings` failed). Since
+`5ec2a70` each bypass is one kept kit cell (`AO22x1_ASAP7_75t_L`) with its own simulation model
+in the RTL benches' file lists (`model/cells/`), the `other` entry is gone, and `crossings`
+passes on both builds. The model stands in for the kit's cell only in RTL simulation; the
+netlists' simulations use the kit's model. Slices 3 and 4
 lie partly over partitions 2 and 5, beside the centre; the strip height estimate (46 rows)
 is conservative against the 42 that route. Surviving top mutants in the release runs of
-`4e1b280` and `37693df` are bit 27 of `EV_DROPS` (out of a short run's reach), the event gate's reset in
+`4e1b280`, `37693df` and `395fb4a` are bit 27 of `EV_DROPS` (out of a short run's reach), the event gate's reset in
 channel 0 (not visible at the ports, by reading) and bit 26 of channel 2's empty-cycle counter
 (out of reach too). The strip bench's `test_mode_resets` catches the test-mode reset bypass and
 its `adapting_lines` the main-tap update of channel 6 and a Booth sign bit of channel 7, all
