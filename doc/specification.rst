@@ -624,14 +624,14 @@ one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stag
 ``h_-1`` are the first postcursor and precursor of ``y``.
 
 ``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
-tap, ``c2h = cb_2 >>> 1`` (0 with fewer than three taps). In every cycle in which the loop
-filter loads ``PHASE_INIT`` (``CTRL.cdr_en`` is 0 or the channel is disabled),
-``T <= hb_next - c2h``. Otherwise ``T`` holds. The register ``g`` loads ``T_next + c2h``,
-clamped to -128 to 127,
-where ``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the same
-cycle. So ``g`` equals ``h1`` while the loop is open. Once it closes, ``g`` follows only the
-FFE tap, by half of each change (a tap step moves ``y`` by about half a step per level at
-``L = 32``). ``T`` resets to 0.
+tap, ``c2h = cb_2 >>> 1`` (0 with fewer than three taps), taken with the main tap's sign:
+``h = -c2h`` when the main tap's accumulator register ``acc_1`` is negative (its bit 17 set)
+and ``h = c2h`` otherwise. In every cycle in which the loop filter loads ``PHASE_INIT``
+(``CTRL.cdr_en`` is 0 or the channel is disabled), ``T <= hb_next - h``. Otherwise ``T`` holds.
+The register ``g`` loads ``T_next + h``, clamped to -128 to 127, where ``hb_next`` and ``cb_2``
+are the values that the broadcast registers load in the same cycle. So ``g`` equals ``h1``
+while the loop is open. Once it closes, ``g`` follows only the FFE tap, by half of each change
+(a tap step moves ``y`` by about half a step per level at ``L = 32``). ``T`` resets to 0.
 
 The reason is that a linear interpolator at one sample per symbol hides the early side of the
 symbol from a detector that uses the adapted ``h1``. Sampling early mixes in the previous
@@ -649,14 +649,19 @@ toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2``
 cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and pushes the phase
 early.
 
-Known weakness, listed and not changed in release 1.1: the half step above holds for a positive
-main tap. On an inverted line the FFE's taps take the opposite sign, a step of tap 2 moves the
-postcursor of ``y`` the other way, and ``g`` follows it with the wrong sign. The timing loop then
-settles about a third of a UI from the symbol centre, and the line counts errored symbols that
-an upright twin does not (strip bench run ``line_polarity``, record *workload_cause*). The change
-that record tried in a scratch copy takes ``c2h`` relative to the main tap's sign, the sign read
-from the main tap's accumulator register, so that ``g = T - c2h`` on a negative main tap. It
-belongs to a revision of the partition, which release 1.1 keeps as released.
+The sign is needed because an inverted line reverses every FFE tap. With a negative main tap a
+step of tap 2 moves the postcursor of ``y`` the other way, so ``g`` must move the other way
+too. Release 1.0 added ``c2h`` with its own sign on both polarities. On an inverted line its
+timing loop settled about a third of a UI from the symbol centre, where the line counted
+errored symbols that an upright twin does not (release 1.0 erratum, record *workload_cause*).
+
+As an example, take twin lines with ``hb = 8`` on both. The upright one has ``cb_1 = 68`` and
+``cb_2 = -7``, so ``c2h = -4`` and ``h = -4``. The inverted one has ``cb_1 = -68`` and
+``cb_2 = 7``, so ``c2h = 3`` and ``h = -3``. With the loop open both have ``g = 8``, and the
+loop closes with ``T = 12`` and ``T = 11``. If tap 2 then moves two steps away from zero, to
+-9 and 9, ``h`` becomes -5 on the upright line and -4 on the inverted one, and both detectors
+see ``g = 7``. Under release 1.0's rule the inverted line would have closed with ``T = 5`` and
+then seen ``g = 5 + 4 = 9``, a change of the wrong sign.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
