@@ -177,6 +177,8 @@ module prx_channel_model #(
   // Detector tap g and its target, held while the loop is closed
   int mm_target;
   int g_bcast;
+  bit main_negative_q;
+  int signed_half;
 
   // Stages 8 and 9, phase detector sum
   logic s8_valid;
@@ -965,9 +967,11 @@ module prx_channel_model #(
       coef_bcast[k] = (acc[k] >>> 10) & 255;
     h1_bcast = (acc_h1 >>> 10) & 255;
     half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;
+    signed_half = main_negative_q ? -half : half;
     if (!ctrl_cdr_en || !chan_en_eff)
-      mm_target = byte_signed(h1_bcast) - half;
-    g_bcast = sat(mm_target + half, -128, 127);
+      mm_target = byte_signed(h1_bcast) - signed_half;
+    g_bcast = sat(mm_target + signed_half, -128, 127);
+    main_negative_q = byte_signed(coef_bcast[1]) < 0;
     acc = next_acc;
     acc_h1 = next_acc_h1;
 
@@ -1111,6 +1115,7 @@ module prx_channel_model #(
       mprev = 0;
       mm_target = 0;
       g_bcast = 0;
+      main_negative_q = 1'b0;
       for (int k = 0; k < MAX_TAPS; k++) begin
         acc[k] = (k == 1) ? 64 * 1024 : 0;
         coef_bcast[k] = (k == 1) ? 64 : 0;
