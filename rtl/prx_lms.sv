@@ -10,7 +10,8 @@
 // copy is Booth-recoded and carries its sign correction; the h1 copy is h1
 // and 3*h1. The phase detector gets its own tap g, with 3*g and 9*g, which
 // equals h1 while the timing loop is open and, once it closes, follows only
-// half of each change of the first postcursor FFE tap.
+// half of each change of the first postcursor FFE tap, taken with the sign of
+// the main tap so that an inverted line locks at the symbol centre too.
 module prx_lms #(
   parameter int FFE_TAPS = 6,
   parameter int SIGN_BITS = FFE_TAPS + 17
@@ -108,6 +109,8 @@ module prx_lms #(
   logic [7:0]                load_value;
   logic [17:0]               acc_h1;
   logic signed [8:0]         postcursor_half;
+  logic signed [8:0]         signed_half;
+  logic                      main_negative;
   logic signed [8:0]         target;
   logic signed [8:0]         target_next;
   logic signed [9:0]         detector_sum;
@@ -184,6 +187,11 @@ module prx_lms #(
     end
 
     assign next_used[tap] = next_acc[tap][17:10];
+
+    // The main tap's sign, from its accumulator register
+    if (tap == 1) begin : g_main
+      assign main_negative = acc[17];
+    end
   end
 
   // h1 accumulator
@@ -270,7 +278,11 @@ module prx_lms #(
     assign postcursor_half = '0;
   end
 
-  assign target_next = loop_open ? 9'(signed'(h1_next)) - postcursor_half : target;
+  // Taken relative to the main tap's sign: on an inverted line the FFE's taps change sign, and
+  // so does the effect of tap 2 on the postcursor of y. The negation is an inversion with a
+  // carry in, so that the detector tap's path keeps one adder.
+  assign signed_half = main_negative ? ~postcursor_half : postcursor_half;
+  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(main_negative) : target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,7 +293,7 @@ module prx_lms #(
   end
 
   // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths
-  assign detector_sum = 10'(target_next) + 10'(postcursor_half);
+  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(main_negative);
   assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
   assign detector_tap_wide = 12'(detector_tap);
   assign detector_tap_x3 = 10'(detector_tap_wide + (detector_tap_wide <<< 1));
