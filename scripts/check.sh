@@ -71,16 +71,6 @@ signoff_only() {
   signoff run "signoff/$config.toml" --only "$checks" -j "$JOBS" --out "build/signoff/$out"
 }
 
-# The top's mutants and coverage on a copy of its configuration without the runs that are listed
-# misses, since the sign-off command judges neither while any run fails
-TOP_WITHOUT_MISSES=(--run "+test=workload" --run "+test=line_polarity")
-signoff_passing_runs() {
-  local checks=$1 out=$2
-  python3 flow/without_run.py --config signoff/prx_top.toml "${TOP_WITHOUT_MISSES[@]}" \
-    --name "prx_top_passing_runs_$out" --out build/passing_runs &&
-    signoff run "build/passing_runs/prx_top_passing_runs_$out.toml" --only "$checks" -j "$JOBS" --out "build/signoff/$out"
-}
-
 signoff_early() {
   local config=$1 layout=$2
   signoff run "signoff/$config.toml" --early "$layout" -j "$JOBS" --out "build/signoff/$config.early"
@@ -91,10 +81,10 @@ step lock signoff lock
 step channel-function signoff_only prx_channel lock,design,bench ci_channel_function
 step top-function signoff_only prx_top lock,design,bench ci_top_function
 step top-strip-rtl make top-strip-sim-rtl
-step_background top-mutants 6 signoff_passing_runs mutants ci_top_mutants
+step_background top-mutants 6 signoff_only prx_top mutants ci_top_mutants
 step channel-mutants signoff_only prx_channel mutants ci_channel_mutants
 step channel-coverage signoff_only prx_channel coverage ci_channel_coverage
-step top-coverage signoff_passing_runs coverage ci_top_coverage
+step top-coverage signoff_only prx_top coverage ci_top_coverage
 
 # Layout through routing
 step channel-check-test make channel-check-test

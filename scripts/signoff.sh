@@ -48,12 +48,6 @@ RECORD=${RECORD:-}
 step channel-signoff signoff run signoff/prx_channel.toml -j "$JOBS" $RECORD
 step top-signoff signoff run signoff/prx_top.toml -j "$JOBS" $RECORD
 
-# The top's mutants and coverage without the runs that are listed misses, since the whole run
-# above judges neither while any run fails
-python3 flow/without_run.py --config signoff/prx_top.toml --run "+test=workload" --run "+test=line_polarity" \
-  --name prx_top_passing_runs --out build/passing_runs
-step top-passing-runs signoff run build/passing_runs/prx_top_passing_runs.toml --only coverage,mutants -j "$JOBS" --out build/signoff/prx_top_passing_runs
-
 # Own checks of the final netlists
 FINAL="CH_FINAL_NETLIST=build/prx_channel/6_final.v TOP_FINAL_NETLIST=build/prx_top/6_final.v"
 step channel-equiv make channel-equiv $FINAL
