@@ -729,6 +729,27 @@ shifts but walks the phase off at large ones (``ki_shift`` 18 would need a ``pd`
 131,072). Keep ``ki_shift`` below about 8.
 
 
+Line polarity
+=============
+
+A probe whose differential pair is swapped gives an inverted line, on which every sample has
+the opposite sign. The channel receives it when software writes the main tap negative
+(``COEF1`` ``0xC0``, a gain of -1) and any other start taps with the opposite sign, before it
+sets ``CTRL.cdr_en``. From then on the FFE's taps adapt to the negated values of an upright
+line's taps, ``h1`` keeps its sign, and the detector tap takes half of tap 2 with the main tap's
+sign (see *Mueller-Muller detector*), so the decisions, the pattern checker and the events are
+those of the upright line.
+
+An inverted line settles where its upright twin does. With the same line inverted and upright
+on two channels, under any specified input (down-spread SSC at ``LOOP`` ``0x0001`` included),
+once both have settled:
+
+* ``PHASE`` differs by at most 0.03 UI (1,966 in units of 2^-16 UI);
+* taps 1 and 2 of the inverted channel are within 3 steps of the negated taps of the upright
+  one, and ``h1`` is within 3 steps of the upright one's;
+* each channel counts exactly the errored symbols injected into its line.
+
+
 ADC phase command
 =================
 
