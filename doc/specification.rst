@@ -1322,6 +1322,13 @@ shut during reset would leave its registers unreset (a mid-traffic reset would t
 checker locked behind the stream and raise a spurious event). The gate's test enable is
 ``scan_en``.
 
+The event block's data gate is the one gate whose registers have no reset. They hold the
+stage-9 event words and the history count, and each is read only in a cycle whose valid bit
+was set by the ``frame_valid`` that opened the gate one cycle before. There the reset term only
+loads them during reset, and nothing at the ports depends on it. It stays because every gate
+uses the same wrapper, whose rule is that reset opens the gate. A mutant that removes the term
+can therefore not be seen at the ports (record *mutants*).
+
 In mode ``shift`` both clocks run at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
 
 
