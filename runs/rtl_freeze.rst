@@ -76,4 +76,10 @@ c224f82     The steered ADC phase, at both levels: new ports ``adc_word_time``, 
 f27326d     Not an RTL change: the top's strip keeps the 97 rows frozen with the outline, where
             the floorplan's estimate from the new netlist asked for 99 and grew the die past
             the locked 125,460 um2.
+3410bd7     Release 1.1's partition revision: the detector tap's half of FFE tap 2 is taken
+            with the main tap's sign, in the specification (25c0b19), the reference model
+            (06b4054) and ``prx_lms``. Reason: the failing strip bench run ``line_polarity``
+            and the locked top bench's ``workload`` run, which both came from inverted lines
+            settling about 0.34 UI off the symbol centre (run record ``workload_cause``). The
+            outline, floorplan, pins, grid and memories stay as frozen.
 ==========  ==================================================================================
