@@ -33,6 +33,7 @@ include flow/verify.mk
 include flow/flat.mk
 include flow/handoff.mk
 include flow/strip.mk
+include flow/polarity.mk
 
 all: channel
 

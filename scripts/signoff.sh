@@ -60,6 +60,8 @@ step top-xcheck make top-xcheck $FINAL
 # Strip bench on the final netlists, and its check on broken copies of the RTL
 step top-strip-sim make top-strip-sim $FINAL
 step top-strip-sim-test make top-strip-sim-test
+step channel-polarity-sim make channel-polarity-sim $FINAL
+step channel-polarity-sim-test make channel-polarity-sim-test
 
 # SLVT share of each level's final layout
 step channel-vt-share make channel-vt-share
