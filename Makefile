@@ -43,11 +43,12 @@ signoff:
 	bash scripts/signoff.sh
 
 # Study of the locked top bench's workload run (record workload_cause): scratch copies of release
-# 1.0, of this commit and of this commit with the proposed partition change, built as the sign-off
-# command builds benches, in build/workload_study. Not part of the sign-off or of CI.
+# 1.0 and of this commit, built as the sign-off command builds benches, in build/workload_study.
+# Three runs side by side and one build at a time keep it to four threads. Not part of the
+# sign-off or of CI.
 .PHONY: workload-study workload-study-test
 workload-study:
-	python3 scripts/workload_study.py --jobs 12
+	python3 scripts/workload_study.py --jobs 3
 
 workload-study-test:
 	python3 scripts/workload_study.py --parser-test

@@ -1,35 +1,27 @@
 #!/usr/bin/env python3
-"""Study of the locked top bench's workload run, which fails on release 1.1 (signoff/pending).
+"""Study of the locked top bench's workload run at release 1.0 and at release 1.1, whose partition
+takes the Mueller-Muller detector tap's half of tap 2 with the main tap's sign.
 
 It builds scratch copies under build/workload_study (none is committed) and runs, each run built
 as the sign-off command builds benches (Verilator --binary --timing, the files in the order that
 the design description lists them) and judged by its last BENCH verdict:
 
   seeds      the locked bench's workload run on bench seeds 1 to 8, on release 1.0 (commit
-             7074ac5), on release 1.1 (this commit) and on release 1.1 with the proposed
-             partition change below;
+             7074ac5) and on release 1.1 (this commit);
   placements a probe copy of the locked bench whose workload places the stream start, the error
              injection and the counting window at fixed cycles, so that the stimulus no longer
              depends on the register access latency: seed 1, injection offsets 0 to 150 cycles, on
-             the three copies, with the event stamps and window of release 1.0 and release 1.1
-             compared word for word;
+             both releases;
+  stamps     at each placement, release 1.1's event words against release 1.0's, channel by
+             channel (the rule is given at compare_stamps);
   polarity   the probe at one placement with the inverted lines chosen by mask, the timing loop
-             closed or open: errored symbols beyond the injected ones, and the adapted taps;
-  proposed   every run of the locked top bench, of the locked channel bench and of the strip
-             bench on release 1.1 with the proposed partition change;
-  flow       the partition's flow through routing (make channel channel-route, 8 threads) on
-             release 1.1 and on release 1.1 with the proposed change: the flow's own timing
-             summary and its four worst setup paths at SS. This is the flow's report, not the
-             sign-off command's.
+             closed or open, on both releases: errored symbols beyond the injected ones, and the
+             adapted taps.
 
-The proposed change makes the Mueller-Muller detector tap follow the first postcursor FFE tap
-relative to the main tap's sign (specification, "Mueller-Muller detector"), in the RTL and in the
-reference model alike. It is applied only to the scratch copy: the partition of release 1.1 is
-release 1.0's and does not change.
-
-Any build that fails, any run without a verdict, and any probe placement whose register accesses
-overran its fixed cycles fail the study (exit 1). --parser-test feeds the log parser bad logs and
-fails unless each is refused.
+Any build that fails, any run without a verdict, any probe placement whose register accesses
+overran its fixed cycles and any difference of event words that the rule does not explain fail
+the study (exit 1). --parser-test feeds the log parser and the comparison bad inputs and fails
+unless each is refused.
 """
 
 import argparse
@@ -40,49 +32,10 @@ import re
 import shutil
 import subprocess
 import sys
-import tomllib
 
 RELEASE_10 = "7074ac5"
 PERIOD_NS = "0.6776"
 BUILD_THREADS = 4
-
-# The proposed partition change: (file, text as released, text proposed), each text once in its
-# file. The detector tap's half of tap 2 is taken relative to the main tap's sign, read from the
-# main tap's accumulator register; the negation is an inversion with a carry in, and the detector
-# tap adds it to the held target alone, so that its path keeps one adder. With a positive main
-# tap it computes what release 1.0 computes.
-PROPOSED = [
-    ("rtl/prx_lms.sv",
-     "  logic signed [8:0]         postcursor_half;\n",
-     "  logic signed [8:0]         postcursor_half;\n  logic signed [8:0]         signed_half;\n"
-     "  logic                      main_negative;\n"),
-    ("rtl/prx_lms.sv",
-     "    assign next_used[tap] = next_acc[tap][17:10];\n  end\n",
-     "    assign next_used[tap] = next_acc[tap][17:10];\n\n    // The main tap's sign, from its accumulator register\n"
-     "    if (tap == 1) begin : g_main\n      assign main_negative = acc[17];\n    end\n  end\n"),
-    ("rtl/prx_lms.sv",
-     "  assign target_next = loop_open ? 9'(signed'(h1_next)) - postcursor_half : target;\n",
-     "  // Taken relative to the main tap's sign: on an inverted line the FFE's taps change sign, and\n"
-     "  // so does the effect of tap 2 on the postcursor of y. The negation is an inversion with a\n"
-     "  // carry in, so that the detector tap's path keeps one adder.\n"
-     "  assign signed_half = main_negative ? ~postcursor_half : postcursor_half;\n"
-     "  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(main_negative) : target;\n"),
-    ("rtl/prx_lms.sv",
-     "  assign detector_sum = 10'(target_next) + 10'(postcursor_half);\n",
-     "  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(main_negative);\n"),
-    ("model/prx_channel_model.sv",
-     "  int g_bcast;\n",
-     "  int g_bcast;\n  bit main_negative_q;\n  int signed_half;\n"),
-    ("model/prx_channel_model.sv",
-     "    if (!ctrl_cdr_en || !chan_en_eff)\n      mm_target = byte_signed(h1_bcast) - half;\n"
-     "    g_bcast = sat(mm_target + half, -128, 127);\n",
-     "    signed_half = main_negative_q ? -half : half;\n    if (!ctrl_cdr_en || !chan_en_eff)\n"
-     "      mm_target = byte_signed(h1_bcast) - signed_half;\n    g_bcast = sat(mm_target + signed_half, -128, 127);\n"
-     "    main_negative_q = byte_signed(coef_bcast[1]) < 0;\n"),
-    ("model/prx_channel_model.sv",
-     "      mm_target = 0;\n      g_bcast = 0;\n",
-     "      mm_target = 0;\n      g_bcast = 0;\n      main_negative_q = 1'b0;\n"),
-]
 
 # Fixed cycles of the probe's workload: stream start, then per placement the injection at
 # INJECT_BASE + offset, the first reads 120 cycles later, the window from 478 cycles after the
@@ -125,8 +78,12 @@ def probe_bench(text):
          "    if (cycle > probe_stream) $display(\"PROBE overrun configuration\");\n"
          "    wait (cycle >= probe_stream);\n"
          "    for (int n = 0; n < CHANNELS; n++)\n      stream_on[n] = 1'b1;\n    tick(250);"),
-        ("ctrl_word(1'b1, 1'b1, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR)",
-         "ctrl_word(1'b1, probe_cdr, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR)"),
+        ("    for (int n = 0; n < CHANNELS; n++)\n"
+         "      write_reg(channel_addr(n, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR));\n",
+         "    for (int n = 0; n < CHANNELS; n++) begin\n"
+         "      write_reg(channel_addr(n, REG_CTRL), ctrl_word(1'b1, probe_cdr, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR));\n"
+         "      $display(\"PROBE clear ch %0d cycle %0d\", n, cycle);\n"
+         "    end\n"),
         ("      inject_every(n, 136, 200, 20);\n    tick(150);",
          "      inject_every(n, 136, 200, 20);\n    wait (cycle >= probe_read1);"),
         ("    for (int n = 0; n < CHANNELS; n++)\n      inject_every(n, 136, 200, 20);",
@@ -202,7 +159,7 @@ class Study:
         self.work = work
         self.jobs = jobs
 
-    def tree(self, name, commit, proposed):
+    def tree(self, name, commit):
         dest = self.work / name
         if dest.exists():
             shutil.rmtree(dest)
@@ -211,10 +168,6 @@ class Study:
         if archive.returncode != 0:
             raise StudyError(f"git archive {commit}: {archive.stderr.decode().strip()}")
         subprocess.run(["tar", "-x", "-C", str(dest)], input=archive.stdout, check=True)
-        if proposed:
-            for path, old, new in PROPOSED:
-                file = dest / path
-                file.write_text(replace_once(file.read_text(), old, new, f"proposed change to {path}"))
         probe = dest / "study" / "prx_top_tb_probe.sv"
         probe.parent.mkdir()
         probe.write_text(probe_bench((dest / "tb/prx_top_tb.sv").read_text()))
@@ -251,21 +204,17 @@ class Study:
             return dict(pool.map(lambda job: self.run(*job), jobs))
 
 
-def bench_of(tree, design, bench_top=None):
-    """Top, files and plusargs of a design description's bench, or of the top's strip bench."""
-    description = json.loads((tree / design).read_text())
-    if bench_top is None:
-        bench = description["bench"]
-        return bench["top"], description["files"] + bench["files"], bench["plusargs"]
-    config = tomllib.loads((tree / "signoff/prx_top.toml").read_text())
-    for entry in config.get("extra_bench", []):
-        if entry["top"] == bench_top:
-            return entry["top"], description["files"] + entry["files"], entry["plusargs"]
-    raise StudyError(f"signoff/prx_top.toml lists no {bench_top}")
+def bench_of(tree):
+    """Top and files of the design description's bench."""
+    description = json.loads((tree / "design.json").read_text())
+    bench = description["bench"]
+    return bench["top"], description["files"] + bench["files"]
 
 
 def probe_events(text):
-    return sorted(re.findall(r"^PROBE event (in|out) ch (\d+) cw \d+ stamp (\d+)$", text, re.MULTILINE))
+    """Event words as (channel, codeword, stamp, window); the bench pads "in" to " in"."""
+    return [(int(channel), int(codeword), int(stamp), window) for window, channel, codeword, stamp in
+            re.findall(r"^PROBE event +(in|out) ch (\d+) cw (\d+) stamp (\d+)$", text, re.MULTILINE)]
 
 
 def probe_overrun(text, what):
@@ -281,11 +230,131 @@ def per_channel(text, pattern):
     return [values[n] for n in range(8)]
 
 
+def extra_errors(text):
+    """Errored symbols counted beyond those injected, per channel."""
+    counted = per_channel(text, r"^PROBE errors ch (\d) counted (\d+) injected \d+$")
+    injected = per_channel(text, r"^PROBE errors ch (\d) counted \d+ injected (\d+)$")
+    return [int(c) - int(i) for c, i in zip(counted, injected)]
+
+
 def window_counts(text):
     counts = {int(c): int(e) for c, e in re.findall(r"^workload: channel (\d), (\d+) events", text, re.MULTILINE)}
     for c, e in re.findall(r"channel (\d) sent (\d+) codeword events in the window", text):
         counts[int(c)] = int(e)
     return " ".join(str(counts.get(n, "-")) for n in range(8))
+
+
+# Stamps. A codeword is 544 RS symbols of 5 PAM4 symbols, one grid sample each, and a codeword
+# passes the threshold of the workload (4) at its fifth errored RS symbol
+CODEWORD_SAMPLES = 2720
+RS_SAMPLES = 5
+CODEWORD_CYCLES = 5440 / 36
+STAMP_SLACK = 1
+
+
+def channel_words(words, channel):
+    return sorted((w for w in words if w[0] == channel), key=lambda w: (w[2], w[1]))
+
+
+def match_inverted(channel, before, after, offset):
+    """Release 1.0's words of an inverted channel (before) against release 1.1's (after), with
+    release 1.0's codeword numbers taken offset higher."""
+    faults = []
+    old = {}
+    for word in before:
+        key = (word[1] - offset) & 0x1FFF
+        if key in old:
+            faults.append(f"channel {channel}: two events for codeword {word[1]} at release 1.0")
+        old[key] = word
+    seen = set()
+    counts = {"equal": 0, "near": 0, "symbol": 0}
+    early = []
+    for word in after:
+        if word[1] in seen:
+            faults.append(f"channel {channel}: two events for codeword {word[1]} at release 1.1")
+        seen.add(word[1])
+        match = old.pop(word[1], None)
+        if match is None:
+            faults.append(f"channel {channel}: codeword {word[1]} (stamp {word[2]}) has no event at release 1.0")
+            continue
+        lead = word[2] - match[2]
+        windows = (match[3], word[3])
+        window_ok = (match[3] == word[3] or (lead > 0 and windows == ("out", "in"))
+                     or (lead < 0 and windows == ("in", "out")))
+        if window_ok and lead == 0 and match[3] == word[3]:
+            counts["equal"] += 1
+        elif window_ok and abs(lead) <= STAMP_SLACK:
+            counts["near"] += 1
+        elif window_ok and abs(lead - RS_SAMPLES) <= STAMP_SLACK:
+            counts["symbol"] += 1
+        elif window_ok and RS_SAMPLES + STAMP_SLACK < lead < CODEWORD_SAMPLES:
+            early.append((channel, word[1], match[2], word[2]))
+        else:
+            faults.append(f"channel {channel}: codeword {word[1]} at stamp {word[2]} ({word[3]}) at release 1.1, "
+                          f"{match[2]} ({match[3]}) at release 1.0")
+    extra = []
+    first = min((w[1] for w in after), default=None)
+    last = max((w[1] for w in after), default=None)
+    for key, word in sorted(old.items()):
+        if first is None or first <= key <= last:
+            faults.append(f"channel {channel}: codeword {word[1]} (stamp {word[2]}) at release 1.0 only, "
+                          "within release 1.1's codewords")
+        else:
+            extra.append((channel, word[1], word[2], None))
+    return counts, early, extra, faults
+
+
+def compare_stamps(before, after, inverted, extra_before, extra_after, clear_lead):
+    """Release 1.1's event words (after) against release 1.0's (before) at one placement.
+
+    On an upright channel the words must be equal. On an inverted channel release 1.0 may number
+    the codewords one higher, where its count clear completed earlier by less than a codeword (a
+    codeword can end between the two clears). Every release 1.1 word must then have a release
+    1.0 word for its codeword, whose stamp is
+      - within one grid sample, because the releases sample an inverted line at different
+        phases;
+      - one RS symbol earlier, within one grid sample: at release 1.0's phase the RS symbol
+        boundaries can fall one PAM4 symbol earlier on the line, so that an injected error on
+        the first PAM4 symbol of an RS symbol is counted in the one before;
+      - or earlier by more, but by less than a codeword: an early trigger. Errored symbols beyond
+        the injected ones only raise a codeword's count, so release 1.0 can pass the threshold
+        at an earlier symbol, never a later one.
+    The two words' windows are equal, or differ in the direction of the stamps. A release 1.0
+    word left over is an extra trigger, for a codeword outside those that release 1.1 triggers,
+    which the injection covers in part only. Where triggers are removed, release 1.1 must count
+    no errored symbol beyond the injected ones on that channel, and release 1.0 at least one for
+    each removed trigger.
+    """
+    result = {"equal": 0, "near": 0, "symbol": 0, "early": [], "extra": [], "offsets": {}, "faults": []}
+    for channel in range(8):
+        old = channel_words(before, channel)
+        new = channel_words(after, channel)
+        if not inverted[channel]:
+            if old != new:
+                differ = sorted(set(old) ^ set(new), key=lambda w: w[2])
+                result["faults"].append(f"channel {channel} (upright): {len(differ)} words differ, first "
+                                        f"codeword {differ[0][1]} stamp {differ[0][2]} ({differ[0][3]})")
+            else:
+                result["equal"] += len(new)
+            continue
+        offsets = [0, 1] if 0 < clear_lead[channel] < CODEWORD_CYCLES else [0]
+        tries = [(match_inverted(channel, old, new, offset), offset) for offset in offsets]
+        (counts, early, extra, faults), offset = min(tries, key=lambda t: len(t[0][3]))
+        removed = len(early) + len(extra)
+        if removed and extra_after[channel] != 0:
+            faults.append(f"channel {channel}: {removed} triggers removed, but release 1.1 counts "
+                          f"{extra_after[channel]} errored symbols beyond the injected")
+        if removed > extra_before[channel]:
+            faults.append(f"channel {channel}: {removed} triggers removed, but release 1.0 counts only "
+                          f"{extra_before[channel]} errored symbols beyond the injected")
+        for key, value in counts.items():
+            result[key] += value
+        result["early"] += early
+        result["extra"] += extra
+        result["faults"] += faults
+        if offset:
+            result["offsets"][channel] = offset
+    return result
 
 
 def study(args):
@@ -297,25 +366,20 @@ def study(args):
     head = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                           check=True).stdout.strip()
     runner = Study(root, work, args.jobs)
-    trees = {"r10": runner.tree("r10", RELEASE_10, False), "r11": runner.tree("r11", "HEAD", False),
-             "r11p": runner.tree("r11p", "HEAD", True)}
-    names = {"r10": f"release 1.0 ({RELEASE_10})", "r11": f"release 1.1 ({head})",
-             "r11p": f"release 1.1 ({head}) with the proposed change"}
+    trees = {"r10": runner.tree("r10", RELEASE_10), "r11": runner.tree("r11", "HEAD")}
+    names = {"r10": f"release 1.0 ({RELEASE_10})", "r11": f"release 1.1 ({head})"}
 
+    # Builds, at most one per BUILD_THREADS jobs
     builds = []
     for name, tree in trees.items():
-        top, files, _ = bench_of(tree, "design.json")
+        top, files = bench_of(tree)
         builds.append((tree, f"{name}_locked", top, files))
         builds.append((tree, f"{name}_probe", top, [f if f != "tb/prx_top_tb.sv" else "study/prx_top_tb_probe.sv"
                                                     for f in files]))
-    top, files, channel_runs = bench_of(trees["r11p"], "designs/prx_channel.json")
-    builds.append((trees["r11p"], "r11p_channel", top, files))
-    top, files, strip_runs = bench_of(trees["r11p"], "design.json", "prx_top_strip_tb")
-    builds.append((trees["r11p"], "r11p_strip", top, files))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs // BUILD_THREADS)) as pool:
         binaries = dict(zip([b[1] for b in builds], pool.map(lambda b: runner.build(*b), builds)))
-    _, _, top_runs = bench_of(trees["r11p"], "design.json")
 
+    # Runs
     jobs = []
     for name in trees:
         for seed in range(1, 9):
@@ -327,19 +391,13 @@ def study(args):
                          f"place_{name}_{offset}"))
     polarity = [("AA", 1), ("00", 1), ("FF", 1), ("55", 1), ("AA", 0)]
     for mask, cdr in polarity:
-        for name in ("r11", "r11p"):
+        for name in trees:
             jobs.append((trees[name], binaries[f"{name}_probe"],
                          ["+test=workload", "+seed=1", *placement_args(POLARITY_OFFSET), f"+probe_inv={mask}",
                           f"+probe_cdr={cdr}"], f"polarity_{name}_{mask}_{cdr}"))
-    for index, run in enumerate(top_runs):
-        jobs.append((trees["r11p"], binaries["r11p_locked"], run.split(), f"proposed_top_{index}"))
-    for index, run in enumerate(channel_runs):
-        jobs.append((trees["r11p"], binaries["r11p_channel"], run.split(), f"proposed_channel_{index}"))
-    for index, run in enumerate(strip_runs):
-        jobs.append((trees["r11p"], binaries["r11p_strip"], run.split(), f"proposed_strip_{index}"))
     logs = runner.run_all(jobs)
 
-    lines = [f"Workload study of {head}, scripts/workload_study.py", ""]
+    lines = [f"Workload study of {head}, generated by scripts/workload_study.py (make workload-study), not edited", ""]
     lines.append("seeds: locked bench, +test=workload +seed=N: verdict, symbols per cycle, events in the window")
     for name in trees:
         for seed in range(1, 9):
@@ -347,72 +405,75 @@ def study(args):
             lines.append(f"  {names[name]}, seed {seed}: {verdict(text, f'seed {seed} on {name}')}, "
                          f"{figure(text, 'symbols_per_cycle')}, {window_counts(text)}")
     lines.append("")
-    lines.append(f"placements: probe, seed 1, injection at cycle {INJECT_BASE} + offset: verdict and symbols per cycle;"
-                 " stamps and window of 1.0 against 1.1")
+
+    lines.append(f"placements: probe, seed 1, injection at cycle {INJECT_BASE} + offset: verdict, symbols per cycle"
+                 " and event words printed")
     for offset in range(0, 151, 10):
         row = []
         for name in trees:
             text = logs[f"place_{name}_{offset}"]
             probe_overrun(text, f"placement {offset} on {name}")
+            words = probe_events(text)
+            if not words:
+                raise StudyError(f"placement {offset} on {name}: no event printed")
             row.append(f"{name} {verdict(text, f'placement {offset} on {name}')} "
-                       f"{figure(text, 'symbols_per_cycle')}")
-        r10 = probe_events(logs[f"place_r10_{offset}"])
-        r11 = probe_events(logs[f"place_r11_{offset}"])
-        if not r10:
-            raise StudyError(f"placement {offset}: no event printed")
-        same = "equal" if r10 == r11 else f"DIFFER ({len(set(r10) ^ set(r11))} words)"
-        lines.append(f"  offset {offset:3d}: {', '.join(row)}; {len(r10)} words, 1.0 against 1.1 {same}")
+                       f"{figure(text, 'symbols_per_cycle')} {len(words)}")
+        lines.append(f"  offset {offset:3d}: {', '.join(row)}")
     lines.append("")
+
+    # Stamps, the probe inverting the odd channels (probe_inv AA)
+    inverted = [n % 2 == 1 for n in range(8)]
+    lines.append("stamps: release 1.1's event words against release 1.0's per placement, odd channels inverted:"
+                 " words equal, inverted words within one grid sample and one RS symbol (5 grid samples) earlier"
+                 " at release 1.0, early and extra triggers removed at release 1.1, verdict; removed triggers as"
+                 " channel, codeword, stamp at 1.0 and at 1.1")
+    failed = []
+    leads = {}
+    for offset in range(0, 151, 10):
+        texts = {name: logs[f"place_{name}_{offset}"] for name in trees}
+        extra = {name: extra_errors(text) for name, text in texts.items()}
+        clears = {name: per_channel(text, r"^PROBE clear ch (\d) cycle (\d+)$") for name, text in texts.items()}
+        clear_lead = [int(b) - int(a) for a, b in zip(clears["r10"], clears["r11"])]
+        result = compare_stamps(probe_events(texts["r10"]), probe_events(texts["r11"]), inverted, extra["r10"],
+                                extra["r11"], clear_lead)
+        for early in result["early"]:
+            leads[early[3] - early[2]] = leads.get(early[3] - early[2], 0) + 1
+        state = "PASS" if not result["faults"] else f"FAIL ({'; '.join(result['faults'])})"
+        if result["faults"]:
+            failed.append(offset)
+        numbering = "".join(f"; release 1.0 numbers channel {n}'s codewords {k} higher (its clear {clear_lead[n]}"
+                            " cycles earlier)" for n, k in result["offsets"].items())
+        lines.append(f"  offset {offset:3d}: {result['equal']} equal, {result['near']} within one grid sample, "
+                     f"{result['symbol']} one RS symbol earlier at 1.0, {len(result['early'])} early and "
+                     f"{len(result['extra'])} extra triggers removed{numbering}; {state}")
+        removed = result["early"] + result["extra"]
+        if removed:
+            lines.append("    removed: " + ", ".join(f"{n} {cw} {old} {'-' if new is None else new}"
+                                                   for n, cw, old, new in removed))
+    lines.append("  early triggers by lead of release 1.0 in grid samples: "
+                 + ", ".join(f"{lead} ({count})" for lead, count in sorted(leads.items())))
+    lines.append("")
+
     lines.append(f"polarity: probe, seed 1, offset {POLARITY_OFFSET}: inverted lines by mask (bit n is channel n),"
                  " timing loop closed (1) or open (0): errored symbols beyond the injected per channel;"
                  " taps 1 and 2 and h1 per channel")
     for mask, cdr in polarity:
-        for name in ("r11", "r11p"):
+        for name in trees:
             text = logs[f"polarity_{name}_{mask}_{cdr}"]
             probe_overrun(text, f"polarity {mask} {cdr} on {name}")
-            counted = per_channel(text, r"^PROBE errors ch (\d) counted (\d+) injected \d+$")
-            injected = per_channel(text, r"^PROBE errors ch (\d) counted \d+ injected (\d+)$")
-            extra = " ".join(str(int(c) - int(i)) for c, i in zip(counted, injected))
+            extra = " ".join(str(n) for n in extra_errors(text))
             taps = per_channel(text, r"^PROBE tap ch (\d) k 1 value (-?\d+)$")
             post = per_channel(text, r"^PROBE tap ch (\d) k 2 value (-?\d+)$")
             h1 = per_channel(text, r"^PROBE h1 ch (\d) value (-?\d+)$")
             lines.append(f"  {names[name]}, mask {mask}, loop {cdr}: {verdict(text, 'polarity')}, "
                          f"{figure(text, 'symbols_per_cycle')}; extra errored symbols {extra}; taps "
                          + " ".join(f"{a}/{b}/{c}" for a, b, c in zip(taps, post, h1)))
-    lines.append("")
-    lines.append(f"proposed: every run of the three benches on {names['r11p']}")
-    for group, runs in (("top", top_runs), ("channel", channel_runs), ("strip", strip_runs)):
-        for index, run in enumerate(runs):
-            lines.append(f"  {group} [{run}]: {verdict(logs[f'proposed_{group}_{index}'], run)}")
-    lines.append("")
-    lines.append("flow: make channel channel-route THREADS=8; the flow's 6_final_summary.rpt and its four worst"
-                 " setup paths at SS (6_final_slow_setup.rpt)")
-    for name in ("r11", "r11p"):
-        tree = trees[name]
-        log = work / "logs" / f"flow_{name}.log"
-        with log.open("w") as handle:
-            result = subprocess.run(["make", "channel", "channel-route", "THREADS=8"], cwd=tree, stdout=handle,
-                                    stderr=subprocess.STDOUT, check=False)
-        reports = tree / "build" / "prx_channel" / "reports"
-        if result.returncode != 0 or not (reports / "6_final_summary.rpt").exists():
-            raise StudyError(f"partition flow on {name} failed, see {log}")
-        summary_figures = dict(line.split() for line in (reports / "6_final_summary.rpt").read_text().splitlines()
-                               if len(line.split()) == 2)
-        for key in ("slow_setup_wns_ps", "fast_hold_wns_ps", "slow_hold_wns_ps"):
-            if key not in summary_figures:
-                raise StudyError(f"partition flow on {name}: no {key} in 6_final_summary.rpt")
-        setup = (reports / "6_final_slow_setup.rpt").read_text()
-        ends = re.findall(r"^Endpoint: (\S+)", setup, re.MULTILINE)
-        slacks = re.findall(r"^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", setup, re.MULTILINE)
-        if not ends or len(ends) != len(slacks):
-            raise StudyError(f"partition flow on {name}: 6_final_slow_setup.rpt not read")
-        lines.append(f"  {names[name]}: setup at SS {summary_figures['slow_setup_wns_ps']} ps, hold at SS "
-                     f"{summary_figures['slow_hold_wns_ps']} ps, at FF {summary_figures['fast_hold_wns_ps']} ps; paths "
-                     + ", ".join(f"{end} {slack}" for end, slack in zip(ends[:4], slacks[:4])))
     summary = "\n".join(lines) + "\n"
     (work / "summary.txt").write_text(summary)
     print(summary, end="")
     print(f"workload_study: {work / 'summary.txt'}")
+    if failed:
+        raise StudyError(f"event words that the rule does not explain at placements {failed}")
     return 0
 
 
@@ -441,13 +502,65 @@ def parser_test():
         failures += 1
     except StudyError as error:
         print(f"parser-test: overrun: refused ({error})")
+
+    # Event words: channel 0 upright, channel 1 inverted with its codewords numbered one higher
+    # at release 1.0, one trigger within a grid sample and one a spacing early
+    log = "PROBE event out ch 1 cw 4 stamp 79730\nPROBE event  in ch 1 cw 5 stamp 82318\n"
+    if probe_events(log) != [(1, 4, 79730, "out"), (1, 5, 82318, "in")]:
+        print("parser-test: event words misread")
+        failures += 1
+    before = [(0, 3, 79734, "out"), (0, 4, 82454, "in"), (1, 4, 79730, "out"), (1, 5, 82318, "in")]
+    after = [(0, 3, 79734, "out"), (0, 4, 82454, "in"), (1, 3, 79731, "out"), (1, 4, 82454, "in")]
+    inverted = [False, True] + [False] * 6
+    base = {"before": before, "after": after, "extra_before": [0, 1] + [0] * 6, "extra_after": [0] * 8,
+            "clear_lead": [29, 36] + [40] * 6}
+
+    def case(**changes):
+        inputs = dict(base, **changes)
+        return compare_stamps(inputs["before"], inputs["after"], inverted, inputs["extra_before"],
+                              inputs["extra_after"], inputs["clear_lead"])
+
+    accepted = {
+        "one early trigger": (case(), 2, 1, 0, 1, 0),
+        "one RS symbol earlier": (case(before=before[:3] + [(1, 5, 82449, "in")], extra_before=[0] * 8), 2, 1, 1, 0, 0),
+        "an extra trigger after the last": (case(before=before + [(1, 6, 85038, "in")], extra_before=[0, 2] + [0] * 6),
+                                            2, 1, 0, 1, 1),
+    }
+    for what, (result, *expected) in accepted.items():
+        counts = [result["equal"], result["near"], result["symbol"], len(result["early"]), len(result["extra"])]
+        if result["faults"] or counts != expected or result["offsets"] != {1: 1}:
+            print(f"parser-test: {what}: misjudged ({counts}, {result['faults']})")
+            failures += 1
+        else:
+            print(f"parser-test: {what}: accepted")
+    refused = {
+        "upright stamp one grid sample off": case(after=[(0, 3, 79734, "out"), (0, 4, 82455, "in")] + after[2:]),
+        "upright codeword numbered higher": case(before=[(0, 4, 79734, "out"), (0, 5, 82454, "in")] + before[2:]),
+        "inverted trigger one RS symbol later at release 1.0": case(before=before[:3] + [(1, 5, 82459, "in")]),
+        "inverted trigger two grid samples early": case(before=before[:3] + [(1, 5, 82452, "in")]),
+        "inverted codeword with no release 1.0 event": case(before=before[:3]),
+        "inverted window in at 1.0 and out at 1.1": case(before=before[:2] + [(1, 4, 79730, "in")] + before[3:]),
+        "inverted codeword offset without an earlier clear": case(clear_lead=[29, -5] + [40] * 6),
+        "inverted early trigger without an extra errored symbol": case(extra_before=[0] * 8),
+        "inverted early trigger with errors at release 1.1": case(extra_after=[0, 1] + [0] * 6),
+        "inverted codeword skipped at release 1.1": case(
+            before=before + [(1, 6, 85038, "in")], extra_before=[0, 2] + [0] * 6,
+            after=after[:3] + [(1, 5, 85038, "in")]),
+    }
+    for what, result in refused.items():
+        if result["faults"]:
+            print(f"parser-test: {what}: refused ({result['faults'][0]})")
+        else:
+            print(f"parser-test: {what}: accepted, which is wrong")
+            failures += 1
     print("parser-test: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--jobs", type=int, default=12, help="runs side by side (builds take 4 threads each)")
+    parser.add_argument("--jobs", type=int, default=3,
+                        help="runs side by side, and one build per 4 (a build takes 4 threads)")
     parser.add_argument("--parser-test", action="store_true")
     args = parser.parse_args()
     if args.parser_test:
