@@ -624,9 +624,9 @@ one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stag
 ``h_-1`` are the first postcursor and precursor of ``y``.
 
 ``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
-tap, ``c2h = cb_2 >>> 1`` (0 with fewer than three taps), taken with the main tap's sign:
-``h = -c2h`` when the main tap's accumulator register ``acc_1`` is negative (its bit 17 set)
-and ``h = c2h`` otherwise. In every cycle in which the loop filter loads ``PHASE_INIT``
+tap, taken with the main tap's sign: ``h = (s * cb_2) >>> 1``, where ``s`` is -1 when the
+main tap's accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise
+(``h`` is 0 with fewer than three taps). In every cycle in which the loop filter loads ``PHASE_INIT``
 (``CTRL.cdr_en`` is 0 or the channel is disabled), ``T <= hb_next - h``. Otherwise ``T`` holds.
 The register ``g`` loads ``T_next + h``, clamped to -128 to 127, where ``hb_next`` and ``cb_2``
 are the values that the broadcast registers load in the same cycle. So ``g`` equals ``h1``
@@ -651,17 +651,19 @@ early.
 
 The sign is needed because an inverted line reverses every FFE tap. With a negative main tap a
 step of tap 2 moves the postcursor of ``y`` the other way, so ``g`` must move the other way
-too. Release 1.0 added ``c2h`` with its own sign on both polarities. On an inverted line its
-timing loop settled about a third of a UI from the symbol centre, where the line counted
+too. Release 1.0 added ``cb_2 >>> 1`` with its own sign on both polarities. On an inverted line
+its timing loop settled about a third of a UI from the symbol centre, where the line counted
 errored symbols that an upright twin does not (release 1.0 erratum, record *workload_cause*).
+The tap is negated before it is halved, because halving rounds down. Halving first would round
+an odd tap 2 the other way on the inverted line, and with tap 2 at about 17 its detector tap
+would sit one step off its twin's, which moves the lock point by about 0.02 UI.
 
 As an example, take twin lines with ``hb = 8`` on both. The upright one has ``cb_1 = 68`` and
-``cb_2 = -7``, so ``c2h = -4`` and ``h = -4``. The inverted one has ``cb_1 = -68`` and
-``cb_2 = 7``, so ``c2h = 3`` and ``h = -3``. With the loop open both have ``g = 8``, and the
-loop closes with ``T = 12`` and ``T = 11``. If tap 2 then moves two steps away from zero, to
--9 and 9, ``h`` becomes -5 on the upright line and -4 on the inverted one, and both detectors
-see ``g = 7``. Under release 1.0's rule the inverted line would have closed with ``T = 5`` and
-then seen ``g = 5 + 4 = 9``, a change of the wrong sign.
+``cb_2 = -7``, so ``h = -7 >>> 1 = -4``. The inverted one has ``cb_1 = -68`` and ``cb_2 = 7``,
+so ``s = -1`` and ``h = -4`` too. With the loop open both have ``g = 8``, and both loops close
+with ``T = 12``. If tap 2 then moves two steps away from zero, to -9 and 9, ``h`` becomes -5 on
+both lines and both detectors see ``g = 7``. Under release 1.0's rule the inverted line would
+have closed with ``T = 8 - 3 = 5`` and then seen ``g = 5 + 4 = 9``, a change of the wrong sign.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
