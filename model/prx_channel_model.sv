@@ -967,7 +967,10 @@ module prx_channel_model #(
       coef_bcast[k] = (acc[k] >>> 10) & 255;
     h1_bcast = (acc_h1 >>> 10) & 255;
     half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;
-    signed_half = main_negative_q ? -half : half;
+    if (main_negative_q && FFE_TAPS > 2)
+      signed_half = (-byte_signed(coef_bcast[2])) >>> 1;
+    else
+      signed_half = half;
     if (!ctrl_cdr_en || !chan_en_eff)
       mm_target = byte_signed(h1_bcast) - signed_half;
     g_bcast = sat(mm_target + signed_half, -128, 127);
