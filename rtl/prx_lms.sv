@@ -110,6 +110,8 @@ module prx_lms #(
   logic [17:0]               acc_h1;
   logic signed [8:0]         postcursor_half;
   logic signed [8:0]         signed_half;
+  logic                      postcursor_odd;
+  logic                      half_carry;
   logic                      main_negative;
   logic signed [8:0]         target;
   logic signed [8:0]         target_next;
@@ -274,15 +276,19 @@ module prx_lms #(
   // shares the first postcursor between the FFE and the DFE.
   if (FFE_TAPS > 2) begin : g_postcursor
     assign postcursor_half = 9'(signed'(next_used[2])) >>> 1;
+    assign postcursor_odd = next_used[2][0];
   end else begin : g_no_postcursor
     assign postcursor_half = '0;
+    assign postcursor_odd = 1'b0;
   end
 
-  // Taken relative to the main tap's sign: on an inverted line the FFE's taps change sign, and
-  // so does the effect of tap 2 on the postcursor of y. The negation is an inversion with a
-  // carry in, so that the detector tap's path keeps one adder.
+  // Taken with the main tap's sign: on an inverted line the FFE's taps change sign, and so
+  // does the effect of tap 2 on the postcursor of y. Tap 2 is negated before it is halved, so
+  // that twin lines round an odd tap alike. Half of the negated tap is the inverted half, plus
+  // one when the tap is even, so the detector tap's path keeps one adder with a carry in.
   assign signed_half = main_negative ? ~postcursor_half : postcursor_half;
-  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(main_negative) : target;
+  assign half_carry = main_negative & ~postcursor_odd;
+  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(half_carry) : target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -293,7 +299,7 @@ module prx_lms #(
   end
 
   // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths
-  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(main_negative);
+  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(half_carry);
   assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
   assign detector_tap_wide = 12'(detector_tap);
   assign detector_tap_x3 = 10'(detector_tap_wide + (detector_tap_wide <<< 1));
