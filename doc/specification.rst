@@ -751,6 +751,45 @@ once both have settled:
   one, and ``h1`` is within 3 steps of the upright one's;
 * each channel counts exactly the errored symbols injected into its line.
 
+Polarity change while running
+-----------------------------
+
+When a line's polarity changes while the channel runs, every sample changes sign at once, and so
+do the equalized samples, the errors and the decisions. The sign-sign LMS, the DFE, the slicer
+and the detector see the same products of signs as before. The taps, ``h1``, the detector tap,
+``PHASE`` and ``FREQ`` therefore go on as they were, and the main tap keeps its sign whether it
+adapts or not. Only the pattern checker sees the change. Every checked cycle is errored, so lock
+is lost at the end of the block of 64 in progress, or of the next one when fewer than 32 cycles
+of it remain, within 128 cycles of the change at the sample port. Until then ``ERR_SYMBOLS``
+counts errored symbols and events can be raised. An inverted pattern never locks, so the channel
+stays unlocked until software acts.
+
+Software brings the channel back by negating every FFE coefficient with the timing loop frozen:
+
+1. Read ``LOOP`` and keep its value.
+2. Write ``LOOP`` ``0x00001F1F``. With both shifts at 31 the detector moves ``P`` and ``freq`` by
+   at most one LSB a cycle, while ``CTRL.cdr_en`` stays set, so ``P`` still follows ``freq``
+   and the detector target ``T`` holds.
+3. For each tap below ``FFE_TAPS``, read ``COEF<k>`` and write its negation. ``H1`` is not
+   written. The order of the taps is free, and the LMS can stay on.
+4. Write the kept value back to ``LOOP``.
+5. Set ``CTRL.count_clear`` if the counts from the change are not wanted.
+
+Because the detector takes tap 2 with the main tap's sign, negating every tap leaves the
+detector tap where it was, and the loop keeps its lock point. The checker locks 32 clean
+checked cycles after the last tap write takes effect. After that the channel meets the bounds
+above against an upright twin and counts no errored symbol but those injected.
+
+The loop must be frozen because the register port changes one tap per write. Between the writes
+the FFE runs with taps of both signs and its decisions are wrong, and between the writes of the
+main tap and tap 2 the detector tap is off too. At the normal gains such a burst pushes the phase
+early (see *Mueller-Muller detector*), and the loop slips a UI or settles about a third of a UI
+off centre. Stopping the LMS does not prevent it. Clearing ``CTRL.cdr_en`` instead loads
+``PHASE_INIT`` into ``P`` and clears ``freq``, which loses a channel with a frequency offset,
+and ``T`` is taken again when the loop closes. The freeze should stay short, since each frozen
+cycle can still move ``freq`` by one LSB. The procedure takes 9 register accesses, about 400
+cycles.
+
 
 ADC phase command
 =================
