@@ -431,17 +431,17 @@ review.
        wrong sign. The timing loop and the LMS then settle about 0.34 UI from the symbol
        centre, with taps of -84, 15 and h1 17 where the upright twin has 68, -7 and 8. The line
        counts natural errored symbols, and a codeword with one triggers an error spacing early.
+       Release 1.0 has the fault (erratum).
      - high
-     - Not fixed in release 1.1, whose partition is release 1.0's. Proposed for a partition
-       revision: ``c2h`` taken relative to the main tap's sign (*Eeklo-PRX specification*,
-       Mueller-Muller detector). In a scratch copy, that change passed every run of the three
-       benches except the listed ``reg_reset_short``, and the partition's flow met timing with
-       it through routing. A scratch release run with it, not recorded, gave SIGNOFF PASS on the
-       partition and left the top open only on ``reg_reset_short``, which has passed since
-       the crossing's reset change under S2.
-     - ``prx_top_strip_tb +test=line_polarity`` (inverted twins against upright ones: taps,
-       h1, phase and errored symbols), which fails (listed), and the locked ``prx_top_tb
-       +test=workload``, which fails by placement (listed).
+     - Fixed in release 1.1 by a partition revision: tap 2 is taken with the main tap's sign and
+       then halved (*Eeklo-PRX specification*, Mueller-Muller detector). The specification also
+       gives the set-up for an inverted line and the procedure after a polarity change while
+       running (*Eeklo-PRX specification*, Line polarity).
+     - ``prx_top_strip_tb +test=line_polarity``; the locked ``prx_top_tb +test=workload``, and
+       ``make workload-study`` (that run on seeds 1 to 8, its probe at 16 placements, inverted
+       lines by mask); ``prx_channel_polarity_tb +test=ssc_inverted`` on PRBS31Q and PRBS13Q
+       and ``+test=polarity_change``, each of which fails on release 1.0's rule
+       (``make channel-polarity-sim-test``).
 
 
 Other runs
