@@ -764,31 +764,47 @@ of it remain, within 128 cycles of the change at the sample port. Until then ``E
 counts errored symbols and events can be raised. An inverted pattern never locks, so the channel
 stays unlocked until software acts.
 
-Software brings the channel back by negating every FFE coefficient with the timing loop frozen:
+Software brings the channel back by negating every FFE coefficient with the LMS stopped and the
+timing loop frozen:
 
-1. Read ``LOOP`` and keep its value.
-2. Write ``LOOP`` ``0x00001F1F``. With both shifts at 31 the detector moves ``P`` and ``freq`` by
+1. Write ``CTRL`` with ``adapt_en`` 0 and the other fields as they were.
+2. Read ``LOOP`` and ``COEF0`` to ``COEF<FFE_TAPS-1>``, and keep the values.
+3. Write ``LOOP`` ``0x00001F1F``. With both shifts at 31 the detector moves ``P`` and ``freq`` by
    at most one LSB a cycle, while ``CTRL.cdr_en`` stays set, so ``P`` still follows ``freq``
    and the detector target ``T`` holds.
-3. For each tap below ``FFE_TAPS``, read ``COEF<k>`` and write its negation. ``H1`` is not
-   written. The order of the taps is free, and the LMS can stay on.
-4. Write the kept value back to ``LOOP``.
-5. Set ``CTRL.count_clear`` if the counts from the change are not wanted.
+4. Write every ``COEF<k>`` with the negation of the value read, -128 (``0x80``) as 127. ``H1`` is
+   not written, and the order of the taps is free.
+5. Write the kept value back to ``LOOP``.
+6. Write ``CTRL`` with ``adapt_en`` 1, and with ``count_clear`` if the counts from the change are
+   not wanted.
 
 Because the detector takes tap 2 with the main tap's sign, negating every tap leaves the
-detector tap where it was, and the loop keeps its lock point. The checker locks 32 clean
-checked cycles after the last tap write takes effect. After that the channel meets the bounds
-above against an upright twin and counts no errored symbol but those injected.
+detector tap where it was, and the loop keeps its lock point. The first checked cycle equalized
+with every tap written is still predicted from a state seeded by wrong decisions, so the checker
+locks from the 34th clean checked cycle after that one. After that the channel meets the bounds
+above against an upright twin and counts no errored symbol but those injected. The procedure is
+its own inverse. A channel that does not lock after it was not inverted, and running the
+procedure again undoes it. The channel has no status bit that tells an inverted line from any
+other loss of lock, so software runs the procedure only on a channel that stays unlocked while
+its ``PHASE`` and ``FREQ`` hold.
 
 The loop must be frozen because the register port changes one tap per write. Between the writes
 the FFE runs with taps of both signs and its decisions are wrong, and between the writes of the
 main tap and tap 2 the detector tap is off too. At the normal gains such a burst pushes the phase
 early (see *Mueller-Muller detector*), and the loop slips a UI or settles about a third of a UI
-off centre. Stopping the LMS does not prevent it. Clearing ``CTRL.cdr_en`` instead loads
-``PHASE_INIT`` into ``P`` and clears ``freq``, which loses a channel with a frequency offset,
-and ``T`` is taken again when the loop closes. The freeze should stay short, since each frozen
-cycle can still move ``freq`` by one LSB. The procedure takes 9 register accesses, about 400
-cycles.
+off centre. Clearing ``CTRL.cdr_en`` instead loads ``PHASE_INIT`` into ``P`` and clears
+``freq``, which loses a channel with a frequency offset, and ``T`` is taken again when the loop
+closes. The LMS is stopped so that no tap moves between its read and its write.
+
+The freeze lasts from step 3 to step 5, ``FFE_TAPS + 1`` writes, and must stay short. During
+the mixed taps the detector's output is negative, so ``P`` and ``freq`` can each fall by one LSB
+a cycle, 0.003 UI over 180 cycles. A frozen loop does not follow a change of the input's
+frequency. At the steepest ramp of the specified down-spread SSC (5,000 ppm in 22,000 cycles,
+68.6 LSB of ``freq`` a cycle) it falls behind by ``68.6 * N^2 / 512`` in units of 2^-16 UI
+after ``N`` frozen cycles: 0.064 UI for the 176 cycles of four writes at the register port's
+speed of about 44 cycles an access, which the loop pulls in once ``LOOP`` is restored. Under
+spread-spectrum input the procedure must therefore be run at the port's speed, with the freeze
+no longer than 220 cycles (0.1 UI). A host that cannot write that fast runs it without spread.
 
 
 ADC phase command
@@ -973,8 +989,9 @@ An all-zero received cycle (``rx == 0``) never seeds. While unlocked it leaves t
 unloaded and sets the run to 0. While locked it is checked as usual and drops lock at the end
 of the cycle. The all-zero word is the only constant input that satisfies either recurrence,
 and without this rule a line held at level -3 would lock. Other constant levels fail both
-recurrences. An inverted pattern never locks either, because the complement of either PRBS
-does not satisfy its recurrence (each has an even number of terms on the right-hand side).
+recurrences. An inverted line never locks either. It maps level ``c`` to ``3 - c``, which
+inverts the first bit of every symbol and keeps the second, and the alternating pattern that
+this adds to the bits satisfies neither recurrence.
 
 Loss of lock
 ------------
