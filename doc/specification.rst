@@ -626,12 +626,15 @@ one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stag
 ``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
 tap, taken with the main tap's sign: ``h = (s * cb_2) >>> 1``, where ``s`` is -1 when the
 main tap's accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise
-(``h`` is 0 with fewer than three taps). In every cycle in which the loop filter loads ``PHASE_INIT``
-(``CTRL.cdr_en`` is 0 or the channel is disabled), ``T <= hb_next - h``. Otherwise ``T`` holds.
-The register ``g`` loads ``T_next + h``, clamped to -128 to 127, where ``hb_next`` and ``cb_2``
-are the values that the broadcast registers load in the same cycle. So ``g`` equals ``h1``
-while the loop is open. Once it closes, ``g`` follows only the FFE tap, by half of each change
-(a tap step moves ``y`` by about half a step per level at ``L = 32``). ``T`` resets to 0.
+(``h`` is 0 with fewer than three taps). In every cycle in which the loop filter loads
+``PHASE_INIT`` (``CTRL.cdr_en`` is 0 or the channel is disabled), ``T <= hb_next - h``.
+Otherwise ``T`` holds. The register ``g`` loads ``T_next + h``, clamped to -128 to 127, where
+``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the same cycle.
+``s`` comes from the register ``acc_1`` as it stands, one cycle behind those values, so in the
+cycle in which a write changes the main tap's sign ``g`` is still formed with the old sign. So
+``g`` equals ``h1`` while the loop is open. Once it closes, ``g`` follows only the FFE tap, by
+half of each change (a tap step moves ``y`` by about half a step per level at ``L = 32``).
+``T`` resets to 0.
 
 The reason is that a linear interpolator at one sample per symbol hides the early side of the
 symbol from a detector that uses the adapted ``h1``. Sampling early mixes in the previous
