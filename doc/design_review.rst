@@ -444,6 +444,79 @@ review.
        (``make channel-polarity-sim-test``).
 
 
+Review of the detector tap revision
+===================================
+
+The revision under P1 and the specification's new section on line polarity were reviewed in
+the same way before release 1.1's sign-off, by working cases through the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - The first procedure after a polarity change froze the loop for all nine accesses, about
+       310 cycles from the freeze to the restore. At the steepest specified SSC ramp
+       (68.6 LSB of ``freq`` a cycle) a frozen loop falls behind by ``68.6 * N^2 / 512``, about
+       0.2 UI there, more than the 0.13 UI at which a lagging loop was seen to lose lock.
+     - high
+     - Every tap is read before the freeze, which then spans only the ``FFE_TAPS + 1`` writes
+       (176 cycles, 0.064 UI). The specification bounds the freeze at 220 cycles under spread
+       input. A single-write negation would need a new register field, and the revision
+       changes no unit but ``prx_lms``.
+     - ``prx_channel_polarity_tb +test=polarity_change``, at a constant rate and under SSC
+   * - V2
+     - With both shifts at 31 the detector's output rounds to -1 in every cycle of mixed
+       taps, so the freeze drifts one way, and no time limit was given.
+     - medium
+     - The specification gives the drift (one LSB of ``P`` and ``freq`` a cycle) and the
+       freeze's limit.
+     - as V1
+   * - V3
+     - With the LMS on, a tap can move up to 9 steps between its read and its write (18 lanes
+       at step 4 over about 130 cycles), and the written negation is then off.
+     - medium
+     - The procedure clears ``CTRL.adapt_en`` before the reads and sets it after the writes.
+     - as V1
+   * - V4
+     - The specification took the main tap's sign in the same cycle as the broadcast values,
+       while the RTL and the model take it from the accumulator register, one cycle later.
+     - low
+     - The specification now states the register's timing.
+     - every channel bench run against the model
+   * - V5
+     - The relock was stated as 32 clean checked cycles, but the first clean cycle is still
+       predicted from a wrong seed.
+     - low
+     - Stated as the 34th clean checked cycle.
+     - as V1
+   * - V6
+     - -128 cannot be negated in 8 bits.
+     - low
+     - The procedure writes it as 127.
+     - by reading (no run writes -128)
+   * - V7
+     - The reason given for an inverted pattern never locking (the complement of the stream)
+       was wrong: an inverted line inverts the first bit of every symbol only.
+     - low
+     - Corrected. The conclusion holds, since the alternating pattern satisfies neither
+       recurrence.
+     - ``prx_channel_tb +test=constant_input`` and ``polarity_change``
+   * - V8
+     - No status bit tells an inverted line from another loss of lock, so software can run
+       the procedure on an upright channel.
+     - low
+     - Not fixed, since the register map does not change in this revision. The procedure is
+       its own inverse, and the specification says when to run it and how to undo it.
+     - not covered
+
+
+
 Other runs
 ==========
 
