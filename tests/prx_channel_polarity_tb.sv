@@ -114,8 +114,11 @@ module prx_channel_polarity_tb;
   int     failures = 0;
   longint cycle = 0;
 
+  // Names of the twins in messages, which polarity_change sets to its own
+  string side_names[2] = '{"upright", "inverted"};
+
   function automatic string side_name(int side);
-    return side == INVERTED ? "inverted" : "upright";
+    return side_names[side];
   endfunction
 
   function automatic void fail(string message);
@@ -146,10 +149,15 @@ module prx_channel_polarity_tb;
   //--------------------------------------------------------------------------
   // One line and two ADC interfaces on it, each on its own channel's
   // adc_phase. The inverted channel gets every sample negated, so the twins
-  // see the same symbols, errors and spread, each with noise of its own.
+  // see the same symbols, errors and spread, each with noise of its own. A
+  // polarity change turns the second channel's samples over from the cycle
+  // recorded in change_cycle on.
   pam4_line     line;
   adc_interface adc[2];
   bit           stream_on = 1'b0;
+  bit           negate[2] = '{1'b0, 1'b0};
+  bit           change_due = 1'b0;
+  longint       change_cycle = -1;
 
   function automatic logic [107:0] negate_samples(logic [107:0] word);
     logic [107:0] negated;
@@ -164,11 +172,16 @@ module prx_channel_polarity_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (change_due) begin
+      negate[INVERTED] = ~negate[INVERTED];
+      change_cycle = cycle;
+      change_due = 1'b0;
+    end
     for (int side = 0; side < 2; side++)
       if (adc[side] != null) begin
         adc[side].step(cycle, stream_on, adc_phase[side]);
         adc_valid[side] = adc[side].out_valid;
-        adc_data[side] = side == INVERTED ? negate_samples(adc[side].out_data) : adc[side].out_data;
+        adc_data[side] = negate[side] ? negate_samples(adc[side].out_data) : adc[side].out_data;
         adc_word_time[side] = adc[side].out_time;
         adc_skip[side] = adc[side].out_skip;
       end
@@ -179,6 +192,7 @@ module prx_channel_polarity_tb;
   // give the twins' values at the same instant. Every register answers two
   // cycles after its request.
   longint access_count = 0;
+  longint last_request = 0;
 
   task automatic access(bit [1:0] sides, bit write, logic [11:0] addr, logic [1:0][31:0] wdata,
                         output logic [1:0][31:0] rdata);
@@ -191,6 +205,7 @@ module prx_channel_polarity_tb;
         cfg_addr[side] = addr;
         cfg_wdata[side] = wdata[side];
       end
+    last_request = cycle;
     done = ~sides;
     rdata = '0;
     latency = 0;
@@ -233,6 +248,17 @@ module prx_channel_polarity_tb;
     inverted_value = values[INVERTED];
   endtask
 
+  task automatic write_one(int side, logic [11:0] addr, logic [31:0] value);
+    logic [1:0][31:0] unused;
+    access(2'(1 << side), 1'b1, addr, {value, value}, unused);
+  endtask
+
+  task automatic read_one(int side, logic [11:0] addr, output logic [31:0] value);
+    logic [1:0][31:0] values;
+    access(2'(1 << side), 1'b0, addr, '0, values);
+    value = values[side];
+  endtask
+
   //--------------------------------------------------------------------------
   // Line and set-up
 
@@ -270,11 +296,11 @@ module prx_channel_polarity_tb;
     tick(2);
   endtask
 
-  // The inverted channel takes the upright one's start taps negated, the main
+  // An inverted channel takes the upright one's start taps negated, the main
   // tap among them, before the loop closes with the enable
-  task automatic configure(bit prbs31);
-    write_each(REG_COEF0, 32'hFA, 32'h06);
-    write_each(REG_COEF0 + 12'd1, 32'h40, 32'hC0);
+  task automatic configure(bit prbs31, bit inverted);
+    write_each(REG_COEF0, 32'hFA, inverted ? 32'h06 : 32'hFA);
+    write_each(REG_COEF0 + 12'd1, 32'h40, inverted ? 32'hC0 : 32'h40);
     write_both(REG_H1, 32'd11);
     write_both(REG_LMS, ADAPT_LMS);
     write_both(REG_LOOP, SSC_LOOP);
@@ -315,19 +341,23 @@ module prx_channel_polarity_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Twin comparison: PHASE, taps 1 and 2 and h1 read on both channels at the
-  // same instants, and lock on both, over a number of samples. +verbose
+  // Twin comparison: PHASE, FREQ, taps 1 and 2 and h1 read on both channels
+  // at the same instants, and lock, over a number of samples. The second
+  // channel's taps are the first one's negated when mirrored is set, else
+  // equal. A FREQ bound is checked only where freq_slack is above 0. +verbose
   // prints every sample.
   bit     verbose = 1'b0;
   int     phase_gap_max;
   longint phase_gap_sum;
   int     tap_gap_max[3];
+  int     freq_gap_max;
+  int     freq_slack = 0;
   int     samples_taken;
 
-  // Samples out of bounds: PHASE, tap 1, tap 2, h1 and lock. The first few of
-  // each are reported in full.
-  int     misses[5];
-  string  miss_names[5] = '{"PHASE", "tap 1", "tap 2", "h1", "lock"};
+  // Samples out of bounds: PHASE, tap 1, tap 2, h1, lock and FREQ. The first
+  // few of each are reported in full.
+  int     misses[6];
+  string  miss_names[6] = '{"PHASE", "tap 1", "tap 2", "h1", "lock", "FREQ"};
 
   function automatic void miss(int kind, string message);
     misses[kind]++;
@@ -348,12 +378,13 @@ module prx_channel_polarity_tb;
     phase_gap_sum = 0;
     foreach (tap_gap_max[k])
       tap_gap_max[k] = 0;
+    freq_gap_max = 0;
     samples_taken = 0;
     foreach (misses[k])
       misses[k] = 0;
   endtask
 
-  task automatic compare_twins(string what);
+  task automatic compare_twins(string what, bit mirrored = 1'b1, bit second_locked = 1'b1);
     logic [31:0] upright_value;
     logic [31:0] inverted_value;
     int          gap;
@@ -366,11 +397,20 @@ module prx_channel_polarity_tb;
     if (magnitude(gap) > phase_gap_max)
       phase_gap_max = magnitude(gap);
     if (magnitude(gap) > PHASE_SLACK)
-      miss(0, $sformatf("%s: inverted PHASE %0d is %0.4f UI from the upright twin's %0d, bound 0.03 UI", what,
-                        inverted_value[15:0], real'(gap) / 65536.0, upright_value[15:0]));
+      miss(0, $sformatf("%s: %s PHASE %0d is %0.4f UI from the %s twin's %0d, bound 0.03 UI", what,
+                        side_name(INVERTED), inverted_value[15:0], real'(gap) / 65536.0, side_name(UPRIGHT),
+                        upright_value[15:0]));
     if (verbose)
       $display("%s cycle %0d: PHASE upright %0d, inverted %0d, gap %0d", what, cycle, upright_value[15:0],
                inverted_value[15:0], gap);
+
+    read_both(REG_FREQ, upright_value, inverted_value);
+    gap = int'($signed(inverted_value[23:0])) - int'($signed(upright_value[23:0]));
+    if (magnitude(gap) > freq_gap_max)
+      freq_gap_max = magnitude(gap);
+    if (freq_slack > 0 && magnitude(gap) > freq_slack)
+      miss(5, $sformatf("%s: %s FREQ %0d against %s %0d, bound %0d", what, side_name(INVERTED),
+                        $signed(inverted_value[23:0]), side_name(UPRIGHT), $signed(upright_value[23:0]), freq_slack));
 
     // Taps of an inverted line are the upright line's negated, h1 keeps its sign
     foreach (tap_regs[k]) begin
@@ -378,20 +418,22 @@ module prx_channel_polarity_tb;
       if (verbose)
         $display("%s cycle %0d: %s upright %0d, inverted %0d", what, cycle, tap_names[k], signed_byte(upright_value),
                  signed_byte(inverted_value));
-      if (k < 2)
+      if (k < 2 && mirrored)
         gap = signed_byte(inverted_value) + signed_byte(upright_value);
       else
         gap = signed_byte(inverted_value) - signed_byte(upright_value);
       if (magnitude(gap) > tap_gap_max[k])
         tap_gap_max[k] = magnitude(gap);
       if (magnitude(gap) > TAP_SLACK)
-        miss(1 + k, $sformatf("%s: inverted %s %0d against upright %0d, bound %0d steps", what, tap_names[k],
-                              signed_byte(inverted_value), signed_byte(upright_value), TAP_SLACK));
+        miss(1 + k, $sformatf("%s: %s %s %0d against %s %0d%s, bound %0d steps", what, side_name(INVERTED),
+                              tap_names[k], signed_byte(inverted_value), side_name(UPRIGHT), signed_byte(upright_value),
+                              k < 2 && mirrored ? " negated" : "", TAP_SLACK));
     end
 
     read_both(REG_STATUS, upright_value, inverted_value);
-    if (!upright_value[0] || !inverted_value[0])
-      miss(4, $sformatf("%s: lock lost (upright %b, inverted %b)", what, upright_value[0], inverted_value[0]));
+    if (!upright_value[0] || inverted_value[0] !== second_locked)
+      miss(4, $sformatf("%s: lock %b on the %s channel and %b on the %s one, expected 1 and %b", what,
+                        upright_value[0], side_name(UPRIGHT), inverted_value[0], side_name(INVERTED), second_locked));
     samples_taken++;
   endtask
 
@@ -400,15 +442,15 @@ module prx_channel_polarity_tb;
     logic [11:0] regs[6] = '{REG_COEF0, REG_COEF0 + 12'd1, REG_COEF0 + 12'd2, REG_H1, REG_PHASE, REG_FREQ};
     foreach (regs[r])
       read_both(regs[r], value[UPRIGHT][r], value[INVERTED][r]);
-    $display("%s: phase gap up to %0d (%0.4f UI), mean %0.0f, over %0d samples, tap 1 gap up to %0d, tap 2 up to %0d, h1 up to %0d",
+    $display("%s: phase gap up to %0d (%0.4f UI), mean %0.0f, over %0d samples, tap 1 gap up to %0d, tap 2 up to %0d, h1 up to %0d, FREQ up to %0d",
              what, phase_gap_max, real'(phase_gap_max) / 65536.0,
              samples_taken > 0 ? real'(phase_gap_sum) / real'(samples_taken) : 0.0, samples_taken, tap_gap_max[0],
-             tap_gap_max[1], tap_gap_max[2]);
+             tap_gap_max[1], tap_gap_max[2], freq_gap_max);
     foreach (misses[k])
       if (misses[k] > 3)
         fail($sformatf("%s: %s out of bounds in %0d of %0d samples", what, miss_names[k], misses[k], samples_taken));
     for (int side = 0; side < 2; side++)
-      $display("%s: %s taps %0d %0d %0d, h1 %0d, PHASE %0d, FREQ %0d", what, side_name(side),
+      $display("%s: %s channel taps %0d %0d %0d, h1 %0d, PHASE %0d, FREQ %0d", what, side_name(side),
                signed_byte(value[side][0]), signed_byte(value[side][1]), signed_byte(value[side][2]),
                signed_byte(value[side][3]), value[side][4][15:0], $signed(value[side][5][23:0]));
   endtask
@@ -437,12 +479,12 @@ module prx_channel_polarity_tb;
   localparam int SSC_SAMPLE_SPACING = 400;
   localparam int SSC_ERRORS = 12;
 
-  task automatic compare_for(int cycles, string what);
+  task automatic compare_for(int cycles, int spacing, string what, bit mirrored = 1'b1);
     longint stop;
     stop = cycle + longint'(cycles);
     while (cycle < stop) begin
-      tick(SSC_SAMPLE_SPACING);
-      compare_twins(what);
+      tick(spacing);
+      compare_twins(what, mirrored);
     end
   endtask
 
@@ -456,7 +498,8 @@ module prx_channel_polarity_tb;
     watchdog_cycles = longint'(SSC_SETTLE_CYCLES) + longint'(SSC_PERIOD) + 5000;
     set_line(prbs31);
     reset_channels();
-    configure(prbs31);
+    negate[INVERTED] = 1'b1;
+    configure(prbs31, 1'b1);
     tick(30);
     stream_on = 1'b1;
     wait_lock(1500, what);
@@ -469,7 +512,7 @@ module prx_channel_polarity_tb;
     start_compare();
 
     // Down the ramp to the bottom turning point, where FREQ is highest
-    compare_for(SSC_PERIOD / 2 - 100, what);
+    compare_for(SSC_PERIOD / 2 - 100, SSC_SAMPLE_SPACING, what);
     read_both(REG_FREQ, freq[UPRIGHT], freq[INVERTED]);
     expected = 0.005 * 18.0 * 16777216.0;
     for (int side = 0; side < 2; side++) begin
@@ -481,11 +524,228 @@ module prx_channel_polarity_tb;
     end
 
     // Up the ramp to the top turning point
-    compare_for(SSC_PERIOD / 2 + 100, what);
+    compare_for(SSC_PERIOD / 2 + 100, SSC_SAMPLE_SPACING, what);
     report_twins(what);
     check_errors(what, longint'(line.errors_injected) - injected_start);
     if (longint'(line.errors_injected) - injected_start != longint'(SSC_ERRORS))
       fail($sformatf("%s: %0d of %0d errors sent", what, longint'(line.errors_injected) - injected_start, SSC_ERRORS));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // polarity_change: the twins upright on one line, settled at -2,000 ppm
+  // with LOOP 0x0001, then the second channel's line turns over while the
+  // first stays as the control, and later turns back. After each change and
+  // before software acts, the changed channel must keep its taps, h1, PHASE
+  // and FREQ against the control, lose lock within 128 cycles of the change at
+  // the sample port and stay unlocked. Then the procedure of the
+  // specification's polarity change: LOOP frozen at 0x1F1F, every FFE tap read
+  // and negated, LOOP restored. The accesses are spaced as through the top's
+  // register port, so that it takes about 400 cycles, and the main tap goes
+  // first and tap 2 last, which leaves the detector tap off for longest. The
+  // changed channel must lock 32 clean checked cycles after the last tap write
+  // is in force, give or take the pipeline, and from then on meet the line
+  // polarity bounds against the control and count only the injected errors.
+  localparam real CHANGE_OFFSET_PPM = -2000.0;
+  localparam int  CHANGE_RAMP_CYCLES = 8000;
+  localparam int  CHANGE_SETTLE_CYCLES = 3000;
+  localparam int  CHANGE_BEFORE_CYCLES = 2000;
+  localparam int  CHANGE_LOCK_LOSS = 128;
+  localparam int  CHANGE_UNLOCKED_CYCLES = 1000;
+  localparam int  CHANGE_ACCESS_SPACING = 40;
+  localparam int  CHANGE_RELOCK_CYCLES = 32;
+  localparam int  CHANGE_PIPELINE = 12;
+  localparam int  CHANGE_AFTER_CYCLES = 6000;
+  localparam int  CHANGE_SAMPLE_SPACING = 200;
+  localparam int  CHANGE_ERRORS = 6;
+  localparam logic [31:0] FROZEN_LOOP = 32'h0000_1F1F;
+  localparam int  FFE_TAPS = 3;
+  localparam int  TAP_ORDER[FFE_TAPS] = '{1, 0, 2};
+
+  // Bound on the twins' FREQ gap before software acts, 10 ppm
+  localparam int  CHANGE_FREQ_SLACK = 3020;
+
+  // Lock is lost at the end of the checker's block of 64 checked cycles in
+  // which the change arrives, or of the next one when fewer than 32 of its
+  // cycles remain. Each change is placed at a position in the block, counted
+  // from the lock in checked cycles, so that the first change takes the later
+  // loss and the second the earlier one. A word on the port is checked 8 cycles
+  // later, and cycles without a word are not checked.
+  localparam int  CHECK_DELAY = 8;
+  localparam int  CHANGE_POSITION[2] = '{48, 16};
+
+  longint locked_at;
+  longint empty_at_lock;
+  longint errors_at_start;
+
+  task automatic spaced_write(logic [11:0] addr, logic [31:0] value);
+    tick(CHANGE_ACCESS_SPACING);
+    write_one(INVERTED, addr, value);
+  endtask
+
+  task automatic spaced_read(logic [11:0] addr, output logic [31:0] value);
+    tick(CHANGE_ACCESS_SPACING);
+    read_one(INVERTED, addr, value);
+  endtask
+
+  // STATUS.locked of the changed channel read back to back for a number of
+  // cycles. locked_at is the cycle whose value the first locked read returned,
+  // so the lock began in it or the cycle before.
+  task automatic poll_lock(int cycles);
+    logic [31:0] status;
+    longint      stop;
+    stop = cycle + longint'(cycles);
+    while (cycle < stop && locked_at < 0) begin
+      read_one(INVERTED, REG_STATUS, status);
+      if (status[0]) begin
+        locked_at = last_request + 1;
+        empty_at_lock = adc[INVERTED].empty_cycles;
+      end
+    end
+  endtask
+
+  // Position in the checker's block that a word on the port in this cycle reaches
+  function automatic int block_position();
+    longint checked;
+    checked = cycle + longint'(CHECK_DELAY) - locked_at - (adc[INVERTED].empty_cycles - empty_at_lock);
+    return int'(checked % 64);
+  endfunction
+
+  task automatic change_and_recover(int index, bit mirrored_before);
+    string       what;
+    logic [31:0] upright_value;
+    logic [31:0] inverted_value;
+    logic [31:0] kept_loop;
+    logic [31:0] tap;
+    logic [31:0] errored_before;
+    longint      locked_until;
+    longint      lost_at;
+    longint      last_tap_write;
+    longint      stop;
+    longint      injected_after;
+    int          position;
+
+    what = $sformatf("polarity_change, change %0d", index + 1);
+
+    // The change, and lock lost within 128 cycles of it at the sample port
+    while (block_position() != CHANGE_POSITION[index])
+      tick(1);
+    position = block_position();
+    change_due = 1'b1;
+    tick(1);
+    locked_until = -1;
+    lost_at = -1;
+    while (lost_at < 0 && cycle < change_cycle + longint'(4 * CHANGE_LOCK_LOSS)) begin
+      read_both(REG_STATUS, upright_value, inverted_value);
+      if (!upright_value[0])
+        fail($sformatf("%s: the control channel lost lock after the change", what));
+      if (inverted_value[0])
+        locked_until = last_request + 1;
+      else
+        lost_at = last_request + 1;
+    end
+    if (locked_until < 0)
+      $display("%s: at the sample port in cycle %0d, unlocked at the first read", what, change_cycle);
+    else
+      $display("%s: at the sample port in cycle %0d, about %0d checked cycles into the block, locked until cycle %0d (%0d on), unlocked in cycle %0d",
+               what, change_cycle, position, locked_until, locked_until - change_cycle, lost_at);
+    if (lost_at < 0)
+      fail($sformatf("%s: still locked %0d cycles after the change", what, cycle - change_cycle));
+    else if (locked_until >= change_cycle + longint'(CHANGE_LOCK_LOSS))
+      fail($sformatf("%s: still locked %0d cycles after the change, bound %0d", what, locked_until - change_cycle,
+                     CHANGE_LOCK_LOSS));
+
+    // Nothing done for a while: the changed channel holds its state and stays
+    // unlocked. A lock lasts at least a block of 64 checked cycles, so STATUS
+    // is read every 20.
+    start_compare();
+    freq_slack = CHANGE_FREQ_SLACK;
+    stop = cycle + longint'(CHANGE_UNLOCKED_CYCLES);
+    while (cycle < stop) begin
+      repeat (CHANGE_SAMPLE_SPACING / 20 - 1) begin
+        tick(17);
+        read_both(REG_STATUS, upright_value, inverted_value);
+        if (!upright_value[0] || inverted_value[0])
+          miss(4, $sformatf("%s: lock %b on the control channel and %b on the changed one before software acts", what,
+                            upright_value[0], inverted_value[0]));
+      end
+      compare_twins({what, ", before software acts"}, mirrored_before, 1'b0);
+    end
+    report_twins({what, ", before software acts"});
+    freq_slack = 0;
+    read_one(INVERTED, REG_ERR_SYMBOLS, errored_before);
+
+    // The procedure
+    spaced_read(REG_LOOP, kept_loop);
+    spaced_write(REG_LOOP, FROZEN_LOOP);
+    foreach (TAP_ORDER[k]) begin
+      spaced_read(REG_COEF0 + 12'(TAP_ORDER[k]), tap);
+      spaced_write(REG_COEF0 + 12'(TAP_ORDER[k]), 32'(-signed_byte(tap)) & 32'hFF);
+    end
+    last_tap_write = last_request;
+    locked_at = -1;
+    poll_lock(CHANGE_ACCESS_SPACING);
+    write_one(INVERTED, REG_LOOP, kept_loop);
+    poll_lock(2000);
+    $display("%s: last tap write in cycle %0d, in force from %0d, locked again in cycle %0d (%0d on)", what,
+             last_tap_write, last_tap_write + 2, locked_at, locked_at - last_tap_write - 2);
+    if (locked_at < 0)
+      fail($sformatf("%s: no lock within 2,000 cycles of the procedure", what));
+    else if (locked_at > last_tap_write + 2 + longint'(CHANGE_RELOCK_CYCLES) + longint'(CHANGE_PIPELINE))
+      fail($sformatf("%s: locked %0d cycles after the last tap write was in force, bound %0d and %0d for the pipeline",
+                     what, locked_at - last_tap_write - 2, CHANGE_RELOCK_CYCLES, CHANGE_PIPELINE));
+
+    // The bounds against the control, with errors injected from now on
+    injected_after = longint'(line.errors_injected);
+    inject_every(18 * CHANGE_AFTER_CYCLES / (CHANGE_ERRORS + 1), CHANGE_ERRORS, 1000);
+    start_compare();
+    stop = cycle + longint'(CHANGE_AFTER_CYCLES);
+    while (cycle < stop) begin
+      tick(CHANGE_SAMPLE_SPACING);
+      compare_twins({what, ", after the procedure"}, !mirrored_before);
+    end
+    report_twins({what, ", after the procedure"});
+    read_both(REG_ERR_SYMBOLS, upright_value, inverted_value);
+    $display("%s: %0d errors injected after the procedure, ERR_SYMBOLS %0d on the control channel from the start, %0d on the changed one after the procedure",
+             what, longint'(line.errors_injected) - injected_after, upright_value, 32'(inverted_value - errored_before));
+    if (longint'(line.errors_injected) - injected_after != longint'(CHANGE_ERRORS))
+      fail($sformatf("%s: %0d of %0d errors sent", what, longint'(line.errors_injected) - injected_after,
+                     CHANGE_ERRORS));
+    if (longint'(upright_value) != longint'(line.errors_injected) - errors_at_start)
+      fail($sformatf("%s: control channel ERR_SYMBOLS %0d, %0d injected", what, upright_value,
+                     longint'(line.errors_injected) - errors_at_start));
+    if (longint'(32'(inverted_value - errored_before)) != longint'(line.errors_injected) - injected_after)
+      fail($sformatf("%s: changed channel counted %0d errored symbols after the procedure, %0d injected", what,
+                     32'(inverted_value - errored_before), longint'(line.errors_injected) - injected_after));
+  endtask
+
+  // No count clear, since the line is clean until the first injection and a
+  // clear must not move the checker's block
+  task automatic test_polarity_change();
+    side_names = '{"control", "changed"};
+    watchdog_cycles = 48000;
+    set_line(1'b1);
+    reset_channels();
+    configure(1'b1, 1'b0);
+    tick(30);
+    stream_on = 1'b1;
+    errors_at_start = longint'(line.errors_injected);
+    locked_at = -1;
+    poll_lock(1500);
+    wait_lock(100, "polarity_change");
+    tick(CHANGE_SETTLE_CYCLES);
+    line.ramp_to(CHANGE_OFFSET_PPM, real'(18 * cycle), 18.0 * real'(CHANGE_RAMP_CYCLES));
+    tick(CHANGE_RAMP_CYCLES + 2000);
+
+    // Both upright
+    start_compare();
+    freq_slack = CHANGE_FREQ_SLACK;
+    compare_for(CHANGE_BEFORE_CYCLES, CHANGE_SAMPLE_SPACING, "polarity_change, both upright", 1'b0);
+    report_twins("polarity_change, both upright");
+    freq_slack = 0;
+
+    // The line turns over, then back
+    change_and_recover(0, 1'b0);
+    change_and_recover(1, 1'b1);
   endtask
 
   //--------------------------------------------------------------------------
@@ -511,13 +771,14 @@ module prx_channel_polarity_tb;
           test_ssc_inverted(pattern == 31);
         else
           fail($sformatf("unknown pattern %0d", pattern));
+      "polarity_change": test_polarity_change();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     tick(20);
-    $display("%s: %0d register accesses, %0d and %0d words, %0d and %0d empty cycles at the upright and inverted ADC, %0d cycles",
+    $display("%s: %0d register accesses, %0d and %0d words, %0d and %0d empty cycles at the %s and %s ADC, %0d cycles",
              test_name, access_count, adc[UPRIGHT].words, adc[INVERTED].words, adc[UPRIGHT].empty_cycles,
-             adc[INVERTED].empty_cycles, cycle);
+             adc[INVERTED].empty_cycles, side_name(UPRIGHT), side_name(INVERTED), cycle);
     if (failures == 0)
       $display("BENCH PASS");
     else
