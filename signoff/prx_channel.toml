@@ -579,7 +579,8 @@ min = 123.38
 max = 123.40
 
 # Runs of an inverted line against its upright twin on one line under down-spread SSC, on PRBS31Q
-# and on PRBS13Q, and of a polarity change while the channel runs, against an unchanged twin
+# and on PRBS13Q, and of a polarity change while the channel runs, against an unchanged twin, at a
+# constant rate and under SSC
 [[extra_bench]]
 top = "prx_channel_polarity_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/models/ICGx1_ASAP7_75t_L.sv",
@@ -587,5 +588,6 @@ files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/mode
 plusargs = [
   "+test=ssc_inverted +pattern=31",
   "+test=ssc_inverted +pattern=13",
-  "+test=polarity_change"
+  "+test=polarity_change",
+  "+test=polarity_change +spread"
 ]

@@ -298,12 +298,12 @@ module prx_channel_polarity_tb;
 
   // An inverted channel takes the upright one's start taps negated, the main
   // tap among them, before the loop closes with the enable
-  task automatic configure(bit prbs31, bit inverted);
+  task automatic configure(bit prbs31, bit inverted, logic [31:0] loop_value);
     write_each(REG_COEF0, 32'hFA, inverted ? 32'h06 : 32'hFA);
     write_each(REG_COEF0 + 12'd1, 32'h40, inverted ? 32'hC0 : 32'h40);
     write_both(REG_H1, 32'd11);
     write_both(REG_LMS, ADAPT_LMS);
-    write_both(REG_LOOP, SSC_LOOP);
+    write_both(REG_LOOP, loop_value);
     write_both(REG_ADC, 32'(ADC_LATENCY + ADC_DELAY_ERROR));
     write_both(REG_PHASE_INIT, phase_word(0.06 - LINK_PHASE));
     write_both(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, prbs31));
@@ -499,7 +499,7 @@ module prx_channel_polarity_tb;
     set_line(prbs31);
     reset_channels();
     negate[INVERTED] = 1'b1;
-    configure(prbs31, 1'b1);
+    configure(prbs31, 1'b1, SSC_LOOP);
     tick(30);
     stream_on = 1'b1;
     wait_lock(1500, what);
@@ -532,28 +532,37 @@ module prx_channel_polarity_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // polarity_change: the twins upright on one line, settled at -2,000 ppm
-  // with LOOP 0x0001, then the second channel's line turns over while the
-  // first stays as the control, and later turns back. After each change and
-  // before software acts, the changed channel must keep its taps, h1, PHASE
-  // and FREQ against the control, lose lock within 128 cycles of the change at
-  // the sample port and stay unlocked. Then the procedure of the
-  // specification's polarity change: LOOP frozen at 0x1F1F, every FFE tap read
-  // and negated, LOOP restored. The accesses are spaced as through the top's
-  // register port, so that it takes about 400 cycles, and the main tap goes
-  // first and tap 2 last, which leaves the detector tap off for longest. The
-  // changed channel must lock 32 clean checked cycles after the last tap write
-  // is in force, give or take the pipeline, and from then on meet the line
+  // polarity_change: the twins upright on one line and settled, then the
+  // second channel's line turns over while the first stays as the control,
+  // and later turns back. The line runs at -2,000 ppm with the reset loop
+  // gains, or with +spread under down-spread SSC with LOOP 0x0001, where both
+  // changes and procedures fall on the ramp. After each change and before
+  // software acts, the changed channel must keep its taps, h1, PHASE and FREQ
+  // against the control, lose lock within 128 cycles of the change at the
+  // sample port and stay unlocked. Then the procedure of the specification's
+  // polarity change: the LMS stopped, LOOP and every FFE tap read, LOOP frozen
+  // at 0x1F1F, every tap written negated, LOOP restored and the LMS started.
+  // The accesses are spaced as through the top's register port, and the main
+  // tap goes first and tap 2 last, which leaves the detector tap off for
+  // longest. The changed channel must lock from the 34th clean checked cycle
+  // after the writes, give or take the pipeline, and from then on meet the line
   // polarity bounds against the control and count only the injected errors.
   localparam real CHANGE_OFFSET_PPM = -2000.0;
-  localparam int  CHANGE_RAMP_CYCLES = 8000;
+  localparam int  CHANGE_RAMP_CYCLES = 24000;
   localparam int  CHANGE_SETTLE_CYCLES = 3000;
   localparam int  CHANGE_BEFORE_CYCLES = 2000;
   localparam int  CHANGE_LOCK_LOSS = 128;
   localparam int  CHANGE_UNLOCKED_CYCLES = 1000;
   localparam int  CHANGE_ACCESS_SPACING = 40;
-  localparam int  CHANGE_RELOCK_CYCLES = 32;
-  localparam int  CHANGE_PIPELINE = 12;
+  localparam int  CHANGE_FREEZE_LIMIT = 220;
+  localparam logic [31:0] RESET_LOOP = 32'h0000_0202;
+
+  // The relock, counted from the cycle in which the last tap write is in
+  // force: 4 cycles until the first checked cycle equalized with it, then 34
+  // clean checked cycles, and up to 6 more for the lock flag, its read and
+  // cycles without a word
+  localparam int  CHANGE_RELOCK_CYCLES = 34;
+  localparam int  CHANGE_PIPELINE = 10;
   localparam int  CHANGE_AFTER_CYCLES = 6000;
   localparam int  CHANGE_SAMPLE_SPACING = 200;
   localparam int  CHANGE_ERRORS = 6;
@@ -576,6 +585,13 @@ module prx_channel_polarity_tb;
   longint locked_at;
   longint empty_at_lock;
   longint errors_at_start;
+  bit     spread = 1'b0;
+  longint spread_start = 0;
+
+  // The negation of a tap, with -128 written as 127
+  function automatic logic [31:0] negated_tap(logic [31:0] word);
+    return signed_byte(word) == -128 ? 32'd127 : 32'(-signed_byte(word)) & 32'hFF;
+  endfunction
 
   task automatic spaced_write(logic [11:0] addr, logic [31:0] value);
     tick(CHANGE_ACCESS_SPACING);
@@ -615,8 +631,10 @@ module prx_channel_polarity_tb;
     logic [31:0] upright_value;
     logic [31:0] inverted_value;
     logic [31:0] kept_loop;
-    logic [31:0] tap;
+    logic [31:0] kept_taps[FFE_TAPS];
     logic [31:0] errored_before;
+    longint      frozen_from;
+    longint      frozen_until;
     longint      locked_until;
     longint      lost_at;
     longint      last_tap_write;
@@ -675,19 +693,31 @@ module prx_channel_polarity_tb;
     read_one(INVERTED, REG_ERR_SYMBOLS, errored_before);
 
     // The procedure
+    spaced_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b0, 1'b1));
     spaced_read(REG_LOOP, kept_loop);
+    foreach (TAP_ORDER[k])
+      spaced_read(REG_COEF0 + 12'(TAP_ORDER[k]), kept_taps[k]);
     spaced_write(REG_LOOP, FROZEN_LOOP);
-    foreach (TAP_ORDER[k]) begin
-      spaced_read(REG_COEF0 + 12'(TAP_ORDER[k]), tap);
-      spaced_write(REG_COEF0 + 12'(TAP_ORDER[k]), 32'(-signed_byte(tap)) & 32'hFF);
-    end
+    frozen_from = last_request;
+    if (spread)
+      $display("%s: loop frozen %0.3f of the spread's period from its top turning point", what,
+               real'(frozen_from - spread_start) / real'(SSC_PERIOD));
+    foreach (TAP_ORDER[k])
+      spaced_write(REG_COEF0 + 12'(TAP_ORDER[k]), negated_tap(kept_taps[k]));
     last_tap_write = last_request;
     locked_at = -1;
     poll_lock(CHANGE_ACCESS_SPACING);
     write_one(INVERTED, REG_LOOP, kept_loop);
+    frozen_until = last_request;
+    poll_lock(CHANGE_ACCESS_SPACING);
+    write_one(INVERTED, REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, 1'b1));
     poll_lock(2000);
-    $display("%s: last tap write in cycle %0d, in force from %0d, locked again in cycle %0d (%0d on)", what,
-             last_tap_write, last_tap_write + 2, locked_at, locked_at - last_tap_write - 2);
+    $display("%s: loop frozen for %0d cycles, last tap write in cycle %0d, in force from %0d, locked again in cycle %0d (%0d on)",
+             what, frozen_until - frozen_from, last_tap_write, last_tap_write + 2, locked_at,
+             locked_at - last_tap_write - 2);
+    if (frozen_until - frozen_from > longint'(CHANGE_FREEZE_LIMIT))
+      fail($sformatf("%s: loop frozen for %0d cycles, limit %0d", what, frozen_until - frozen_from,
+                     CHANGE_FREEZE_LIMIT));
     if (locked_at < 0)
       fail($sformatf("%s: no lock within 2,000 cycles of the procedure", what));
     else if (locked_at > last_tap_write + 2 + longint'(CHANGE_RELOCK_CYCLES) + longint'(CHANGE_PIPELINE))
@@ -722,10 +752,11 @@ module prx_channel_polarity_tb;
   // clear must not move the checker's block
   task automatic test_polarity_change();
     side_names = '{"control", "changed"};
-    watchdog_cycles = 48000;
+    watchdog_cycles = 64000;
+    spread = $test$plusargs("spread");
     set_line(1'b1);
     reset_channels();
-    configure(1'b1, 1'b0);
+    configure(1'b1, 1'b0, spread ? SSC_LOOP : RESET_LOOP);
     tick(30);
     stream_on = 1'b1;
     errors_at_start = longint'(line.errors_injected);
@@ -733,8 +764,14 @@ module prx_channel_polarity_tb;
     poll_lock(1500);
     wait_lock(100, "polarity_change");
     tick(CHANGE_SETTLE_CYCLES);
-    line.ramp_to(CHANGE_OFFSET_PPM, real'(18 * cycle), 18.0 * real'(CHANGE_RAMP_CYCLES));
-    tick(CHANGE_RAMP_CYCLES + 2000);
+    if (spread) begin
+      line.start_ssc(5000.0, 18.0 * real'(SSC_PERIOD), real'(18 * cycle));
+      spread_start = cycle;
+      tick(4000);
+    end else begin
+      line.ramp_to(CHANGE_OFFSET_PPM, real'(18 * cycle), 18.0 * real'(CHANGE_RAMP_CYCLES));
+      tick(CHANGE_RAMP_CYCLES + 2000);
+    end
 
     // Both upright
     start_compare();
