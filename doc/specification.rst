@@ -801,13 +801,21 @@ closes. The LMS is stopped so that no tap moves between its read and its write.
 
 The freeze lasts from step 3 to step 5, ``FFE_TAPS + 1`` writes, and must stay short. During
 the mixed taps the detector's output is negative, so ``P`` and ``freq`` can each fall by one LSB
-a cycle, 0.003 UI over 180 cycles. A frozen loop does not follow a change of the input's
-frequency. At the steepest ramp of the specified down-spread SSC (5,000 ppm in 22,000 cycles,
-68.6 LSB of ``freq`` a cycle) it falls behind by ``68.6 * N^2 / 512`` in units of 2^-16 UI
-after ``N`` frozen cycles: 0.064 UI for the 176 cycles of four writes at the register port's
-speed of about 44 cycles an access, which the loop pulls in once ``LOOP`` is restored. Under
-spread-spectrum input the procedure must therefore be run at the port's speed, with the freeze
-no longer than 220 cycles (0.1 UI). A host that cannot write that fast runs it without spread.
+a cycle, 0.003 UI over 180 cycles. At a constant rate that is all, and the channel relocks as
+above with no errored symbol after the lock.
+
+A frozen loop does not follow a change of the input's frequency. At the steepest ramp of the
+specified down-spread SSC (5,000 ppm in 22,000 cycles, 68.6 LSB of ``freq`` a cycle) it falls
+behind by ``68.6 * N^2 / 512`` in units of 2^-16 UI after ``N`` frozen cycles, 0.064 UI for the
+176 cycles of four writes at the register port's speed of about 44 cycles an access. It also
+loses at once the share of the ramp that the proportional path carried, so it restarts 0.08 to
+0.14 UI behind (``prx_channel_polarity_tb +test=polarity_change +spread``, seeds 1 to 9).
+Pulling that in costs a few errored symbols, and events can be raised. Under spread input the
+channel therefore relocks within 200 cycles of the last tap write, and from 2,000 cycles after
+the restore of ``LOOP`` it meets the bounds above against an upright twin. Software that needs
+clean counts sets ``CTRL.count_clear`` after those 2,000 cycles rather than in step 6. A
+negation of every tap in one write would avoid the freeze, but it needs a register field that
+this revision does not add.
 
 
 ADC phase command
