@@ -466,16 +466,19 @@ the same way before release 1.1's sign-off, by working cases through the specifi
        0.2 UI there, more than the 0.13 UI at which a lagging loop was seen to lose lock.
      - high
      - Every tap is read before the freeze, which then spans only the ``FFE_TAPS + 1`` writes
-       (176 cycles, 0.064 UI). The specification bounds the freeze at 220 cycles under spread
-       input. A single-write negation would need a new register field, and the revision
-       changes no unit but ``prx_lms``.
-     - ``prx_channel_polarity_tb +test=polarity_change``, at a constant rate and under SSC
+       (176 cycles, 0.064 UI from the ramp). The loop also loses the ramp's proportional share
+       at once and restarts 0.08 to 0.14 UI behind, so under spread input the specification
+       allows a few errored symbols while it pulls in and gives the twin bounds from 2,000
+       cycles after the restore. Not fixed further: a single-write negation would need a new
+       register field, and the revision changes no unit but ``prx_lms``.
+     - ``prx_channel_polarity_tb +test=polarity_change``, at a constant rate and with
+       ``+spread`` under SSC
    * - V2
      - With both shifts at 31 the detector's output rounds to -1 in every cycle of mixed
        taps, so the freeze drifts one way, and no time limit was given.
      - medium
-     - The specification gives the drift (one LSB of ``P`` and ``freq`` a cycle) and the
-       freeze's limit.
+     - The specification gives the drift (one LSB of ``P`` and ``freq`` a cycle) and what
+       the freeze costs under spread input.
      - as V1
    * - V3
      - With the LMS on, a tap can move up to 9 steps between its read and its write (18 lanes
