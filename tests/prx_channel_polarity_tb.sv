@@ -547,6 +547,11 @@ module prx_channel_polarity_tb;
   // longest. The changed channel must lock from the 34th clean checked cycle
   // after the writes, give or take the pipeline, and from then on meet the line
   // polarity bounds against the control and count only the injected errors.
+  // Under spread input the frozen loop restarts behind the ramp, so there the
+  // channel must lock within 200 cycles of the last tap write and may count
+  // errored symbols and raise events while it pulls in. Those are printed, both
+  // counts are cleared 2,000 cycles after LOOP is restored, and only from then
+  // on are the bounds and the injected errors checked.
   localparam real CHANGE_OFFSET_PPM = -2000.0;
   localparam int  CHANGE_RAMP_CYCLES = 24000;
   localparam int  CHANGE_SETTLE_CYCLES = 3000;
@@ -569,6 +574,11 @@ module prx_channel_polarity_tb;
   localparam logic [31:0] FROZEN_LOOP = 32'h0000_1F1F;
   localparam int  FFE_TAPS = 3;
   localparam int  TAP_ORDER[FFE_TAPS] = '{1, 0, 2};
+
+  // Spread input: relock counted like the one above, pull-in from the restore
+  // of LOOP
+  localparam int  SPREAD_RELOCK_CYCLES = 200;
+  localparam int  SPREAD_PULL_IN_CYCLES = 2000;
 
   // Bound on the twins' FREQ gap before software acts, 10 ppm
   localparam int  CHANGE_FREQ_SLACK = 3020;
@@ -633,6 +643,9 @@ module prx_channel_polarity_tb;
     logic [31:0] kept_loop;
     logic [31:0] kept_taps[FFE_TAPS];
     logic [31:0] errored_before;
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+    string       counted_from;
     longint      frozen_from;
     longint      frozen_until;
     longint      locked_until;
@@ -691,6 +704,8 @@ module prx_channel_polarity_tb;
     report_twins({what, ", before software acts"});
     freq_slack = 0;
     read_one(INVERTED, REG_ERR_SYMBOLS, errored_before);
+    if (spread)
+      read_one(INVERTED, REG_EVENTS, events_before);
 
     // The procedure
     spaced_write(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b0, 1'b1));
@@ -720,14 +735,40 @@ module prx_channel_polarity_tb;
                      CHANGE_FREEZE_LIMIT));
     if (locked_at < 0)
       fail($sformatf("%s: no lock within 2,000 cycles of the procedure", what));
-    else if (locked_at > last_tap_write + 2 + longint'(CHANGE_RELOCK_CYCLES) + longint'(CHANGE_PIPELINE))
+    else if (spread && locked_at > last_tap_write + 2 + longint'(SPREAD_RELOCK_CYCLES))
+      fail($sformatf("%s: locked %0d cycles after the last tap write was in force, bound %0d under spread input",
+                     what, locked_at - last_tap_write - 2, SPREAD_RELOCK_CYCLES));
+    else if (!spread && locked_at > last_tap_write + 2 + longint'(CHANGE_RELOCK_CYCLES) + longint'(CHANGE_PIPELINE))
       fail($sformatf("%s: locked %0d cycles after the last tap write was in force, bound %0d and %0d for the pipeline",
                      what, locked_at - last_tap_write - 2, CHANGE_RELOCK_CYCLES, CHANGE_PIPELINE));
+
+    // Pull-in under spread input
+    counted_from = "the start";
+    if (spread) begin
+      tick(int'(frozen_until + longint'(SPREAD_PULL_IN_CYCLES) - cycle));
+      read_both(REG_ERR_SYMBOLS, upright_value, inverted_value);
+      read_one(INVERTED, REG_EVENTS, events_after);
+      $display("%s: %0d errored symbols and %0d events on the changed channel from the procedure to %0d cycles after the restore of LOOP",
+               what, 32'(inverted_value - errored_before), 32'(events_after - events_before), cycle - frozen_until);
+      if (longint'(upright_value) != longint'(line.errors_injected) - errors_at_start)
+        fail($sformatf("%s: control channel ERR_SYMBOLS %0d before the clear, %0d injected", what, upright_value,
+                       longint'(line.errors_injected) - errors_at_start));
+
+      // Counts cleared on both twins in one write. The clear reaches the
+      // counters only, so the checker's block that places the next change
+      // stays where it was.
+      clear_counts(1'b1);
+      errored_before = 0;
+      errors_at_start = longint'(line.errors_injected);
+      counted_from = "the clear";
+    end
 
     // The bounds against the control, with errors injected from now on
     injected_after = longint'(line.errors_injected);
     inject_every(18 * CHANGE_AFTER_CYCLES / (CHANGE_ERRORS + 1), CHANGE_ERRORS, 1000);
     start_compare();
+    if (spread)
+      compare_twins({what, ", after the procedure"}, !mirrored_before);
     stop = cycle + longint'(CHANGE_AFTER_CYCLES);
     while (cycle < stop) begin
       tick(CHANGE_SAMPLE_SPACING);
@@ -735,8 +776,9 @@ module prx_channel_polarity_tb;
     end
     report_twins({what, ", after the procedure"});
     read_both(REG_ERR_SYMBOLS, upright_value, inverted_value);
-    $display("%s: %0d errors injected after the procedure, ERR_SYMBOLS %0d on the control channel from the start, %0d on the changed one after the procedure",
-             what, longint'(line.errors_injected) - injected_after, upright_value, 32'(inverted_value - errored_before));
+    $display("%s: %0d errors injected after the procedure, ERR_SYMBOLS %0d on the control channel from %s, %0d on the changed one after the procedure",
+             what, longint'(line.errors_injected) - injected_after, upright_value, counted_from,
+             32'(inverted_value - errored_before));
     if (longint'(line.errors_injected) - injected_after != longint'(CHANGE_ERRORS))
       fail($sformatf("%s: %0d of %0d errors sent", what, longint'(line.errors_injected) - injected_after,
                      CHANGE_ERRORS));
