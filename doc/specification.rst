@@ -809,7 +809,8 @@ specified down-spread SSC (5,000 ppm in 22,000 cycles, 68.6 LSB of ``freq`` a cy
 behind by ``68.6 * N^2 / 512`` in units of 2^-16 UI after ``N`` frozen cycles, 0.064 UI for the
 176 cycles of four writes at the register port's speed of about 44 cycles an access. It also
 loses at once the share of the ramp that the proportional path carried, so it restarts 0.08 to
-0.14 UI behind (``prx_channel_polarity_tb +test=polarity_change +spread``, seeds 1 to 9).
+0.14 UI behind (read at the restore by a probe copy of the polarity bench's ``polarity_change
++spread`` on seeds 1 to 9, not committed).
 Pulling that in costs a few errored symbols, and events can be raised. Under spread input the
 channel therefore relocks within 200 cycles of the last tap write, and from 2,000 cycles after
 the restore of ``LOOP`` it meets the bounds above against an upright twin. Software that needs
