@@ -4,6 +4,46 @@ Mutant analysis
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
 runs the testbench on each in the RTL as Yosys reads it. The bars are 26 of 30 and 14 of 20.
 
+Release 1.1
+-----------
+
+In the release run of release 1.1 (record *prx_signoff_8*) the whole sign-off run judged both
+levels' mutants with every bench run passing, so no copy of the configuration without failing
+runs was needed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``prx_channel``
+     - 29 of 30
+     - 19 of 20
+     - 1 and 94, release 1.0's (below)
+   * - ``prx_top``
+     - 29 of 30
+     - 18 of 20
+     - 26, 104 and 110
+
+The partition's draw takes the polarity bench's four runs too (``ssc_inverted`` on PRBS31Q and
+PRBS13Q, ``polarity_change`` at a constant rate and under SSC). Its survivors are release 1.0's
+mutants 1 and 94, answered by the proofs further down.
+
+The top's survivors:
+
+* 26, bit 27 of ``EV_DROPS`` stuck at 0. The counter counts words dropped at a full FIFO and
+  needs 2^27 drops before bit 27 rises, far beyond any run's length.
+* 110, bit 26 of channel 2's ``EMPTY`` counter stuck at 0. It counts one per empty cycle and
+  clears only by reset or ``count_clear``, so bit 26 first rises after 67,108,864 empty cycles,
+  over two hours of simulation at the bench's speed.
+* 104, the reset term of the event block's data gate in channel 0 stuck at 0. The registers
+  behind that gate have no reset, and each is read only in the cycle after a ``frame_valid``
+  cycle, which opened the gate itself. No port can show the term, which stays because every gate
+  shares the wrapper whose rule is that reset opens it (*Eeklo-PRX specification*, Clocks).
+  This rests on reading the RTL, since the check did not prove the mutant equivalent.
+
 Top
 ---
 
