@@ -9,12 +9,45 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-Figures in these notes come from the release run of commit ``0ee5403`` (record
-*prx_signoff_3*), which built both levels from synthesis to GDS with the top's strip of channel
-slices, ran the sign-off command on each and read them back with ``make views`` (section
-*Hand-off views*), unless another run is named. The partition's layout is that of release 1.0
-(record *prx_signoff_2*), rebuilt bit for bit. That run left the top not signed off, for the
-reasons the README gives.
+Figures in these notes come from release 1.1's release run (record *prx_signoff_8*) unless
+another run is named. It built both levels of commit ``5657f37`` from synthesis to GDS on a
+clean clone, ran the sign-off command on each, then the project's own checks, and read the views
+back with ``make views`` (section *Hand-off views*). Release 1.1 revises the partition, whose
+Mueller-Muller detector tap now takes FFE tap 2 with the main tap's sign (*Eeklo-PRX
+specification*, Mueller-Muller detector), so the partition was placed and routed again. Its
+outline, pins, power straps and scan chains are those of release 1.0.
+
+.. list-table:: Results of release 1.1's release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Sign-off verdict
+     - PASS, 28 checks
+     - PASS, 29 checks
+   * - Setup slack at SS
+     - +11.3 ps
+     - +15.9 ps
+   * - Hold slack at FF
+     - +10.2 ps
+     - +10.2 ps
+   * - Power at the peak workload
+     - 56.27 mW
+     - 489.6 mW (each partition at 60 mW)
+   * - Static IR drop at 1.25 times peak power
+     - 0.759%
+     - 1.453% (2.212% with the partition's)
+   * - SLVT share of the logic cells
+     - 21.61% (8,715 of 40,321)
+     - 6.61% (1,996 of 30,217)
+   * - Cells after synthesis
+     - 35,507
+     - 13,415
+
+All 23 of the project's own steps passed in that run. Timed flat across both levels, the block
+has +10.8 ps of setup slack at SS and +7.3 ps of hold slack at FF (``make flat-timing``).
 
 
 Outline and pins
@@ -57,16 +90,17 @@ so the top crosses a partition on M7 only.
        ``bist_fail``, ``test_mode``, ``scan_en`` and ``scan_in`` and ``scan_out`` of chains
        32 to 35, over the centre's control half
      - 98
-     - From 336.78 um eastward to 383.72 um, 0.48 um apart.
+     - From 336.64 um eastward to 383.92 um, about 0.48 um apart.
    * - North
      - ``clk``, ``rst_n``
      - 2
-     - 384.20 and 384.68 um, between the centre's halves.
+     - 384.40 and 384.88 um, between the centre's halves.
    * - North
      - ``ev_data`` over the FIFO's bit columns, with ``ev_valid`` and ``ev_ready`` in their
        middle, over the centre's event half
      - 66
-     - From 385.16 to 483.66 um; ``ev_valid`` at 434.22 um and ``ev_ready`` at 434.70 um.
+     - From 385.36 to 483.90 um, with ``ev_valid`` at 434.41 um and ``ev_ready`` at
+       434.89 um.
 
 .. list-table:: Pins of the partition (x from its west edge, signal pins on M5)
    :header-rows: 1
@@ -102,8 +136,13 @@ so the top crosses a partition on M7 only.
      - M6 straps across the whole width, see *Power*.
 
 The exact pin shapes are in the partition's abstract and in the top's DEF. The positions
-above were read from the final DEFs of the release run, and the partition's pins agree with its
-abstract in ``build/views``. The north edges are as before the steered-ADC change.
+above were read from the final DEFs of release 1.1's run, and the partition's pins agree with its
+abstract in ``build/views``. The partition's pins, the top's south pins and its scan pins over
+the partitions are where the run of ``0ee5403`` (record *prx_signoff_3*) put them. The top's
+register port, BIST and test pins, ``clk``, ``rst_n`` and event link moved by up to 0.25 um
+against that run, because they are spread over the centre's two halves, which are sized from
+the top's synthesized cells, and release 1.1 added a few cells to the register crossing. The
+north edges are otherwise as before the steered-ADC change.
 
 
 Clocks
@@ -150,35 +189,34 @@ budgets count from the mean arrival at each level's registers.
      - TT
      - FF
    * - Top: ``clk`` pin to its own registers, mean
-     - 390.9
-     - 299.7
-     - 247.9
+     - 381.4
+     - 290.2
+     - 238.6
    * - Top: ``clk`` pin to the partitions' ``clk`` pins, earliest to latest
-     - 180.2 to 219.2
+     - 175.6 to 211.0
      - not reported
-     - 117.2 to 146.5
+     - 111.9 to 140.3
    * - Partition: ``clk`` pin to its registers, mean
-     - 200.4
-     - 148.4
-     - 119.2
+     - 195.0
+     - 144.6
+     - 116.5
    * - Partition: ``clk`` pin to its registers, earliest to latest
-     - 179.5 to 225.5
-     - 133.0 to 168.7
-     - 106.2 to 137.4
+     - 171.2 to 222.1
+     - 126.8 to 166.0
+     - 102.0 to 134.9
    * - Top: ``reg_clk`` pin to its registers, mean
-     - 68.3
-     - 50.9
-     - 40.8
+     - 59.4
+     - 43.9
+     - 35.1
 
-The figures of this table come from release 1.0's run (record *prx_signoff_2*) and were not
-read again for release 1.1. The register figures come from the view checks of ``make views`` in
-that run
-(``build/views/check.txt``, 4,923 registers in the partition, 4,988 on ``clk`` and 91 on
+The register figures come from the view checks of ``make views`` in release 1.1's run
+(``build/views/check.txt``, 4,923 registers in the partition, 5,216 on ``clk`` and 92 on
 ``reg_clk`` at the top). The arrival at the partitions' pins comes from the top's final stage
-report (``6_final_summary.rpt``), which times SS and FF only, so the build holds no TT figure
-for it. The top therefore expects a partition whose registers sit about 200 ps (SS) behind its
-``clk`` pin. A partition that is built again with another insertion delay needs the top's tree
-built again from its new models, which ``make top-route`` does whenever the models change.
+report of that run (``6_final_summary.rpt``), which times SS and FF only, so the build holds no
+TT figure for it. The top therefore expects a partition whose registers sit about 195 ps (SS)
+behind its ``clk`` pin. A partition that is built again with another insertion delay needs the
+top's tree built again from its new models, which ``make top-route`` does whenever the models
+change.
 
 
 Resets
@@ -264,6 +302,31 @@ launching and capturing registers outside.
      - asynchronous
      - synchronized inside
 
+The top's sign-off in release 1.1's run met every budget. The ``clk`` ports hold the top's
+tightest paths, so their worst slack against the budgets is given below. The ADC ports lead to
+registers inside the partitions, which the top's sign-off times through the partition's timing
+model.
+
+.. list-table:: Worst slack at the ``clk`` ports in release 1.1's run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - ``adcN_valid``, ``adcN_data``, ``adcN_word_time``, ``adcN_skip``
+     - +15.9 ps (``adc2_skip``)
+     - +35.8 ps (``adc7_data[35]``)
+   * - ``adcN_phase``
+     - +113.4 ps (``adc5_phase[3]``)
+     - +82.2 ps (``adc4_phase[2]``)
+   * - ``ev_valid``, ``ev_data``
+     - +148.9 ps (``ev_data[62]``)
+     - +46.5 ps (``ev_data[42]``)
+   * - ``ev_ready``
+     - +21.5 ps
+     - +10.2 ps
+
 
 ADC interface
 =============
@@ -333,11 +396,11 @@ the clock tree's insertion delay cancels. The block then drives the command with
 most 300 ps of route and setup and a hold requirement of 0 or less. Inside the block, the
 partition's share is 330 ps of output delay, the top's 300 ps plus 30 ps for the port buffer
 and the route between the two edges. That leaves ``677.6 - 330 - 20 = 327.6`` ps for the
-command register's clock-to-output and its route to the partition's pin. In the release run
-the placer put the register about 90 um north-west of the pins (x = 28 to 30 um, y = 87 to
-90 um in the partition), and the path still meets its budget. The partition's sign-off passed
-setup at SS with +23.8 ps, and the flow's final FF report gives ``adc_phase[5]`` 187.7 ps of
-slack.
+command register's clock-to-output and its route to the partition's pin. In release 1.1's run
+the placer put the register about 90 um north-west of the pins (x = 25 to 30 um, y = 87 to
+89 um in the partition), and the path still meets its budget. The partition's sign-off gives
+the command's outputs at least +106.2 ps of setup slack at SS (``adc_phase[3]``) and +74.1 ps
+of hold slack at FF (``adc_phase[2]``). The top's figures are under *Port budgets*.
 
 
 Power
@@ -348,11 +411,12 @@ crosses it, and its M9 straps are its supply pins. The chip's VDD and VSS bumps 
 50 um checkerboard, with the first site at (25 um, 25 um) from the top's lower-left corner and
 VDD where the sum of row and column indices is even. Each bump lands on the M9 straps of its
 own net under a 16 um square. A different origin must be given to us before the top's IR run.
-The release run's sign-off counted 489.2 mW for the top, each partition at 60 mW, about
-4.3 W/mm2, with the activity of the top's own logic from the testbench's ``stamps`` run, since
-its ``workload`` run is a listed miss, and 56.3 mW for the partition on its own at the peak
-workload. Its static IR drop at that power was 1.16% at the top and 0.46% in the partition,
-1.45% and 0.58% at 1.25 times, 2.03% summed (record *IR drop at 1.25 times peak power*). The
+In release 1.1's run the top's sign-off counted 489.6 mW, each partition at 60 mW, about
+4.3 W/mm2, with the activity of the top's own logic from the locked testbench's ``workload``
+run. The partition's own sign-off counted 56.27 mW at the peak workload. The static IR drop at
+that power was 1.162% at the top and 0.607% in the partition. At 1.25 times it was 1.453% and
+0.759%, 2.212% summed, inside the top's 2% and the partition's 1% shares of the 3% limit
+(``make ir-report`` in that run, method in record *IR drop at 1.25 times peak power*). The
 lower die loses no bump row: the rows lie at y = 25, 75 and 125 um, and the north edge
 12.97 um beyond the last.
 
@@ -399,7 +463,7 @@ strap of each net in every 8.64 um, so its figure leaves out the second.
 
 The partitions stand at multiples of 103.68 um, which is 12 times 8.64 um, so the same straps
 fall on every partition. Every strap position in this section was read from the final DEFs of
-the release run, and none moved with the steered-ADC change.
+release 1.1's run. None moved with the steered-ADC change or with release 1.1.
 
 
 Register map entry points
@@ -451,6 +515,16 @@ registers*.
      - Error log
      - Offsets of errored symbols, read only.
 
+Inverted lines
+--------------
+
+A probe whose differential pair is swapped gives an inverted line. Software sets such a channel
+up with the main FFE tap and the other start taps negated before it sets ``CTRL.cdr_en``. If
+the polarity changes while the channel runs, the channel loses lock and stays unlocked while
+``PHASE`` and ``FREQ`` hold, and software must then negate every FFE tap with the LMS stopped
+and the timing loop briefly frozen. The set-up, the procedure and its bounds under
+spread-spectrum input are in *Eeklo-PRX specification*, section Line polarity.
+
 
 Test access
 ===========
@@ -461,7 +535,7 @@ same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at
 scan flops have only an inverted output, and repair may add inverters, so each chain's
 polarity is fixed by its netlist and a tester takes it from there.
 
-.. list-table:: Chains of the release run's final netlists
+.. list-table:: Chains of release 1.1's final netlists
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -475,15 +549,22 @@ polarity is fixed by its netlist and a tester takes it from there.
      - not inverting
    * - 32
      - ``reg_clk``
-     - 91
-     - inverting
-   * - 33 to 35
-     - ``clk``
-     - 1,738 each
+     - 92
      - not inverting
+   * - 33
+     - ``clk``
+     - 1,738
+     - not inverting
+   * - 34 and 35
+     - ``clk``
+     - 1,739 each
+     - inverting
 
-The lengths and polarities are those that the scan shift simulation of the release run found
-(``build/verify/scan``).
+The lengths and polarities are those that the scan shift simulation of release 1.1's run found
+(``build/verify/scan``). The partition's chains are as in release 1.0. The register
+crossing's new reset term added one flop on ``reg_clk`` and two on ``clk`` to the top, so
+chain 32 is one flop longer and so are chains 34 and 35. The polarities of chains 32, 34 and
+35 changed with the new netlist, so a tester must take them from this one.
 
 Memory BIST tests all 24 macros. With every channel disabled (as after reset), a rising edge
 on ``bist_start`` starts a run, and ``bist_done`` rises within 5,200 ``clk`` cycles.
@@ -502,7 +583,7 @@ netlists. The record, ``build/verify/bist/record.txt``, starts with the commit o
 and the checksums of the two netlists, and the target builds the netlists first if the
 sources have changed.
 
-.. list-table:: Runs on the release run's netlists (commit ``0ee5403``)
+.. list-table:: Runs on the netlists of release 1.1's run (commit ``5657f37``)
    :header-rows: 1
    :widths: 26 60 14
 
@@ -532,12 +613,14 @@ sources have changed.
 ``make top-bist-sim-test`` gives the bench three bad inputs, and each run fails as it must:
 the stuck bit with no failure expected (6 failures), a run without a fault that expects the
 map ``0x00010000`` (6 failures), and a copy of the top's netlist with ``test_mode`` tied low
-(3 failures, the reset latencies equal in both modes). All three failed so in the release run.
-The fault, its channel and macro are make variables (``BIST_FAULT_CHANNEL``,
-``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The 32-bit log of channel 0 and the first history
-bank of channel 7 were also tried by hand on the netlists of commit ``332a4b5`` and gave bits
-2 and 21, which was not repeated on the release run's netlists. Capture cycles, the timing of
-any of these paths (the cells run at zero delay) and the SRAMs' own timing are not simulated.
+(3 failures, the reset latencies equal in both modes). All three failed so in release 1.1's
+run. The fault, its channel and macro are make variables (``BIST_FAULT_CHANNEL``,
+``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The far channels are covered by the top's strip
+bench, whose ``bist_done_depth`` run puts a stuck bit into the 32-bit log of channel 0 and
+another into the first history bank of channel 7. On the same netlists it found bits 2 and 21 of
+``BIST_FAIL_MAP`` set, with ``bist_done`` 5,152 cycles after the start at the pin. Capture
+cycles, the timing of any of these paths (the cells run at zero delay) and the SRAMs' own
+timing are not simulated.
 
 
 Hand-off views
@@ -545,8 +628,8 @@ Hand-off views
 
 ``make views`` puts the views of both levels into ``build/views``. It builds both levels
 first where they are missing or their sources have changed, as ``make`` does for every stage.
-With the levels built it takes well under a minute (its files and the check of
-``make views-test`` were written within 36 s in the release run).
+With the levels built it takes well under a minute (31 s for ``make views`` and 5 s for
+``make views-test`` in release 1.1's run).
 
 .. list-table::
    :header-rows: 1
@@ -581,25 +664,26 @@ With the levels built it takes well under a minute (its files and the check of
 Each level's netlist, the SPEF of one corner and the SDC of one mode are then read together,
 as a timer outside the project reads them, in one session for each level, mode and corner.
 A session fails on a driven net without parasitics, on an object that the SDC names and the
-netlist lacks, and on any warning of ``check_setup``. All 12 passed in the release run, with
-these figures in mode ``func``:
+netlist lacks, and on any warning of ``check_setup``. All 12 passed in release 1.1's run
+(``views: 17 files, 12 checks passed, 0 failed``), with these lines in mode ``func``:
 
 .. code-block:: text
 
-   PASS prx_channel func slow: setup WNS 20.5 ps, hold WNS 28.3 ps
-   PASS prx_channel func typical: setup WNS 118.3 ps, hold WNS 17.1 ps
-   PASS prx_channel func fast: setup WNS 158.1 ps, hold WNS 10.5 ps
-   PASS prx_top func slow: setup WNS 24.5 ps, hold WNS 47.6 ps
-   PASS prx_top func typical: setup WNS 107.2 ps, hold WNS 30.3 ps
-   PASS prx_top func fast: setup WNS 150.5 ps, hold WNS 17.7 ps
+   PASS prx_channel func slow: setup WNS 10.2 ps, hold WNS 20.5 ps, 0 driven nets without parasitics
+   PASS prx_channel func typical: setup WNS 126.0 ps, hold WNS 14.3 ps, 0 driven nets without parasitics
+   PASS prx_channel func fast: setup WNS 170.7 ps, hold WNS 10.0 ps, 0 driven nets without parasitics
+   PASS prx_top func slow: setup WNS 17.6 ps, hold WNS 38.6 ps, 0 driven nets without parasitics
+   PASS prx_top func typical: setup WNS 104.1 ps, hold WNS 20.4 ps, 0 driven nets without parasitics
+   PASS prx_top func fast: setup WNS 148.5 ps, hold WNS 10.9 ps, 0 driven nets without parasitics
 
 The top is timed there with the partition as its model, so these figures leave out paths
-inside the partition. Sign-off judges timing from its own extraction, and ``make
-flat-timing`` times both levels flat. ``make views-test`` leaves one net out of the
-partition's slow SPEF and adds a port that the netlist lacks to its ``func`` SDC, and the
-check fails on each, as both did in the release run. The IR results at 1.25 times peak power
-come from ``make ir-report`` (record *IR drop at 1.25 times peak power*) and are not in the
-folder. No LEF or Liberty of the top is built.
+inside the partition. Sign-off judges timing from its own extraction, so its figures differ
+a little from these (partition setup +11.3 ps at SS there), and ``make flat-timing`` times both
+levels flat. ``make views-test`` leaves one net out of the partition's slow SPEF and adds a port
+that the netlist lacks to its ``func`` SDC, and the check fails on each, as both did in
+release 1.1's run. The IR results at 1.25 times peak power come from ``make ir-report``
+(record *IR drop at 1.25 times peak power*) and are not in the folder. No LEF or Liberty of the
+top is built.
 
 
 Estimates
