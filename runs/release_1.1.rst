@@ -1,68 +1,123 @@
-Release 1.1 candidate: the top's strip of channel slices
-=========================================================
+Release 1.1
+===========
 
-Release 1.1 makes the top smaller with the same function: the strip is a row of eight channel
-slices joined to a centre block by trunks, and the die is 820.96 um by 137.97 um
-(113,268 um2, against 125,459 um2 in release 1.0). The partition is release 1.0's, rebuilt bit
-for bit.
+Release 1.1 makes the top smaller with the same function and corrects the partition's timing
+loop on inverted lines. The strip along the top's north edge is a row of eight channel slices
+joined to a centre block by trunks, and the die is 820.96 um by 137.97 um (113,268 um2, against
+125,459 um2 in release 1.0). The partition is revised in one unit, ``prx_lms``: the
+Mueller-Muller detector tap takes FFE tap 2 with the main tap's sign before halving it
+(*Eeklo-PRX specification*, Mueller-Muller detector and Line polarity). Its outline, floorplan,
+pins, grid and memories are release 1.0's.
 
-It is not released. The release run of commit ``0ee5403`` (record *prx_signoff_3*) gave
-SIGNOFF PASS on ``prx_channel`` and SIGNOFF OPEN on ``prx_top``, whose open items all follow
-from the locked testbench's ``workload`` run, listed in ``signoff/pending`` with its cause.
-``signoff run --release`` was therefore not run on either level: its bar allows no open item.
-The project's own checks passed but for the top's equivalence check, which gave no answer and
-was listed too; a later change to the check's set-up (commits ``cbf113c`` and ``37ce872``, see *Netlist
-equivalence of the placed netlists*) proves the top's netlists of the same sources equal to the
-RTL. Release 1.0 (commit ``7074ac5``) stays the signed-off release.
+Release 1.1 is commit ``46c1ded``. ``make signoff RECORD=--record`` on a clean clone of
+``5657f37`` built both levels from synthesis to GDS and passed (record *prx_signoff_8*). The
+three commits after it add a line of ``tools/README.rst`` (``9c0c891``), the figures that the run
+recorded with its layout pictures (``13fdb3a``) and the mutant record (``46c1ded``), so the
+sources, scripts, constraints and sign-off configurations of the release are those of
+``5657f37``. On that run's build the release bars
+were then run at ``46c1ded``, first on the partition and then on the top, seven jobs each,
+with the locked limits compared against the specification's copy and every figure against
+``runs/signoff.csv``. The lines below are excerpts of their output:
 
-A second release run, of commit ``1cc3b77`` (record *prx_signoff_4*), repeated every figure of
-the first, with the lock compared this time: SIGNOFF PASS on ``prx_channel``, SIGNOFF OPEN on
-``prx_top`` for the same ``workload`` run, and all 22 of the project's own steps passing, the
-top's equivalence proof among them. Record *workload_seeds* runs the locked ``workload`` run on
-bench seeds 1 to 8: release 1.0's RTL fails it with 5, release 1.1's with all 8.
+.. code-block:: text
 
-Release 1.0 stays buildable: its own test command on a clean clone of ``7074ac5`` passed all 22
-steps on 2026-12-24, and rebuilt its final netlists with the checksums that
-*Release 1.0* gives.
+   signoff run signoff/prx_channel.toml --release -j 7     (2026-12-25, 10:57 to 11:08)
+   PASS  lock         3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS prx_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-After that run, the strip bench gained ``adapting_lines`` (commit ``8e6e787``): every channel
-adapting on a line with ISI and noise, the odd lines inverted, with events, ``adc_phase`` and
-each channel's adapted state compared with the model. In the CI rehearsal of ``8e6e787`` the
-top's mutant check, on the configuration without the listed runs, caught 29 of 30 mutants and 18
-of 20 in control (26 and 18 by the locked bench alone); the run caught the two partition
-survivors of the release runs, channel 6's main-tap update and a Booth sign bit of channel 7.
-A third release run, of commit ``4e1b280`` (record *prx_signoff_5*), covered it with the same
-verdicts and figures: 29 of 30 top mutants caught, every own step passing, and the top still
-open on the locked ``workload`` run alone.
+   signoff run signoff/prx_top.toml --release -j 7         (2026-12-25, 11:08 to 11:44)
+   PASS  lock         3 of 3 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS prx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Later, record *workload_cause* (``make workload-study`` at ``eed6721``) traces the ``workload``
-run's failure to the partition: on an inverted line its timing loop settles about 0.34 UI from
-the symbol centre and counts natural errored symbols, which make codewords trigger early. The
-strip bench's ``line_polarity`` run (commit ``2aa2746``) shows it against upright twins and is a
-listed miss. A one-line change of the partition's detector tap, tried only in a scratch copy,
-passes every bench run but the listed ``reg_reset_short``. The partition does not change in this
-release, so release 1.1 stays open on these items until the customer decides on a partition
-revision.
+Figures
+-------
 
-A fourth release run, of commit ``37693df`` (record *prx_signoff_6*), follows a change of the
-top's RTL: the register crossing's ``clk`` half stays in reset until it sees the ``reg_clk``
-half leave its own, so that the strip bench's ``reg_reset_short`` passes and its pending row
-is gone. It gave SIGNOFF PASS on ``prx_channel`` (the same partition) and SIGNOFF OPEN on
-``prx_top`` on the locked ``workload`` run alone, with all 22 of the project's own steps
-passing: top setup +14.5 ps and hold +7.7 ps, flat timing +16.6 and +5.6 ps, IR 0.575%,
-1.453% and 2.027%, SLVT 22.79% and 5.28%. A scratch run of the same commit with the proposed
-partition change (record *workload_cause*) passed every check of both levels but the top's
-``crossings``, where synthesis had merged a reset synchronizer's test bypass into the
-register port's reset logic. Release 1.1 stays open until the customer decides on a
-partition revision.
+From record *prx_signoff_8* (the command's reports and the project's own steps):
 
-A fifth release run, of commit ``395fb4a`` (record *prx_signoff_7*), follows a further change of
-the top's RTL (commit ``5ec2a70``): each reset synchronizer's test bypass is one kept kit cell,
-so that synthesis cannot merge it into the logic behind it, and the configuration's ``other``
-crossing entry is gone. It gave SIGNOFF PASS on ``prx_channel`` and SIGNOFF OPEN on ``prx_top``
-on the locked ``workload`` run alone, with ``crossings`` passing and all 22 of the project's own
-steps passing: top setup +9.0 ps and hold +18.4 ps, flat timing +15.9 and +10.4 ps, IR 0.575%,
-1.453% and 2.027%, SLVT 22.79% and 5.61%. A scratch run of ``5ec2a70`` with the proposed
-partition change (record *workload_cause*) passed every check of both levels but the record of
-figures, which a scratch run does not write. Release 1.1 stays open until the customer decides
-on a partition revision.
+* Partition: setup +11.3 ps at SS, hold +10.2 ps at FF, 35,507 cells synthesized, 56.3 mW at
+  the peak workload, 66.8% utilization at the frozen outline, mutants 29 of 30 (19 of 20 in
+  control), coverage 100% of lines and 99.1% of branches.
+* Top: setup +15.9 ps at SS, hold +10.2 ps at FF, die 113,268 um2 within the goal of
+  113,300 um2, 489.6 mW from the locked ``workload`` run (partitions at 60 mW each), 144
+  symbols per cycle, mutants 29 of 30 (18 of 20 in control), coverage 99.0% of lines and 97.8%
+  of branches.
+* Flat timing across both levels: setup +10.8 ps at SS, hold +7.3 ps at FF. IR at 1.25 times
+  peak power: 0.759%, 1.453%, 2.212% summed. SLVT share: 21.61% and 6.61%.
+* Every run of the locked benches, the strip bench and the polarity bench passed on RTL and on
+  the final netlists. Scan shift through all 36 chains, BIST over all 24 macros with a fault
+  named, the ``test_mode`` reset bypass, equivalence at both levels, the four-state checks and
+  the hand-off views read back by a timer passed.
+
+The record gives the before-and-after table against release 1.0 at both levels and the
+partition's worst paths.
+
+Release 1.0 erratum
+-------------------
+
+On an inverted line, as from a probe whose differential pair is swapped, release 1.0's timing
+loop settles about 0.34 UI from the symbol centre, with taps -84 and 15 and ``h1`` 17 where an
+upright twin has 68, -7 and 8. The line then counts errored symbols that the upright twin does
+not, and a codeword with one natural error before its fourth injected one triggers one error
+spacing (136 symbols) early. The cause is the detector tap, which followed tap 2 with the tap's
+own sign, right only for a positive main tap (record *workload_cause*). Release 1.0's RTL fails
+the locked ``workload`` run on 5 of 8 bench seeds for this reason. Release 1.1 corrects it, and
+the polarity bench's runs fail on release 1.0's rule (``make channel-polarity-sim-test``).
+
+Event words against release 1.0
+-------------------------------
+
+The strip changes no event. ``make workload-study`` at ``4e0abfd`` (record *workload_cause*,
+output in ``runs/workload_study_summary.txt``; its benches' sources equal this release's) runs
+a probe copy of the locked bench that places the stream start, the error injection and the
+counting window at fixed cycles, at 16 injection offsets, on release 1.0 (``7074ac5``) and on
+release 1.1, with the odd channels inverted. On the upright channels every event word of
+release 1.1 equals release 1.0's at all 16 placements. On the inverted channels release 1.1
+removes 36 early triggers and one extra trigger. Since release 1.0 samples those lines a third of
+a UI off centre, their other stamps can move by up to one grid sample, and 17 words by one RS
+symbol. At offset 0, channels 6 (upright) and 7 (inverted), with stamps in grid samples:
+
+.. code-block:: text
+
+   release 1.0 (7074ac5)                        release 1.1
+   ch 6 cw 8 stamp 97684                        ch 6 cw 8 stamp 97684
+   ch 7 cw 8 stamp 97685                        ch 7 cw 8 stamp 97684
+   ch 7 cw 9 stamp 100269   early trigger       ch 6 cw 9 stamp 100404
+   ch 6 cw 9 stamp 100404                       ch 7 cw 9 stamp 100404
+   ch 6 cw 10 stamp 103125                      ch 6 cw 10 stamp 103125
+   ch 7 cw 10 stamp 103125                      ch 7 cw 10 stamp 103125
+
+Release 1.0 also numbers channel 1's codewords one higher at every placement, because its count
+clear reaches the channel 36 cycles earlier than through release 1.1's trunks and a codeword ends
+in between. The locked ``workload`` run passes on bench seeds 1 to 8 at release 1.1 (144 symbols
+per cycle), against 3 of 8 at release 1.0.
+
+What was not run
+----------------
+
+* ``make signoff`` was run at ``5657f37`` and not repeated at ``46c1ded``, since the commits in
+  between change records and documents only.
+* The workload study and the polarity bench's seeds other than 1 ran on the RTL only.
+* No gate-level simulation with timing: the benches run on the netlists without delays, and
+  timing rests on the static checks.
+* The SRAM macros have typical-corner views only, so every figure that rests on them is an
+  estimate, as the sign-off reports note.
+* No silicon: every figure is from simulation and static analysis of the layouts.
+
+History
+-------
+
+Five release runs of the strip before the revision (records *prx_signoff_3* to *_7*, commits
+``0ee5403``, ``1cc3b77``, ``4e1b280``, ``37693df`` and ``395fb4a``) left the top open on the
+locked ``workload`` run alone, while the partition was release 1.0's. Record *workload_cause*
+traced that run's failure to the partition's fault above, and the partition revision was then
+taken into this release.
