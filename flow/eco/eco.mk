@@ -66,3 +66,52 @@ $(ECO_TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_SCRIPTS)/gds.py $(T
 	  $(addprefix --lef ,$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)) --cells $(TOP_GDS_CELLS) \
 	  --partition prx_channel $(ECO_CH_GDS) --out $@ > $(@D)/logs/6_gds.log 2>&1 || { tail $(@D)/logs/6_gds.log; rm -f $@; exit 1; }
 	@grep -E '^(merged|wrote)' $(@D)/logs/6_gds.log
+
+# Change points and patch
+# The routed database is compared as a netlist written from it, with scan_en held at 0 so that
+# its scan flops act as the synthesized flops.
+ECO_START_DB := $(CH_BUILD)/5_2_route.odb
+ECO_PATCH_TCL := $(ECO_CH_BUILD)/eco_patch.tcl
+ECO_DIFF_REPORT := $(ECO_CH_REPORTS)/eco_diff.rpt
+ECO_PATTERNS := 16384
+ECO_SEED := 1
+
+.PHONY: eco-diff
+eco-diff: $(ECO_PATCH_TCL)
+
+$(eval $(call content_stamp,$(ECO_CH_BUILD)/5_2_route_netlist.stamp,$(CH_BUILD)/5_2_route.def flow/eco/routed_netlist.tcl tools/tools.mk,))
+
+$(ECO_CH_BUILD)/5_2_route.v: $(ECO_CH_BUILD)/5_2_route_netlist.stamp
+	@mkdir -p $(ECO_CH_LOGS)
+	ECO_START_DB=$(ECO_START_DB) ECO_NETLIST_OUT=$@ \
+	  $(call layout,flow/eco/routed_netlist.tcl,$(ECO_CH_LOGS)/5_2_route_netlist.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/5_2_route_netlist.log)
+
+$(eval $(call content_stamp,$(ECO_CH_BUILD)/eco_diff.stamp,$(CH_BUILD)/1_synth.v $(ECO_CH_BUILD)/1_synth.v \
+  $(ECO_CH_BUILD)/5_2_route.v flow/eco/netlist_diff.py,LIBS=$(SLOW_LIB_FILES) PATTERNS=$(ECO_PATTERNS) SEED=$(ECO_SEED)))
+
+$(ECO_PATCH_TCL) $(ECO_DIFF_REPORT) &: $(ECO_CH_BUILD)/eco_diff.stamp
+	@mkdir -p $(ECO_CH_REPORTS)
+	python3 flow/eco/netlist_diff.py --libs "$(SLOW_LIB_FILES)" --release $(CH_BUILD)/1_synth.v \
+	  --eco $(ECO_CH_BUILD)/1_synth.v --routed $(ECO_CH_BUILD)/5_2_route.v --hold scan_en=0 \
+	  --patterns $(ECO_PATTERNS) --seed $(ECO_SEED) --patch $(ECO_PATCH_TCL) --report $(ECO_DIFF_REPORT) \
+	  > $(ECO_CH_LOGS)/eco_diff.log 2>&1 || { tail -20 $(ECO_CH_LOGS)/eco_diff.log; rm -f $(ECO_PATCH_TCL); exit 1; }
+	@grep -E '^(change points|Cells added|Cells removed|Loads moved|netlist diff)' $(ECO_DIFF_REPORT)
+
+# ECO layout: the patch on the detailed-routed database, placement, routing and repair
+# The router's thread count is fixed, since its result depends on it.
+ECO_ROUTE_THREADS := 8
+export ECO_ROUTE_THREADS
+
+.PHONY: eco-route
+eco-route: $(ECO_CH_BUILD)/5_3_eco.odb
+
+$(eval $(call content_stamp,$(ECO_CH_BUILD)/5_3_eco.stamp,$(CH_BUILD)/5_2_route.def $(ECO_PATCH_TCL) flow/eco/eco.tcl $(ROUTED_REPAIR_HOOK) \
+  $(CH_ROUTE_COMMON),CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
+  SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+  ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) $(CH_CORNER_SETTINGS)))
+
+$(ECO_CH_BUILD)/5_3_eco.odb $(ECO_CH_BUILD)/5_3_eco.def &: $(ECO_CH_BUILD)/5_3_eco.stamp
+	CH_BUILD=$(ECO_CH_BUILD) CH_REPORTS=$(ECO_CH_REPORTS) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH_TCL) \
+	  $(call layout,flow/eco/eco.tcl,$(ECO_CH_LOGS)/5_3_eco.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/5_3_eco.log)
