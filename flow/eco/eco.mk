@@ -115,3 +115,119 @@ $(ECO_CH_BUILD)/5_3_eco.odb $(ECO_CH_BUILD)/5_3_eco.def &: $(ECO_CH_BUILD)/5_3_e
 	CH_BUILD=$(ECO_CH_BUILD) CH_REPORTS=$(ECO_CH_REPORTS) ECO_START_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH_TCL) \
 	  $(call layout,flow/eco/eco.tcl,$(ECO_CH_LOGS)/5_3_eco.log) > /dev/null
 	@$(call check_log,$(ECO_CH_LOGS)/5_3_eco.log)
+
+# Size of the change against the release's routed database, for the sign-off configuration
+.PHONY: eco-changes
+eco-changes: $(ECO_CH_REPORTS)/eco_changes.rpt
+
+$(ECO_CH_REPORTS)/eco_changes.rpt $(ECO_CH_REPORTS)/eco_added_cells.txt &: $(CH_BUILD)/5_2_route.def \
+  $(ECO_CH_BUILD)/5_3_eco.def flow/eco/eco_changes.py
+	python3 flow/eco/eco_changes.py $(CH_BUILD)/5_2_route.def $(ECO_CH_BUILD)/5_3_eco.def \
+	  --report $(ECO_CH_REPORTS)/eco_changes.rpt --added-list $(ECO_CH_REPORTS)/eco_added_cells.txt
+
+# Fill and the final database, netlist and timing
+.PHONY: eco-final
+eco-final: $(ECO_CH_BUILD)/6_final.odb
+
+$(eval $(call content_stamp,$(ECO_CH_BUILD)/6_final.stamp,$(ECO_CH_BUILD)/5_3_eco.def flow/eco/final.tcl $(CH_ROUTE_COMMON),\
+  FILL_CELLS=$(FILL_CELLS) $(CH_CORNER_SETTINGS)))
+
+$(ECO_CH_BUILD)/6_final.odb $(ECO_CH_BUILD)/6_final.def $(ECO_CH_BUILD)/6_final.v &: $(ECO_CH_BUILD)/6_final.stamp
+	CH_BUILD=$(ECO_CH_BUILD) CH_REPORTS=$(ECO_CH_REPORTS) $(call layout,flow/eco/final.tcl,$(ECO_CH_LOGS)/6_final.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/6_final.log)
+	@cat $(ECO_CH_REPORTS)/6_final_summary.rpt
+
+# Parasitics at the hand-off's corners, one session a corner
+.PHONY: eco-spef
+eco-spef: $(foreach corner,$(VIEW_CORNERS),$(ECO_CH_BUILD)/6_final_$(corner).spef)
+
+# $(call eco_spef,CORNER)
+define eco_spef
+$(eval $(call content_stamp,$(ECO_CH_BUILD)/spef_$(1).stamp,$(ECO_CH_BUILD)/6_final.def flow/view_spef.tcl tools/tools.mk,\
+  LIBS=$(view_libs.prx_channel.$(1)) RULES=$(VIEW_RULES)))
+
+$(ECO_CH_BUILD)/6_final_$(1).spef: $(ECO_CH_BUILD)/spef_$(1).stamp
+	VIEW_DB=$(ECO_CH_BUILD)/6_final.odb VIEW_LIBS="$(view_libs.prx_channel.$(1))" VIEW_RULES=$(VIEW_RULES) VIEW_OUT=$$@ \
+	  $$(call layout,flow/view_spef.tcl,$(ECO_CH_LOGS)/spef_$(1).log) > /dev/null
+	@$$(call check_log,$(ECO_CH_LOGS)/spef_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_spef,$(corner))))
+
+# GDS
+.PHONY: eco-gds
+eco-gds: $(ECO_CH_BUILD)/6_final.gds
+
+$(ECO_CH_BUILD)/6_final.gds: $(ECO_CH_BUILD)/6_final.def $(CH_SCRIPTS)/gds.py $(CH_GDS_CELLS)
+	klayout -zz -rd def_file=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd cells="$(CH_GDS_CELLS)" -rd allow_empty="$(CH_GDS_EMPTY)" \
+	  -r $(CH_SCRIPTS)/gds.py > $(ECO_CH_LOGS)/6_gds.log 2>&1 || { tail $(ECO_CH_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@grep -E '^(empty cell|wrote)' $(ECO_CH_LOGS)/6_gds.log
+
+# Views for the top. The abstract must be the release's, since the top keeps the release's
+# database; only its header line may differ.
+ECO_CH_VIEWS := $(ECO_CH_BUILD)/views
+ECO_CH_VIEW_FILES := $(ECO_CH_VIEWS)/prx_channel.lef $(foreach corner,slow fast typical,$(ECO_CH_VIEWS)/prx_channel_$(corner).lib)
+
+.PHONY: eco-views
+eco-views: $(ECO_CH_VIEW_FILES) $(ECO_CH_REPORTS)/eco_lef_check.rpt
+
+$(eval $(call content_stamp,$(ECO_CH_VIEWS)/lef.stamp,$(ECO_CH_BUILD)/6_final.def $(CH_SCRIPTS)/view_lef.tcl tools/tools.mk,))
+
+$(ECO_CH_VIEWS)/prx_channel.lef: $(ECO_CH_VIEWS)/lef.stamp
+	CH_BUILD=$(ECO_CH_BUILD) VIEW_OUT=$@ $(call layout,$(CH_SCRIPTS)/view_lef.tcl,$(ECO_CH_LOGS)/view_lef.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/view_lef.log)
+
+$(ECO_CH_REPORTS)/eco_lef_check.rpt: $(ECO_CH_VIEWS)/prx_channel.lef $(CH_VIEWS)/prx_channel.lef
+	@grep -v '^#' $(CH_VIEWS)/prx_channel.lef > $@.release
+	@grep -v '^#' $< > $@.eco
+	@if diff $@.release $@.eco > $@.new; then \
+	  echo "LEF PASS: $< equals $(CH_VIEWS)/prx_channel.lef but for its header" | tee -a $@.new; mv $@.new $@; \
+	else head -20 $@.new; echo "LEF FAIL: $< differs from $(CH_VIEWS)/prx_channel.lef"; rm -f $@.new; exit 1; fi
+	@rm -f $@.release $@.eco
+
+$(ECO_CH_VIEWS)/prx_channel_model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# $(call eco_view_model,CORNER,LIBRARY FILES)
+define eco_view_model
+$(eval $(call content_stamp,$(ECO_CH_VIEWS)/model_$(1).stamp,$(ECO_CH_BUILD)/6_final.def $(ECO_CH_VIEWS)/prx_channel_model.sdc \
+  $(CH_SCRIPTS)/view_model.tcl tools/tools.mk,LIBS=$(2)))
+
+$(ECO_CH_VIEWS)/prx_channel_$(1).lib: $(ECO_CH_VIEWS)/model_$(1).stamp
+	CH_BUILD=$(ECO_CH_BUILD) VIEW_OUT=$$@ VIEW_CORNER=$(1) VIEW_SDC=$(ECO_CH_VIEWS)/prx_channel_model.sdc VIEW_LIBS="$(2)" \
+	  $$(call layout,$(CH_SCRIPTS)/view_model.tcl,$(ECO_CH_LOGS)/view_model_$(1).log) > /dev/null
+	@$$(call check_log,$(ECO_CH_LOGS)/view_model_$(1).log)
+endef
+$(eval $(call eco_view_model,slow,$(SLOW_LIB_FILES)))
+$(eval $(call eco_view_model,fast,$(FAST_LIB_FILES)))
+$(eval $(call eco_view_model,typical,$(TYPICAL_LIB_FILES)))
+
+# Picture of the ECO's area, the added cells outlined in red
+.PHONY: eco-picture
+eco-picture: $(ECO_CH_BUILD)/eco_area.png
+
+$(ECO_CH_BUILD)/eco_area.png: $(ECO_CH_BUILD)/6_final.def $(ECO_CH_REPORTS)/eco_added_cells.txt flow/eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_CELLS=$(ECO_CH_REPORTS)/eco_added_cells.txt PICTURE_PNG=$(ECO_CH_BUILD)/eco_area_cells.png \
+	  PICTURE_BOXES=$(ECO_CH_BUILD)/eco_area_boxes.txt PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/eco/picture.tcl > $(ECO_CH_LOGS)/eco_picture.log 2>&1
+	@$(call check_log,$(ECO_CH_LOGS)/eco_picture.log)
+	convert $(ECO_CH_BUILD)/eco_area_cells.png -fill none -stroke red -strokewidth 3 -draw "$$(cat $(ECO_CH_BUILD)/eco_area_boxes.txt)" $@
+	@grep '^picture:' $(ECO_CH_LOGS)/eco_picture.log
+
+# Worst endpoints at SS (setup) and FF (hold), the release's final database against the ECO's,
+# with the same script for both
+ECO_PATHS_COUNT := 200
+
+.PHONY: eco-paths
+eco-paths: $(ECO_CH_REPORTS)/eco_paths.rpt
+
+$(ECO_CH_REPORTS)/eco_paths.rpt: $(CH_BUILD)/6_final.def $(ECO_CH_BUILD)/6_final.def flow/eco/paths.tcl flow/eco/compare_paths.py
+	PATHS_DB=$(CH_BUILD)/6_final.odb PATHS_COUNT=$(ECO_PATHS_COUNT) PATHS_OUT=$(ECO_CH_REPORTS)/release_paths \
+	  $(call layout,flow/eco/paths.tcl,$(ECO_CH_LOGS)/release_paths.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/release_paths.log)
+	PATHS_DB=$(ECO_CH_BUILD)/6_final.odb PATHS_COUNT=$(ECO_PATHS_COUNT) PATHS_OUT=$(ECO_CH_REPORTS)/eco_paths \
+	  $(call layout,flow/eco/paths.tcl,$(ECO_CH_LOGS)/eco_paths.log) > /dev/null
+	@$(call check_log,$(ECO_CH_LOGS)/eco_paths.log)
+	python3 flow/eco/compare_paths.py --release $(ECO_CH_REPORTS)/release_paths --eco $(ECO_CH_REPORTS)/eco_paths > $@.new
+	@mv $@.new $@; cat $@
