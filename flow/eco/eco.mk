@@ -73,7 +73,9 @@ $(ECO_TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_SCRIPTS)/gds.py $(T
 ECO_START_DB := $(CH_BUILD)/5_2_route.odb
 ECO_PATCH_TCL := $(ECO_CH_BUILD)/eco_patch.tcl
 ECO_DIFF_REPORT := $(ECO_CH_REPORTS)/eco_diff.rpt
-ECO_PATTERNS := 16384
+# 16,384 patterns once gave a patch that missed one read-back decode of CTRL on rare addresses
+# and passed its own check; 65,536 found the fault with every seed tried.
+ECO_PATTERNS := 65536
 ECO_SEED := 1
 
 .PHONY: eco-diff
@@ -177,13 +179,17 @@ $(ECO_CH_VIEWS)/prx_channel.lef: $(ECO_CH_VIEWS)/lef.stamp
 	CH_BUILD=$(ECO_CH_BUILD) VIEW_OUT=$@ $(call layout,$(CH_SCRIPTS)/view_lef.tcl,$(ECO_CH_LOGS)/view_lef.log) > /dev/null
 	@$(call check_log,$(ECO_CH_LOGS)/view_lef.log)
 
+# $(call eco_lef_check,RELEASE LEF,ECO LEF,REPORT)
+define eco_lef_check
+grep -v '^#' $(1) > $(3).release; grep -v '^#' $(2) > $(3).eco; \
+if diff $(3).release $(3).eco > $(3).new; then \
+  echo "LEF PASS: $(2) equals $(1) but for its header" | tee -a $(3).new; mv $(3).new $(3); status=0; \
+else head -20 $(3).new; echo "LEF FAIL: $(2) differs from $(1)"; rm -f $(3).new; status=1; fi; \
+rm -f $(3).release $(3).eco; exit $$status
+endef
+
 $(ECO_CH_REPORTS)/eco_lef_check.rpt: $(ECO_CH_VIEWS)/prx_channel.lef $(CH_VIEWS)/prx_channel.lef
-	@grep -v '^#' $(CH_VIEWS)/prx_channel.lef > $@.release
-	@grep -v '^#' $< > $@.eco
-	@if diff $@.release $@.eco > $@.new; then \
-	  echo "LEF PASS: $< equals $(CH_VIEWS)/prx_channel.lef but for its header" | tee -a $@.new; mv $@.new $@; \
-	else head -20 $@.new; echo "LEF FAIL: $< differs from $(CH_VIEWS)/prx_channel.lef"; rm -f $@.new; exit 1; fi
-	@rm -f $@.release $@.eco
+	@$(call eco_lef_check,$(CH_VIEWS)/prx_channel.lef,$<,$@)
 
 $(ECO_CH_VIEWS)/prx_channel_model.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
@@ -231,3 +237,23 @@ $(ECO_CH_REPORTS)/eco_paths.rpt: $(CH_BUILD)/6_final.def $(ECO_CH_BUILD)/6_final
 	@$(call check_log,$(ECO_CH_LOGS)/eco_paths.log)
 	python3 flow/eco/compare_paths.py --release $(ECO_CH_REPORTS)/release_paths --eco $(ECO_CH_REPORTS)/eco_paths > $@.new
 	@mv $@.new $@; cat $@
+
+# Bad inputs: a routed netlist with one XOR turned into an XNOR must fail the netlist comparison,
+# and an abstract with one pin shape moved must fail the LEF check
+ECO_TEST := $(ECO_CH_BUILD)/test
+
+.PHONY: eco-check-test
+eco-check-test: $(ECO_CH_BUILD)/5_2_route.v $(ECO_CH_VIEWS)/prx_channel.lef
+	@mkdir -p $(ECO_TEST)
+	sed '0,/^ XOR2x2_ASAP7_75t_L /s//XNOR2x2_ASAP7_75t_L /' $(ECO_CH_BUILD)/5_2_route.v > $(ECO_TEST)/5_2_route_xnor.v
+	! cmp -s $(ECO_CH_BUILD)/5_2_route.v $(ECO_TEST)/5_2_route_xnor.v
+	@! python3 flow/eco/netlist_diff.py --libs "$(SLOW_LIB_FILES)" --release $(CH_BUILD)/1_synth.v \
+	  --eco $(ECO_CH_BUILD)/1_synth.v --routed $(ECO_TEST)/5_2_route_xnor.v --hold scan_en=0 \
+	  --patterns $(ECO_PATTERNS) --seed $(ECO_SEED) --patch $(ECO_TEST)/eco_patch.tcl --report $(ECO_TEST)/eco_diff.rpt \
+	  > $(ECO_TEST)/eco_diff.log 2>&1 || { echo "eco-check-test: the netlist with an XNOR passed"; exit 1; }
+	@grep -E 'points differ|netlist diff: FAIL' $(ECO_TEST)/eco_diff.rpt
+	awk '!done && /^ *RECT / {$$2 = $$2 + 0.1; done = 1} {print}' $(ECO_CH_VIEWS)/prx_channel.lef > $(ECO_TEST)/prx_channel_moved.lef
+	@! cmp -s $(ECO_CH_VIEWS)/prx_channel.lef $(ECO_TEST)/prx_channel_moved.lef
+	@! ( $(call eco_lef_check,$(CH_VIEWS)/prx_channel.lef,$(ECO_TEST)/prx_channel_moved.lef,$(ECO_TEST)/lef_check.rpt) ) \
+	  || { echo "eco-check-test: the moved pin passed"; exit 1; }
+	@echo "eco-check-test: both bad inputs fail, as they must"

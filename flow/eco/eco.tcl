@@ -24,11 +24,13 @@ write_timing_summary 5_3_eco_start
 # slack where the release ends closer to them
 set setup_floor $::env(SETUP_SLACK_MARGIN)
 set hold_floor $::env(HOLD_SLACK_MARGIN)
+set setup_aim 1e9
 foreach corner {slow fast} {
   set setup_floor [expr {min($setup_floor, floor([worst_slack -max -corner $corner] - 1))}]
   set hold_floor [expr {min($hold_floor, floor([worst_slack -min -corner $corner] - 1))}]
+  set setup_aim [expr {min($setup_aim, floor([worst_slack -max -corner $corner] - 1))}]
 }
-puts "eco: slack to keep $setup_floor ps setup, $hold_floor ps hold"
+puts "eco: slack to keep $setup_floor ps setup, $hold_floor ps hold; setup repair aims at $setup_aim ps"
 
 # Every cell of the release stays where it is
 set unlocked {}
@@ -371,10 +373,11 @@ foreach inst [$block getInsts] {
 puts "eco: $kept cells of the release kept as they are through repair"
 file delete -force $reports/5_3_eco_repair_drc.rpt
 source $::env(ROUTED_REPAIR_HOOK)
-# Hold repair aims just under 0 ps, which pads no endpoint that meets hold: any positive margin
+# Setup repair aims a picosecond under the release's own slack, so that the ECO costs the
+# release little of it. Hold repair aims just under 0 ps, which pads no endpoint that meets hold: any positive margin
 # had the repair pad over 600 of the release's endpoints (632 buffers at a margin of 9 ps, when
 # no endpoint was under it). The floor is checked once the repair is done.
-routed_repair $rules $setup_floor -0.01 $reports/5_3_eco_repair_drc.rpt
+routed_repair $rules $setup_aim -0.01 $reports/5_3_eco_repair_drc.rpt
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
