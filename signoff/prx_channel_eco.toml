@@ -571,6 +571,40 @@ what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the register map's widest writable field, PHASE_INIT, holds 16 bits, so write data bits 31 to 16 are never stored"
 
+# The ECO starts from release 1.1's detailed-routed partition before fill and keeps its ports,
+# pins, outline, placement and clock tree. Fill is not compared, since it is placed again.
+# The cells that the ECO removes are the 17 that its patch leaves without a load (make eco-diff,
+# report eco_diff.rpt), and the one flop that it adds is a new sink of the clock tree.
+[frozen]
+start = "build/prx_channel/5_2_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_67576_", "_67577_", "_67579_", "_67580_", "_67581_", "_67582_", "_67583_", "_67586_", "_67587_", "_68879_", "_68880_", "_68881_", "_68882_", "remap3292", "remap3293", "remap3330", "remap3331",
+          "u_cfg.line_invert$_DFFE_PP_"]
+reason = "release 1.2's line polarity bit is an ECO on release 1.1's routed partition; the cells removed are the release's cells that the patch leaves without a load (the old read-back decode of CTRL, the old all-zero test and the old seeding terms of the checker's state), and the flop added is the new field, a scan flop on the nearest leaf of the free clock's tree"
+
+# Size of the ECO, from the netlist difference of the patch (make eco-diff: 57 cells added, 17
+# removed, 57 new nets and 75 nets of the release reconnected) and an allowance. Repair may add a
+# buffer on each of the 20 timing paths that the patch makes new or changes. The release's cells
+# stay locked, so none moves and none is removed beyond the patch's. A net counts as rerouted
+# when its wires differ; besides the 132 nets that the patch names, the inputs of the 17 removed
+# cells lose a pin (about 40 nets), and the router may move neighbours, for which half as much
+# again is allowed.
+[[goal]]
+figure = "cells_added"
+max = 77
+
+[[goal]]
+figure = "cells_removed"
+max = 17
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 260
+
 # Outline fixed at RTL freeze (run record RTL freeze): 95.20 x 123.39 um
 [[goal]]
 figure = "die_width_um"
