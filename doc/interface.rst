@@ -671,6 +671,14 @@ complete BIST run.
      - w1, reads 0
      - 0
      - Clears the counters ``0x030`` to ``0x036``, so the codeword in progress becomes number 0.
+   * - ``[6]``
+     - ``line_invert``
+     - rw
+     - 0
+     - The pattern checker takes the first Gray-decoded bit of every decision inverted, for
+       seeding and for checking. Set it for an inverted line (a probe whose differential pair is
+       swapped) that runs with an upright line's taps. A write that changes it drops lock. Added
+       in release 1.2.
 
 .. list-table:: ``STATUS`` (``0x001``)
    :header-rows: 1
@@ -791,7 +799,17 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - A write to ``CTRL.chan_en`` during BIST
      - The write is stored and acknowledged, and the top's ``CHAN_EN`` bit follows it. The
        channel stays disabled until BIST releases the macros and then starts with a window
-       fill.
+       fill. The other fields of the write, ``line_invert`` included, are stored and read back
+       as at any time.
+   * - A ``CTRL`` write that changes ``line_invert`` or ``prbs_sel``
+     - Lock is dropped when the write acts, whether or not the checker was locked, and the
+       checker seeds again from the next checker cycle with the new field. A write that leaves
+       both as they were does not touch lock.
+   * - A ``CTRL`` write in a cycle without a word (``adc_valid`` low), or while the channel is
+       disabled
+     - The write is stored and read back as in any other cycle. The checker takes the new
+       ``line_invert`` from its next checker cycle, or from the first one after the channel is
+       enabled.
    * - A BIST start while any ``CHAN_EN`` bit is set
      - Refused: ``bist_done`` and ``STATUS.bist_refused`` are set, ``bist_fail`` and
        ``BIST_FAIL_MAP`` are 0, and nothing else changes.
@@ -834,11 +852,13 @@ Where two requests can meet on one address or resource, the outcome is as follow
        shorter reset; the strip bench runs resets of 2 to 4 ``reg_clk`` cycles, after which
        the next access is served with its own data. A request still high after
        the reset is served again. Every write can be repeated without harm, and a repeated log
-       read can drop one more log entry.
+       read can drop one more log entry. A ``CTRL`` write that sets ``line_invert`` is taken
+       whole or not at all, and its repeat stores the same value again without dropping lock.
    * - ``rst_n`` alone asserted during an access
      - The channels, the bus and the ``clk`` half of the crossing are reset, and the request
        is served after both resets end. A write that reached a channel before the reset is
-       overwritten by the reset values and applied again after it.
+       overwritten by the reset values and applied again after it, so ``line_invert`` reads 0
+       until then.
 
 
 Resets

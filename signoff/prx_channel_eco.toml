@@ -616,8 +616,10 @@ figure = "die_height_um"
 min = 123.38
 max = 123.40
 
-# Runs of an inverted line against its upright twin, of a polarity change while the channel runs,
-# and of the line polarity bit
+# Runs of an inverted line against its upright twin, of a polarity change while the channel runs
+# (release 1.1's procedure, and one write of the line polarity bit beside it under SSC), of the bit
+# against an upright twin on both patterns at a constant rate and under SSC, of the bit written
+# without a word and with the channel disabled, and of release 1.1's negated taps with the bit 0
 [[extra_bench]]
 top = "prx_channel_polarity_tb"
 files = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/models/fakeram7_256x32.sv",
@@ -627,5 +629,12 @@ plusargs = [
   "+test=ssc_inverted +pattern=31",
   "+test=ssc_inverted +pattern=13",
   "+test=polarity_change",
-  "+test=polarity_change +spread"
+  "+test=polarity_change +spread",
+  "+test=invert_bit +pattern=31",
+  "+test=invert_bit +pattern=31 +spread",
+  "+test=invert_bit +pattern=13",
+  "+test=invert_bit +pattern=13 +spread",
+  "+test=invert_change +spread",
+  "+test=invert_idle",
+  "+test=negated_taps"
 ]

@@ -100,3 +100,54 @@ eco-scan-sim:
 # Memory BIST, test access and the 36-chain shift on the final netlists
 eco-bist-sim:
 	@$(MAKE) --no-print-directory top-bist-sim $(ECO_NETLISTS)
+
+# Release 1.1's final netlists, which the ECO's start must reproduce bit for bit (record
+# prx_signoff_8)
+RELEASE_1_1_NETLISTS := \
+  759970b9c6a4924e61fd9d4df0bc2795149ef158cf1d559baad9373456c254a4:$(CH_BUILD)/6_final.v \
+  a3dc68643f8d32172bfb17ab45ccd090752bf63381f499ded99e396ffa85bf6c:$(TOP_BUILD)/6_final.v
+
+.PHONY: release-1.1-netlists
+release-1.1-netlists:
+	@status=0; for entry in $(RELEASE_1_1_NETLISTS); do \
+	  file=$${entry#*:}; expected=$${entry%%:*}; \
+	  actual=$$(sha256sum $$file 2>/dev/null | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "PASS $$file: release 1.1's netlist"; \
+	  else echo "FAIL $$file: sha256 $${actual:-missing}, release 1.1's is $$expected"; status=1; fi; \
+	done; exit $$status
+
+# The runs that release 1.2 adds, on release 1.1's RTL and model, where each must fail. The run of
+# release 1.1's negated taps with line_invert 0 passes there by design, so it must fail instead on
+# a copy of the patched RTL whose line_invert resets to 1.
+ECO_NEW_POLARITY_RUNS := '+test=invert_bit +pattern=31' '+test=invert_bit +pattern=31 +spread' \
+  '+test=invert_bit +pattern=13' '+test=invert_bit +pattern=13 +spread' '+test=invert_change +spread' \
+  '+test=invert_idle'
+ECO_REGRESSION_POLARITY_RUNS := '+test=negated_taps'
+ECO_NEW_STRIP_RUNS := '+test=invert_reset_sweep'
+ECO_TEST := $(ECO_VERIFY)/test
+ECO_RELEASE_POLARITY_SIM = $(SIM) $(call eco_design_files,designs/prx_channel.json) $(ECO_POLARITY_FILES) \
+  $(call sim_top,$(POLARITY_BENCH))
+ECO_RELEASE_STRIP_SIM = $(SIM) $(call eco_design_files,design.json) $(ECO_STRIP_FILES) $(call sim_top,$(STRIP_BENCH))
+ECO_RESET_ONE_SIM = $(subst $(ECO_SRC)/rtl/prx_cfg_regs.sv,$(ECO_TEST)/prx_cfg_regs.sv,$(ECO_POLARITY_RTL_SIM))
+
+eco-bench-test: $(ECO_SRC)/applied
+	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	@python3 -c 'import sys, tomllib; \
+	  runs = {bench["top"]: bench["plusargs"] for name in ("prx_channel_eco", "prx_top_eco") \
+	    for bench in tomllib.load(open(f"signoff/{name}.toml", "rb"))["extra_bench"]}; \
+	  missing = [run for run in sys.argv[2:] if run not in runs[sys.argv[1]]]; \
+	  sys.exit(f"eco-bench-test: not runs of the configuration: {missing}" if missing else 0)' \
+	  $(POLARITY_BENCH) $(ECO_NEW_POLARITY_RUNS) $(ECO_REGRESSION_POLARITY_RUNS)
+	@python3 -c 'import sys, tomllib; \
+	  runs = [bench for bench in tomllib.load(open("signoff/prx_top_eco.toml", "rb"))["extra_bench"] if bench["top"] == sys.argv[1]][0]["plusargs"]; \
+	  missing = [run for run in sys.argv[2:] if run not in runs]; \
+	  sys.exit(f"eco-bench-test: not runs of the configuration: {missing}" if missing else 0)' \
+	  $(STRIP_BENCH) $(ECO_NEW_STRIP_RUNS)
+	sed "s/line_invert <= 1'b0;/line_invert <= 1'b1;/" $(ECO_SRC)/rtl/prx_cfg_regs.sv > $(ECO_TEST)/prx_cfg_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/prx_cfg_regs.sv $(ECO_TEST)/prx_cfg_regs.sv
+	@test -n "$(filter $(ECO_TEST)/prx_cfg_regs.sv,$(ECO_RESET_ONE_SIM))" || { echo "$@: the runs do not read the copy"; exit 1; }
+	@passed=0; failed=0; \
+	$(call polarity_runs,$(ECO_TEST)/release_1_1,$(ECO_RELEASE_POLARITY_SIM),$(ECO_NEW_POLARITY_RUNS),fail); \
+	$(call polarity_runs,$(ECO_TEST)/reset_one,$(ECO_RESET_ONE_SIM),$(ECO_REGRESSION_POLARITY_RUNS),fail); \
+	$(call strip_runs,$(ECO_TEST)/release_1_1_strip,$(ECO_RELEASE_STRIP_SIM),$(ECO_NEW_STRIP_RUNS),fail); \
+	$(polarity_total)
