@@ -520,6 +520,79 @@ the same way before release 1.1's sign-off, by working cases through the specifi
 
 
 
+Review of the line polarity bit (release 1.2)
+=============================================
+
+Release 1.2 adds one register field to the partition after release 1.1's sign-off, made as an
+ECO on release 1.1's routed partition. The first plan was a one-shot field that negated every
+FFE tap in one write (``coef_negate``, write 1, reads 0). That plan and the requirements went
+to a reviewer with no part in it, and the five findings below were taken in. The second one
+changed the function: the checker now takes the line's polarity from a readable level,
+``line_invert``, and the taps are left alone (*Eeklo-PRX specification*, Line polarity). E2
+and E5 no longer apply to that plan, and stay listed because their runs guard the
+replacement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The registers that the change touches can sit under a clock gate that opens only on a
+       valid word or on a write. In a cycle without a word under down-spread SSC such a gate
+       stays shut, so a change that enters only at D inputs is lost there. A new flop hung on
+       the nearest clock leaf can also land under a BIST collar's or the idle log's gate, which
+       stays shut in normal operation.
+     - medium
+     - The change points are found by comparing release 1.1's synthesized netlist with the
+       patched copy's at every register input, clock-gate enable and port (the checker's lock
+       gate enable is one of the 55 points). The new flop sits on the free clock's tree, as
+       in the synthesized copy.
+     - ``make eco-equiv`` and the sign-off ``equiv`` of the ECO's netlist;
+       ``prx_channel_polarity_tb +test=invert_idle`` (written without a word and while
+       disabled, then read back)
+   * - E2
+     - A one-shot write cut off by ``reg_rst_n`` alone after it entered the request trunk
+       acts in the channel without an acknowledge. Software repeats it and the taps flip back,
+       and a field that reads 0 cannot tell the two cases apart.
+     - medium
+     - The field is a level. A repeated write stores the same value and drops nothing, and
+       software reads back what it set.
+     - ``prx_top_strip_tb +test=invert_reset_sweep`` (``reg_rst_n`` alone in every cycle of a
+       ``CTRL`` write, then a read and a repeated write)
+   * - E3
+     - Copying whole fan-in cones of the changed registers into the routed database rebuilds
+       the decision and next-state logic and drops the buffer trees that placement repair
+       built. The patch grows from a few dozen cells to hundreds on near-critical paths, and
+       size goals taken from such a patch allow that growth.
+     - medium
+     - The patch is the difference of the two synthesized netlists, cut at nets that are
+       equivalent to nets of the routed database, with loads moved onto the new nets where
+       that mends a change point (57 cells against 144 for the cones cut alone). The size
+       goals come from that difference plus a stated allowance.
+     - the goals and the ``[frozen]`` table of the ECO's sign-off configuration
+   * - E4
+     - The ECO was to start from release 1.1's final database, which is filled, while CI stops
+       the flow after detailed routing. CI then has no input for the ECO, and with every
+       unchanged cell locked, fillers included, the first new cell finds no free site.
+     - medium
+     - The ECO starts from the detailed-routed database before fill and removes fillers where
+       there are any. CI runs the ECO through detailed routing and its equivalence. Fill,
+       extraction and views follow in ``make signoff``.
+     - CI on every landing; the release run from a clean checkout
+   * - E5
+     - With the first plan a tap at -128 negates to 127 and back to -127, so two negations do
+       not cancel.
+     - low
+     - The taps are no longer negated. An inverted line with ``line_invert`` runs with its
+       upright twin's taps.
+     - ``prx_channel_polarity_tb +test=invert_bit``, whose twins compare taps directly
+
+
 Other runs
 ==========
 

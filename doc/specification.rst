@@ -652,7 +652,8 @@ toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2``
 cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and pushes the phase
 early.
 
-The sign is needed because an inverted line reverses every FFE tap. With a negative main tap a
+The sign is needed because an inverted line set up with negated taps (see *Line polarity*)
+runs with every FFE tap reversed. With a negative main tap a
 step of tap 2 moves the postcursor of ``y`` the other way, so ``g`` must move the other way
 too. Release 1.0 added ``cb_2 >>> 1`` with its own sign on both polarities. On an inverted line
 its timing loop settled about a third of a UI from the symbol centre, where the line counted
@@ -738,21 +739,60 @@ Line polarity
 =============
 
 A probe whose differential pair is swapped gives an inverted line, on which every sample has
-the opposite sign. The channel receives it when software writes the main tap negative
-(``COEF1`` ``0xC0``, a gain of -1) and any other start taps with the opposite sign, before it
-sets ``CTRL.cdr_en``. From then on the FFE's taps adapt to the negated values of an upright
-line's taps, ``h1`` keeps its sign, and the detector tap takes half of tap 2 with the main tap's
-sign (see *Mueller-Muller detector*), so the decisions, the pattern checker and the events are
-those of the upright line.
+the opposite sign. The FFE, the sign-sign LMS, the DFE, the slicer and the detector are
+odd-symmetric, so on an inverted line they run as on the upright one, with the same taps,
+``h1``, detector tap and phase, and their decisions are the upright line's negated. A negated
+decision inverts the first of its two Gray-decoded bits and keeps the second (see *Pattern
+checker*), so only the checker needs to know the polarity. Since release 1.2 software tells it
+with ``CTRL.line_invert``: while the field is set, the checker takes the first bit of every
+decision inverted, for seeding and for checking.
+
+The checker sees the pattern, and can lock, when ``line_invert`` equals the line's polarity
+combined with the main tap's sign:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Main tap
+     - ``line_invert`` that locks
+   * - upright
+     - positive
+     - 0
+   * - inverted
+     - positive
+     - 1
+   * - inverted
+     - negative (release 1.1's set-up)
+     - 0
+   * - upright
+     - negative
+     - 1
+
+A channel for an inverted line is set up as for an upright one, with ``line_invert`` set in
+the ``CTRL`` write that enables it. Release 1.1 set such a channel up with the main tap and the
+other start taps negated (``COEF1`` ``0xC0``) and no field. That still works: the FFE negates the
+line back, the taps adapt to the negated values of the upright line's taps, and the detector
+tap takes half of tap 2 with the main tap's sign (see *Mueller-Muller detector*).
 
 An inverted line settles where its upright twin does. With the same line inverted and upright
 on two channels, under any specified input (down-spread SSC at ``LOOP`` ``0x0001`` included),
 once both have settled:
 
 * ``PHASE`` differs by at most 0.03 UI (1,966 in units of 2^-16 UI);
-* taps 1 and 2 of the inverted channel are within 3 steps of the negated taps of the upright
-  one, and ``h1`` is within 3 steps of the upright one's;
+* with ``line_invert``, taps 1 and 2 and ``h1`` of the inverted channel are within 3 steps of
+  the upright one's. With negated taps, taps 1 and 2 are within 3 steps of the negated taps of
+  the upright one, and ``h1`` within 3 steps of the upright one's;
 * each channel counts exactly the errored symbols injected into its line.
+
+A ``CTRL`` write that changes ``line_invert`` drops lock, as one that changes ``prbs_sel`` does,
+and touches nothing else. The checker seeds from the first checker cycle after the write acts
+and locks from the 34th clean checked cycle after it, within 46 cycles of the write's
+``cfg_req``, plus one cycle for each cycle without a word. When the field is written on a running
+channel, the bounds above hold from 100 cycles after the write's ``cfg_req``, at a constant rate
+and under SSC (the polarity bench's ``invert_bit`` runs relocked 35 cycles after the request
+and met the bounds from the 36th, on PRBS31Q and PRBS13Q). The field is a level, so a repeated
+write with the same value drops nothing, and software reads back what it set.
 
 Polarity change while running
 -----------------------------
@@ -764,11 +804,23 @@ and the detector see the same products of signs as before. The taps, ``h1``, the
 adapts or not. Only the pattern checker sees the change. Every checked cycle is errored, so lock
 is lost at the end of the block of 64 in progress, or of the next one when fewer than 32 cycles
 of it remain, within 128 cycles of the change at the sample port. Until then ``ERR_SYMBOLS``
-counts errored symbols and events can be raised. An inverted pattern never locks, so the channel
-stays unlocked until software acts.
+counts errored symbols and events can be raised (the bench's polarity changes counted 173 to 288
+errored symbols each). After that nothing is counted, and the channel stays unlocked while its
+``PHASE`` and ``FREQ`` hold.
 
-Software brings the channel back by negating every FFE coefficient with the LMS stopped and the
-timing loop frozen:
+Software brings the channel back with one write: ``CTRL`` with ``line_invert`` flipped and the
+other fields as they were (with ``count_clear`` too if the counts from the change are not
+wanted). The LMS and the timing loop run throughout, so the channel relocks as above, within 46
+cycles of the write's ``cfg_req``, counts no errored symbol after that but those injected, and
+meets the bounds above against an upright twin from 100 cycles after the request, under the
+specified down-spread SSC as at a constant rate. The channel has no status bit that tells an
+inverted line from another loss of lock, so software flips the field only on a channel that
+stays unlocked while ``PHASE`` and ``FREQ`` hold. If the channel does not relock, the line was
+not inverted, and a second write flips the field back.
+
+Release 1.1 had no such field, and brought the channel back by negating every FFE tap with
+register writes, one tap per write, with the LMS stopped and the timing loop frozen across the
+``FFE_TAPS + 1`` writes:
 
 1. Write ``CTRL`` with ``adapt_en`` 0 and the other fields as they were.
 2. Read ``LOOP`` and ``COEF0`` to ``COEF<FFE_TAPS-1>``, and keep the values.
@@ -781,42 +833,20 @@ timing loop frozen:
 6. Write ``CTRL`` with ``adapt_en`` 1, and with ``count_clear`` if the counts from the change are
    not wanted.
 
-Because the detector takes tap 2 with the main tap's sign, negating every tap leaves the
-detector tap where it was, and the loop keeps its lock point. The first checked cycle equalized
-with every tap written is still predicted from a state seeded by wrong decisions, so the checker
-locks from the 34th clean checked cycle after that one. After that the channel meets the bounds
-above against an upright twin and counts no errored symbol but those injected. The procedure is
-its own inverse. A channel that does not lock after it was not inverted, and running the
-procedure again undoes it. The channel has no status bit that tells an inverted line from any
-other loss of lock, so software runs the procedure only on a channel that stays unlocked while
-its ``PHASE`` and ``FREQ`` hold.
-
-The loop must be frozen because the register port changes one tap per write. Between the writes
-the FFE runs with taps of both signs and its decisions are wrong, and between the writes of the
-main tap and tap 2 the detector tap is off too. At the normal gains such a burst pushes the phase
-early (see *Mueller-Muller detector*), and the loop slips a UI or settles about a third of a UI
-off centre. Clearing ``CTRL.cdr_en`` instead loads ``PHASE_INIT`` into ``P`` and clears
-``freq``, which loses a channel with a frequency offset, and ``T`` is taken again when the loop
-closes. The LMS is stopped so that no tap moves between its read and its write.
-
-The freeze lasts from step 3 to step 5, ``FFE_TAPS + 1`` writes, and must stay short. During
-the mixed taps the detector's output is negative, so ``P`` and ``freq`` can each fall by one LSB
-a cycle, 0.003 UI over 180 cycles. At a constant rate that is all, and the channel relocks as
-above with no errored symbol after the lock.
-
-A frozen loop does not follow a change of the input's frequency. At the steepest ramp of the
-specified down-spread SSC (5,000 ppm in 22,000 cycles, 68.6 LSB of ``freq`` a cycle) it falls
-behind by ``68.6 * N^2 / 512`` in units of 2^-16 UI after ``N`` frozen cycles, 0.064 UI for the
-176 cycles of four writes at the register port's speed of about 44 cycles an access. It also
-loses at once the share of the ramp that the proportional path carried, so it restarts 0.08 to
-0.14 UI behind (read at the restore by a probe copy of the polarity bench's ``polarity_change
-+spread`` on seeds 1 to 9, not committed).
-Pulling that in costs a few errored symbols, and events can be raised. Under spread input the
-channel therefore relocks within 200 cycles of the last tap write, and from 2,000 cycles after
-the restore of ``LOOP`` it meets the bounds above against an upright twin. Software that needs
-clean counts sets ``CTRL.count_clear`` after those 2,000 cycles rather than in step 6. A
-negation of every tap in one write would avoid the freeze, but it needs a register field that
-this revision does not add.
+The procedure still works, and leaves ``line_invert`` as it was. The loop must be frozen
+because between the writes the FFE runs with taps of both signs and its decisions are wrong,
+which at the normal gains pushes the phase a UI or a third of a UI off. At a constant rate the
+channel relocks from the 34th clean checked cycle after the last tap write. A frozen loop does
+not follow a spread-spectrum ramp, though. At the steepest ramp of the specified down-spread SSC
+(5,000 ppm in 22,000 cycles, 68.6 LSB of ``freq`` a cycle) it falls behind by
+``68.6 * N^2 / 512`` in units of 2^-16 UI after ``N`` frozen cycles, 0.064 UI for the 176
+cycles of four writes, and it loses at once the share of the ramp that the proportional path
+carried, so it restarts 0.08 to 0.14 UI behind. Pulling that in can cost a few errored symbols,
+and events can be raised, so under spread input the specification gives the bounds only from
+2,000 cycles after the restore of ``LOOP``. The polarity bench's ``invert_change +spread`` run
+measures both ways on the same line: with release 1.1's procedure the channel relocked 377
+cycles after the first write and counted 3 errored symbols after the relock at one of two
+changes, while one write of ``line_invert`` relocked it 35 cycles after the request with none.
 
 
 ADC phase command
@@ -960,7 +990,8 @@ Each decision is Gray-decoded into two bits, first bit most significant, as in I
      - 1, 0
 
 The 36 bits of a cycle form ``rx[0..35]`` in stream order: ``rx[0]`` is the first bit of lane
-0 and ``rx[35]`` the second bit of lane 17.
+0 and ``rx[35]`` the second bit of lane 17. While ``CTRL.line_invert`` is set, every first bit
+is inverted before it enters ``rx`` (see *Line polarity*), and the rules below read ``rx`` so.
 
 Patterns
 --------
@@ -1001,9 +1032,10 @@ An all-zero received cycle (``rx == 0``) never seeds. While unlocked it leaves t
 unloaded and sets the run to 0. While locked it is checked as usual and drops lock at the end
 of the cycle. The all-zero word is the only constant input that satisfies either recurrence,
 and without this rule a line held at level -3 would lock. Other constant levels fail both
-recurrences. An inverted line never locks either. It maps level ``c`` to ``3 - c``, which
-inverts the first bit of every symbol and keeps the second, and the alternating pattern that
-this adds to the bits satisfies neither recurrence.
+recurrences. Since the rule reads ``rx``, a line held at level +3 with ``line_invert`` set does
+not lock either. A line whose polarity does not match ``line_invert`` never locks. The mismatch
+maps level ``c`` to ``3 - c``, which inverts the first bit of every symbol and keeps the second,
+and the alternating pattern that this adds to the bits satisfies neither recurrence.
 
 Loss of lock
 ------------
@@ -1012,7 +1044,7 @@ While locked, the state runs on its own predictions. The checker counts checked 
 blocks of 64 and the errored cycles in each block. A cycle is errored when any of its 36 bits
 is in error. At the end of a block with 32 or more errored cycles, lock is lost. Lock is also
 lost at once on an all-zero cycle, when ``CTRL.chan_en`` is cleared, and when a ``CTRL`` write
-changes ``prbs_sel``. Loss of lock clears the run, block and errored-cycle counters. The
+changes ``prbs_sel`` or ``line_invert``. Loss of lock clears the run, block and errored-cycle counters. The
 codeword in progress is discarded without a history write, and its number is used again by
 the next codeword. An event already sent for it stays sent, so a codeword number can appear
 in two events.
@@ -1851,6 +1883,44 @@ then every 8.64 um), so that run stays as it was and counts half the crossings t
 gives it.
 Feeding the run at one point per bump instead of the landing would raise the mesh drop to
 20 mV or more, so the sources must cover the landing.
+
+
+
+Release 1.2 as an ECO
+=====================
+
+``line_invert`` came after release 1.1's sign-off, so it is made as a block owner makes a late
+change to a signed-off block. Release 1.1's RTL, model, benches, scripts, constraints and
+sign-off configurations stay as they are, and make still builds release 1.1's layout bit for
+bit. The RTL, model and bench changes are one patch, ``eco/line_invert.patch``, which make
+applies to a copy under ``build/eco/src``. The copy is synthesized with release 1.1's synthesis
+script and settings.
+
+The change points come from comparing release 1.1's synthesized netlist with the copy's at every
+register input, clock-gate enable, macro input and output port, by bit-parallel simulation with
+every register output, macro output and input port free. There are 55: the new flop, the 18
+error bits of the checker's first Gray bits, the 31 state bits and the all-zero flag (through
+the all-zero rule), the lock flags' clean and unlock inputs, the lock clock gate's enable and
+read-back bit 6. The patch is the copy's logic behind those points, cut at every net that is
+equivalent to a net of release 1.1's routed database, and loads of routed nets are moved onto an
+XOR with the new flop or onto a new net where that mends a point and breaks none. That gives 57
+new cells and 17 removed, against 144 new cells for the cones cut alone. The simulation only
+finds the patch. The proof is the equivalence of the ECO's netlist with the patched RTL.
+
+The ECO stage starts from release 1.1's detailed-routed partition before fill, with every
+release cell locked. It applies the patch, makes the new flop a scan flop on the nearest leaf of
+the free clock's tree, stitches it into the nearest chain (chain 2, one flop longer), places the
+new cells next to their pins, reroutes only the nets that changed, and repairs timing at SS and
+FF with new cells alone. Fill, extraction, the GDS and the views follow as in release 1.1's flow.
+The abstract equals release 1.1's, so the top keeps its database whole. Only its GDS is merged
+again with the new partition GDS, and it is timed with the new partition views.
+
+Each level has an ECO sign-off configuration with the same locked limits, a ``[frozen]`` table
+against release 1.1's routed database of that level before fill, and the ECO's size goals: at
+most 77 cells added, 17 removed, none moved and 260 nets rerouted at the partition, and nothing
+of the top's own changed. They come from the netlist difference with an allowance of one repair
+buffer on each of the 20 timing paths that the patch makes or changes, and of half as much again
+for nets that the router moves beside the ones that the patch names.
 
 
 Checks of our own
