@@ -124,14 +124,14 @@ ECO_NEW_POLARITY_RUNS := '+test=invert_bit +pattern=31' '+test=invert_bit +patte
   '+test=invert_idle'
 ECO_REGRESSION_POLARITY_RUNS := '+test=negated_taps'
 ECO_NEW_STRIP_RUNS := '+test=invert_reset_sweep'
-ECO_TEST := $(ECO_VERIFY)/test
+ECO_BENCH_TEST := $(ECO_VERIFY)/bench_test
 ECO_RELEASE_POLARITY_SIM = $(SIM) $(call eco_design_files,designs/prx_channel.json) $(ECO_POLARITY_FILES) \
   $(call sim_top,$(POLARITY_BENCH))
 ECO_RELEASE_STRIP_SIM = $(SIM) $(call eco_design_files,design.json) $(ECO_STRIP_FILES) $(call sim_top,$(STRIP_BENCH))
-ECO_RESET_ONE_SIM = $(subst $(ECO_SRC)/rtl/prx_cfg_regs.sv,$(ECO_TEST)/prx_cfg_regs.sv,$(ECO_POLARITY_RTL_SIM))
+ECO_RESET_ONE_SIM = $(subst $(ECO_SRC)/rtl/prx_cfg_regs.sv,$(ECO_BENCH_TEST)/prx_cfg_regs.sv,$(ECO_POLARITY_RTL_SIM))
 
 eco-bench-test: $(ECO_SRC)/applied
-	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	@rm -rf $(ECO_BENCH_TEST) && mkdir -p $(ECO_BENCH_TEST)
 	@python3 -c 'import sys, tomllib; \
 	  runs = {bench["top"]: bench["plusargs"] for name in ("prx_channel_eco", "prx_top_eco") \
 	    for bench in tomllib.load(open(f"signoff/{name}.toml", "rb"))["extra_bench"]}; \
@@ -143,11 +143,11 @@ eco-bench-test: $(ECO_SRC)/applied
 	  missing = [run for run in sys.argv[2:] if run not in runs]; \
 	  sys.exit(f"eco-bench-test: not runs of the configuration: {missing}" if missing else 0)' \
 	  $(STRIP_BENCH) $(ECO_NEW_STRIP_RUNS)
-	sed "s/line_invert <= 1'b0;/line_invert <= 1'b1;/" $(ECO_SRC)/rtl/prx_cfg_regs.sv > $(ECO_TEST)/prx_cfg_regs.sv
-	! cmp -s $(ECO_SRC)/rtl/prx_cfg_regs.sv $(ECO_TEST)/prx_cfg_regs.sv
-	@test -n "$(filter $(ECO_TEST)/prx_cfg_regs.sv,$(ECO_RESET_ONE_SIM))" || { echo "$@: the runs do not read the copy"; exit 1; }
+	sed "s/line_invert <= 1'b0;/line_invert <= 1'b1;/" $(ECO_SRC)/rtl/prx_cfg_regs.sv > $(ECO_BENCH_TEST)/prx_cfg_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/prx_cfg_regs.sv $(ECO_BENCH_TEST)/prx_cfg_regs.sv
+	@test -n "$(filter $(ECO_BENCH_TEST)/prx_cfg_regs.sv,$(ECO_RESET_ONE_SIM))" || { echo "$@: the runs do not read the copy"; exit 1; }
 	@passed=0; failed=0; \
-	$(call polarity_runs,$(ECO_TEST)/release_1_1,$(ECO_RELEASE_POLARITY_SIM),$(ECO_NEW_POLARITY_RUNS),fail); \
-	$(call polarity_runs,$(ECO_TEST)/reset_one,$(ECO_RESET_ONE_SIM),$(ECO_REGRESSION_POLARITY_RUNS),fail); \
-	$(call strip_runs,$(ECO_TEST)/release_1_1_strip,$(ECO_RELEASE_STRIP_SIM),$(ECO_NEW_STRIP_RUNS),fail); \
+	$(call polarity_runs,$(ECO_BENCH_TEST)/release_1_1,$(ECO_RELEASE_POLARITY_SIM),$(ECO_NEW_POLARITY_RUNS),fail); \
+	$(call polarity_runs,$(ECO_BENCH_TEST)/reset_one,$(ECO_RESET_ONE_SIM),$(ECO_REGRESSION_POLARITY_RUNS),fail); \
+	$(call strip_runs,$(ECO_BENCH_TEST)/release_1_1_strip,$(ECO_RELEASE_STRIP_SIM),$(ECO_NEW_STRIP_RUNS),fail); \
 	$(polarity_total)
