@@ -49,3 +49,4 @@ prx_channel,signoff-7-release-run,395fb4a,signoff,23.8,0,10.4,,0,5874
 prx_top,signoff-7-release-run,395fb4a,signoff,9.0,0,18.4,,0,4135
 prx_channel,signoff-8-release-run,5657f37,signoff,11.3,0,10.2,,0,5886
 prx_top,signoff-8-release-run,5657f37,signoff,15.9,0,10.2,,0,4158
+prx_channel,eco-1,70583c5,eco-routed,10.7,0,10.2,,0,5892
