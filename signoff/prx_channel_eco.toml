@@ -619,7 +619,8 @@ max = 123.40
 # Runs of an inverted line against its upright twin, of a polarity change while the channel runs
 # (release 1.1's procedure, and one write of the line polarity bit beside it under SSC), of the bit
 # against an upright twin on both patterns at a constant rate and under SSC, of the bit written
-# without a word and with the channel disabled, and of release 1.1's negated taps with the bit 0
+# without a word and with the channel disabled, of release 1.1's negated taps with the bit 0 and 1,
+# and of cycles one bit away from all-zero on a locked channel
 [[extra_bench]]
 top = "prx_channel_polarity_tb"
 files = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/models/fakeram7_256x32.sv",
@@ -636,5 +637,6 @@ plusargs = [
   "+test=invert_bit +pattern=13 +spread",
   "+test=invert_change +spread",
   "+test=invert_idle",
-  "+test=negated_taps"
+  "+test=negated_taps",
+  "+test=near_zero"
 ]

@@ -117,11 +117,11 @@ release-1.1-netlists:
 	done; exit $$status
 
 # The runs that release 1.2 adds, on release 1.1's RTL and model, where each must fail. The run of
-# release 1.1's negated taps with line_invert 0 passes there by design, so it must fail instead on
-# a copy of the patched RTL whose line_invert resets to 1.
+# release 1.1's negated taps checks too that they still lock with line_invert 0, which release 1.1
+# passes, so that part must fail on a copy of the patched RTL whose line_invert resets to 1.
 ECO_NEW_POLARITY_RUNS := '+test=invert_bit +pattern=31' '+test=invert_bit +pattern=31 +spread' \
   '+test=invert_bit +pattern=13' '+test=invert_bit +pattern=13 +spread' '+test=invert_change +spread' \
-  '+test=invert_idle'
+  '+test=invert_idle' '+test=negated_taps' '+test=near_zero'
 ECO_REGRESSION_POLARITY_RUNS := '+test=negated_taps'
 ECO_NEW_STRIP_RUNS := '+test=invert_reset_sweep'
 ECO_BENCH_TEST := $(ECO_VERIFY)/bench_test
