@@ -518,11 +518,12 @@ registers*.
 Inverted lines
 --------------
 
-A probe whose differential pair is swapped gives an inverted line. Software sets such a channel
-up with the main FFE tap and the other start taps negated before it sets ``CTRL.cdr_en``. If
-the polarity changes while the channel runs, the channel loses lock and stays unlocked while
-``PHASE`` and ``FREQ`` hold, and software must then negate every FFE tap with the LMS stopped
-and the timing loop briefly frozen. The set-up, the procedure and its bounds under
+A probe whose differential pair is swapped gives an inverted line. From release 1.2 software
+sets ``CTRL.line_invert`` for such a channel and keeps an upright line's taps. If the polarity
+changes while the channel runs, the channel loses lock within 128 cycles and stays unlocked
+while ``PHASE`` and ``FREQ`` hold, and one ``CTRL`` write with the field flipped brings it back
+within 46 cycles, with the LMS and the timing loop running. Release 1.1's way, negated taps
+with the field at 0, still works. The rule, the set-up, both procedures and their bounds under
 spread-spectrum input are in *Eeklo-PRX specification*, section Line polarity.
 
 
