@@ -9,15 +9,17 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-Figures in these notes come from release 1.1's release run (record *prx_signoff_8*) unless
-another run is named. It built both levels of commit ``5657f37`` from synthesis to GDS on a
-clean clone, ran the sign-off command on each, then the project's own checks, and read the views
-back with ``make views`` (section *Hand-off views*). Release 1.1 revises the partition, whose
-Mueller-Muller detector tap now takes FFE tap 2 with the main tap's sign (*Eeklo-PRX
-specification*, Mueller-Muller detector), so the partition was placed and routed again. Its
-outline, pins, power straps and scan chains are those of release 1.0.
+Release 1.2 adds the register field ``CTRL.line_invert`` to the partition as an ECO on release
+1.1's routed partition (*Eeklo-PRX specification*, Release 1.2 as an ECO). The partition's
+outline, pins, abstract, power straps and placement are release 1.1's, with 59 cells added and
+17 removed, and the top's database is release 1.1's. The figures in the table come from release
+1.2's release run (record *prx_signoff_9*), which built release 1.1 on a clean clone of
+``d1ee3b8``, applied the ECO, ran the sign-off command on each level's ECO configuration, then
+the project's own checks, and read the views back with ``make eco-handoff``. Figures in the
+sections below come from release 1.1's release run (record *prx_signoff_8*) unless another run
+is named, since that run built the same top and, but for the ECO's cells, the same partition.
 
-.. list-table:: Results of release 1.1's release run
+.. list-table:: Results of release 1.2's release run
    :header-rows: 1
    :widths: 40 30 30
 
@@ -25,29 +27,29 @@ outline, pins, power straps and scan chains are those of release 1.0.
      - Partition
      - Top
    * - Sign-off verdict
-     - PASS, 28 checks
      - PASS, 29 checks
+     - PASS, 30 checks
    * - Setup slack at SS
-     - +11.3 ps
-     - +15.9 ps
+     - +12.0 ps
+     - +16.2 ps
    * - Hold slack at FF
-     - +10.2 ps
+     - +10.5 ps
      - +10.2 ps
    * - Power at the peak workload
-     - 56.27 mW
+     - 56.32 mW
      - 489.6 mW (each partition at 60 mW)
    * - Static IR drop at 1.25 times peak power
      - 0.759%
      - 1.453% (2.212% with the partition's)
    * - SLVT share of the logic cells
-     - 21.61% (8,715 of 40,321)
+     - 21.60% (8,717 of 40,363)
      - 6.61% (1,996 of 30,217)
    * - Cells after synthesis
-     - 35,507
+     - 35,696 (the patched copy)
      - 13,415
 
-All 23 of the project's own steps passed in that run. Timed flat across both levels, the block
-has +10.8 ps of setup slack at SS and +7.3 ps of hold slack at FF (``make flat-timing``).
+All 24 of the project's own steps passed in that run. Timed flat across both levels, the block
+has +11.5 ps of setup slack at SS and +7.2 ps of hold slack at FF (``make flat-timing``).
 
 
 Outline and pins
@@ -536,7 +538,7 @@ same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at
 scan flops have only an inverted output, and repair may add inverters, so each chain's
 polarity is fixed by its netlist and a tester takes it from there.
 
-.. list-table:: Chains of release 1.1's final netlists
+.. list-table:: Chains of release 1.2's final netlists
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -544,10 +546,14 @@ polarity is fixed by its netlist and a tester takes it from there.
      - Clock
      - Flops
      - Polarity
-   * - ``4N`` to ``4N+3`` (channel N)
+   * - ``4N``, ``4N+1`` and ``4N+3`` (channel N)
      - ``clk``
      - 1,230 each
      - not inverting
+   * - ``4N+2`` (channel N)
+     - ``clk``
+     - 1,231
+     - inverting
    * - 32
      - ``reg_clk``
      - 92
@@ -561,8 +567,9 @@ polarity is fixed by its netlist and a tester takes it from there.
      - 1,739 each
      - inverting
 
-The lengths and polarities are those that the scan shift simulation of release 1.1's run found
-(``build/verify/scan``). The partition's chains are as in release 1.0. The register
+The lengths and polarities are those that the scan shift simulation of release 1.2's run found
+(``build/eco/verify/scan``). The ECO put its new flop into each partition's chain 2, which is one
+flop longer and now inverts. The other partition chains are as in release 1.0. The register
 crossing's new reset term added one flop on ``reg_clk`` and two on ``clk`` to the top, so
 chain 32 is one flop longer and so are chains 34 and 35. The polarities of chains 32, 34 and
 35 changed with the new netlist, so a tester must take them from this one.

@@ -4,6 +4,38 @@ Mutant analysis
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and
 runs the testbench on each in the RTL as Yosys reads it. The bars are 26 of 30 and 14 of 20.
 
+Release 1.2
+-----------
+
+In the release run of release 1.2 (record *prx_signoff_9*) the ECO configurations drew their
+mutants from the patched RTL, with the polarity bench's twelve runs and the strip bench's
+twelve beside the locked benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``prx_channel_eco``
+     - 29 of 30
+     - 19 of 20
+     - 1 and 94, release 1.0's (below)
+   * - ``prx_top_eco``
+     - 29 of 30
+     - 18 of 20
+     - 26, 104 and 110, release 1.1's (below)
+
+The partition's first draw on the patched RTL (record *prx_channel_eco_1*, and the CI
+rehearsal of ``1794b76``) left one more survivor, mutant 13: ``received[28]`` stuck at 0 in the
+checker's all-zero reduction, so that a cycle whose only 1 bit is ``rx[28]`` counts as
+all-zero. No run sent such a cycle. The polarity bench's ``near_zero`` run walks a lone 1 bit
+over all 36 bits of a locked line, upright and with ``line_invert`` on an inverted one, and
+checks that lock holds and the symbols are counted. It fails on a copy with that mutant
+(``near_zero: upright channel lost lock on a word whose only 1 bit is rx[28]``), and the release
+run's draw catches mutant 13.
+
 Release 1.1
 -----------
 
