@@ -40,6 +40,12 @@ Layout
    route_drc_markers 0, antenna violations 0
    picture: 59 new cells in 52.9 x 52.7 um
 
+The ECO's size goals in ``signoff/prx_channel_eco.toml`` (at most 77 cells added, 17 removed,
+none moved, 260 nets rerouted) are the patch's difference report plus the allowance stated
+there. They were written after the first development runs of the ECO stage, whose layout
+figures (59, 17, 0 and 175 by the flow's count) were known by then, so they are not a blind
+prediction.
+
 The new flop ``u_cfg.line_invert`` is an ``SDFHx1`` on ``clknet_leaf_54_clk`` and joins chain 2
 between ``u_dsp.u_mm.mprev[1]`` and ``u_dsp.u_lms.target_x3[7]``, which is now 1,231 flops long.
 The sign-off command counts 192 rerouted nets against the flow's 175, and both are under the
