@@ -32,7 +32,7 @@ the top keeps release 1.1's database.
 ECO and gave SIGNOFF PASS on `signoff/prx_channel_eco.toml` and `signoff/prx_top_eco.toml`, with
 all 24 of the project's own steps passing (record `runs/prx_signoff_9.rst`, figures in
 `runs/signoff.csv`). `signoff run --release` then passed on both levels at `b9ab0af`, which adds
-only the recorded figures. Commits after `b9ab0af` change records and documents only. A step of
+only the recorded figures and a section of the integration notes. Commits after `b9ab0af` change records and documents only. A step of
 `scripts/check.sh` or `scripts/signoff.sh` whose name is a row of `signoff/pending` counts as a
 listed miss when it fails, and fails when it passes; the list is empty.
 
