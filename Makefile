@@ -34,9 +34,6 @@ include flow/flat.mk
 include flow/handoff.mk
 include flow/strip.mk
 include flow/polarity.mk
-include flow/eco/eco.mk
-include flow/eco/eco_verify.mk
-include flow/eco/eco_handoff.mk
 
 all: channel
 

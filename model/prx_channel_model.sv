@@ -56,6 +56,7 @@ module prx_channel_model #(
   logic        ctrl_cdr_en;
   logic        ctrl_adapt_en;
   logic        ctrl_prbs_sel;
+  logic        ctrl_line_invert;
   logic [7:0]  thresh;
   logic [7:0]  slicer_level;
   logic [4:0]  kp_shift;
@@ -304,7 +305,7 @@ module prx_channel_model #(
     logic [31:0] value;
     value = '0;
     case (addr)
-      12'h000: value = {28'd0, ctrl_prbs_sel, ctrl_adapt_en, ctrl_cdr_en, ctrl_chan_en};
+      12'h000: value = {25'd0, ctrl_line_invert, 2'd0, ctrl_prbs_sel, ctrl_adapt_en, ctrl_cdr_en, ctrl_chan_en};
       12'h001: value = {16'd0, log_wp[7:0], 5'd0, mbist_en, log_frozen, locked};
       12'h002: value = {24'd0, thresh};
       12'h003: value = {24'd0, slicer_level};
@@ -632,6 +633,8 @@ module prx_channel_model #(
           default: r[2*k +: 2] = 2'b01;
         endcase
       end
+      if (ctrl_line_invert)
+        r = r ^ {LANES{2'b01}};
       nbits = s6_slip ? 38 : 36;
       state = prbs_state;
       for (int b = 0; b < nbits; b++) begin
@@ -1023,7 +1026,7 @@ module prx_channel_model #(
 
     // Control register writes
     if (ctrl_written) begin
-      if (ctrl_write[3] != ctrl_prbs_sel) begin
+      if (ctrl_write[3] != ctrl_prbs_sel || ctrl_write[6] != ctrl_line_invert) begin
         locked = 1'b0;
         run = 0;
         block_count = 0;
@@ -1033,6 +1036,7 @@ module prx_channel_model #(
       ctrl_cdr_en = ctrl_write[1];
       ctrl_adapt_en = ctrl_write[2];
       ctrl_prbs_sel = ctrl_write[3];
+      ctrl_line_invert = ctrl_write[6];
       if (ctrl_write[4]) begin
         log_wp = 0;
         log_frozen = 1'b0;
@@ -1076,6 +1080,7 @@ module prx_channel_model #(
       ctrl_cdr_en = 1'b1;
       ctrl_adapt_en = 1'b1;
       ctrl_prbs_sel = 1'b1;
+      ctrl_line_invert = 1'b0;
       thresh <= 8'd16;
       slicer_level <= 8'd32;
       kp_shift <= 5'd2;

@@ -21,6 +21,7 @@ module prx_cfg_regs #(
   output logic             adapt_en,
   output logic             prbs_sel,
   output logic             prbs_change,
+  output logic             line_invert,
   output logic             log_clear,
   output logic             count_clear,
   output logic [7:0]       threshold,
@@ -105,7 +106,8 @@ module prx_cfg_regs #(
   assign is_log = addr_q[11:8] == 4'h8;
   assign memory_read = req_q & ~we_q & (is_history | is_log) & ~mbist_en;
 
-  assign prbs_change = write && addr_q == 12'h000 && wdata_q[3] != prbs_sel;
+  // A new line polarity restarts the checker as a new pattern does
+  assign prbs_change = write && addr_q == 12'h000 && (wdata_q[3] != prbs_sel || wdata_q[6] != line_invert);
   assign log_clear = write && addr_q == 12'h000 && wdata_q[4];
   assign count_clear = write && addr_q == 12'h000 && wdata_q[5];
   assign coef_write = write && addr_q[11:3] == 9'h002 && int'(addr_q[2:0]) < FFE_TAPS;
@@ -123,6 +125,7 @@ module prx_cfg_regs #(
       cdr_en <= 1'b1;
       adapt_en <= 1'b1;
       prbs_sel <= 1'b1;
+      line_invert <= 1'b0;
       threshold <= 8'd16;
       slicer_level <= 8'd32;
       kp_shift <= 5'd2;
@@ -142,6 +145,7 @@ module prx_cfg_regs #(
           cdr_en <= wdata_q[1];
           adapt_en <= wdata_q[2];
           prbs_sel <= wdata_q[3];
+          line_invert <= wdata_q[6];
         end
         12'h002: begin
           threshold <= wdata_q[7:0];
@@ -208,7 +212,7 @@ module prx_cfg_regs #(
   always_comb begin
     register_value = '0;
     case (addr_q)
-      12'h000: register_value[3:0] = {prbs_sel, adapt_en, cdr_en, chan_en};
+      12'h000: register_value[6:0] = {line_invert, 2'd0, prbs_sel, adapt_en, cdr_en, chan_en};
       12'h001: register_value[15:0] = {write_pointer, 5'd0, mbist_en, log_frozen, locked};
       12'h002: register_value[7:0] = threshold;
       12'h003: register_value[7:0] = slicer_level;

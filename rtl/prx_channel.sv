@@ -65,6 +65,7 @@ module prx_channel #(
   logic             adapt_en;
   logic             prbs_sel;
   logic             prbs_change;
+  logic             line_invert;
   logic             log_clear;
   logic             count_clear;
   logic [7:0]       threshold;
@@ -152,6 +153,7 @@ module prx_channel #(
     .chan_en(chan_en),
     .prbs_sel(prbs_sel),
     .prbs_change(prbs_change),
+    .line_invert(line_invert),
     .dec_valid(dec_valid),
     .dec_code(dec_code),
     .dec_time(dec_time),
@@ -318,6 +320,7 @@ module prx_channel #(
     .adapt_en(adapt_en),
     .prbs_sel(prbs_sel),
     .prbs_change(prbs_change),
+    .line_invert(line_invert),
     .log_clear(log_clear),
     .count_clear(count_clear),
     .threshold(threshold),

@@ -14,6 +14,7 @@ module prx_prbs_checker (
   input  logic        chan_en,
   input  logic        prbs_sel,
   input  logic        prbs_change,
+  input  logic        line_invert,
   input  logic        dec_valid,
   input  logic [35:0] dec_code,
   input  logic [9:0]  dec_time,
@@ -63,10 +64,11 @@ module prx_prbs_checker (
   logic        unchecked;
   logic        unlock_request;
 
-  // Gray decode, first bit of a symbol first
+  // Gray decode, first bit of a symbol first. An inverted line negates every decision, which
+  // inverts the first bit and keeps the second.
   always_comb begin
     for (int lane = 0; lane < 18; lane++) begin
-      received[2 * lane] = dec_code[2 * lane + 1];
+      received[2 * lane] = dec_code[2 * lane + 1] ^ line_invert;
       received[2 * lane + 1] = dec_code[2 * lane + 1] ^ dec_code[2 * lane];
     end
   end
@@ -92,7 +94,7 @@ module prx_prbs_checker (
   end
 
   assign difference = received ^ predicted;
-  assign all_zero = ~|dec_code;
+  assign all_zero = ~|received;
   assign clean = ~|difference;
   assign unchecked = dec_slip | dec_pre_slip;
   assign unlock_request = prbs_change | ~chan_en;

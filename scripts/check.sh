@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks of release 1.2: function, mutants and coverage at both levels on the patched
-# copy, release 1.1's flow at full size through routing with the early sign-off run on each placed
-# level, the ECO through detailed routing with its equivalence, the routed layouts, the floorplan
-# and scan targets and the final netlists.
+# Landing checks: function, mutants and coverage at both levels, the flow at full size through
+# routing, the early sign-off run on each placed level, the routed layouts, the floorplan and
+# scan targets and the final netlists.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -77,49 +76,41 @@ signoff_early() {
   signoff run "signoff/$config.toml" --early "$layout" -j "$JOBS" --out "build/signoff/$config.early"
 }
 
-# Function of release 1.2: the ECO's sign-off configurations on the patched copy of the model, RTL
-# and benches
+# Function
 step lock signoff lock
-step eco-src make eco-src eco-synth
-step channel-function signoff_only prx_channel_eco lock,design,bench ci_channel_function
-step top-function signoff_only prx_top_eco lock,design,bench ci_top_function
-step top-strip-rtl make eco-strip-sim-rtl
-step channel-polarity-rtl make eco-polarity-sim-rtl
-step eco-bench-test make eco-bench-test
-step_background top-mutants 6 signoff_only prx_top_eco mutants ci_top_mutants
-step channel-mutants signoff_only prx_channel_eco mutants ci_channel_mutants
-step channel-coverage signoff_only prx_channel_eco coverage ci_channel_coverage
-step top-coverage signoff_only prx_top_eco coverage ci_top_coverage
+step channel-function signoff_only prx_channel lock,design,bench ci_channel_function
+step top-function signoff_only prx_top lock,design,bench ci_top_function
+step top-strip-rtl make top-strip-sim-rtl
+step channel-polarity-rtl make channel-polarity-sim-rtl
+step channel-polarity-test make channel-polarity-sim-test
+step_background top-mutants 6 signoff_only prx_top mutants ci_top_mutants
+step channel-mutants signoff_only prx_channel mutants ci_channel_mutants
+step channel-coverage signoff_only prx_channel coverage ci_channel_coverage
+step top-coverage signoff_only prx_top coverage ci_top_coverage
 
-# Release 1.1's layout through routing, as the ECO's start, and its final netlists bit for bit
+# Layout through routing
 step channel-check-test make channel-check-test
 step top-check-test make top-check-test
 step channel-flow make channel channel-route channel-gds channel-views channel-routed-check
 step channel-early signoff_early prx_channel build/prx_channel/3_place.def
 step top-flow make top top-route top-gds
 step top-early signoff_early prx_top build/prx_top/3_place.def
-step release-1.1-netlists make release-1.1-netlists
 
-# The ECO through detailed routing, fill and the partition's views, and its netlist's equivalence
-# with the patched RTL
-step eco-flow make eco-route eco-final eco-views
-step eco-equiv make eco-equiv
-step eco-check-test make eco-check-test eco-equiv-test
-
-# Netlists of the ECO: the partition's and release 1.1's top
-step_background top-xcheck 1 make eco-top-xcheck
-
-# Routed layouts: legal cells and macros, supplies, routes and router DRC, slack at both corners,
-# and the ECO's [frozen] tables and size goals
-step channel-layout signoff_only prx_channel_eco placement,macros,grid,routing,slack,frozen ci_channel_layout
-step top-layout signoff_only prx_top_eco placement,macros,grid,routing,slack,frozen ci_top_layout
-
-step eco-scan-sim make eco-scan-sim
-step channel-xcheck make eco-channel-xcheck
-# The checks' own bad inputs, made from release 1.1's final netlists
+# Netlists of the flow's last stage
 FINAL="CH_FINAL_NETLIST=build/prx_channel/6_final.v TOP_FINAL_NETLIST=build/prx_top/6_final.v"
+step_background top-xcheck 1 make top-xcheck $FINAL
+
+# Routed layouts: legal cells and macros, supplies, routes and router DRC, slack at both corners
+step channel-layout signoff_only prx_channel placement,macros,grid,routing,slack ci_channel_layout
+step top-layout signoff_only prx_top placement,macros,grid,routing,slack ci_top_layout
+
+step channel-equiv make channel-equiv $FINAL
+step top-equiv make top-equiv $FINAL
+step channel-scan-sim make channel-scan-sim $FINAL
+step top-scan-sim make top-scan-sim $FINAL
+step channel-xcheck make channel-xcheck $FINAL
 step netlist-check-tests make equiv-test xcheck-test scan-sim-test $FINAL
-step vt-share make channel-vt-share top-vt-share vt-share-test CH_FINAL_DEF=build/eco/prx_channel/6_final.def
+step vt-share make channel-vt-share top-vt-share vt-share-test
 
 collect
 

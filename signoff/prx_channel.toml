@@ -578,9 +578,11 @@ figure = "die_height_um"
 min = 123.38
 max = 123.40
 
-# Runs of an inverted line against its upright twin on one line under down-spread SSC, on PRBS31Q
-# and on PRBS13Q, and of a polarity change while the channel runs, against an unchanged twin, at a
-# constant rate and under SSC
+# Runs of an inverted line against its upright twin, of a polarity change while the channel runs
+# (release 1.1's procedure, and one write of the line polarity bit beside it under SSC), of the bit
+# against an upright twin on both patterns at a constant rate and under SSC, of the bit written
+# without a word and with the channel disabled, of release 1.1's negated taps with the bit 0 and 1,
+# and of cycles one bit away from all-zero on a locked channel
 [[extra_bench]]
 top = "prx_channel_polarity_tb"
 files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/models/ICGx1_ASAP7_75t_L.sv",
@@ -589,5 +591,13 @@ plusargs = [
   "+test=ssc_inverted +pattern=31",
   "+test=ssc_inverted +pattern=13",
   "+test=polarity_change",
-  "+test=polarity_change +spread"
+  "+test=polarity_change +spread",
+  "+test=invert_bit +pattern=31",
+  "+test=invert_bit +pattern=31 +spread",
+  "+test=invert_bit +pattern=13",
+  "+test=invert_bit +pattern=13 +spread",
+  "+test=invert_change +spread",
+  "+test=invert_idle",
+  "+test=negated_taps",
+  "+test=near_zero"
 ]

@@ -2197,6 +2197,206 @@ module prx_top_strip_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // invert_reset_sweep: channels 0 and 7 receive inverted clean lines with
+  // the loop open, so each locks with CTRL.line_invert set and never without
+  // it. reg_rst_n alone, for the minimum length, is asserted in every clk
+  // cycle of a write of CTRL that sets line_invert and a few past it, and a
+  // read of that CTRL is raised as the reset ends. The read must return CTRL
+  // as it was before or after the write, and the channel must be locked
+  // exactly when it returns the new value. The write is then repeated: CTRL
+  // must read the new value, and the channel must lock, or stay locked if the
+  // first write had landed. A write that clears line_invert again must drop
+  // the lock. Neither channel may count an errored symbol. The writes and
+  // resets reach the design alone, so the model's channels stay unlocked.
+  localparam int INVERT_LINE_INVERT = 6;
+  localparam int INVERT_LOCK_LIMIT = 300;
+
+  logic [31:0] invert_clear_ctrl;
+  logic [31:0] invert_set_ctrl;
+  longint      invert_slowest_lock;
+
+  task automatic test_invert_reset_sweep();
+    int          far_channels[2] = '{0, 7};
+    real         inverted_pulse[$];
+    logic [31:0] value;
+    logic [31:0] unused;
+    int          transfer;
+    int          landed_count;
+    int          first_landed;
+    int          points;
+    bit          landed;
+
+    reset_both();
+    reg_tick(4);
+    invert_clear_ctrl = ctrl_word(1'b1, 1'b0, 1'b0, 1'b1);
+    invert_set_ctrl = invert_clear_ctrl | (32'd1 << INVERT_LINE_INVERT);
+    invert_slowest_lock = 0;
+    inverted_pulse.push_back(-1.0);
+    foreach (far_channels[k]) begin
+      set_clean_line(far_channels[k]);
+      line[far_channels[k]].set_pulse(inverted_pulse, 0, 1.0);
+      configure_fixed(far_channels[k]);
+      stream_on[far_channels[k]] = 1'b1;
+    end
+    tick(100);
+
+    // Without line_invert no lock, with it a lock, and cleared again
+    foreach (far_channels[k]) begin
+      expect_unlocked(far_channels[k], "inverted line with line_invert 0");
+      access(1'b1, channel_addr(far_channels[k], REG_CTRL), invert_set_ctrl, unused);
+      transfer = int'(request_cycles);
+      wait_lock(far_channels[k], INVERT_LOCK_LIMIT);
+      clear_invert(far_channels[k], "before the sweep");
+      $display("invert_reset_sweep: a write of channel %0d's CTRL takes %0d clk cycles to its reg_ack",
+               far_channels[k], transfer);
+    end
+
+    points = 0;
+    foreach (far_channels[k]) begin
+      landed_count = 0;
+      first_landed = -1;
+      for (int delay = 0; delay <= transfer + 4; delay++) begin
+        invert_point(far_channels[k], delay, landed);
+        if (landed && first_landed < 0)
+          first_landed = delay;
+        landed_count += landed;
+        points++;
+      end
+      $display("invert_reset_sweep: channel %0d, the first write landed at %0d of %0d points, first with the reset %0d clk cycles after the request",
+               far_channels[k], landed_count, transfer + 5, first_landed);
+    end
+    $display("invert_reset_sweep: %0d resets, every channel locked within %0d cycles of the repeated write's acknowledge",
+             points, invert_slowest_lock);
+
+    foreach (far_channels[k]) begin
+      expect_reg(channel_addr(far_channels[k], REG_ERR_SYMBOLS), 32'd0,
+                 $sformatf("channel %0d ERR_SYMBOLS", far_channels[k]));
+      expect_reg(channel_addr(far_channels[k], REG_EVENTS), 32'd0, $sformatf("channel %0d EVENTS", far_channels[k]));
+    end
+    stop_streams();
+  endtask
+
+  // STATUS.locked low in four reads over about 200 cycles
+  task automatic expect_unlocked(int channel, string what);
+    logic [31:0] status;
+    repeat (4) begin
+      read_reg(channel_addr(channel, REG_STATUS), status);
+      if (status[0] !== 1'b0)
+        fail($sformatf("channel %0d locked, %s", channel, what));
+      tick(20);
+    end
+  endtask
+
+  // line_invert cleared by a write, which drops the lock at once
+  task automatic clear_invert(int channel, string what);
+    logic [31:0] unused;
+    access(1'b1, channel_addr(channel, REG_CTRL), invert_clear_ctrl, unused);
+    expect_reg(channel_addr(channel, REG_CTRL), invert_clear_ctrl, $sformatf("channel %0d CTRL cleared, %s", channel, what));
+    expect_unlocked(channel, $sformatf("line_invert cleared %s", what));
+  endtask
+
+  task automatic invert_point(int channel, int delay, output bit landed);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          asserted;
+    bit          released;
+    int          edges;
+    int          reset_edges;
+    longint      acknowledged;
+    longint      locked;
+    string       what;
+
+    what = $sformatf("reset at %0d of channel %0d's CTRL write", delay, channel);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = channel_addr(channel, REG_CTRL);
+    reg_wdata = invert_set_ctrl;
+    asserted = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        tick(delay);
+        #0.1;
+        reg_rst_n = 1'b0;
+        asserted = 1'b1;
+        #(RESET_REG_CYCLES * reg_period_ns);
+        reg_rst_n = 1'b1;
+        released = 1'b1;
+
+        // The read of CTRL, raised with the release
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = channel_addr(channel, REG_CTRL);
+      end
+      begin
+        // The host holds the write until its acknowledge, or until the reset
+        // has held the port for six reg_clk cycles
+        reset_edges = 0;
+        while (!released) begin
+          @(negedge reg_clk);
+          if (released)
+            break;
+          if (asserted)
+            reset_edges++;
+          if (reg_req && dut_reg_ack === 1'b1) begin
+            reg_req = 1'b0;
+            if (dut_reg_rdata !== 32'd0)
+              fail($sformatf("%s: the write answered with data %h", what, dut_reg_rdata));
+          end else if (reg_req && reset_edges >= 6) begin
+            reg_req = 1'b0;
+          end
+        end
+      end
+    join
+
+    // The read raised with the release: CTRL before or after the write
+    edges = 0;
+    while (dut_reg_ack !== 1'b1 && edges <= 25) begin
+      @(negedge reg_clk);
+      edges++;
+    end
+    landed = 1'b0;
+    if (dut_reg_ack !== 1'b1) begin
+      fail($sformatf("%s: no reg_ack for the read of CTRL within 24 reg_clk cycles of the release", what));
+    end else begin
+      value = dut_reg_rdata;
+      landed = value === invert_set_ctrl;
+      if (!landed && value !== invert_clear_ctrl)
+        fail($sformatf("%s: CTRL read %h after the reset, %h before the write or %h after it", what, value,
+                       invert_clear_ctrl, invert_set_ctrl));
+    end
+    reg_req = 1'b0;
+    reg_tick(6);
+    if (dut_reg_ack !== 1'b0)
+      fail($sformatf("%s: reg_ack held after reg_req fell", what));
+
+    // Locked exactly when the write landed
+    read_reg(channel_addr(channel, REG_STATUS), value);
+    if (value[0] !== landed)
+      fail($sformatf("%s: STATUS.locked %b with CTRL %s", what, value[0], landed ? "written" : "as before"));
+
+    // The repeated write
+    access(1'b1, channel_addr(channel, REG_CTRL), invert_set_ctrl, unused);
+    acknowledged = cycle;
+    expect_reg(channel_addr(channel, REG_CTRL), invert_set_ctrl, {what, ", CTRL after the repeated write"});
+    locked = -1;
+    while (locked < 0 && cycle - acknowledged < INVERT_LOCK_LIMIT) begin
+      read_reg(channel_addr(channel, REG_STATUS), value);
+      if (value[0])
+        locked = cycle;
+      else if (landed)
+        fail($sformatf("%s: the repeated write dropped the lock", what));
+    end
+    if (locked < 0)
+      fail($sformatf("%s: no lock within %0d cycles of the repeated write", what, INVERT_LOCK_LIMIT));
+    else if (locked - acknowledged > invert_slowest_lock)
+      invert_slowest_lock = locked - acknowledged;
+
+    clear_invert(channel, $sformatf("after the %s", what));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2214,6 +2414,7 @@ module prx_top_strip_tb;
 
     case (test_name)
       "reg_reset_sweep": watchdog_cycles = 80000;
+      "invert_reset_sweep": watchdog_cycles = 90000;
       "reg_reset_short": watchdog_cycles = 100000;
       "random_ready": watchdog_cycles = 20000;
       "full_stall", "far_near", "bist_done_depth": watchdog_cycles = 15000;
@@ -2226,6 +2427,7 @@ module prx_top_strip_tb;
     case (test_name)
       "back_to_back": test_back_to_back();
       "reg_reset_sweep": test_reg_reset_sweep();
+      "invert_reset_sweep": test_invert_reset_sweep();
       "reg_reset_short": test_reg_reset_short();
       "full_stall": test_full_stall();
       "drops_adjacent": test_drops_adjacent();
