@@ -32,7 +32,8 @@ Channel ports
      - in
      - 1
      - north
-     - Synchronous active-low reset, already synchronized and pipelined by the top.
+     - Synchronous active-low reset, already synchronized and pipelined by the top. Held low
+       for at least 10 cycles. ``cfg_req`` is taken from the second cycle with ``rst_n`` high.
    * - ``adc_valid``
      - in
      - 1
@@ -512,7 +513,8 @@ and unlisted addresses read 0. Every access is acknowledged.
      - ``THRESH``
      - rw
      - ``0x00000010``
-     - ``[7:0]`` threshold, an event is due when a codeword's count exceeds it.
+     - ``[7:0]`` threshold, an event is due when a codeword's count exceeds it. The count is
+       compared before it saturates, so 255 raises the event at the 256th errored symbol.
    * - ``0x003``
      - ``SLICER``
      - rw
@@ -627,8 +629,17 @@ and unlisted addresses read 0. Every access is acknowledged.
 The counters ``0x030`` to ``0x036`` are 32 bits wide (``CW_COUNT`` 17), wrap, and are cleared
 by reset and by ``CTRL.count_clear``, which wins over an increment in the same cycle.
 ``SLIPS`` and ``EMPTY`` count at the sample port, and a read whose request is in cycle ``t``
-includes what ``adc_valid`` and ``adc_skip`` showed in every cycle up to and including ``t``. The
-history and log hold whatever the macros hold. They are not reset, and read as zero after a
+includes what ``adc_valid`` and ``adc_skip`` showed in every cycle up to and including ``t``. A
+``count_clear`` with request ``t`` clears ``SLIPS`` and ``EMPTY`` of the samples up to cycle
+``t``, and those from ``t+1`` on are counted.
+
+A read of the checker's counters with request ``r`` includes in ``UNCHECKED`` the unchecked
+symbols of checker cycles up to ``r``, in ``ERR_SYMBOLS`` and ``CW_COUNT`` the errored symbols
+and the codewords completed in checker cycles up to ``r-1``, and in ``EVENTS`` the events on
+``ev_valid`` up to cycle ``r+1``. ``STATUS.locked`` shows the lock that the checker uses in
+cycle ``r+1``.
+
+The history and log hold whatever the macros hold. They are not reset, and read as zero after a
 complete BIST run.
 
 .. list-table:: ``CTRL`` (``0x000``)
@@ -698,9 +709,9 @@ complete BIST run.
      - ``mbist_en`` is high, BIST owns the macros.
    * - ``[15:8]``
      - ``log_wp``
-     - Error log write pointer, the index of the next entry. Entries reach the log two cycles
-       after their checker cycle, so in traffic the pointer and ``log_frozen`` can trail the
-       checker by up to two entries.
+     - Error log write pointer, the index of the next entry. The entry of checker cycle ``t``
+       is written in cycle ``t+3`` and first shows in a read requested in ``t+3``, so in traffic
+       the pointer and ``log_frozen`` can trail the checker by up to three entries.
 
 .. list-table:: ``LMS`` (``0x006``)
    :header-rows: 1

@@ -1099,6 +1099,12 @@ the count after the cycle's increments (the final count if the codeword ended in
 
 ``ev_data = {cw_num[13:0], time[9:0], count[7:0]}``
 
+The count is compared with ``THRESH`` as each errored symbol completes, using the value that
+``THRESH`` holds in the cycle after the symbol's checker cycle. A threshold written below a
+codeword's running count therefore raises its event at the codeword's next errored symbol. The
+comparison uses the count before saturation, so ``THRESH`` 255 raises the event at the 256th
+errored symbol, and the event carries count 255.
+
 An event whose symbol is in ``s6`` in cycle ``t`` leaves the partition with ``ev_valid`` high
 for one cycle in cycle ``t+4``, as the latency table above shows.
 
@@ -1151,15 +1157,20 @@ spans at most five symbols, so the mask covers all of them. For example,
 ``{5, 100, 0b00101}`` says that symbols 100 and 102 of codeword 5 had errors in that cycle.
 
 After the first event since the log was last cleared, the log accepts ``LOG_POST.count`` more
-entries and then freezes. The count includes the entry of the event's own cycle, if it has
-one, and entries dropped for register reads. With ``LOG_POST.count = 0`` the log freezes in
-the event's cycle without writing that cycle's entry. Later events do not restart the count.
+entries and then freezes. The count includes the entry of the event's own cycle, if it has one,
+and entries dropped for register reads. With ``LOG_POST.count = 0`` the log freezes in the
+event's cycle without writing that cycle's entry. Later events do not restart the count. The
+count is taken from ``LOG_POST`` as it stands in the cycle after the checker cycle of the
+event's symbol, and a later write does not change a countdown in progress.
+
 A frozen log takes no entries until ``CTRL.log_clear`` or the end of a BIST run, which both set
 ``wp`` to 0 and unfreeze it. ``CTRL.log_clear`` takes effect with its write, like every register
-write, so entries of the two checker cycles before it can still land after it, at index 0.
-``STATUS`` shows ``wp`` and the freeze as the macro has taken them. Entries reach the macro two
-cycles after their checker cycle, so while traffic runs a ``STATUS`` read can trail the
-checker by up to two entries (and by the freeze that those entries cause).
+write, so the entries of the checker cycle in which it acts and of the two before it can still
+land after it, from index 0. ``STATUS`` shows ``wp`` and the freeze as the macro has taken them.
+The entry of checker cycle ``t`` is written into the macro in cycle ``t+3`` and ``wp`` moves at
+the end of that cycle, so a ``STATUS`` read first shows it when requested in ``t+3``. While
+traffic runs, a ``STATUS`` read can therefore trail the checker by up to three entries (and by
+the freeze that those entries cause).
 
 A register read of the log takes the macro in the cycle it needs it. A log entry due in that
 cycle is dropped, without advancing ``wp``, and counted in ``LOG_DROPS``. A log read therefore
