@@ -346,8 +346,8 @@ phase command.
      - Obligation of the ADC interface
    * - Samples
      - One sample per symbol, delivered in words of 18 consecutive samples on ``adcN_data``
-       with ``adcN_valid``, lane 0 the earliest. A cycle may bring no word, and a word is
-       never split.
+       with ``adcN_valid``, lane 0 the earliest. A cycle brings no word only where the framing
+       below starts none, and a word is never split.
    * - Phase
      - The sampling clock follows ``adcN_phase``, 6 bits in 1/64 UI modulo one UI, in exact
        steps of 1/64 UI. A new command is taken only at the start of a word, so that all 18

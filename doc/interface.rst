@@ -169,10 +169,12 @@ ADC interface
 The samples are a valid-only stream with no back-pressure. The channel takes ``adc_data``,
 ``adc_word_time`` and ``adc_skip`` in every cycle in which ``adc_valid`` is high and the
 channel is enabled (``CTRL.chan_en`` set, ``mbist_en`` low, out of reset), and discards them
-otherwise. Each word holds 18 consecutive samples taken at one phase. A cycle without a word
-(``adc_valid`` low) is allowed at any time, and a word with ``adc_skip`` high says that the
-ADC interface dropped the sample just before its lane 0. Both are counted while the channel
-is enabled (``EMPTY`` and ``SLIPS``).
+otherwise. Each word holds 18 consecutive samples taken at one phase. The ADC interface
+leaves a cycle without a word (``adc_valid`` low) only where its framing starts none
+(*Eeklo-PRX integration notes*, ADC interface). The channel takes a cycle without a word at any
+time and counts it in ``EMPTY``. A word with ``adc_skip`` high says that the ADC interface
+dropped the sample just before its lane 0, and is counted in ``SLIPS``. Both count only while
+the channel is enabled.
 
 ``adc_phase`` changes by at most 8 (8/64 UI) from one cycle to the next, counted the shorter
 way round modulo 64. It is 0 from reset until the channel is first enabled, and it holds its

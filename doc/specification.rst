@@ -354,8 +354,10 @@ so the stamp is 7,177.
 
 The stamp is exact while ``E`` lies within 512 grid samples (28 cycles) of the symbol's grid
 time. An ``ADC_DELAY`` a few cycles off, empty cycles and the crossing's delay move ``E`` by
-a few tens of grid samples, so they do not change a stamp. Two channels fed the same signal
-therefore stamp an event alike to within one grid sample, whatever their phases, latencies and
+a few tens of grid samples, so they do not change a stamp. The grid time given to a symbol
+lies 0 to 2 grid samples before its interpolated point, depending on the channel's phase and
+residue, and the lanes drift against the grid across a word. Two channels fed the same signal
+therefore stamp an event alike to within two grid samples, whatever their phases, latencies and
 empty cycles. Waiting in a buffer, a trunk stage or the FIFO does not change a stamp.
 
 
@@ -936,12 +938,17 @@ to 0 and clear while the channel is disabled:
   the old one.
 * A *gap* is a cycle in which the window holds after the fill (the channel enabled, the window
   filled and ``s0_valid`` low).
-* ``hold`` is set by a predicted skip once ``synced`` is set, and cleared by a gap, or after
-  ``ADC.delay + 8`` cycles if no gap came (``hold_age`` counts them). The target takes
-  ``F`` off while ``hold`` is set.
-* A gap that comes while ``hold`` is clear sets ``slot`` to 0 and ``synced`` to 1, so the first
-  empty cycle aligns the mirror. A prediction that times out clears ``synced``, and the
-  predictions stop until the next gap.
+* A skip predicted while ``synced`` is set (a *prediction*) sets ``hold`` and restarts
+  ``hold_age``, also while ``hold`` is already set. A gap clears ``hold``. Without a gap,
+  ``hold`` stays set for ``ADC.delay + 9`` cycles, which ``hold_age`` counts, and then ends (a
+  *time-out*). The target takes ``F`` off while ``hold`` is set.
+* A gap that comes while ``hold`` is clear sets ``slot`` to 0 and ``synced`` to 1, and a wrap in
+  the same cycle is not counted, so the first empty cycle aligns the mirror. A time-out clears
+  ``synced``, and the predictions stop until the next gap.
+
+In a cycle with both a gap and a prediction, the prediction sets ``hold``, and the gap aligns
+the mirror only if ``hold`` was clear. A time-out clears ``synced`` even when a prediction sets
+``hold`` again in its cycle.
 
 Timing: the wrap is in the command's next value in cycle ``c-1``, the wrapped command is on
 ``adc_phase`` in ``c``, the ADC skips a word start in ``c+1``, and the word that starts in
@@ -1043,11 +1050,13 @@ Loss of lock
 While locked, the state runs on its own predictions. The checker counts checked cycles in
 blocks of 64 and the errored cycles in each block. A cycle is errored when any of its 36 bits
 is in error. At the end of a block with 32 or more errored cycles, lock is lost. Lock is also
-lost at once on an all-zero cycle, when ``CTRL.chan_en`` is cleared, and when a ``CTRL`` write
-changes ``prbs_sel`` or ``line_invert``. Loss of lock clears the run, block and errored-cycle counters. The
-codeword in progress is discarded without a history write, and its number is used again by
-the next codeword. An event already sent for it stays sent, so a codeword number can appear
-in two events.
+lost at once on an all-zero cycle and when a ``CTRL`` write that changes ``prbs_sel`` or
+``line_invert`` acts, so the checker is unlocked from the next cycle. A write that clears
+``CTRL.chan_en`` drops lock one cycle later, so a codeword that ends in the checker cycle right
+after the write acts is still completed, counted and written to the history. Loss of lock clears
+the run, block and errored-cycle counters. The codeword in progress is discarded without a
+history write, and its number is used again by the next codeword. An event already sent for it
+stays sent, so a codeword number can appear in two events.
 
 Marked drops in the checker
 ---------------------------
