@@ -295,8 +295,8 @@ launching and capturing registers outside.
      - ``reg_clk``
      - 1.6 ns output delay
    * - ``scan_en``, ``test_mode``
-     - both
-     - 10% of the period
+     - static
+     - none, held constant in every mode
    * - ``scan_in``, ``scan_out``, ``bist_done``, ``bist_fail``
      - ``clk`` (``scan_*[32]`` on ``reg_clk``)
      - 30% of the period

@@ -1567,9 +1567,9 @@ edge over their own partition, so no chain runs along the strip. The top's own c
 test pins. Each chain stays in one clock domain, so no lock-up latch is needed between domains.
 The chains of one level are balanced to within one flop. ``SDFHx`` has only an inverted output, so
 every flop inverts the data it shifts, and the stitching and repair may add inverters on a chain.
-A chain's overall polarity is therefore fixed by its netlist (the partition's four chains invert,
-the top's three ``clk`` chains do not), and the scan shift simulation takes each chain's polarity
-from a trace of the netlist.
+A chain's overall polarity is therefore fixed by its netlist, and *Eeklo-PRX integration
+notes*, section Test access, lists it for each chain. The scan shift simulation takes each
+chain's polarity from a trace of the netlist.
 
 ``scan_en`` is the shift enable and the test enable of every clock gate. ``test_mode``
 bypasses the reset synchronizers. The flow's constraints leave ``scan_en`` and ``test_mode``
@@ -1608,11 +1608,11 @@ top's registers, so the tree's insertion delay cancels. The event link then has
 ``677.6 - 340 - 20 = 317.6`` ps for the clock-to-output of its register and the route to the
 pin, which the placement of the link next to the north pins meets. A command has
 ``677.6 - 300 - 20 = 357.6`` ps from the clock of its register in the partition to the top's
-pin. The test ports have 10% of
-the period on ``scan_en`` and ``test_mode`` and 30% on ``scan_in``, ``scan_out``,
-``bist_done`` and ``bist_fail``. ``rst_n``, ``reg_rst_n`` and ``bist_start`` enter
-synchronizers. They are bounded to 600 ps so that they reach every first synchronizer stage
-within one ``clk`` cycle, and have no hold check because they change at any time.
+pin. ``scan_en`` and ``test_mode`` are static. Every mode holds them constant, so they have
+no budget. The other test ports, ``scan_in``, ``scan_out``, ``bist_done`` and ``bist_fail``,
+have 30% of the period. ``rst_n``, ``reg_rst_n`` and ``bist_start`` enter synchronizers.
+They are bounded to 600 ps so that they reach every first synchronizer stage within one ``clk``
+cycle, and have no hold check because they change at any time.
 
 Ports of the partition
 ----------------------
