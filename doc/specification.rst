@@ -354,8 +354,10 @@ so the stamp is 7,177.
 
 The stamp is exact while ``E`` lies within 512 grid samples (28 cycles) of the symbol's grid
 time. An ``ADC_DELAY`` a few cycles off, empty cycles and the crossing's delay move ``E`` by
-a few tens of grid samples, so they do not change a stamp. Two channels fed the same signal
-therefore stamp an event alike to within one grid sample, whatever their phases, latencies and
+a few tens of grid samples, so they do not change a stamp. The grid time given to a symbol
+lies 0 to 2 grid samples before its interpolated point, depending on the channel's phase and
+residue, and the lanes drift against the grid across a word. Two channels fed the same signal
+therefore stamp an event alike to within two grid samples, whatever their phases, latencies and
 empty cycles. Waiting in a buffer, a trunk stage or the FIFO does not change a stamp.
 
 
@@ -936,12 +938,17 @@ to 0 and clear while the channel is disabled:
   the old one.
 * A *gap* is a cycle in which the window holds after the fill (the channel enabled, the window
   filled and ``s0_valid`` low).
-* ``hold`` is set by a predicted skip once ``synced`` is set, and cleared by a gap, or after
-  ``ADC.delay + 8`` cycles if no gap came (``hold_age`` counts them). The target takes
-  ``F`` off while ``hold`` is set.
-* A gap that comes while ``hold`` is clear sets ``slot`` to 0 and ``synced`` to 1, so the first
-  empty cycle aligns the mirror. A prediction that times out clears ``synced``, and the
-  predictions stop until the next gap.
+* A skip predicted while ``synced`` is set (a *prediction*) sets ``hold`` and restarts
+  ``hold_age``, also while ``hold`` is already set. A gap clears ``hold``. Without a gap,
+  ``hold`` stays set for ``ADC.delay + 9`` cycles, which ``hold_age`` counts, and then ends (a
+  *time-out*). The target takes ``F`` off while ``hold`` is set.
+* A gap that comes while ``hold`` is clear sets ``slot`` to 0 and ``synced`` to 1, and a wrap in
+  the same cycle is not counted, so the first empty cycle aligns the mirror. A time-out clears
+  ``synced``, and the predictions stop until the next gap.
+
+In a cycle with both a gap and a prediction, the prediction sets ``hold``, and the gap aligns
+the mirror only if ``hold`` was clear. A time-out clears ``synced`` even when a prediction sets
+``hold`` again in its cycle.
 
 Timing: the wrap is in the command's next value in cycle ``c-1``, the wrapped command is on
 ``adc_phase`` in ``c``, the ADC skips a word start in ``c+1``, and the word that starts in
@@ -1043,11 +1050,13 @@ Loss of lock
 While locked, the state runs on its own predictions. The checker counts checked cycles in
 blocks of 64 and the errored cycles in each block. A cycle is errored when any of its 36 bits
 is in error. At the end of a block with 32 or more errored cycles, lock is lost. Lock is also
-lost at once on an all-zero cycle, when ``CTRL.chan_en`` is cleared, and when a ``CTRL`` write
-changes ``prbs_sel`` or ``line_invert``. Loss of lock clears the run, block and errored-cycle counters. The
-codeword in progress is discarded without a history write, and its number is used again by
-the next codeword. An event already sent for it stays sent, so a codeword number can appear
-in two events.
+lost at once on an all-zero cycle and when a ``CTRL`` write that changes ``prbs_sel`` or
+``line_invert`` acts, so the checker is unlocked from the next cycle. A write that clears
+``CTRL.chan_en`` drops lock one cycle later, so a codeword that ends in the checker cycle right
+after the write acts is still completed, counted and written to the history. Loss of lock clears
+the run, block and errored-cycle counters. The codeword in progress is discarded without a
+history write, and its number is used again by the next codeword. An event already sent for it
+stays sent, so a codeword number can appear in two events.
 
 Marked drops in the checker
 ---------------------------
@@ -1098,6 +1107,12 @@ of ``cw_num``, the time of the symbol whose completion made the count exceed the
 the count after the cycle's increments (the final count if the codeword ended in that cycle):
 
 ``ev_data = {cw_num[13:0], time[9:0], count[7:0]}``
+
+The count is compared with ``THRESH`` as each errored symbol completes, using the value that
+``THRESH`` holds in the cycle after the symbol's checker cycle. A threshold written below a
+codeword's running count therefore raises its event at the codeword's next errored symbol. The
+comparison uses the count before saturation, so ``THRESH`` 255 raises the event at the 256th
+errored symbol, and the event carries count 255.
 
 An event whose symbol is in ``s6`` in cycle ``t`` leaves the partition with ``ev_valid`` high
 for one cycle in cycle ``t+4``, as the latency table above shows.
@@ -1151,15 +1166,20 @@ spans at most five symbols, so the mask covers all of them. For example,
 ``{5, 100, 0b00101}`` says that symbols 100 and 102 of codeword 5 had errors in that cycle.
 
 After the first event since the log was last cleared, the log accepts ``LOG_POST.count`` more
-entries and then freezes. The count includes the entry of the event's own cycle, if it has
-one, and entries dropped for register reads. With ``LOG_POST.count = 0`` the log freezes in
-the event's cycle without writing that cycle's entry. Later events do not restart the count.
+entries and then freezes. The count includes the entry of the event's own cycle, if it has one,
+and entries dropped for register reads. With ``LOG_POST.count = 0`` the log freezes in the
+event's cycle without writing that cycle's entry. Later events do not restart the count. The
+count is taken from ``LOG_POST`` as it stands in the cycle after the checker cycle of the
+event's symbol, and a later write does not change a countdown in progress.
+
 A frozen log takes no entries until ``CTRL.log_clear`` or the end of a BIST run, which both set
 ``wp`` to 0 and unfreeze it. ``CTRL.log_clear`` takes effect with its write, like every register
-write, so entries of the two checker cycles before it can still land after it, at index 0.
-``STATUS`` shows ``wp`` and the freeze as the macro has taken them. Entries reach the macro two
-cycles after their checker cycle, so while traffic runs a ``STATUS`` read can trail the
-checker by up to two entries (and by the freeze that those entries cause).
+write, so the entries of the checker cycle in which it acts and of the two before it can still
+land after it, from index 0. ``STATUS`` shows ``wp`` and the freeze as the macro has taken them.
+The entry of checker cycle ``t`` is written into the macro in cycle ``t+3`` and ``wp`` moves at
+the end of that cycle, so a ``STATUS`` read first shows it when requested in ``t+3``. While
+traffic runs, a ``STATUS`` read can therefore trail the checker by up to three entries (and by
+the freeze that those entries cause).
 
 A register read of the log takes the macro in the cycle it needs it. A log entry due in that
 cycle is dropped, without advancing ``wp``, and counted in ``LOG_DROPS``. A log read therefore
@@ -1547,9 +1567,9 @@ edge over their own partition, so no chain runs along the strip. The top's own c
 test pins. Each chain stays in one clock domain, so no lock-up latch is needed between domains.
 The chains of one level are balanced to within one flop. ``SDFHx`` has only an inverted output, so
 every flop inverts the data it shifts, and the stitching and repair may add inverters on a chain.
-A chain's overall polarity is therefore fixed by its netlist (the partition's four chains invert,
-the top's three ``clk`` chains do not), and the scan shift simulation takes each chain's polarity
-from a trace of the netlist.
+A chain's overall polarity is therefore fixed by its netlist, and *Eeklo-PRX integration
+notes*, section Test access, lists it for each chain. The scan shift simulation takes each
+chain's polarity from a trace of the netlist.
 
 ``scan_en`` is the shift enable and the test enable of every clock gate. ``test_mode``
 bypasses the reset synchronizers. The flow's constraints leave ``scan_en`` and ``test_mode``
@@ -1588,11 +1608,11 @@ top's registers, so the tree's insertion delay cancels. The event link then has
 ``677.6 - 340 - 20 = 317.6`` ps for the clock-to-output of its register and the route to the
 pin, which the placement of the link next to the north pins meets. A command has
 ``677.6 - 300 - 20 = 357.6`` ps from the clock of its register in the partition to the top's
-pin. The test ports have 10% of
-the period on ``scan_en`` and ``test_mode`` and 30% on ``scan_in``, ``scan_out``,
-``bist_done`` and ``bist_fail``. ``rst_n``, ``reg_rst_n`` and ``bist_start`` enter
-synchronizers. They are bounded to 600 ps so that they reach every first synchronizer stage
-within one ``clk`` cycle, and have no hold check because they change at any time.
+pin. ``scan_en`` and ``test_mode`` are static. Every mode holds them constant, so they have
+no budget. The other test ports, ``scan_in``, ``scan_out``, ``bist_done`` and ``bist_fail``,
+have 30% of the period. ``rst_n``, ``reg_rst_n`` and ``bist_start`` enter synchronizers.
+They are bounded to 600 ps so that they reach every first synchronizer stage within one ``clk``
+cycle, and have no hold check because they change at any time.
 
 Ports of the partition
 ----------------------
