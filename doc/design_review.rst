@@ -439,9 +439,10 @@ review.
        running (*Eeklo-PRX specification*, Line polarity).
      - ``prx_top_strip_tb +test=line_polarity``; the locked ``prx_top_tb +test=workload``, and
        ``make workload-study`` (that run on seeds 1 to 8, its probe at 16 placements, inverted
-       lines by mask); ``prx_channel_polarity_tb +test=ssc_inverted`` on PRBS31Q and PRBS13Q
-       and ``+test=polarity_change``, each of which fails on release 1.0's rule
-       (``make channel-polarity-sim-test``).
+       lines by mask); ``prx_channel_polarity_tb +test=ssc_inverted`` on PRBS31Q and PRBS13Q,
+       ``+test=polarity_change`` with and without spread and ``+test=negated_taps``, each of
+       which fails on release 1.0's rule (``make channel-polarity-sim-test``, in CI and in the
+       release run).
 
 
 Review of the detector tap revision

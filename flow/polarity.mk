@@ -79,16 +79,23 @@ channel-polarity-sim: $(CELL_MODELS)
 	$(polarity_total)
 
 # Release 1.0's detector rule, in which the detector tap adds half of tap 2 with the tap's own sign,
-# patched into copies of the LMS and the reference model: every run must fail. The bench has no
-# model, so only the LMS copy enters its runs, and the model's copy shows that the patch still
-# applies whole.
+# patched into copies of the LMS and the reference model: every run whose inverted twin runs with
+# negated taps must fail. The bench has no model, so only the LMS copy enters its runs, and the
+# model's copy shows that the patch still applies whole.
 POLARITY_TEST := $(POLARITY_WORK)/test
 POLARITY_PATCH := tests/cases/release_1_0_detector_rule.patch
+POLARITY_RULE_RUNS := +test=ssc_inverted\ +pattern=31 +test=ssc_inverted\ +pattern=13 +test=polarity_change \
+  +test=polarity_change\ +spread +test=negated_taps
 POLARITY_RELEASE_1_0_SIM = $(subst model/prx_channel_model.sv,$(POLARITY_TEST)/model/prx_channel_model.sv,\
   $(subst rtl/prx_lms.sv,$(POLARITY_TEST)/rtl/prx_lms.sv,$(POLARITY_RTL_SIM)))
 
 channel-polarity-sim-test:
 	@$(polarity_need_bench)
+	@python3 -c 'import sys, tomllib; \
+	  runs = [bench for bench in tomllib.load(open("signoff/prx_channel.toml", "rb"))["extra_bench"] if bench["top"] == sys.argv[1]][0]["plusargs"]; \
+	  missing = [run for run in sys.argv[2:] if run not in runs]; \
+	  sys.exit(f"$@: not runs of the configuration: {missing}" if missing else 0)' \
+	  $(POLARITY_BENCH) $(POLARITY_RULE_RUNS)
 	@rm -rf $(POLARITY_TEST) && mkdir -p $(POLARITY_TEST)/rtl $(POLARITY_TEST)/model
 	cp rtl/prx_lms.sv $(POLARITY_TEST)/rtl/prx_lms.sv
 	cp model/prx_channel_model.sv $(POLARITY_TEST)/model/prx_channel_model.sv
@@ -98,5 +105,5 @@ channel-polarity-sim-test:
 	@test -n "$(filter $(POLARITY_TEST)/rtl/prx_lms.sv,$(POLARITY_RELEASE_1_0_SIM))" || \
 	  { echo "$@: the runs do not read the patched LMS"; exit 1; }
 	@passed=0; failed=0; \
-	$(call polarity_runs,$(POLARITY_TEST)/release_1_0,$(POLARITY_RELEASE_1_0_SIM),$(POLARITY_RUNS),fail); \
+	$(call polarity_runs,$(POLARITY_TEST)/release_1_0,$(POLARITY_RELEASE_1_0_SIM),$(POLARITY_RULE_RUNS),fail); \
 	$(polarity_total)
