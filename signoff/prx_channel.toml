@@ -601,3 +601,27 @@ plusargs = [
   "+test=negated_taps",
   "+test=near_zero"
 ]
+
+# Runs of the timing loop: re-enables with kept taps from a random phase under SSC and at constant
+# rates from -5,000 to +100 ppm, enables with the loop closed at the nominal rate, a line held at one
+# level on the SSC's falling slope, clean lines at other signal levels under SSC, and the bring-up of
+# the integration notes followed by one SSC period. More levels, the 7-tap runs and the top's run of
+# eight levels run from make (flow/loop.mk).
+[[extra_bench]]
+top = "prx_channel_loop_tb"
+files = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/models/ICGx1_ASAP7_75t_L.sv",
+         "tb/prx_tb_pkg.sv", "tests/prx_channel_loop_tb.sv"]
+plusargs = [
+  "+test=reenable_ssc +seed=1",
+  "+test=reenable_rate +ppm=-2500 +seed=1",
+  "+test=reenable_rate +ppm=-5000 +seed=1",
+  "+test=reenable_rate +ppm=-300 +centre +seed=1",
+  "+test=reenable_rate +ppm=100 +seed=1",
+  "+test=reenable_rate +ppm=-2500 +loop=0202 +seed=1",
+  "+test=closed_start +seed=1",
+  "+test=pause +pause=200 +seed=1",
+  "+test=pause +pause=300 +seed=1",
+  "+test=ssc_level +lsb=7 +seed=1",
+  "+test=ssc_level +line=post30 +lsb=7 +seed=1",
+  "+test=bring_up +seed=1"
+]
