@@ -2397,6 +2397,119 @@ module prx_top_strip_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // levels_ssc: all eight channels at once on clean PRBS31Q lines (cursors
+  // 0.04, 1, 0.15 and 0.03 around the main one, no noise) at 6 to 9 ADC LSB a
+  // level, each with SLICER at its line's level and ADC.delay at its
+  // interface's latency of 2 to 7 cycles. The taps adapt with the loop open at
+  // the symbol centre for 2,000 cycles after lock, the loop closes, the counts
+  // are cleared, and after 20,000 cycles at the nominal rate every line runs
+  // one period of the specified down-spread SSC. No channel may count an
+  // errored symbol or raise an event (THRESH 0), and each must be locked at the
+  // end. The run is judged against the specification alone, so the model's
+  // channels stay disabled and expect no event. The configuration's list of
+  // runs is full, so make runs this one.
+  real LEVEL_CURSORS[$] = '{0.04, 1.0, 0.15, 0.03};
+  real LEVEL_LSB[CHANNELS] = '{6.0, 6.5, 7.0, 7.5, 8.0, 8.5, 9.0, 7.0};
+
+  localparam int LEVEL_LOCK_LIMIT = 2000;
+  localparam int LEVEL_ADAPT_CYCLES = 2000;
+  localparam int LEVEL_NOMINAL_CYCLES = 20000;
+  localparam int LEVEL_SSC_PERIOD = 44718;
+  localparam real LEVEL_SSC_PPM = 5000.0;
+
+  // STATUS of every channel in turn. A loss of lock always comes with errored
+  // symbols, which ERR_SYMBOLS shows whatever these reads miss.
+  task automatic watch_levels(int cycles, inout int losses[CHANNELS]);
+    logic [31:0] status;
+    longint      stop;
+    stop = cycle + longint'(cycles);
+    while (cycle < stop)
+      for (int n = 0; n < CHANNELS; n++) begin
+        read_reg(channel_addr(n, REG_STATUS), status);
+        if (!status[0])
+          losses[n]++;
+      end
+  endtask
+
+  task automatic test_levels_ssc();
+    logic [31:0] value;
+    logic [31:0] errors[CHANNELS];
+    logic [31:0] events[CHANNELS];
+    logic [31:0] taps[3];
+    int          losses[CHANNELS];
+    int          words_before;
+    int          errored_channels;
+    longint      errored_total;
+    longint      events_total;
+
+    reset_both();
+    reg_tick(4);
+    for (int n = 0; n < CHANNELS; n++) begin
+      line[n].set_pulse(LEVEL_CURSORS, 1, 1.0);
+      line[n].lsb_per_level = LEVEL_LSB[n];
+      line[n].noise_rms = 0.0;
+      line[n].phase = 0.35 + 0.04 * real'(n);
+      line[n].set_pattern(1'b1);
+      adc[n].latency = 2 + n % 6;
+      write_now(channel_addr(n, REG_SLICER), 32'(int'($floor(4.0 * LEVEL_LSB[n] + 0.5))));
+      write_now(channel_addr(n, REG_LOOP), 32'h0000_0001);
+      write_now(channel_addr(n, REG_ADC), 32'(adc[n].latency));
+      write_now(channel_addr(n, REG_THRESH), 32'd0);
+      write_now(channel_addr(n, REG_PHASE_INIT), phase_word(-line[n].phase));
+      write_now(channel_addr(n, REG_CTRL), ctrl_word(1'b1, 1'b0, 1'b1, 1'b1));
+      losses[n] = 0;
+    end
+    tick(30);
+    for (int n = 0; n < CHANNELS; n++)
+      stream_on[n] = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      wait_lock(n, LEVEL_LOCK_LIMIT);
+    tick(LEVEL_ADAPT_CYCLES);
+    for (int n = 0; n < CHANNELS; n++)
+      write_now(channel_addr(n, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1));
+    for (int n = 0; n < CHANNELS; n++)
+      write_now(channel_addr(n, REG_CTRL), ctrl_word(1'b1, 1'b1, 1'b1, 1'b1) | (32'd1 << CTRL_COUNT_CLEAR));
+    words_before = seen_events.size();
+
+    watch_levels(LEVEL_NOMINAL_CYCLES, losses);
+    for (int n = 0; n < CHANNELS; n++)
+      line[n].start_ssc(LEVEL_SSC_PPM, 18.0 * real'(LEVEL_SSC_PERIOD), 18.0 * real'(grid_cycle));
+    watch_levels(LEVEL_SSC_PERIOD, losses);
+
+    errored_channels = 0;
+    errored_total = 0;
+    events_total = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      read_reg(channel_addr(n, REG_ERR_SYMBOLS), errors[n]);
+      read_reg(channel_addr(n, REG_EVENTS), events[n]);
+      read_reg(channel_addr(n, REG_STATUS), value);
+      if (!value[0])
+        losses[n]++;
+      for (int k = 0; k < 3; k++)
+        read_reg(channel_addr(n, REG_COEF0 + 12'(k)), taps[k]);
+      read_reg(channel_addr(n, REG_H1), value);
+      $display("levels_ssc: channel %0d at %0.1f LSB a level, SLICER %0d, ADC latency %0d: %0d errored symbols, %0d events, unlocked in %0d reads, taps %0d %0d %0d, h1 %0d",
+               n, LEVEL_LSB[n], int'($floor(4.0 * LEVEL_LSB[n] + 0.5)), adc[n].latency, errors[n], events[n], losses[n],
+               $signed(taps[0][7:0]), $signed(taps[1][7:0]), $signed(taps[2][7:0]), $signed(value[7:0]));
+      if (errors[n] != 0) begin
+        errored_channels++;
+        errored_total += longint'(errors[n]);
+        fail($sformatf("levels_ssc: channel %0d at %0.1f LSB a level counted %0d errored symbols on a clean line", n,
+                       LEVEL_LSB[n], errors[n]));
+      end
+      if (events[n] != 0)
+        fail($sformatf("levels_ssc: channel %0d raised %0d events", n, events[n]));
+      if (losses[n] != 0)
+        fail($sformatf("levels_ssc: channel %0d unlocked in %0d reads", n, losses[n]));
+      events_total += longint'(events[n]);
+    end
+    if (seen_events.size() != words_before)
+      fail($sformatf("levels_ssc: %0d event words on the link", seen_events.size() - words_before));
+    $display("measured: errored symbols %0d on %0d channels, events %0d, over %0d cycles", errored_total,
+             errored_channels, events_total, LEVEL_NOMINAL_CYCLES + LEVEL_SSC_PERIOD);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2422,6 +2535,7 @@ module prx_top_strip_tb;
       "test_mode_resets": watchdog_cycles = 40000;
       "adapting_lines": watchdog_cycles = 20000;
       "line_polarity": watchdog_cycles = 20000;
+      "levels_ssc": watchdog_cycles = 90000;
       default: watchdog_cycles = 30000;
     endcase
     case (test_name)
@@ -2437,6 +2551,7 @@ module prx_top_strip_tb;
       "test_mode_resets": test_test_mode_resets();
       "adapting_lines": test_adapting_lines();
       "line_polarity": test_line_polarity();
+      "levels_ssc": test_levels_ssc();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
