@@ -34,6 +34,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include flow/strip.mk
 include flow/polarity.mk
+include flow/loop.mk
 
 all: channel
 

@@ -1,0 +1,156 @@
+# Timing-loop bench of the partition and the strip bench's levels_ssc run, on the RTL, on the final
+# netlists and on release 1.2's RTL
+
+LOOP_WORK := $(VERIFY)/loop
+LOOP_BENCH := prx_channel_loop_tb
+LOOP_TIMEOUT := 600
+
+# Four runs side by side, each simulator on two threads
+LOOP_JOBS := 4
+channel-loop-sim-rtl channel-loop-sim channel-loop-sim-test: SIM_THREADS = 2
+
+# Bench files and sign-off runs as the partition's sign-off configuration lists them, each run
+# shell-quoted, and the partition's clock period, which the sign-off command adds to every run
+loop_bench_field = $(shell python3 -c 'import shlex, sys, tomllib; \
+  benches = tomllib.load(open("signoff/prx_channel.toml", "rb")).get("extra_bench", []); \
+  bench = [entry for entry in benches if entry["top"] == sys.argv[1]]; \
+  print(" ".join(shlex.quote(word) for word in bench[0][sys.argv[2]]) if bench else "")' $(LOOP_BENCH) $(1))
+LOOP_FILES = $(call loop_bench_field,files)
+LOOP_SIGNOFF_RUNS = $(call loop_bench_field,plusargs)
+LOOP_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/prx_channel.json"))["clocks"][0]["period_ns"])')
+LOOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/prx_channel.json"))["files"]))')
+
+# Runs that the configuration's twelve have no room for: three more signal levels at 3 taps
+LOOP_LEVEL_RUNS := '+test=ssc_level +lsb=6 +seed=1' '+test=ssc_level +lsb=6.5 +seed=1' \
+  '+test=ssc_level +lsb=9 +seed=1'
+
+# Seven FFE taps, which no sign-off run can have, since the sign-off command builds the partition
+# with its RTL's FFE_TAPS of 3. A second top sets FFE_TAPS of the bench's dut, and +taps=7 makes the
+# bench check that it took. These runs draw seed 2, so that their start phases and enable times
+# differ from the 3-tap runs'.
+LOOP_TAPS7_TOP := prx_channel_loop_taps7
+LOOP_TAPS7_RUNS := '+test=reenable_ssc +taps=7 +seed=2' '+test=reenable_rate +ppm=-2500 +taps=7 +seed=2' \
+  '+test=reenable_rate +ppm=-5000 +taps=7 +seed=2' '+test=pause +pause=200 +taps=7 +seed=2' \
+  '+test=ssc_level +lsb=7 +taps=7 +seed=2' '+test=ssc_level +line=post30 +lsb=7 +taps=7 +seed=2' \
+  '+test=ssc_level +lsb=6 +taps=7 +seed=2' '+test=ssc_level +lsb=6.5 +taps=7 +seed=2' \
+  '+test=ssc_level +lsb=9 +taps=7 +seed=2'
+
+# All eight channels of the top at 6 to 9 LSB a level under SSC, in the strip bench, whose
+# configuration's list is full
+LOOP_TOP_RUNS := '+test=levels_ssc +seed=1'
+
+LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS)
+
+LOOP_RTL_SIM = $(SIM) $(LOOP_RTL) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH))
+LOOP_TAPS7_SIM = $(LOOP_RTL_SIM) tests/$(LOOP_TAPS7_TOP).sv $(call sim_top,$(LOOP_TAPS7_TOP))
+LOOP_NETLIST_SIM = $(SIM) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH)) $(SIM_NETLIST) $(CH_FINAL_NETLIST) $(CELL_MODELS)
+
+# $(call loop_runs,WORK,SIMULATOR WORDS,RUNS,EXPECT) runs the bench once for each run, LOOP_JOBS at a
+# time, each in a log that starts with its command, then judges the logs in the order of the runs
+# and prints a line for each with the figures that the bench printed after "measured:" and its time.
+# With EXPECT=pass a run passes when the simulator exits 0 and the last verdict is BENCH PASS with
+# no BENCH FAIL before it. With EXPECT=fail a run is caught only when the simulator exits 0 and the
+# bench printed BENCH FAIL, so that a crash, a time-out or a build failure never counts as caught.
+# A run that fails and is listed as channel-loop/RUN in signoff/pending is a listed miss, and a
+# listed run that passes fails the target, since its row must go. With EXPECT=fail a run listed in
+# LOOP_RELEASE_1_2_PASSES that is not caught is a listed miss, and one that is caught fails the
+# target, since its entry must go.
+define loop_runs
+rm -rf $(1); mkdir -p $(1); \
+pids=; \
+for run in $(3); do \
+  set -- $$pids; \
+  if [ $$# -ge $(LOOP_JOBS) ]; then wait $$1; shift; pids="$$*"; fi; \
+  log=$(1)/$$(echo "$$run" | sed 's/^+//; s/ +/,/g' | tr -c 'A-Za-z0-9_.=\n' '_').log; \
+  echo "$(2) $$run +period_ns=$(LOOP_PERIOD_NS)" > $$log; \
+  ( start=$$(date +%s.%N); \
+    timeout $(LOOP_TIMEOUT) $(2) $$run +period_ns=$(LOOP_PERIOD_NS) >> $$log 2>&1; echo $$? > $$log.status; \
+    awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "%.1f", end - start}' > $$log.seconds ) & \
+  pids="$$pids $$!"; \
+done; \
+wait; \
+for run in $(3); do \
+  label=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+  log=$(1)/$$(echo "$$label" | tr -c 'A-Za-z0-9_.=\n' '_').log; \
+  status=$$(cat $$log.status 2>/dev/null || echo none); \
+  seconds=$$(cat $$log.seconds 2>/dev/null); \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+  first_fail=$$(grep -m 1 '^BENCH FAIL' $$log); \
+  figures=$$(sed -n 's/^measured: //p' $$log | paste -sd ';' - | sed 's/;/; /g'); \
+  if [ "$(4)" = fail ]; then \
+    if [ "$$status" = 0 ] && [ -n "$$first_fail" ]; then \
+      result=PASS; detail="bench failed as it must: $$first_fail"; \
+    else \
+      result=FAIL; detail="bench did not fail: $${verdict:-no verdict}, exit $$status, $${figures:-no figures}, see $$log"; \
+    fi; \
+    listed=$$(echo " $(LOOP_RELEASE_1_2_PASSES) " | grep -c -F " $$label "); \
+  else \
+    if [ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ -z "$$first_fail" ]; then \
+      result=PASS; detail="$${figures:-no figures}"; \
+    else \
+      result=FAIL; detail="$${first_fail:-no verdict from the bench}, exit $$status, $${figures:-no figures}, see $$log"; \
+    fi; \
+    listed=$$(grep -c "^channel-loop/$$label " signoff/pending); \
+  fi; \
+  if [ $$listed -gt 0 ]; then \
+    if [ $$result = FAIL ]; then result="FAIL, listed"; listed_misses=$$((listed_misses + 1)); \
+    else result="PASS, but listed"; failed=$$((failed + 1)); fi; \
+  elif [ $$result = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  echo "$$label: $$result, $$detail ($$seconds s)"; \
+done
+endef
+loop_total = echo "$$passed passed, $$failed failed, $${listed_misses:-0} listed misses"; [ $$failed -eq 0 ]
+
+# A bench that the configuration no longer lists leaves no runs, which must fail
+loop_need_bench = test -n "$(LOOP_FILES)" -a -n "$(LOOP_SIGNOFF_RUNS)" || \
+  { echo "$@: signoff/prx_channel.toml lists no $(LOOP_BENCH)"; exit 1; }
+
+.PHONY: channel-loop-sim-rtl channel-loop-sim channel-loop-sim-test
+
+channel-loop-sim-rtl:
+	@$(loop_need_bench)
+	@passed=0; failed=0; \
+	$(call loop_runs,$(LOOP_WORK)/rtl,$(LOOP_RTL_SIM),$(LOOP_CHANNEL_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_TAPS7_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/rtl_top,$(STRIP_RTL_SIM),$(LOOP_TOP_RUNS),pass); \
+	$(loop_total)
+
+channel-loop-sim: $(CELL_MODELS)
+	@$(loop_need_bench)
+	@for netlist in $(TOP_FINAL_NETLIST) $(CH_FINAL_NETLIST); do \
+	  test -s $$netlist || { echo "$@: no netlist $$netlist"; exit 1; }; done
+	@mkdir -p $(LOOP_WORK) && sha256sum $(TOP_FINAL_NETLIST) $(CH_FINAL_NETLIST) | tee $(LOOP_WORK)/netlists.sha256
+	@passed=0; failed=0; \
+	$(call loop_runs,$(LOOP_WORK)/netlist,$(LOOP_NETLIST_SIM),$(LOOP_CHANNEL_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/netlist_top,$(STRIP_NETLIST_SIM),$(LOOP_TOP_RUNS),pass); \
+	$(loop_total)
+
+# Release 1.2's RTL and model, made by applying LOOP_RELEASE_PATCH (paths a/rtl/... and a/model/...,
+# applied with patch -p1) to copies under the work folder: every run must fail there. The patch is
+# written against the sources that mend the timing loop, so that it takes them back to release 1.2.
+# Runs that release 1.2 passes too are listed below by their labels: the lines at 6, 6.5 and 9 LSB
+# a level and the first postcursor of 0.3 at 3 taps, which release 1.2 decides without error, the
+# re-enable above the nominal rate, from which it locks, and the bring-up of the integration notes,
+# whose one SSC period at 8 LSB a level it passes.
+LOOP_RELEASE_PATCH ?= tests/cases/release_1_2_loop.patch
+LOOP_TEST := $(LOOP_WORK)/test
+LOOP_RELEASE := $(LOOP_TEST)/release_1_2
+LOOP_RELEASE_1_2_PASSES := test=reenable_rate,ppm=100,seed=1 test=ssc_level,line=post30,lsb=7,seed=1 \
+  test=bring_up,seed=1 test=ssc_level,lsb=6,seed=1 test=ssc_level,lsb=9,seed=1 \
+  test=ssc_level,lsb=6,taps=7,seed=2 test=ssc_level,lsb=6.5,taps=7,seed=2 test=ssc_level,lsb=9,taps=7,seed=2
+loop_release_sources = $(patsubst rtl/%,$(LOOP_RELEASE)/rtl/%,$(patsubst model/%,$(LOOP_RELEASE)/model/%,$(1)))
+
+channel-loop-sim-test:
+	@$(loop_need_bench)
+	@test -s $(LOOP_RELEASE_PATCH) || { echo "$@: no patch $(LOOP_RELEASE_PATCH)"; exit 1; }
+	@rm -rf $(LOOP_TEST) && mkdir -p $(LOOP_RELEASE)
+	cp -r rtl model $(LOOP_RELEASE)
+	patch --batch --forward -p1 -d $(LOOP_RELEASE) < $(LOOP_RELEASE_PATCH)
+	! diff -r -q rtl $(LOOP_RELEASE)/rtl > /dev/null
+	@test -n "$(filter $(LOOP_RELEASE)/rtl/%,$(call loop_release_sources,$(LOOP_RTL_SIM)))" || \
+	  { echo "$@: the runs do not read release 1.2's RTL"; exit 1; }
+	@passed=0; failed=0; \
+	$(call loop_runs,$(LOOP_TEST)/channel,$(call loop_release_sources,$(LOOP_RTL_SIM)),$(LOOP_CHANNEL_RUNS),fail); \
+	$(call loop_runs,$(LOOP_TEST)/taps7,$(call loop_release_sources,$(LOOP_TAPS7_SIM)),$(LOOP_TAPS7_RUNS),fail); \
+	$(call loop_runs,$(LOOP_TEST)/top,$(call loop_release_sources,$(STRIP_RTL_SIM)),$(LOOP_TOP_RUNS),fail); \
+	$(loop_total)
