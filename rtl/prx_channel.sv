@@ -97,6 +97,11 @@ module prx_channel #(
   logic [9:0]  dec_time;
   logic        dec_slip;
   logic        dec_pre_slip;
+  logic        loop_locked;
+  logic        loop_clean;
+  logic        loop_dirty;
+  logic        loop_mismatch;
+  logic        lock_allowed;
 
   prx_dsp #(
     .FFE_TAPS(FFE_TAPS)
@@ -112,6 +117,11 @@ module prx_channel #(
     .chan_en(chan_en_eff),
     .cdr_en(cdr_en),
     .adapt_en(adapt_en),
+    .checker_locked(loop_locked),
+    .checker_clean(loop_clean),
+    .checker_dirty(loop_dirty),
+    .checker_mismatch(loop_mismatch),
+    .lock_allowed(lock_allowed),
     .slicer_level(slicer_level),
     .kp_shift(kp_shift),
     .ki_shift(ki_shift),
@@ -144,6 +154,9 @@ module prx_channel #(
   logic        check_slip;
   logic [9:0]  check_time;
   logic        locked;
+  logic        clean_cycle;
+  logic        dirty_cycle;
+  logic        mismatch_cycle;
   logic [4:0]  unchecked_symbols;
 
   prx_prbs_checker u_checker (
@@ -165,8 +178,28 @@ module prx_channel #(
     .check_slip(check_slip),
     .check_time(check_time),
     .locked(locked),
+    .clean_cycle(clean_cycle),
+    .dirty_cycle(dirty_cycle),
+    .mismatch_cycle(mismatch_cycle),
+    .lock_allowed(lock_allowed),
     .unchecked_symbols(unchecked_symbols)
   );
+
+  // The checker's lock and the outcome of its last cycle for the loop filter, registered for the
+  // way to it
+  always_ff @(posedge clk) begin
+    if (reset_dsp) begin
+      loop_locked <= 1'b0;
+      loop_clean <= 1'b0;
+      loop_dirty <= 1'b0;
+      loop_mismatch <= 1'b0;
+    end else begin
+      loop_locked <= locked;
+      loop_clean <= clean_cycle;
+      loop_dirty <= dirty_cycle;
+      loop_mismatch <= mismatch_cycle;
+    end
+  end
 
   // RS symbols and codewords
   logic            frame_valid;

@@ -19,6 +19,11 @@ module prx_dsp #(
   input  logic         chan_en,
   input  logic         cdr_en,
   input  logic         adapt_en,
+  input  logic         checker_locked,
+  input  logic         checker_clean,
+  input  logic         checker_dirty,
+  input  logic         checker_mismatch,
+  output logic         lock_allowed,
   input  logic [7:0]   slicer_level,
   input  logic [4:0]   kp_shift,
   input  logic [4:0]   ki_shift,
@@ -181,6 +186,19 @@ module prx_dsp #(
     .s4_operand_sign  (s4_operand_sign)
   );
 
+  // Set by the first closing of the loop after reset. Until then the detector target also loads
+  // while the channel is disabled, so that H1 written after reset sets the lock point. After it
+  // the target holds through a disable, and a disabled channel enabled again locks where it was.
+  logic closed_once;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_once <= 1'b0;
+    end else if (cdr_en & chan_en) begin
+      closed_once <= 1'b1;
+    end
+  end
+
   prx_lms #(
     .FFE_TAPS (FFE_TAPS)
   ) u_lms (
@@ -188,6 +206,7 @@ module prx_dsp #(
     .rst              (rst),
     .adapt_en         (adapt_en),
     .loop_open        (~cdr_en | ~chan_en),
+    .target_load      ((~cdr_en & chan_en) | (~closed_once & ~chan_en)),
     .lms_step         (lms_step),
     .lms_mask         (lms_mask),
     .coef_write       (coef_write),
@@ -300,6 +319,11 @@ module prx_dsp #(
     .phase_init (phase_init),
     .kp_shift   (kp_shift),
     .ki_shift   (ki_shift),
+    .checker_locked (checker_locked),
+    .checker_clean  (checker_clean),
+    .checker_dirty  (checker_dirty),
+    .checker_mismatch (checker_mismatch),
+    .lock_allowed   (lock_allowed),
     .produce    (produce),
     .s9_valid   (s9_valid),
     .s9_pd      (s9_pd),

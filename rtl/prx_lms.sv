@@ -10,8 +10,8 @@
 // copy is Booth-recoded and carries its sign correction; the h1 copy is h1
 // and 3*h1. The phase detector gets its own tap g, with 3*g and 9*g, which
 // equals h1 while the timing loop is open and, once it closes, follows only
-// half of each change of the first postcursor FFE tap, taken with the sign of
-// the main tap so that an inverted line locks at the symbol centre too.
+// a quarter of each change of the first postcursor FFE tap, taken with the sign
+// of the main tap so that an inverted line locks at the symbol centre too.
 module prx_lms #(
   parameter int FFE_TAPS = 6,
   parameter int SIGN_BITS = FFE_TAPS + 17
@@ -20,6 +20,7 @@ module prx_lms #(
   input  logic                               rst,
   input  logic                               adapt_en,
   input  logic                               loop_open,
+  input  logic                               target_load,
   input  logic [3:0]                         lms_step,
   // Mask bits of taps at or above FFE_TAPS are not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -108,10 +109,10 @@ module prx_lms #(
   logic                      h1_load;
   logic [7:0]                load_value;
   logic [17:0]               acc_h1;
-  logic signed [8:0]         postcursor_half;
-  logic signed [8:0]         signed_half;
-  logic                      postcursor_odd;
-  logic                      half_carry;
+  logic signed [8:0]         postcursor_share;
+  logic signed [8:0]         signed_share;
+  logic                      postcursor_inexact;
+  logic                      share_carry;
   logic                      main_negative;
   logic signed [8:0]         target;
   logic signed [8:0]         target_next;
@@ -269,26 +270,27 @@ module prx_lms #(
     end
   end
 
-  // Detector target. While the loop is open it is h1 less half the first
-  // postcursor FFE tap, so that the detector tap equals h1. Closing the loop
-  // holds it, and the detector tap then moves only with the FFE tap, which
-  // keeps the lock point where it was when the loop closed however the LMS
-  // shares the first postcursor between the FFE and the DFE.
+  // Detector target. While it loads it is h1 less a quarter of the first postcursor FFE tap, so
+  // that the detector tap equals h1 while the loop is open. Closing the loop holds it, and the
+  // detector tap then moves only with the FFE tap. A quarter follows less than the tap's own
+  // effect on the postcursor of y, which is about half a step a level at 32 a level and less at
+  // lower levels, so that when the LMS walks tap 2 and h1 along their shared postcursor the lock
+  // point moves against the walk and not with it.
   if (FFE_TAPS > 2) begin : g_postcursor
-    assign postcursor_half = 9'(signed'(next_used[2])) >>> 1;
-    assign postcursor_odd = next_used[2][0];
+    assign postcursor_share = 9'(signed'(next_used[2])) >>> 2;
+    assign postcursor_inexact = |next_used[2][1:0];
   end else begin : g_no_postcursor
-    assign postcursor_half = '0;
-    assign postcursor_odd = 1'b0;
+    assign postcursor_share = '0;
+    assign postcursor_inexact = 1'b0;
   end
 
   // Taken with the main tap's sign: on an inverted line the FFE's taps change sign, and so
-  // does the effect of tap 2 on the postcursor of y. Tap 2 is negated before it is halved, so
-  // that twin lines round an odd tap alike. Half of the negated tap is the inverted half, plus
-  // one when the tap is even, so the detector tap's path keeps one adder with a carry in.
-  assign signed_half = main_negative ? ~postcursor_half : postcursor_half;
-  assign half_carry = main_negative & ~postcursor_odd;
-  assign target_next = loop_open ? 9'(signed'(h1_next)) - signed_half - 9'(half_carry) : target;
+  // does the effect of tap 2 on the postcursor of y. Tap 2 is negated before it is shifted, so
+  // that twin lines round alike. The shifted negated tap is the inverted share, plus one when
+  // the shift drops no ones, so the detector tap's path keeps one adder with a carry in.
+  assign signed_share = main_negative ? ~postcursor_share : postcursor_share;
+  assign share_carry = main_negative & ~postcursor_inexact;
+  assign target_next = target_load ? 9'(signed'(h1_next)) - signed_share - 9'(share_carry) : target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,7 +301,7 @@ module prx_lms #(
   end
 
   // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths
-  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_half) + 10'(half_carry);
+  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_share) + 10'(share_carry);
   assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
   assign detector_tap_wide = 12'(detector_tap);
   assign detector_tap_x3 = 10'(detector_tap_wide + (detector_tap_wide <<< 1));

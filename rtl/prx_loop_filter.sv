@@ -4,6 +4,12 @@
 // rather than with s9, so that P moves with the words and an empty cycle holds it at once. The
 // phase is one UI modulo 2^16 and simply wraps, since the ADC follows it and the interpolator
 // only applies the residue against each word's own phase.
+// While the checker finds no clean cycle the decisions are wrong and pd carries the detector
+// tap's bias, so the frequency register does not integrate then: it holds for a while after an
+// enable or a loss of lock, and then sweeps the specified range up and down in steps. Until the checker
+// has held lock for a while the proportional gain is raised, so that the phase is caught before
+// the symbols slide out of the eye, and the checker may lock only once the decisions have been
+// clean for a settling run.
 module prx_loop_filter (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +18,11 @@ module prx_loop_filter (
   input  logic [15:0] phase_init,
   input  logic [4:0]  kp_shift,
   input  logic [4:0]  ki_shift,
+  input  logic        checker_locked,
+  input  logic        checker_clean,
+  input  logic        checker_dirty,
+  input  logic        checker_mismatch,
+  output logic        lock_allowed,
   input  logic        produce,
   input  logic        s9_valid,
   input  logic [21:0] s9_pd,
@@ -21,10 +32,23 @@ module prx_loop_filter (
 
   localparam logic signed [22:0] STEP_MAX = 23'sd32767;
   localparam logic signed [22:0] STEP_MIN = -23'sd32768;
-  localparam logic signed [24:0] FREQ_MAX = 25'sh7fffff;
-  localparam logic signed [24:0] FREQ_MIN = -25'sh800000;
 
-  logic signed [21:0] proportional;
+  // The specified range, 5,000 ppm below to 100 ppm above the nominal rate, with some room
+  localparam logic signed [24:0] FREQ_MAX = 25'sd1638400;
+  localparam logic signed [24:0] FREQ_MIN = -25'sd65536;
+  localparam logic signed [24:0] SEARCH_STEP = 25'sd2048;
+
+  // Cycles of frequency hold before the search, short after an enable and long after a loss of
+  // lock, when the frequency was right, of raised gain after lock, and of clean checker cycles
+  // before the checker may lock, short after a hold and long after a search
+  localparam int HOLD_SHORT = 256;
+  localparam int HOLD_LONG = 1024;
+  localparam int BOOST_CYCLES = 2047;
+  localparam int SETTLE_SHORT = 64;
+  localparam int SETTLE_LONG = 250;
+  localparam int REARM_CYCLES = 256;
+
+  logic signed [22:0] proportional;
   logic signed [21:0] integral;
   logic signed [15:0] freq_step;
   logic signed [22:0] room_high;
@@ -36,8 +60,94 @@ module prx_loop_filter (
   logic [15:0]        phase_high;
   logic [15:0]        phase_low;
   logic [15:0]        phase_next;
+  logic signed [24:0] freq_delta;
   logic signed [24:0] freq_sum;
   logic [23:0]        freq_next;
+  logic               loop_closed;
+  logic [10:0]        age;
+  logic               was_tracking;
+  logic               was_locked;
+  logic               inverted;
+  logic               tracking;
+  logic               held;
+  logic [7:0]         clean_streak;
+  logic               boosted;
+  logic               coasting;
+  logic               holding;
+  logic               searching;
+  logic               searched;
+  logic               search_down;
+  logic               gated;
+  logic [5:0]         proportional_shift;
+
+  assign loop_closed = cdr_en & chan_en;
+
+  // Acquisition state. A line of the other polarity gives right decisions that the checker cannot
+  // lock to, and the loop tracks it as if locked.
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || checker_clean || checker_dirty) begin
+      inverted <= 1'b0;
+    end else if (checker_mismatch) begin
+      inverted <= 1'b1;
+    end
+  end
+
+  assign tracking = checker_locked | inverted;
+
+  // One age for both states: cycles since tracking began, up to BOOST_CYCLES, or cycles with a
+  // word since it ended, up to the hold. The hold counts only cycles with a word, since without
+  // words no information arrives.
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed) begin
+      was_locked <= 1'b0;
+      was_tracking <= 1'b0;
+    end else begin
+      was_locked <= was_locked | tracking;
+      was_tracking <= tracking;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || tracking != was_tracking) begin
+      age <= '0;
+    end else if (tracking ? age != 11'(BOOST_CYCLES) : s9_valid && !held) begin
+      age <= age + 11'd1;
+    end
+  end
+
+  assign held = age == (was_locked ? 11'(HOLD_LONG) : 11'(HOLD_SHORT));
+
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || checker_dirty) begin
+      clean_streak <= '0;
+    end else if ((checker_clean || checker_mismatch) && clean_streak != 8'hff) begin
+      clean_streak <= clean_streak + 8'd1;
+    end
+  end
+
+  assign boosted = age != 11'(BOOST_CYCLES) && (!was_locked || searched || tracking);
+  assign holding = !tracking && clean_streak == 8'd0 && !held;
+  assign searching = !tracking && clean_streak == 8'd0 && held;
+
+  // Lock gate of the closed loop: set by an enable and by the search, cleared by a settling run of
+  // clean cycles. With the loop open the checker locks as usual.
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || tracking) begin
+      searched <= 1'b0;
+    end else if (searching || (holding && age == 11'(REARM_CYCLES))) begin
+      searched <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || searching || (holding && age == 11'(REARM_CYCLES))) begin
+      gated <= 1'b1;
+    end else if (clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
+      gated <= 1'b0;
+    end
+  end
+
+  assign lock_allowed = ~loop_closed | ~gated;
 
   // Phase plus the frequency part of the step
   assign freq_step = produce ? 16'(signed'(freq) >>> 8) : 16'd0;
@@ -45,19 +155,25 @@ module prx_loop_filter (
   assign phase_high = phase + 16'(STEP_MAX);
   assign phase_low = phase + 16'(STEP_MIN);
 
-  // Proportional part, and the clamp of the step found by comparing it with
-  // the room that the frequency part leaves, so that the late shifted word
-  // meets only one adder and one compare
-  assign proportional = signed'(s9_pd) >>> kp_shift;
+  // Proportional part, twice pd while boosted and pd >>> kp_shift after, as one shift of the
+  // doubled pd whose amount comes from registers. The clamp of the step is found by comparing
+  // it with the room that the frequency part leaves, so that the late shifted word meets only
+  // one adder and one compare.
+  assign proportional_shift = boosted ? 6'd0 : 6'(kp_shift) + 6'd1;
+  assign proportional = (23'(signed'(s9_pd)) <<< 1) >>> proportional_shift;
   assign integral = signed'(s9_pd) >>> ki_shift;
   assign room_high = STEP_MAX - 23'(freq_step);
   assign room_low = STEP_MIN - 23'(freq_step);
-  assign step_high = 23'(proportional) > room_high;
-  assign step_low = 23'(proportional) < room_low;
+  assign step_high = proportional > room_high;
+  assign step_low = proportional < room_low;
   assign phase_sum = phase_offset + 16'(proportional);
 
+  // After a loss of lock the phase was right, and pd on wrong decisions would only pull it off, so
+  // the phase coasts on the frequency part alone while the loop holds
+  assign coasting = holding && was_locked;
+
   always_comb begin
-    if (!s9_valid) begin
+    if (!s9_valid || coasting) begin
       phase_next = phase_offset;
     end else if (step_high) begin
       phase_next = phase_high;
@@ -68,8 +184,22 @@ module prx_loop_filter (
     end
   end
 
-  // Frequency update
-  assign freq_sum = 25'(signed'(freq)) + 25'(integral);
+  // Frequency update: held, a search step that turns at the ends of the range,
+  // pd at full gain on clean decisions before lock, or the integral while locked or tracking a line
+  // of the other polarity
+  always_comb begin
+    if (holding) begin
+      freq_delta = '0;
+    end else if (searching) begin
+      freq_delta = search_down ? -SEARCH_STEP : SEARCH_STEP;
+    end else if (!tracking) begin
+      freq_delta = 25'(signed'(s9_pd));
+    end else begin
+      freq_delta = 25'(integral);
+    end
+  end
+
+  assign freq_sum = 25'(signed'(freq)) + freq_delta;
 
   always_comb begin
     if (freq_sum > FREQ_MAX) begin
@@ -82,10 +212,20 @@ module prx_loop_filter (
   end
 
   always_ff @(posedge clk) begin
+    if (rst || !loop_closed) begin
+      search_down <= 1'b0;
+    end else if (searching && s9_valid && freq_sum > FREQ_MAX) begin
+      search_down <= 1'b1;
+    end else if (searching && s9_valid && freq_sum < FREQ_MIN) begin
+      search_down <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       phase <= '0;
       freq <= '0;
-    end else if (!cdr_en || !chan_en) begin
+    end else if (!loop_closed) begin
       phase <= phase_init;
       freq <= '0;
     end else begin

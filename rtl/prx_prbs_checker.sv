@@ -26,6 +26,10 @@ module prx_prbs_checker (
   output logic        check_slip,
   output logic [9:0]  check_time,
   output logic        locked,
+  output logic        clean_cycle,
+  output logic        dirty_cycle,
+  output logic        mismatch_cycle,
+  input  logic        lock_allowed,
   output logic [4:0]  unchecked_symbols
 );
 
@@ -50,6 +54,28 @@ module prx_prbs_checker (
   localparam logic [68:0][30:0] MASK13 = generator_masks(1'b0);
   localparam logic [68:0][30:0] MASK31 = generator_masks(1'b1);
 
+  // A line whose polarity does not match line_invert gives a constant difference: the inverted
+  // first bits while the state runs free, and while it is seeded those bits plus the prediction
+  // from a state seeded with them, since the prediction is linear in the state
+  localparam logic [35:0] FIRST_BITS = 36'h5_5555_5555;
+
+  function automatic logic [35:0] seeded_mismatch(input logic prbs31);
+    logic [68:0][30:0] mask;
+    logic [30:0]       offset;
+    logic [35:0]       difference;
+    mask = generator_masks(prbs31);
+    for (int k = 0; k < 31; k++) begin
+      offset[k] = FIRST_BITS[35 - k];
+    end
+    for (int j = 0; j < 36; j++) begin
+      difference[j] = FIRST_BITS[j] ^ (^(offset & mask[31 + j]));
+    end
+    return difference;
+  endfunction
+
+  localparam logic [35:0] MISMATCH13 = seeded_mismatch(1'b0);
+  localparam logic [35:0] MISMATCH31 = seeded_mismatch(1'b1);
+
   logic [30:0] state;
   logic [35:0] received;
   logic [68:31] generated13;
@@ -61,6 +87,7 @@ module prx_prbs_checker (
   logic [35:0] difference;
   logic        all_zero;
   logic        clean;
+  logic        mismatch;
   logic        unchecked;
   logic        unlock_request;
 
@@ -116,6 +143,7 @@ module prx_prbs_checker (
   logic [5:0] errored_q;
   logic       pending;
   logic       clean_q;
+  logic       mismatch_q;
   logic       zero_q;
   logic       unchecked_q;
   logic       unlock_q;
@@ -130,7 +158,7 @@ module prx_prbs_checker (
     block = block_q;
     errored = errored_q;
     if (pending && !locked_q) begin
-      if (zero_q || !clean_q || unchecked_q) begin
+      if (zero_q || !clean_q || unchecked_q || !lock_allowed) begin
         run = '0;
       end else if (run_q == 6'(LOCK_RUN - 1)) begin
         locked = 1'b1;
@@ -160,6 +188,15 @@ module prx_prbs_checker (
       errored = '0;
     end
   end
+
+  // The state runs free while locked_q is set, and is seeded otherwise
+  assign mismatch = difference == (locked_q ? FIRST_BITS : prbs_sel ? MISMATCH31 : MISMATCH13);
+
+  // Outcome of the last checker cycle for the timing loop, whose lock gate holds the run at 0.
+  // A polarity mismatch means right decisions of a line that the checker cannot lock to.
+  assign clean_cycle = pending & clean_q & ~zero_q & ~unchecked_q;
+  assign mismatch_cycle = pending & mismatch_q & ~zero_q & ~unchecked_q;
+  assign dirty_cycle = pending & ~unchecked_q & ((~clean_q & ~mismatch_q) | zero_q);
 
   logic lock_clk;
 
@@ -191,6 +228,7 @@ module prx_prbs_checker (
 
   always_ff @(posedge lock_clk) begin
     clean_q <= clean;
+    mismatch_q <= mismatch;
     zero_q <= all_zero;
     unchecked_q <= unchecked;
   end
