@@ -79,6 +79,7 @@ module prx_loop_filter (
   logic               search_down;
   logic               gated;
   logic [5:0]         proportional_shift;
+  logic [4:0]         clean_shift;
 
   assign loop_closed = cdr_en & chan_en;
 
@@ -155,13 +156,17 @@ module prx_loop_filter (
   assign phase_high = phase + 16'(STEP_MAX);
   assign phase_low = phase + 16'(STEP_MIN);
 
-  // Proportional part, twice pd while boosted and pd >>> kp_shift after, as one shift of the
-  // doubled pd whose amount comes from registers. The clamp of the step is found by comparing
+  // Proportional part, pd >>> kp_shift, raised while boosted to 2 * pd, or four times the normal
+  // gain at shifts above 2 so that software can still freeze the loop, as one shift of the doubled
+  // pd whose amount comes from registers. The clamp of the step is found by comparing
   // it with the room that the frequency part leaves, so that the late shifted word meets only
   // one adder and one compare.
-  assign proportional_shift = boosted ? 6'd0 : 6'(kp_shift) + 6'd1;
+  assign proportional_shift = !boosted ? 6'(kp_shift) + 6'd1 : (kp_shift > 5'd2) ? 6'(kp_shift) - 6'd2 : 6'd0;
   assign proportional = (23'(signed'(s9_pd)) <<< 1) >>> proportional_shift;
   assign integral = signed'(s9_pd) >>> ki_shift;
+
+  // Integral gain on clean decisions before lock: full, or four times the normal at shifts above 2
+  assign clean_shift = (ki_shift > 5'd2) ? ki_shift - 5'd2 : 5'd0;
   assign room_high = STEP_MAX - 23'(freq_step);
   assign room_low = STEP_MIN - 23'(freq_step);
   assign step_high = proportional > room_high;
@@ -185,15 +190,15 @@ module prx_loop_filter (
   end
 
   // Frequency update: held, a search step that turns at the ends of the range,
-  // pd at full gain on clean decisions before lock, or the integral while locked or tracking a line
-  // of the other polarity
+  // pd at full gain (four times the normal at shifts above 2) on clean decisions before lock, or
+  // the integral while locked or tracking a line of the other polarity
   always_comb begin
     if (holding) begin
       freq_delta = '0;
     end else if (searching) begin
       freq_delta = search_down ? -SEARCH_STEP : SEARCH_STEP;
     end else if (!tracking) begin
-      freq_delta = 25'(signed'(s9_pd));
+      freq_delta = 25'(signed'(s9_pd) >>> clean_shift);
     end else begin
       freq_delta = 25'(integral);
     end
