@@ -79,7 +79,7 @@ module prx_loop_filter (
   logic               search_down;
   logic               gated;
   logic [5:0]         proportional_shift;
-  logic [4:0]         clean_shift;
+  logic [4:0]         integral_shift;
 
   assign loop_closed = cdr_en & chan_en;
 
@@ -163,10 +163,10 @@ module prx_loop_filter (
   // one adder and one compare.
   assign proportional_shift = !boosted ? 6'(kp_shift) + 6'd1 : (kp_shift > 5'd2) ? 6'(kp_shift) - 6'd2 : 6'd0;
   assign proportional = (23'(signed'(s9_pd)) <<< 1) >>> proportional_shift;
-  assign integral = signed'(s9_pd) >>> ki_shift;
-
-  // Integral gain on clean decisions before lock: full, or four times the normal at shifts above 2
-  assign clean_shift = (ki_shift > 5'd2) ? ki_shift - 5'd2 : 5'd0;
+  // Integral part, pd >>> ki_shift while tracking, and on clean decisions before lock at full gain,
+  // or four times the normal at shifts above 2, through one shift whose amount comes from registers
+  assign integral_shift = tracking ? ki_shift : (ki_shift > 5'd2) ? ki_shift - 5'd2 : 5'd0;
+  assign integral = signed'(s9_pd) >>> integral_shift;
   assign room_high = STEP_MAX - 23'(freq_step);
   assign room_low = STEP_MIN - 23'(freq_step);
   assign step_high = proportional > room_high;
@@ -197,8 +197,6 @@ module prx_loop_filter (
       freq_delta = '0;
     end else if (searching) begin
       freq_delta = search_down ? -SEARCH_STEP : SEARCH_STEP;
-    end else if (!tracking) begin
-      freq_delta = 25'(signed'(s9_pd) >>> clean_shift);
     end else begin
       freq_delta = 25'(integral);
     end
