@@ -66,13 +66,13 @@ module prx_loop_filter (
   logic               loop_closed;
   logic [10:0]        age;
   logic               was_tracking;
+  logic               frozen;
   logic               was_locked;
   logic               inverted;
   logic               tracking;
   logic               held;
   logic [7:0]         clean_streak;
   logic               boosted;
-  logic               coasting;
   logic               holding;
   logic               searching;
   logic               searched;
@@ -97,7 +97,9 @@ module prx_loop_filter (
 
   // One age for both states: cycles since tracking began, up to BOOST_CYCLES, or cycles with a
   // word since it ended, up to the hold. The hold counts only cycles with a word, since without
-  // words no information arrives.
+  // words no information arrives, and not while software freezes the loop with both shifts at 16
+  // or more, as release 1.1's polarity procedure does while it rewrites the taps.
+  assign frozen = kp_shift[4] & ki_shift[4];
   always_ff @(posedge clk) begin
     if (rst || !loop_closed) begin
       was_locked <= 1'b0;
@@ -111,7 +113,7 @@ module prx_loop_filter (
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || tracking != was_tracking) begin
       age <= '0;
-    end else if (tracking ? age != 11'(BOOST_CYCLES) : s9_valid && !held) begin
+    end else if (tracking ? age != 11'(BOOST_CYCLES) : s9_valid && !held && !frozen) begin
       age <= age + 11'd1;
     end
   end
@@ -173,12 +175,8 @@ module prx_loop_filter (
   assign step_low = proportional < room_low;
   assign phase_sum = phase_offset + 16'(proportional);
 
-  // After a loss of lock the phase was right, and pd on wrong decisions would only pull it off, so
-  // the phase coasts on the frequency part alone while the loop holds
-  assign coasting = holding && was_locked;
-
   always_comb begin
-    if (!s9_valid || coasting) begin
+    if (!s9_valid) begin
       phase_next = phase_offset;
     end else if (step_high) begin
       phase_next = phase_high;

@@ -217,8 +217,10 @@ module prx_channel_loop_tb;
   localparam int CLOSED_START_TRIES = 4;
 
   // Pause: relock counted from the first word of the pattern at the port, and
-  // a hold that passes the bottom turning point
-  localparam int PAUSE_RELOCK_LIMIT = 1000;
+  // a hold that passes the bottom turning point. A pause under SSC can leave the
+  // frequency far enough off that the loop searches again, so the relock bound is
+  // the re-enable's.
+  localparam int PAUSE_RELOCK_LIMIT = 13000;
   localparam int PAUSE_HOLD_CYCLES = 12000;
 
   localparam int LEVEL_NOMINAL_CYCLES = 20000;
