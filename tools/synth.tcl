@@ -30,8 +30,10 @@ link_design $top
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-# Build
-synthesize -stages $reports/stages
+# Build, at high effort: it also builds at medium and keeps the better. On the partition of
+# release 1.3 it gave 1.1% less cell area than medium, which keeps the partition within its
+# utilization target, and a smaller estimated worst slack before repair.
+synthesize -effort high -stages $reports/stages
 write_netlist $out
 
 # Reports
