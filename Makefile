@@ -38,6 +38,19 @@ include flow/loop.mk
 
 all: channel
 
+# The top testbench as the top's sign-off configuration runs it: the locked bench with one line
+# changed, the CTRL read-back mask of its registers run, which takes line_invert (bit 6) since
+# release 1.2. The patch is the whole change; tb/ stays as locked.
+TOP_BENCH_PATCH := tests/bench_changes/prx_top_tb_ctrl_mask.patch
+$(eval $(call content_stamp,build/bench/prx_top_tb.stamp,tb/prx_top_tb.sv $(TOP_BENCH_PATCH),))
+build/bench/prx_top_tb.sv: build/bench/prx_top_tb.stamp
+	cp tb/prx_top_tb.sv $@.new
+	patch -s --no-backup-if-mismatch $@.new < $(TOP_BENCH_PATCH)
+	mv $@.new $@
+
+.PHONY: top-bench
+top-bench: build/bench/prx_top_tb.sv
+
 # Release run: every level to GDS, the sign-off command on each, and the project's own checks
 .PHONY: signoff
 signoff:

@@ -68,7 +68,7 @@
       "tb/prx_tb_pkg.sv",
       "model/prx_channel_model.sv",
       "model/prx_top_model.sv",
-      "tb/prx_top_tb.sv"
+      "build/bench/prx_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -79,10 +79,13 @@ signoff_early() {
 # Function
 step lock signoff lock
 step channel-function signoff_only prx_channel lock,design,bench ci_channel_function
+step top-bench make top-bench
 step top-function signoff_only prx_top lock,design,bench ci_top_function
 step top-strip-rtl make top-strip-sim-rtl
 step channel-polarity-rtl make channel-polarity-sim-rtl
 step channel-polarity-test make channel-polarity-sim-test
+step channel-loop-rtl make channel-loop-sim-rtl
+step channel-loop-test make channel-loop-sim-test
 step_background top-mutants 6 signoff_only prx_top mutants ci_top_mutants
 step channel-mutants signoff_only prx_channel mutants ci_channel_mutants
 step channel-coverage signoff_only prx_channel coverage ci_channel_coverage

@@ -41,7 +41,7 @@ step() {
 
 # Layout of both levels, the partition first since the top reads its views and GDS
 step channel-flow make channel channel-route channel-gds channel-views channel-routed-check
-step top-flow make top top-route top-gds
+step top-flow make top top-route top-gds top-bench
 
 # The sign-off command, whole, on each level. The top's run reads the partition's verdict.
 RECORD=${RECORD:-}
@@ -62,6 +62,9 @@ step top-strip-sim make top-strip-sim $FINAL
 step top-strip-sim-test make top-strip-sim-test
 step channel-polarity-sim make channel-polarity-sim $FINAL
 step channel-polarity-sim-test make channel-polarity-sim-test
+# Timing-loop bench on the final netlists, and its runs on release 1.2's RTL, where each must fail
+step channel-loop-sim make channel-loop-sim $FINAL
+step channel-loop-sim-test make channel-loop-sim-test
 
 # SLVT share of each level's final layout
 step channel-vt-share make channel-vt-share
