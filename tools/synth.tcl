@@ -30,10 +30,16 @@ link_design $top
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-# Build, at high effort: it also builds at medium and keeps the better. On the partition of
-# release 1.3 it gave 1.1% less cell area than medium, which keeps the partition within its
-# utilization target, and a smaller estimated worst slack before repair.
-synthesize -effort high -stages $reports/stages
+# Build. The partition at high effort, which also builds at medium and keeps the better: with
+# release 1.3's timing loop it gave 1.1% less cell area than medium, which keeps the partition
+# within its utilization target, and a smaller estimated worst slack before repair. The top at
+# the default effort: at high, the routed top missed setup by 92 ps after global route, on the
+# strip's paths into the partitions' BIST and scan ports.
+if {$top eq "prx_channel"} {
+  synthesize -effort high -stages $reports/stages
+} else {
+  synthesize -stages $reports/stages
+}
 write_netlist $out
 
 # Reports
