@@ -255,8 +255,28 @@ bring-up runs BIST before it enables a channel:
      - Read ``bist_fail`` or ``BIST_FAIL_MAP`` (``0x0002``).
      - A set bit ``3N+m`` names macro ``m`` of channel ``N``.
    * - 6
-     - Configure each channel, including ``ADC.delay``, then set its ``CTRL.chan_en``.
+     - With the channel disabled, write ``SLICER`` (the line's level, 4 times the ADC LSB a
+       level), ``LOOP`` (``0x0001`` for a spread-spectrum source), ``ADC.delay`` (the ADC
+       interface's latency) and ``PHASE_INIT`` (the symbol centre, if known). ``LMS`` may stay
+       at its reset value.
      - See *Register map entry points*.
+   * - 7
+     - Set the lock point with the loop open: write ``CTRL`` with ``chan_en``, ``adapt_en`` and
+       ``prbs_sel`` set and ``cdr_en`` clear, wait for ``STATUS.locked``, and let the channel
+       adapt for 600 more cycles.
+     - Lock within 2,000 cycles. The phase holds at ``PHASE_INIT``, so the source must be near
+       the nominal rate in this step (spread off).
+   * - 8
+     - Close the loop: write ``CTRL`` with ``cdr_en`` set and the other fields as they were.
+     - The spread may run from here on.
+
+The detector target that the loop closes with in step 8 holds through a disable and enable,
+and so do the taps and ``H1``. A channel disabled and enabled again with ``cdr_en`` set, at any
+specified rate and with any ``PHASE_INIT``, finds the frequency and relocks at the same lock
+point within about 11,000 cycles (see *Acquisition* in the specification). Before the loop has
+first closed after reset, ``H1`` written with the channel disabled sets the target instead, so a
+channel enabled straight away with ``cdr_en`` set and ``H1`` at its reset value of 0 locks where
+the postcursor equals the precursor, which is not the eye centre of most lines.
 
 In ``test_mode`` the resets bypass their two-stage synchronizers and follow the ports
 directly, so a tester drives them without the synchronizers' delay. The BIST and test-access
@@ -507,9 +527,23 @@ registers*.
    * - ``+ 0x002``
      - ``THRESH``
      - Error count per codeword above which the channel raises an event.
+   * - ``+ 0x003``
+     - ``SLICER``
+     - ``[7:0]`` ``level``, the expected level of the equalized samples, 4 times the ADC LSB
+       a level.
+   * - ``+ 0x004``
+     - ``LOOP``
+     - Timing loop gains, ``0x0001`` for a spread-spectrum source.
+   * - ``+ 0x005``
+     - ``PHASE_INIT``
+     - The phase that the loop starts from, and holds while it is open.
    * - ``+ 0x008``
      - ``ADC``
      - ``[3:0]`` ``delay``, the ADC interface's latency in cycles.
+   * - ``+ 0x017``
+     - ``H1``
+     - The DFE tap. Written with the channel disabled before the loop first closes after
+       reset, it also sets the timing loop's lock point.
    * - ``+ 0x400`` to ``+ 0x7FF``
      - History
      - Per-codeword error counts of both banks, read only.
@@ -523,7 +557,7 @@ Inverted lines
 A probe whose differential pair is swapped gives an inverted line. From release 1.2 software
 sets ``CTRL.line_invert`` for such a channel and keeps an upright line's taps. If the polarity
 changes while the channel runs, the channel loses lock within 128 cycles and stays unlocked
-while ``PHASE`` and ``FREQ`` hold, and one ``CTRL`` write with the field flipped brings it back
+while its timing loop tracks the line, and one ``CTRL`` write with the field flipped brings it back
 within 46 cycles, with the LMS and the timing loop running. Release 1.1's way, negated taps
 with the field at 0, still works. The rule, the set-up, both procedures and their bounds under
 spread-spectrum input are in *Eeklo-PRX specification*, section Line polarity.

@@ -625,29 +625,51 @@ one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stag
 (reset 0). The mean of ``mm_i`` is proportional to ``h_1 - h_-1 - g``, where ``h_1`` and
 ``h_-1`` are the first postcursor and precursor of ``y``.
 
-``g`` is formed in the LMS block from a 9-bit target ``T`` and half the first postcursor FFE
-tap, taken with the main tap's sign: ``h = (s * cb_2) >>> 1``, where ``s`` is -1 when the
-main tap's accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise
-(``h`` is 0 with fewer than three taps). In every cycle in which the loop filter loads
-``PHASE_INIT`` (``CTRL.cdr_en`` is 0 or the channel is disabled), ``T <= hb_next - h``.
-Otherwise ``T`` holds. The register ``g`` loads ``T_next + h``, clamped to -128 to 127, where
-``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the same cycle.
-``s`` comes from the register ``acc_1`` as it stands, one cycle behind those values, so in the
-cycle in which a write changes the main tap's sign ``g`` is still formed with the old sign. So
-``g`` equals ``h1`` while the loop is open. Once it closes, ``g`` follows only the FFE tap, by
-half of each change (a tap step moves ``y`` by about half a step per level at ``L = 32``).
-``T`` resets to 0.
+``g`` is formed in the LMS block from a 9-bit target ``T`` and a share of the first
+postcursor FFE tap, taken with the main tap's sign: ``h = (s * cb_2) >>> n``, where ``n`` is 1
+(half) while ``SLICER`` is 32 or more and 2 (a quarter) below, and ``s`` is -1 when the main
+tap's accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise (``h`` is 0
+with fewer than three taps). ``SLICER`` is taken as it stands in the cycle. ``T <= hb_next - h`` in every cycle in which
+the loop is open with the channel enabled (``CTRL.cdr_en`` 0 and ``CTRL.chan_en`` 1), and,
+until the loop has first closed after reset, also in every cycle in which the channel is
+disabled. Otherwise ``T`` holds. The register ``g`` loads ``hb_next`` while the loop is open
+(``CTRL.cdr_en`` is 0 or the channel is disabled) and ``T_next + h`` while it is closed,
+clamped to -128 to 127, where ``hb_next`` and ``cb_2`` are the values that the broadcast
+registers load in the same cycle. ``s`` comes from the register ``acc_1`` as it stands, one
+cycle behind those values, so in the cycle in which a write changes the main tap's sign ``g``
+is still formed with the old sign. ``T`` resets to 0. A flag ``clamped`` loads with ``g``: set
+when the loop is closed and ``T_next + h`` lies outside -128 to 127, and the loop filter reads
+it in the next cycle (see *Loop filter and phase accumulator*).
+
+So ``g`` equals ``h1`` while the loop is open, and the target that it has when the loop closes
+holds through a disable and enable. A channel brought up once and then disabled and enabled
+again, with or without its taps and ``H1`` written back, locks where it locked before. Until
+the first closing after reset, ``H1`` written with the channel disabled sets the target.
 
 The reason is that a linear interpolator at one sample per symbol hides the early side of the
 symbol from a detector that uses the adapted ``h1``. Sampling early mixes in the previous
 sample, which changes only the postcursor and the main cursor, and the LMS cancels the
 postcursor as it grows. With ``g = h1`` the loop saw almost no restoring force on the early
 side and walked off the eye on an adapted lossy line. Holding the target when the loop closes
-keeps the postcursor change visible, and following the FFE tap by half removes the drift of the
-split between the FFE tap and ``h1``, which the LMS leaves free. The loop therefore settles
-where the postcursor less the precursor of the pre and main taps equals its value at the time
-the loop closed. Software sets that point through ``H1`` and ``PHASE_INIT`` before it sets
-``CTRL.cdr_en``, or by adapting with the loop open at a known good phase.
+keeps the postcursor change visible. The loop therefore settles where the postcursor less the
+precursor of the pre and main taps equals its value at the time the loop closed. Software sets
+that point through ``H1`` and ``PHASE_INIT`` before the loop first closes, or by adapting with
+the loop open at a known good phase.
+
+Tap 2 and ``h1`` share the first postcursor, and the LMS leaves their split free. With the main
+tap held, a line whose sampled main cursor is not exactly the slicer level (a level other than
+8 LSB, or lanes off the peak under a frequency offset) leaves a gain error that the LMS can
+only work on through tap 2's small share of the main cursor, so tap 2 and ``h1`` walk along
+their shared postcursor. A step of tap 2 moves the postcursor of ``y`` by about ``L / 64`` a
+level, where ``L`` is the line's level (half a step at 32 a level, three eighths at 24), and
+``SLICER`` is set to ``L``. ``g`` follows half of a step at ``SLICER`` 32 and above and a
+quarter below, never more than that effect, so a walk of the split does not move the lock point
+with the walk, away from the pulse's peak, which would feed the walk until decisions fail. Below
+32 the quarter moves it slightly against the walk, toward the peak, where the gain error and the
+walk shrink. At 32 and above half holds the lock point where the line's own postcursor puts it:
+on the channel bench's reference line at 8 LSB a level, a quarter there let the lock point
+drift under the specified SSC and the run ``ssc_down`` counted 158 errored symbols, and half
+counts none (record *loop_acquisition*).
 
 Sampling late gives a larger precursor and a smaller postcursor, a negative ``pd`` and a step
 toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2`` no longer
@@ -655,21 +677,19 @@ cancels, so a burst of errors moves ``pd`` by about ``-90 * g`` a cycle and push
 early.
 
 The sign is needed because an inverted line set up with negated taps (see *Line polarity*)
-runs with every FFE tap reversed. With a negative main tap a
-step of tap 2 moves the postcursor of ``y`` the other way, so ``g`` must move the other way
-too. Release 1.0 added ``cb_2 >>> 1`` with its own sign on both polarities. On an inverted line
-its timing loop settled about a third of a UI from the symbol centre, where the line counted
-errored symbols that an upright twin does not (release 1.0 erratum, record *workload_cause*).
-The tap is negated before it is halved, because halving rounds down. Halving first would round
-an odd tap 2 the other way on the inverted line, and with tap 2 at about 17 its detector tap
-would sit one step off its twin's, which moves the lock point by about 0.02 UI.
+runs with every FFE tap reversed. With a negative main tap a step of tap 2 moves the
+postcursor of ``y`` the other way, so ``g`` must move the other way too. Taken with its own
+sign on both polarities, as in release 1.0, the inverted line's timing loop settled about a
+third of a UI from the symbol centre (release 1.0 erratum, record *workload_cause*). The tap
+is negated before it is shifted, because the shift rounds down, so that twin lines round alike.
 
-As an example, take twin lines with ``hb = 8`` on both. The upright one has ``cb_1 = 68`` and
-``cb_2 = -7``, so ``h = -7 >>> 1 = -4``. The inverted one has ``cb_1 = -68`` and ``cb_2 = 7``,
-so ``s = -1`` and ``h = -4`` too. With the loop open both have ``g = 8``, and both loops close
-with ``T = 12``. If tap 2 then moves two steps away from zero, to -9 and 9, ``h`` becomes -5 on
-both lines and both detectors see ``g = 7``. Under release 1.0's rule the inverted line would
-have closed with ``T = 8 - 3 = 5`` and then seen ``g = 5 + 4 = 9``, a change of the wrong sign.
+As an example, take twin lines with ``hb = 8`` on both, at ``SLICER`` 32. The upright one has
+``cb_1 = 68`` and ``cb_2 = -7``, so ``h = -7 >>> 1 = -4``. The inverted one has ``cb_1 = -68``
+and ``cb_2 = 7``, so ``s = -1`` and ``h = -4`` too. With the loop open both have ``g = 8``, and
+both loops close with ``T = 12``. If tap 2 then moves two steps away from zero, to -9 and 9,
+``h`` becomes -5 on both lines and both detectors see ``g = 7``. With the tap's own sign the
+inverted line would have closed with ``T = 8 - 3 = 5`` and then seen ``g = 5 + 4 = 9``, a change
+of the wrong sign.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
@@ -682,18 +702,47 @@ Loop filter and phase accumulator
 
 Stage 10 runs in every cycle and writes ``P`` and ``freq``:
 
-``prop = pd >>> LOOP.kp_shift``
+``prop = (2 * pd) >>> (boosted ? max(LOOP.kp_shift - 2, 0) : LOOP.kp_shift + 1)``
 
-``intg = pd >>> LOOP.ki_shift``
+``intg = pd >>> ((tracking && !boosted) ? LOOP.ki_shift : max(LOOP.ki_shift - 2, 0))``
 
 ``step = clamp((produce ? freq >>> 8 : 0) + (s9_valid ? prop : 0), -32768, 32767)``
 
 If ``CTRL.cdr_en`` is 0 or the channel is disabled, ``P`` is loaded with ``PHASE_INIT`` and
-``freq`` with 0. Otherwise:
+``freq`` with 0. Otherwise ``P <= P + step`` (modulo 2^16), and in a cycle with ``s9_valid``
+``freq`` loads ``freq + delta``, clamped to ``FREQ_MIN`` (-65,536, 217 ppm above the nominal
+rate) and ``FREQ_MAX`` (1,638,400, 5,425 ppm below it), or to FREQ's full range (-8,388,608 to
+8,388,607) while ``clamped`` is set, where ``delta`` follows the acquisition state below, the
+first row that applies:
 
-``P <= P + step``  (modulo 2^16)
+.. list-table:: Frequency update
+   :header-rows: 1
+   :widths: 16 54 30
 
-``freq <= s9_valid ? clamp24(freq + intg) : freq``
+   * - State
+     - Condition
+     - ``delta``
+   * - Clamped
+     - the detector tap ``g`` was clamped (``clamped`` set)
+     - ``intg``
+   * - Tracking
+     - the checker is locked, or its last outcome was a polarity mismatch
+     - ``intg``
+   * - Clean
+     - not tracking, and a clean or mismatched checker cycle since the last errored one
+     - ``intg``
+   * - Holding
+     - not tracking, no clean cycle since the last errored one, and fewer than ``HOLD``
+       cycles with ``s9_valid`` since tracking ended or the loop closed
+     - 0
+   * - Searching
+     - not tracking, no clean cycle since the last errored one, after the hold
+     - ``+2048`` or ``-2048``
+
+With the detector tap clamped, the lock point lies beyond the detector's reach and ``pd``
+carries a bias even on right decisions; ``freq`` then integrates it in every cycle with a word
+and runs to a rail of its full range, which shows the fault in ``FREQ``. With the specified
+``H1`` and taps the tap does not clamp.
 
 ``produce`` is the fire of a window past the fill (see *Window and fill*), in the same cycle.
 The frequency part goes with the fire and the proportional part with ``s9``. ``P`` is the
@@ -702,6 +751,50 @@ with every word, not with every cycle. Added at ``s9``, the frequency part would
 by the pipeline, so that each empty cycle left ``P`` one step ahead of the words for the eight
 windows until the gap reached ``s9`` (0.09 UI at 5,000 ppm). With it at the fire, an empty
 cycle holds ``P`` exactly while the window holds.
+
+Acquisition
+-----------
+
+The frequency integrates ``pd`` only on right decisions. While the checker's decisions are
+wrong, the detector's term ``-g * lev(d(i-1))^2`` no longer cancels and ``pd`` carries a bias
+of about ``-90 * g`` a cycle, which an integrator would turn into a frequency of the wrong
+sign. The loop filter therefore takes the outcome of each checker cycle, registered once on
+its way from the checker: clean (no bit in error), a polarity mismatch (the constant
+difference of a line of the other polarity, see *Seeding and lock*), or errored (checked and
+neither, or all-zero). Unchecked cycles are none of these. ``clean_run`` counts clean and
+mismatched outcomes since the last errored one (up to 255), and cycles without a word count as
+nothing.
+
+A channel enabled with the loop closed, or that loses lock, first holds its frequency, for
+``HOLD`` cycles with a word: 256 after an enable and 1,024 after a loss of tracking, when the
+frequency was right. The hold does not age while software freezes the loop with both shifts of
+``LOOP`` at 16 or more, as release 1.1's polarity procedure does (see *Line polarity*). It then sweeps the specified range in steps of 2,048 a cycle with a word,
+upward first and turning at ``FREQ_MIN`` and ``FREQ_MAX``, about 830 cycles for the range. As
+the sweep passes the symbol rate, the phase is caught and the decisions turn clean. The sweep
+stops at the first clean outcome and the frequency integrates ``pd`` until the checker locks,
+at full gain at ``ki_shift`` 2 and below and at four times the normal gain above.
+
+The proportional gain is raised (``boosted``) to eight times the normal gain, or to
+``prop = 2 * pd`` at ``kp_shift`` below 2, through the shift, so that software can still freeze
+the loop. It is raised in every cycle in which the loop does not
+track and has not yet tracked since it closed, or has searched or held for 256 cycles since it
+last tracked, and in the first 2,048 cycles of tracking; a break in tracking starts the count
+again. A short hold after a loss of tracking keeps the normal gains. While the boost lasts
+after lock, ``intg`` keeps the raised gain of the clean state as well. A raised proportional
+gain alone leaves more of a frequency ramp to the phase, and the end of the boost then asks the
+phase for more than the normal gains allow: on the top bench's SSC (1,000 ppm in 4,000 cycles),
+a channel enabled at ``LOOP`` ``0x0101`` lost lock as its boost ended, until ``intg`` was raised
+with it (``prx_top_tb +test=stamps``).
+
+The checker may lock only once the decisions have settled. After an enable with the loop
+closed, a search or a hold of 256 cycles, the loop filter holds the checker's run at 0 (see
+*Seeding and lock*) until ``clean_run`` reaches 64, or 250 after a search or such a hold.
+With the loop open, and after a short hold such as a pattern or polarity write, the checker
+locks as usual.
+
+A channel enabled with its taps and ``H1`` at any specified rate, SSC included, locks within
+about 11,000 cycles and decides every checked symbol after its lock without error (record
+*loop_acquisition*).
 
 Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
 and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
@@ -775,13 +868,17 @@ A channel for an inverted line is set up as for an upright one, with ``line_inve
 the ``CTRL`` write that enables it. Release 1.1 set such a channel up with the main tap and the
 other start taps negated (``COEF1`` ``0xC0``) and no field. That still works: the FFE negates the
 line back, the taps adapt to the negated values of the upright line's taps, and the detector
-tap takes half of tap 2 with the main tap's sign (see *Mueller-Muller detector*).
+tap takes its share of tap 2 with the main tap's sign (see *Mueller-Muller detector*).
 
 An inverted line settles where its upright twin does. With the same line inverted and upright
 on two channels, under any specified input (down-spread SSC at ``LOOP`` ``0x0001`` included),
 once both have settled:
 
-* ``PHASE`` differs by at most 0.03 UI (1,966 in units of 2^-16 UI);
+* ``PHASE`` differs by at most 0.07 UI (4,588 in units of 2^-16 UI). Over seeds 1 to 8 the
+  polarity bench measured up to 0.041 UI with ``line_invert`` at a constant rate and 0.054 UI
+  under SSC (``invert_bit``), 0.024 UI with negated taps (``ssc_inverted``, ``negated_taps``),
+  and 0.059 UI from 100 cycles after one write on a running change under SSC
+  (``invert_change +spread``), on release 1.3's RTL (record *loop_acquisition*);
 * with ``line_invert``, taps 1 and 2 and ``h1`` of the inverted channel are within 3 steps of
   the upright one's. With negated taps, taps 1 and 2 are within 3 steps of the negated taps of
   the upright one, and ``h1`` within 3 steps of the upright one's;
@@ -790,7 +887,10 @@ once both have settled:
 A ``CTRL`` write that changes ``line_invert`` drops lock, as one that changes ``prbs_sel`` does,
 and touches nothing else. The checker seeds from the first checker cycle after the write acts
 and locks from the 34th clean checked cycle after it, within 46 cycles of the write's
-``cfg_req``, plus one cycle for each cycle without a word. When the field is written on a running
+``cfg_req``, plus one cycle for each cycle without a word. A marked drop that falls in the run
+leaves unchecked cycles, which set the run to 0, and the lock comes up to 32 cycles later (the
+polarity bench's ``negated_taps`` relocked 51 and 53 cycles after the request on seeds 7 and 8,
+with a drop in the run, and 35 on seeds 1 to 6). When the field is written on a running
 channel, the bounds above hold from 100 cycles after the write's ``cfg_req``, at a constant rate
 and under SSC (the polarity bench's ``invert_bit`` runs relocked 35 cycles after the request
 and met the bounds from the 36th, on PRBS31Q and PRBS13Q). The field is a level, so a repeated
@@ -808,12 +908,13 @@ is lost at the end of the block of 64 in progress, or of the next one when fewer
 of it remain, within 128 cycles of the change at the sample port. Until then ``ERR_SYMBOLS``
 counts errored symbols and events can be raised (the bench's polarity changes counted 173 to 288
 errored symbols each). After that nothing is counted, and the channel stays unlocked while its
-``PHASE`` and ``FREQ`` hold.
+timing loop tracks the line as one of the other polarity (see *Acquisition*), so ``PHASE`` and
+``FREQ`` go on as before.
 
 Software brings the channel back with one write: ``CTRL`` with ``line_invert`` flipped and the
 other fields as they were (with ``count_clear`` too if the counts from the change are not
 wanted). The LMS and the timing loop run throughout, so the channel relocks as above, within 46
-cycles of the write's ``cfg_req``, counts no errored symbol after that but those injected, and
+cycles of the write's ``cfg_req`` unless a drop or a cycle without a word falls in the run, counts no errored symbol after that but those injected, and
 meets the bounds above against an upright twin from 100 cycles after the request, under the
 specified down-spread SSC as at a constant rate. The channel has no status bit that tells an
 inverted line from another loss of lock, so software flips the field only on a channel that
@@ -845,10 +946,11 @@ not follow a spread-spectrum ramp, though. At the steepest ramp of the specified
 cycles of four writes, and it loses at once the share of the ramp that the proportional path
 carried, so it restarts 0.08 to 0.14 UI behind. Pulling that in can cost a few errored symbols,
 and events can be raised, so under spread input the specification gives the bounds only from
-2,000 cycles after the restore of ``LOOP``. The polarity bench's ``invert_change +spread`` run
-measures both ways on the same line: with release 1.1's procedure the channel relocked 377
-cycles after the first write and counted 3 errored symbols after the relock at one of two
-changes, while one write of ``line_invert`` relocked it 35 cycles after the request with none.
+2,000 cycles after the restore of ``LOOP``. On release 1.3's RTL the polarity bench's
+``polarity_change +spread`` run, over seeds 1 to 8 and two changes each, relocked 39 to 113
+cycles after the last tap write, and counted 0 to 6 errored symbols after it (some on seeds 1, 2
+and 5). One write of ``line_invert`` relocked the channel 35 cycles after the request, with no
+errored symbol, at both changes of ``invert_change +spread`` on every seed.
 
 
 ADC phase command
@@ -1032,8 +1134,9 @@ Seeding and lock
 While unlocked, the errors of a cycle are ``rx XOR predicted``, predicted from the state that
 the previous cycle's received bits seeded. The state is then loaded from ``rx``, and the run
 counter counts consecutive error-free checked cycles. A cycle with an error or an unchecked
-cycle sets the run to 0. When the run reaches 32, the checker is locked from the next checker
-cycle on, and that cycle's first bit is bit 0 of a new codeword.
+cycle sets the run to 0, and so does every cycle in which the timing loop holds the checker
+back while it acquires (see *Acquisition*). When the run reaches 32, the checker is locked from
+the next checker cycle on, and that cycle's first bit is bit 0 of a new codeword.
 
 An all-zero received cycle (``rx == 0``) never seeds. While unlocked it leaves the state
 unloaded and sets the run to 0. While locked it is checked as usual and drops lock at the end
@@ -1043,6 +1146,12 @@ recurrences. Since the rule reads ``rx``, a line held at level +3 with ``line_in
 not lock either. A line whose polarity does not match ``line_invert`` never locks. The mismatch
 maps level ``c`` to ``3 - c``, which inverts the first bit of every symbol and keeps the second,
 and the alternating pattern that this adds to the bits satisfies neither recurrence.
+
+Because the recurrences are linear, a mismatched line gives a constant difference: the inverted
+first bits (``0x5_5555_5555``) while the state runs free, and while it is seeded those bits plus
+the prediction from a state seeded with them, one constant for each pattern. The checker
+reports such a cycle to the timing loop as a polarity mismatch, which the loop takes as right
+decisions of a line that the checker cannot lock to.
 
 Loss of lock
 ------------

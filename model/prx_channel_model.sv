@@ -47,9 +47,20 @@ module prx_channel_model #(
   localparam int BLOCK_ERRORED = 32;
   localparam int ACC_MAX = 131071;
   localparam int ACC_MIN = -131072;
-  localparam int FREQ_MAX = 8388607;
-  localparam int FREQ_MIN = -8388608;
+  localparam int FREQ_MAX = 1638400;
+  localparam int FREQ_MIN = -65536;
   localparam int CHANNEL_STAGES = 4;
+  localparam logic [35:0] FIRST_BITS = 36'h5_5555_5555;
+
+  // Acquisition
+  localparam int SEARCH_STEP = 2048;
+  localparam int HOLD_AFTER_ENABLE = 256;
+  localparam int HOLD_AFTER_TRACKING = 1024;
+  localparam int LONG_HOLD = 256;
+  localparam int BOOST_CYCLES = 2048;
+  localparam int SETTLE_AFTER_ENABLE = 64;
+  localparam int SETTLE_AFTER_SEARCH = 250;
+  localparam int CLEAN_RUN_MAX = 255;
 
   // Configuration registers
   logic        ctrl_chan_en;
@@ -92,6 +103,23 @@ module prx_channel_model #(
   // Phase and loop filter (phase and trim in 1/65536 UI, modulo one UI)
   int   phase;
   int   freq;
+
+  // Checker outcome, as the checker gives it and as it reaches the loop filter a cycle later
+  typedef enum logic [1:0] {OUTCOME_NONE, OUTCOME_CLEAN, OUTCOME_MISMATCH, OUTCOME_ERRORED} outcome_t;
+  outcome_t checker_outcome;
+  outcome_t loop_outcome;
+  logic     loop_locked;
+
+  // Acquisition state of the closed loop, all cleared while the loop is open
+  logic last_mismatch;
+  logic tracked;
+  logic tracking_before;
+  int   track_cycles;
+  int   hold_words;
+  int   clean_run;
+  logic searched;
+  logic lock_gate;
+  logic search_down;
 
   // ADC phase command
   int lead;
@@ -175,11 +203,15 @@ module prx_channel_model #(
   int acc_h1;
   int coef_bcast[MAX_TAPS];
   int h1_bcast;
-  // Detector tap g and its target, held while the loop is closed
-  int mm_target;
-  int g_bcast;
-  bit main_negative_q;
-  int signed_half;
+  // Detector tap g and its target, held while the loop is closed and, once it has closed, while
+  // the channel is disabled
+  int   mm_target;
+  int   g_bcast;
+  bit   main_negative_q;
+  int   signed_share;
+  int   share_shift;
+  bit   detector_clamped;
+  logic closed_once;
 
   // Stages 8 and 9, phase detector sum
   logic s8_valid;
@@ -187,8 +219,9 @@ module prx_channel_model #(
   logic s9_valid;
   int   s9_pd;
 
-  // Checker
+  // Checker (state_free: the state was last loaded from its own predictions)
   logic [30:0] prbs_state;
+  logic        state_free;
   logic        locked;
   int          run;
   int          block_count;
@@ -301,6 +334,22 @@ module prx_channel_model #(
     return state[0] ^ state[1] ^ state[11] ^ state[12];
   endfunction
 
+  // Difference that a line of the other polarity gives the checker while its state is seeded.
+  // The recurrences are linear, so it is the inverted first bits plus their own prediction.
+  function automatic logic [35:0] mismatch_difference(input logic sel31);
+    logic [30:0] state;
+    logic [35:0] difference;
+    logic        next_bit;
+    for (int k = 0; k < 31; k++)
+      state[k] = FIRST_BITS[35 - k];
+    for (int b = 0; b < 36; b++) begin
+      next_bit = prbs_next(state, sel31);
+      state = {state[29:0], next_bit};
+      difference[b] = FIRST_BITS[b] ^ next_bit;
+    end
+    return difference;
+  endfunction
+
   function automatic logic [31:0] register_value(input logic [11:0] addr);
     logic [31:0] value;
     value = '0;
@@ -375,7 +424,6 @@ module prx_channel_model #(
     int          q;
     int          q_lane[LANES];
     int          m_lane[LANES];
-    int          half;
     int          e;
     int          d_lane[LANES];
     int          sum;
@@ -402,8 +450,23 @@ module prx_channel_model #(
     logic        bit_err;
     int          bit_total;
     int          step;
-    int          prop;
+    longint      prop;
     int          intg;
+    int          frequency_delta;
+    int          frequency_sum;
+    logic        loop_closed;
+    logic        closed_after;
+    logic        tracking;
+    logic        holding;
+    logic        searching;
+    logic        long_hold;
+    logic        boosted;
+    logic        frozen;
+    int          hold_length;
+    logic        lock_allowed;
+    logic        checker_locked_before;
+    outcome_t    checker_outcome_before;
+    int          share_value;
     logic [63:0] pattern;
     logic [63:0] word;
     logic [63:0] known;
@@ -412,6 +475,8 @@ module prx_channel_model #(
     int          index;
 
     chan_en_eff = ctrl_chan_en & ~mbist_en & ~rst;
+    checker_locked_before = locked;
+    checker_outcome_before = checker_outcome;
 
     // Register access decode
     read_value = '0;
@@ -622,8 +687,74 @@ module prx_channel_model #(
         log_frozen = 1'b1;
     end
 
+    // Acquisition state of the loop filter
+    loop_closed = ctrl_cdr_en && chan_en_eff;
+    tracking = loop_locked || last_mismatch;
+    hold_length = tracked ? HOLD_AFTER_TRACKING : HOLD_AFTER_ENABLE;
+    holding = !tracking && clean_run == 0 && hold_words < hold_length;
+    searching = !tracking && clean_run == 0 && hold_words >= hold_length;
+    long_hold = holding && hold_words == LONG_HOLD;
+    boosted = tracking ? track_cycles < BOOST_CYCLES : (!tracked || searched);
+    frozen = kp_shift >= 16 && ki_shift >= 16;
+
+    // The checker applies the lock gate of the next cycle to this checker cycle, so the gate is
+    // formed here, with the CTRL write of this edge. BIST is taken as it stands in this cycle.
+    if (!loop_closed || searching || long_hold)
+      lock_gate = 1'b1;
+    else if (clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
+      lock_gate = 1'b0;
+    if (rst || !rst_n || mbist_en)
+      closed_after = 1'b0;
+    else if (ctrl_written)
+      closed_after = ctrl_write[0] && ctrl_write[1];
+    else
+      closed_after = ctrl_chan_en && ctrl_cdr_en;
+    lock_allowed = !closed_after || !lock_gate;
+
+    // Hold and boost counts, outcome of the last checker cycle
+    if (!loop_closed) begin
+      last_mismatch = 1'b0;
+      tracked = 1'b0;
+      tracking_before = 1'b0;
+      track_cycles = 0;
+      hold_words = 0;
+      clean_run = 0;
+      searched = 1'b0;
+    end else begin
+      if (tracking)
+        track_cycles = (track_cycles < BOOST_CYCLES) ? track_cycles + 1 : track_cycles;
+      else
+        track_cycles = 0;
+      if (tracking || tracking_before)
+        hold_words = 0;
+      else if (s9_valid && hold_words < hold_length && !frozen)
+        hold_words = hold_words + 1;
+      if (tracking)
+        searched = 1'b0;
+      else if (searching || long_hold)
+        searched = 1'b1;
+      tracked = tracked || tracking;
+      tracking_before = tracking;
+      case (loop_outcome)
+        OUTCOME_CLEAN: begin
+          last_mismatch = 1'b0;
+          clean_run = (clean_run < CLEAN_RUN_MAX) ? clean_run + 1 : clean_run;
+        end
+        OUTCOME_MISMATCH: begin
+          last_mismatch = 1'b1;
+          clean_run = (clean_run < CLEAN_RUN_MAX) ? clean_run + 1 : clean_run;
+        end
+        OUTCOME_ERRORED: begin
+          last_mismatch = 1'b0;
+          clean_run = 0;
+        end
+        default: ;
+      endcase
+    end
+
     // Stage 7c, PRBS checker
     s7c_valid = s6_valid;
+    checker_outcome = OUTCOME_NONE;
     if (s6_valid) begin
       for (int k = 0; k < LANES; k++) begin
         case (s6_d[k])
@@ -653,13 +784,24 @@ module prx_channel_model #(
       s7c_slip = s6_slip;
       s7c_time = s6_time;
       s7c_err = '0;
+      if (unchecked)
+        checker_outcome = OUTCOME_NONE;
+      else if (r == '0)
+        checker_outcome = OUTCOME_ERRORED;
+      else if (err == '0)
+        checker_outcome = OUTCOME_CLEAN;
+      else if (err == (state_free ? FIRST_BITS : mismatch_difference(ctrl_prbs_sel)))
+        checker_outcome = OUTCOME_MISMATCH;
+      else
+        checker_outcome = OUTCOME_ERRORED;
       if (!locked) begin
         if (r == '0) begin
           run = 0;
         end else begin
           for (int k = 0; k < 31; k++)
             prbs_state[k] = r[35 - k];
-          if (err == '0 && !unchecked)
+          state_free = 1'b0;
+          if (err == '0 && !unchecked && lock_allowed)
             run = run + 1;
           else
             run = 0;
@@ -673,6 +815,7 @@ module prx_channel_model #(
       end else begin
         s7c_err = unchecked ? '0 : err;
         prbs_state = state;
+        state_free = 1'b1;
         lose_lock = (r == '0);
         if (!unchecked) begin
           block_count = block_count + 1;
@@ -707,17 +850,45 @@ module prx_channel_model #(
     // word being fired across an empty cycle. The proportional part comes with s9.
     produce = s0_valid && fill >= 2;
     next_freq = freq;
-    if (!ctrl_cdr_en || !chan_en_eff) begin
+    if (!loop_closed) begin
       next_phase = int'(phase_init);
       next_freq = 0;
+      search_down = 1'b0;
     end else begin
-      prop = s9_pd >>> kp_shift;
-      intg = s9_pd >>> ki_shift;
-      step = sat((produce ? freq >>> 8 : 0) + (s9_valid ? prop : 0), -32768, 32767);
+      // Raised gains while boosted and before lock still follow shifts above 2, so that shifts
+      // of 31 freeze the loop
+      if (boosted)
+        prop = (2 * longint'(s9_pd)) >>> ((kp_shift > 2) ? int'(kp_shift) - 2 : 0);
+      else
+        prop = (2 * longint'(s9_pd)) >>> (int'(kp_shift) + 1);
+      // The integral keeps the raised gain while the boost lasts after lock
+      if (tracking && !boosted)
+        intg = s9_pd >>> ki_shift;
+      else
+        intg = s9_pd >>> ((ki_shift > 2) ? int'(ki_shift) - 2 : 0);
+      step = sat((produce ? freq >>> 8 : 0) + (s9_valid ? int'(prop) : 0), -32768, 32767);
       next_phase = (phase + step) & 32'hFFFF;
-      if (s9_valid)
-        next_freq = sat(freq + intg, FREQ_MIN, FREQ_MAX);
+
+      // Frequency: held, swept, or the integral on clean decisions and while tracking
+      if (detector_clamped)
+        frequency_delta = intg;
+      else if (holding)
+        frequency_delta = 0;
+      else if (searching)
+        frequency_delta = search_down ? -SEARCH_STEP : SEARCH_STEP;
+      else
+        frequency_delta = intg;
+      frequency_sum = freq + frequency_delta;
+      if (s9_valid) begin
+        next_freq = detector_clamped ? sat(frequency_sum, -8388608, 8388607) : sat(frequency_sum, FREQ_MIN, FREQ_MAX);
+        if (searching && frequency_sum > FREQ_MAX)
+          search_down = 1'b1;
+        else if (searching && frequency_sum < FREQ_MIN)
+          search_down = 1'b0;
+      end
     end
+    loop_locked = checker_locked_before;
+    loop_outcome = checker_outcome_before;
 
     // ADC phase command, from the values before the edge
     frequency_step = freq >>> 8;
@@ -969,14 +1140,26 @@ module prx_channel_model #(
     for (int k = 0; k < MAX_TAPS; k++)
       coef_bcast[k] = (acc[k] >>> 10) & 255;
     h1_bcast = (acc_h1 >>> 10) & 255;
-    half = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> 1) : 0;
+
+    // Detector target and tap, with a share of tap 2 (half at SLICER 32 and above, a quarter below)
+    // taken with the main tap's sign; the clamp flag goes to the loop filter of the next cycle
+    share_shift = (slicer_level < 32) ? 2 : 1;
+    share_value = (FFE_TAPS > 2) ? (byte_signed(coef_bcast[2]) >>> share_shift) : 0;
     if (main_negative_q && FFE_TAPS > 2)
-      signed_half = (-byte_signed(coef_bcast[2])) >>> 1;
+      signed_share = (-byte_signed(coef_bcast[2])) >>> share_shift;
     else
-      signed_half = half;
-    if (!ctrl_cdr_en || !chan_en_eff)
-      mm_target = byte_signed(h1_bcast) - signed_half;
-    g_bcast = sat(mm_target + signed_half, -128, 127);
+      signed_share = share_value;
+    if ((!ctrl_cdr_en && chan_en_eff) || (!closed_once && !chan_en_eff))
+      mm_target = byte_signed(h1_bcast) - signed_share;
+    if (!loop_closed) begin
+      g_bcast = byte_signed(h1_bcast);
+      detector_clamped = 1'b0;
+    end else begin
+      g_bcast = sat(mm_target + signed_share, -128, 127);
+      detector_clamped = (mm_target + signed_share > 127) || (mm_target + signed_share < -128);
+    end
+    if (loop_closed)
+      closed_once = 1'b1;
     main_negative_q = byte_signed(coef_bcast[1]) < 0;
     acc = next_acc;
     acc_h1 = next_acc_h1;
@@ -1123,6 +1306,19 @@ module prx_channel_model #(
       mprev = 0;
       mm_target = 0;
       g_bcast = 0;
+      closed_once = 1'b0;
+      checker_outcome = OUTCOME_NONE;
+      loop_outcome = OUTCOME_NONE;
+      loop_locked = 1'b0;
+      last_mismatch = 1'b0;
+      tracked = 1'b0;
+      tracking_before = 1'b0;
+      track_cycles = 0;
+      hold_words = 0;
+      clean_run = 0;
+      searched = 1'b0;
+      lock_gate = 1'b1;
+      search_down = 1'b0;
       main_negative_q = 1'b0;
       for (int k = 0; k < MAX_TAPS; k++) begin
         acc[k] = (k == 1) ? 64 * 1024 : 0;
@@ -1131,6 +1327,7 @@ module prx_channel_model #(
       acc_h1 = 0;
       h1_bcast = 0;
       prbs_state = '0;
+      state_free = 1'b0;
       locked = 1'b0;
       run = 0;
       block_count = 0;

@@ -3,8 +3,8 @@
 // each event is stamped in its arrival cycle, waits in its slice's two-entry buffer and moves
 // inward one trunk stage per slice, and the centre takes one word a cycle from the two inner
 // stages into a 24-word FIFO ahead of the link register. Every word that enters the FIFO is also
-// put on expected_events for the testbench. Register accesses and BIST are served in order but
-// not on the design's cycles.
+// put on expected_events for the testbench. Register accesses are served in order and reach a
+// channel on the design's cycle, but their answers, the top registers and BIST are not cycle-exact.
 
 // Blocking assignments in the edge procedures read the old state, and the scan ports are unused.
 /* verilator lint_off BLKSEQ */
@@ -256,17 +256,29 @@ module prx_top_model #(
     endcase
   endfunction
 
-  // Register port, core clock half
+  // Register port, core clock half. A channel request reaches its channel on the design's cycle,
+  // after the two synchronizer flops, the centre's stage and one stage per slice out.
   logic host_seen;
   logic access_wait;
   int   access_channel;
+  int   request_delay;
+
+  function automatic int request_cycles(input int channel);
+    return 3 + ((channel < CHANNELS / 2) ? CHANNELS / 2 - channel : channel - CHANNELS / 2 + 1);
+  endfunction
 
   always @(posedge clk) begin
     for (int n = 0; n < CHANNELS; n++)
       ch_cfg_req[n] <= 1'b0;
+    if (!core_rst && request_delay > 0) begin
+      if (request_delay == 1)
+        ch_cfg_req[access_channel] <= 1'b1;
+      request_delay <= request_delay - 1;
+    end
     if (core_rst) begin
       host_seen <= host_toggle;
       access_wait <= 1'b0;
+      request_delay <= 0;
     end else if (access_wait) begin
       if (ch_cfg_ack[access_channel]) begin
         done_rdata <= ch_cfg_rdata[access_channel];
@@ -280,7 +292,7 @@ module prx_top_model #(
         done_toggle <= ~done_toggle;
       end else if (host_addr[15:12] <= 4'd8) begin
         access_channel <= int'(host_addr[15:12]) - 1;
-        ch_cfg_req[int'(host_addr[15:12]) - 1] <= 1'b1;
+        request_delay <= request_cycles(int'(host_addr[15:12]) - 1);
         ch_cfg_we <= host_we;
         ch_cfg_addr <= host_addr[11:0];
         ch_cfg_wdata <= host_wdata;
@@ -586,6 +598,7 @@ module prx_top_model #(
     ch_cfg_addr = '0;
     ch_cfg_wdata = '0;
     access_channel = 0;
+    request_delay = 0;
   end
 
 endmodule

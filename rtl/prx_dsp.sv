@@ -190,6 +190,7 @@ module prx_dsp #(
   // while the channel is disabled, so that H1 written after reset sets the lock point. After it
   // the target holds through a disable, and a disabled channel enabled again locks where it was.
   logic closed_once;
+  logic detector_clamped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -207,6 +208,7 @@ module prx_dsp #(
     .adapt_en         (adapt_en),
     .loop_open        (~cdr_en | ~chan_en),
     .target_load      ((~cdr_en & chan_en) | (~closed_once & ~chan_en)),
+    .slicer_level     (slicer_level),
     .lms_step         (lms_step),
     .lms_mask         (lms_mask),
     .coef_write       (coef_write),
@@ -229,7 +231,8 @@ module prx_dsp #(
     .h1_x3            (h1_x3),
     .target_x1        (target_x1),
     .target_x3        (target_x3),
-    .target_x9        (target_x9)
+    .target_x9        (target_x9),
+    .detector_clamped (detector_clamped)
   );
 
   prx_dfe_slicer #(
@@ -323,6 +326,7 @@ module prx_dsp #(
     .checker_clean  (checker_clean),
     .checker_dirty  (checker_dirty),
     .checker_mismatch (checker_mismatch),
+    .detector_clamped (detector_clamped),
     .lock_allowed   (lock_allowed),
     .produce    (produce),
     .s9_valid   (s9_valid),

@@ -21,6 +21,7 @@ module prx_lms #(
   input  logic                               adapt_en,
   input  logic                               loop_open,
   input  logic                               target_load,
+  input  logic [7:0]                         slicer_level,
   input  logic [3:0]                         lms_step,
   // Mask bits of taps at or above FFE_TAPS are not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,7 +47,8 @@ module prx_lms #(
   output logic [2:0][9:0]                    h1_x3,
   output logic [7:0]                         target_x1,
   output logic [9:0]                         target_x3,
-  output logic [11:0]                        target_x9
+  output logic [11:0]                        target_x9,
+  output logic                               detector_clamped
 );
 
   localparam logic signed [18:0] ACC_MAX = 19'sh1ffff;
@@ -113,6 +115,7 @@ module prx_lms #(
   logic signed [8:0]         signed_share;
   logic                      postcursor_inexact;
   logic                      share_carry;
+  logic                      share_quarter;
   logic                      main_negative;
   logic signed [8:0]         target;
   logic signed [8:0]         target_next;
@@ -270,15 +273,16 @@ module prx_lms #(
     end
   end
 
-  // Detector target. While it loads it is h1 less a quarter of the first postcursor FFE tap, so
+  // Detector target. While it loads it is h1 less a share of the first postcursor FFE tap, so
   // that the detector tap equals h1 while the loop is open. Closing the loop holds it, and the
-  // detector tap then moves only with the FFE tap. A quarter follows less than the tap's own
-  // effect on the postcursor of y, which is about half a step a level at 32 a level and less at
-  // lower levels, so that when the LMS walks tap 2 and h1 along their shared postcursor the lock
-  // point moves against the walk and not with it.
+  // detector tap then moves only with the FFE tap. The tap's own effect on the postcursor of y is
+  // L / 64 of a step at a slicer level L. The share is half at levels of 32 and above and a
+  // quarter below, never more than that effect, so that when the LMS walks tap 2 and h1 along
+  // their shared postcursor the lock point does not move with the walk.
+  assign share_quarter = slicer_level < 8'd32;
   if (FFE_TAPS > 2) begin : g_postcursor
-    assign postcursor_share = 9'(signed'(next_used[2])) >>> 2;
-    assign postcursor_inexact = |next_used[2][1:0];
+    assign postcursor_share = share_quarter ? 9'(signed'(next_used[2])) >>> 2 : 9'(signed'(next_used[2])) >>> 1;
+    assign postcursor_inexact = share_quarter ? |next_used[2][1:0] : next_used[2][0];
   end else begin : g_no_postcursor
     assign postcursor_share = '0;
     assign postcursor_inexact = 1'b0;
@@ -308,10 +312,12 @@ module prx_lms #(
   assign detector_tap_x9 = detector_tap_wide + (detector_tap_wide <<< 3);
 
   // The detector tap has one register set, since it drives only the detector's row selects
+  // and flags the clamp to the loop filter
   always_ff @(posedge clk) begin
     target_x1 <= detector_tap;
     target_x3 <= detector_tap_x3;
     target_x9 <= detector_tap_x9;
+    detector_clamped <= (detector_sum > 10'sd127) || (detector_sum < -10'sd128);
   end
 
   // Broadcast registers, one set per group of six lanes

@@ -9,7 +9,9 @@
 // enable or a loss of lock, and then sweeps the specified range up and down in steps. Until the checker
 // has held lock for a while the proportional gain is raised, so that the phase is caught before
 // the symbols slide out of the eye, and the checker may lock only once the decisions have been
-// clean for a settling run.
+// clean for a settling run. While the detector tap is clamped, the lock point lies beyond the
+// detector's reach, and the frequency register integrates pd in every valid cycle over its full
+// range, so that FREQ runs to a rail and shows the fault.
 module prx_loop_filter (
   input  logic        clk,
   input  logic        rst,
@@ -22,6 +24,7 @@ module prx_loop_filter (
   input  logic        checker_clean,
   input  logic        checker_dirty,
   input  logic        checker_mismatch,
+  input  logic        detector_clamped,
   output logic        lock_allowed,
   input  logic        produce,
   input  logic        s9_valid,
@@ -37,6 +40,9 @@ module prx_loop_filter (
   localparam logic signed [24:0] FREQ_MAX = 25'sd1638400;
   localparam logic signed [24:0] FREQ_MIN = -25'sd65536;
   localparam logic signed [24:0] SEARCH_STEP = 25'sd2048;
+  // FREQ's full range, used while the detector tap is clamped
+  localparam logic signed [24:0] RAIL_MAX = 25'sd8388607;
+  localparam logic signed [24:0] RAIL_MIN = -25'sd8388608;
 
   // Cycles of frequency hold before the search, short after an enable and long after a loss of
   // lock, when the frequency was right, of raised gain after lock, and of clean checker cycles
@@ -65,6 +71,7 @@ module prx_loop_filter (
   logic [23:0]        freq_next;
   logic               loop_closed;
   logic [10:0]        age;
+  logic [10:0]        age_now;
   logic               was_tracking;
   logic               frozen;
   logic               was_locked;
@@ -118,7 +125,10 @@ module prx_loop_filter (
     end
   end
 
-  assign held = age == (was_locked ? 11'(HOLD_LONG) : 11'(HOLD_SHORT));
+  // The register still holds the other state's count in the first cycle of a state, which
+  // counts as age 0
+  assign age_now = (tracking != was_tracking) ? 11'd0 : age;
+  assign held = age_now == (was_locked ? 11'(HOLD_LONG) : 11'(HOLD_SHORT));
 
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || checker_dirty) begin
@@ -128,7 +138,7 @@ module prx_loop_filter (
     end
   end
 
-  assign boosted = age != 11'(BOOST_CYCLES) && (!was_locked || searched || tracking);
+  assign boosted = age_now != 11'(BOOST_CYCLES) && (!was_locked || searched || tracking);
   assign holding = !tracking && clean_streak == 8'd0 && !held;
   assign searching = !tracking && clean_streak == 8'd0 && held;
 
@@ -137,13 +147,13 @@ module prx_loop_filter (
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || tracking) begin
       searched <= 1'b0;
-    end else if (searching || (holding && age == 11'(REARM_CYCLES))) begin
+    end else if (searching || (holding && age_now == 11'(REARM_CYCLES))) begin
       searched <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !loop_closed || searching || (holding && age == 11'(REARM_CYCLES))) begin
+    if (rst || !loop_closed || searching || (holding && age_now == 11'(REARM_CYCLES))) begin
       gated <= 1'b1;
     end else if (clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
       gated <= 1'b0;
@@ -158,16 +168,19 @@ module prx_loop_filter (
   assign phase_high = phase + 16'(STEP_MAX);
   assign phase_low = phase + 16'(STEP_MIN);
 
-  // Proportional part, pd >>> kp_shift, raised while boosted to 2 * pd, or four times the normal
-  // gain at shifts above 2 so that software can still freeze the loop, as one shift of the doubled
-  // pd whose amount comes from registers. The clamp of the step is found by comparing
+  // Proportional part, pd >>> kp_shift, raised while boosted to 2 * pd, or eight times the normal
+  // gain at shifts of 2 and above so that software can still freeze the loop, as one shift of
+  // the doubled pd whose amount comes from registers. The clamp of the step is found by comparing
   // it with the room that the frequency part leaves, so that the late shifted word meets only
   // one adder and one compare.
   assign proportional_shift = !boosted ? 6'(kp_shift) + 6'd1 : (kp_shift > 5'd2) ? 6'(kp_shift) - 6'd2 : 6'd0;
   assign proportional = (23'(signed'(s9_pd)) <<< 1) >>> proportional_shift;
-  // Integral part, pd >>> ki_shift while tracking, and on clean decisions before lock at full gain,
-  // or four times the normal at shifts above 2, through one shift whose amount comes from registers
-  assign integral_shift = tracking ? ki_shift : (ki_shift > 5'd2) ? ki_shift - 5'd2 : 5'd0;
+  // Integral part, pd >>> ki_shift while tracking unboosted, and otherwise (on clean decisions
+  // before lock, and while the boost lasts after lock) at full gain, or four times the normal at
+  // shifts above 2, through one shift whose amount comes from registers. Raised with the
+  // proportional gain after lock, it keeps the frequency closer to a ramp, so that less of the
+  // ramp is left to the phase when the boost ends.
+  assign integral_shift = (tracking && !boosted) ? ki_shift : (ki_shift > 5'd2) ? ki_shift - 5'd2 : 5'd0;
   assign integral = signed'(s9_pd) >>> integral_shift;
   assign room_high = STEP_MAX - 23'(freq_step);
   assign room_low = STEP_MIN - 23'(freq_step);
@@ -191,7 +204,9 @@ module prx_loop_filter (
   // pd at full gain (four times the normal at shifts above 2) on clean decisions before lock, or
   // the integral while locked or tracking a line of the other polarity
   always_comb begin
-    if (holding) begin
+    if (detector_clamped) begin
+      freq_delta = 25'(integral);
+    end else if (holding) begin
       freq_delta = '0;
     end else if (searching) begin
       freq_delta = search_down ? -SEARCH_STEP : SEARCH_STEP;
@@ -203,9 +218,13 @@ module prx_loop_filter (
   assign freq_sum = 25'(signed'(freq)) + freq_delta;
 
   always_comb begin
-    if (freq_sum > FREQ_MAX) begin
+    if (detector_clamped && freq_sum > RAIL_MAX) begin
+      freq_next = RAIL_MAX[23:0];
+    end else if (detector_clamped && freq_sum < RAIL_MIN) begin
+      freq_next = RAIL_MIN[23:0];
+    end else if (!detector_clamped && freq_sum > FREQ_MAX) begin
       freq_next = FREQ_MAX[23:0];
-    end else if (freq_sum < FREQ_MIN) begin
+    end else if (!detector_clamped && freq_sum < FREQ_MIN) begin
       freq_next = FREQ_MIN[23:0];
     end else begin
       freq_next = freq_sum[23:0];
