@@ -29,6 +29,8 @@ module prx_top_fifo (
   logic                   write;
   logic [63:0]            write_data;
   logic [4:0]             fill;
+  logic [4:0]             fill_kept;
+  logic [4:0]             fill_popped;
   logic [4:0]             write_ptr;
   logic [4:0]             read_ptr;
   logic [DEPTH-1:0][63:0] fifo_word;
@@ -70,7 +72,11 @@ module prx_top_fifo (
     assign fifo_word[i] = word;
   end
 
-  // Pointers and fill
+  // Pointers and fill. head_pop comes from ev_ready, an input late in the cycle, so it only
+  // selects between two fills formed from the early write.
+  assign fill_kept = write ? fill + 5'd1 : fill;
+  assign fill_popped = write ? fill : fill - 5'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_ptr <= '0;
@@ -83,7 +89,7 @@ module prx_top_fifo (
       if (head_pop) begin
         read_ptr <= (read_ptr == 5'(DEPTH - 1)) ? 5'd0 : read_ptr + 5'd1;
       end
-      fill <= fill + 5'(write) - 5'(head_pop);
+      fill <= head_pop ? fill_popped : fill_kept;
     end
   end
 
