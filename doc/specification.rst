@@ -2015,41 +2015,13 @@ Feeding the run at one point per bump instead of the landing would raise the mes
 
 
 
-Release 1.2 as an ECO
-=====================
+Releases and layouts
+====================
 
-``line_invert`` came after release 1.1's sign-off, so it is made as a block owner makes a late
-change to a signed-off block. Release 1.1's RTL, model, benches, scripts, constraints and
-sign-off configurations stay as they are, and make still builds release 1.1's layout bit for
-bit. The RTL, model and bench changes are one patch, ``eco/line_invert.patch``, which make
-applies to a copy under ``build/eco/src``. The copy is synthesized with release 1.1's synthesis
-script and settings.
-
-The change points come from comparing release 1.1's synthesized netlist with the copy's at every
-register input, clock-gate enable, macro input and output port, by bit-parallel simulation with
-every register output, macro output and input port free. There are 55: the new flop, the 18
-error bits of the checker's first Gray bits, the 31 state bits and the all-zero flag (through
-the all-zero rule), the lock flags' clean and unlock inputs, the lock clock gate's enable and
-read-back bit 6. The patch is the copy's logic behind those points, cut at every net that is
-equivalent to a net of release 1.1's routed database, and loads of routed nets are moved onto an
-XOR with the new flop or onto a new net where that mends a point and breaks none. That gives 57
-new cells and 17 removed, against 144 new cells for the cones cut alone. The simulation only
-finds the patch. The proof is the equivalence of the ECO's netlist with the patched RTL.
-
-The ECO stage starts from release 1.1's detailed-routed partition before fill, with every
-release cell locked. It applies the patch, makes the new flop a scan flop on the nearest leaf of
-the free clock's tree, stitches it into the nearest chain (chain 2, one flop longer), places the
-new cells next to their pins, reroutes only the nets that changed, and repairs timing at SS and
-FF with new cells alone. Fill, extraction, the GDS and the views follow as in release 1.1's flow.
-The abstract equals release 1.1's, so the top keeps its database whole. Only its GDS is merged
-again with the new partition GDS, and it is timed with the new partition views.
-
-Each level has an ECO sign-off configuration with the same locked limits, a ``[frozen]`` table
-against release 1.1's routed database of that level before fill, and the ECO's size goals: at
-most 77 cells added, 17 removed, none moved and 260 nets rerouted at the partition, and nothing
-of the top's own changed. They come from the netlist difference with an allowance of one repair
-buffer on each of the 20 timing paths that the patch makes or changes, and of half as much again
-for nets that the router moves beside the ones that the patch names.
+Release 1.2 added ``line_invert`` as an ECO on release 1.1's routed partition (commit
+``b9ab0af``, record *prx_channel_eco_1*). Release 1.3 holds that change in its sources and lays
+both levels out again from them, with the timing-loop mend, so it has no ECO stage and no
+``[frozen]`` table; release 1.2's ECO scripts and configurations stay at commit ``b9ab0af``.
 
 
 Checks of our own
