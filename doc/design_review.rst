@@ -531,7 +531,8 @@ to a reviewer with no part in it, and the five findings below were taken in. The
 changed the function: the checker now takes the line's polarity from a readable level,
 ``line_invert``, and the taps are left alone (*Eeklo-PRX specification*, Line polarity). E2
 and E5 no longer apply to that plan, and stay listed because their runs guard the
-replacement.
+replacement. Release 1.3 holds the change in its sources and lays both levels out again, so E3
+and E4, which concern the ECO, were covered at release 1.2 (commit ``b9ab0af``) only.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +554,8 @@ replacement.
        patched copy's at every register input, clock-gate enable and port (the checker's lock
        gate enable is one of the 55 points). The new flop sits on the free clock's tree, as
        in the synthesized copy.
-     - ``make eco-equiv`` and the sign-off ``equiv`` of the ECO's netlist;
+     - ``make channel-equiv`` and the sign-off ``equiv`` of the partition's netlist, which
+       synthesizes the field with the rest since release 1.3;
        ``prx_channel_polarity_tb +test=invert_idle`` (written without a word and while
        disabled, then read back)
    * - E2
@@ -575,7 +577,8 @@ replacement.
        equivalent to nets of the routed database, with loads moved onto the new nets where
        that mends a change point (57 cells against 144 for the cones cut alone). The size
        goals come from that difference plus a stated allowance.
-     - the goals and the ``[frozen]`` table of the ECO's sign-off configuration
+     - release 1.2: the goals and the ``[frozen]`` table of the ECO's sign-off configuration;
+       release 1.3 has no ECO stage
    * - E4
      - The ECO was to start from release 1.1's final database, which is filled, while CI stops
        the flow after detailed routing. CI then has no input for the ECO, and with every
@@ -584,7 +587,7 @@ replacement.
      - The ECO starts from the detailed-routed database before fill and removes fillers where
        there are any. CI runs the ECO through detailed routing and its equivalence. Fill,
        extraction and views follow in ``make signoff``.
-     - CI on every landing; the release run from a clean checkout
+     - release 1.2: CI on every landing and the release run; release 1.3 has no ECO stage
    * - E5
      - With the first plan a tap at -128 negates to 127 and back to -127, so two negations do
        not cancel.
