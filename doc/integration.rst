@@ -9,17 +9,16 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-Release 1.2 adds the register field ``CTRL.line_invert`` to the partition as an ECO on release
-1.1's routed partition (*Eeklo-PRX specification*, Release 1.2 as an ECO). The partition's
-outline, pins, abstract, power straps and placement are release 1.1's, with 59 cells added and
-17 removed, and the top's database is release 1.1's. The figures in the table come from release
-1.2's release run (record *prx_signoff_9*), which built release 1.1 on a clean clone of
-``d1ee3b8``, applied the ECO, ran the sign-off command on each level's ECO configuration, then
-the project's own checks, and read the views back with ``make eco-handoff``. Figures in the
-sections below come from release 1.1's release run (record *prx_signoff_8*) unless another run
-is named, since that run built the same top and, but for the ECO's cells, the same partition.
+Release 1.3 mends the partition's timing loop and holds release 1.2's ``CTRL.line_invert`` in
+its sources, and both levels are laid out again from them (*Eeklo-PRX specification*, Releases
+and layouts). The partition's outline, pins and power grid are unchanged. The figures in the
+table come from release 1.3's release run (record *prx_signoff_10*), which built both levels on a
+clean clone of ``1f3d708``, ran the sign-off command on each level, then the project's own checks,
+and read the views back with ``make views``. Figures in the sections below come from release
+1.1's release run (record *prx_signoff_8*) unless another run is named; release 1.3's layouts
+differ from release 1.1's, so those figures describe that run's layouts.
 
-.. list-table:: Results of release 1.2's release run
+.. list-table:: Results of release 1.3's release run
    :header-rows: 1
    :widths: 40 30 30
 
@@ -27,29 +26,29 @@ is named, since that run built the same top and, but for the ECO's cells, the sa
      - Partition
      - Top
    * - Sign-off verdict
+     - PASS, 28 checks
      - PASS, 29 checks
-     - PASS, 30 checks
    * - Setup slack at SS
-     - +12.0 ps
-     - +16.2 ps
+     - +14.0 ps
+     - +6.5 ps
    * - Hold slack at FF
-     - +10.5 ps
-     - +10.2 ps
+     - +9.7 ps
+     - +6.4 ps
    * - Power at the peak workload
-     - 56.32 mW
-     - 489.6 mW (each partition at 60 mW)
+     - 56.35 mW
+     - 489.5 mW (each partition at 60 mW)
    * - Static IR drop at 1.25 times peak power
-     - 0.759%
-     - 1.453% (2.212% with the partition's)
+     - 0.575%
+     - 1.452% (2.027% with the partition's)
    * - SLVT share of the logic cells
-     - 21.60% (8,717 of 40,363)
-     - 6.61% (1,996 of 30,217)
+     - 21.66% (8,573 of 39,588)
+     - 8.07% (2,174 of 26,948)
    * - Cells after synthesis
-     - 35,696 (the patched copy)
-     - 13,415
+     - 35,118
+     - 13,326
 
-All 24 of the project's own steps passed in that run. Timed flat across both levels, the block
-has +11.5 ps of setup slack at SS and +7.2 ps of hold slack at FF (``make flat-timing``).
+All 25 of the project's own steps passed in that run. Timed flat across both levels, the block
+has +13.6 ps of setup slack at SS and +6.4 ps of hold slack at FF (``make flat-timing``).
 
 
 Outline and pins
@@ -558,7 +557,8 @@ A probe whose differential pair is swapped gives an inverted line. From release 
 sets ``CTRL.line_invert`` for such a channel and keeps an upright line's taps. If the polarity
 changes while the channel runs, the channel loses lock within 128 cycles and stays unlocked
 while its timing loop tracks the line, and one ``CTRL`` write with the field flipped brings it back
-within 46 cycles, with the LMS and the timing loop running. Release 1.1's way, negated taps
+within 46 cycles, or up to 32 cycles later when a marked drop falls in the checker's run, with
+the LMS and the timing loop running. Release 1.1's way, negated taps
 with the field at 0, still works. The rule, the set-up, both procedures and their bounds under
 spread-spectrum input are in *Eeklo-PRX specification*, section Line polarity.
 
@@ -572,7 +572,7 @@ same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at
 scan flops have only an inverted output, and repair may add inverters, so each chain's
 polarity is fixed by its netlist and a tester takes it from there.
 
-.. list-table:: Chains of release 1.2's final netlists
+.. list-table:: Chains of release 1.3's final netlists
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -580,13 +580,13 @@ polarity is fixed by its netlist and a tester takes it from there.
      - Clock
      - Flops
      - Polarity
-   * - ``4N``, ``4N+1`` and ``4N+3`` (channel N)
+   * - ``4N``, ``4N+1`` and ``4N+2`` (channel N)
      - ``clk``
-     - 1,230 each
+     - 1,238 each
      - not inverting
-   * - ``4N+2`` (channel N)
+   * - ``4N+3`` (channel N)
      - ``clk``
-     - 1,231
+     - 1,239
      - inverting
    * - 32
      - ``reg_clk``
@@ -601,12 +601,9 @@ polarity is fixed by its netlist and a tester takes it from there.
      - 1,739 each
      - inverting
 
-The lengths and polarities are those that the scan shift simulation of release 1.2's run found
-(``build/eco/verify/scan``). The ECO put its new flop into each partition's chain 2, which is one
-flop longer and now inverts. The other partition chains are as in release 1.0. The register
-crossing's new reset term added one flop on ``reg_clk`` and two on ``clk`` to the top, so
-chain 32 is one flop longer and so are chains 34 and 35. The polarities of chains 32, 34 and
-35 changed with the new netlist, so a tester must take them from this one.
+The lengths and polarities are those that the scan shift simulation of release 1.3's release run
+found (record *prx_signoff_10*). The partition's chains changed with its new netlist, so a tester
+takes them from this one.
 
 Memory BIST tests all 24 macros. With every channel disabled (as after reset), a rising edge
 on ``bist_start`` starts a run, and ``bist_done`` rises within 5,200 ``clk`` cycles.
