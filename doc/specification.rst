@@ -550,6 +550,16 @@ and for ``h1`` with its mask bit set:
 ``sat18`` clamps to ``[-2^17, 2^17 - 1]``. ``e_i`` and ``d(i-1)`` are those of stage 7, and
 the operand signs are those that travelled with the data from stage 3.
 
+With four or more taps (``FFE_TAPS`` above 3), tap 2 takes the previous decision in place of
+its operand when three conditions hold in the cycle: the checker is locked (the flag that the
+loop filter reads), the main tap's mask bit is clear and ``SLICER`` is below 32. Its term is then
+``sgn(e_i) XOR sgn(lev(d(i-1))) XOR s``, where ``s`` is the main tap's sign as the detector takes
+it (see *Mueller-Muller detector*). The operand ``u(i-1)`` also carries the next symbol through
+the line's precursor, so the gain error that a held main tap leaves drives tap 2 through it. The
+decision carries no such share, and once the checker has locked it is the right symbol. Before
+lock, and while the main tap adapts and takes up the gain error itself, tap 2 keeps its operand,
+and so does it at three taps, where the walk stays short (see *Mueller-Muller detector*).
+
 Around a marked drop two terms are left out of every ``S_k`` and of ``S_h`` (they add 0
 instead of +1 or -1): lane 17's term in a cycle flagged E, whose precursor operand is one
 symbol too far on, and lane 0's term in a cycle flagged M, whose postcursor operands come
@@ -663,13 +673,21 @@ only work on through tap 2's small share of the main cursor, so tap 2 and ``h1``
 their shared postcursor. A step of tap 2 moves the postcursor of ``y`` by about ``L / 64`` a
 level, where ``L`` is the line's level (half a step at 32 a level, three eighths at 24), and
 ``SLICER`` is set to ``L``. ``g`` follows half of a step at ``SLICER`` 32 and above and a
-quarter below, never more than that effect, so a walk of the split does not move the lock point
-with the walk, away from the pulse's peak, which would feed the walk until decisions fail. Below
-32 the quarter moves it slightly against the walk, toward the peak, where the gain error and the
-walk shrink. At 32 and above half holds the lock point where the line's own postcursor puts it:
-on the channel bench's reference line at 8 LSB a level, a quarter there let the lock point
-drift under the specified SSC and the run ``ssc_down`` counted 158 errored symbols, and half
-counts none (record *loop_acquisition*).
+quarter below. At 32 and above half holds the lock point where the line's own postcursor puts
+it, and the walk there leaves the decisions right: on the channel bench's reference line at
+8 LSB a level, a quarter let the lock point drift under the specified SSC and the run
+``ssc_down`` counted 158 errored symbols, and half counts none. Below 32 no fixed share holds
+the lock point on every line. On the line of review case 2 (cursors 0.04, 1, 0.3 and 0.05 at
+7 LSB a level) with 7 taps, a quarter let it drift late by 0.12 UI as tap 2 walked from -3 to
++25 over one SSC period, the share ``L / 64`` let it drift early until decisions failed, and
+three eighths held it there but let the reference line fail at 6 and 6.5 LSB a level. With
+taps beyond tap 2, the LMS therefore adapts tap 2 on the decision once the checker has locked
+(see *LMS adaptation*), which leaves the walk no drive: on that line tap 2 then stays within
+2 steps of its value at the closing. The later taps take up what tap 2 adds at the second
+postcursor, which is why the walk can run that far with them. At three taps that second
+postcursor bounds it (3 steps on the same line), and the operand's share keeps the lock point
+where release 1.3 had it: on the decision, tap 2 and ``h1`` kept the split of the bring-up, and
+the lock point sat 0.045 UI earlier on that line (record *loop_relock*).
 
 Sampling late gives a larger precursor and a smaller postcursor, a negative ``pd`` and a step
 toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2`` no longer
@@ -787,10 +805,16 @@ a channel enabled at ``LOOP`` ``0x0101`` lost lock as its boost ended, until ``i
 with it (``prx_top_tb +test=stamps``).
 
 The checker may lock only once the decisions have settled. After an enable with the loop
-closed, a search or a hold of 256 cycles, the loop filter holds the checker's run at 0 (see
-*Seeding and lock*) until ``clean_run`` reaches 64, or 250 after a search or such a hold.
-With the loop open, and after a short hold such as a pattern or polarity write, the checker
-locks as usual.
+closed, a search, a hold of 256 cycles or a loss of lock that the checker decided itself (at the
+end of an errored block or on an all-zero cycle), the loop filter holds the checker's run at 0
+(see *Seeding and lock*) until ``clean_run`` reaches 64, or 250 after a search or such a hold.
+A line fault shorter than the hold leaves the taps that the LMS moved on the faulty line, and
+the phase, still settling when the decisions turn clean again. Locked from the first 32 clean
+cycles, the checker then counted their errors (1 to 6 errored symbols after a line held for 200
+or 300 cycles on the SSC's falling slope). With the loop open, after a pattern or polarity
+write, whose loss of lock comes on request, and while software freezes the loop, the checker
+locks as usual. A loss of lock reaches the loop filter as a flag of its own, registered with
+the checker's lock.
 
 A channel enabled with its taps and ``H1`` at any specified rate, SSC included, locks within
 about 11,000 cycles and decides every checked symbol after its lock without error (record
@@ -1151,7 +1175,11 @@ Because the recurrences are linear, a mismatched line gives a constant differenc
 first bits (``0x5_5555_5555``) while the state runs free, and while it is seeded those bits plus
 the prediction from a state seeded with them, one constant for each pattern. The checker
 reports such a cycle to the timing loop as a polarity mismatch, which the loop takes as right
-decisions of a line that the checker cannot lock to.
+decisions of a line that the checker cannot lock to. One constant input gives the seeded
+difference too: the received word ``0x5_5555_5555`` itself, a line held at level +3 (at level
+-3 with ``line_invert`` set). A constant word is no pattern word, so a cycle that receives it is
+errored and never a mismatch. Taken as a mismatch, such a line held the loop in tracking, with
+its clean run counting, for as long as it lasted.
 
 Loss of lock
 ------------

@@ -24,6 +24,19 @@ LOOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 LOOP_LEVEL_RUNS := '+test=ssc_level +lsb=6 +seed=1' '+test=ssc_level +lsb=6.5 +seed=1' \
   '+test=ssc_level +lsb=9 +seed=1'
 
+# Clean lines that release 1.3 decided with errors: the line with a first postcursor of 0.3 at
+# 7 LSB a level under the SSC, and a pause at the sample value 24 (level +3 without the other
+# cursors) on the SSC's falling slope, each relock judged on errored symbols after it. At 3 taps
+# they run on the final netlist as well.
+LOOP_FAULT_RUNS := '+test=ssc_level +line=post30 +lsb=7 +latency=7 +pattern=13 +seed=1' \
+  '+test=ssc_level +line=post30 +lsb=7 +latency=5 +pattern=31 +seed=2' \
+  '+test=pause +pause=200 +held=24 +seed=5' '+test=pause +pause=300 +held=24 +seed=5' \
+  '+test=pause +pause=200 +held=24 +seed=6' '+test=pause +pause=300 +held=24 +seed=6'
+LOOP_FAULT_TAPS7_RUNS := $(foreach seed,1 4,$(foreach latency,2 3 4 5 6 7,$(foreach pattern,13 31,\
+  '+test=ssc_level +line=post30 +lsb=7 +taps=7 +latency=$(latency) +pattern=$(pattern) +seed=$(seed)'))) \
+  '+test=pause +pause=200 +held=24 +taps=7 +seed=2' '+test=pause +pause=300 +held=24 +taps=7 +seed=2' \
+  '+test=pause +pause=200 +held=24 +taps=7 +seed=4' '+test=pause +pause=300 +held=24 +taps=7 +seed=4'
+
 # Seven FFE taps, which no sign-off run can have, since the sign-off command builds the partition
 # with its RTL's FFE_TAPS of 3. A second top sets FFE_TAPS of the bench's dut, and +taps=7 makes the
 # bench check that it took. These runs draw seed 2, so that their start phases and enable times
@@ -39,22 +52,22 @@ LOOP_TAPS7_RUNS := '+test=reenable_ssc +taps=7 +seed=2' '+test=reenable_rate +pp
 # configuration's list is full
 LOOP_TOP_RUNS := '+test=levels_ssc +seed=1'
 
-LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS)
+LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS)
 
 LOOP_RTL_SIM = $(SIM) $(LOOP_RTL) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH))
 LOOP_TAPS7_SIM = $(LOOP_RTL_SIM) tests/$(LOOP_TAPS7_TOP).sv $(call sim_top,$(LOOP_TAPS7_TOP))
 LOOP_NETLIST_SIM = $(SIM) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH)) $(SIM_NETLIST) $(CH_FINAL_NETLIST) $(CELL_MODELS)
 
-# $(call loop_runs,WORK,SIMULATOR WORDS,RUNS,EXPECT) runs the bench once for each run, LOOP_JOBS at a
+# $(call loop_runs,WORK,SIMULATOR WORDS,RUNS,EXPECT,PASSING) runs the bench once for each run, LOOP_JOBS at a
 # time, each in a log that starts with its command, then judges the logs in the order of the runs
 # and prints a line for each with the figures that the bench printed after "measured:" and its time.
 # With EXPECT=pass a run passes when the simulator exits 0 and the last verdict is BENCH PASS with
 # no BENCH FAIL before it. With EXPECT=fail a run is caught only when the simulator exits 0 and the
 # bench printed BENCH FAIL, so that a crash, a time-out or a build failure never counts as caught.
 # A run that fails and is listed as channel-loop/RUN in signoff/pending is a listed miss, and a
-# listed run that passes fails the target, since its row must go. With EXPECT=fail a run listed in
-# LOOP_RELEASE_1_2_PASSES that is not caught is a listed miss, and one that is caught fails the
-# target, since its entry must go.
+# listed run that passes fails the target, since its row must go. With EXPECT=fail a run whose label
+# is in PASSING, the runs that the old sources pass too, is a listed miss when it is not caught, and
+# fails the target when it is caught, since its entry must go.
 define loop_runs
 rm -rf $(1); mkdir -p $(1); \
 pids=; \
@@ -83,7 +96,7 @@ for run in $(3); do \
     else \
       result=FAIL; detail="bench did not fail: $${verdict:-no verdict}, exit $$status, $${figures:-no figures}, see $$log"; \
     fi; \
-    listed=$$(echo " $(LOOP_RELEASE_1_2_PASSES) " | grep -c -F " $$label "); \
+    listed=$$(echo " $(5) " | grep -c -F " $$label "); \
   else \
     if [ "$$status" = 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ -z "$$first_fail" ]; then \
       result=PASS; detail="$${figures:-no figures}"; \
@@ -111,7 +124,7 @@ channel-loop-sim-rtl:
 	@$(loop_need_bench)
 	@passed=0; failed=0; \
 	$(call loop_runs,$(LOOP_WORK)/rtl,$(LOOP_RTL_SIM),$(LOOP_CHANNEL_RUNS),pass); \
-	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_TAPS7_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_TAPS7_RUNS) $(LOOP_FAULT_TAPS7_RUNS),pass); \
 	$(call loop_runs,$(LOOP_WORK)/rtl_top,$(STRIP_RTL_SIM),$(LOOP_TOP_RUNS),pass); \
 	$(loop_total)
 
@@ -125,45 +138,89 @@ channel-loop-sim: $(CELL_MODELS)
 	$(call loop_runs,$(LOOP_WORK)/netlist_top,$(STRIP_NETLIST_SIM),$(LOOP_TOP_RUNS),pass); \
 	$(loop_total)
 
-# Release 1.2's RTL and model, made by applying LOOP_RELEASE_PATCH (paths a/rtl/... and a/model/...,
-# applied with patch -p1) to copies under the work folder: every run must fail there. The patch is
-# written against the sources that mend the timing loop, so that it takes them back to release 1.2.
-# Runs that release 1.2 passes too are listed below by their labels: the lines at 6, 6.5 and 9 LSB
-# a level and the first postcursor of 0.3 at 3 taps, which release 1.2 decides without error, the
-# re-enable above the nominal rate, from which it locks, and the bring-up of the integration notes,
-# whose one SSC period at 8 LSB a level it passes.
+# Earlier releases' RTL and model, made by applying a patch (paths a/rtl/... and a/model/...,
+# applied with patch -p1) to copies under the work folder: every run must fail there. Each patch is
+# written against this tree's sources, so that it takes them back to that release. Release 1.2's
+# sources must fail the runs that the timing-loop mend of release 1.3 added, and release 1.3's the
+# runs of the clean lines that it decided with errors (LOOP_FAULT_RUNS and LOOP_FAULT_TAPS7_RUNS).
+# Runs that the old sources pass too are listed below by their labels. Release 1.2 passes the lines
+# at 6, 6.5 and 9 LSB a level and the first postcursor of 0.3 at 3 taps and seed 1, which it decides
+# without error, the re-enable above the nominal rate, from which it locks, and the bring-up of the
+# integration notes, whose one SSC period at 8 LSB a level it passes. Release 1.3 passes the line of
+# 0.3 at 7 taps on the seeds, latencies and patterns where its walk of tap 2 and h1 stayed short
+# enough, and the 7-tap pauses whose relock came after the taps had settled.
 LOOP_RELEASE_PATCH ?= tests/cases/release_1_2_loop.patch
+LOOP_RELEASE_1_3_PATCH ?= tests/cases/release_1_3_loop.patch
 
-# Generator of the patch: the difference from this tree's sources to release 1.2's, which commit
-# a4f9158 holds in the tree
+# Generator of the patches: the difference from this tree's sources to release 1.2's (commit
+# a4f9158) and to release 1.3's (commit 2cf4d61)
 LOOP_RELEASE_1_2_COMMIT := a4f9158
+LOOP_RELEASE_1_3_COMMIT := 2cf4d61
 LOOP_RELEASE_FILES := rtl/prx_channel.sv rtl/prx_dsp.sv rtl/prx_lms.sv rtl/prx_loop_filter.sv \
   rtl/prx_prbs_checker.sv model/prx_channel_model.sv model/prx_top_model.sv
 
+# $(call loop_release_patch,PATCH,COMMIT,RELEASE)
+define loop_release_patch
+	{ echo "Generated by make loop-release-patch: this tree's timing-loop sources taken back to release $(3)'s"; \
+	  echo "(commit $(2)), for channel-loop-sim-test. Apply with patch -p1."; echo; \
+	  git diff -R $(2) -- $(LOOP_RELEASE_FILES); } > $(1)
+	@grep -q '^diff --git' $(1) || { echo "$@: empty patch $(1)"; rm -f $(1); exit 1; }
+endef
+
 .PHONY: loop-release-patch
 loop-release-patch:
-	{ echo "Generated by make loop-release-patch: this tree's timing-loop sources taken back to release 1.2's"; \
-	  echo "(commit $(LOOP_RELEASE_1_2_COMMIT)), for channel-loop-sim-test. Apply with patch -p1."; echo; \
-	  git diff -R $(LOOP_RELEASE_1_2_COMMIT) -- $(LOOP_RELEASE_FILES); } > $(LOOP_RELEASE_PATCH)
-	@grep -q '^diff --git' $(LOOP_RELEASE_PATCH) || { echo "$@: empty patch"; rm -f $(LOOP_RELEASE_PATCH); exit 1; }
+	$(call loop_release_patch,$(LOOP_RELEASE_PATCH),$(LOOP_RELEASE_1_2_COMMIT),1.2)
+	$(call loop_release_patch,$(LOOP_RELEASE_1_3_PATCH),$(LOOP_RELEASE_1_3_COMMIT),1.3)
+
 LOOP_TEST := $(LOOP_WORK)/test
 LOOP_RELEASE := $(LOOP_TEST)/release_1_2
+LOOP_RELEASE_1_3 := $(LOOP_TEST)/release_1_3
 LOOP_RELEASE_1_2_PASSES := test=reenable_rate,ppm=100,seed=1 test=ssc_level,line=post30,lsb=7,seed=1 \
   test=bring_up,seed=1 test=ssc_level,lsb=6,seed=1 test=ssc_level,lsb=9,seed=1 \
   test=ssc_level,lsb=6,taps=7,seed=2 test=ssc_level,lsb=6.5,taps=7,seed=2 test=ssc_level,lsb=9,taps=7,seed=2
-loop_release_sources = $(patsubst rtl/%,$(LOOP_RELEASE)/rtl/%,$(patsubst model/%,$(LOOP_RELEASE)/model/%,$(1)))
+LOOP_RELEASE_1_3_PASSES := $(foreach run,\
+  1:2:13 1:3:13 1:4:13 1:6:13 1:2:31 1:3:31 1:4:31 1:5:31 1:6:31 1:7:31 \
+  4:2:13 4:3:13 4:4:13 4:6:13 4:2:31 4:3:31 4:4:31 4:5:31 4:6:31 4:7:31,\
+  test=ssc_level,line=post30,lsb=7,taps=7,latency=$(word 2,$(subst :, ,$(run))),pattern=$(word 3,$(subst :, ,$(run))),seed=$(word 1,$(subst :, ,$(run)))) \
+  test=pause,pause=200,held=24,taps=7,seed=2 test=pause,pause=200,held=24,taps=7,seed=4
+
+# $(call loop_release_sources,FOLDER,WORDS) puts the copies in FOLDER in place of rtl/ and model/
+loop_release_sources = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst model/%,$(1)/model/%,$(2)))
+
+# $(call loop_release_copy,FOLDER,PATCH) makes the copy, which must differ from this tree's RTL
+define loop_release_copy
+	@test -s $(2) || { echo "$@: no patch $(2)"; exit 1; }
+	mkdir -p $(1)
+	cp -r rtl model $(1)
+	patch --batch --forward -p1 -d $(1) < $(2)
+	! diff -r -q rtl $(1)/rtl > /dev/null
+	@test -n "$(filter $(1)/rtl/%,$(call loop_release_sources,$(1),$(LOOP_RTL_SIM)))" || \
+	  { echo "$@: the runs do not read the RTL in $(1)"; exit 1; }
+endef
 
 channel-loop-sim-test:
 	@$(loop_need_bench)
-	@test -s $(LOOP_RELEASE_PATCH) || { echo "$@: no patch $(LOOP_RELEASE_PATCH)"; exit 1; }
-	@rm -rf $(LOOP_TEST) && mkdir -p $(LOOP_RELEASE)
-	cp -r rtl model $(LOOP_RELEASE)
-	patch --batch --forward -p1 -d $(LOOP_RELEASE) < $(LOOP_RELEASE_PATCH)
-	! diff -r -q rtl $(LOOP_RELEASE)/rtl > /dev/null
-	@test -n "$(filter $(LOOP_RELEASE)/rtl/%,$(call loop_release_sources,$(LOOP_RTL_SIM)))" || \
-	  { echo "$@: the runs do not read release 1.2's RTL"; exit 1; }
+	@rm -rf $(LOOP_TEST)
+	$(call loop_release_copy,$(LOOP_RELEASE),$(LOOP_RELEASE_PATCH))
+	$(call loop_release_copy,$(LOOP_RELEASE_1_3),$(LOOP_RELEASE_1_3_PATCH))
 	@passed=0; failed=0; \
-	$(call loop_runs,$(LOOP_TEST)/channel,$(call loop_release_sources,$(LOOP_RTL_SIM)),$(LOOP_CHANNEL_RUNS),fail); \
-	$(call loop_runs,$(LOOP_TEST)/taps7,$(call loop_release_sources,$(LOOP_TAPS7_SIM)),$(LOOP_TAPS7_RUNS),fail); \
-	$(call loop_runs,$(LOOP_TEST)/top,$(call loop_release_sources,$(STRIP_RTL_SIM)),$(LOOP_TOP_RUNS),fail); \
+	$(call loop_runs,$(LOOP_TEST)/channel,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_RTL_SIM)),$(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/taps7,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_TAPS7_SIM)),$(LOOP_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/top,$(call loop_release_sources,$(LOOP_RELEASE),$(STRIP_RTL_SIM)),$(LOOP_TOP_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/channel_1_3,$(call loop_release_sources,$(LOOP_RELEASE_1_3),$(LOOP_RTL_SIM)),$(LOOP_FAULT_RUNS),fail,$(LOOP_RELEASE_1_3_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/taps7_1_3,$(call loop_release_sources,$(LOOP_RELEASE_1_3),$(LOOP_TAPS7_SIM)),$(LOOP_FAULT_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_3_PASSES)); \
 	$(loop_total)
+
+# Timing-loop study and sweeps over seeds (records loop_acquisition and loop_relock), on the RTL
+# or on a copy named by --rtl in the arguments, one simulator thread a run. Not part of CI or of
+# the release run.
+LOOP_STUDY_ARGS ?= --seeds 1-8 --jobs 6
+LOOP_SWEEP_ARGS ?= post30 --seeds 1-8 --jobs 6
+
+.PHONY: loop-study loop-sweep
+loop-study loop-sweep: SIM_THREADS = 1
+loop-study:
+	LOOP_SIM='$(SIM)' LOOP_SIM_TOP='$(call sim_top,{})' python3 scripts/loop_study.py $(LOOP_STUDY_ARGS)
+
+loop-sweep:
+	LOOP_SIM='$(SIM)' LOOP_SIM_TOP='$(call sim_top,{})' python3 scripts/loop_sweep.py $(LOOP_SWEEP_ARGS)

@@ -110,6 +110,11 @@ module prx_channel_model #(
   outcome_t loop_outcome;
   logic     loop_locked;
 
+  // Lock dropped by the checker itself (an errored block or an all-zero cycle), as it happens and
+  // as it reaches the loop filter a cycle later
+  logic     checker_lost;
+  logic     loop_lost;
+
   // Acquisition state of the closed loop, all cleared while the loop is open
   logic last_mismatch;
   logic tracked;
@@ -466,6 +471,8 @@ module prx_channel_model #(
     logic        lock_allowed;
     logic        checker_locked_before;
     outcome_t    checker_outcome_before;
+    logic        checker_lost_before;
+    logic        lms_locked;
     int          share_value;
     logic [63:0] pattern;
     logic [63:0] word;
@@ -477,6 +484,7 @@ module prx_channel_model #(
     chan_en_eff = ctrl_chan_en & ~mbist_en & ~rst;
     checker_locked_before = locked;
     checker_outcome_before = checker_outcome;
+    checker_lost_before = checker_lost;
 
     // Register access decode
     read_value = '0;
@@ -699,7 +707,7 @@ module prx_channel_model #(
 
     // The checker applies the lock gate of the next cycle to this checker cycle, so the gate is
     // formed here, with the CTRL write of this edge. BIST is taken as it stands in this cycle.
-    if (!loop_closed || searching || long_hold)
+    if (!loop_closed || searching || long_hold || (loop_lost && !frozen))
       lock_gate = 1'b1;
     else if (clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
       lock_gate = 1'b0;
@@ -755,6 +763,7 @@ module prx_channel_model #(
     // Stage 7c, PRBS checker
     s7c_valid = s6_valid;
     checker_outcome = OUTCOME_NONE;
+    checker_lost = 1'b0;
     if (s6_valid) begin
       for (int k = 0; k < LANES; k++) begin
         case (s6_d[k])
@@ -790,7 +799,7 @@ module prx_channel_model #(
         checker_outcome = OUTCOME_ERRORED;
       else if (err == '0)
         checker_outcome = OUTCOME_CLEAN;
-      else if (err == (state_free ? FIRST_BITS : mismatch_difference(ctrl_prbs_sel)))
+      else if (err == (state_free ? FIRST_BITS : mismatch_difference(ctrl_prbs_sel)) && r != FIRST_BITS)
         checker_outcome = OUTCOME_MISMATCH;
       else
         checker_outcome = OUTCOME_ERRORED;
@@ -830,6 +839,7 @@ module prx_channel_model #(
         end
         if (lose_lock) begin
           locked = 1'b0;
+          checker_lost = 1'b1;
           run = 0;
           block_count = 0;
           errored_count = 0;
@@ -887,8 +897,10 @@ module prx_channel_model #(
           search_down = 1'b0;
       end
     end
+    lms_locked = loop_locked;
     loop_locked = checker_locked_before;
     loop_outcome = checker_outcome_before;
+    loop_lost = checker_lost_before;
 
     // ADC phase command, from the values before the edge
     frequency_step = freq >>> 8;
@@ -958,8 +970,16 @@ module prx_channel_model #(
         if (lms_mask[k]) begin
           sum = 0;
           for (int i = 0; i < LANES; i++) begin
+            logic operand_sign;
+            // With four or more taps, on checked decisions, with the main tap held and SLICER
+            // below 32, tap 2 takes the previous decision's sign, with the main tap's, for its
+            // operand's
+            if (k == 2 && FFE_TAPS > 3 && lms_locked && !lms_mask[1] && slicer_level < 32)
+              operand_sign = s7_prev_dsign[i] ^ main_negative_q;
+            else
+              operand_sign = s7_usign[USIGN_BASE + i + 1 - k];
             if (!(i == 0 && s7_slip) && !(i == LANES - 1 && s7_pre_slip))
-              sum = sum + ((s7_se[i] ^ s7_usign[USIGN_BASE + i + 1 - k]) ? -1 : 1);
+              sum = sum + ((s7_se[i] ^ operand_sign) ? -1 : 1);
           end
           next_acc[k] = sat(acc[k] - sum * int'(lms_step), ACC_MIN, ACC_MAX);
         end
@@ -1310,6 +1330,8 @@ module prx_channel_model #(
       checker_outcome = OUTCOME_NONE;
       loop_outcome = OUTCOME_NONE;
       loop_locked = 1'b0;
+      checker_lost = 1'b0;
+      loop_lost = 1'b0;
       last_mismatch = 1'b0;
       tracked = 1'b0;
       tracking_before = 1'b0;

@@ -101,6 +101,7 @@ module prx_channel #(
   logic        loop_clean;
   logic        loop_dirty;
   logic        loop_mismatch;
+  logic        loop_lost;
   logic        lock_allowed;
 
   prx_dsp #(
@@ -121,6 +122,7 @@ module prx_channel #(
     .checker_clean(loop_clean),
     .checker_dirty(loop_dirty),
     .checker_mismatch(loop_mismatch),
+    .checker_lost(loop_lost),
     .lock_allowed(lock_allowed),
     .slicer_level(slicer_level),
     .kp_shift(kp_shift),
@@ -157,6 +159,7 @@ module prx_channel #(
   logic        clean_cycle;
   logic        dirty_cycle;
   logic        mismatch_cycle;
+  logic        lost_cycle;
   logic [4:0]  unchecked_symbols;
 
   prx_prbs_checker u_checker (
@@ -181,6 +184,7 @@ module prx_channel #(
     .clean_cycle(clean_cycle),
     .dirty_cycle(dirty_cycle),
     .mismatch_cycle(mismatch_cycle),
+    .lost_cycle(lost_cycle),
     .lock_allowed(lock_allowed),
     .unchecked_symbols(unchecked_symbols)
   );
@@ -193,11 +197,13 @@ module prx_channel #(
       loop_clean <= 1'b0;
       loop_dirty <= 1'b0;
       loop_mismatch <= 1'b0;
+      loop_lost <= 1'b0;
     end else begin
       loop_locked <= locked;
       loop_clean <= clean_cycle;
       loop_dirty <= dirty_cycle;
       loop_mismatch <= mismatch_cycle;
+      loop_lost <= lost_cycle;
     end
   end
 

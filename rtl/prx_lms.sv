@@ -1,17 +1,20 @@
 // Sign-sign LMS for the FFE taps and the DFE tap h1.
 // Each coefficient lives in an 18-bit accumulator with 10 fraction bits, which
 // moves by the register step times the sum over the lanes of sign(e) times the
-// sign of the tap's operand. Lane 0 of a slip cycle and lane 17 of the cycle
-// before it add nothing. The update is split over two cycles: the first
-// forms the increment from s7, the second adds it. The accumulator register
-// therefore holds the value of one cycle before, and the broadcast registers
-// (one set per group of six lanes) load the accumulator's next value, so they
-// hold the used values exactly one cycle after the update as before. The FFE
-// copy is Booth-recoded and carries its sign correction; the h1 copy is h1
-// and 3*h1. The phase detector gets its own tap g, with 3*g and 9*g, which
-// equals h1 while the timing loop is open and, once it closes, follows only
-// a quarter of each change of the first postcursor FFE tap, taken with the sign
-// of the main tap so that an inverted line locks at the symbol centre too.
+// sign of the tap's operand, or of the previous decision for h1 and, with four
+// or more taps, on checked decisions at low levels with the main tap held, for
+// tap 2. Lane 0 of a slip
+// cycle and lane 17 of the cycle before it add nothing. The update is split
+// over two cycles: the first forms the increment from s7, the second adds it.
+// The accumulator register therefore holds the value of one cycle before, and
+// the broadcast registers (one set per group of six lanes) load the
+// accumulator's next value, so they hold the used values exactly one cycle
+// after the update as before. The FFE copy is Booth-recoded and carries its
+// sign correction; the h1 copy is h1 and 3*h1. The phase detector gets its own
+// tap g, with 3*g and 9*g, which equals h1 while the timing loop is open and,
+// once it closes, follows half of each change of the first postcursor FFE tap
+// at SLICER 32 and above and a quarter below, taken with the sign of the main
+// tap so that an inverted line locks at the symbol centre too.
 module prx_lms #(
   parameter int FFE_TAPS = 6,
   parameter int SIGN_BITS = FFE_TAPS + 17
@@ -19,6 +22,7 @@ module prx_lms #(
   input  logic                               clk,
   input  logic                               rst,
   input  logic                               adapt_en,
+  input  logic                               checker_locked,
   input  logic                               loop_open,
   input  logic                               target_load,
   input  logic [7:0]                         slicer_level,
@@ -155,8 +159,23 @@ module prx_lms #(
     logic        load;
     logic [17:0] acc;
 
+    // With taps beyond it, tap 2 takes the sign of the previous decision, with the main tap's
+    // sign, in place of its operand's while the checker is locked, the main tap is held and the
+    // detector follows a quarter of tap 2. The operand also carries the next symbol through the
+    // line's precursor, so the gain error that a held main tap leaves drove tap 2, and h1 with
+    // it, along their shared postcursor, and a quarter let the walk move the lock point. The
+    // later taps take up what tap 2 adds at the second postcursor, so only with them does the
+    // walk run far. Only checked decisions can stand in for the operand, and an adapting main
+    // tap takes up the gain error itself.
     for (genvar lane = 0; lane < 18; lane++) begin : g_lane
-      assign disagree[lane] = s7_error_sign[lane] ^ s7_operand_sign[lane+FFE_TAPS-1-tap];
+      if (tap == 2 && FFE_TAPS > 3) begin : g_postcursor_sign
+        logic regressor_sign;
+
+        assign regressor_sign = (checker_locked && !lms_mask[1] && share_quarter) ? s7_previous_sign[lane] ^ main_negative : s7_operand_sign[lane+FFE_TAPS-1-tap];
+        assign disagree[lane] = s7_error_sign[lane] ^ regressor_sign;
+      end else begin : g_operand_sign
+        assign disagree[lane] = s7_error_sign[lane] ^ s7_operand_sign[lane+FFE_TAPS-1-tap];
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -24,6 +24,7 @@ module prx_loop_filter (
   input  logic        checker_clean,
   input  logic        checker_dirty,
   input  logic        checker_mismatch,
+  input  logic        checker_lost,
   input  logic        detector_clamped,
   output logic        lock_allowed,
   input  logic        produce,
@@ -85,6 +86,7 @@ module prx_loop_filter (
   logic               searched;
   logic               search_down;
   logic               gated;
+  logic               rearm_lost;
   logic [5:0]         proportional_shift;
   logic [4:0]         integral_shift;
 
@@ -142,8 +144,12 @@ module prx_loop_filter (
   assign holding = !tracking && clean_streak == 8'd0 && !held;
   assign searching = !tracking && clean_streak == 8'd0 && held;
 
-  // Lock gate of the closed loop: set by an enable and by the search, cleared by a settling run of
-  // clean cycles. With the loop open the checker locks as usual.
+  // Lock gate of the closed loop: set by an enable, by the search and by a loss of lock that the
+  // checker decided itself, cleared by a settling run of clean cycles. After a line fault the
+  // taps and the phase settle while the decisions are already clean, so a lock from the first 32
+  // clean cycles would count their errors. With the loop open, after a pattern or polarity write
+  // and while software freezes the loop, the checker locks as usual.
+  assign rearm_lost = checker_lost && !frozen;
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || tracking) begin
       searched <= 1'b0;
@@ -153,7 +159,7 @@ module prx_loop_filter (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !loop_closed || searching || (holding && age_now == 11'(REARM_CYCLES))) begin
+    if (rst || !loop_closed || searching || (holding && age_now == 11'(REARM_CYCLES)) || rearm_lost) begin
       gated <= 1'b1;
     end else if (clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
       gated <= 1'b0;

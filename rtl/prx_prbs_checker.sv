@@ -29,6 +29,7 @@ module prx_prbs_checker (
   output logic        clean_cycle,
   output logic        dirty_cycle,
   output logic        mismatch_cycle,
+  output logic        lost_cycle,
   input  logic        lock_allowed,
   output logic [4:0]  unchecked_symbols
 );
@@ -189,14 +190,19 @@ module prx_prbs_checker (
     end
   end
 
-  // The state runs free while locked_q is set, and is seeded otherwise
-  assign mismatch = difference == (locked_q ? FIRST_BITS : prbs_sel ? MISMATCH31 : MISMATCH13);
+  // The state runs free while locked_q is set, and is seeded otherwise. A line held at the level
+  // whose bits are FIRST_BITS gives the difference of a mismatch while seeded, so that constant
+  // word counts as errored.
+  assign mismatch = difference == (locked_q ? FIRST_BITS : prbs_sel ? MISMATCH31 : MISMATCH13) && received != FIRST_BITS;
 
   // Outcome of the last checker cycle for the timing loop, whose lock gate holds the run at 0.
   // A polarity mismatch means right decisions of a line that the checker cannot lock to.
   assign clean_cycle = pending & clean_q & ~zero_q & ~unchecked_q;
   assign mismatch_cycle = pending & mismatch_q & ~zero_q & ~unchecked_q;
   assign dirty_cycle = pending & ~unchecked_q & ((~clean_q & ~mismatch_q) | zero_q);
+
+  // Lock dropped by the checker itself, on an errored block or an all-zero cycle, not on request
+  assign lost_cycle = locked_q & ~locked & ~unlock_q;
 
   logic lock_clk;
 

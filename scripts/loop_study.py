@@ -3,13 +3,17 @@
 
 Runs the study bench tests/study/prx_loop_study_tb.sv on the RTL over seeds and tap counts, judges
 each run's RESULT line and prints a line per run and a summary. A run without a RESULT line, or
-that the simulator ends with an error, fails. Not part of CI or of the release run.
+that the simulator ends with an error, fails. make loop-study runs it with the simulator's command
+line in LOOP_SIM and its option for a top module in LOOP_SIM_TOP ({} for the module's name). Not
+part of CI or of the release run.
 """
 
 import argparse
 import concurrent.futures
 import json
+import os
 import re
+import shlex
 import statistics
 import subprocess
 import sys
@@ -17,6 +21,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tests/study/prx_loop_study_tb.sv"
+TAPS7_TOP = "tests/study/prx_loop_study_taps7.sv"
 BENCH_FILES = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
                "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/prx_tb_pkg.sv"]
 
@@ -58,16 +63,34 @@ def judge(line):
     return False
 
 
+def simulator():
+    command = os.environ.get("LOOP_SIM", "")
+    top_option = os.environ.get("LOOP_SIM_TOP", "")
+    if not command or "{}" not in top_option:
+        sys.exit("loop_study.py: LOOP_SIM and LOOP_SIM_TOP are not set; run it as make loop-study")
+    return shlex.split(command), top_option
+
+
 def simulate(work, rtl, taps, name, plusargs):
     log = work / f"{name}.t{taps}.log"
-    command = (["poppy", "sim", "--threads", "1"] + rtl + BENCH_FILES + [BENCH, "--top", "prx_loop_study_tb",
-                                                                          "-G", f"FFE_TAPS={taps}"] + plusargs)
+    command, top_option = simulator()
+    files = rtl + BENCH_FILES + [BENCH]
+    tops = ["prx_loop_study_tb"]
+    if taps == 7:
+        files.append(TAPS7_TOP)
+        tops.append("prx_loop_study_taps7")
+    command = command + files + [word for top in tops for word in shlex.split(top_option.format(top))] + plusargs
     with open(log, "w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=900).returncode
     result = None
+    taps_seen = None
     for text in log.read_text(errors="replace").splitlines():
         if text.startswith("RESULT "):
             result = text[len("RESULT "):]
+        if text.startswith("FFE_TAPS "):
+            taps_seen = int(text.split()[1])
+    if taps_seen != taps:
+        return taps, name, False, f"the bench ran with FFE_TAPS {taps_seen}, not {taps}, see {log}"
     passed = status == 0 and judge(result)
     return taps, name, passed, result or f"no RESULT line, exit {status}, see {log}"
 
@@ -80,6 +103,7 @@ def main():
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL to run, in place of rtl/")
     parser.add_argument("--match", default="", help="run only the runs whose name matches this regex")
     options = parser.parse_args()
+    simulator()
     first, last = (int(value) for value in options.seeds.split("-"))
     work = ROOT / options.work
     work.mkdir(parents=True, exist_ok=True)

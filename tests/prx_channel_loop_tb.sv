@@ -197,9 +197,12 @@ module prx_channel_loop_tb;
   localparam real SSC_DEPTH_PPM = 5000.0;
   localparam logic [31:0] SSC_LOOP = 32'h0000_0001;
 
-  localparam logic [31:0] CTRL_OPEN = 32'h0000_000D;
-  localparam logic [31:0] CTRL_RUN = 32'h0000_000F;
-  localparam logic [31:0] CTRL_OFF = 32'h0000_000E;
+  // CTRL words for PRBS31Q; +pattern=13 clears prbs_sel in each of them and sends PRBS13Q
+  logic [31:0] CTRL_OPEN = 32'h0000_000D;
+  logic [31:0] CTRL_RUN = 32'h0000_000F;
+  logic [31:0] CTRL_OFF = 32'h0000_000E;
+  bit          prbs31 = 1'b1;
+  int          pattern;
   localparam logic [31:0] COUNT_CLEAR = 32'h0000_0020;
 
   localparam int MAX_TAPS = 7;
@@ -568,14 +571,15 @@ module prx_channel_loop_tb;
   endtask
 
   // pause: a locked channel on the falling slope of the SSC near -2,500 ppm,
-  // with the line held at level +1 or +3 for +pause cycles. The channel must
-  // lose lock while the line is held, relock within the bound once the
-  // pattern is back at the port, and then hold without an errored symbol past
-  // the bottom turning point.
+  // with the line held at level +1 or +3 (or at the sample value +held) for
+  // +pause cycles. The channel must lose lock while the line is held, relock
+  // within the bound once the pattern is back at the port, and then hold
+  // without an errored symbol past the bottom turning point.
   task automatic test_pause();
     bit          done;
     int          pause_cycles;
     int          level;
+    int          held_value;
     real         pulse_sum;
     logic [31:0] status;
     logic [31:0] errors;
@@ -600,17 +604,20 @@ module prx_channel_loop_tb;
     if (failures > 0)
       return;
 
-    // The line's value at a constant level is the level times the sum of the cursors
+    // The line's value at a constant level is the level times the sum of the cursors. With
+    // +held the ADC gives that sample value instead, such as level +3 without the other cursors.
     level = rng.below(2) == 0 ? 1 : 3;
     pulse_sum = 0.0;
     for (int k = 0; k < line.pulse.size(); k++)
       pulse_sum += line.pulse[k];
     line.stuck_value = int'($floor(real'(level) * lsb * pulse_sum + 0.5));
+    if ($value$plusargs("held=%d", held_value))
+      line.stuck_value = held_value;
     line.stuck = 1'b1;
     held_from = cycle + longint'(latency);
     back_at = held_from + longint'(pause_cycles);
-    $display("pause: line held at level +%0d (%0d LSB) for %0d cycles from cycle %0d at the port, at %0.0f ppm",
-             level, line.stuck_value, pause_cycles, held_from, rate_ppm());
+    $display("pause: line held at %0d LSB for %0d cycles from cycle %0d at the port, at %0.0f ppm",
+             line.stuck_value, pause_cycles, held_from, rate_ppm());
     lost_at = -1;
     while (cycle + longint'(LOCK_POLL) + 2 < back_at - longint'(latency)) begin
       read_reg(REG_STATUS, status);
@@ -695,12 +702,12 @@ module prx_channel_loop_tb;
     write_reg(REG_LOOP, SSC_LOOP);
     write_reg(REG_ADC, 32'(latency));
     write_reg(REG_PHASE_INIT, centre_phase());
-    write_reg(REG_CTRL, ctrl_word(1'b1, 1'b0, 1'b1, 1'b1));
+    write_reg(REG_CTRL, ctrl_word(1'b1, 1'b0, 1'b1, prbs31));
     wait_lock(last_request, BRING_UP_LOCK_LIMIT, locked_at);
     if (locked_at < 0)
       return;
     tick(ADAPT_CYCLES);
-    write_reg(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, 1'b1));
+    write_reg(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, prbs31));
   endtask
 
   task automatic test_bring_up();
@@ -739,17 +746,27 @@ module prx_channel_loop_tb;
     void'($value$plusargs("lsb=%f", lsb));
     void'($value$plusargs("line=%s", line_shape));
     void'($value$plusargs("loop=%h", loop_value));
+    if (!$value$plusargs("pattern=%d", pattern))
+      pattern = 31;
+    if (pattern == 13) begin
+      prbs31 = 1'b0;
+      CTRL_OPEN[CTRL_PRBS_SEL] = 1'b0;
+      CTRL_RUN[CTRL_PRBS_SEL] = 1'b0;
+      CTRL_OFF[CTRL_PRBS_SEL] = 1'b0;
+    end
     rng = new(longint'(seed) * 7919 + 3);
-    line = new(longint'(seed) * 104729 + 11, 1'b1);
+    line = new(longint'(seed) * 104729 + 11, prbs31);
     adc = new(line, latency, longint'(seed) * 31 + 7);
-    $display("%s: seed %0d, %0d taps, %0.1f LSB a level on the %s line, ADC latency %0d, LOOP %h", test_name, seed,
-             ffe_taps, lsb, line_shape, latency, loop_value);
+    $display("%s: seed %0d, %0d taps, %0.1f LSB a level on the %s line, %s, ADC latency %0d, LOOP %h", test_name,
+             seed, ffe_taps, lsb, line_shape, prbs31 ? "PRBS31Q" : "PRBS13Q", latency, loop_value);
 
     tick(2);
     if (ffe_taps < 2 || ffe_taps > MAX_TAPS)
       fail($sformatf("+taps=%0d outside 2 to %0d", ffe_taps, MAX_TAPS));
     else if (line_shape != "reference" && line_shape != "post30")
       fail($sformatf("unknown line %s", line_shape));
+    else if (pattern != 13 && pattern != 31)
+      fail($sformatf("+pattern=%0d, 13 or 31 expected", pattern));
     else
       case (test_name)
         "reenable_ssc": test_reenable_ssc();

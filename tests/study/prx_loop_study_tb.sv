@@ -212,6 +212,7 @@ module prx_loop_study_tb;
     void'($value$plusargs("pause=%d", pause_cycles));
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "enable";
+    $display("FFE_TAPS %0d", FFE_TAPS);
     if ($test$plusargs("slicer_level"))
       slicer = 32'($rtoi(4.0 * lsb + 0.5));
     line = new(64'(seed) * 7 + 3, 1'b1);
