@@ -52,7 +52,10 @@ LOOP_TAPS7_RUNS := '+test=reenable_ssc +taps=7 +seed=2' '+test=reenable_rate +pp
 # configuration's list is full
 LOOP_TOP_RUNS := '+test=levels_ssc +seed=1'
 
-LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS)
+# A pattern write, whose loss of lock comes on request and leaves the lock gate open
+LOOP_WRITE_RUNS := '+test=pattern_write +seed=1'
+
+LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS) $(LOOP_WRITE_RUNS)
 
 LOOP_RTL_SIM = $(SIM) $(LOOP_RTL) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH))
 LOOP_TAPS7_SIM = $(LOOP_RTL_SIM) tests/$(LOOP_TAPS7_TOP).sv $(call sim_top,$(LOOP_TAPS7_TOP))

@@ -228,6 +228,15 @@ module prx_channel_loop_tb;
 
   localparam int LEVEL_NOMINAL_CYCLES = 20000;
 
+  // Pattern write: cycles on the other pattern, and the relock bound from the
+  // write of the right one: 2 cycles until the write acts, 32 clean checked
+  // cycles and 12 for the pipeline, the lock flag and its read, as after a
+  // polarity write
+  localparam int SETTLED_CYCLES = 1000;
+  localparam int ERROR_LEAD_CYCLES = 30;
+  localparam int WRONG_PATTERN_CYCLES = 100;
+  localparam int PATTERN_RELOCK_LIMIT = 46;
+
   // A loss of lock lasts at least 33 cycles, the 32 clean cycles of a new lock
   // and the flag, so STATUS read every 16 cycles sees every one
   localparam int LOCK_POLL = 16;
@@ -691,6 +700,62 @@ module prx_channel_loop_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // pattern_write: a locked channel at the nominal rate, its loop closed for
+  // SETTLED_CYCLES and one errored symbol ERROR_LEAD_CYCLES before, gets a
+  // CTRL write that selects the other pattern, which drops lock on request,
+  // and after WRONG_PATTERN_CYCLES a write of the right one. A loss of lock on
+  // request leaves the lock gate open, so the checker must lock from its first
+  // 32 clean checked cycles, within the bound of a polarity write, and hold.
+  task automatic test_pattern_write();
+    bit          done;
+    logic [31:0] status;
+    logic [31:0] wrong;
+    longint      written;
+    longint      locked_at;
+
+    set_watchdog(8000 + SETTLED_CYCLES + ERROR_LEAD_CYCLES + WRONG_PATTERN_CYCLES + PATTERN_RELOCK_LIMIT + REENABLE_HOLD_CYCLES);
+    nominal_bring_up(ADAPT_CYCLES, done);
+    if (!done)
+      return;
+    tick(SETTLED_CYCLES);
+
+    // One errored symbol just ahead of the write restarts the loop's clean run, so that a lock
+    // gate armed on the request would still be shut when the right pattern comes back
+    line.inject(line.symbols_sent + 18 * 4);
+    tick(ERROR_LEAD_CYCLES);
+    wrong = CTRL_RUN;
+    wrong[CTRL_PRBS_SEL] = ~wrong[CTRL_PRBS_SEL];
+    write_reg(REG_CTRL, wrong);
+    tick(4);
+    read_reg(REG_STATUS, status);
+    if (status[0]) begin
+      fail("pattern_write: still locked after the write of the other pattern");
+      return;
+    end
+    tick(WRONG_PATTERN_CYCLES);
+    read_reg(REG_STATUS, status);
+    if (status[0]) begin
+      fail("pattern_write: locked on the other pattern");
+      return;
+    end
+    write_reg(REG_CTRL, CTRL_RUN | COUNT_CLEAR);
+    written = last_request;
+    wait_lock(written, PATTERN_RELOCK_LIMIT + 200, locked_at);
+    if (locked_at < 0) begin
+      fail($sformatf("pattern_write: no lock within %0d cycles of the write", PATTERN_RELOCK_LIMIT + 200));
+      return;
+    end
+    $display("measured: cycles to relock after the pattern write %0d (bound %0d)", locked_at - written,
+             PATTERN_RELOCK_LIMIT);
+    if (locked_at - written > longint'(PATTERN_RELOCK_LIMIT))
+      fail($sformatf("pattern_write: locked %0d cycles after the write, bound %0d", locked_at - written,
+                     PATTERN_RELOCK_LIMIT));
+    start_window(32'd0, 32'd0);
+    watch(REENABLE_HOLD_CYCLES);
+    judge_window("pattern_write");
+  endtask
+
+  //--------------------------------------------------------------------------
   // bring_up: the bring-up of the integration notes from reset, then one SSC
   // period judged as ssc_level judges it, from the first lock on.
 
@@ -775,6 +840,7 @@ module prx_channel_loop_tb;
         "pause": test_pause();
         "ssc_level": test_ssc_level();
         "bring_up": test_bring_up();
+        "pattern_write": test_pattern_write();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
