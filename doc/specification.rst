@@ -817,8 +817,9 @@ locks as usual. A loss of lock reaches the loop filter as a flag of its own, reg
 the checker's lock.
 
 A channel enabled with its taps and ``H1`` at any specified rate, SSC included, locks within
-about 11,000 cycles and decides every checked symbol after its lock without error (record
-*loop_acquisition*).
+about 11,000 cycles and decides every checked symbol after its lock without error (records
+*loop_acquisition* and *loop_relock*). After a line fault it relocks a few hundred cycles after
+the line's return, once the gate's settling run has passed.
 
 Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
 and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
@@ -2048,8 +2049,11 @@ Releases and layouts
 
 Release 1.2 added ``line_invert`` as an ECO on release 1.1's routed partition (commit
 ``b9ab0af``, record *prx_channel_eco_1*). Release 1.3 holds that change in its sources and lays
-both levels out again from them, with the timing-loop mend, so it has no ECO stage and no
-``[frozen]`` table; release 1.2's ECO scripts and configurations stay at commit ``b9ab0af``.
+both levels out again from them, with the timing-loop mend, and release 1.4 does the same with
+its own mend of the loop. Neither has an ECO stage or a ``[frozen]`` table. Release 1.2's ECO
+patch, scripts and configurations (``eco/``, ``flow/eco/``, ``designs/prx_*_eco.json`` and
+``signoff/prx_*_eco.toml``) stay in the tree as they were, outside the build and CI. They run at
+commit ``b9ab0af``, against release 1.1's routed partition.
 
 
 Checks of our own

@@ -54,3 +54,5 @@ prx_channel,signoff-9-release-run,d1ee3b8,signoff,12.0,0,10.5,,0,5892
 prx_top,signoff-9-release-run,d1ee3b8,signoff,16.2,0,10.2,,0,4158
 prx_channel,signoff-10-release-run,1f3d708,signoff,14.0,0,9.7,,0,5840
 prx_top,signoff-10-release-run,1f3d708,signoff,6.5,0,6.4,,0,3900
+prx_channel,signoff-11-release-run,d5a009a,signoff,20.8,0,9.8,,0,5841
+prx_top,signoff-11-release-run,d5a009a,signoff,17.9,0,6.0,,0,3979
