@@ -115,6 +115,9 @@ module prx_channel_model #(
   logic     checker_lost;
   logic     loop_lost;
 
+  // A CTRL write that changes prbs_sel or line_invert, as it reaches the loop filter a cycle later
+  logic     loop_reseed;
+
   // Acquisition state of the closed loop, all cleared while the loop is open
   logic last_mismatch;
   logic tracked;
@@ -217,6 +220,10 @@ module prx_channel_model #(
   int   share_shift;
   bit   detector_clamped;
   logic closed_once;
+
+  // Fine target in 1/64 steps (mm_target is its integer part), and the dither of its fraction
+  int   mm_fine;
+  int   dither;
 
   // Stages 8 and 9, phase detector sum
   logic s8_valid;
@@ -473,6 +480,10 @@ module prx_channel_model #(
     outcome_t    checker_outcome_before;
     logic        checker_lost_before;
     logic        lms_locked;
+    logic        s9_valid_before;
+    int          s9_pd_before;
+    logic        target_load;
+    logic        dither_carry;
     int          share_value;
     logic [63:0] pattern;
     logic [63:0] word;
@@ -485,6 +496,8 @@ module prx_channel_model #(
     checker_locked_before = locked;
     checker_outcome_before = checker_outcome;
     checker_lost_before = checker_lost;
+    s9_valid_before = s9_valid;
+    s9_pd_before = s9_pd;
 
     // Register access decode
     read_value = '0;
@@ -709,7 +722,7 @@ module prx_channel_model #(
     // formed here, with the CTRL write of this edge. BIST is taken as it stands in this cycle.
     if (!loop_closed || searching || long_hold || (loop_lost && !frozen))
       lock_gate = 1'b1;
-    else if (clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
+    else if (loop_reseed || clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
       lock_gate = 1'b0;
     if (rst || !rst_n || mbist_en)
       closed_after = 1'b0;
@@ -971,10 +984,9 @@ module prx_channel_model #(
           sum = 0;
           for (int i = 0; i < LANES; i++) begin
             logic operand_sign;
-            // With four or more taps, on checked decisions, with the main tap held and SLICER
-            // below 32, tap 2 takes the previous decision's sign, with the main tap's, for its
-            // operand's
-            if (k == 2 && FFE_TAPS > 3 && lms_locked && !lms_mask[1] && slicer_level < 32)
+            // With four or more taps, on checked decisions and with the main tap held, tap 2
+            // takes the previous decision's sign, with the main tap's, for its operand's
+            if (k == 2 && FFE_TAPS > 3 && lms_locked && !lms_mask[1])
               operand_sign = s7_prev_dsign[i] ^ main_negative_q;
             else
               operand_sign = s7_usign[USIGN_BASE + i + 1 - k];
@@ -1169,15 +1181,29 @@ module prx_channel_model #(
       signed_share = (-byte_signed(coef_bcast[2])) >>> share_shift;
     else
       signed_share = share_value;
-    if ((!ctrl_cdr_en && chan_en_eff) || (!closed_once && !chan_en_eff))
-      mm_target = byte_signed(h1_bcast) - signed_share;
-    if (!loop_closed) begin
+    target_load = (!ctrl_cdr_en && chan_en_eff) || (!closed_once && !chan_en_eff);
+
+    // Detector tap from the target before the edge, with the dither's carry, or h1 while the loop
+    // is open and the target does not calibrate. Then the target loads, steps against the sign of
+    // pd while the checker is locked and the LMS adapts with the loop open, or holds.
+    mm_target = mm_fine >>> 6;
+    dither_carry = (dither + (mm_fine & 63)) >= 64;
+    if (!loop_closed && !(lms_locked && ctrl_adapt_en)) begin
       g_bcast = byte_signed(h1_bcast);
       detector_clamped = 1'b0;
     end else begin
-      g_bcast = sat(mm_target + signed_share, -128, 127);
-      detector_clamped = (mm_target + signed_share > 127) || (mm_target + signed_share < -128);
+      g_bcast = sat(mm_target + signed_share + int'(dither_carry), -128, 127);
+      detector_clamped = (mm_target + signed_share + int'(dither_carry) > 127) ||
+                         (mm_target + signed_share + int'(dither_carry) < -128);
     end
+    dither = (dither + (mm_fine & 63)) & 63;
+    if (target_load && !(lms_locked && ctrl_adapt_en))
+      mm_fine = (byte_signed(h1_bcast) - signed_share) * 64;
+    else if (target_load && s9_valid_before && s9_pd_before > 0 && mm_fine != 16383)
+      mm_fine = mm_fine + 1;
+    else if (target_load && s9_valid_before && s9_pd_before < 0 && mm_fine != -16384)
+      mm_fine = mm_fine - 1;
+    mm_target = mm_fine >>> 6;
     if (loop_closed)
       closed_once = 1'b1;
     main_negative_q = byte_signed(coef_bcast[1]) < 0;
@@ -1228,6 +1254,7 @@ module prx_channel_model #(
     end
 
     // Control register writes
+    loop_reseed = ctrl_written && (ctrl_write[3] != ctrl_prbs_sel || ctrl_write[6] != ctrl_line_invert);
     if (ctrl_written) begin
       if (ctrl_write[3] != ctrl_prbs_sel || ctrl_write[6] != ctrl_line_invert) begin
         locked = 1'b0;
@@ -1325,6 +1352,8 @@ module prx_channel_model #(
       dprev = 0;
       mprev = 0;
       mm_target = 0;
+      mm_fine = 0;
+      dither = 0;
       g_bcast = 0;
       closed_once = 1'b0;
       checker_outcome = OUTCOME_NONE;
@@ -1332,6 +1361,7 @@ module prx_channel_model #(
       loop_locked = 1'b0;
       checker_lost = 1'b0;
       loop_lost = 1'b0;
+      loop_reseed = 1'b0;
       last_mismatch = 1'b0;
       tracked = 1'b0;
       tracking_before = 1'b0;

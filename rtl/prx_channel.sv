@@ -102,6 +102,7 @@ module prx_channel #(
   logic        loop_dirty;
   logic        loop_mismatch;
   logic        loop_lost;
+  logic        loop_reseed;
   logic        lock_allowed;
 
   prx_dsp #(
@@ -123,6 +124,7 @@ module prx_channel #(
     .checker_dirty(loop_dirty),
     .checker_mismatch(loop_mismatch),
     .checker_lost(loop_lost),
+    .checker_reseed(loop_reseed),
     .lock_allowed(lock_allowed),
     .slicer_level(slicer_level),
     .kp_shift(kp_shift),
@@ -198,12 +200,14 @@ module prx_channel #(
       loop_dirty <= 1'b0;
       loop_mismatch <= 1'b0;
       loop_lost <= 1'b0;
+      loop_reseed <= 1'b0;
     end else begin
       loop_locked <= locked;
       loop_clean <= clean_cycle;
       loop_dirty <= dirty_cycle;
       loop_mismatch <= mismatch_cycle;
       loop_lost <= lost_cycle;
+      loop_reseed <= prbs_change;
     end
   end
 

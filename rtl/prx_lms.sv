@@ -2,19 +2,21 @@
 // Each coefficient lives in an 18-bit accumulator with 10 fraction bits, which
 // moves by the register step times the sum over the lanes of sign(e) times the
 // sign of the tap's operand, or of the previous decision for h1 and, with four
-// or more taps, on checked decisions at low levels with the main tap held, for
-// tap 2. Lane 0 of a slip
-// cycle and lane 17 of the cycle before it add nothing. The update is split
-// over two cycles: the first forms the increment from s7, the second adds it.
-// The accumulator register therefore holds the value of one cycle before, and
-// the broadcast registers (one set per group of six lanes) load the
+// or more taps, on checked decisions with the main tap held, for tap 2. Lane 0
+// of a slip cycle and lane 17 of the cycle before it add nothing. The update is
+// split over two cycles: the first forms the increment from s7, the second adds
+// it. The accumulator register therefore holds the value of one cycle before,
+// and the broadcast registers (one set per group of six lanes) load the
 // accumulator's next value, so they hold the used values exactly one cycle
 // after the update as before. The FFE copy is Booth-recoded and carries its
 // sign correction; the h1 copy is h1 and 3*h1. The phase detector gets its own
-// tap g, with 3*g and 9*g, which equals h1 while the timing loop is open and,
-// once it closes, follows half of each change of the first postcursor FFE tap
-// at SLICER 32 and above and a quarter below, taken with the sign of the main
-// tap so that an inverted line locks at the symbol centre too.
+// tap g, with 3*g and 9*g: a target, held once the timing loop closes, plus
+// half of the first postcursor FFE tap at SLICER 32 and above and a quarter
+// below, taken with the sign of the main tap so that an inverted line locks at
+// the symbol centre too. With the loop open the target follows h1 or, on
+// checked decisions while the LMS adapts, steps in 1/64 against the sign of
+// the detector output, and a dither of its fraction gives g a mean between
+// steps, so that the closed loop holds the phase at which it closed.
 module prx_lms #(
   parameter int FFE_TAPS = 6,
   parameter int SIGN_BITS = FFE_TAPS + 17
@@ -41,6 +43,8 @@ module prx_lms #(
   input  logic [SIGN_BITS-1:0]               s7_operand_sign,
   input  logic                               s7_slip,
   input  logic                               s7_pre_slip,
+  input  logic                               s9_valid,
+  input  logic [21:0]                        s9_pd,
   output logic [55:0]                        coef_used,
   output logic [7:0]                         h1_used,
   output logic [2:0][FFE_TAPS-1:0][3:0]      booth_one,
@@ -160,18 +164,17 @@ module prx_lms #(
     logic [17:0] acc;
 
     // With taps beyond it, tap 2 takes the sign of the previous decision, with the main tap's
-    // sign, in place of its operand's while the checker is locked, the main tap is held and the
-    // detector follows a quarter of tap 2. The operand also carries the next symbol through the
-    // line's precursor, so the gain error that a held main tap leaves drove tap 2, and h1 with
-    // it, along their shared postcursor, and a quarter let the walk move the lock point. The
-    // later taps take up what tap 2 adds at the second postcursor, so only with them does the
-    // walk run far. Only checked decisions can stand in for the operand, and an adapting main
-    // tap takes up the gain error itself.
+    // sign, in place of its operand's while the checker is locked and the main tap is held. The
+    // operand also carries the next symbol through the line's precursor, so the gain error that
+    // a held main tap leaves would drive tap 2, and h1 with it, along their shared postcursor,
+    // and the later taps take up what tap 2 adds at the second postcursor, so nothing bounds
+    // that walk. Only checked decisions can stand in for the operand, and an adapting main tap
+    // takes up the gain error itself.
     for (genvar lane = 0; lane < 18; lane++) begin : g_lane
       if (tap == 2 && FFE_TAPS > 3) begin : g_postcursor_sign
         logic regressor_sign;
 
-        assign regressor_sign = (checker_locked && !lms_mask[1] && share_quarter) ? s7_previous_sign[lane] ^ main_negative : s7_operand_sign[lane+FFE_TAPS-1-tap];
+        assign regressor_sign = (checker_locked && !lms_mask[1]) ? s7_previous_sign[lane] ^ main_negative : s7_operand_sign[lane+FFE_TAPS-1-tap];
         assign disagree[lane] = s7_error_sign[lane] ^ regressor_sign;
       end else begin : g_operand_sign
         assign disagree[lane] = s7_error_sign[lane] ^ s7_operand_sign[lane+FFE_TAPS-1-tap];
@@ -293,8 +296,8 @@ module prx_lms #(
   end
 
   // Detector target. While it loads it is h1 less a share of the first postcursor FFE tap, so
-  // that the detector tap equals h1 while the loop is open. Closing the loop holds it, and the
-  // detector tap then moves only with the FFE tap. The tap's own effect on the postcursor of y is
+  // that the detector tap equals h1. Closing the loop holds it, and the detector tap then moves
+  // only with the FFE tap. The tap's own effect on the postcursor of y is
   // L / 64 of a step at a slicer level L. The share is half at levels of 32 and above and a
   // quarter below, never more than that effect, so that when the LMS walks tap 2 and h1 along
   // their shared postcursor the lock point does not move with the walk.
@@ -313,18 +316,58 @@ module prx_lms #(
   // the shift drops no ones, so the detector tap's path keeps one adder with a carry in.
   assign signed_share = main_negative ? ~postcursor_share : postcursor_share;
   assign share_carry = main_negative & ~postcursor_inexact;
-  assign target_next = target_load ? 9'(signed'(h1_next)) - signed_share - 9'(share_carry) : target;
+  assign target_next = 9'(signed'(h1_next)) - signed_share - 9'(share_carry);
+
+  // Calibration. h1 less the share leaves out the line's precursor, which the held precursor tap
+  // does not cancel, and the sign-sign LMS dithers h1 and tap 2 by a step, each worth about
+  // 0.07 UI of lock point on a clean line. So on checked decisions while the LMS adapts, the
+  // target steps against the sign of pd until pd has the mean 0 at the open loop's phase. With
+  // adaptation off nothing dithers, and the target follows h1 as written. A pd of exactly 0 leaves
+  // the target, so that a line without intersymbol interference keeps it on h1.
+  localparam logic signed [14:0] FINE_MAX = 15'sh3fff;
+  localparam logic signed [14:0] FINE_MIN = -15'sh4000;
+
+  logic signed [14:0] target_fine;
+  logic               calibrating;
+  logic               pd_positive;
+  logic               pd_negative;
+  logic [6:0]         dither_sum;
+  logic [5:0]         dither;
+  logic               dither_carry;
+
+  assign pd_positive = ~s9_pd[21] & (|s9_pd[20:0]);
+  assign pd_negative = s9_pd[21];
+  assign target = target_fine[14:6];
+  assign calibrating = checker_locked & adapt_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      target <= '0;
-    end else begin
-      target <= target_next;
+      target_fine <= '0;
+    end else if (target_load && !calibrating) begin
+      target_fine <= {target_next, 6'd0};
+    end else if (target_load && s9_valid && pd_positive && target_fine != FINE_MAX) begin
+      target_fine <= target_fine + 15'sd1;
+    end else if (target_load && s9_valid && pd_negative && target_fine != FINE_MIN) begin
+      target_fine <= target_fine - 15'sd1;
     end
   end
 
-  // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths
-  assign detector_sum = loop_open ? 10'(signed'(h1_next)) : 10'(target) + 10'(signed_share) + 10'(share_carry);
+  // First-order dither: the carry is set in a share of the cycles equal to the fraction
+  assign dither_sum = {1'b0, dither} + {1'b0, target_fine[5:0]};
+  assign dither_carry = dither_sum[6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dither <= '0;
+    end else begin
+      dither <= dither_sum[5:0];
+    end
+  end
+
+  // The tap is clamped to the 8 bits of h1, so that the detector's rows keep their widths. It is h1
+  // with the loop open unless the target calibrates.
+  assign detector_sum = (loop_open && !calibrating) ? 10'(signed'(h1_next)) :
+                        10'(target) + 10'(signed_share) + 10'(share_carry) + 10'(dither_carry);
   assign detector_tap = (detector_sum > 10'sd127) ? 8'sd127 : (detector_sum < -10'sd128) ? -8'sd128 : 8'(detector_sum);
   assign detector_tap_wide = 12'(detector_tap);
   assign detector_tap_x3 = 10'(detector_tap_wide + (detector_tap_wide <<< 1));

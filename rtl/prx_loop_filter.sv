@@ -25,6 +25,7 @@ module prx_loop_filter (
   input  logic        checker_dirty,
   input  logic        checker_mismatch,
   input  logic        checker_lost,
+  input  logic        checker_reseed,
   input  logic        detector_clamped,
   output logic        lock_allowed,
   input  logic        produce,
@@ -145,10 +146,12 @@ module prx_loop_filter (
   assign searching = !tracking && clean_streak == 8'd0 && held;
 
   // Lock gate of the closed loop: set by an enable, by the search and by a loss of lock that the
-  // checker decided itself, cleared by a settling run of clean cycles. After a line fault the
-  // taps and the phase settle while the decisions are already clean, so a lock from the first 32
-  // clean cycles would count their errors. With the loop open, after a pattern or polarity write
-  // and while software freezes the loop, the checker locks as usual.
+  // checker decided itself, cleared by a settling run of clean cycles or by a pattern or polarity
+  // write. After a line fault the taps and the phase settle while the decisions are already
+  // clean, so a lock from the first 32 clean cycles would count their errors. A write reseeds the
+  // checker on a line that was running, usually just after the checker dropped lock on the
+  // source's new pattern, so it opens the gate at once. With the loop open and while software
+  // freezes the loop, the checker locks as usual.
   assign rearm_lost = checker_lost && !frozen;
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || tracking) begin
@@ -161,7 +164,7 @@ module prx_loop_filter (
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || searching || (holding && age_now == 11'(REARM_CYCLES)) || rearm_lost) begin
       gated <= 1'b1;
-    end else if (clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
+    end else if (checker_reseed || clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
       gated <= 1'b0;
     end
   end
