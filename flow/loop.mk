@@ -1,5 +1,5 @@
 # Timing-loop bench of the partition and the strip bench's levels_ssc run, on the RTL, on the final
-# netlists and on release 1.2's RTL
+# netlists and on releases 1.2, 1.3 and 1.4's RTL
 
 LOOP_WORK := $(VERIFY)/loop
 LOOP_BENCH := prx_channel_loop_tb
@@ -55,7 +55,47 @@ LOOP_TOP_RUNS := '+test=levels_ssc +seed=1'
 # A pattern write, whose loss of lock comes on request and leaves the lock gate open
 LOOP_WRITE_RUNS := '+test=pattern_write +seed=1'
 
-LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS) $(LOOP_WRITE_RUNS)
+# Clean lines that release 1.4 decided with errors. At 3 taps, the symbol centres off the ADC's
+# 1/64 UI command grid (+line_phase in UI), on the reference line at 8 to 9 LSB a level and on the
+# line with a first postcursor of 0.3 at 7 LSB a level, after 2,000 or 600 cycles of adaptation.
+# At 7 taps, the line with a first postcursor of 0.2 at 8 LSB a level (SLICER 32), on the grid and
+# off it. The last four 3-tap runs and the last 7-tap run are lines that release 1.4 decides
+# without error, which must stay so.
+LOOP_PHASE_RUNS := '+test=ssc_level +lsb=8 +latency=2 +adapt=600 +line_phase=0.4091 +seed=8' \
+  '+test=ssc_level +lsb=8 +latency=7 +adapt=600 +line_phase=0.6604 +seed=3' \
+  '+test=ssc_level +lsb=8 +latency=7 +adapt=600 +line_phase=0.5175 +seed=6' \
+  '+test=ssc_level +lsb=8.5 +latency=2 +line_phase=0.9909 +seed=3' \
+  '+test=ssc_level +lsb=8.5 +latency=6 +line_phase=0.3718 +seed=1' \
+  '+test=ssc_level +lsb=8.5 +latency=4 +adapt=600 +line_phase=0.9534 +seed=7' \
+  '+test=ssc_level +lsb=9 +latency=3 +adapt=600 +line_phase=0.1880 +seed=8' \
+  '+test=ssc_level +lsb=9 +latency=4 +line_phase=0.0750 +seed=6' \
+  '+test=ssc_level +lsb=9 +latency=5 +line_phase=0.9482 +seed=6' \
+  '+test=ssc_level +lsb=9 +latency=7 +adapt=600 +line_phase=0.6947 +seed=6' \
+  '+test=ssc_level +line=post30 +lsb=7 +latency=3 +pattern=13 +adapt=600 +line_phase=0.9485 +seed=8' \
+  '+test=ssc_level +line=post30 +lsb=7 +latency=4 +pattern=31 +line_phase=0.7061 +seed=3' \
+  '+test=ssc_level +line=post30 +lsb=7 +latency=6 +pattern=31 +adapt=600 +line_phase=0.7515 +seed=10' \
+  '+test=ssc_level +line=post30 +lsb=7 +latency=7 +pattern=13 +line_phase=0.3662 +seed=9' \
+  '+test=ssc_level +lsb=9 +latency=7 +adapt=600 +seed=6' '+test=ssc_level +lsb=8.5 +latency=2 +seed=3' \
+  '+test=ssc_level +lsb=8.5 +latency=2 +adapt=600 +line_phase=0.3109 +seed=1' \
+  '+test=ssc_level +lsb=9 +latency=2 +line_phase=0.2617 +seed=5'
+LOOP_PHASE_TAPS7_RUNS := '+test=ssc_level +line=post20 +lsb=8 +taps=7 +seed=2' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=4 +pattern=13 +seed=1' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=2 +pattern=31 +line_phase=0.2233 +seed=1' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=5 +pattern=13 +line_phase=0.5700 +seed=2' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=6 +pattern=13 +line_phase=0.3488 +seed=3' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=7 +pattern=31 +line_phase=0.8178 +seed=4' \
+  '+test=ssc_level +line=post20 +lsb=8 +taps=7 +latency=6 +pattern=31 +line_phase=0.5448 +seed=4'
+
+# The line's own change of pattern, whose loss of lock the checker decides, then the pattern write
+LOOP_CHANGE_RUNS := '+test=pattern_change +seed=1' \
+  '+test=pattern_change +latency=7 +pattern=13 +line_phase=0.2086 +seed=2'
+LOOP_CHANGE_TAPS7_RUNS := '+test=pattern_change +taps=7 +seed=2' \
+  '+test=pattern_change +taps=7 +latency=5 +pattern=13 +line_phase=0.4392 +seed=2'
+
+LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS) $(LOOP_WRITE_RUNS) \
+  $(LOOP_PHASE_RUNS) $(LOOP_CHANGE_RUNS)
+LOOP_CHANNEL_TAPS7_RUNS = $(LOOP_TAPS7_RUNS) $(LOOP_FAULT_TAPS7_RUNS) $(LOOP_PHASE_TAPS7_RUNS) \
+  $(LOOP_CHANGE_TAPS7_RUNS)
 
 LOOP_RTL_SIM = $(SIM) $(LOOP_RTL) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH))
 LOOP_TAPS7_SIM = $(LOOP_RTL_SIM) tests/$(LOOP_TAPS7_TOP).sv $(call sim_top,$(LOOP_TAPS7_TOP))
@@ -127,7 +167,7 @@ channel-loop-sim-rtl:
 	@$(loop_need_bench)
 	@passed=0; failed=0; \
 	$(call loop_runs,$(LOOP_WORK)/rtl,$(LOOP_RTL_SIM),$(LOOP_CHANNEL_RUNS),pass); \
-	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_TAPS7_RUNS) $(LOOP_FAULT_TAPS7_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_CHANNEL_TAPS7_RUNS),pass); \
 	$(call loop_runs,$(LOOP_WORK)/rtl_top,$(STRIP_RTL_SIM),$(LOOP_TOP_RUNS),pass); \
 	$(loop_total)
 
@@ -144,40 +184,51 @@ channel-loop-sim: $(CELL_MODELS)
 # Earlier releases' RTL and model, made by applying a patch (paths a/rtl/... and a/model/...,
 # applied with patch -p1) to copies under the work folder: every run must fail there. Each patch is
 # written against this tree's sources, so that it takes them back to that release. Release 1.2's
-# sources must fail the runs that the timing-loop mend of release 1.3 added, and release 1.3's the
-# runs of the clean lines that it decided with errors (LOOP_FAULT_RUNS and LOOP_FAULT_TAPS7_RUNS).
+# sources must fail the runs that the timing-loop mend of release 1.3 added, release 1.3's the
+# runs of the clean lines that it decided with errors (LOOP_FAULT_RUNS and LOOP_FAULT_TAPS7_RUNS),
+# and release 1.4's the runs off the command grid, at SLICER 32 on 7 taps and of the pattern change.
 # Runs that the old sources pass too are listed below by their labels. Release 1.2 passes the lines
 # at 6, 6.5 and 9 LSB a level and the first postcursor of 0.3 at 3 taps and seed 1, which it decides
 # without error, the re-enable above the nominal rate, from which it locks, and the bring-up of the
 # integration notes, whose one SSC period at 8 LSB a level it passes. Release 1.3 passes the line of
 # 0.3 at 7 taps on the seeds, latencies and patterns where its walk of tap 2 and h1 stayed short
-# enough, and the 7-tap pauses whose relock came after the taps had settled.
+# enough, and the 7-tap pauses whose relock came after the taps had settled. Release 1.4 passes the
+# reference line on the grid, where every run closed the loop with tap 2 at -4 and h1 at 3, and off
+# it with that closing or with a walk of tap 2 and h1 that left the eye open, and the line of 0.2 at
+# 7 taps on the one seed and phase where tap 2 stopped near +15.
 LOOP_RELEASE_PATCH ?= tests/cases/release_1_2_loop.patch
 LOOP_RELEASE_1_3_PATCH ?= tests/cases/release_1_3_loop.patch
+LOOP_RELEASE_1_4_PATCH ?= tests/cases/release_1_4_loop.patch
 
 # Generator of the patches: the difference from this tree's sources to release 1.2's (commit
-# a4f9158) and to release 1.3's (commit 2cf4d61)
+# a4f9158), to release 1.3's (commit 2cf4d61) and to release 1.4's (commit 3b2a202). Release
+# 1.4's patch takes all of rtl/ and model/ back, since the mend after it reaches beyond the files
+# of the earlier ones.
 LOOP_RELEASE_1_2_COMMIT := a4f9158
 LOOP_RELEASE_1_3_COMMIT := 2cf4d61
+LOOP_RELEASE_1_4_COMMIT := 3b2a202
 LOOP_RELEASE_FILES := rtl/prx_channel.sv rtl/prx_dsp.sv rtl/prx_lms.sv rtl/prx_loop_filter.sv \
   rtl/prx_prbs_checker.sv model/prx_channel_model.sv model/prx_top_model.sv
+LOOP_RELEASE_1_4_FILES := rtl model
 
-# $(call loop_release_patch,PATCH,COMMIT,RELEASE)
+# $(call loop_release_patch,PATCH,COMMIT,RELEASE,FILES)
 define loop_release_patch
 	{ echo "Generated by make loop-release-patch: this tree's timing-loop sources taken back to release $(3)'s"; \
 	  echo "(commit $(2)), for channel-loop-sim-test. Apply with patch -p1."; echo; \
-	  git diff -R $(2) -- $(LOOP_RELEASE_FILES); } > $(1)
+	  git diff -R $(2) -- $(4); } > $(1)
 	@grep -q '^diff --git' $(1) || { echo "$@: empty patch $(1)"; rm -f $(1); exit 1; }
 endef
 
 .PHONY: loop-release-patch
 loop-release-patch:
-	$(call loop_release_patch,$(LOOP_RELEASE_PATCH),$(LOOP_RELEASE_1_2_COMMIT),1.2)
-	$(call loop_release_patch,$(LOOP_RELEASE_1_3_PATCH),$(LOOP_RELEASE_1_3_COMMIT),1.3)
+	$(call loop_release_patch,$(LOOP_RELEASE_PATCH),$(LOOP_RELEASE_1_2_COMMIT),1.2,$(LOOP_RELEASE_FILES))
+	$(call loop_release_patch,$(LOOP_RELEASE_1_3_PATCH),$(LOOP_RELEASE_1_3_COMMIT),1.3,$(LOOP_RELEASE_FILES))
+	$(call loop_release_patch,$(LOOP_RELEASE_1_4_PATCH),$(LOOP_RELEASE_1_4_COMMIT),1.4,$(LOOP_RELEASE_1_4_FILES))
 
 LOOP_TEST := $(LOOP_WORK)/test
 LOOP_RELEASE := $(LOOP_TEST)/release_1_2
 LOOP_RELEASE_1_3 := $(LOOP_TEST)/release_1_3
+LOOP_RELEASE_1_4 := $(LOOP_TEST)/release_1_4
 LOOP_RELEASE_1_2_PASSES := test=reenable_rate,ppm=100,seed=1 test=ssc_level,line=post30,lsb=7,seed=1 \
   test=bring_up,seed=1 test=ssc_level,lsb=6,seed=1 test=ssc_level,lsb=9,seed=1 \
   test=ssc_level,lsb=6,taps=7,seed=2 test=ssc_level,lsb=6.5,taps=7,seed=2 test=ssc_level,lsb=9,taps=7,seed=2
@@ -186,6 +237,10 @@ LOOP_RELEASE_1_3_PASSES := $(foreach run,\
   4:2:13 4:3:13 4:4:13 4:6:13 4:2:31 4:3:31 4:4:31 4:5:31 4:6:31 4:7:31,\
   test=ssc_level,line=post30,lsb=7,taps=7,latency=$(word 2,$(subst :, ,$(run))),pattern=$(word 3,$(subst :, ,$(run))),seed=$(word 1,$(subst :, ,$(run)))) \
   test=pause,pause=200,held=24,taps=7,seed=2 test=pause,pause=200,held=24,taps=7,seed=4
+LOOP_RELEASE_1_4_PASSES := test=ssc_level,lsb=9,latency=7,adapt=600,seed=6 test=ssc_level,lsb=8.5,latency=2,seed=3 \
+  test=ssc_level,lsb=8.5,latency=2,adapt=600,line_phase=0.3109,seed=1 \
+  test=ssc_level,lsb=9,latency=2,line_phase=0.2617,seed=5 \
+  test=ssc_level,line=post20,lsb=8,taps=7,latency=6,pattern=31,line_phase=0.5448,seed=4
 
 # $(call loop_release_sources,FOLDER,WORDS) puts the copies in FOLDER in place of rtl/ and model/
 loop_release_sources = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst model/%,$(1)/model/%,$(2)))
@@ -206,12 +261,15 @@ channel-loop-sim-test:
 	@rm -rf $(LOOP_TEST)
 	$(call loop_release_copy,$(LOOP_RELEASE),$(LOOP_RELEASE_PATCH))
 	$(call loop_release_copy,$(LOOP_RELEASE_1_3),$(LOOP_RELEASE_1_3_PATCH))
+	$(call loop_release_copy,$(LOOP_RELEASE_1_4),$(LOOP_RELEASE_1_4_PATCH))
 	@passed=0; failed=0; \
 	$(call loop_runs,$(LOOP_TEST)/channel,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_RTL_SIM)),$(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/taps7,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_TAPS7_SIM)),$(LOOP_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/top,$(call loop_release_sources,$(LOOP_RELEASE),$(STRIP_RTL_SIM)),$(LOOP_TOP_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/channel_1_3,$(call loop_release_sources,$(LOOP_RELEASE_1_3),$(LOOP_RTL_SIM)),$(LOOP_FAULT_RUNS),fail,$(LOOP_RELEASE_1_3_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/taps7_1_3,$(call loop_release_sources,$(LOOP_RELEASE_1_3),$(LOOP_TAPS7_SIM)),$(LOOP_FAULT_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_3_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/channel_1_4,$(call loop_release_sources,$(LOOP_RELEASE_1_4),$(LOOP_RTL_SIM)),$(LOOP_PHASE_RUNS) $(LOOP_CHANGE_RUNS),fail,$(LOOP_RELEASE_1_4_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/taps7_1_4,$(call loop_release_sources,$(LOOP_RELEASE_1_4),$(LOOP_TAPS7_SIM)),$(LOOP_PHASE_TAPS7_RUNS) $(LOOP_CHANGE_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_4_PASSES)); \
 	$(loop_total)
 
 # Timing-loop study and sweeps over seeds (records loop_acquisition and loop_relock), on the RTL

@@ -188,9 +188,11 @@ module prx_channel_loop_tb;
   // Cursors around the main one
   real REFERENCE_CURSORS[$] = '{0.04, 1.0, 0.15, 0.03};
   real POST30_CURSORS[$] = '{0.04, 1.0, 0.3, 0.05};
+  real POST20_CURSORS[$] = '{0.04, 1.0, 0.2, 0.05};
 
-  // Symbols centred half a grid sample into it, so that the command sits far
-  // from its wrap while the rate is nominal
+  // Symbols centred half a grid sample into it by default, so that the command
+  // sits far from its wrap while the rate is nominal. +line_phase moves them
+  // anywhere in the UI, off the ADC's 1/64 UI command grid too.
   localparam real LINE_PHASE = 0.5;
 
   localparam int SSC_PERIOD = 44718;
@@ -211,6 +213,7 @@ module prx_channel_loop_tb;
   localparam int BRING_UP_LOCK_LIMIT = 2000;
   localparam int ADAPT_CYCLES = 600;
   localparam int LEVEL_ADAPT_CYCLES = 2000;
+  localparam int MIN_ADAPT_CYCLES = 600;
 
   // Re-enable: lock, then a clean hold. The lock bound leaves room for 2,000
   // held cycles within 15,000 of the enable.
@@ -237,6 +240,12 @@ module prx_channel_loop_tb;
   localparam int WRONG_PATTERN_CYCLES = 100;
   localparam int PATTERN_RELOCK_LIMIT = 46;
 
+  // Pattern change: the line's own change must drop lock at the end of the
+  // checker's errored block, well within this bound, and software writes the
+  // new pattern a few cycles after it sees the loss
+  localparam int PATTERN_LOSS_LIMIT = 1000;
+  localparam int LOSS_TO_WRITE_CYCLES = 4;
+
   // A loss of lock lasts at least 33 cycles, the 32 clean cycles of a new lock
   // and the flag, so STATUS read every 16 cycles sees every one
   localparam int LOCK_POLL = 16;
@@ -246,6 +255,8 @@ module prx_channel_loop_tb;
   int          latency = 3;
   real         lsb = 8.0;
   string       line_shape = "reference";
+  real         line_phase = LINE_PHASE;
+  int          level_adapt_cycles = LEVEL_ADAPT_CYCLES;
   logic [31:0] loop_value = SSC_LOOP;
   logic [31:0] kept_taps[MAX_TAPS];
   logic [31:0] kept_h1;
@@ -253,11 +264,13 @@ module prx_channel_loop_tb;
   function automatic void set_line();
     if (line_shape == "post30")
       line.set_pulse(POST30_CURSORS, 1, 1.0);
+    else if (line_shape == "post20")
+      line.set_pulse(POST20_CURSORS, 1, 1.0);
     else
       line.set_pulse(REFERENCE_CURSORS, 1, 1.0);
     line.lsb_per_level = lsb;
     line.noise_rms = 0.0;
-    line.phase = LINE_PHASE;
+    line.phase = line_phase;
   endfunction
 
   // The slicer level in units of y, four times the ADC LSB a level
@@ -670,16 +683,17 @@ module prx_channel_loop_tb;
     report_taps("pause, end");
   endtask
 
-  // ssc_level: a clean line of +lsb LSB a level (+line=post30 for a first
-  // postcursor of 0.3) with SLICER at its level, adaptation with the loop open
-  // at the symbol centre for 2,000 cycles after lock, the loop closed, the
-  // counters cleared, 20,000 cycles at the nominal rate and one period of the
-  // SSC. Lock must hold throughout with no errored symbol and no event.
+  // ssc_level: a clean line of +lsb LSB a level (+line=post30 or post20 for a
+  // first postcursor of 0.3 or 0.2) with SLICER at its level, adaptation with
+  // the loop open at the symbol centre for 2,000 cycles after lock (+adapt), the
+  // loop closed, the counters cleared, 20,000 cycles at the nominal rate and one
+  // period of the SSC. Lock must hold throughout with no errored symbol and no
+  // event.
   task automatic test_ssc_level();
     bit done;
 
-    set_watchdog(8000 + LEVEL_ADAPT_CYCLES + LEVEL_NOMINAL_CYCLES + SSC_PERIOD + 2000);
-    nominal_bring_up(LEVEL_ADAPT_CYCLES, done);
+    set_watchdog(8000 + level_adapt_cycles + LEVEL_NOMINAL_CYCLES + SSC_PERIOD + 2000);
+    nominal_bring_up(level_adapt_cycles, done);
     if (!done)
       return;
     write_reg(REG_CTRL, CTRL_RUN | COUNT_CLEAR);
@@ -756,6 +770,74 @@ module prx_channel_loop_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // pattern_change: a locked channel at the nominal rate, its loop closed for
+  // SETTLED_CYCLES, whose line changes to the other pattern. The checker must
+  // drop lock by itself at the end of its errored block, and a CTRL write that
+  // then selects the new pattern, with the other fields as they were, must
+  // relock within the bound of a pattern write, whatever loss came before it.
+  // A clean hold follows, judged from the counts at the relock.
+  task automatic test_pattern_change();
+    bit          done;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] events;
+    logic [31:0] changed_word;
+    longint      changed_at;
+    longint      lost_at;
+    longint      written;
+    longint      locked_at;
+
+    set_watchdog(8000 + SETTLED_CYCLES + PATTERN_LOSS_LIMIT + PATTERN_RELOCK_LIMIT + 200 + REENABLE_HOLD_CYCLES);
+    nominal_bring_up(ADAPT_CYCLES, done);
+    if (!done)
+      return;
+    tick(SETTLED_CYCLES);
+
+    // The new pattern reaches the port one ADC latency after the line changes
+    line.set_pattern(!prbs31);
+    changed_at = cycle + longint'(latency);
+    lost_at = -1;
+    while (cycle - changed_at <= longint'(PATTERN_LOSS_LIMIT)) begin
+      read_reg(REG_STATUS, status);
+      if (!status[0]) begin
+        lost_at = last_request + 1;
+        break;
+      end
+    end
+    if (lost_at < 0) begin
+      fail($sformatf("pattern_change: still locked %0d cycles after the line changed its pattern", PATTERN_LOSS_LIMIT));
+      return;
+    end
+    $display("measured: cycles from the change of pattern to the loss of lock %0d", lost_at - changed_at);
+
+    tick(LOSS_TO_WRITE_CYCLES);
+    changed_word = CTRL_RUN;
+    changed_word[CTRL_PRBS_SEL] = !prbs31;
+    write_reg(REG_CTRL, changed_word);
+    written = last_request;
+    $display("pattern_change: pattern changed in cycle %0d at the port, lock lost in cycle %0d, CTRL %h requested in cycle %0d",
+             changed_at, lost_at, changed_word, written);
+    wait_lock(written, PATTERN_RELOCK_LIMIT + 200, locked_at);
+    if (locked_at < 0) begin
+      fail($sformatf("pattern_change: no lock within %0d cycles of the write", PATTERN_RELOCK_LIMIT + 200));
+      return;
+    end
+    $display("measured: cycles to relock after the pattern write %0d (bound %0d)", locked_at - written,
+             PATTERN_RELOCK_LIMIT);
+    if (locked_at - written > longint'(PATTERN_RELOCK_LIMIT))
+      fail($sformatf("pattern_change: locked %0d cycles after the write, bound %0d", locked_at - written,
+                     PATTERN_RELOCK_LIMIT));
+
+    // The errored block before the loss is counted, so the hold starts from the counts here
+    read_reg(REG_ERR_SYMBOLS, errors);
+    read_reg(REG_EVENTS, events);
+    $display("pattern_change: %0d errored symbols and %0d events before the relock", errors, events);
+    start_window(errors, events);
+    watch(REENABLE_HOLD_CYCLES);
+    judge_window("pattern_change");
+  endtask
+
+  //--------------------------------------------------------------------------
   // bring_up: the bring-up of the integration notes from reset, then one SSC
   // period judged as ssc_level judges it, from the first lock on.
 
@@ -810,6 +892,8 @@ module prx_channel_loop_tb;
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("lsb=%f", lsb));
     void'($value$plusargs("line=%s", line_shape));
+    void'($value$plusargs("line_phase=%f", line_phase));
+    void'($value$plusargs("adapt=%d", level_adapt_cycles));
     void'($value$plusargs("loop=%h", loop_value));
     if (!$value$plusargs("pattern=%d", pattern))
       pattern = 31;
@@ -822,14 +906,19 @@ module prx_channel_loop_tb;
     rng = new(longint'(seed) * 7919 + 3);
     line = new(longint'(seed) * 104729 + 11, prbs31);
     adc = new(line, latency, longint'(seed) * 31 + 7);
-    $display("%s: seed %0d, %0d taps, %0.1f LSB a level on the %s line, %s, ADC latency %0d, LOOP %h", test_name,
-             seed, ffe_taps, lsb, line_shape, prbs31 ? "PRBS31Q" : "PRBS13Q", latency, loop_value);
+    $display("%s: seed %0d, %0d taps, %0.1f LSB a level on the %s line at %0.4f UI, %s, ADC latency %0d, LOOP %h",
+             test_name, seed, ffe_taps, lsb, line_shape, line_phase, prbs31 ? "PRBS31Q" : "PRBS13Q", latency,
+             loop_value);
 
     tick(2);
     if (ffe_taps < 2 || ffe_taps > MAX_TAPS)
       fail($sformatf("+taps=%0d outside 2 to %0d", ffe_taps, MAX_TAPS));
-    else if (line_shape != "reference" && line_shape != "post30")
+    else if (line_shape != "reference" && line_shape != "post30" && line_shape != "post20")
       fail($sformatf("unknown line %s", line_shape));
+    else if (line_phase < 0.0 || line_phase > 1.0)
+      fail($sformatf("+line_phase=%0.4f outside 0 to 1 UI", line_phase));
+    else if (level_adapt_cycles < MIN_ADAPT_CYCLES || level_adapt_cycles > LEVEL_ADAPT_CYCLES)
+      fail($sformatf("+adapt=%0d outside %0d to %0d cycles", level_adapt_cycles, MIN_ADAPT_CYCLES, LEVEL_ADAPT_CYCLES));
     else if (pattern != 13 && pattern != 31)
       fail($sformatf("+pattern=%0d, 13 or 31 expected", pattern));
     else
@@ -841,6 +930,7 @@ module prx_channel_loop_tb;
         "ssc_level": test_ssc_level();
         "bring_up": test_bring_up();
         "pattern_write": test_pattern_write();
+        "pattern_change": test_pattern_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
