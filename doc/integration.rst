@@ -267,15 +267,17 @@ bring-up runs BIST before it enables a channel:
        ``prbs_sel`` set and ``cdr_en`` clear, wait for ``STATUS.locked``, and let the channel
        adapt for 600 more cycles.
      - Lock within 2,000 cycles. The phase holds at ``PHASE_INIT``, so the source must be near
-       the nominal rate in this step (spread off).
+       the nominal rate in this step (spread off). While the channel adapts, the detector target
+       calibrates to this phase, and the closed loop keeps it.
    * - 8
      - Close the loop: write ``CTRL`` with ``cdr_en`` set and the other fields as they were.
      - The spread may run from here on.
 
 The detector target that the loop closes with in step 8 holds through a disable and enable,
-and so do the taps and ``H1``. A channel disabled and enabled again with ``cdr_en`` set, at any
+and so do the taps and ``H1``. The symbol centre may lie anywhere against the ADC's sampling
+grid. A channel disabled and enabled again with ``cdr_en`` set, at any
 specified rate and with any ``PHASE_INIT``, finds the frequency and relocks at the same lock
-point within about 11,000 cycles (see *Acquisition* in the specification). Before the loop has
+point within about 12,000 cycles (see *Acquisition* in the specification). Before the loop has
 first closed after reset, ``H1`` written with the channel disabled sets the target instead, so a
 channel enabled straight away with ``cdr_en`` set and ``H1`` at its reset value of 0 locks where
 the postcursor equals the precursor, which is not the eye centre of most lines.

@@ -551,14 +551,15 @@ and for ``h1`` with its mask bit set:
 the operand signs are those that travelled with the data from stage 3.
 
 With four or more taps (``FFE_TAPS`` above 3), tap 2 takes the previous decision in place of
-its operand when three conditions hold in the cycle: the checker is locked (the flag that the
-loop filter reads), the main tap's mask bit is clear and ``SLICER`` is below 32. Its term is then
+its operand when two conditions hold in the cycle: the checker is locked (the flag that the
+loop filter reads) and the main tap's mask bit is clear. Its term is then
 ``sgn(e_i) XOR sgn(lev(d(i-1))) XOR s``, where ``s`` is the main tap's sign as the detector takes
 it (see *Mueller-Muller detector*). The operand ``u(i-1)`` also carries the next symbol through
 the line's precursor, so the gain error that a held main tap leaves drives tap 2 through it. The
 decision carries no such share, and once the checker has locked it is the right symbol. Before
 lock, and while the main tap adapts and takes up the gain error itself, tap 2 keeps its operand,
-and so does it at three taps, where the walk stays short (see *Mueller-Muller detector*).
+and so does it at three taps, where the second postcursor bounds the walk (see
+*Mueller-Muller detector*).
 
 Around a marked drop two terms are left out of every ``S_k`` and of ``S_h`` (they add 0
 instead of +1 or -1): lane 17's term in a cycle flagged E, whose precursor operand is one
@@ -632,29 +633,39 @@ The phase detector uses its own tap ``g`` in place of ``h1``:
 
 ``h1`` and ``g`` are the broadcast values read in stage 7, and for lane 0, ``d(-1)`` is the
 one from ``s6`` and ``m_(-1)`` is ``mprev``, the ``m_17`` of the last valid stage-7 cycle
-(reset 0). The mean of ``mm_i`` is proportional to ``h_1 - h_-1 - g``, where ``h_1`` and
-``h_-1`` are the first postcursor and precursor of ``y``.
+(reset 0). The mean of ``mm_i`` is ``5 * (h_1 - h_-1 - g)``, where ``h_1`` and ``h_-1`` are
+the first postcursor and precursor of ``y`` and 5 is the mean of ``lev(d)^2``, so the mean of
+the sum over 18 lanes is ``90 * (h_1 - h_-1 - g)``.
 
-``g`` is formed in the LMS block from a 9-bit target ``T`` and a share of the first
-postcursor FFE tap, taken with the main tap's sign: ``h = (s * cb_2) >>> n``, where ``n`` is 1
-(half) while ``SLICER`` is 32 or more and 2 (a quarter) below, and ``s`` is -1 when the main
-tap's accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise (``h`` is 0
-with fewer than three taps). ``SLICER`` is taken as it stands in the cycle. ``T <= hb_next - h`` in every cycle in which
-the loop is open with the channel enabled (``CTRL.cdr_en`` 0 and ``CTRL.chan_en`` 1), and,
-until the loop has first closed after reset, also in every cycle in which the channel is
-disabled. Otherwise ``T`` holds. The register ``g`` loads ``hb_next`` while the loop is open
-(``CTRL.cdr_en`` is 0 or the channel is disabled) and ``T_next + h`` while it is closed,
-clamped to -128 to 127, where ``hb_next`` and ``cb_2`` are the values that the broadcast
-registers load in the same cycle. ``s`` comes from the register ``acc_1`` as it stands, one
-cycle behind those values, so in the cycle in which a write changes the main tap's sign ``g``
-is still formed with the old sign. ``T`` resets to 0. A flag ``clamped`` loads with ``g``: set
-when the loop is closed and ``T_next + h`` lies outside -128 to 127, and the loop filter reads
-it in the next cycle (see *Loop filter and phase accumulator*).
+``g`` is formed in the LMS block from a target ``T`` and a share of the first postcursor FFE
+tap, taken with the main tap's sign: ``h = (s * cb_2) >>> n``, where ``n`` is 1 (half) while
+``SLICER`` is 32 or more and 2 (a quarter) below, and ``s`` is -1 when the main tap's
+accumulator register ``acc_1`` is negative (its bit 17 set) and +1 otherwise (``h`` is 0 with
+fewer than three taps). ``SLICER`` is taken as it stands in the cycle. ``T`` is a 15-bit register
+in steps of 1/64, whose upper 9 bits are the target's integer part ``Ti`` and lower 6 its
+fraction ``Tf``. The target loads while the loop is open with the channel enabled
+(``CTRL.cdr_en`` 0 and ``CTRL.chan_en`` 1) and, until the loop has first closed after reset,
+while the channel is disabled. In such a cycle, while the target calibrates (the checker is
+locked, by the flag that the loop filter reads, and ``CTRL.adapt_en`` is set), ``T`` steps by
+one (1/64) up when the ``pd`` of ``s9`` is positive and down when it is negative, stopping at
+the ends of its range, and holds on an empty ``s9`` or a ``pd`` of 0. Otherwise it loads
+``(hb_next - h) * 64``. In every other cycle ``T`` holds. A 6-bit dither register ``D`` adds
+``Tf`` in every cycle, modulo 64, and its carry ``c`` is set in ``Tf`` of every 64 cycles. The
+register ``g`` loads ``hb_next`` while the loop is open (``CTRL.cdr_en`` is 0 or the channel is
+disabled) and the target does not calibrate, and otherwise ``Ti + h + c``, clamped to -128 to
+127, where ``hb_next`` and ``cb_2`` are the values that the broadcast registers load in the
+same cycle and ``Ti`` and ``c`` come from the registers as they stand. ``s`` comes from the
+register ``acc_1`` as it stands, one cycle behind those values, so in the cycle in which a write
+changes the main tap's sign ``g`` is still formed with the old sign. ``T`` and ``D`` reset to 0.
+A flag ``clamped`` loads with ``g``: set when ``g`` is formed from ``Ti`` and ``Ti + h + c``
+lies outside -128 to 127, and the loop filter reads it in the next cycle (see *Loop filter and
+phase accumulator*).
 
-So ``g`` equals ``h1`` while the loop is open, and the target that it has when the loop closes
-holds through a disable and enable. A channel brought up once and then disabled and enabled
-again, with or without its taps and ``H1`` written back, locks where it locked before. Until
-the first closing after reset, ``H1`` written with the channel disabled sets the target.
+The target that ``g`` has when the loop closes holds through a disable and enable. A channel
+brought up once and then disabled and enabled again, with or without its taps and ``H1``
+written back, locks where it locked before. Until the first closing after reset, ``H1`` written
+with the channel disabled sets the target. With adaptation off ``g`` equals ``h1`` while the
+loop is open, and the loop closes with ``Ti = hb - h``, as software wrote them.
 
 The reason is that a linear interpolator at one sample per symbol hides the early side of the
 symbol from a detector that uses the adapted ``h1``. Sampling early mixes in the previous
@@ -666,28 +677,34 @@ precursor of the pre and main taps equals its value at the time the loop closed.
 that point through ``H1`` and ``PHASE_INIT`` before the loop first closes, or by adapting with
 the loop open at a known good phase.
 
+The target calibrates because ``hb - h`` alone would not hold the phase at which the loop
+closes, for two reasons. It leaves out the line's precursor ``h_-1``, which the held precursor
+tap does not cancel, and it takes ``h1`` and tap 2 as they stand in one cycle, while the
+sign-sign LMS dithers them by a step around their mean. On the reference line a step of ``g``
+moves the lock point by about 0.07 UI, and a lock point 0.06 to 0.12 UI early leaves too little
+of the eye for the loop's lag under the specified SSC. While the target calibrates, the mean
+of ``pd`` goes to 0 at the phase that the loop holds open, with ``g`` between integer steps
+through the dither, and the closed loop then keeps that phase. A ``pd`` of exactly 0 leaves
+``T`` alone, so a line without intersymbol interference keeps ``Ti = hb - h`` exactly. The
+target settles within about 64 cycles a step, and the bring-up of the integration notes
+adapts for 600 cycles after lock, which is enough. The dither's carry adds a pattern of one
+step to ``g`` that the loop filter averages out.
+
 Tap 2 and ``h1`` share the first postcursor, and the LMS leaves their split free. With the main
 tap held, a line whose sampled main cursor is not exactly the slicer level (a level other than
 8 LSB, or lanes off the peak under a frequency offset) leaves a gain error that the LMS can
-only work on through tap 2's small share of the main cursor, so tap 2 and ``h1`` walk along
-their shared postcursor. A step of tap 2 moves the postcursor of ``y`` by about ``L / 64`` a
-level, where ``L`` is the line's level (half a step at 32 a level, three eighths at 24), and
+only work on through tap 2's small share of the main cursor, so tap 2 and ``h1`` can walk
+along their shared postcursor. A step of tap 2 moves the postcursor of ``y`` by about ``L / 64``
+a level, where ``L`` is the line's level (half a step at 32 a level, three eighths at 24), and
 ``SLICER`` is set to ``L``. ``g`` follows half of a step at ``SLICER`` 32 and above and a
-quarter below. At 32 and above half holds the lock point where the line's own postcursor puts
-it, and the walk there leaves the decisions right: on the channel bench's reference line at
-8 LSB a level, a quarter let the lock point drift under the specified SSC and the run
-``ssc_down`` counted 158 errored symbols, and half counts none. Below 32 no fixed share holds
-the lock point on every line. On the line of review case 2 (cursors 0.04, 1, 0.3 and 0.05 at
-7 LSB a level) with 7 taps, a quarter let it drift late by 0.12 UI as tap 2 walked from -3 to
-+25 over one SSC period, the share ``L / 64`` let it drift early until decisions failed, and
-three eighths held it there but let the reference line fail at 6 and 6.5 LSB a level. With
-taps beyond tap 2, the LMS therefore adapts tap 2 on the decision once the checker has locked
-(see *LMS adaptation*), which leaves the walk no drive: on that line tap 2 then stays within
-2 steps of its value at the closing. The later taps take up what tap 2 adds at the second
-postcursor, which is why the walk can run that far with them. At three taps that second
-postcursor bounds it (3 steps on the same line), and the operand's share keeps the lock point
-where release 1.3 had it: on the decision, tap 2 and ``h1`` kept the split of the bring-up, and
-the lock point sat 0.045 UI earlier on that line (record *loop_relock*).
+quarter below, so a walk still moves the lock point a little. With taps beyond tap 2, the later
+taps would take up what tap 2 adds at the second postcursor and leave the walk unbounded, so
+the LMS adapts tap 2 on the decision once the checker has locked (see *LMS adaptation*), which
+leaves the walk no drive. At three taps the second postcursor bounds it. Read at the SSC's
+bottom turning point and at the end of one period after the bring-up, tap 2 stood within one
+step of its value at the closing on every line that the timing-loop sweeps run at 7 taps and on
+the reference line at 3 taps, and within 5 steps on the line of review case 2 (cursors 0.04, 1,
+0.3 and 0.05 at 7 LSB a level) at 3 taps (record *loop_closing*).
 
 Sampling late gives a larger precursor and a smaller postcursor, a negative ``pd`` and a step
 toward earlier samples. When decisions are wrong the term ``-g * lev(d(i-1))^2`` no longer
@@ -703,11 +720,11 @@ is negated before it is shifted, because the shift rounds down, so that twin lin
 
 As an example, take twin lines with ``hb = 8`` on both, at ``SLICER`` 32. The upright one has
 ``cb_1 = 68`` and ``cb_2 = -7``, so ``h = -7 >>> 1 = -4``. The inverted one has ``cb_1 = -68``
-and ``cb_2 = 7``, so ``s = -1`` and ``h = -4`` too. With the loop open both have ``g = 8``, and
-both loops close with ``T = 12``. If tap 2 then moves two steps away from zero, to -9 and 9,
-``h`` becomes -5 on both lines and both detectors see ``g = 7``. With the tap's own sign the
-inverted line would have closed with ``T = 8 - 3 = 5`` and then seen ``g = 5 + 4 = 9``, a change
-of the wrong sign.
+and ``cb_2 = 7``, so ``s = -1`` and ``h = -4`` too. With the loop open and adaptation off both
+have ``g = 8``, and both loops close with ``Ti = 12``. If tap 2 then moves two steps away from
+zero, to -9 and 9, ``h`` becomes -5 on both lines and both detectors see ``g = 7``. With the
+tap's own sign the inverted line would have closed with ``Ti = 8 - 3 = 5`` and then seen
+``g = 5 + 4 = 9``, a change of the wrong sign.
 
 Stages 8 and 9 add the 18 terms into the 22-bit ``pd``, which ``s9`` holds with its valid
 bit. Around a marked drop, ``mm_17`` of a cycle flagged E and ``mm_0`` of a cycle flagged M
@@ -809,17 +826,26 @@ closed, a search, a hold of 256 cycles or a loss of lock that the checker decide
 end of an errored block or on an all-zero cycle), the loop filter holds the checker's run at 0
 (see *Seeding and lock*) until ``clean_run`` reaches 64, or 250 after a search or such a hold.
 A line fault shorter than the hold leaves the taps that the LMS moved on the faulty line, and
-the phase, still settling when the decisions turn clean again. Locked from the first 32 clean
-cycles, the checker then counted their errors (1 to 6 errored symbols after a line held for 200
-or 300 cycles on the SSC's falling slope). With the loop open, after a pattern or polarity
-write, whose loss of lock comes on request, and while software freezes the loop, the checker
-locks as usual. A loss of lock reaches the loop filter as a flag of its own, registered with
-the checker's lock.
+the phase, still settling when the decisions turn clean again, so a lock from the first 32
+clean cycles would count their errors. With the loop open and while software freezes the loop,
+the checker locks as usual. A ``CTRL`` write that changes ``prbs_sel`` or ``line_invert``
+reseeds the checker on a line whose taps and phase are right, so it clears the gate in the
+cycle after it acts, whatever set it before, unless one of the conditions that set the gate
+holds in the same cycle. The usual order in use is that the source changes its pattern, the
+checker drops lock by itself at the end of its errored block, and software then sets
+``prbs_sel``. The checker then locks from the 32 clean checked cycles after the write (see
+*Line polarity*). A loss of lock and such a write each reach the loop filter as a flag of their
+own, registered with the checker's lock.
 
 A channel enabled with its taps and ``H1`` at any specified rate, SSC included, locks within
-about 11,000 cycles and decides every checked symbol after its lock without error (records
-*loop_acquisition* and *loop_relock*). After a line fault it relocks a few hundred cycles after
-the line's return, once the gate's settling run has passed.
+about 12,000 cycles and decides every checked symbol after its lock without error (records
+*loop_acquisition*, *loop_relock* and *loop_closing*). After a line fault it relocks once the
+gate's settling run has passed, within the same bound of about 12,000 cycles of the line's
+return. A channel whose decisions turn clean before its hold ends relocks within a few hundred
+cycles, and one whose phase slipped while the line was held holds for 1,024 cycles, searches
+and passes the settling run of 250, which takes thousands. In the timing-loop bench's 64 pauses
+of 200 and 300 cycles at the sample value 24 on the SSC's falling slope, the channel relocked
+201 to 6,241 cycles after the line's return (record *loop_closing*).
 
 Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
 and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
@@ -1179,8 +1205,8 @@ reports such a cycle to the timing loop as a polarity mismatch, which the loop t
 decisions of a line that the checker cannot lock to. One constant input gives the seeded
 difference too: the received word ``0x5_5555_5555`` itself, a line held at level +3 (at level
 -3 with ``line_invert`` set). A constant word is no pattern word, so a cycle that receives it is
-errored and never a mismatch. Taken as a mismatch, such a line held the loop in tracking, with
-its clean run counting, for as long as it lasted.
+errored and never a mismatch, so that a line held there neither keeps the loop tracking nor
+counts toward the lock gate's settling run.
 
 Loss of lock
 ------------
@@ -2050,7 +2076,8 @@ Releases and layouts
 Release 1.2 added ``line_invert`` as an ECO on release 1.1's routed partition (commit
 ``b9ab0af``, record *prx_channel_eco_1*). Release 1.3 holds that change in its sources and lays
 both levels out again from them, with the timing-loop mend, and release 1.4 does the same with
-its own mend of the loop. Neither has an ECO stage or a ``[frozen]`` table. Release 1.2's ECO
+its own mend of the loop, and so does release 1.5 with the calibrated detector target (record
+*loop_closing*). None has an ECO stage or a ``[frozen]`` table. Release 1.2's ECO
 patch, scripts and configurations (``eco/``, ``flow/eco/``, ``designs/prx_*_eco.json`` and
 ``signoff/prx_*_eco.toml``) stay in the tree as they were, outside the build and CI. They run at
 commit ``b9ab0af``, against release 1.1's routed partition.
