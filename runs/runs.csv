@@ -56,3 +56,6 @@ prx_channel,signoff-10-release-run,1f3d708,signoff,14.0,0,9.7,,0,5840
 prx_top,signoff-10-release-run,1f3d708,signoff,6.5,0,6.4,,0,3900
 prx_channel,signoff-11-release-run,d5a009a,signoff,20.8,0,9.8,,0,5841
 prx_top,signoff-11-release-run,d5a009a,signoff,17.9,0,6.0,,0,3979
+prx_channel,loop-closing-scratch-route,5d0eb07,routed,11.2,0,9.4,,0,
+prx_channel,signoff-12-release-run,46413ae,signoff,17.3,0,9.2,,0,5885
+prx_top,signoff-12-release-run,46413ae,signoff,1.1,0,18.0,,0,4228
