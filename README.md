@@ -15,85 +15,92 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review tables in `doc/design_review.rst` and the integration notes in
 `doc/integration.rst`.
 
-## Release 1.4
+## Release 1.5
 
-**Release 1.4 is commit `3b2a202`, passed by the sign-off command on both levels, with two runs
-of our own timing-loop bench listed in `signoff/pending`** (`runs/release_1.4.rst`). It mends two
-cases in which release 1.3's timing loop let clean lines count errored symbols under the
-specified SSC (*Eeklo-PRX specification*, LMS adaptation, Mueller-Muller detector, and Loop
-filter and phase accumulator with its Acquisition subsection; record `runs/loop_relock.rst`):
+**Release 1.5 is commit `5caf655`, signed off on both levels** (`runs/release_1.5.rst`).
+It mends three faults of release 1.4's timing loop (*Eeklo-PRX specification*, LMS adaptation,
+Mueller-Muller detector, and Loop filter and phase accumulator with its Acquisition subsection;
+record `runs/loop_closing.rst`):
 
-- **Relock after a line fault.** A loss of lock that the checker decides itself now arms the lock
-  gate, so the checker locks only after 64 clean outcomes, once the taps that the LMS moved on
-  the faulty line are back. A line held at level +3 no longer passes as a polarity mismatch.
-  Pattern and polarity writes relock as before.
-- **Walk of tap 2 with seven taps.** With four or more FFE taps, once the checker is locked, with
-  the main tap held and `SLICER` below 32, tap 2 adapts on the previous decision's sign in place
-  of its operand's, so the gain error that the held main tap leaves no longer walks tap 2 and
-  `h1` and the lock point with them. The hardened partition has 3 taps and keeps release 1.3's
-  LMS.
+- **Detector target at the closing.** The target now calibrates while the checker is locked and
+  the LMS adapts with the loop open. It steps by 1/64 against the sign of the detector's output,
+  with a dither of its six fraction bits, so the closed loop keeps the phase at which the loop
+  was open. Clean lines at 3 taps whose symbol centres lie anywhere against the ADC's command
+  grid no longer close a step early and count errored symbols under the specified SSC.
+- **Walk of tap 2 with seven taps.** With four or more FFE taps, tap 2 adapts on the previous
+  decision once the checker is locked and the main tap is held, at every `SLICER`. The hardened
+  partition has 3 taps, so this rule is not in its netlist.
+- **Pattern write after a loss of lock.** A `CTRL` write that changes `prbs_sel` or
+  `line_invert` clears the loop filter's lock gate, so it relocks 35 cycles after its request
+  even when the checker had dropped lock by itself before it.
 
 Both levels are laid out again from the sources. The partition's outline, pins and power grid
 are unchanged. Release 1.2's ECO patch, scripts and sign-off configurations (`eco/`,
-`flow/eco/`, `designs/prx_*_eco.json`, `signoff/prx_*_eco.toml`) are back in the tree, outside
-the build and CI. They run at commit `b9ab0af`, against release 1.1's routed partition.
+`flow/eco/`, `designs/prx_*_eco.json`, `signoff/prx_*_eco.toml`) stay in the tree, outside the
+build and CI. They run at commit `b9ab0af`, against release 1.1's routed partition.
 
-`make signoff RECORD=--record` on a clean clone of `d5a009a` gave SIGNOFF PASS on
+`make signoff RECORD=--record` on a clean clone of `46413ae` gave SIGNOFF PASS on
 `signoff/prx_channel.toml` (28 checks) and `signoff/prx_top.toml` (29 checks), and all 25 of
-the project's own steps passed (record `runs/prx_signoff_11.rst`, figures in
-`runs/signoff.csv`). In its timing-loop step two runs failed as listed misses, the line of
-review case 2 at 3 taps (see below), so that goal is not met. `signoff run --release` then
-passed on both levels at `3b2a202`. Commits after `d5a009a` up to `3b2a202` change documents,
-records and pictures only. A step of `scripts/check.sh` or `scripts/signoff.sh`, or a bench
-run, whose name is a row of `signoff/pending` counts as a listed miss when it fails, and fails
-when it passes.
+the project's own steps passed with no listed miss (record `runs/prx_signoff_12.rst`, figures in
+`runs/signoff.csv`). `signoff run --release` then passed on both levels at `5caf655`, the top at its second start,
+after a first start beside the partition's run found no partition verdict (`runs/release_1.5.rst`).
+Commits after `46413ae` up to `5caf655` change documents, records and pictures only. A
+step of `scripts/check.sh` or `scripts/signoff.sh`, or a bench run, whose name is a row of
+`signoff/pending` counts as a listed miss when it fails, and fails when it passes. The list is
+empty.
 
-| Target | Specification | Measured in release 1.4 | Release 1.3 |
+| Target | Specification | Measured in release 1.5 | Release 1.4 |
 |---|---|---|---|
 | Clock | 1.4757 GHz (677.6 ps), register clock 250 MHz | met at both levels | met |
-| Partition setup, SS, 5% OCV, 20 ps uncertainty | no negative slack | +20.8 ps | +14.0 ps |
-| Partition hold, SS and FF | no negative slack | +9.8 ps at FF | +9.7 ps |
-| Top setup and hold, routed and extracted | no negative slack | setup +17.9 ps at SS, hold +6.0 ps at FF | +6.5 and +6.4 ps |
-| Flat timing across both levels, func and shift | no negative slack | setup +12.3 ps at SS, hold +6.0 ps at FF (`make flat-timing`) | +13.6 and +6.4 ps |
+| Partition setup, SS, 5% OCV, 20 ps uncertainty | no negative slack | +17.3 ps | +20.8 ps |
+| Partition hold, SS and FF | no negative slack | +9.2 ps at FF | +9.8 ps |
+| Top setup and hold, routed and extracted | no negative slack | setup +1.1 ps at SS, hold +18.0 ps at FF | +17.9 and +6.0 ps |
+| Flat timing across both levels, func and shift | no negative slack | setup +9.5 ps at SS, hold +9.2 ps at FF (`make flat-timing`) | +12.3 and +6.0 ps |
 | Port budgets, skew at port registers, slew, capacitance, fanout | as specified | pass (sign-off `clocks`, `slack`, `electrical`, `constrained`) | pass |
 | Top die area | at most 113,300 um2 (release 1.1 goal) | 113,268 um2 (820.96 x 137.97 um) | 113,268 um2 |
-| Partition utilization, frozen outline | 66% | 66.9% of the core (95.20 x 123.39 um) | 66.7% |
+| Partition utilization, frozen outline | 66% | 66.8% of the core (95.20 x 123.39 um) | 66.9% |
 | Channels between partitions | at most 10 um | 8.478 um | 8.478 um |
-| SLVT share | at most 35% of cells | partition 22.61%, top 8.05% | 21.66%, 8.07% |
-| Static IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.453%, 2.028% (`make ir-report`) | 0.575%, 1.452%, 2.027% |
+| SLVT share | at most 35% of cells | partition 25.70%, top 5.84% | 22.61%, 8.05% |
+| Static IR at 1.25 times peak power | partition 1%, top 2%, sum 3% | 0.575%, 1.457%, 2.032% (`make ir-report`) | 0.575%, 1.453%, 2.028% |
 | Timing loop latency | at most 14 cycles | 11 or 12 cycles (11 with `p` = 18, 12 with `p` = 17) | same |
 | Symbols per cycle, peak workload | 144 | 144 (locked `workload` run) | 144 |
-| Testbenches on RTL and final netlists | every run passes | locked benches (top register run's `CTRL` mask 0x4E), strip and polarity benches: every run; timing-loop bench: every run but the 2 listed in `signoff/pending` | every run |
+| Testbenches on RTL and final netlists | every run passes | locked benches (top register run's `CTRL` mask 0x4E), strip, polarity and timing-loop benches: every run | every run but 2 listed timing-loop runs |
 | Scan shift, four-state check, BIST and test access on the final netlist | 36 chains, no unknown control output, 24 macros with a fault named | all pass | all pass |
 | Equivalence of the last netlist to the RTL | proved | both levels (`make channel-equiv`, `make top-equiv`) and the command's `equiv` | proved |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 16, top 29 and 19 | partition 28 and 18, top 29 and 19 |
-| Coverage | 90% of lines and branches | partition 99.1% and 97.9%, top 98.4% and 97.3% | partition 99.6% and 98.4%, top 98.4% and 97.3% |
-| Acquisition at any specified rate | lock, no errored symbol after it | 160 of 160 study enables, longest 10,169 cycles; re-enables under the SSC at 7 LSB, 31 of 32 (one finds no lock) | 160 of 160; 31 of 32 |
-| Clean lines at 6 to 9 LSB a level under SSC | no errored symbol | 96 of 96 study runs; line of 0.3 at 7 LSB: 96 of 96 at 7 taps, 94 of 96 at 3 taps | 96 of 96; 90 and 94 of 96 |
-| Relock after a line held for 200 or 300 cycles on the SSC's slope | no errored symbol after it | 64 of 64 (3 and 7 taps, seeds 1 to 16), median 600 cycles | 33 of 64, median 243 cycles |
-| Polarity change under SSC, one write | relock within 46 cycles, no errored symbol after it but those injected | 35 cycles, none (`invert_change +spread`, seed 1) | 35 cycles, none |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 16, top 29 and 19 | same |
+| Coverage | 90% of lines and branches | partition 99.1% and 97.9%, top 98.1% and 96.9% | partition 99.1% and 97.9%, top 98.4% and 97.3% |
+| Acquisition at any specified rate | lock, no errored symbol after it | 160 of 160 study enables, longest 11,460 cycles; re-enables under the SSC at 7 LSB, 32 of 32 within 4,131 cycles | 160 of 160, longest 10,169; 31 of 32 |
+| Clean lines at 6 to 9 LSB a level under SSC | no errored symbol | 96 of 96 study runs; reference line at 8 to 9 LSB at 3 taps off the ADC's grid, 288 of 288; line of 0.3 at 7 LSB, 96 of 96 at 7 taps, 96 of 96 at 3 taps and 264 of 264 off the grid; line of 0.2 at 8 LSB at 7 taps, 48 of 48 | 96 of 96; 262 of 288; 96, 94 and 257 of 264; 1 of 48 |
+| Relock after a line held for 200 or 300 cycles on the SSC's slope | no errored symbol after it | 64 of 64 (3 and 7 taps, seeds 1 to 16), 201 to 6,241 cycles after the line's return | 64 of 64, median 600 cycles |
+| Pattern write after the checker's own loss of lock | relock within 46 cycles of the request | 35 cycles (`pattern_change`, 48 of 48 sweep runs) | 101 cycles |
+| Polarity change under SSC, one write | relock within 46 cycles, no errored symbol after it but those injected | 35 cycles, none (`invert_change +spread`, seed 1, on the final netlist) | 35 cycles, none |
 
-Release 1.3 is commit `2cf4d61` (`runs/release_1.3.rst`). Release 1.2 is commit `b9ab0af`
+The figures of the last five rows come from the timing-loop study and sweeps on the RTL (record
+`runs/loop_closing.rst`), and the timing-loop bench repeats the 3-tap cases on the final netlist.
+
+Release 1.4 is commit `3b2a202` (`runs/release_1.4.rst`), release 1.3 is commit `2cf4d61`
+(`runs/release_1.3.rst`). Release 1.2 is commit `b9ab0af`
 (`runs/release_1.2.rst`), an ECO on release 1.1, which is commit `46c1ded`
 (`runs/release_1.1.rst`). Release 1.0 is commit `7074ac5` (`runs/release_1.0.rst`), with the
 erratum on inverted lines that release 1.1 corrected.
 
 ## Open and weak points
 
-`signoff/pending` lists two runs of our own timing-loop bench, and no `tool:` row. No locked
-limit was found to misstate the requirements. Open and weak points, each written up in `runs/`:
+`signoff/pending` is empty, and no row of it is a `tool:` row. No locked limit was found to
+misstate the requirements. Open and weak points, each written up in `runs/`:
 
-- **Not mended: the line of review case 2 at 3 taps.** On the line with a first postcursor of
-  0.3 at 7 LSB a level, the partition's 3 taps count one errored symbol near the bottom of one
-  SSC period in 2 of 96 runs (seeds 1 to 8, latencies 2 to 7, both patterns), as release 1.3
-  did. On this line the lock point sits about 0.1 UI early, because the detector's target leaves
-  out the line's precursor. The two runs stand in `signoff/pending`. Three forms of the mend
-  were tried at 3 taps, and each failed other runs (record *loop_relock*).
-- **A re-enable at 7 LSB.** `reenable_ssc +lsb=7` at 3 taps and seed 11 finds no lock within
-  13,000 cycles, on release 1.3 as well: the search passes the rate while the decisions stay
-  wrong. 31 of 32 such re-enables lock (record *loop_relock*).
-- **Relock time after a line fault.** It rose from a median of 243 to 600 cycles after the
-  line's return, since the gate waits for 64 clean outcomes.
+- **Top setup margin.** The top's worst setup path, from the input port `adc2_valid` into
+  channel 2's `adc_valid` pin, has +1.1 ps at SS, down from +17.9 ps in release 1.4. The partition's slow Liberty view gives a
+  setup time of 65.8 ps at that pin. Timed flat, the block keeps +9.5 ps (record
+  *prx_signoff_12*).
+- **Calibration needs adaptation with the loop open.** The detector target settles within about
+  64 cycles a step while the checker is locked and the LMS adapts with the loop open, so the
+  bring-up must adapt for its 600 cycles after lock before `cdr_en` is set (integration notes,
+  bring-up steps 6 to 8). With adaptation off the target follows `H1` as written.
+- **Relock time after a line fault.** A channel whose phase slipped while the line was held
+  holds for 1,024 cycles, searches and passes the settling run of 250: 64 pauses relocked 201 to
+  6,241 cycles after the line's return, with a median of 469 cycles at 3 taps and 2,113 at 7
+  (record *loop_closing*). The specification gives about 12,000 cycles.
 - **First bring-up.** The lock point is set with the loop open at a known good phase, which needs
   a source near the nominal rate with the spread off (integration notes, bring-up steps 6 to 8).
   After that the channel acquires at any specified rate.
@@ -108,14 +115,16 @@ limit was found to misstate the requirements. Open and weak points, each written
   relock.
 - **Surviving mutants.** In the partition mutant 1 (a constant in the RS counter's shift),
   97 (the checker's pending term in its lock clock gate's enable, which changes only when that
-  gate opens), 100 (the ADC command's hold term in its hold age) and 107 (the ADC command's hold
+  gate opens), 100 (the ADC command's hold term in its hold age) and 108 (the ADC command's hold
   term in its slot); 93, the lost-lock flag with the lock inverted, is caught by the timing-loop
   bench's `pattern_write` run, which the sign-off command's mutant count does not read. At the
   top bit 27 of `EV_DROPS` (out of any run's reach) and the reset term of channel 0's event data
-  gate (not visible at the ports, by reading), as in release 1.3. No better test was written for
-  97, 100 and 107 in this release (record *prx_signoff_11*).
+  gate (not visible at the ports, by reading), as in release 1.4. No better test was written for
+  97, 100 and 108 in this release (record *prx_signoff_12*).
 - **Study.** The loop study and sweeps have no noise on their lines, and run the RTL only; the
-  loop bench's runs repeat their cases on the final netlist at 3 taps.
+  loop bench's runs repeat their 3-tap cases on the final netlist. The 7-tap rules run on the RTL
+  only, since the hardened partition has 3 taps. The eight-channel relock runs of the top were
+  not repeated in this release.
 - The SRAM macros have typical-corner views only, so the figures that rest on them are
   estimates. The polarity bench's inverted samples clip at +31.
 
@@ -136,7 +145,7 @@ the work, every run record and the table of runs are in `runs/`.
 | `make views` | the hand-off views (final netlists, SPEF by corner, SDC by mode, the partition's LEF and Liberty at three corners, the top GDS), read back by a timer |
 | `make top-bist-sim` | memory BIST and test access on the top's final netlist |
 | `make top-strip-sim-rtl`, `make channel-polarity-sim-rtl`, `make channel-loop-sim-rtl` | the strip, polarity and timing-loop testbenches on the RTL (without `-rtl`, on the final netlists); the `-test` targets run them on seeded faults and earlier releases' sources, where they must fail |
-| `make loop-study`, `make loop-sweep` | the timing-loop study and the bench's sweeps over seeds (records *loop_acquisition* and *loop_relock*); not part of CI or of the release run |
+| `make loop-study`, `make loop-sweep` | the timing-loop study and the bench's sweeps over seeds (records *loop_acquisition*, *loop_relock* and *loop_closing*); not part of CI or of the release run |
 | `make workload-study` | the study of the locked `workload` run against release 1.0 (record *workload_cause*); not part of CI or of the release run |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
