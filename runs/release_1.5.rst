@@ -105,3 +105,8 @@ Results on the RTL, from the sweeps and the study of record *loop_closing*:
 Not run in this release: the eight-channel relock runs of the top on release 1.4, which the loop
 bench's pauses stand in for, and the sweeps on the final netlist. The top's setup slack fell to
 +1.1 ps at a port budget of the ADC interface (record *prx_signoff_12*).
+
+CI: a rehearsal of ``.ci/run`` on a fresh clone of ``5caf655`` with an empty HOME passed all 29
+steps in 27 minutes. A first rehearsal, started with the environment cleared of everything but
+``PATH``, failed its ``top-flow`` step because the top's flow takes the Python with the layout
+module from ``PYTHON_EXE``. The commits after ``5caf655`` change only the README and this record.
