@@ -127,6 +127,8 @@ module prx_channel_model #(
   int   clean_run;
   logic searched;
   logic lock_gate;
+  // Set while the gate holds for the loop's closing or a search, until the gate opens
+  logic gate_settling;
   logic search_down;
 
   // ADC phase command
@@ -479,6 +481,7 @@ module prx_channel_model #(
     logic        checker_locked_before;
     outcome_t    checker_outcome_before;
     logic        checker_lost_before;
+    logic        gate_settling_before;
     logic        lms_locked;
     logic        s9_valid_before;
     int          s9_pd_before;
@@ -720,9 +723,17 @@ module prx_channel_model #(
 
     // The checker applies the lock gate of the next cycle to this checker cycle, so the gate is
     // formed here, with the CTRL write of this edge. BIST is taken as it stands in this cycle.
-    if (!loop_closed || searching || long_hold || (loop_lost && !frozen))
+    // A pattern or polarity write opens a gate that a loss of lock or a hold set, and a loss of
+    // lock in the cycle of its reseed does not set the gate; a gate that the loop's closing or a
+    // search set waits for its settling run.
+    gate_settling_before = gate_settling;
+    if (!loop_closed || searching)
+      gate_settling = 1'b1;
+    else if (!lock_gate)
+      gate_settling = 1'b0;
+    if (!loop_closed || searching || long_hold || (loop_lost && !frozen && !loop_reseed))
       lock_gate = 1'b1;
-    else if (loop_reseed || clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
+    else if ((loop_reseed && !gate_settling_before) || clean_run >= (searched ? SETTLE_AFTER_SEARCH : SETTLE_AFTER_ENABLE))
       lock_gate = 1'b0;
     if (rst || !rst_n || mbist_en)
       closed_after = 1'b0;
@@ -1370,6 +1381,7 @@ module prx_channel_model #(
       clean_run = 0;
       searched = 1'b0;
       lock_gate = 1'b1;
+      gate_settling = 1'b1;
       search_down = 1'b0;
       main_negative_q = 1'b0;
       for (int k = 0; k < MAX_TAPS; k++) begin

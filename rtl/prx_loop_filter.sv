@@ -88,6 +88,7 @@ module prx_loop_filter (
   logic               search_down;
   logic               gated;
   logic               rearm_lost;
+  logic               settling;
   logic [5:0]         proportional_shift;
   logic [4:0]         integral_shift;
 
@@ -145,14 +146,17 @@ module prx_loop_filter (
   assign holding = !tracking && clean_streak == 8'd0 && !held;
   assign searching = !tracking && clean_streak == 8'd0 && held;
 
-  // Lock gate of the closed loop: set by an enable, by the search and by a loss of lock that the
-  // checker decided itself, cleared by a settling run of clean cycles or by a pattern or polarity
-  // write. After a line fault the taps and the phase settle while the decisions are already
-  // clean, so a lock from the first 32 clean cycles would count their errors. A write reseeds the
-  // checker on a line that was running, usually just after the checker dropped lock on the
-  // source's new pattern, so it opens the gate at once. With the loop open and while software
-  // freezes the loop, the checker locks as usual.
-  assign rearm_lost = checker_lost && !frozen;
+  // Lock gate of the closed loop: set by an enable, by the search, by a hold of REARM_CYCLES and
+  // by a loss of lock that the checker decided itself, cleared by a settling run of clean cycles.
+  // After a line fault the taps and the phase settle while the decisions are already clean, so a
+  // lock from the first 32 clean cycles would count their errors. A pattern or polarity write
+  // reseeds the checker on a line that was running, usually just after the checker dropped lock
+  // on the source's new pattern, so it opens a gate that a loss of lock or a hold set, also when
+  // that loss falls in the cycle of the write, whose reseed then keeps it from setting the gate.
+  // A gate that the loop's closing or a search set since it last opened waits for its settling
+  // run whatever the writes, since the loop is still settling then. With the loop open and while
+  // software freezes the loop, the checker locks as usual.
+  assign rearm_lost = checker_lost && !frozen && !checker_reseed;
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || tracking) begin
       searched <= 1'b0;
@@ -161,10 +165,19 @@ module prx_loop_filter (
     end
   end
 
+  // Set while the gate holds for the loop's closing or a search, until the gate opens
+  always_ff @(posedge clk) begin
+    if (rst || !loop_closed || searching) begin
+      settling <= 1'b1;
+    end else if (!gated) begin
+      settling <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || !loop_closed || searching || (holding && age_now == 11'(REARM_CYCLES)) || rearm_lost) begin
       gated <= 1'b1;
-    end else if (checker_reseed || clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
+    end else if ((checker_reseed && !settling) || clean_streak >= (searched ? 8'(SETTLE_LONG) : 8'(SETTLE_SHORT))) begin
       gated <= 1'b0;
     end
   end
