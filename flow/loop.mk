@@ -199,17 +199,22 @@ channel-loop-sim: $(CELL_MODELS)
 LOOP_RELEASE_PATCH ?= tests/cases/release_1_2_loop.patch
 LOOP_RELEASE_1_3_PATCH ?= tests/cases/release_1_3_loop.patch
 LOOP_RELEASE_1_4_PATCH ?= tests/cases/release_1_4_loop.patch
+LOOP_RELEASE_1_5_PATCH ?= tests/cases/release_1_5_loop.patch
 
 # Generator of the patches: the difference from this tree's sources to release 1.2's (commit
-# a4f9158), to release 1.3's (commit 2cf4d61) and to release 1.4's (commit 3b2a202). Release
-# 1.4's patch takes all of rtl/ and model/ back, since the mend after it reaches beyond the files
-# of the earlier ones.
+# a4f9158), to release 1.3's (commit 2cf4d61), to release 1.4's (commit 3b2a202) and to release
+# 1.5's (commit 5caf655). Release 1.4's patch takes all of rtl/ and model/ back, since the mend
+# after it reaches beyond the files of the earlier ones. Release 1.5 differs from this tree in
+# the loop filter's lock gate and its model alone. Every patch is made again whenever the sources
+# that it covers change.
 LOOP_RELEASE_1_2_COMMIT := a4f9158
 LOOP_RELEASE_1_3_COMMIT := 2cf4d61
 LOOP_RELEASE_1_4_COMMIT := 3b2a202
+LOOP_RELEASE_1_5_COMMIT := 5caf655
 LOOP_RELEASE_FILES := rtl/prx_channel.sv rtl/prx_dsp.sv rtl/prx_lms.sv rtl/prx_loop_filter.sv \
   rtl/prx_prbs_checker.sv model/prx_channel_model.sv model/prx_top_model.sv
 LOOP_RELEASE_1_4_FILES := rtl model
+LOOP_RELEASE_1_5_FILES := rtl/prx_loop_filter.sv model/prx_channel_model.sv
 
 # $(call loop_release_patch,PATCH,COMMIT,RELEASE,FILES)
 define loop_release_patch
@@ -224,6 +229,7 @@ loop-release-patch:
 	$(call loop_release_patch,$(LOOP_RELEASE_PATCH),$(LOOP_RELEASE_1_2_COMMIT),1.2,$(LOOP_RELEASE_FILES))
 	$(call loop_release_patch,$(LOOP_RELEASE_1_3_PATCH),$(LOOP_RELEASE_1_3_COMMIT),1.3,$(LOOP_RELEASE_FILES))
 	$(call loop_release_patch,$(LOOP_RELEASE_1_4_PATCH),$(LOOP_RELEASE_1_4_COMMIT),1.4,$(LOOP_RELEASE_1_4_FILES))
+	$(call loop_release_patch,$(LOOP_RELEASE_1_5_PATCH),$(LOOP_RELEASE_1_5_COMMIT),1.5,$(LOOP_RELEASE_1_5_FILES))
 
 LOOP_TEST := $(LOOP_WORK)/test
 LOOP_RELEASE := $(LOOP_TEST)/release_1_2
