@@ -246,6 +246,26 @@ module prx_channel_loop_tb;
   localparam int PATTERN_LOSS_LIMIT = 1000;
   localparam int LOSS_TO_WRITE_CYCLES = 4;
 
+  // Pattern loss: the line's change a few cycles into a block of 64 checked
+  // cycles, and the write's request from 5 cycles ahead of that block's end,
+  // as STATUS shows it, to 2 cycles after it, twice over after the first switch
+  localparam int BLOCK_CYCLES = 64;
+  localparam int CHANGE_INTO_BLOCK = 8;
+  localparam int LOSS_OFFSET_FIRST = -5;
+  localparam int LOSS_OFFSETS = 8;
+  localparam int SWITCH_COUNT = 17;
+  localparam int SWITCH_HOLD_CYCLES = 1000;
+  localparam int COUNT_SETTLE_CYCLES = 12;
+
+  // Enables: the rates of the enable sweep, a lock wait that goes on past the
+  // bound so that slow enables are measured too, and the hold from the lock
+  int ENABLE_RATES[$] = '{-5000, -2500, -1000, -500, -300, -100, 0, 100};
+  localparam int ENABLE_COUNT = 40;
+  localparam int ENABLE_SETTLE_CYCLES = 2000;
+  localparam int ENABLE_WAIT_LIMIT = 40000;
+  localparam int ENABLE_HOLD_CYCLES = 2000;
+  localparam int LATE_WRITE_MAX = 300;
+
   // A loss of lock lasts at least 33 cycles, the 32 clean cycles of a new lock
   // and the flag, so STATUS read every 16 cycles sees every one
   localparam int LOCK_POLL = 16;
@@ -352,6 +372,8 @@ module prx_channel_loop_tb;
   logic [31:0] events_base;
   longint      events_seen_base;
   longint      window_start;
+  int          window_errors;
+  int          window_events;
 
   task automatic start_window(logic [31:0] errors_from, logic [31:0] events_from);
     losses = 0;
@@ -406,6 +428,8 @@ module prx_channel_loop_tb;
     end
     read_reg(REG_ERR_SYMBOLS, errors);
     read_reg(REG_EVENTS, events);
+    window_errors = int'(32'(errors - errors_base));
+    window_events = int'(32'(events - events_base));
     $display("%s: errored symbols %0d, lock losses %0d, events %0d over %0d cycles", figures ? "measured" : what,
              32'(errors - errors_base), losses, 32'(events - events_base), cycle - window_start);
     if (first_error >= 0)
@@ -882,6 +906,312 @@ module prx_channel_loop_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // enables: the bring-up of the integration notes at the nominal rate, then
+  // +enables re-enables (ENABLE_COUNT by default). Each disables the channel,
+  // moves the source to one of ENABLE_RATES (or to +ppm), writes back the kept
+  // taps and h1, LOOP 0x0001 or 0x0202 and a random start phase, and enables
+  // the channel in one CTRL write with cdr_en set and adapt_en set or clear.
+  // +flip=enable (the default) selects the other pattern in the disabling write
+  // and the line's in the enabling one. +flip=late keeps the other pattern in
+  // the enabling write and selects the line's in a second write 2 to 300 cycles
+  // after it, 2 being the earliest request after an access. +flip=none changes
+  // no pattern and starts one enable in two from the symbol centre. Each
+  // enable must lock within REENABLE_LOCK_LIMIT cycles of its request and hold
+  // ENABLE_HOLD_CYCLES from the lock without an errored symbol, a loss of lock
+  // or an event.
+  task automatic test_enables();
+    int          enables;
+    string       flip;
+    real         fixed_ppm;
+    bit          rate_fixed;
+    longint      locked_at;
+    longint      enabled;
+    longint      second_write;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] events;
+    logic [31:0] loop_word;
+    logic [31:0] start_phase;
+    bit          adapt;
+    bit          from_centre;
+    real         ppm;
+    int          late_cycles;
+    longint      lock_cycles;
+    longint      lock_list[$];
+    longint      longest;
+    string       longest_text;
+    string       setting;
+    int          unlocked;
+    int          slow;
+    int          errored_enables;
+    int          errored_symbols;
+    int          event_enables;
+    int          loss_enables;
+
+    if (!$value$plusargs("enables=%d", enables))
+      enables = ENABLE_COUNT;
+    if (!$value$plusargs("flip=%s", flip))
+      flip = "enable";
+    rate_fixed = $value$plusargs("ppm=%f", fixed_ppm);
+    if (flip != "enable" && flip != "late" && flip != "none") begin
+      fail($sformatf("+flip=%s, enable, late or none expected", flip));
+      return;
+    end
+    set_watchdog(8000 + ADAPT_CYCLES + ENABLE_SETTLE_CYCLES
+                 + enables * (RAMP_CYCLES + 400 + LATE_WRITE_MAX + ENABLE_WAIT_LIMIT + ENABLE_HOLD_CYCLES));
+
+    // Bring-up
+    set_line();
+    stream_on = 1'b1;
+    reset_channel();
+    check_taps();
+    integration_bring_up(locked_at);
+    if (locked_at < 0) begin
+      fail($sformatf("enables: no lock within %0d cycles with the loop open", BRING_UP_LOCK_LIMIT));
+      return;
+    end
+    write_reg(REG_THRESH, 32'd0);
+    start_window(32'd0, 32'd0);
+    watch(ENABLE_SETTLE_CYCLES);
+    judge_window("enables, bring-up", 1'b0);
+    if (failures > 0)
+      return;
+    for (int k = 0; k < ffe_taps; k++)
+      read_reg(REG_COEF0 + 12'(k), kept_taps[k]);
+    read_reg(REG_H1, kept_h1);
+    report_taps("enables, loop closed");
+
+    longest = -1;
+    unlocked = 0;
+    slow = 0;
+    errored_enables = 0;
+    errored_symbols = 0;
+    event_enables = 0;
+    loss_enables = 0;
+    for (int index = 1; index <= enables; index++) begin
+      ppm = rate_fixed ? fixed_ppm : real'(ENABLE_RATES[rng.below(ENABLE_RATES.size())]);
+      loop_word = rng.below(2) == 0 ? 32'h0000_0001 : 32'h0000_0202;
+      adapt = rng.below(2) == 0;
+      from_centre = flip == "none" && rng.below(2) == 0;
+      late_cycles = flip == "late" ? rng.range(2, LATE_WRITE_MAX) : 0;
+
+      // Disable, with the other pattern unless +flip=none, and move the source
+      write_reg(REG_CTRL, ctrl_word(1'b0, 1'b1, 1'b1, flip == "none" ? prbs31 : !prbs31));
+      line.ramp_to(ppm, 18.0 * real'(cycle), 18.0 * real'(RAMP_CYCLES));
+      tick(RAMP_CYCLES + 100);
+
+      for (int k = 0; k < ffe_taps; k++)
+        write_reg(REG_COEF0 + 12'(k), kept_taps[k]);
+      write_reg(REG_H1, kept_h1);
+      write_reg(REG_LOOP, loop_word);
+      start_phase = from_centre ? centre_phase() : random_phase();
+      write_reg(REG_PHASE_INIT, start_phase);
+
+      // Nothing is counted while the checker is unlocked, so the counts here are the hold's base
+      read_reg(REG_ERR_SYMBOLS, errors);
+      read_reg(REG_EVENTS, events);
+      start_window(errors, events);
+      write_reg(REG_CTRL, ctrl_word(1'b1, 1'b1, adapt, flip == "late" ? !prbs31 : prbs31));
+      enabled = last_request;
+
+      if (flip == "late") begin
+        second_write = enabled + longint'(late_cycles);
+        while (cycle + 2 <= second_write) begin
+          read_reg(REG_STATUS, status);
+          if (status[0]) begin
+            fail($sformatf("enable %0d: locked on the other pattern in cycle %0d", index, last_request + 1));
+            break;
+          end
+        end
+        tick(int'(second_write - cycle));
+        write_reg(REG_CTRL, ctrl_word(1'b1, 1'b1, adapt, prbs31));
+      end
+
+      setting = $sformatf("ppm=%0.0f loop=%04h adapt=%0d start=%s pattern_write=%0d", ppm, loop_word[15:0], adapt,
+                          from_centre ? "centre" : "random", late_cycles);
+      wait_lock(enabled, ENABLE_WAIT_LIMIT, locked_at);
+      if (locked_at < 0) begin
+        $display("enable %0d: %s lock=none", index, setting);
+        fail($sformatf("enable %0d: no lock within %0d cycles of the request at %0.0f ppm", index, ENABLE_WAIT_LIMIT,
+                       ppm));
+        unlocked++;
+        continue;
+      end
+      lock_cycles = locked_at - enabled;
+      lock_list.push_back(lock_cycles);
+      if (lock_cycles > longest) begin
+        longest = lock_cycles;
+        longest_text = $sformatf("enable %0d at %0.0f ppm, LOOP %04h, adapt_en %0d", index, ppm, loop_word[15:0],
+                                 adapt);
+      end
+      if (lock_cycles > longint'(REENABLE_LOCK_LIMIT)) begin
+        fail($sformatf("enable %0d: locked %0d cycles after the request, bound %0d", index, lock_cycles,
+                       REENABLE_LOCK_LIMIT));
+        slow++;
+      end
+
+      watch(ENABLE_HOLD_CYCLES - int'(cycle - locked_at));
+      judge_window($sformatf("enable %0d, locked in cycle %0d", index, locked_at), 1'b0);
+      $display("enable %0d: %s lock=%0d errors=%0d events=%0d losses=%0d", index, setting, lock_cycles, window_errors,
+               window_events, losses);
+      errored_symbols += window_errors;
+      if (window_errors != 0)
+        errored_enables++;
+      if (window_events != 0)
+        event_enables++;
+      if (losses != 0)
+        loss_enables++;
+    end
+
+    lock_list.sort();
+    if (lock_list.size() > 0)
+      $display("measured: enables locked %0d of %0d, longest %0d cycles (%s), median %0d", lock_list.size(), enables,
+               longest, longest_text, lock_list[lock_list.size() / 2]);
+    $display("measured: enables without lock %0d, over the bound of %0d cycles %0d", unlocked, REENABLE_LOCK_LIMIT,
+             slow);
+    $display("measured: enables with errored symbols %0d (%0d symbols), with events %0d, with lock losses %0d",
+             errored_enables, errored_symbols, event_enables, loss_enables);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // pattern_loss: a locked channel at the nominal rate, its loop closed for
+  // SETTLED_CYCLES, whose line changes pattern +switches times (SWITCH_COUNT by
+  // default), each change followed by a CTRL write of the new pattern with the
+  // other fields as they were. The checker drops lock by itself at the end of a
+  // block of 64 checked cycles, and its blocks run from its lock, so with a word
+  // in every cycle the loss falls a whole number of blocks after the lock that
+  // STATUS shows. The first switch writes a few cycles after the loss that
+  // STATUS shows, as pattern_change does. Each later one changes the line
+  // CHANGE_INTO_BLOCK cycles into a block, which is then errored to its end,
+  // and requests the write at an offset from that end: the offsets take every
+  // value from LOSS_OFFSET_FIRST on in turn. STATUS shows the lock only to
+  // within two cycles, and a write acts in the cycle after its request, so the
+  // window is wide enough that some requests put the write's reseed in the
+  // cycle of the checker's own loss, and others just ahead of it and after it
+  // (offset -2 does so on the RTL). Every switch must relock within
+  // PATTERN_RELOCK_LIMIT cycles of its request and then hold without an
+  // errored symbol, a loss of lock or an event for SWITCH_HOLD_CYCLES.
+  task automatic test_pattern_loss();
+    bit          done;
+    int          switches;
+    bit          line31;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] events;
+    longint      changed_at;
+    longint      block_start;
+    longint      predicted;
+    longint      lost_at;
+    longint      requested;
+    longint      counted_at;
+    longint      locked_at;
+    longint      relocked;
+    longint      relock_cycles;
+    longint      longest;
+    int          offset;
+    int          slow;
+    string       timing;
+    string       longest_timing;
+
+    if (!$value$plusargs("switches=%d", switches))
+      switches = SWITCH_COUNT;
+    set_watchdog(8000 + SETTLED_CYCLES + switches * (3 * BLOCK_CYCLES + PATTERN_LOSS_LIMIT + PATTERN_RELOCK_LIMIT + 200
+                                                     + SWITCH_HOLD_CYCLES));
+    nominal_bring_up(ADAPT_CYCLES, done);
+    if (!done)
+      return;
+    tick(SETTLED_CYCLES);
+
+    line31 = prbs31;
+    relocked = -1;
+    longest = -1;
+    slow = 0;
+    for (int index = 0; index < switches; index++) begin
+      line31 = !line31;
+      lost_at = -1;
+      if (index == 0) begin
+        line.set_pattern(line31);
+        changed_at = cycle + longint'(latency);
+        while (cycle - changed_at <= longint'(PATTERN_LOSS_LIMIT)) begin
+          read_reg(REG_STATUS, status);
+          if (!status[0]) begin
+            lost_at = last_request + 1;
+            break;
+          end
+        end
+        if (lost_at < 0) begin
+          fail($sformatf("pattern_loss: still locked %0d cycles after the line changed its pattern", PATTERN_LOSS_LIMIT));
+          return;
+        end
+        tick(LOSS_TO_WRITE_CYCLES);
+        requested = cycle;
+        predicted = lost_at;
+        timing = $sformatf("offset=after lost=%0d", lost_at - changed_at);
+      end else begin
+        // The line changes CHANGE_INTO_BLOCK cycles into the next block that leaves time for the ADC latency
+        block_start = relocked + longint'(BLOCK_CYCLES) * ((cycle + longint'(latency) - longint'(CHANGE_INTO_BLOCK)
+                                                           - relocked + longint'(BLOCK_CYCLES) - 1) / longint'(BLOCK_CYCLES));
+        tick(int'(block_start + longint'(CHANGE_INTO_BLOCK) - longint'(latency) - cycle));
+        line.set_pattern(line31);
+        changed_at = cycle + longint'(latency);
+        predicted = block_start + longint'(BLOCK_CYCLES);
+        offset = LOSS_OFFSET_FIRST + (index - 1) % LOSS_OFFSETS;
+        requested = predicted + longint'(offset);
+
+        // STATUS back to back up to the request. A loss seen more than a cycle off the
+        // predicted one means that the bench has lost step with the checker's blocks.
+        while (cycle + 2 <= requested) begin
+          read_reg(REG_STATUS, status);
+          if (!status[0] && lost_at < 0)
+            lost_at = last_request + 1;
+        end
+        tick(int'(requested - cycle));
+        if (lost_at >= 0 ? lost_at < predicted - 1 || lost_at > predicted + 1 : offset >= 2)
+          fail($sformatf("pattern_loss: switch %0d lost lock in cycle %0d, the bench predicted cycle %0d", index, lost_at,
+                         predicted));
+        timing = $sformatf("offset=%0d", offset);
+      end
+
+      write_reg(REG_CTRL, ctrl_word(1'b1, 1'b1, 1'b1, line31));
+
+      // The errored block is counted by the time the checker is unlocked, well ahead of the relock
+      counted_at = (requested > predicted ? requested : predicted) + longint'(COUNT_SETTLE_CYCLES);
+      tick(int'(counted_at - cycle));
+      read_reg(REG_ERR_SYMBOLS, errors);
+      wait_lock(requested, PATTERN_RELOCK_LIMIT + 200, locked_at);
+      if (locked_at < 0) begin
+        $display("switch %0d: %s relock=none", index, timing);
+        fail($sformatf("pattern_loss: switch %0d, no lock within %0d cycles of the write", index,
+                       PATTERN_RELOCK_LIMIT + 200));
+        return;
+      end
+      relock_cycles = locked_at - requested;
+      if (relock_cycles > longest) begin
+        longest = relock_cycles;
+        longest_timing = $sformatf("switch %0d, %s", index, timing);
+      end
+      if (relock_cycles > longint'(PATTERN_RELOCK_LIMIT)) begin
+        slow++;
+        fail($sformatf("pattern_loss: switch %0d, %s, locked %0d cycles after the write, bound %0d", index, timing,
+                       relock_cycles, PATTERN_RELOCK_LIMIT));
+      end
+
+      // Events of the errored block's codeword may come up to the relock
+      read_reg(REG_EVENTS, events);
+      start_window(errors, events);
+      watch(SWITCH_HOLD_CYCLES);
+      judge_window($sformatf("switch %0d, PRBS%0dQ at the port in cycle %0d, request in cycle %0d", index,
+                             line31 ? 31 : 13, changed_at, requested), 1'b0);
+      $display("switch %0d: %s relock=%0d errors=%0d events=%0d losses=%0d", index, timing, relock_cycles,
+               window_errors, window_events, losses);
+      relocked = locked_at;
+    end
+
+    $display("measured: %0d switches, longest relock %0d cycles after the request (%s, bound %0d), %0d over the bound",
+             switches, longest, longest_timing, PATTERN_RELOCK_LIMIT, slow);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -931,6 +1261,8 @@ module prx_channel_loop_tb;
         "bring_up": test_bring_up();
         "pattern_write": test_pattern_write();
         "pattern_change": test_pattern_change();
+        "enables": test_enables();
+        "pattern_loss": test_pattern_loss();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
