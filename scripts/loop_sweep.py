@@ -17,6 +17,16 @@ to an earlier release) over these sets:
                   2 to 7, both patterns, at line phases
   pattern_change  the line's own change of pattern, then a pattern write, at 3 and 7 taps, both
                   patterns, latencies 2 to 7, at line phases
+  enable_pattern  40 enables a run at rates of the specified range, each disabling write selecting
+                  the other pattern and each enabling write the line's, 3 and 7 taps, both patterns
+  enable_late     the same with the enabling write keeping the other pattern and a second write
+                  selecting the line's 2 to 300 cycles after it
+  pattern_loss    the line's own changes of pattern with pattern writes whose requests fall in
+                  every cycle of a window around the checker's loss of lock, 3 and 7 taps, both
+                  patterns, latencies 2 to 7, at line phases
+  enable_rates    40 enables a run at each of the eight rates of ENABLE_RATES, without a change of
+                  pattern, with one in the enabling write and with one in a later write, 3 and 7
+                  taps, the pattern alternating with the seed
 
 The line phases are fractions of a UI drawn from the run's other arguments, so that a set always
 gives the same runs, and never on the ADC's 1/64 UI grid. A run passes on the bench's own verdict;
@@ -27,10 +37,14 @@ Not part of CI or of the release run.
 
 import argparse
 import concurrent.futures
+import csv
 import json
+import math
 import os
 import random
+import re
 import shlex
+import statistics
 import subprocess
 import sys
 from pathlib import Path
@@ -40,6 +54,13 @@ BENCH_FILES = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
                "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/prx_tb_pkg.sv", "tests/prx_channel_loop_tb.sv"]
 TAPS7_TOP = "tests/prx_channel_loop_taps7.sv"
 PERIOD_NS = 0.6776
+ENABLE_RATES = (-5000, -2500, -1000, -500, -300, -100, 0, 100)
+ENABLE_FLIPS = {"enable_pattern": "enable", "enable_late": "late"}
+# The bench's bounds: lock after an enable, and relock after a pattern write
+ENABLE_LOCK_LIMIT = 13000
+PATTERN_RELOCK_LIMIT = 46
+# One line per enable or per pattern switch, as the enables and pattern_loss tests print them
+RECORD = re.compile(r"^(enable|switch) (\d+): (.*)$")
 
 
 def line_phase(*key):
@@ -88,6 +109,23 @@ def runs(sweep, seeds):
                     for pattern in (13, 31):
                         yield ["+test=pattern_change", f"+taps={taps}", f"+latency={latency}", f"+pattern={pattern}",
                                line_phase(sweep, taps, latency, pattern, seed), f"+seed={seed}"]
+        elif sweep in ENABLE_FLIPS:
+            for taps in (3, 7):
+                for pattern in (13, 31):
+                    yield ["+test=enables", f"+flip={ENABLE_FLIPS[sweep]}", f"+taps={taps}", f"+pattern={pattern}",
+                           f"+seed={seed}"]
+        elif sweep == "pattern_loss":
+            for taps in (3, 7):
+                for latency in range(2, 8):
+                    for pattern in (13, 31):
+                        yield ["+test=pattern_loss", f"+taps={taps}", f"+latency={latency}", f"+pattern={pattern}",
+                               line_phase(sweep, taps, latency, pattern, seed), f"+seed={seed}"]
+        elif sweep == "enable_rates":
+            for ppm in ENABLE_RATES:
+                for flip in ("none", "enable", "late"):
+                    for taps in (3, 7):
+                        yield ["+test=enables", f"+flip={flip}", f"+ppm={ppm}", f"+taps={taps}",
+                               f"+pattern={13 if seed % 2 else 31}", f"+seed={seed}"]
 
 
 def simulator():
@@ -113,20 +151,76 @@ def simulate(work, rtl, plusargs):
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=900).returncode
     verdict = None
     first_fail = None
+    records = []
     for text in log.read_text(errors="replace").splitlines():
         if text.startswith("BENCH PASS") or text.startswith("BENCH FAIL"):
             verdict = text
             if text.startswith("BENCH FAIL") and first_fail is None:
                 first_fail = text
+        match = RECORD.match(text)
+        if match:
+            record = dict(field.split("=", 1) for field in match.group(3).split())
+            record.update(run=label, kind=match.group(1), index=match.group(2))
+            records.append(record)
     passed = status == 0 and verdict == "BENCH PASS" and first_fail is None
     detail = first_fail or verdict or f"no verdict, exit {status}"
-    return label, passed, f"{detail} ({log})"
+    return label, passed, f"{detail} ({log})", records
+
+
+def percentile(values, fraction):
+    return values[max(0, math.ceil(fraction * len(values)) - 1)]
+
+
+def summarize_enables(records):
+    locked = [record for record in records if record["lock"] != "none"]
+    print(f"enables: {len(records)}, without lock {len(records) - len(locked)}")
+    if not locked:
+        return
+    cycles = sorted(int(record["lock"]) for record in locked)
+    longest = max(locked, key=lambda record: int(record["lock"]))
+    print(f"lock cycles from the enabling request: median {statistics.median_low(cycles)}, "
+          f"99th percentile {percentile(cycles, 0.99)}, longest {longest['lock']} "
+          f"({longest['ppm']} ppm, LOOP {longest['loop']}, adapt {longest['adapt']}, start {longest['start']}, "
+          f"run {longest['run']}, enable {longest['index']})")
+    for bound in (12000, ENABLE_LOCK_LIMIT, 15000, 20000):
+        over = [record for record in locked if int(record["lock"]) > bound]
+        rates = sorted({int(record["ppm"]) for record in over})
+        print(f"over {bound} cycles: {len(over)}" + (f" (at {', '.join(str(rate) for rate in rates)} ppm)" if over else ""))
+    errored = [record for record in locked if int(record["errors"]) > 0]
+    print(f"with errored symbols after the lock: {len(errored)} ({sum(int(record['errors']) for record in errored)} "
+          f"symbols), with events {sum(1 for record in locked if int(record['events']) > 0)}, "
+          f"with losses of lock {sum(1 for record in locked if int(record['losses']) > 0)}")
+    for record in errored:
+        print(f"  {record['run']} enable {record['index']}: {record['ppm']} ppm, LOOP {record['loop']}, adapt "
+              f"{record['adapt']}, pattern write {record['pattern_write']}, lock {record['lock']}, "
+              f"{record['errors']} errored symbols")
+    print("rate  enables  median  longest  errored")
+    for rate in sorted({int(record["ppm"]) for record in records}):
+        at_rate = [record for record in records if int(record["ppm"]) == rate]
+        rate_cycles = sorted(int(record["lock"]) for record in at_rate if record["lock"] != "none")
+        print(f"{rate:5d}  {len(at_rate):7d}  {statistics.median_low(rate_cycles) if rate_cycles else '-':>6}  "
+              f"{rate_cycles[-1] if rate_cycles else '-':>7}  "
+              f"{sum(1 for record in at_rate if record['lock'] != 'none' and int(record['errors']) > 0):7d}")
+
+
+def summarize_switches(records):
+    relocked = [record for record in records if record["relock"] != "none"]
+    slow = [record for record in relocked if int(record["relock"]) > PATTERN_RELOCK_LIMIT]
+    print(f"switches: {len(records)}, without relock {len(records) - len(relocked)}, relock over "
+          f"{PATTERN_RELOCK_LIMIT} cycles {len(slow)}, with errored symbols "
+          f"{sum(1 for record in relocked if int(record['errors']) > 0)}")
+    for offset in sorted({record["offset"] for record in records},
+                         key=lambda text: (text == "after", 0 if text == "after" else int(text))):
+        at_offset = [int(record["relock"]) for record in relocked if record["offset"] == offset]
+        if at_offset:
+            print(f"offset {offset}: {len(at_offset)} switches, relock {min(at_offset)} to {max(at_offset)} cycles")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sweep", choices=["post30", "pause", "reenable", "phase", "post30_phase", "post20",
-                                          "pattern_change"])
+                                          "pattern_change", "enable_pattern", "enable_late", "pattern_loss",
+                                          "enable_rates"])
     parser.add_argument("--seeds", default="1-8", help="first-last")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--work", default="build/loop_sweep")
@@ -139,13 +233,29 @@ def main():
     rtl = [options.rtl + path[len("rtl"):] if path.startswith("rtl/") else path
            for path in json.loads((ROOT / "designs/prx_channel.json").read_text())["files"]]
     failed = 0
+    records = []
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         jobs = [pool.submit(simulate, work, rtl, plusargs) for plusargs in runs(options.sweep, range(first, last + 1))]
         for job in jobs:
-            label, passed, detail = job.result()
+            label, passed, detail, run_records = job.result()
             print(f"{'PASS' if passed else 'FAIL'} {label}: {detail}")
             failed += 0 if passed else 1
+            records += run_records
     print(f"{len(jobs) - failed} passed, {failed} failed")
+
+    # Enables and pattern switches one by one, in a table beside the logs and summed up here
+    if records:
+        fields = sorted({field for record in records for field in record})
+        with open(work / "records.csv", "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fields)
+            writer.writeheader()
+            writer.writerows(records)
+        enables = [record for record in records if record["kind"] == "enable"]
+        switches = [record for record in records if record["kind"] == "switch"]
+        if enables:
+            summarize_enables(enables)
+        if switches:
+            summarize_switches(switches)
     return 1 if failed else 0
 
 
