@@ -1,5 +1,5 @@
 # Timing-loop bench of the partition and the strip bench's levels_ssc run, on the RTL, on the final
-# netlists and on releases 1.2, 1.3 and 1.4's RTL
+# netlists and on releases 1.2, 1.3, 1.4 and 1.5's RTL
 
 LOOP_WORK := $(VERIFY)/loop
 LOOP_BENCH := prx_channel_loop_tb
@@ -92,10 +92,27 @@ LOOP_CHANGE_RUNS := '+test=pattern_change +seed=1' \
 LOOP_CHANGE_TAPS7_RUNS := '+test=pattern_change +taps=7 +seed=2' \
   '+test=pattern_change +taps=7 +latency=5 +pattern=13 +line_phase=0.4392 +seed=2'
 
+# The lock gate that release 1.5 opened on a pattern write whatever had set it: enables whose
+# disabling write selects the other pattern and whose enabling write the line's (+flip=enable), or
+# whose enabling write keeps the other pattern and a second write 2 to 300 cycles later selects the
+# line's (+flip=late), at rates from -5,000 to +100 ppm, and pattern writes requested in every cycle
+# of a window around the checker's own loss of lock (pattern_loss). Each run fails on release 1.5's
+# sources. The netlist runs LOOP_GATE_RUNS only, the shortest failing 3-tap run of each case, since
+# a netlist simulates several times slower. LOOP_GATE_RTL_RUNS, 40 enables a run and the full
+# window twice over, and the 7-tap runs run on the RTL alone.
+LOOP_GATE_RUNS := '+test=enables +flip=enable +enables=3 +pattern=31 +seed=21' \
+  '+test=enables +flip=late +enables=6 +pattern=31 +seed=13' '+test=pattern_loss +switches=5 +seed=1'
+LOOP_GATE_RTL_RUNS := '+test=enables +flip=enable +pattern=13 +seed=32' \
+  '+test=enables +flip=late +pattern=31 +seed=24' \
+  '+test=pattern_loss +latency=7 +pattern=13 +line_phase=0.2086 +seed=2'
+LOOP_GATE_TAPS7_RUNS := '+test=enables +flip=enable +taps=7 +pattern=31 +seed=3' \
+  '+test=enables +flip=late +taps=7 +pattern=31 +seed=10' '+test=pattern_loss +taps=7 +seed=2'
+
 LOOP_CHANNEL_RUNS = $(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS) $(LOOP_FAULT_RUNS) $(LOOP_WRITE_RUNS) \
-  $(LOOP_PHASE_RUNS) $(LOOP_CHANGE_RUNS)
+  $(LOOP_PHASE_RUNS) $(LOOP_CHANGE_RUNS) $(LOOP_GATE_RUNS)
+LOOP_CHANNEL_RTL_RUNS = $(LOOP_CHANNEL_RUNS) $(LOOP_GATE_RTL_RUNS)
 LOOP_CHANNEL_TAPS7_RUNS = $(LOOP_TAPS7_RUNS) $(LOOP_FAULT_TAPS7_RUNS) $(LOOP_PHASE_TAPS7_RUNS) \
-  $(LOOP_CHANGE_TAPS7_RUNS)
+  $(LOOP_CHANGE_TAPS7_RUNS) $(LOOP_GATE_TAPS7_RUNS)
 
 LOOP_RTL_SIM = $(SIM) $(LOOP_RTL) $(LOOP_FILES) $(call sim_top,$(LOOP_BENCH))
 LOOP_TAPS7_SIM = $(LOOP_RTL_SIM) tests/$(LOOP_TAPS7_TOP).sv $(call sim_top,$(LOOP_TAPS7_TOP))
@@ -166,7 +183,7 @@ loop_need_bench = test -n "$(LOOP_FILES)" -a -n "$(LOOP_SIGNOFF_RUNS)" || \
 channel-loop-sim-rtl:
 	@$(loop_need_bench)
 	@passed=0; failed=0; \
-	$(call loop_runs,$(LOOP_WORK)/rtl,$(LOOP_RTL_SIM),$(LOOP_CHANNEL_RUNS),pass); \
+	$(call loop_runs,$(LOOP_WORK)/rtl,$(LOOP_RTL_SIM),$(LOOP_CHANNEL_RTL_RUNS),pass); \
 	$(call loop_runs,$(LOOP_WORK)/rtl_taps7,$(LOOP_TAPS7_SIM),$(LOOP_CHANNEL_TAPS7_RUNS),pass); \
 	$(call loop_runs,$(LOOP_WORK)/rtl_top,$(STRIP_RTL_SIM),$(LOOP_TOP_RUNS),pass); \
 	$(loop_total)
@@ -186,8 +203,9 @@ channel-loop-sim: $(CELL_MODELS)
 # written against this tree's sources, so that it takes them back to that release. Release 1.2's
 # sources must fail the runs that the timing-loop mend of release 1.3 added, release 1.3's the
 # runs of the clean lines that it decided with errors (LOOP_FAULT_RUNS and LOOP_FAULT_TAPS7_RUNS),
-# and release 1.4's the runs off the command grid, at SLICER 32 on 7 taps and of the pattern change.
-# Runs that the old sources pass too are listed below by their labels. Release 1.2 passes the lines
+# release 1.4's the runs off the command grid, at SLICER 32 on 7 taps and of the pattern change, and
+# release 1.5's the runs of the lock gate. Runs that the old sources pass too are listed below by
+# their labels. Release 1.2 passes the lines
 # at 6, 6.5 and 9 LSB a level and the first postcursor of 0.3 at 3 taps and seed 1, which it decides
 # without error, the re-enable above the nominal rate, from which it locks, and the bring-up of the
 # integration notes, whose one SSC period at 8 LSB a level it passes. Release 1.3 passes the line of
@@ -195,7 +213,8 @@ channel-loop-sim: $(CELL_MODELS)
 # enough, and the 7-tap pauses whose relock came after the taps had settled. Release 1.4 passes the
 # reference line on the grid, where every run closed the loop with tap 2 at -4 and h1 at 3, and off
 # it with that closing or with a walk of tap 2 and h1 that left the eye open, and the line of 0.2 at
-# 7 taps on the one seed and phase where tap 2 stopped near +15.
+# 7 taps on the one seed and phase where tap 2 stopped near +15. Release 1.5 fails every run of the
+# lock gate.
 LOOP_RELEASE_PATCH ?= tests/cases/release_1_2_loop.patch
 LOOP_RELEASE_1_3_PATCH ?= tests/cases/release_1_3_loop.patch
 LOOP_RELEASE_1_4_PATCH ?= tests/cases/release_1_4_loop.patch
@@ -235,6 +254,7 @@ LOOP_TEST := $(LOOP_WORK)/test
 LOOP_RELEASE := $(LOOP_TEST)/release_1_2
 LOOP_RELEASE_1_3 := $(LOOP_TEST)/release_1_3
 LOOP_RELEASE_1_4 := $(LOOP_TEST)/release_1_4
+LOOP_RELEASE_1_5 := $(LOOP_TEST)/release_1_5
 LOOP_RELEASE_1_2_PASSES := test=reenable_rate,ppm=100,seed=1 test=ssc_level,line=post30,lsb=7,seed=1 \
   test=bring_up,seed=1 test=ssc_level,lsb=6,seed=1 test=ssc_level,lsb=9,seed=1 \
   test=ssc_level,lsb=6,taps=7,seed=2 test=ssc_level,lsb=6.5,taps=7,seed=2 test=ssc_level,lsb=9,taps=7,seed=2
@@ -247,6 +267,7 @@ LOOP_RELEASE_1_4_PASSES := test=ssc_level,lsb=9,latency=7,adapt=600,seed=6 test=
   test=ssc_level,lsb=8.5,latency=2,adapt=600,line_phase=0.3109,seed=1 \
   test=ssc_level,lsb=9,latency=2,line_phase=0.2617,seed=5 \
   test=ssc_level,line=post20,lsb=8,taps=7,latency=6,pattern=31,line_phase=0.5448,seed=4
+LOOP_RELEASE_1_5_PASSES :=
 
 # $(call loop_release_sources,FOLDER,WORDS) puts the copies in FOLDER in place of rtl/ and model/
 loop_release_sources = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst model/%,$(1)/model/%,$(2)))
@@ -268,6 +289,7 @@ channel-loop-sim-test:
 	$(call loop_release_copy,$(LOOP_RELEASE),$(LOOP_RELEASE_PATCH))
 	$(call loop_release_copy,$(LOOP_RELEASE_1_3),$(LOOP_RELEASE_1_3_PATCH))
 	$(call loop_release_copy,$(LOOP_RELEASE_1_4),$(LOOP_RELEASE_1_4_PATCH))
+	$(call loop_release_copy,$(LOOP_RELEASE_1_5),$(LOOP_RELEASE_1_5_PATCH))
 	@passed=0; failed=0; \
 	$(call loop_runs,$(LOOP_TEST)/channel,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_RTL_SIM)),$(LOOP_SIGNOFF_RUNS) $(LOOP_LEVEL_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/taps7,$(call loop_release_sources,$(LOOP_RELEASE),$(LOOP_TAPS7_SIM)),$(LOOP_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_2_PASSES)); \
@@ -276,6 +298,8 @@ channel-loop-sim-test:
 	$(call loop_runs,$(LOOP_TEST)/taps7_1_3,$(call loop_release_sources,$(LOOP_RELEASE_1_3),$(LOOP_TAPS7_SIM)),$(LOOP_FAULT_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_3_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/channel_1_4,$(call loop_release_sources,$(LOOP_RELEASE_1_4),$(LOOP_RTL_SIM)),$(LOOP_PHASE_RUNS) $(LOOP_CHANGE_RUNS),fail,$(LOOP_RELEASE_1_4_PASSES)); \
 	$(call loop_runs,$(LOOP_TEST)/taps7_1_4,$(call loop_release_sources,$(LOOP_RELEASE_1_4),$(LOOP_TAPS7_SIM)),$(LOOP_PHASE_TAPS7_RUNS) $(LOOP_CHANGE_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_4_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/channel_1_5,$(call loop_release_sources,$(LOOP_RELEASE_1_5),$(LOOP_RTL_SIM)),$(LOOP_GATE_RUNS) $(LOOP_GATE_RTL_RUNS),fail,$(LOOP_RELEASE_1_5_PASSES)); \
+	$(call loop_runs,$(LOOP_TEST)/taps7_1_5,$(call loop_release_sources,$(LOOP_RELEASE_1_5),$(LOOP_TAPS7_SIM)),$(LOOP_GATE_TAPS7_RUNS),fail,$(LOOP_RELEASE_1_5_PASSES)); \
 	$(loop_total)
 
 # Timing-loop study and sweeps over seeds (records loop_acquisition and loop_relock), on the RTL
