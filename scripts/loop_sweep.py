@@ -57,7 +57,7 @@ PERIOD_NS = 0.6776
 ENABLE_RATES = (-5000, -2500, -1000, -500, -300, -100, 0, 100)
 ENABLE_FLIPS = {"enable_pattern": "enable", "enable_late": "late"}
 # The bench's bounds: lock after an enable, and relock after a pattern write
-ENABLE_LOCK_LIMIT = 13000
+ENABLE_LOCK_LIMIT = 28000
 PATTERN_RELOCK_LIMIT = 46
 # One line per enable or per pattern switch, as the enables and pattern_loss tests print them
 RECORD = re.compile(r"^(enable|switch) (\d+): (.*)$")
@@ -182,7 +182,7 @@ def summarize_enables(records):
           f"99th percentile {percentile(cycles, 0.99)}, longest {longest['lock']} "
           f"({longest['ppm']} ppm, LOOP {longest['loop']}, adapt {longest['adapt']}, start {longest['start']}, "
           f"run {longest['run']}, enable {longest['index']})")
-    for bound in (12000, ENABLE_LOCK_LIMIT, 15000, 20000):
+    for bound in (12000, 15000, 20000, ENABLE_LOCK_LIMIT):
         over = [record for record in locked if int(record["lock"]) > bound]
         rates = sorted({int(record["ppm"]) for record in over})
         print(f"over {bound} cycles: {len(over)}" + (f" (at {', '.join(str(rate) for rate in rates)} ppm)" if over else ""))

@@ -215,9 +215,9 @@ module prx_channel_loop_tb;
   localparam int LEVEL_ADAPT_CYCLES = 2000;
   localparam int MIN_ADAPT_CYCLES = 600;
 
-  // Re-enable: lock, then a clean hold. The lock bound leaves room for 2,000
-  // held cycles within 15,000 of the enable.
-  localparam int REENABLE_LOCK_LIMIT = 13000;
+  // Re-enable: lock within the specification's bound of about 28,000 cycles,
+  // then a clean hold
+  localparam int REENABLE_LOCK_LIMIT = 28000;
   localparam int REENABLE_HOLD_CYCLES = 5000;
   localparam int RAMP_CYCLES = 1000;
   localparam int CLOSED_START_TRIES = 4;
@@ -226,7 +226,7 @@ module prx_channel_loop_tb;
   // a hold that passes the bottom turning point. A pause under SSC can leave the
   // frequency far enough off that the loop searches again, so the relock bound is
   // the re-enable's.
-  localparam int PAUSE_RELOCK_LIMIT = 13000;
+  localparam int PAUSE_RELOCK_LIMIT = 28000;
   localparam int PAUSE_HOLD_CYCLES = 12000;
 
   localparam int LEVEL_NOMINAL_CYCLES = 20000;
