@@ -280,7 +280,8 @@ The detector target that the loop closes with in step 8 holds through a disable 
 and so do the taps and ``H1``. The symbol centre may lie anywhere against the ADC's sampling
 grid. A channel disabled and enabled again with ``cdr_en`` set, at any
 specified rate and with any ``PHASE_INIT``, finds the frequency and relocks at the same lock
-point within about 12,000 cycles (see *Acquisition* in the specification). Before the loop has
+point within about 28,000 cycles, most within a few thousand (see *Acquisition* in the
+specification). The enabling write may also change ``prbs_sel``. Before the loop has
 first closed after reset, ``H1`` written with the channel disabled sets the target instead, so a
 channel enabled straight away with ``cdr_en`` set and ``H1`` at its reset value of 0 locks where
 the postcursor equals the precursor, which is not the eye centre of most lines.

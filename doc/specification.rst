@@ -828,24 +828,36 @@ end of an errored block or on an all-zero cycle), the loop filter holds the chec
 A line fault shorter than the hold leaves the taps that the LMS moved on the faulty line, and
 the phase, still settling when the decisions turn clean again, so a lock from the first 32
 clean cycles would count their errors. With the loop open and while software freezes the loop,
-the checker locks as usual. A ``CTRL`` write that changes ``prbs_sel`` or ``line_invert``
-reseeds the checker on a line whose taps and phase are right, so it clears the gate in the
-cycle after it acts, whatever set it before, unless one of the conditions that set the gate
-holds in the same cycle. The usual order in use is that the source changes its pattern, the
-checker drops lock by itself at the end of its errored block, and software then sets
+the checker locks as usual.
+
+A ``CTRL`` write that changes ``prbs_sel`` or ``line_invert`` reseeds the checker on a line
+whose taps and phase are right, so it opens a gate that a loss of lock or a hold set, in the
+cycle after it acts. A loss of lock that the checker decides in the cycle in which the write
+acts does not set the gate. The usual order in use is that the source changes its pattern,
+the checker drops lock by itself at the end of its errored block, and software then sets
 ``prbs_sel``. The checker then locks from the 32 clean checked cycles after the write (see
-*Line polarity*). A loss of lock and such a write each reach the loop filter as a flag of their
-own, registered with the checker's lock.
+*Line polarity*), whether its own loss came before the write or in the cycle in which it acts.
+A gate that an enable with the loop closed or
+a search set stays shut until its settling run has passed, whatever the writes, because the
+loop is still settling then. The loop filter marks such a gate with a flag that the enable and
+the search set and that clears once the gate opens. An enabling write that also changes
+``prbs_sel``, or a pattern write soon after an enable, therefore locks as any enable does. A
+loss of lock and such a write each reach the loop filter as a flag of their own, registered
+with the checker's lock.
 
 A channel enabled with its taps and ``H1`` at any specified rate, SSC included, locks within
-about 12,000 cycles and decides every checked symbol after its lock without error (records
-*loop_acquisition*, *loop_relock* and *loop_closing*). After a line fault it relocks once the
-gate's settling run has passed, within the same bound of about 12,000 cycles of the line's
-return. A channel whose decisions turn clean before its hold ends relocks within a few hundred
-cycles, and one whose phase slipped while the line was held holds for 1,024 cycles, searches
-and passes the settling run of 250, which takes thousands. In the timing-loop bench's 64 pauses
-of 200 and 300 cycles at the sample value 24 on the SSC's falling slope, the channel relocked
-201 to 6,241 cycles after the line's return (record *loop_closing*).
+about 28,000 cycles, most within a few thousand, and decides every checked symbol after its
+lock without error. Over 61,440 enables of the timing-loop bench at 3 and 7 taps and at eight
+rates from -5,000 to +100 ppm, with and without a change of ``prbs_sel`` in the enabling write or after it, the
+median lock came 1,049 cycles after the enabling write's request, 99% came within 9,269 and the
+longest took 27,031, at -100 ppm (record *loop_gate*). The 12 enables that took more than
+20,000 cycles were all at -100, 0 or +100 ppm. After a line fault the channel
+relocks once the gate's settling run has passed, within the same bound of the line's return. A
+channel whose decisions turn clean before its hold ends relocks within a few hundred cycles,
+and one whose phase slipped while the line was held holds for 1,024 cycles, searches and passes
+the settling run of 250, which takes thousands. In the timing-loop bench's 64 pauses of 200 and
+300 cycles at the sample value 24 on the SSC's falling slope, the channel relocked 201 to 6,241
+cycles after the line's return (record *loop_closing*).
 
 Both reset to 0. ``P`` has no integer part. Under a frequency offset it turns through whole UIs,
 and the ADC's clock turns with it. Each whole UI forward leaves the ADC one sample short, which
@@ -938,7 +950,9 @@ once both have settled:
 A ``CTRL`` write that changes ``line_invert`` drops lock, as one that changes ``prbs_sel`` does,
 and touches nothing else. The checker seeds from the first checker cycle after the write acts
 and locks from the 34th clean checked cycle after it, within 46 cycles of the write's
-``cfg_req``, plus one cycle for each cycle without a word. A marked drop that falls in the run
+``cfg_req``, plus one cycle for each cycle without a word, on a channel whose lock gate has opened since
+its enable or its last search. While the lock gate still holds for an enable or a search, the checker locks once the
+gate's settling run has passed (see *Acquisition*). A marked drop that falls in the run
 leaves unchecked cycles, which set the run to 0, and the lock comes up to 32 cycles later (the
 polarity bench's ``negated_taps`` relocked 51 and 53 cycles after the request on seeds 7 and 8,
 with a drop in the run, and 35 on seeds 1 to 6). When the field is written on a running
