@@ -9,22 +9,26 @@ and serves the register port. These notes give what the chip team needs to place
 it. The ports and registers are in *Eeklo-PRX ports and registers*, and the design in
 *Eeklo-PRX specification*.
 
-In release 1.5 the detector target of the partition's timing loop calibrates while the checker
-is locked and the LMS adapts with the loop open. The target has six fraction bits and a dither,
-and the closed loop keeps the phase at which the loop was open (*Eeklo-PRX specification*,
+The detector target of the partition's timing loop calibrates while the checker is locked and
+the LMS adapts with the loop open. The target has six fraction bits and a dither, and the
+closed loop keeps the phase at which the loop was open (*Eeklo-PRX specification*,
 Mueller-Muller detector). With four or more FFE taps, tap 2 adapts on the decision once the
 checker is locked and the main tap is held, at every ``SLICER`` (*Eeklo-PRX specification*, LMS
-adaptation), but the hardened partition has 3 taps, so that rule is not in its netlist. A
-``CTRL`` write that changes ``prbs_sel`` or ``line_invert`` clears the loop filter's lock gate.
-The channel then relocks within 46 cycles of the write's request, even after a loss of lock that
-the checker decided itself (*Eeklo-PRX specification*, Acquisition and Line polarity). Both
-levels were laid out again from the sources, with the partition's outline, pins and power grid
-unchanged. The figures in these notes come from release 1.5's release run (record
-*prx_signoff_12*) unless another run is named. That run built both levels on a clean clone of
-``46413ae``, ran the sign-off command on each level, then the project's own checks, and read the
+adaptation), but the hardened partition has 3 taps, so that rule is not in its netlist.
+
+In release 1.6 a ``CTRL`` write that changes ``prbs_sel`` or ``line_invert`` opens the loop
+filter's lock gate only where a loss of lock or a hold set it. The channel then relocks within
+46 cycles of the write's request, also when the checker's own loss of lock falls in the cycle in
+which the write acts. An enabling write that also changes ``prbs_sel``, or a pattern write soon
+after an enable, waits for the settling run as any enable does, so the checker no longer locks
+while the loop is still settling (*Eeklo-PRX specification*, Acquisition and Line polarity).
+Both levels were laid out again from the sources, with the partition's outline, pins and power
+grid unchanged. The figures in these notes come from release 1.6's release run (record
+*prx_signoff_13*) unless another run is named. That run built both levels on a clean clone of
+``4bf6035``, ran the sign-off command on each level, then the project's own checks, and read the
 views back with ``make views``.
 
-.. list-table:: Results of release 1.5's release run
+.. list-table:: Results of release 1.6's release run
    :header-rows: 1
    :widths: 40 30 30
 
@@ -35,28 +39,28 @@ views back with ``make views``.
      - PASS, 28 checks
      - PASS, 29 checks
    * - Setup slack at SS
-     - +17.3 ps
-     - +1.1 ps
+     - +18.5 ps
+     - +13.6 ps
    * - Hold slack at FF
-     - +9.2 ps
-     - +18.0 ps
+     - +10.0 ps
+     - +8.2 ps
    * - Power at the peak workload
-     - 57.66 mW
-     - 489.84 mW (each partition at 60 mW)
+     - 56.91 mW
+     - 489.16 mW (each partition at 60 mW)
    * - Static IR drop at 1.25 times peak power
-     - 0.575%
-     - 1.457% (2.032% with the partition's)
+     - 0.576%
+     - 1.452% (2.028% with the partition's)
    * - SLVT share of the logic cells
-     - 25.70% (10,345 of 40,257)
-     - 5.84% (1,805 of 30,914)
+     - 21.18% (8,569 of 40,459)
+     - 7.49% (1,823 of 24,344)
    * - Cells after synthesis
-     - 35,238
-     - 13,333
+     - 35,458
+     - 13,357
 
 All 25 of the project's own steps passed in that run, and ``signoff/pending`` lists no miss.
-The timing-loop bench passed all 43 of its runs on the final netlists, 42 on the partition's and
-one on both levels'. Timed flat across both levels, the block has +9.5 ps of setup slack at SS
-and +9.2 ps of hold slack at FF (``make flat-timing``).
+The timing-loop bench passed all 46 of its runs on the final netlists, 45 on the partition's and
+one on both levels'. Timed flat across both levels, the block has +18.3 ps of setup slack at SS
+and +8.2 ps of hold slack at FF (``make flat-timing``).
 
 
 Outline and pins
@@ -144,7 +148,7 @@ so the top crosses a partition on M7 only.
      - M6 straps across the whole width, see *Power*.
 
 The exact pin shapes are in the partition's abstract and in the top's DEF. The positions
-above were read from the final DEFs of release 1.5's run, and the partition's pins agree with its
+above were read from the final DEFs of release 1.6's run, and the partition's pins agree with its
 abstract in ``build/views``. The top's register port, BIST and test pins, ``clk``, ``rst_n`` and
 event link are spread over the centre's two halves, which are sized from the top's synthesized
 cells, so a change of the top's netlist can move them by a fraction of a micron. The top's south
@@ -196,31 +200,31 @@ budgets count from the mean arrival at each level's registers.
      - TT
      - FF
    * - Top: ``clk`` pin to its own registers, mean
-     - 413.7
-     - 311.3
-     - 252.6
+     - 410.7
+     - 310.2
+     - 252.3
    * - Top: ``clk`` pin to the partitions' ``clk`` pins, earliest to latest
-     - 180.0 to 217.2
+     - 170.1 to 212.8
      - not reported
-     - 117.4 to 143.5
+     - 108.5 to 138.0
    * - Partition: ``clk`` pin to its registers, mean
-     - 221.2
-     - 163.9
-     - 131.7
+     - 229.8
+     - 170.7
+     - 137.3
    * - Partition: ``clk`` pin to its registers, earliest to latest
-     - 197.5 to 243.5
-     - 146.9 to 181.3
-     - 117.8 to 147.0
+     - 205.5 to 253.7
+     - 152.5 to 188.0
+     - 122.5 to 152.8
    * - Top: ``reg_clk`` pin to its registers, mean
-     - 65.0
-     - 48.5
-     - 39.1
+     - 65.4
+     - 48.8
+     - 39.3
 
-The register figures come from the view checks of ``make views`` in release 1.5's run
-(``build/views/check.txt``, 4,970 registers in the partition, 5,216 on ``clk`` and 92 on
+The register figures come from the view checks of ``make views`` in release 1.6's run
+(``build/views/check.txt``, 4,971 registers in the partition, 5,216 on ``clk`` and 92 on
 ``reg_clk`` at the top). The arrival at the partitions' pins comes from the top's final stage
 report of that run (``6_final_summary.rpt``), which times SS and FF only, so the build holds no
-TT figure for it. The top therefore expects a partition whose registers sit about 221 ps (SS)
+TT figure for it. The top therefore expects a partition whose registers sit about 230 ps (SS)
 behind its ``clk`` pin. A partition that is built again with another insertion delay needs the
 top's tree built again from its new models, which ``make top-route`` does whenever the models
 change.
@@ -332,13 +336,14 @@ launching and capturing registers outside.
      - asynchronous
      - synchronized inside
 
-The top's sign-off in release 1.5's run met every budget. The ``clk`` ports hold the top's
-tightest setup path, from ``adc2_valid`` into channel 2, so their worst slack against the
+The top's sign-off in release 1.6's run met every budget. The ``clk`` ports hold the top's
+tightest setup path, from ``adc5_valid`` into channel 5, so their worst slack against the
 budgets is given below. The ADC ports lead to registers inside the partitions, which the top's
 sign-off times through the partition's timing model. On that path the partition's Liberty view
-at SS asks for a setup time of 65.8 ps at ``adc_valid``.
+at SS asks for a setup time of 55.2 ps at ``adc_valid``. The top's tightest hold path
+(+8.2 ps at FF) is not at a port but on a scan path inside the strip's slice over partition 4.
 
-.. list-table:: Worst slack at the ``clk`` ports in release 1.5's run
+.. list-table:: Worst slack at the ``clk`` ports in release 1.6's run
    :header-rows: 1
    :widths: 40 30 30
 
@@ -346,17 +351,17 @@ at SS asks for a setup time of 65.8 ps at ``adc_valid``.
      - Setup at SS
      - Hold at FF
    * - ``adcN_valid``, ``adcN_data``, ``adcN_word_time``, ``adcN_skip``
-     - +1.1 ps (``adc2_valid``)
-     - +29.7 ps (``adc7_valid``)
+     - +13.6 ps (``adc5_valid``)
+     - +17.6 ps (``adc7_data[6]``)
    * - ``adcN_phase``
-     - +137.5 ps (``adc7_phase[2]``)
-     - +78.9 ps (``adc4_phase[4]``)
+     - +140.4 ps (``adc0_phase[4]``)
+     - +78.1 ps (``adc5_phase[3]``)
    * - ``ev_valid``, ``ev_data``
-     - +115.7 ps (``ev_valid``)
-     - +50.2 ps (``ev_data[6]``)
+     - +144.1 ps (``ev_data[35]``)
+     - +57.1 ps (``ev_data[16]``)
    * - ``ev_ready``
-     - +13.7 ps
      - +27.7 ps
+     - +15.9 ps
 
 
 ADC interface
@@ -427,11 +432,11 @@ the clock tree's insertion delay cancels. The block then drives the command with
 most 300 ps of route and setup and a hold requirement of 0 or less. Inside the block, the
 partition's share is 330 ps of output delay, the top's 300 ps plus 30 ps for the port buffer
 and the route between the two edges. That leaves ``677.6 - 330 - 20 = 327.6`` ps for the
-command register's clock-to-output and its route to the partition's pin. In release 1.5's run
-the placer put the register about 90 um north of the pins and 20 um west of them (x = 30 to
-34 um, y = 89 to 92 um in the partition), and the path still meets its budget. The partition's
-sign-off gives the command's outputs at least +132.3 ps of setup slack at SS (``adc_phase[2]``)
-and +74.1 ps of hold slack at FF (``adc_phase[4]``). The top's figures are under *Port budgets*.
+command register's clock-to-output and its route to the partition's pin. In release 1.6's run
+the placer put the register about 73 um north of the pins and 20 um east of them (x = 74 to
+78 um, y = 73 to 75 um in the partition), and the path still meets its budget. The partition's
+sign-off gives the command's outputs at least +136.4 ps of setup slack at SS (``adc_phase[4]``)
+and +72.3 ps of hold slack at FF (``adc_phase[3]``). The top's figures are under *Port budgets*.
 
 
 Power
@@ -442,11 +447,11 @@ crosses it, and its M9 straps are its supply pins. The chip's VDD and VSS bumps 
 50 um checkerboard, with the first site at (25 um, 25 um) from the top's lower-left corner and
 VDD where the sum of row and column indices is even. Each bump lands on the M9 straps of its
 own net under a 16 um square. A different origin must be given to us before the top's IR run.
-In release 1.5's run the top's sign-off counted 489.84 mW, each partition at 60 mW, about
+In release 1.6's run the top's sign-off counted 489.16 mW, each partition at 60 mW, about
 4.3 W/mm2, with the activity of the top's own logic from the locked testbench's ``workload``
-run. The partition's own sign-off counted 57.66 mW at the peak workload. The static IR drop at
-that power was 1.166% at the top and 0.460% in the partition. At 1.25 times it was 1.457% and
-0.575%, 2.032% summed, inside the top's 2% and the partition's 1% shares of the 3% limit
+run. The partition's own sign-off counted 56.91 mW at the peak workload. The static IR drop at
+that power was 1.162% at the top and 0.460% in the partition. At 1.25 times it was 1.452% and
+0.576%, 2.028% summed, inside the top's 2% and the partition's 1% shares of the 3% limit
 (``make ir-report`` in that run, method in record *IR drop at 1.25 times peak power*). Three
 bump rows lie on the die, at y = 25, 75 and 125 um, and its north edge is 12.97 um beyond the
 last.
@@ -494,7 +499,7 @@ strap of each net in every 8.64 um, so its figure leaves out the second.
 
 The partitions stand at multiples of 103.68 um, which is 12 times 8.64 um, so the same straps
 fall on every partition. Every strap position in this section was read from the final DEFs of
-release 1.5's run.
+release 1.6's run.
 
 
 Register map entry points
@@ -582,7 +587,7 @@ same order. Shifting needs ``scan_en`` and ``test_mode`` at 1 and both clocks at
 scan flops have only an inverted output, and repair may add inverters, so each chain's
 polarity is fixed by its netlist and a tester takes it from there.
 
-.. list-table:: Chains of release 1.5's final netlists
+.. list-table:: Chains of release 1.6's final netlists
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -590,11 +595,7 @@ polarity is fixed by its netlist and a tester takes it from there.
      - Clock
      - Flops
      - Polarity
-   * - ``4N`` (channel N)
-     - ``clk``
-     - 1,241
-     - inverting
-   * - ``4N+1``, ``4N+2`` and ``4N+3`` (channel N)
+   * - ``4N``, ``4N+1``, ``4N+2`` and ``4N+3`` (channel N)
      - ``clk``
      - 1,242 each
      - not inverting
@@ -611,8 +612,8 @@ polarity is fixed by its netlist and a tester takes it from there.
      - 1,739 each
      - inverting
 
-The lengths and polarities are those that the scan shift simulation of release 1.5's release run
-found (record *prx_signoff_12*). A netlist built again can change them, so a tester takes them
+The lengths and polarities are those that the scan shift simulation of release 1.6's release run
+found (record *prx_signoff_13*). A netlist built again can change them, so a tester takes them
 from the netlist that it tests.
 
 Memory BIST tests all 24 macros. With every channel disabled (as after reset), a rising edge
@@ -632,7 +633,7 @@ netlists. The record, ``build/verify/bist/record.txt``, starts with the commit o
 and the checksums of the two netlists, and the target builds the netlists first if the
 sources have changed.
 
-.. list-table:: Runs on the netlists of release 1.5's run (commit ``46413ae``)
+.. list-table:: Runs on the netlists of release 1.6's run (commit ``4bf6035``)
    :header-rows: 1
    :widths: 26 60 14
 
@@ -662,7 +663,7 @@ sources have changed.
 ``make top-bist-sim-test`` gives the bench three bad inputs, and each run fails as it must:
 the stuck bit with no failure expected (6 failures), a run without a fault that expects the
 map ``0x00010000`` (6 failures), and a copy of the top's netlist with ``test_mode`` tied low
-(3 failures, the reset latencies equal in both modes). All three failed so in release 1.5's
+(3 failures, the reset latencies equal in both modes). All three failed so in release 1.6's
 run. The fault, its channel and macro are make variables (``BIST_FAULT_CHANNEL``,
 ``BIST_FAULT_MACRO``, ``BIST_STUCK_AT``). The far channels are covered by the top's strip
 bench, whose ``bist_done_depth`` run puts a stuck bit into the 32-bit log of channel 0 and
@@ -677,8 +678,8 @@ Hand-off views
 
 ``make views`` puts the views of both levels into ``build/views``. It builds both levels
 first where they are missing or their sources have changed, as ``make`` does for every stage.
-With the levels built it takes well under a minute (31 s for ``make views`` and 4 s for
-``make views-test`` in release 1.5's run).
+With the levels built it takes well under a minute (34 s for ``make views`` and 4 s for
+``make views-test`` in release 1.6's run).
 
 .. list-table::
    :header-rows: 1
@@ -713,24 +714,24 @@ With the levels built it takes well under a minute (31 s for ``make views`` and 
 Each level's netlist, the SPEF of one corner and the SDC of one mode are then read together,
 as a timer outside the project reads them, in one session for each level, mode and corner.
 A session fails on a driven net without parasitics, on an object that the SDC names and the
-netlist lacks, and on any warning of ``check_setup``. All 12 passed in release 1.5's run
+netlist lacks, and on any warning of ``check_setup``. All 12 passed in release 1.6's run
 (``views: 17 files, 12 checks passed, 0 failed``), with these lines in mode ``func``:
 
 .. code-block:: text
 
-   PASS prx_channel func slow: setup WNS 11.2 ps, hold WNS 23.2 ps, 0 driven nets without parasitics
-   PASS prx_channel func typical: setup WNS 114.2 ps, hold WNS 15.5 ps, 0 driven nets without parasitics
-   PASS prx_channel func fast: setup WNS 157.1 ps, hold WNS 9.4 ps, 0 driven nets without parasitics
-   PASS prx_top func slow: setup WNS 4.4 ps, hold WNS 42.8 ps, 0 driven nets without parasitics
-   PASS prx_top func typical: setup WNS 95.6 ps, hold WNS 27.5 ps, 0 driven nets without parasitics
-   PASS prx_top func fast: setup WNS 142.7 ps, hold WNS 18.7 ps, 0 driven nets without parasitics
+   PASS prx_channel func slow: setup WNS 13.2 ps, hold WNS 24.5 ps, 0 driven nets without parasitics
+   PASS prx_channel func typical: setup WNS 117.6 ps, hold WNS 16.9 ps, 0 driven nets without parasitics
+   PASS prx_channel func fast: setup WNS 160.2 ps, hold WNS 10.2 ps, 0 driven nets without parasitics
+   PASS prx_top func slow: setup WNS 15.8 ps, hold WNS 25.4 ps, 0 driven nets without parasitics
+   PASS prx_top func typical: setup WNS 109.4 ps, hold WNS 14.9 ps, 0 driven nets without parasitics
+   PASS prx_top func fast: setup WNS 155.2 ps, hold WNS 8.0 ps, 0 driven nets without parasitics
 
 The top is timed there with the partition as its model, so these figures leave out paths
 inside the partition. Sign-off judges timing from its own extraction, so its figures differ
-a little from these (partition setup +17.3 ps at SS there), and ``make flat-timing`` times both
+a little from these (partition setup +18.5 ps at SS there), and ``make flat-timing`` times both
 levels flat. ``make views-test`` leaves one net out of the partition's slow SPEF and adds a port
 that the netlist lacks to its ``func`` SDC, and the check fails on each, as both did in
-release 1.5's run. The IR results at 1.25 times peak power come from ``make ir-report``
+release 1.6's run. The IR results at 1.25 times peak power come from ``make ir-report``
 (record *IR drop at 1.25 times peak power*) and are not in the folder. No LEF or Liberty of the
 top is built.
 

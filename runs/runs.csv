@@ -59,3 +59,7 @@ prx_top,signoff-11-release-run,d5a009a,signoff,17.9,0,6.0,,0,3979
 prx_channel,loop-closing-scratch-route,5d0eb07,routed,11.2,0,9.4,,0,
 prx_channel,signoff-12-release-run,46413ae,signoff,17.3,0,9.2,,0,5885
 prx_top,signoff-12-release-run,46413ae,signoff,1.1,0,18.0,,0,4228
+prx_channel,lock-gate-scratch-signoff,2ae0ec6,signoff,18.5,0,10.0,,0,5901
+prx_top,lock-gate-scratch-signoff,2ae0ec6,signoff,13.6,0,8.2,,0,3672
+prx_channel,signoff-13-release-run,4bf6035,signoff,18.5,0,10.0,,0,5901
+prx_top,signoff-13-release-run,4bf6035,signoff,13.6,0,8.2,,0,3672
