@@ -221,6 +221,35 @@ runs and draws:
 The per-rate medians and longest enables are those of the first sweep. The bound was chosen from
 the sweep it is judged on, so these runs show only that no enable of the sweep exceeds it.
 
+Release 1.5's sweeps on the mend
+--------------------------------
+
+The sets of record *loop_closing* and the study ran again on the mend at ``5e59f74`` (the RTL of
+``2ae0ec6``), twelve runs side by side, and gave release 1.5's results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Set
+     - Mend
+   * - ``phase``, seeds 1 to 8
+     - 288 of 288 pass
+   * - ``post30_phase``, seeds 1 to 11
+     - 264 of 264 pass
+   * - ``post20``, seeds 1 to 4
+     - 48 of 48 pass
+   * - ``pattern_change``, seeds 1 and 2
+     - 48 of 48 pass, relock 35 cycles after the request
+   * - ``post30``, seeds 1 to 8
+     - 96 of 96 pass
+   * - ``pause``, seeds 1 to 16
+     - 64 of 64 pass, relock 201 to 6,241 cycles (median 469 at 3 taps, 2,113 at 7)
+   * - ``reenable``, seeds 1 to 16
+     - 32 of 32 pass, lock 1,017 to 4,131 cycles
+   * - Study (``make loop-study``), seeds 1 to 8
+     - 288 of 288 pass, longest enable 11,460 cycles
+
 Misses and what was not run
 ---------------------------
 
