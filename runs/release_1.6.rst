@@ -85,6 +85,25 @@ Results on the RTL, from the sweeps of record *loop_gate*:
      - every run passes
      - every run passes, with the same figures
 
+The three new 3-tap runs that the release run simulates on the RTL only also ran on its final
+partition netlist (``1d478f7d0804``), with ``make channel-loop-sim`` given those runs, at
+``e2acc68``, and passed:
+
+.. code-block:: text
+
+   test=enables,flip=enable,pattern=13,seed=32: PASS, enables locked 40 of 40, longest 5389
+        cycles ..., enables with errored symbols 0 (32.5 s)
+   test=enables,flip=late,pattern=31,seed=24: PASS, enables locked 40 of 40, longest 8031
+        cycles ..., enables with errored symbols 0 (41.0 s)
+   test=pattern_loss,latency=7,pattern=13,line_phase=0.2086,seed=2: PASS, 17 switches,
+        longest relock 36 cycles after the request ..., 0 over the bound (6.7 s)
+
+The three 7-tap runs run on the RTL only, since the hardened partition has 3 taps.
+
 The top's setup slack rose from +1.1 to +13.6 ps and its hold slack fell from +18.0 to +8.2 ps
 with the new layouts (record *prx_signoff_13*). Not run in this release: the eight-channel
 relock runs of the top, and the sweeps on the final netlist.
+
+CI: a rehearsal of ``.ci/run`` on a fresh clone of ``e2acc68``, with the environment cleared to
+``PATH`` and ``PYTHON_EXE`` and an empty HOME, passed all 29 steps in 33 minutes. The commits
+after ``e2acc68`` change only this record.
